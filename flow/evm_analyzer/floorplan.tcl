@@ -37,16 +37,16 @@ proc ports_like {pattern} {
 # Outline
 # ----------------------------------------------------------------------
 
-# Trial outline, 3:2 wide. The plan's 2,210 by 1,470 um core holds 0.80 mm2
-# of cells, but the synthesized design needs about 2.0 mm2 with scan, so the
-# core is sized from the measured area at 53% utilization: 6,000 sites by
-# 4,572 rows. The outline is fixed at RTL freeze. The margins hold the supply
-# ring that takes the taps, and are the nearest multiples of the site width
-# and the row height above 10 um.
+# Outline, fixed at RTL freeze: 3:2 wide at 53% utilization of the core by
+# cells and macros. The frozen RTL takes 2.98 mm2 after global placement
+# (2.06 mm2 of cells with scan and 0.92 mm2 of macros), so the core is
+# 5.62 mm2, or 6,048 sites by 512 rows. The margins hold the supply ring
+# that takes the taps, and are the nearest multiples of the site width and
+# the row height above 10 um.
 set margin_x      10.08
 set margin_y      11.34
-set core_width    2880.00
-set core_height   1920.24
+set core_width    2903.04
+set core_height   1935.36
 set die_width     [expr {$core_width + 2 * $margin_x}]
 set die_height    [expr {$core_height + 2 * $margin_y}]
 

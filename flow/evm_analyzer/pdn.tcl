@@ -203,6 +203,30 @@ foreach net {VDD VSS} {
     $bterm setSpecial
 }
 
+# Centre lines of a net's TopVia2 arrays within an edge band
+proc band_via_centres {net y1 y2} {
+    set centres {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [dbu [$box yMax]] <= $y1 || [dbu [$box yMin]] >= $y2} continue
+            set via [$box getBlockVia]
+            if {$via eq "NULL" || [[$via getTopLayer] getName] ne "TopMetal2"} continue
+            lappend centres [dbu [expr {([$box xMin] + [$box xMax]) / 2}]]
+        }
+    }
+    return $centres
+}
+
+proc near_any {x centres distance} {
+    foreach centre $centres {
+        if {abs($x - $centre) < $distance} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set skipped_columns 0
 set taps [open $::env(OUT)/reports/taps.csv w]
 puts $taps "net,edge,layer,x_um,y_um"
 foreach edge {north south} {
@@ -225,12 +249,21 @@ foreach edge {north south} {
         set vdd_wire [lindex [[[block] findNet VDD] getSWires] 0]
         odb::dbSBox_create $vdd_wire $bridge_layer \
             [um $bridge_x1] [um $band_y1] [um $bridge_x2] [um $band_y2] STRIPE
+        # Columns that would come within a cut pitch of a strap's own
+        # TopVia2 array are left out, because overlapping arrays merge into
+        # cuts of the wrong size (TV2.a, TV2.b).
         set via [edge_via]
         set via_centre_y [um [expr {($band_y1 + $band_y2) / 2}]]
+        set strap_vias [band_via_centres [[block] findNet VDD] $band_y1 $band_y2]
         for {set column 0} {$column < $bridge_columns} {incr column} {
             set offset [expr {$strap1_width / 2 + $column * $bridge_cut_pitch}]
-            odb::dbSBox_create $vdd_wire $via [um [expr {$point - $offset}]] $via_centre_y STRIPE
-            odb::dbSBox_create $vdd_wire $via [um [expr {$gap_x2 + $offset}]] $via_centre_y STRIPE
+            foreach x [list [expr {$point - $offset}] [expr {$gap_x2 + $offset}]] {
+                if {[near_any $x $strap_vias $bridge_cut_pitch]} {
+                    incr skipped_columns
+                    continue
+                }
+                odb::dbSBox_create $vdd_wire $via [um $x] $via_centre_y STRIPE
+            }
         }
         foreach net {VDD VSS} {
             set db_net [[block] findNet $net]
@@ -250,6 +283,7 @@ foreach edge {north south} {
     }
 }
 close $taps
+utl::info FLW 21 "tap bridges: $skipped_columns TopVia2 columns left out beside strap vias"
 
 foreach net {VDD VSS} {
     check_power_grid -net $net
