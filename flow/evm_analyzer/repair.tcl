@@ -13,8 +13,14 @@ read_constraints $electrical_sdc
 
 estimate_parasitics -placement
 
+# Gain-based buffering builds sized trees for the high-fanout nets (reset,
+# scan enable, write data into the chip-buffer macros). Without it the
+# reset network was a chain of sg13g2_buf_1 with 2 ns slews, missing
+# recovery by 1.5 ns after placement and 6.3 ns in shift after routing,
+# and repair_timing started from -8.9 ns instead of -3.4 ns (run 6's
+# placement, repaired both ways).
 buffer_ports -buffer_cell $port_buffer
-repair_design
+repair_design -buffer_gain 4.0
 
 # Timing repair in func, as signed off.
 read_constraints constraints/mode_func.sdc
