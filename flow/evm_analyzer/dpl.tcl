@@ -7,6 +7,15 @@ read_constraints $flow_sdc
 
 detailed_placement
 optimize_mirroring
+
+# Legalizing after repair cost 0.2 to 0.7 ns of WNS in runs 5 to 7, since
+# the resized and new cells move off the places that repair timed. A
+# second round on the legal placement wins most of it back, and moves
+# only the cells that it touches.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
