@@ -202,7 +202,7 @@ mode_sdc    = $(subst $(comma), ,$(patsubst $(1)=%,%,$(filter $(1)=%,$(MODES))))
 ci: ci-bench ci-flow ci-early floorplan-check power-sources-check
 
 ci-bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF)/bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF)/bench
 
 ci-flow: $(OUT)/gplace.odb
 	IN=$< CHECKS="macros supply" $(CHECKS) 2>&1 | tee $(LOGS)/check_layout.log

@@ -27,8 +27,9 @@ The block is one flat level named ``evm_analyzer`` in IHP SG13G2. It runs
 at 121 MHz (``core_clk``), has about 31,000 cells and 12 SRAM macros, and is
 signed off with the installed ``signoff`` command.
 
-The RTL is not frozen yet. The outline of section 15 is the first estimate
-and is fixed at RTL freeze.
+The RTL is frozen at commit 609101f. From freeze on, an RTL change needs a
+reason from a report, a review finding or a failing test, and its commit
+names it. The outline of section 15 was fixed at freeze.
 
 2. Clocks, resets and modes
 ===========================
@@ -872,11 +873,13 @@ pass, and sign-off takes power over that interval.
 
 The outline is a rectangle 3:2 wide east-west at 53% utilization of the
 core, counting cells and macros. The macros take 0.92 mm2
-(4 x 596.48 x 118.78 um and 8 x 416.64 x 191.34 um). With 0.80 mm2 of placed
-cells the core is 1.72 / 0.53 = 3.25 mm2, which gives 2,210 by 1,470 um. The
-die adds a margin of 10 um on each side for the supply straps at the edges. The first synthesis needs about 2.0 mm2 of
-cells with scan, so the trial placement uses a core of 2,880.00 by
-1,920.24 um sized the same way. The outline is fixed at RTL freeze.
+(4 x 596.48 x 118.78 um and 8 x 416.64 x 191.34 um). The plan's first
+estimate of 0.80 mm2 of placed cells gave a core of 1.72 / 0.53 = 3.25 mm2.
+The frozen RTL needs 2.06 mm2 of cells with scan after global placement, so
+the core is 2.98 / 0.53 = 5.62 mm2, which gives 2,903.04 by 1,935.36 um
+(6,048 sites by 512 rows). The die adds 10.08 um east and west and 11.34 um
+north and south for the supply straps at the edges, so it measures
+2,923.20 by 1,958.04 um. Repair after placement adds about 9% of cell area.
 
 15.2 Regions
 ------------
@@ -967,16 +970,16 @@ on the south edge, where W is the die width, with VDD to the west of each
 point and VSS to the east. The grid stage writes the pin centres to
 reports/taps.csv, and scripts/power_sources.py writes them as the sign-off
 sources (``[power] sources``), so that sign-off feeds each rail at its five
-taps only. For the trial outline (die 2,900.16 by 1,942.92 um) the pin
+taps only. For the fixed outline (die 2,923.20 by 1,958.04 um) the pin
 centres lie at the following points, in die coordinates.
 
 ==== ====== ===================================== ==========
 Net  Edge   x (um)                                y (um)
 ==== ====== ===================================== ==========
-VDD  north  718.04, 1,443.08, 2,168.12            1,937.25
-VSS  north  732.04, 1,457.08, 2,182.12            1,937.25
-VDD  south  959.72, 1,926.44                      5.67
-VSS  south  973.72, 1,940.44                      5.67
+VDD  north  723.80, 1,454.60, 2,185.40            1,952.37
+VSS  north  737.80, 1,468.60, 2,199.40            1,952.37
+VDD  south  967.40, 1,941.80                      5.67
+VSS  south  981.40, 1,955.80                      5.67
 ==== ====== ===================================== ==========
 
 16.3 Peak power
@@ -1068,8 +1071,8 @@ layer, inside its 25% to 70% window, and act as a sheet of
 TopMetal1 also carries signals, so its straps are kept to 17% of the layer:
 2.2 um every 25.2 um for each rail, a sheet of 0.021 x 25.2 / 2.2 = 0.24 ohm
 per square from north to south. Fed from both edges, a uniform load of
-200 mA over the 5.53 mm2 core drops J R L^2 / 8 = 3.6e-8 A/um2 x 0.24 x
-1,920^2 / 8 = 4.0 mV across it, which is most of the sheet model's 6.0 mV.
+200 mA over the 5.62 mm2 core drops J R L^2 / 8 = 3.6e-8 A/um2 x 0.24 x
+1,935^2 / 8 = 4.0 mV across it, which is most of the sheet model's 6.0 mV.
 The pitch is set by the followpins, not by this drop. Each via stack feeds
 12.6 um of followpin on each side, and a 0.44 um Metal1 rail carries at
 most 0.25 mA at 56% of its 1 mA/um. With straps of 4 um every 50.4 um, as

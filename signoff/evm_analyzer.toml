@@ -167,8 +167,8 @@ reason = "held APB address and data, used by the core only while the synchronize
 # VSS 7 um east. The two sources lines are generated: make power-sources
 # writes them from the pin centres that the grid stage reports.
 [power]
-sources.VDD = [["TopMetal2", 718.040, 1937.250], ["TopMetal2", 1443.080, 1937.250], ["TopMetal2", 2168.120, 1937.250], ["TopMetal2", 959.720, 5.670], ["TopMetal2", 1926.440, 5.670]]
-sources.VSS = [["TopMetal2", 732.040, 1937.250], ["TopMetal2", 1457.080, 1937.250], ["TopMetal2", 2182.120, 1937.250], ["TopMetal2", 973.720, 5.670], ["TopMetal2", 1940.440, 5.670]]
+sources.VDD = [["TopMetal2", 723.800, 1952.370], ["TopMetal2", 1454.600, 1952.370], ["TopMetal2", 2185.400, 1952.370], ["TopMetal2", 967.400, 5.670], ["TopMetal2", 1941.800, 5.670]]
+sources.VSS = [["TopMetal2", 737.800, 1952.370], ["TopMetal2", 1468.600, 1952.370], ["TopMetal2", 2199.400, 1952.370], ["TopMetal2", 981.400, 5.670], ["TopMetal2", 1955.800, 5.670]]
 
 # Added to each SRAM instance: the datasheet's access energy over the
 # Liberty power at the peak workload's access rate (specification 16.3).
