@@ -493,20 +493,35 @@ module fit_lane #(
     // abs(e)^2 in units of 2^-6 LSB^2. The low 29 bits are a Sklansky
     // prefix adder, and the upper 19 bits select their increment on its
     // carry. Synthesis maps a plain 48-bit add as a long ripple that misses
-    // once placed, so the prefix levels are kept nets.
+    // once placed, so every prefix node that is read is a kept net.
+    // Pass-through copies are not kept, so that they cost no buffers.
     localparam int LOW_BITS      = 29;
     localparam int PREFIX_LEVELS = 5;
 
-    (* keep *) logic [PREFIX_LEVELS:0][LOW_BITS-1:0] group_generate;
-    (* keep *) logic [PREFIX_LEVELS:0][LOW_BITS-1:0] group_propagate;
-    (* keep *) logic [PREFIX_LEVELS:0][18:0]         high_ones;
-    logic [18:0]                                     evm_high_increment;
-    logic [LOW_BITS-1:0]                             evm_low_next;
-    logic [18:0]                                     evm_high_next;
+    logic [PREFIX_LEVELS:0][LOW_BITS-1:0] group_generate;
+    logic [PREFIX_LEVELS:0][LOW_BITS-1:0] group_propagate;
+    logic [PREFIX_LEVELS:0][18:0]         high_ones;
+    logic [18:0]                          evm_high_increment;
+    logic [LOW_BITS-1:0]                  evm_low_next;
+    logic [18:0]                          evm_high_next;
 
     assign group_generate[0]  = evm_sum[LOW_BITS-1:0] & energy;
     assign group_propagate[0] = evm_sum[LOW_BITS-1:0] ^ energy;
     assign high_ones[0]       = evm_sum[47:LOW_BITS];
+
+    // A propagate node is needed only where a later level reads it, as the
+    // joining bit or as the bit below the half
+    function automatic logic propagate_read(input int level, input int i);
+        for (int later = level; later < PREFIX_LEVELS; later++) begin
+            if (((i >> later) & 1) == 1) begin
+                return 1'b1;
+            end
+            if (((i + 1) % (2 << later)) == (1 << later) && i + 1 < LOW_BITS) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
 
     // At each level a bit in the upper half of its block joins the group of
     // the bit just below that half
@@ -514,20 +529,31 @@ module fit_lane #(
         for (genvar i = 0; i < LOW_BITS; i++) begin : gen_low
             if (((i >> level) & 1) == 1) begin : gen_join
                 localparam int J = ((i >> level) << level) - 1;
-                assign group_generate[level + 1][i]  = group_generate[level][i]
+                (* keep *) logic node;
+                assign node                          = group_generate[level][i]
                                                      | (group_propagate[level][i] & group_generate[level][J]);
-                assign group_propagate[level + 1][i] = group_propagate[level][i] & group_propagate[level][J];
+                assign group_generate[level + 1][i]  = node;
+                if (propagate_read(level + 1, i)) begin : gen_read
+                    (* keep *) logic propagate_node;
+                    assign propagate_node                = group_propagate[level][i] & group_propagate[level][J];
+                    assign group_propagate[level + 1][i] = propagate_node;
+                end else begin : gen_unread
+                    assign group_propagate[level + 1][i] = 1'b0;
+                end
             end else begin : gen_pass
                 assign group_generate[level + 1][i]  = group_generate[level][i];
                 assign group_propagate[level + 1][i] = group_propagate[level][i];
             end
         end
 
-        // Upper bits: bit i toggles when every bit below it is 1
+        // Upper bits: bit i toggles when every bit below it is 1. The top
+        // bit's own group is never used.
         for (genvar i = 0; i < 19; i++) begin : gen_high
-            if (((i >> level) & 1) == 1) begin : gen_join
+            if (((i >> level) & 1) == 1 && i < 18) begin : gen_join
                 localparam int J = ((i >> level) << level) - 1;
-                assign high_ones[level + 1][i] = high_ones[level][i] & high_ones[level][J];
+                (* keep *) logic node;
+                assign node                    = high_ones[level][i] & high_ones[level][J];
+                assign high_ones[level + 1][i] = node;
             end else begin : gen_pass
                 assign high_ones[level + 1][i] = high_ones[level][i];
             end
