@@ -468,21 +468,144 @@ module fit_lane #(
         end
     end
 
-    // Square with each cross product taken once
-    function automatic logic [27:0] square(input logic [13:0] value);
-        logic [27:0] sum;
-        sum = '0;
-        for (int i = 0; i < 14; i++) begin
-            sum = sum + ({28{value[i]}} & (((28'(value) >> (i + 1)) << (2 * i + 2)) | (28'd1 << (2 * i))));
-        end
-        return sum;
+    // Sum of squares. The partial products of both squares, each cross
+    // product taken once, are reduced in a Dadda tree to two rows and added
+    // once. The tallest column holds 16 bits, and each stage brings every
+    // column down to its target, counting the carries that come in from the
+    // column below.
+    localparam int ENERGY_BITS  = 29;
+    localparam int COLUMN_DEPTH = 16;
+    localparam int TREE_STAGES  = 6;
+
+    function automatic int stage_target(input int stage);
+        case (stage)
+            0:       return 13;
+            1:       return 9;
+            2:       return 6;
+            3:       return 4;
+            4:       return 3;
+            default: return 2;
+        endcase
     endfunction
+
+    // Height of a column ahead of a stage, or with count_carries the
+    // number of carries that the column sends up in that stage
+    function automatic int tree_count(input int stage, input int column, input logic count_carries);
+        int height [ENERGY_BITS];
+        for (int k = 0; k < ENERGY_BITS; k++) begin
+            height[k] = (k % 2 == 0 && k < 28) ? 2 : 0;
+        end
+        for (int i = 0; i < 14; i++) begin
+            for (int j = i + 1; j < 14; j++) begin
+                height[i + j + 1] += 2;
+            end
+        end
+        for (int s = 0; s <= stage; s++) begin
+            int carry_in;
+            carry_in = 0;
+            for (int k = 0; k < ENERGY_BITS; k++) begin
+                int excess;
+                excess = height[k] + carry_in - stage_target(s);
+                if (s == stage && k == column) begin
+                    return count_carries ? ((excess > 0) ? (excess + 1) / 2 : 0) : height[k];
+                end
+                height[k] = (excess > 0) ? stage_target(s) : height[k] + carry_in;
+                carry_in  = (excess > 0) ? (excess + 1) / 2 : 0;
+            end
+        end
+        return 0;
+    endfunction
+
+    logic [COLUMN_DEPTH-1:0] product_column [ENERGY_BITS];
+    logic [ENERGY_BITS-1:0]  energy_row_a;
+    logic [ENERGY_BITS-1:0]  energy_row_b;
+
+    // Partial products
+    always_comb begin
+        int height [ENERGY_BITS];
+        for (int k = 0; k < ENERGY_BITS; k++) begin
+            product_column[k] = '0;
+            height[k]         = 0;
+        end
+        for (int i = 0; i < 14; i++) begin
+            product_column[2 * i][0] = magnitude_real[i];
+            product_column[2 * i][1] = magnitude_imag[i];
+            height[2 * i]            = 2;
+        end
+        for (int i = 0; i < 14; i++) begin
+            for (int j = i + 1; j < 14; j++) begin
+                product_column[i + j + 1][height[i + j + 1]]     = magnitude_real[i] & magnitude_real[j];
+                product_column[i + j + 1][height[i + j + 1] + 1] = magnitude_imag[i] & magnitude_imag[j];
+                height[i + j + 1] += 2;
+            end
+        end
+    end
+
+    // Reduction. A column's next bits are its sums, its unused bits and
+    // then the carries of the column below.
+    for (genvar stage = 0; stage < TREE_STAGES; stage++) begin : gen_stage
+        for (genvar k = 0; k < ENERGY_BITS; k++) begin : gen_column
+            localparam int HEIGHT   = tree_count(stage, k, 1'b0);
+            localparam int CARRY_IN = (k > 0) ? tree_count(stage, k - 1, 1'b1) : 0;
+            localparam int EXCESS   = HEIGHT + CARRY_IN - stage_target(stage);
+            localparam int FULL     = (EXCESS > 0) ? EXCESS / 2 : 0;
+            localparam int HALF     = (EXCESS > 0) ? EXCESS % 2 : 0;
+            localparam int USED     = 3 * FULL + 2 * HALF;
+            localparam int KEPT     = FULL + HALF + HEIGHT - USED;
+
+            if (USED > HEIGHT || (stage == TREE_STAGES - 1 && KEPT + CARRY_IN > 2)) begin : gen_check
+                $error("energy tree stage %0d cannot reduce column %0d", stage, k);
+            end
+
+            logic [COLUMN_DEPTH-1:0] bits_in;
+            logic [COLUMN_DEPTH-1:0] carry_in;
+            logic [COLUMN_DEPTH-1:0] bits;
+            logic [COLUMN_DEPTH-1:0] carry;
+
+            if (stage == 0) begin : gen_first
+                assign bits_in = product_column[k];
+            end else begin : gen_next
+                assign bits_in = gen_stage[stage - 1].gen_column[k].bits;
+            end
+
+            if (k == 0) begin : gen_bottom
+                assign carry_in = '0;
+            end else begin : gen_above
+                assign carry_in = gen_column[k - 1].carry;
+            end
+
+            always_comb begin
+                bits  = '0;
+                carry = '0;
+                for (int f = 0; f < FULL; f++) begin
+                    bits[f]  = bits_in[3 * f] ^ bits_in[3 * f + 1] ^ bits_in[3 * f + 2];
+                    carry[f] = (bits_in[3 * f] & bits_in[3 * f + 1])
+                             | (bits_in[3 * f + 2] & (bits_in[3 * f] ^ bits_in[3 * f + 1]));
+                end
+                if (HALF == 1) begin
+                    bits[FULL]  = bits_in[3 * FULL] ^ bits_in[3 * FULL + 1];
+                    carry[FULL] = bits_in[3 * FULL] & bits_in[3 * FULL + 1];
+                end
+                for (int r = USED; r < HEIGHT; r++) begin
+                    bits[FULL + HALF + r - USED] = bits_in[r];
+                end
+                for (int r = 0; r < CARRY_IN; r++) begin
+                    bits[KEPT + r] = carry_in[r];
+                end
+            end
+        end
+    end
+
+    for (genvar k = 0; k < ENERGY_BITS; k++) begin : gen_row
+        assign energy_row_a[k] = gen_stage[TREE_STAGES - 1].gen_column[k].bits[0];
+        assign energy_row_b[k] = gen_stage[TREE_STAGES - 1].gen_column[k].bits[1];
+    end
 
     always_ff @(posedge lane_clk) begin
         magnitude_real  <= error_magnitude(error_real);
         magnitude_imag  <= error_magnitude(error_imag);
         magnitude_local <= error_local;
-        energy          <= 29'(square(magnitude_real)) + 29'(square(magnitude_imag));
+        energy          <= energy_row_a + energy_row_b;
         energy_local    <= magnitude_local;
     end
 
