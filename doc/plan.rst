@@ -1092,11 +1092,13 @@ register and to the 12 SRAM clock pins. The SRAM clock pins stay on the
 register tree and must not arrive later than their capture registers.
 apb_clk enters on the north edge and drives the APB domain in the north band.
 
-Clock gates sit at the lanes (one each), the solver (88, one for the unit
-and one for each group of registers that loads together, including each
-half of each word of its word file), the CCK demodulator (one) and the mask
-unit (five, one for each group of registers that moves together). Their test
-enable is scan_en.
+Clock gates sit at the lanes (17 each, one for the lane and one for each
+group of registers that loads together, which are the 14 sum registers, the
+EVM accumulator and the peak), the solver (88, one for the unit and one for
+each group of registers that loads together, including each half of each
+word of its word file), the CCK demodulator (one) and the mask unit (five,
+one for each group of registers that moves together). Their test enable is
+scan_en.
 
 Full scan uses eight chains, seven in core_clk and one in apb_clk, stitched
 by placement, and includes the 258 crossing flops. No chain ends on a

@@ -162,12 +162,13 @@ module fit_lane #(
     // the accumulator paths.
     localparam int RHS_TYPES = 8;
 
-    typedef enum logic [2:0] {
-        TERM_ZERO,
-        TERM_SUM,
-        TERM_DIFFERENCE,
-        TERM_I,
-        TERM_Q
+    // One-hot, so that each choice is a single select bit
+    typedef enum logic [3:0] {
+        TERM_ZERO       = 4'b0000,
+        TERM_SUM        = 4'b0001,
+        TERM_DIFFERENCE = 4'b0010,
+        TERM_I          = 4'b0100,
+        TERM_Q          = 4'b1000
     } term_source_t;
 
     function automatic logic slope_nonzero(input logic [1:0] code);
@@ -244,13 +245,10 @@ module fit_lane #(
 
     always_comb begin
         for (int t = 0; t < RHS_TYPES; t++) begin
-            case (term_source[t])
-                TERM_SUM:        term_value[t] = r_sum;
-                TERM_DIFFERENCE: term_value[t] = r_difference;
-                TERM_I:          term_value[t] = 13'(ri);
-                TERM_Q:          term_value[t] = 13'(rq);
-                default:         term_value[t] = '0;
-            endcase
+            term_value[t] = ({13{term_source[t][0]}} & r_sum)
+                          | ({13{term_source[t][1]}} & r_difference)
+                          | ({13{term_source[t][2]}} & 13'(ri))
+                          | ({13{term_source[t][3]}} & 13'(rq));
         end
     end
 
@@ -265,8 +263,9 @@ module fit_lane #(
     // and the plain sums below them hold the steps (types 6-7 hold the
     // timing steps, 4-5 the carrier leakage).
     //
-    // sums_clear loads zero through the load bus. The step enables come
-    // last, because prestep_valid arrives late from the solver.
+    // sums_clear loads zero through the load bus. The step enables, with
+    // prestep_valid that arrives late from the solver, reach only the clock
+    // gates.
     logic signed [23:0] rhs_plain [RHS_TYPES];
     logic signed [32:0] rhs_first [4];
     logic signed [30:0] timing_term [2];
@@ -295,31 +294,81 @@ module fit_lane #(
         endcase
     endfunction
 
-    always_ff @(posedge lane_clk) begin
-        for (int t = 0; t < RHS_TYPES; t++) begin
-            if (sums_clear || load_hit(plain_code(t))) begin
-                rhs_plain[t] <= load_bus[23:0];
-            end else if (chip_step) begin
-                rhs_plain[t] <= rhs_plain[t] + (24'(term_value[t]) ^ {24{term_negative[t]}})
-                              + 24'(term_negative[t]);
+    // Each sum register sits on its own gated clock, enabled when it loads
+    // or steps, so no hold multiplexer is needed
+    for (genvar t = 0; t < RHS_TYPES; t++) begin : gen_plain
+        logic               plain_load;
+        logic               plain_clk;
+        logic signed [23:0] sum;
+
+        assign plain_load = sums_clear || load_hit(plain_code(t));
+
+        clock_gate u_plain_gate (
+            .clk         (lane_clk),
+            .enable      (plain_load || chip_step),
+            .test_enable (test_enable),
+            .gated_clk   (plain_clk)
+        );
+
+        always_ff @(posedge plain_clk) begin
+            if (plain_load) begin
+                sum <= load_bus[23:0];
+            end else begin
+                sum <= sum + (24'(term_value[t]) ^ {24{term_negative[t]}}) + 24'(term_negative[t]);
             end
         end
 
-        for (int t = 0; t < 4; t++) begin
-            if (sums_clear || load_hit(t + 6)) begin
-                rhs_first[t] <= load_bus;
-            end else if (sum_step || model_step) begin
-                rhs_first[t] <= rhs_first[t] + 33'(rhs_plain[t]);
+        assign rhs_plain[t] = sum;
+    end
+
+    for (genvar t = 0; t < 4; t++) begin : gen_first
+        logic               first_load;
+        logic               first_clk;
+        logic signed [32:0] sum;
+
+        assign first_load = sums_clear || load_hit(t + 6);
+
+        clock_gate u_first_gate (
+            .clk         (lane_clk),
+            .enable      (first_load || sum_step || model_step),
+            .test_enable (test_enable),
+            .gated_clk   (first_clk)
+        );
+
+        always_ff @(posedge first_clk) begin
+            if (first_load) begin
+                sum <= load_bus;
+            end else begin
+                sum <= sum + 33'(rhs_plain[t]);
             end
         end
 
-        for (int t = 0; t < 2; t++) begin
-            if (load_hit(t + 10)) begin
-                timing_term[t] <= load_data[30:0];
-            end else if (model_step) begin
-                timing_term[t] <= timing_term[t] + 31'(rhs_plain[t + 6]);
+        assign rhs_first[t] = sum;
+    end
+
+    for (genvar t = 0; t < 2; t++) begin : gen_timing
+        logic               timing_load;
+        logic               timing_clk;
+        logic signed [30:0] sum;
+
+        assign timing_load = load_hit(t + 10);
+
+        clock_gate u_timing_gate (
+            .clk         (lane_clk),
+            .enable      (timing_load || model_step),
+            .test_enable (test_enable),
+            .gated_clk   (timing_clk)
+        );
+
+        always_ff @(posedge timing_clk) begin
+            if (timing_load) begin
+                sum <= load_data[30:0];
+            end else begin
+                sum <= sum + 31'(rhs_plain[t + 6]);
             end
         end
+
+        assign timing_term[t] = sum;
     end
 
     // ------------------------------------------------------------------------
@@ -688,21 +737,47 @@ module fit_lane #(
     assign evm_high_next      = group_generate[PREFIX_LEVELS][LOW_BITS-1] ? evm_high_increment
                                                                           : evm_sum[47:LOW_BITS];
 
-    always_ff @(posedge lane_clk or negedge rst_n) begin
+    // The accumulator and the peak have their own gated clocks
+    logic evm_clk;
+    logic peak_clk;
+    logic peak_step;
+
+    assign peak_step = energy_valid && (energy > peak_value);
+
+    clock_gate u_evm_gate (
+        .clk         (lane_clk),
+        .enable      (residual_clear || energy_valid),
+        .test_enable (test_enable),
+        .gated_clk   (evm_clk)
+    );
+
+    clock_gate u_peak_gate (
+        .clk         (lane_clk),
+        .enable      (residual_clear || peak_step),
+        .test_enable (test_enable),
+        .gated_clk   (peak_clk)
+    );
+
+    always_ff @(posedge evm_clk or negedge rst_n) begin
         if (!rst_n) begin
-            evm_sum    <= '0;
+            evm_sum <= '0;
+        end else if (residual_clear) begin
+            evm_sum <= '0;
+        end else begin
+            evm_sum <= {evm_high_next, evm_low_next};
+        end
+    end
+
+    always_ff @(posedge peak_clk or negedge rst_n) begin
+        if (!rst_n) begin
             peak_value <= '0;
             peak_local <= '0;
         end else if (residual_clear) begin
-            evm_sum    <= '0;
             peak_value <= '0;
             peak_local <= '0;
-        end else if (energy_valid) begin
-            evm_sum <= {evm_high_next, evm_low_next};
-            if (energy > peak_value) begin
-                peak_value <= energy;
-                peak_local <= energy_local;
-            end
+        end else begin
+            peak_value <= energy;
+            peak_local <= energy_local;
         end
     end
 
