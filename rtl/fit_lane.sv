@@ -565,26 +565,26 @@ module fit_lane #(
         return 0;
     endfunction
 
-    logic [COLUMN_DEPTH-1:0] product_column [ENERGY_BITS];
-    logic [ENERGY_BITS-1:0]  energy_row_a;
-    logic [ENERGY_BITS-1:0]  energy_row_b;
+    logic [COLUMN_DEPTH-1:0] square_product [ENERGY_BITS];
+    logic [ENERGY_BITS-1:0]  square_row_a;
+    logic [ENERGY_BITS-1:0]  square_row_b;
 
     // Partial products
     always_comb begin
         int height [ENERGY_BITS];
         for (int k = 0; k < ENERGY_BITS; k++) begin
-            product_column[k] = '0;
+            square_product[k] = '0;
             height[k]         = 0;
         end
         for (int i = 0; i < 14; i++) begin
-            product_column[2 * i][0] = magnitude_real[i];
-            product_column[2 * i][1] = magnitude_imag[i];
+            square_product[2 * i][0] = magnitude_real[i];
+            square_product[2 * i][1] = magnitude_imag[i];
             height[2 * i]            = 2;
         end
         for (int i = 0; i < 14; i++) begin
             for (int j = i + 1; j < 14; j++) begin
-                product_column[i + j + 1][height[i + j + 1]]     = magnitude_real[i] & magnitude_real[j];
-                product_column[i + j + 1][height[i + j + 1] + 1] = magnitude_imag[i] & magnitude_imag[j];
+                square_product[i + j + 1][height[i + j + 1]]     = magnitude_real[i] & magnitude_real[j];
+                square_product[i + j + 1][height[i + j + 1] + 1] = magnitude_imag[i] & magnitude_imag[j];
                 height[i + j + 1] += 2;
             end
         end
@@ -592,8 +592,8 @@ module fit_lane #(
 
     // Reduction. A column's next bits are its sums, its unused bits and
     // then the carries of the column below.
-    for (genvar stage = 0; stage < TREE_STAGES; stage++) begin : gen_stage
-        for (genvar k = 0; k < ENERGY_BITS; k++) begin : gen_column
+    for (genvar stage = 0; stage < TREE_STAGES; stage++) begin : square_stage
+        for (genvar k = 0; k < ENERGY_BITS; k++) begin : square_column
             localparam int HEIGHT   = tree_count(stage, k, 1'b0);
             localparam int CARRY_IN = (k > 0) ? tree_count(stage, k - 1, 1'b1) : 0;
             localparam int EXCESS   = HEIGHT + CARRY_IN - stage_target(stage);
@@ -612,15 +612,15 @@ module fit_lane #(
             logic [COLUMN_DEPTH-1:0] carry;
 
             if (stage == 0) begin : gen_first
-                assign bits_in = product_column[k];
+                assign bits_in = square_product[k];
             end else begin : gen_next
-                assign bits_in = gen_stage[stage - 1].gen_column[k].bits;
+                assign bits_in = square_stage[stage - 1].square_column[k].bits;
             end
 
             if (k == 0) begin : gen_bottom
                 assign carry_in = '0;
             end else begin : gen_above
-                assign carry_in = gen_column[k - 1].carry;
+                assign carry_in = square_column[k - 1].carry;
             end
 
             always_comb begin
@@ -645,16 +645,16 @@ module fit_lane #(
         end
     end
 
-    for (genvar k = 0; k < ENERGY_BITS; k++) begin : gen_row
-        assign energy_row_a[k] = gen_stage[TREE_STAGES - 1].gen_column[k].bits[0];
-        assign energy_row_b[k] = gen_stage[TREE_STAGES - 1].gen_column[k].bits[1];
+    for (genvar k = 0; k < ENERGY_BITS; k++) begin : square_row
+        assign square_row_a[k] = square_stage[TREE_STAGES - 1].square_column[k].bits[0];
+        assign square_row_b[k] = square_stage[TREE_STAGES - 1].square_column[k].bits[1];
     end
 
     always_ff @(posedge lane_clk) begin
         magnitude_real  <= error_magnitude(error_real);
         magnitude_imag  <= error_magnitude(error_imag);
         magnitude_local <= error_local;
-        energy          <= energy_row_a + energy_row_b;
+        energy          <= square_row_a + square_row_b;
         energy_local    <= magnitude_local;
     end
 
