@@ -611,9 +611,9 @@ module fit_lane #(
             logic [COLUMN_DEPTH-1:0] bits;
             logic [COLUMN_DEPTH-1:0] carry;
 
-            if (stage == 0) begin : gen_first
+            if (stage == 0) begin : gen_products
                 assign bits_in = square_product[k];
-            end else begin : gen_next
+            end else begin : gen_previous
                 assign bits_in = square_stage[stage - 1].square_column[k].bits;
             end
 
