@@ -162,12 +162,13 @@ module fit_lane #(
     // the accumulator paths.
     localparam int RHS_TYPES = 8;
 
-    typedef enum logic [2:0] {
-        TERM_ZERO,
-        TERM_SUM,
-        TERM_DIFFERENCE,
-        TERM_I,
-        TERM_Q
+    // One-hot, so that each choice is a single select bit
+    typedef enum logic [3:0] {
+        TERM_ZERO       = 4'b0000,
+        TERM_SUM        = 4'b0001,
+        TERM_DIFFERENCE = 4'b0010,
+        TERM_I          = 4'b0100,
+        TERM_Q          = 4'b1000
     } term_source_t;
 
     function automatic logic slope_nonzero(input logic [1:0] code);
@@ -244,13 +245,10 @@ module fit_lane #(
 
     always_comb begin
         for (int t = 0; t < RHS_TYPES; t++) begin
-            case (term_source[t])
-                TERM_SUM:        term_value[t] = r_sum;
-                TERM_DIFFERENCE: term_value[t] = r_difference;
-                TERM_I:          term_value[t] = 13'(ri);
-                TERM_Q:          term_value[t] = 13'(rq);
-                default:         term_value[t] = '0;
-            endcase
+            term_value[t] = ({13{term_source[t][0]}} & r_sum)
+                          | ({13{term_source[t][1]}} & r_difference)
+                          | ({13{term_source[t][2]}} & 13'(ri))
+                          | ({13{term_source[t][3]}} & 13'(rq));
         end
     end
 
@@ -265,8 +263,9 @@ module fit_lane #(
     // and the plain sums below them hold the steps (types 6-7 hold the
     // timing steps, 4-5 the carrier leakage).
     //
-    // sums_clear loads zero through the load bus. The step enables come
-    // last, because prestep_valid arrives late from the solver.
+    // sums_clear loads zero through the load bus. The step enables, with
+    // prestep_valid that arrives late from the solver, reach only the clock
+    // gates.
     logic signed [23:0] rhs_plain [RHS_TYPES];
     logic signed [32:0] rhs_first [4];
     logic signed [30:0] timing_term [2];
@@ -295,31 +294,81 @@ module fit_lane #(
         endcase
     endfunction
 
-    always_ff @(posedge lane_clk) begin
-        for (int t = 0; t < RHS_TYPES; t++) begin
-            if (sums_clear || load_hit(plain_code(t))) begin
-                rhs_plain[t] <= load_bus[23:0];
-            end else if (chip_step) begin
-                rhs_plain[t] <= rhs_plain[t] + (24'(term_value[t]) ^ {24{term_negative[t]}})
-                              + 24'(term_negative[t]);
+    // Each sum register sits on its own gated clock, enabled when it loads
+    // or steps, so no hold multiplexer is needed
+    for (genvar t = 0; t < RHS_TYPES; t++) begin : gen_plain
+        logic               plain_load;
+        logic               plain_clk;
+        logic signed [23:0] sum;
+
+        assign plain_load = sums_clear || load_hit(plain_code(t));
+
+        clock_gate u_plain_gate (
+            .clk         (lane_clk),
+            .enable      (plain_load || chip_step),
+            .test_enable (test_enable),
+            .gated_clk   (plain_clk)
+        );
+
+        always_ff @(posedge plain_clk) begin
+            if (plain_load) begin
+                sum <= load_bus[23:0];
+            end else begin
+                sum <= sum + (24'(term_value[t]) ^ {24{term_negative[t]}}) + 24'(term_negative[t]);
             end
         end
 
-        for (int t = 0; t < 4; t++) begin
-            if (sums_clear || load_hit(t + 6)) begin
-                rhs_first[t] <= load_bus;
-            end else if (sum_step || model_step) begin
-                rhs_first[t] <= rhs_first[t] + 33'(rhs_plain[t]);
+        assign rhs_plain[t] = sum;
+    end
+
+    for (genvar t = 0; t < 4; t++) begin : gen_first
+        logic               first_load;
+        logic               first_clk;
+        logic signed [32:0] sum;
+
+        assign first_load = sums_clear || load_hit(t + 6);
+
+        clock_gate u_first_gate (
+            .clk         (lane_clk),
+            .enable      (first_load || sum_step || model_step),
+            .test_enable (test_enable),
+            .gated_clk   (first_clk)
+        );
+
+        always_ff @(posedge first_clk) begin
+            if (first_load) begin
+                sum <= load_bus;
+            end else begin
+                sum <= sum + 33'(rhs_plain[t]);
             end
         end
 
-        for (int t = 0; t < 2; t++) begin
-            if (load_hit(t + 10)) begin
-                timing_term[t] <= load_data[30:0];
-            end else if (model_step) begin
-                timing_term[t] <= timing_term[t] + 31'(rhs_plain[t + 6]);
+        assign rhs_first[t] = sum;
+    end
+
+    for (genvar t = 0; t < 2; t++) begin : gen_timing
+        logic               timing_load;
+        logic               timing_clk;
+        logic signed [30:0] sum;
+
+        assign timing_load = load_hit(t + 10);
+
+        clock_gate u_timing_gate (
+            .clk         (lane_clk),
+            .enable      (timing_load || model_step),
+            .test_enable (test_enable),
+            .gated_clk   (timing_clk)
+        );
+
+        always_ff @(posedge timing_clk) begin
+            if (timing_load) begin
+                sum <= load_data[30:0];
+            end else begin
+                sum <= sum + 31'(rhs_plain[t + 6]);
             end
         end
+
+        assign timing_term[t] = sum;
     end
 
     // ------------------------------------------------------------------------
@@ -468,21 +517,144 @@ module fit_lane #(
         end
     end
 
-    // Square with each cross product taken once
-    function automatic logic [27:0] square(input logic [13:0] value);
-        logic [27:0] sum;
-        sum = '0;
-        for (int i = 0; i < 14; i++) begin
-            sum = sum + ({28{value[i]}} & (((28'(value) >> (i + 1)) << (2 * i + 2)) | (28'd1 << (2 * i))));
-        end
-        return sum;
+    // Sum of squares. The partial products of both squares, each cross
+    // product taken once, are reduced in a Dadda tree to two rows and added
+    // once. The tallest column holds 16 bits, and each stage brings every
+    // column down to its target, counting the carries that come in from the
+    // column below.
+    localparam int ENERGY_BITS  = 29;
+    localparam int COLUMN_DEPTH = 16;
+    localparam int TREE_STAGES  = 6;
+
+    function automatic int stage_target(input int stage);
+        case (stage)
+            0:       return 13;
+            1:       return 9;
+            2:       return 6;
+            3:       return 4;
+            4:       return 3;
+            default: return 2;
+        endcase
     endfunction
+
+    // Height of a column ahead of a stage, or with count_carries the
+    // number of carries that the column sends up in that stage
+    function automatic int tree_count(input int stage, input int column, input logic count_carries);
+        int height [ENERGY_BITS];
+        for (int k = 0; k < ENERGY_BITS; k++) begin
+            height[k] = (k % 2 == 0 && k < 28) ? 2 : 0;
+        end
+        for (int i = 0; i < 14; i++) begin
+            for (int j = i + 1; j < 14; j++) begin
+                height[i + j + 1] += 2;
+            end
+        end
+        for (int s = 0; s <= stage; s++) begin
+            int carry_in;
+            carry_in = 0;
+            for (int k = 0; k < ENERGY_BITS; k++) begin
+                int excess;
+                excess = height[k] + carry_in - stage_target(s);
+                if (s == stage && k == column) begin
+                    return count_carries ? ((excess > 0) ? (excess + 1) / 2 : 0) : height[k];
+                end
+                height[k] = (excess > 0) ? stage_target(s) : height[k] + carry_in;
+                carry_in  = (excess > 0) ? (excess + 1) / 2 : 0;
+            end
+        end
+        return 0;
+    endfunction
+
+    logic [COLUMN_DEPTH-1:0] square_product [ENERGY_BITS];
+    logic [ENERGY_BITS-1:0]  square_row_a;
+    logic [ENERGY_BITS-1:0]  square_row_b;
+
+    // Partial products
+    always_comb begin
+        int height [ENERGY_BITS];
+        for (int k = 0; k < ENERGY_BITS; k++) begin
+            square_product[k] = '0;
+            height[k]         = 0;
+        end
+        for (int i = 0; i < 14; i++) begin
+            square_product[2 * i][0] = magnitude_real[i];
+            square_product[2 * i][1] = magnitude_imag[i];
+            height[2 * i]            = 2;
+        end
+        for (int i = 0; i < 14; i++) begin
+            for (int j = i + 1; j < 14; j++) begin
+                square_product[i + j + 1][height[i + j + 1]]     = magnitude_real[i] & magnitude_real[j];
+                square_product[i + j + 1][height[i + j + 1] + 1] = magnitude_imag[i] & magnitude_imag[j];
+                height[i + j + 1] += 2;
+            end
+        end
+    end
+
+    // Reduction. A column's next bits are its sums, its unused bits and
+    // then the carries of the column below.
+    for (genvar stage = 0; stage < TREE_STAGES; stage++) begin : square_stage
+        for (genvar k = 0; k < ENERGY_BITS; k++) begin : square_column
+            localparam int HEIGHT   = tree_count(stage, k, 1'b0);
+            localparam int CARRY_IN = (k > 0) ? tree_count(stage, k - 1, 1'b1) : 0;
+            localparam int EXCESS   = HEIGHT + CARRY_IN - stage_target(stage);
+            localparam int FULL     = (EXCESS > 0) ? EXCESS / 2 : 0;
+            localparam int HALF     = (EXCESS > 0) ? EXCESS % 2 : 0;
+            localparam int USED     = 3 * FULL + 2 * HALF;
+            localparam int KEPT     = FULL + HALF + HEIGHT - USED;
+
+            if (USED > HEIGHT || (stage == TREE_STAGES - 1 && KEPT + CARRY_IN > 2)) begin : gen_check
+                $error("energy tree stage %0d cannot reduce column %0d", stage, k);
+            end
+
+            logic [COLUMN_DEPTH-1:0] bits_in;
+            logic [COLUMN_DEPTH-1:0] carry_in;
+            logic [COLUMN_DEPTH-1:0] bits;
+            logic [COLUMN_DEPTH-1:0] carry;
+
+            if (stage == 0) begin : gen_products
+                assign bits_in = square_product[k];
+            end else begin : gen_previous
+                assign bits_in = square_stage[stage - 1].square_column[k].bits;
+            end
+
+            if (k == 0) begin : gen_bottom
+                assign carry_in = '0;
+            end else begin : gen_above
+                assign carry_in = square_column[k - 1].carry;
+            end
+
+            always_comb begin
+                bits  = '0;
+                carry = '0;
+                for (int f = 0; f < FULL; f++) begin
+                    bits[f]  = bits_in[3 * f] ^ bits_in[3 * f + 1] ^ bits_in[3 * f + 2];
+                    carry[f] = (bits_in[3 * f] & bits_in[3 * f + 1])
+                             | (bits_in[3 * f + 2] & (bits_in[3 * f] ^ bits_in[3 * f + 1]));
+                end
+                if (HALF == 1) begin
+                    bits[FULL]  = bits_in[3 * FULL] ^ bits_in[3 * FULL + 1];
+                    carry[FULL] = bits_in[3 * FULL] & bits_in[3 * FULL + 1];
+                end
+                for (int r = USED; r < HEIGHT; r++) begin
+                    bits[FULL + HALF + r - USED] = bits_in[r];
+                end
+                for (int r = 0; r < CARRY_IN; r++) begin
+                    bits[KEPT + r] = carry_in[r];
+                end
+            end
+        end
+    end
+
+    for (genvar k = 0; k < ENERGY_BITS; k++) begin : square_row
+        assign square_row_a[k] = square_stage[TREE_STAGES - 1].square_column[k].bits[0];
+        assign square_row_b[k] = square_stage[TREE_STAGES - 1].square_column[k].bits[1];
+    end
 
     always_ff @(posedge lane_clk) begin
         magnitude_real  <= error_magnitude(error_real);
         magnitude_imag  <= error_magnitude(error_imag);
         magnitude_local <= error_local;
-        energy          <= 29'(square(magnitude_real)) + 29'(square(magnitude_imag));
+        energy          <= square_row_a + square_row_b;
         energy_local    <= magnitude_local;
     end
 
@@ -493,20 +665,35 @@ module fit_lane #(
     // abs(e)^2 in units of 2^-6 LSB^2. The low 29 bits are a Sklansky
     // prefix adder, and the upper 19 bits select their increment on its
     // carry. Synthesis maps a plain 48-bit add as a long ripple that misses
-    // once placed, so the prefix levels are kept nets.
+    // once placed, so every prefix node that is read is a kept net.
+    // Pass-through copies are not kept, so that they cost no buffers.
     localparam int LOW_BITS      = 29;
     localparam int PREFIX_LEVELS = 5;
 
-    (* keep *) logic [PREFIX_LEVELS:0][LOW_BITS-1:0] group_generate;
-    (* keep *) logic [PREFIX_LEVELS:0][LOW_BITS-1:0] group_propagate;
-    (* keep *) logic [PREFIX_LEVELS:0][18:0]         high_ones;
-    logic [18:0]                                     evm_high_increment;
-    logic [LOW_BITS-1:0]                             evm_low_next;
-    logic [18:0]                                     evm_high_next;
+    logic [PREFIX_LEVELS:0][LOW_BITS-1:0] group_generate;
+    logic [PREFIX_LEVELS:0][LOW_BITS-1:0] group_propagate;
+    logic [PREFIX_LEVELS:0][18:0]         high_ones;
+    logic [18:0]                          evm_high_increment;
+    logic [LOW_BITS-1:0]                  evm_low_next;
+    logic [18:0]                          evm_high_next;
 
     assign group_generate[0]  = evm_sum[LOW_BITS-1:0] & energy;
     assign group_propagate[0] = evm_sum[LOW_BITS-1:0] ^ energy;
     assign high_ones[0]       = evm_sum[47:LOW_BITS];
+
+    // A propagate node is needed only where a later level reads it, as the
+    // joining bit or as the bit below the half
+    function automatic logic propagate_read(input int level, input int i);
+        for (int later = level; later < PREFIX_LEVELS; later++) begin
+            if (((i >> later) & 1) == 1) begin
+                return 1'b1;
+            end
+            if (((i + 1) % (2 << later)) == (1 << later) && i + 1 < LOW_BITS) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
 
     // At each level a bit in the upper half of its block joins the group of
     // the bit just below that half
@@ -514,20 +701,31 @@ module fit_lane #(
         for (genvar i = 0; i < LOW_BITS; i++) begin : gen_low
             if (((i >> level) & 1) == 1) begin : gen_join
                 localparam int J = ((i >> level) << level) - 1;
-                assign group_generate[level + 1][i]  = group_generate[level][i]
+                (* keep *) logic node;
+                assign node                          = group_generate[level][i]
                                                      | (group_propagate[level][i] & group_generate[level][J]);
-                assign group_propagate[level + 1][i] = group_propagate[level][i] & group_propagate[level][J];
+                assign group_generate[level + 1][i]  = node;
+                if (propagate_read(level + 1, i)) begin : gen_read
+                    (* keep *) logic propagate_node;
+                    assign propagate_node                = group_propagate[level][i] & group_propagate[level][J];
+                    assign group_propagate[level + 1][i] = propagate_node;
+                end else begin : gen_unread
+                    assign group_propagate[level + 1][i] = 1'b0;
+                end
             end else begin : gen_pass
                 assign group_generate[level + 1][i]  = group_generate[level][i];
                 assign group_propagate[level + 1][i] = group_propagate[level][i];
             end
         end
 
-        // Upper bits: bit i toggles when every bit below it is 1
+        // Upper bits: bit i toggles when every bit below it is 1. The top
+        // bit's own group is never used.
         for (genvar i = 0; i < 19; i++) begin : gen_high
-            if (((i >> level) & 1) == 1) begin : gen_join
+            if (((i >> level) & 1) == 1 && i < 18) begin : gen_join
                 localparam int J = ((i >> level) << level) - 1;
-                assign high_ones[level + 1][i] = high_ones[level][i] & high_ones[level][J];
+                (* keep *) logic node;
+                assign node                    = high_ones[level][i] & high_ones[level][J];
+                assign high_ones[level + 1][i] = node;
             end else begin : gen_pass
                 assign high_ones[level + 1][i] = high_ones[level][i];
             end
@@ -539,21 +737,47 @@ module fit_lane #(
     assign evm_high_next      = group_generate[PREFIX_LEVELS][LOW_BITS-1] ? evm_high_increment
                                                                           : evm_sum[47:LOW_BITS];
 
-    always_ff @(posedge lane_clk or negedge rst_n) begin
+    // The accumulator and the peak have their own gated clocks
+    logic evm_clk;
+    logic peak_clk;
+    logic peak_step;
+
+    assign peak_step = energy_valid && (energy > peak_value);
+
+    clock_gate u_evm_gate (
+        .clk         (lane_clk),
+        .enable      (residual_clear || energy_valid),
+        .test_enable (test_enable),
+        .gated_clk   (evm_clk)
+    );
+
+    clock_gate u_peak_gate (
+        .clk         (lane_clk),
+        .enable      (residual_clear || peak_step),
+        .test_enable (test_enable),
+        .gated_clk   (peak_clk)
+    );
+
+    always_ff @(posedge evm_clk or negedge rst_n) begin
         if (!rst_n) begin
-            evm_sum    <= '0;
+            evm_sum <= '0;
+        end else if (residual_clear) begin
+            evm_sum <= '0;
+        end else begin
+            evm_sum <= {evm_high_next, evm_low_next};
+        end
+    end
+
+    always_ff @(posedge peak_clk or negedge rst_n) begin
+        if (!rst_n) begin
             peak_value <= '0;
             peak_local <= '0;
         end else if (residual_clear) begin
-            evm_sum    <= '0;
             peak_value <= '0;
             peak_local <= '0;
-        end else if (energy_valid) begin
-            evm_sum <= {evm_high_next, evm_low_next};
-            if (energy > peak_value) begin
-                peak_value <= energy;
-                peak_local <= energy_local;
-            end
+        end else begin
+            peak_value <= energy;
+            peak_local <= energy_local;
         end
     end
 
