@@ -188,10 +188,6 @@ module packet_detector (
     logic        magnitude_valid;
     logic [7:0]  magnitude;
     logic [1:0]  magnitude_phase;
-    logic signed [8:0] early_i;
-    logic signed [8:0] early_q;
-    logic signed [8:0] late_i;
-    logic signed [8:0] late_q;
     logic signed [9:0] fine_i;
     logic signed [9:0] fine_q;
 
@@ -206,24 +202,16 @@ module packet_detector (
         return negative ? -9'(signed'(value)) : 9'(signed'(value));
     endfunction
 
-    // Fine correlation in two halves, taps 0 to 5 and 6 to 10
-    logic signed [8:0] early_sum_i;
-    logic signed [8:0] early_sum_q;
-    logic signed [8:0] late_sum_i;
-    logic signed [8:0] late_sum_q;
+    // Fine correlation, one adder tree for both parts
+    // Points are at least two cycles apart, so the tree forms I in the
+    // first cycle of a point and Q in the second, while the line holds.
+    logic signed [9:0] fine_sum;
 
     always_comb begin
-        early_sum_i = '0;
-        early_sum_q = '0;
-        late_sum_i  = '0;
-        late_sum_q  = '0;
-        for (int j = 0; j < 6; j++) begin
-            early_sum_i = early_sum_i + barker_term(line_i[4 * j], BARKER_NEGATIVE[10 - j]);
-            early_sum_q = early_sum_q + barker_term(line_q[4 * j], BARKER_NEGATIVE[10 - j]);
-        end
-        for (int j = 6; j < 11; j++) begin
-            late_sum_i = late_sum_i + barker_term(line_i[4 * j], BARKER_NEGATIVE[10 - j]);
-            late_sum_q = late_sum_q + barker_term(line_q[4 * j], BARKER_NEGATIVE[10 - j]);
+        fine_sum = '0;
+        for (int j = 0; j < 11; j++) begin
+            fine_sum = fine_sum + 10'(barker_term(correlation_valid ? line_q[4 * j] : line_i[4 * j],
+                                                  BARKER_NEGATIVE[10 - j]));
         end
     end
 
@@ -282,12 +270,12 @@ module packet_detector (
         correlation_i     <= ones(mismatch_i);
         correlation_q     <= ones(mismatch_q);
         correlation_phase <= decimated_phase;
-        early_i           <= early_sum_i;
-        early_q           <= early_sum_q;
-        late_i            <= late_sum_i;
-        late_q            <= late_sum_q;
-        fine_i            <= 10'(early_i) + 10'(late_i);
-        fine_q            <= 10'(early_q) + 10'(late_q);
+        if (decimated_valid) begin
+            fine_i <= fine_sum;
+        end
+        if (correlation_valid) begin
+            fine_q <= fine_sum;
+        end
         magnitude         <= 8'(squared_correlation(correlation_i)) + 8'(squared_correlation(correlation_q));
         magnitude_phase   <= correlation_phase;
     end
@@ -412,8 +400,7 @@ module packet_detector (
     logic [17:0]         product_bits;
     logic [3:0]          scale_needed;
     logic [3:0]          scale;
-    logic signed [19:0]  halved_i;
-    logic signed [19:0]  halved_q;
+    logic signed [19:0]  halved;
     logic signed [10:0]  scaled_i;
     logic signed [10:0]  scaled_q;
     logic signed [20:0]  square_i;
@@ -440,41 +427,61 @@ module packet_detector (
                         && near_point(peak_point, recent_point[1])
                         && near_point(peak_point, recent_point[2]);
 
-    // One multiplier forms the peak product and its square in nine steps
+    // One multiplier forms the peak product and its square in nine steps.
+    // Steps 1, 3 and 7 add the product to the register that steps 0, 2
+    // and 6 loaded, and steps 3 and 7 subtract it.
+    logic        multiply_subtract;
+    logic [21:0] multiply_addend;
+
     always_comb begin
         case (1'b1)
-            multiply_step[0]: begin
-                factor_left  = 11'(newer_i);
-                factor_right = 11'(older_i);
-            end
-            multiply_step[1]: begin
-                factor_left  = 11'(newer_q);
-                factor_right = 11'(older_q);
-            end
-            multiply_step[2]: begin
-                factor_left  = 11'(newer_q);
-                factor_right = 11'(older_i);
-            end
-            multiply_step[3]: begin
-                factor_left  = 11'(newer_i);
-                factor_right = 11'(older_q);
-            end
-            multiply_step[6]: begin
-                factor_left  = scaled_i;
-                factor_right = scaled_i;
-            end
-            multiply_step[7]: begin
-                factor_left  = scaled_q;
-                factor_right = scaled_q;
-            end
-            default: begin
-                factor_left  = scaled_i;
-                factor_right = scaled_q;
-            end
+            multiply_step[0] | multiply_step[3]: factor_left = 11'(newer_i);
+            multiply_step[1] | multiply_step[2]: factor_left = 11'(newer_q);
+            multiply_step[7]:                    factor_left = scaled_q;
+            default:                             factor_left = scaled_i;
         endcase
+        case (1'b1)
+            multiply_step[0] | multiply_step[2]: factor_right = 11'(older_i);
+            multiply_step[1] | multiply_step[3]: factor_right = 11'(older_q);
+            multiply_step[6]:                    factor_right = scaled_i;
+            default:                             factor_right = scaled_q;
+        endcase
+        case (1'b1)
+            multiply_step[1]: multiply_addend = 22'(product_i);
+            multiply_step[3]: multiply_addend = 22'(product_q);
+            multiply_step[7]: multiply_addend = 22'(square_i);
+            default:          multiply_addend = '0;
+        endcase
+        multiply_subtract = multiply_step[3] | multiply_step[7];
     end
 
-    assign factor_product = factor_left * factor_right;
+    // Radix-4 Booth product: six signed digits of the right factor, each
+    // selecting 0, 1 or 2 times the left factor. A negative term is
+    // inverted, and its +1 is collected in one correction term.
+    always_comb begin
+        logic [12:0] digits;
+        logic [21:0] correction;
+        digits         = {factor_right[10], factor_right, 1'b0};
+        correction     = '0;
+        factor_product = signed'(multiply_addend);
+        for (int k = 0; k < 6; k++) begin
+            logic [2:0]  digit;
+            logic        one;
+            logic        two;
+            logic        negative;
+            logic [11:0] term;
+            digit    = digits[2 * k +: 3];
+            one      = digit[1] ^ digit[0];
+            two      = (digit == 3'b011) || (digit == 3'b100);
+            negative = (digit[2] ^ multiply_subtract) & (one | two);
+            term     = ({12{one}} & 12'(factor_left)) | ({12{two}} & {factor_left, 1'b0});
+            term     = term ^ {12{negative}};
+            correction     = correction | (22'(negative) << (2 * k));
+            factor_product = factor_product + (22'(signed'(term)) << (2 * k));
+        end
+        factor_product = factor_product + signed'(correction);
+    end
+
     assign square_ready   = multiply_step[9];
 
     // The product is scaled to at most 511 per part before squaring. The
@@ -490,9 +497,9 @@ module packet_detector (
         end
     end
 
-    // Rounded to nearest, because a truncated product leans by half an LSB
-    assign halved_i = signed'({product_i, 1'b0}) >>> scale;
-    assign halved_q = signed'({product_q, 1'b0}) >>> scale;
+    // Rounded to nearest, because a truncated product leans by half an LSB.
+    // One shifter scales I in step 5 and Q in step 6, before its square.
+    assign halved = signed'({(multiply_step[5] ? product_i : product_q), 1'b0}) >>> scale;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -531,30 +538,23 @@ module packet_detector (
     end
 
     always_ff @(posedge clk) begin
-        if (multiply_step[0]) begin
+        if (multiply_step[0] | multiply_step[1]) begin
             product_i <= 19'(factor_product);
         end
-        if (multiply_step[1]) begin
-            product_i <= product_i + 19'(factor_product);
-        end
-        if (multiply_step[2]) begin
+        if (multiply_step[2] | multiply_step[3]) begin
             product_q <= 19'(factor_product);
-        end
-        if (multiply_step[3]) begin
-            product_q <= product_q - 19'(factor_product);
         end
         if (multiply_step[4]) begin
             scale <= scale_needed;
         end
         if (multiply_step[5]) begin
-            scaled_i <= 11'((halved_i + 20'sd1) >>> 1);
-            scaled_q <= 11'((halved_q + 20'sd1) >>> 1);
+            scaled_i <= 11'((halved + 20'sd1) >>> 1);
         end
         if (multiply_step[6]) begin
-            square_i <= 21'(factor_product);
+            scaled_q <= 11'((halved + 20'sd1) >>> 1);
         end
-        if (multiply_step[7]) begin
-            square_i <= square_i - 21'(factor_product);
+        if (multiply_step[6] | multiply_step[7]) begin
+            square_i <= 21'(factor_product);
         end
         if (multiply_step[8]) begin
             square_q <= 21'(factor_product) <<< 1;
@@ -710,5 +710,12 @@ module packet_detector (
         end
         return position;
     endfunction
+
+    // ------------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------------
+
+    fine_tree_free: assert property (@(posedge clk) disable iff (!rst_n)
+        decimated_valid |-> !correlation_valid);
 
 endmodule
