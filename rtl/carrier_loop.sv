@@ -346,11 +346,10 @@ module carrier_loop (
     logic signed [31:0] phase;
     logic signed [12:0] cosine;
     logic signed [12:0] sine_value;
-    logic signed [15:0] point_i;
-    logic signed [15:0] point_q;
-    logic [15:0]        point_index;
     logic signed [15:0] multiplicand;
     logic signed [12:0] multiplier;
+    logic [11:0]        digits_low;
+    logic [11:0]        digits_high;
     logic signed [28:0] product;
     logic signed [23:0] product_low;
     logic signed [21:0] product_high;
@@ -374,21 +373,54 @@ module carrier_loop (
         if (lookup[1]) begin
             cosine <= table_value;
         end
-        if (ontime_valid) begin
-            point_i     <= signed'(ontime_i);
-            point_q     <= signed'(ontime_q);
-            point_index <= ontime_index;
-        end
     end
+
+    // Radix-4 Booth digits of a multiplier field, given with the bit below
+    // it and zero or sign bits above it, as one, two and negative flags
+    function automatic logic [11:0] booth_digits(input logic [8:0] bits);
+        logic [11:0] flags;
+        for (int k = 0; k < 4; k++) begin
+            logic [2:0] digit;
+            digit            = bits[2 * k +: 3];
+            flags[3 * k]     = digit[1] ^ digit[0];
+            flags[3 * k + 1] = (digit == 3'b011) || (digit == 3'b100);
+            flags[3 * k + 2] = digit[2] & ~(digit[1] & digit[0]);
+        end
+        return flags;
+    endfunction
+
+    // Product of a signed multiplicand and the given number of encoded
+    // digits. A negative term is inverted, and its +1 is collected in one
+    // correction term.
+    function automatic logic signed [23:0] booth_product(input logic signed [15:0] value,
+                                                          input logic [11:0] flags,
+                                                          input int digits);
+        logic signed [23:0] total;
+        logic [23:0]        correction;
+        total      = '0;
+        correction = '0;
+        for (int k = 0; k < digits; k++) begin
+            logic [16:0] term;
+            term       = ({17{flags[3 * k]}} & 17'(value)) | ({17{flags[3 * k + 1]}} & {value, 1'b0});
+            term       = term ^ {17{flags[3 * k + 2]}};
+            correction = correction | (24'(flags[3 * k + 2]) << (2 * k));
+            total      = total + (24'(signed'(term)) << (2 * k));
+        end
+        return total + signed'(correction);
+    endfunction
 
     // Operands and the two halves of the product are registered, so the
     // multiplier has a cycle of its own and its final add moves into the
     // accumulation. The products are i cos, q sin, q cos and i sin in turn.
+    // The multiplier is registered as its Booth digits.
+    assign multiplier = (stage[0] | stage[2]) ? cosine : sine_value;
+
     always_ff @(posedge clk) begin
-        multiplicand <= (stage[0] | stage[3]) ? point_i : point_q;
-        multiplier   <= (stage[0] | stage[2]) ? cosine : sine_value;
-        product_low  <= multiplicand * signed'({1'b0, multiplier[6:0]});
-        product_high <= multiplicand * signed'(multiplier[12:7]);
+        multiplicand <= signed'((stage[0] | stage[3]) ? ontime_i : ontime_q);
+        digits_low   <= booth_digits({1'b0, multiplier[6:0], 1'b0});
+        digits_high  <= booth_digits({{2{multiplier[12]}}, multiplier[12:7], 1'b0});
+        product_low  <= booth_product(multiplicand, digits_low, 4);
+        product_high <= 22'(booth_product(multiplicand, digits_high, 3));
         rotate_first <= stage[2];
     end
 
@@ -421,6 +453,7 @@ module carrier_loop (
     endfunction
 
     logic signed [16:0] error_wide;
+    logic               error_fits;
     logic signed [13:0] error;
     logic               settled;
     logic               same_signs;
@@ -429,9 +462,12 @@ module carrier_loop (
     logic               error_used;
 
     // Im[z conj(d)] for the nearest diagonal point d; the halving is taken
-    // into PHASE_SHIFT.
-    assign error_wide = (rotated_i[15] ? -17'(rotated_q) : 17'(rotated_q))
-                      - (rotated_q[15] ? -17'(rotated_i) : 17'(rotated_i));
+    // into PHASE_SHIFT. Both sign changes and the subtraction are one add,
+    // with their +1s as the carry in and the low bit of a third term.
+    assign error_wide = (17'(rotated_q) ^ {17{rotated_i[15]}})
+                      + (17'(rotated_i) ^ {17{~rotated_q[15]}})
+                      + {16'd0, rotated_i[15]} + {16'd0, !rotated_q[15]};
+    assign error_fits = (error_wide[16:13] == 4'b0000) || (error_wide[16:13] == 4'b1111);
 
     // Main diagonal
     // IQ imbalance gives the chips of the two diagonals phases about
@@ -448,7 +484,7 @@ module carrier_loop (
             diagonal_votes <= '0;
         end else if (meas_start) begin
             diagonal_votes <= '0;
-        end else if (stage[6] && !settled && point_index[7]) begin
+        end else if (stage[6] && !settled && ontime_index[7]) begin
             diagonal_votes <= same_signs ? diagonal_votes + 10'sd1 : diagonal_votes - 10'sd1;
         end
     end
@@ -464,7 +500,7 @@ module carrier_loop (
             if (stage[6]) begin
                 chip_i     <= saturate12(rotated_i);
                 chip_q     <= saturate12(rotated_q);
-                chip_index <= point_index;
+                chip_index <= ontime_index;
             end
         end
     end
@@ -473,12 +509,10 @@ module carrier_loop (
         if (stage[6]) begin
             if (!error_used) begin
                 error <= '0;
-            end else if (error_wide > 17'sd8191) begin
-                error <= 14'sd8191;
-            end else if (error_wide < -17'sd8192) begin
-                error <= -14'sd8192;
-            end else begin
+            end else if (error_fits) begin
                 error <= error_wide[13:0];
+            end else begin
+                error <= error_wide[16] ? -14'sd8192 : 14'sd8191;
             end
         end
     end
@@ -488,17 +522,23 @@ module carrier_loop (
     // ------------------------------------------------------------------------
     logic [4:0]         level_deficit;
     logic [2:0]         normalize_shift;
-    logic [4:0]         phase_shift;
+    logic [5:0]         phase_shift;
     logic [4:0]         frequency_shift;
-    logic signed [39:0] phase_step;
-    logic signed [39:0] frequency_step;
+    logic               frequency_due;
+    logic [5:0]         step_shift;
+    logic [5:0]         start_phase_shift;
+    logic signed [39:0] step;
     logic signed [31:0] frequency;
 
     assign level_deficit   = (detect_level >= FULL_LEVEL) ? 5'd0 : FULL_LEVEL - detect_level;
     assign normalize_shift = (level_deficit > 5'd15) ? 3'd7 : level_deficit[3:1];
+    assign start_phase_shift = 6'(24 - PHASE_SHIFT) + {2'd0, carrier_kp} - {3'd0, normalize_shift};
 
     // Each step is the error times 2^(normalize + PHASE_SHIFT - gain), taken
-    // as one right shift so that a single shifter serves each path.
+    // as one right shift of the error placed at the frequency word's scale.
+    // The shifter forms the phase step in the chip's update cycle and the
+    // frequency step in the cycle after it, so the phase shift carries the
+    // 8 bits by which the phase word is coarser.
     // After chip 255's update both gains drop, the proportional one by 4 and
     // the integral one by 16, which keeps the damping. The full gains pull
     // the loop in. At those gains the loop follows the phase that leakage
@@ -510,31 +550,51 @@ module carrier_loop (
             settled         <= 1'b0;
             main_diagonal   <= 1'b0;
         end else if (meas_start) begin
-            phase_shift     <= 5'(16 - PHASE_SHIFT) + {1'b0, carrier_kp} - {2'd0, normalize_shift};
+            phase_shift     <= start_phase_shift;
             frequency_shift <= 5'(16 - PHASE_SHIFT) + {1'b0, carrier_ki} - {2'd0, normalize_shift};
             settled         <= 1'b0;
-        end else if (stage[7] && !settled && point_index == 16'(SETTLED_CHIP - 1)) begin
-            phase_shift     <= phase_shift + SETTLED_KP_SHIFT;
+        end else if (frequency_due && !settled && ontime_index == 16'(SETTLED_CHIP - 1)) begin
+            phase_shift     <= phase_shift + 6'(SETTLED_KP_SHIFT);
             frequency_shift <= frequency_shift + SETTLED_KI_SHIFT;
             settled         <= 1'b1;
             main_diagonal   <= !diagonal_votes[9];
         end
     end
 
-    assign phase_step     = (40'(error) <<< 16) >>> phase_shift;
-    assign frequency_step = (40'(error) <<< 24) >>> frequency_shift;
+    // The shift of each cycle is selected a cycle ahead. A start in that
+    // cycle loads the phase shift too, so it takes the new one.
+    always_ff @(posedge clk) begin
+        if (meas_start) begin
+            step_shift <= start_phase_shift;
+        end else if (stage[6]) begin
+            step_shift <= phase_shift;
+        end else begin
+            step_shift <= {1'b0, frequency_shift};
+        end
+    end
+
+    assign step = (40'(error) <<< 24) >>> step_shift;
 
     // The frequency word carries 8 bits below the phase word's resolution.
+    // Its update follows the phase update by one cycle, and a start in
+    // either cycle cancels both, as in a joint update.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            phase     <= '0;
-            frequency <= '0;
+            phase         <= '0;
+            frequency     <= '0;
+            frequency_due <= 1'b0;
         end else if (meas_start) begin
-            phase     <= '0;
-            frequency <= {meas_frequency, 8'd0};
-        end else if (stage[7]) begin
-            phase     <= phase + (frequency >>> 8) + 32'(phase_step);
-            frequency <= frequency + 32'(frequency_step);
+            phase         <= '0;
+            frequency     <= {meas_frequency, 8'd0};
+            frequency_due <= 1'b0;
+        end else begin
+            frequency_due <= stage[7];
+            if (stage[7]) begin
+                phase <= phase + (frequency >>> 8) + 32'(step);
+            end
+            if (frequency_due) begin
+                frequency <= frequency + 32'(step);
+            end
         end
     end
 
@@ -543,11 +603,11 @@ module carrier_loop (
     // ------------------------------------------------------------------------
     logic               window_member;
     logic [15:0]        window_offset;
-    logic [11:0]        weight_bits;
+    logic [12:0]        weight_bits;
     logic signed [43:0] weight_single;
-    logic signed [43:0] weight_triple;
     logic signed [43:0] weight_addend;
-    logic [2:0]         weight_steps;
+    logic               weight_negative;
+    logic [3:0]         weight_steps;
     logic [28:0]        weighted_low;
     logic               weighted_carry;
     logic [22:0]        sum_low;
@@ -560,21 +620,25 @@ module carrier_loop (
     // would add up to about 100 Hz to the frequency error of a short window.
     assign applied_phase = {phase[31:14], 1'b1, 13'd0};
 
-    assign window_offset = point_index - {4'd0, window_start};
-    assign window_member = (point_index >= {4'd0, window_start}) & (point_index <= window_last_chip);
+    assign window_offset = ontime_index - {4'd0, window_start};
+    assign window_member = (ontime_index >= {4'd0, window_start}) & (ontime_index <= window_last_chip);
 
+    // Radix-4 Booth digits of the offset, seven for its 12 bits
     always_comb begin
-        case (weight_bits[1:0])
-            2'd1:    weight_addend = weight_single;
-            2'd2:    weight_addend = weight_single <<< 1;
-            2'd3:    weight_addend = weight_triple;
-            default: weight_addend = '0;
-        endcase
+        logic [2:0] digit;
+        logic       one;
+        logic       two;
+        digit           = weight_bits[2:0];
+        one             = digit[1] ^ digit[0];
+        two             = (digit == 3'b011) || (digit == 3'b100);
+        weight_negative = digit[2] & ~(digit[1] & digit[0]);
+        weight_addend   = ({44{one}} & weight_single) | ({44{two}} & (weight_single <<< 1));
+        weight_addend   = weight_addend ^ {44{weight_negative}};
     end
 
     // The weighted sum is added in two halves with the carry registered
     // between them, so its last step only passes the carry on.
-    assign weighted_low = {1'b0, phi_weighted_sum[27:0]} + {1'b0, weight_addend[27:0]};
+    assign weighted_low = {1'b0, phi_weighted_sum[27:0]} + {1'b0, weight_addend[27:0]} + 29'(weight_negative);
 
     // The plain sum is split the same way. Its upper half takes the phase
     // from weight_single in the first weighting step, before that shifts.
@@ -589,7 +653,6 @@ module carrier_loop (
             weight_steps     <= '0;
             weight_bits      <= '0;
             weight_single    <= '0;
-            weight_triple    <= '0;
         end else if (meas_start) begin
             phi_sum          <= '0;
             phi_weighted_sum <= '0;
@@ -599,12 +662,11 @@ module carrier_loop (
         end else if (stage[0] & window_member) begin
             phi_sum[21:0] <= sum_low[21:0];
             sum_carry     <= sum_low[22];
-            weight_bits   <= window_offset[11:0];
+            weight_bits   <= {window_offset[11:0], 1'b0};
             weight_single <= 44'(applied_phase);
-            weight_triple <= 44'(applied_phase) + (44'(applied_phase) <<< 1);
-            weight_steps  <= 3'd7;
-        end else if (weight_steps != 3'd0) begin
-            if (weight_steps == 3'd7) begin
+            weight_steps  <= 4'd8;
+        end else if (weight_steps != 4'd0) begin
+            if (weight_steps == 4'd8) begin
                 phi_sum[43:22] <= phi_sum[43:22] + weight_single[43:22] + {21'd0, sum_carry};
             end
             phi_weighted_sum[27:0]  <= weighted_low[27:0];
@@ -612,9 +674,20 @@ module carrier_loop (
             weighted_carry          <= weighted_low[28];
             weight_bits             <= weight_bits >> 2;
             weight_single           <= weight_single <<< 2;
-            weight_triple           <= weight_triple <<< 2;
-            weight_steps            <= weight_steps - 3'd1;
+            weight_steps            <= weight_steps - 4'd1;
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------------
+
+    // The timing loop holds the on-time point and its index for a whole
+    // slot, so they are read at the inputs until the chip's last stage.
+    point_held: assert property (@(posedge clk) disable iff (!rst_n)
+        (|stage[3:0]) |-> ($stable(ontime_i) && $stable(ontime_q)));
+
+    index_held: assert property (@(posedge clk) disable iff (!rst_n)
+        (|stage[8:0]) |-> $stable(ontime_index));
 
 endmodule
