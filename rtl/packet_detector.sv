@@ -625,6 +625,12 @@ module packet_detector (
     assign base_sample   = {crossing_block, 3'd7} - 16'd88;
     assign phase_advance = {product_phase, 1'b0} - base_sample[2:0];
 
+    // The first sample and the frequency are taken with detect_valid. The
+    // crossing and the peak phase hold from the last symbol until then, and
+    // the angle holds from the end of the CORDIC until the next detection.
+    assign detect_first_sample = base_sample + 16'(phase_advance);
+    assign detect_frequency    = 24'(angle);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state               <= IDLE;
@@ -633,8 +639,6 @@ module packet_detector (
             angle               <= '0;
             iteration           <= '0;
             detect_valid        <= 1'b0;
-            detect_first_sample <= '0;
-            detect_frequency    <= '0;
             detect_level        <= '0;
             packet_end          <= 1'b0;
         end else begin
@@ -652,7 +656,6 @@ module packet_detector (
                     end else if (square_ready & product_stable) begin
                         state               <= SOLVE;
                         iteration           <= '0;
-                        detect_first_sample <= base_sample + 16'(phase_advance);
                         detect_level        <= level_of(window_power);
                         if (coarse_i < 0) begin
                             vector_x <= -20'(coarse_i);
@@ -684,7 +687,6 @@ module packet_detector (
                     if (iteration == 5'(CORDIC_STEPS)) begin
                         iteration        <= '0;
                         detect_valid     <= 1'b1;
-                        detect_frequency <= 24'(angle);
                     end
                     if (!power_high) begin
                         state      <= IDLE;
