@@ -35,8 +35,8 @@ module packet_detector (
     logic               square_last;
     logic [15:0]        square_value;
     logic [18:0]        block_accumulator;
+    logic               block_restart;
     logic               block_valid;
-    logic [18:0]        block_value;
     logic [12:0]        block_index;
     logic [18:0]        history [11];
     logic [22:0]        window_power;
@@ -80,11 +80,12 @@ module packet_detector (
         end
     end
 
-    assign block_sum = block_accumulator + 19'(square_value);
+    // The accumulator holds a block's sum until the next block's first
+    // square replaces it.
+    assign block_sum = (block_restart ? 19'd0 : block_accumulator) + 19'(square_value);
 
     always_ff @(posedge clk) begin
         square_value <= square_sum;
-        block_value  <= block_sum;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -92,6 +93,7 @@ module packet_detector (
             square_valid      <= 1'b0;
             square_last       <= 1'b0;
             block_accumulator <= '0;
+            block_restart     <= 1'b0;
             block_valid       <= 1'b0;
             window_power      <= '0;
             power_valid       <= 1'b0;
@@ -107,19 +109,16 @@ module packet_detector (
             power_valid  <= block_valid;
 
             if (square_valid) begin
-                if (square_last) begin
-                    block_accumulator <= '0;
-                end else begin
-                    block_accumulator <= block_sum;
-                end
+                block_accumulator <= block_sum;
+                block_restart     <= square_last;
             end
 
             if (block_valid) begin
-                history[0] <= block_value;
+                history[0] <= block_accumulator;
                 for (int b = 1; b < 11; b++) begin
                     history[b] <= history[b - 1];
                 end
-                window_power <= window_power + 23'(block_value) - 23'(history[10]);
+                window_power <= window_power + 23'(block_accumulator) - 23'(history[10]);
             end
         end
     end
