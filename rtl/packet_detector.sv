@@ -579,7 +579,9 @@ module packet_detector (
     // ------------------------------------------------------------------------
     // Each squared product is at most 2^19 in magnitude. The sum of three
     // enters the CORDIC with 3 bits less, so the vector, with the CORDIC
-    // gain, stays below 2^19.
+    // gain, stays below 2^19. x never falls below its start of 0 or more,
+    // and y never exceeds 2^18 in magnitude, so x is kept unsigned and both
+    // in 19 bits.
     function automatic logic signed [20:0] arctangent(input logic [4:0] index);
         logic signed [20:0] value;
         case (index)
@@ -610,8 +612,8 @@ module packet_detector (
     logic signed [21:0] sum_q;
     logic signed [18:0] coarse_i;
     logic signed [18:0] coarse_q;
-    logic signed [19:0] vector_x;
-    logic signed [19:0] vector_y;
+    logic [18:0]        vector_x;
+    logic signed [18:0] vector_y;
     logic signed [20:0] angle;
     logic [4:0]         iteration;
     logic [15:0]        base_sample;
@@ -657,12 +659,12 @@ module packet_detector (
                         iteration           <= '0;
                         detect_level        <= level_of(window_power);
                         if (coarse_i < 0) begin
-                            vector_x <= -20'(coarse_i);
-                            vector_y <= -20'(coarse_q);
+                            vector_x <= 19'(-coarse_i);
+                            vector_y <= -coarse_q;
                             angle    <= (coarse_q < 0) ? -HALF_TURN : HALF_TURN;
                         end else begin
-                            vector_x <= 20'(coarse_i);
-                            vector_y <= 20'(coarse_q);
+                            vector_x <= 19'(coarse_i);
+                            vector_y <= coarse_q;
                             angle    <= '0;
                         end
                     end
@@ -670,12 +672,12 @@ module packet_detector (
                 SOLVE: begin
                     iteration <= iteration + 5'd1;
                     if (vector_y < 0) begin
-                        vector_x <= vector_x - (vector_y >>> iteration);
-                        vector_y <= vector_y + (vector_x >>> iteration);
+                        vector_x <= vector_x - 19'(vector_y >>> iteration);
+                        vector_y <= vector_y + signed'({1'b0, vector_x >> iteration});
                         angle    <= angle - arctangent(iteration);
                     end else begin
-                        vector_x <= vector_x + (vector_y >>> iteration);
-                        vector_y <= vector_y - (vector_x >>> iteration);
+                        vector_x <= vector_x + 19'(vector_y >>> iteration);
+                        vector_y <= vector_y - signed'({1'b0, vector_x >> iteration});
                         angle    <= angle + arctangent(iteration);
                     end
                     if (iteration == 5'(CORDIC_STEPS - 1)) begin
