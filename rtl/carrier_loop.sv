@@ -489,21 +489,20 @@ module carrier_loop (
         end
     end
 
+    // The chip is taken with chip_valid. The rotated point holds until the
+    // next chip's products and the index until its on-time point, so the
+    // outputs need no registers of their own.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             chip_valid <= 1'b0;
-            chip_i     <= '0;
-            chip_q     <= '0;
-            chip_index <= '0;
         end else begin
             chip_valid <= stage[6];
-            if (stage[6]) begin
-                chip_i     <= saturate12(rotated_i);
-                chip_q     <= saturate12(rotated_q);
-                chip_index <= ontime_index;
-            end
         end
     end
+
+    assign chip_i     = saturate12(rotated_i);
+    assign chip_q     = saturate12(rotated_q);
+    assign chip_index = ontime_index;
 
     always_ff @(posedge clk) begin
         if (stage[6]) begin
