@@ -415,9 +415,10 @@ module packet_detector (
     // of equal maxima narrows and shifts when one part is weak, so two
     // peaks of one packet can lie two points apart.
     function automatic logic near_point(input logic [5:0] a, input logic [5:0] b);
-        logic [5:0] distance;
-        distance = (a >= b) ? a - b : b - a;
-        return (distance <= 6'd2) || (distance >= 6'(POINTS - 2));
+        logic signed [6:0] difference;
+        difference = signed'({1'b0, a}) - signed'({1'b0, b});
+        return ((difference >= -7'sd2) && (difference <= 7'sd2))
+            || (difference >= 7'(POINTS - 2)) || (difference <= -7'(POINTS - 2));
     endfunction
 
     assign peak_strong  = peak_magnitude > detect_peak;
