@@ -674,11 +674,11 @@ module packet_detector (
                     iteration <= iteration + 5'd1;
                     if (vector_y < 0) begin
                         vector_x <= vector_x - 19'(vector_y >>> iteration);
-                        vector_y <= vector_y + signed'({1'b0, vector_x >> iteration});
+                        vector_y <= 19'(vector_y + signed'({1'b0, vector_x >> iteration}));
                         angle    <= angle - arctangent(iteration);
                     end else begin
                         vector_x <= vector_x + 19'(vector_y >>> iteration);
-                        vector_y <= vector_y - signed'({1'b0, vector_x >> iteration});
+                        vector_y <= 19'(vector_y - signed'({1'b0, vector_x >> iteration}));
                         angle    <= angle + arctangent(iteration);
                     end
                     if (iteration == 5'(CORDIC_STEPS - 1)) begin
