@@ -41,8 +41,8 @@ module mask_analyzer (
     state_t      state;
     logic [7:0]  detection_count;
     logic [7:0]  current_tag;
-    logic [15:0] block_target;
-    logic [15:0] blocks_done;
+    logic [15:0] blocks_left;
+    logic        block_done;
     logic [5:0]  position;
     logic        sample_valid;
     logic        block_ready;
@@ -67,8 +67,8 @@ module mask_analyzer (
     assign block_end   = (state == RUN) && sample_valid && (position == 6'd63);
 
     // The division starts once the last block's squares are summed
-    assign divide_go        = (state == FLUSH) && (blocks_done != 16'd0) && !block_ready && !squares_active;
-    assign nothing_measured = (state == FLUSH) && (blocks_done == 16'd0);
+    assign divide_go        = (state == FLUSH) && block_done && !block_ready && !squares_active;
+    assign nothing_measured = (state == FLUSH) && !block_done;
     assign divide_last      = (state == DIVIDE) && (ratio_index == 2'd3) && (divide_step == 6'd32) && divide_high;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -92,8 +92,8 @@ module mask_analyzer (
         if (!rst_n) begin
             state          <= IDLE;
             current_tag    <= 8'd0;
-            block_target   <= 16'd0;
-            blocks_done    <= 16'd0;
+            blocks_left    <= 16'd0;
+            block_done     <= 1'b0;
             position       <= 6'd0;
             block_ready    <= 1'b0;
             squares_active <= 1'b0;
@@ -104,8 +104,8 @@ module mask_analyzer (
         end else if (start_new) begin
             state          <= (mask_blocks == 16'd0) ? FLUSH : RUN;
             current_tag    <= detection_count;
-            block_target   <= mask_blocks;
-            blocks_done    <= 16'd0;
+            blocks_left    <= mask_blocks;
+            block_done     <= 1'b0;
             position       <= 6'd0;
             block_ready    <= 1'b0;
             squares_active <= 1'b0;
@@ -128,10 +128,11 @@ module mask_analyzer (
             case (state)
                 RUN: begin
                     if (block_end) begin
-                        blocks_done <= blocks_done + 16'd1;
+                        blocks_left <= blocks_left - 16'd1;
+                        block_done  <= 1'b1;
                         block_ready <= 1'b1;
                     end
-                    if ((block_end && (blocks_done + 16'd1 == block_target)) || packet_end) begin
+                    if ((block_end && (blocks_left == 16'd1)) || packet_end) begin
                         state <= FLUSH;
                     end
                 end
