@@ -35,8 +35,8 @@ module packet_detector (
     logic               square_last;
     logic [15:0]        square_value;
     logic [18:0]        block_accumulator;
+    logic               block_restart;
     logic               block_valid;
-    logic [18:0]        block_value;
     logic [12:0]        block_index;
     logic [18:0]        history [11];
     logic [22:0]        window_power;
@@ -80,11 +80,12 @@ module packet_detector (
         end
     end
 
-    assign block_sum = block_accumulator + 19'(square_value);
+    // The accumulator holds a block's sum until the next block's first
+    // square replaces it.
+    assign block_sum = (block_restart ? 19'd0 : block_accumulator) + 19'(square_value);
 
     always_ff @(posedge clk) begin
         square_value <= square_sum;
-        block_value  <= block_sum;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -92,6 +93,7 @@ module packet_detector (
             square_valid      <= 1'b0;
             square_last       <= 1'b0;
             block_accumulator <= '0;
+            block_restart     <= 1'b0;
             block_valid       <= 1'b0;
             window_power      <= '0;
             power_valid       <= 1'b0;
@@ -107,19 +109,16 @@ module packet_detector (
             power_valid  <= block_valid;
 
             if (square_valid) begin
-                if (square_last) begin
-                    block_accumulator <= '0;
-                end else begin
-                    block_accumulator <= block_sum;
-                end
+                block_accumulator <= block_sum;
+                block_restart     <= square_last;
             end
 
             if (block_valid) begin
-                history[0] <= block_value;
+                history[0] <= block_accumulator;
                 for (int b = 1; b < 11; b++) begin
                     history[b] <= history[b - 1];
                 end
-                window_power <= window_power + 23'(block_value) - 23'(history[10]);
+                window_power <= window_power + 23'(block_accumulator) - 23'(history[10]);
             end
         end
     end
@@ -188,10 +187,6 @@ module packet_detector (
     logic        magnitude_valid;
     logic [7:0]  magnitude;
     logic [1:0]  magnitude_phase;
-    logic signed [8:0] early_i;
-    logic signed [8:0] early_q;
-    logic signed [8:0] late_i;
-    logic signed [8:0] late_q;
     logic signed [9:0] fine_i;
     logic signed [9:0] fine_q;
 
@@ -206,24 +201,16 @@ module packet_detector (
         return negative ? -9'(signed'(value)) : 9'(signed'(value));
     endfunction
 
-    // Fine correlation in two halves, taps 0 to 5 and 6 to 10
-    logic signed [8:0] early_sum_i;
-    logic signed [8:0] early_sum_q;
-    logic signed [8:0] late_sum_i;
-    logic signed [8:0] late_sum_q;
+    // Fine correlation, one adder tree for both parts
+    // Points are at least two cycles apart, so the tree forms I in the
+    // first cycle of a point and Q in the second, while the line holds.
+    logic signed [9:0] fine_sum;
 
     always_comb begin
-        early_sum_i = '0;
-        early_sum_q = '0;
-        late_sum_i  = '0;
-        late_sum_q  = '0;
-        for (int j = 0; j < 6; j++) begin
-            early_sum_i = early_sum_i + barker_term(line_i[4 * j], BARKER_NEGATIVE[10 - j]);
-            early_sum_q = early_sum_q + barker_term(line_q[4 * j], BARKER_NEGATIVE[10 - j]);
-        end
-        for (int j = 6; j < 11; j++) begin
-            late_sum_i = late_sum_i + barker_term(line_i[4 * j], BARKER_NEGATIVE[10 - j]);
-            late_sum_q = late_sum_q + barker_term(line_q[4 * j], BARKER_NEGATIVE[10 - j]);
+        fine_sum = '0;
+        for (int j = 0; j < 11; j++) begin
+            fine_sum = fine_sum + 10'(barker_term(correlation_valid ? line_q[4 * j] : line_i[4 * j],
+                                                  BARKER_NEGATIVE[10 - j]));
         end
     end
 
@@ -282,12 +269,12 @@ module packet_detector (
         correlation_i     <= ones(mismatch_i);
         correlation_q     <= ones(mismatch_q);
         correlation_phase <= decimated_phase;
-        early_i           <= early_sum_i;
-        early_q           <= early_sum_q;
-        late_i            <= late_sum_i;
-        late_q            <= late_sum_q;
-        fine_i            <= 10'(early_i) + 10'(late_i);
-        fine_q            <= 10'(early_q) + 10'(late_q);
+        if (decimated_valid) begin
+            fine_i <= fine_sum;
+        end
+        if (correlation_valid) begin
+            fine_q <= fine_sum;
+        end
         magnitude         <= 8'(squared_correlation(correlation_i)) + 8'(squared_correlation(correlation_q));
         magnitude_phase   <= correlation_phase;
     end
@@ -412,8 +399,7 @@ module packet_detector (
     logic [17:0]         product_bits;
     logic [3:0]          scale_needed;
     logic [3:0]          scale;
-    logic signed [19:0]  halved_i;
-    logic signed [19:0]  halved_q;
+    logic signed [19:0]  halved;
     logic signed [10:0]  scaled_i;
     logic signed [10:0]  scaled_q;
     logic signed [20:0]  square_i;
@@ -429,9 +415,10 @@ module packet_detector (
     // of equal maxima narrows and shifts when one part is weak, so two
     // peaks of one packet can lie two points apart.
     function automatic logic near_point(input logic [5:0] a, input logic [5:0] b);
-        logic [5:0] distance;
-        distance = (a >= b) ? a - b : b - a;
-        return (distance <= 6'd2) || (distance >= 6'(POINTS - 2));
+        logic signed [6:0] difference;
+        difference = signed'({1'b0, a}) - signed'({1'b0, b});
+        return ((difference >= -7'sd2) && (difference <= 7'sd2))
+            || (difference >= 7'(POINTS - 2)) || (difference <= -7'(POINTS - 2));
     endfunction
 
     assign peak_strong  = peak_magnitude > detect_peak;
@@ -440,41 +427,61 @@ module packet_detector (
                         && near_point(peak_point, recent_point[1])
                         && near_point(peak_point, recent_point[2]);
 
-    // One multiplier forms the peak product and its square in nine steps
+    // One multiplier forms the peak product and its square in nine steps.
+    // Steps 1, 3 and 7 add the product to the register that steps 0, 2
+    // and 6 loaded, and steps 3 and 7 subtract it.
+    logic        multiply_subtract;
+    logic [21:0] multiply_addend;
+
     always_comb begin
         case (1'b1)
-            multiply_step[0]: begin
-                factor_left  = 11'(newer_i);
-                factor_right = 11'(older_i);
-            end
-            multiply_step[1]: begin
-                factor_left  = 11'(newer_q);
-                factor_right = 11'(older_q);
-            end
-            multiply_step[2]: begin
-                factor_left  = 11'(newer_q);
-                factor_right = 11'(older_i);
-            end
-            multiply_step[3]: begin
-                factor_left  = 11'(newer_i);
-                factor_right = 11'(older_q);
-            end
-            multiply_step[6]: begin
-                factor_left  = scaled_i;
-                factor_right = scaled_i;
-            end
-            multiply_step[7]: begin
-                factor_left  = scaled_q;
-                factor_right = scaled_q;
-            end
-            default: begin
-                factor_left  = scaled_i;
-                factor_right = scaled_q;
-            end
+            multiply_step[0] | multiply_step[3]: factor_left = 11'(newer_i);
+            multiply_step[1] | multiply_step[2]: factor_left = 11'(newer_q);
+            multiply_step[7]:                    factor_left = scaled_q;
+            default:                             factor_left = scaled_i;
         endcase
+        case (1'b1)
+            multiply_step[0] | multiply_step[2]: factor_right = 11'(older_i);
+            multiply_step[1] | multiply_step[3]: factor_right = 11'(older_q);
+            multiply_step[6]:                    factor_right = scaled_i;
+            default:                             factor_right = scaled_q;
+        endcase
+        case (1'b1)
+            multiply_step[1]: multiply_addend = 22'(product_i);
+            multiply_step[3]: multiply_addend = 22'(product_q);
+            multiply_step[7]: multiply_addend = 22'(square_i);
+            default:          multiply_addend = '0;
+        endcase
+        multiply_subtract = multiply_step[3] | multiply_step[7];
     end
 
-    assign factor_product = factor_left * factor_right;
+    // Radix-4 Booth product: six signed digits of the right factor, each
+    // selecting 0, 1 or 2 times the left factor. A negative term is
+    // inverted, and its +1 is collected in one correction term.
+    always_comb begin
+        logic [12:0] digits;
+        logic [21:0] correction;
+        digits         = {factor_right[10], factor_right, 1'b0};
+        correction     = '0;
+        factor_product = signed'(multiply_addend);
+        for (int k = 0; k < 6; k++) begin
+            logic [2:0]  digit;
+            logic        one;
+            logic        two;
+            logic        negative;
+            logic [11:0] term;
+            digit    = digits[2 * k +: 3];
+            one      = digit[1] ^ digit[0];
+            two      = (digit == 3'b011) || (digit == 3'b100);
+            negative = (digit[2] ^ multiply_subtract) & (one | two);
+            term     = ({12{one}} & 12'(factor_left)) | ({12{two}} & {factor_left, 1'b0});
+            term     = term ^ {12{negative}};
+            correction     = correction | (22'(negative) << (2 * k));
+            factor_product = factor_product + (22'(signed'(term)) << (2 * k));
+        end
+        factor_product = factor_product + signed'(correction);
+    end
+
     assign square_ready   = multiply_step[9];
 
     // The product is scaled to at most 511 per part before squaring. The
@@ -490,9 +497,9 @@ module packet_detector (
         end
     end
 
-    // Rounded to nearest, because a truncated product leans by half an LSB
-    assign halved_i = signed'({product_i, 1'b0}) >>> scale;
-    assign halved_q = signed'({product_q, 1'b0}) >>> scale;
+    // Rounded to nearest, because a truncated product leans by half an LSB.
+    // One shifter scales I in step 5 and Q in step 6, before its square.
+    assign halved = signed'({(multiply_step[5] ? product_i : product_q), 1'b0}) >>> scale;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -531,30 +538,23 @@ module packet_detector (
     end
 
     always_ff @(posedge clk) begin
-        if (multiply_step[0]) begin
+        if (multiply_step[0] | multiply_step[1]) begin
             product_i <= 19'(factor_product);
         end
-        if (multiply_step[1]) begin
-            product_i <= product_i + 19'(factor_product);
-        end
-        if (multiply_step[2]) begin
+        if (multiply_step[2] | multiply_step[3]) begin
             product_q <= 19'(factor_product);
-        end
-        if (multiply_step[3]) begin
-            product_q <= product_q - 19'(factor_product);
         end
         if (multiply_step[4]) begin
             scale <= scale_needed;
         end
         if (multiply_step[5]) begin
-            scaled_i <= 11'((halved_i + 20'sd1) >>> 1);
-            scaled_q <= 11'((halved_q + 20'sd1) >>> 1);
+            scaled_i <= 11'((halved + 20'sd1) >>> 1);
         end
         if (multiply_step[6]) begin
-            square_i <= 21'(factor_product);
+            scaled_q <= 11'((halved + 20'sd1) >>> 1);
         end
-        if (multiply_step[7]) begin
-            square_i <= square_i - 21'(factor_product);
+        if (multiply_step[6] | multiply_step[7]) begin
+            square_i <= 21'(factor_product);
         end
         if (multiply_step[8]) begin
             square_q <= 21'(factor_product) <<< 1;
@@ -580,7 +580,9 @@ module packet_detector (
     // ------------------------------------------------------------------------
     // Each squared product is at most 2^19 in magnitude. The sum of three
     // enters the CORDIC with 3 bits less, so the vector, with the CORDIC
-    // gain, stays below 2^19.
+    // gain, stays below 2^19. x never falls below its start of 0 or more,
+    // and y never exceeds 2^18 in magnitude, so x is kept unsigned and both
+    // in 19 bits.
     function automatic logic signed [20:0] arctangent(input logic [4:0] index);
         logic signed [20:0] value;
         case (index)
@@ -611,8 +613,8 @@ module packet_detector (
     logic signed [21:0] sum_q;
     logic signed [18:0] coarse_i;
     logic signed [18:0] coarse_q;
-    logic signed [19:0] vector_x;
-    logic signed [19:0] vector_y;
+    logic [18:0]        vector_x;
+    logic signed [18:0] vector_y;
     logic signed [20:0] angle;
     logic [4:0]         iteration;
     logic [15:0]        base_sample;
@@ -625,6 +627,12 @@ module packet_detector (
     assign base_sample   = {crossing_block, 3'd7} - 16'd88;
     assign phase_advance = {product_phase, 1'b0} - base_sample[2:0];
 
+    // The first sample and the frequency are taken with detect_valid. The
+    // crossing and the peak phase hold from the last symbol until then, and
+    // the angle holds from the end of the CORDIC until the next detection.
+    assign detect_first_sample = base_sample + 16'(phase_advance);
+    assign detect_frequency    = 24'(angle);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state               <= IDLE;
@@ -633,8 +641,6 @@ module packet_detector (
             angle               <= '0;
             iteration           <= '0;
             detect_valid        <= 1'b0;
-            detect_first_sample <= '0;
-            detect_frequency    <= '0;
             detect_level        <= '0;
             packet_end          <= 1'b0;
         end else begin
@@ -652,15 +658,14 @@ module packet_detector (
                     end else if (square_ready & product_stable) begin
                         state               <= SOLVE;
                         iteration           <= '0;
-                        detect_first_sample <= base_sample + 16'(phase_advance);
                         detect_level        <= level_of(window_power);
                         if (coarse_i < 0) begin
-                            vector_x <= -20'(coarse_i);
-                            vector_y <= -20'(coarse_q);
+                            vector_x <= 19'(-coarse_i);
+                            vector_y <= -coarse_q;
                             angle    <= (coarse_q < 0) ? -HALF_TURN : HALF_TURN;
                         end else begin
-                            vector_x <= 20'(coarse_i);
-                            vector_y <= 20'(coarse_q);
+                            vector_x <= 19'(coarse_i);
+                            vector_y <= coarse_q;
                             angle    <= '0;
                         end
                     end
@@ -668,12 +673,12 @@ module packet_detector (
                 SOLVE: begin
                     iteration <= iteration + 5'd1;
                     if (vector_y < 0) begin
-                        vector_x <= vector_x - (vector_y >>> iteration);
-                        vector_y <= vector_y + (vector_x >>> iteration);
+                        vector_x <= vector_x - 19'(vector_y >>> iteration);
+                        vector_y <= 19'(vector_y + signed'({1'b0, vector_x >> iteration}));
                         angle    <= angle - arctangent(iteration);
                     end else begin
-                        vector_x <= vector_x + (vector_y >>> iteration);
-                        vector_y <= vector_y - (vector_x >>> iteration);
+                        vector_x <= vector_x + 19'(vector_y >>> iteration);
+                        vector_y <= 19'(vector_y - signed'({1'b0, vector_x >> iteration}));
                         angle    <= angle + arctangent(iteration);
                     end
                     if (iteration == 5'(CORDIC_STEPS - 1)) begin
@@ -684,7 +689,6 @@ module packet_detector (
                     if (iteration == 5'(CORDIC_STEPS)) begin
                         iteration        <= '0;
                         detect_valid     <= 1'b1;
-                        detect_frequency <= 24'(angle);
                     end
                     if (!power_high) begin
                         state      <= IDLE;
@@ -710,5 +714,12 @@ module packet_detector (
         end
         return position;
     endfunction
+
+    // ------------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------------
+
+    fine_tree_free: assert property (@(posedge clk) disable iff (!rst_n)
+        decimated_valid |-> !correlation_valid);
 
 endmodule
