@@ -78,7 +78,7 @@
       "FUNCTIONAL"
     ],
     "plusargs": [
-      "+test=rates +seed=1",
+      "+test=rates +seed=1 +level=0.5",
       "+test=rates_short +seed=2",
       "+test=workload +seed=3",
       "+test=reset_core +seed=4",

@@ -174,19 +174,3 @@ sources.VSS = [["TopMetal2", 732.040, 1937.250], ["TopMetal2", 1457.080, 1937.25
 # Liberty power at the peak workload's access rate (specification 16.3).
 macro_mw.RM_IHPSG13_1P_256x48_c2_bm_bist = 1.21
 macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 1.40
-
-# ----------------------------------------------------------------------
-# Directed runs
-# ----------------------------------------------------------------------
-
-# Second top of the same design with directed stimulus that the case runs
-# leave out: other input levels, a packet with no SFD and CTRL.MASK_EN
-# changed while a packet waits.
-[[extra_bench]]
-top      = "evm_directed_tb"
-files    = ["tb/evm_tb_pkg.sv", "tb/apb_master.sv", "tb/sample_driver.sv", "tb/result_sink.sv",
-            "tb/crossing_checker.sv", "tb/evm_harness.sv", "tb/evm_directed_tb.sv"]
-plusargs = ["+test=level +case=rates +level=0.5 +seed=21",
-            "+test=level +case=one_axis +level=0.5 +seed=22",
-            "+test=missed_sfd +seed=23",
-            "+test=mask_wait +seed=24"]

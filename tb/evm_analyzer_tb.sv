@@ -630,6 +630,154 @@ module evm_analyzer_tb;
   endtask
 
   // ==========================================================================
+  // 1 Mb/s window after a missed SFD
+  // ==========================================================================
+
+  localparam int HEADER_WAIT_CYCLES = 4095;
+  localparam int DETECTION_BOUND    = 528;
+  // The detector sees a packet end about 200 cycles after its last sample,
+  // and a STATUS read takes up to 20 cycles.
+  localparam int END_LIMIT          = 400;
+
+  // Packet 0 is first cut in its SYNC field, after its measurement has
+  // started, so no header can come. The measurement must end and count a
+  // skip 4,095 cycles after the packet left the pins, and the whole case
+  // played next must then be measured.
+  task automatic run_one_axis();
+    packet_info packet;
+    bit [31:0]  status;
+    bit [31:0]  value;
+    int         cut;
+    realtime    cut_time;
+    int         elapsed;
+
+    harness.u_sink.ready_mode = READY_ALWAYS;
+    harness.load_case("one_axis");
+    packet = harness.tc.find_packet(0);
+    if (packet == null) begin
+      fail("one_axis case has no packet 0");
+      return;
+    end
+    cut = packet.first_sample + 2000;
+    expect_true(cut < packet.last_sample, "one_axis packet is too short to cut in its SYNC field");
+    harness.arm_watchdog((real'(harness.tc.sample_count + cut) * 11.0 / 8.0 + 2.0 * TAIL_CYCLES + HEADER_WAIT_CYCLES)
+                         * harness.core_period + 20000.0);
+    harness.power_on();
+    harness.check_id();
+    harness.configure_case();
+
+    // cut packet
+    harness.u_samples.play(0, cut);
+    harness.u_samples.wait_done();
+    cut_time = $realtime;
+    harness.core_cycles(HEADER_WAIT_CYCLES - 100);
+    harness.read_register(REG_STATUS, status);
+    expect_true(status[9], $sformatf("STATUS is %08h, measurement ended before the header wait", status));
+
+    // measurement ended and skipped
+    do begin
+      harness.read_register(REG_STATUS, status);
+      elapsed = int'(($realtime - cut_time) / harness.core_period);
+    end while (status[9] && elapsed < HEADER_WAIT_CYCLES + END_LIMIT);
+    expect_true(!status[9], $sformatf("measurement of a packet with no SFD still running %0d cycles after it ended",
+                                      elapsed));
+    expect_true(status[1], $sformatf("STATUS is %08h after a packet with no SFD", status));
+    harness.read_register(REG_SKIPPED, value);
+    expect_true(value == 1, $sformatf("SKIPPED is %0d after a packet with no SFD", value));
+    harness.read_register(REG_PACKETS, value);
+    expect_true(value == 0, $sformatf("PACKETS is %0d after a packet with no SFD", value));
+    expect_true(harness.u_sink.records.size() == 0, "record sent for a packet with no SFD");
+    $display("packet cut at sample %0d, measurement ended within %0d cycles", cut, elapsed);
+
+    // whole case after it
+    harness.tc.skipped.push_back(-1);
+    harness.tc.counters["SKIPPED"] = 1;
+    harness.begin_model_check();
+    harness.play_case();
+    harness.wait_records(0, TAIL_CYCLES);
+    harness.core_cycles(SETTLE_CYCLES);
+    harness.check_case_end(1);
+    foreach (harness.u_sink.records[i])
+      expect_true(!harness.u_sink.records[i][0][16], "IQ terms reported as measured in a 1 Mb/s window");
+  endtask
+
+  // ==========================================================================
+  // Frames at SIFS, mask enable toggled while a packet waits
+  // ==========================================================================
+
+  // Packet 1 waits in the delay buffer while packet 0's window holds the
+  // chip buffer. CTRL.MASK_EN is cleared late in packet 0 and set again
+  // after packet 1's detection, before its measurement starts. Packet 0
+  // loses its mask results, and packet 1 has none because the mask unit was
+  // off at its detection. Every other result, and every later packet, stays
+  // as the model gives it.
+  task automatic run_sifs();
+    packet_info     earlier;
+    packet_info     packet;
+    expected_field  kept [$];
+    bit [31:0]      status;
+    int             changed;
+
+    harness.u_sink.ready_mode = READY_RANDOM;
+    harness.load_case("sifs");
+    earlier = harness.tc.find_packet(0);
+    packet  = harness.tc.find_packet(1);
+    if (earlier == null || packet == null) begin
+      fail("sifs case has no packets 0 and 1");
+      return;
+    end
+    changed = 0;
+    foreach (harness.tc.records[i]) begin
+      if (harness.tc.records[i].packet > 1)
+        continue;
+      kept.delete();
+      foreach (harness.tc.records[i].fields[j])
+        if (harness.tc.records[i].fields[j].name == "mask_measured") begin
+          harness.tc.records[i].fields[j].value = 0.0;
+          kept.push_back(harness.tc.records[i].fields[j]);
+          changed++;
+        end else if (harness.tc.records[i].fields[j].name.substr(0, 4) != "mask_") begin
+          kept.push_back(harness.tc.records[i].fields[j]);
+        end
+      harness.tc.records[i].fields = kept;
+    end
+    expect_true(changed == 2, "sifs case has no mask results for packets 0 and 1");
+    harness.arm_watchdog((real'(harness.tc.sample_count) * 11.0 / 8.0 + 2.0 * TAIL_CYCLES) * harness.core_period
+                         + 20000.0);
+    harness.power_on();
+    harness.check_id();
+    harness.configure_case();
+    harness.begin_model_check();
+    fork
+      harness.play_case();
+    join_none
+    #0;
+
+    // mask unit off late in packet 0
+    while (harness.u_samples.index < earlier.last_sample - 2000)
+      @(posedge core_clk);
+    harness.write_register(REG_CTRL, 32'h1);
+    harness.read_register(REG_STATUS, status);
+    expect_true(status[9] && harness.u_samples.index < earlier.last_sample,
+                $sformatf("STATUS is %08h, packet 0 not measured when CTRL.MASK_EN was cleared", status));
+
+    // on again while packet 1 waits
+    while (harness.u_samples.index < packet.first_sample + DETECTION_BOUND + 32)
+      @(posedge core_clk);
+    harness.read_register(REG_STATUS, status);
+    expect_true(status[8] && !status[9], $sformatf("STATUS is %08h, packet 1 is not waiting", status));
+    harness.write_register(REG_CTRL, 32'h3);
+    harness.read_register(REG_STATUS, status);
+    expect_true(status[8] && !status[9], $sformatf("STATUS is %08h, packet 1 started before CTRL.MASK_EN was set", status));
+    harness.u_samples.wait_done();
+    harness.wait_records(0, TAIL_CYCLES);
+    harness.core_cycles(SETTLE_CYCLES);
+    harness.check_case_end(1);
+    expect_true(harness.tc.records.size() >= 2 && harness.tc.skipped.size() >= 1,
+                "sifs case needs a measured frame at SIFS and a skipped one");
+  endtask
+
+  // ==========================================================================
   // Test selection
   // ==========================================================================
 
@@ -638,16 +786,8 @@ module evm_analyzer_tb;
     case (harness.test_name)
       "rates":       harness.run_model_case("rates", READY_ALWAYS);
       "rates_short": harness.run_model_case("rates_short", READY_RANDOM);
-      "sifs": begin
-        harness.run_model_case("sifs", READY_RANDOM);
-        expect_true(harness.tc.records.size() >= 2 && harness.tc.skipped.size() >= 1,
-                    "sifs case needs a measured frame at SIFS and a skipped one");
-      end
-      "one_axis": begin
-        harness.run_model_case("one_axis", READY_ALWAYS);
-        foreach (harness.u_sink.records[i])
-          expect_true(!harness.u_sink.records[i][0][16], "IQ terms reported as measured in a 1 Mb/s window");
-      end
+      "sifs":        run_sifs();
+      "one_axis":    run_one_axis();
       "impairments": harness.run_model_case("impairments", READY_RANDOM);
       "timing":      run_timing();
       "workload":    run_workload();

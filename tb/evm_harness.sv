@@ -247,7 +247,27 @@ module evm_harness
     if (!tc.load())
       $fatal(1, "case %s not loaded", name);
     u_samples.load({tc.folder, "/samples.hex"}, tc.sample_count);
+    apply_level();
   endtask
+
+  // The case is played at another input level when +level is given. The
+  // chip amplitude scales with the level, and every other result is a
+  // ratio, so it stays as the model gives it. Tolerances stay in LSB,
+  // because the fixed-point part of the amplitude error does not scale.
+  function automatic void apply_level();
+    real level;
+    level = 1.0;
+    void'($value$plusargs("level=%f", level));
+    expect_true(level > 0.0 && level <= 1.0, $sformatf("input level %g outside 0 to 1", level));
+    if (level == 1.0)
+      return;
+    foreach (tc.records[i])
+      foreach (tc.records[i].fields[j])
+        if (tc.records[i].fields[j].name == "amplitude_lsb")
+          tc.records[i].fields[j].value *= level;
+    u_samples.level = level;
+    $display("case %s at input level %g", tc.name, level);
+  endfunction
 
   task automatic configure_case();
     foreach (tc.config_names[i])
