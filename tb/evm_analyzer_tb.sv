@@ -789,6 +789,11 @@ module evm_analyzer_tb;
       "sifs":        run_sifs();
       "one_axis":    run_one_axis();
       "impairments": harness.run_model_case("impairments", READY_RANDOM);
+      "case": begin
+        string name;
+        void'($value$plusargs("case=%s", name));
+        harness.run_model_case(name, READY_ALWAYS);
+      end
       "timing":      run_timing();
       "workload":    run_workload();
       "apb_only":    run_apb_only();

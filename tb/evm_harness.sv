@@ -459,6 +459,9 @@ module evm_harness
       values[COUNTER_NAMES[i]] = count;
     end
     read_register(REG_STATUS, status);
+    if ($test$plusargs("print_records"))
+      foreach (received[i])
+        $display("record %0d:%s", i, record_check::as_text(received[i]));
     tc.judge_end(received, port_drained, values, status, shadow.status_cleared);
     tc.judge_lag(start_index, start_lag, record_sums, record_solves);
 
