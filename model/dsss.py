@@ -65,11 +65,27 @@ def length_field(rate, psdu_bytes):
     return length, extension
 
 
-def header_bits(rate, psdu_bytes):
-    length, extension = length_field(rate, psdu_bytes)
+def header_bits(rate, psdu_bytes, extension=None):
+    length, own_extension = length_field(rate, psdu_bytes)
+    if extension is None:
+        extension = own_extension
     service = extension << 7
     fields = lsb_first(SIGNAL[rate], 8) + lsb_first(service, 8) + lsb_first(length, 16)
     return fields + crc16(fields)
+
+
+def psdu_chips(rate, length, extension):
+    """Chips of the whole PSDU symbols that a header announces (specification, section 8.3).
+
+    A header with no whole PSDU symbol, such as LENGTH 0 with the length
+    extension bit at 11 Mb/s, announces none, so the packet ends on the
+    header's last chip.
+    """
+    if rate in (10, 20):
+        return 11 * length
+    if rate == 55:
+        return 16 * (11 * length // 16)
+    return 8 * max(0, 11 * length // 8 - extension)
 
 
 def scramble(bits, seed):
@@ -105,14 +121,16 @@ def cck_chips(phases):
 class Ppdu:
     """One PPDU: bits, symbol phases and chips on the axes {1, j, -1, -j}."""
 
-    def __init__(self, rate, short, psdu, corrupt_crc=False):
+    def __init__(self, rate, short, psdu, corrupt_crc=False, extension=None):
         self.rate = rate
         self.short = short
         self.psdu = np.asarray(psdu, dtype=np.uint8)
-        self.header = header_bits(rate, len(self.psdu))
+        self.header = header_bits(rate, len(self.psdu), extension)
         if corrupt_crc:
             self.header[40] ^= 1
         self.length, self.extension = length_field(rate, len(self.psdu))
+        if extension is not None:
+            self.extension = extension
 
         if short:
             preamble = [0] * 56 + lsb_first(SHORT_SFD, 16)
@@ -165,6 +183,7 @@ class Ppdu:
 
         self.chips = np.round(np.array(chips, dtype=complex))
         assert len(self.chips) == self.header_chips + CHIPS_PER_BYTE[rate] * len(self.psdu)
+        assert len(self.chips) == self.header_chips + psdu_chips(rate, self.length, self.extension)
 
     @property
     def psdu_first_chip(self):

@@ -19,7 +19,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from model.analysis import MASK_BLOCK, Packet, detect, first_chip, packet_end, preamble_axis  # noqa: E402
 from model.channel import Capture, Impairments, hex_lines  # noqa: E402
-from model.dsss import CHIPS_PER_BYTE, Ppdu  # noqa: E402
+from model.dsss import CHIPS_PER_BYTE, Ppdu, psdu_chips  # noqa: E402
 from model.expected import (FIELDS, MASK_FIELDS, WINDOW_SHIFT, mask_expectation, mask_starts,  # noqa: E402
                             window_expectation)
 
@@ -39,6 +39,10 @@ LOOPS = 0x93A4
 # also checks that a MASK write takes effect, since 256 is its reset value.
 MASK_BLOCKS = 256
 MASK_BLOCKS_SHORT = 128
+# The packet_end case's packets hold as few as 1,056 chips (8,448 samples).
+MASK_BLOCKS_END = 64
+# The analyzer's known miss on LENGTH 0 headers, checked in full by the length_zero case
+LENGTH_ZERO_MISS = "left out, LENGTH 0 frequency error is a listed miss (tb/pending, length_zero case)"
 
 # a field whose tolerance exceeds the range of its impairment is not predictable
 PREDICTABLE = {"frequency_error_hz": 62e3, "chip_clock_error_ppb": 25e3}
@@ -68,7 +72,7 @@ class Plan:
     """One packet of a case and how it is placed."""
 
     def __init__(self, rate, short, imp, outcome="record", place="idle", gap=IDLE, psdu_bytes=None,
-                 corrupt_crc=False):
+                 corrupt_crc=False, extension=None, unchecked=None):
         self.rate = rate
         self.short = short
         self.imp = imp
@@ -77,6 +81,8 @@ class Plan:
         self.gap = gap
         self.psdu_bytes = psdu_bytes
         self.corrupt_crc = corrupt_crc
+        self.extension = extension
+        self.unchecked = unchecked or {}
 
 
 class Case:
@@ -172,6 +178,30 @@ def case_list():
 
     # drawn last, so that the other cases keep their impairments
     short_window.imp = mild(rng)
+
+    # Windows that the packet's last chip ends, at every rate, with and
+    # without the 11 Mb/s length extension. The first packet's header
+    # announces LENGTH 0 with the extension bit, so it has no PSDU symbol.
+    ends = [(110, True, 0, 1), (110, True, 3, None), (110, True, 4, None), (55, True, 5, None),
+            (20, True, 3, None), (10, False, 1, None)]
+    plans = [Plan(rate, short, mild(rng), psdu_bytes=size, extension=extension)
+             for rate, short, size, extension in ends]
+    plans[0].unchecked = {"frequency_error_hz": LENGTH_ZERO_MISS}
+    cases.append(Case("packet_end", 120, 256, 4096, plans,
+                      "windows ended by the packet's last chip, LENGTH 0 with the extension bit",
+                      mask_blocks=MASK_BLOCKS_END))
+
+    # The frequency error of LENGTH 0 headers, at 11 Mb/s with and without
+    # the extension bit and after both preambles
+    zero = [(True, 1, 15e3), (True, 0, -15e3), (False, 1, 10e3)]
+    plans = []
+    for short, extension, frequency in zero:
+        imp = mild(rng)
+        imp.frequency_hz = frequency
+        plans.append(Plan(110, short, imp, psdu_bytes=0, extension=extension))
+    cases.append(Case("length_zero", 121, 256, 4096, plans,
+                      "LENGTH 0 at 11 Mb/s with carrier offsets, every field checked",
+                      mask_blocks=MASK_BLOCKS_END))
     return cases
 
 
@@ -197,7 +227,7 @@ def psdu_size(plan, case):
 
 def build(case):
     rng = np.random.default_rng(case.seed)
-    ppdus = [Ppdu(p.rate, p.short, rng.integers(0, 256, psdu_size(p, case)), p.corrupt_crc)
+    ppdus = [Ppdu(p.rate, p.short, rng.integers(0, 256, psdu_size(p, case)), p.corrupt_crc, p.extension)
              for p in case.plans]
     upper = LEAD + sum(8 * len(x.chips) + p.gap + 400 for x, p in zip(ppdus, case.plans)) + LEAD
     floor = min(p.imp.noise_power for p in case.plans)
@@ -220,7 +250,8 @@ def build(case):
         found = detect(capture.quantize(), search_from, DETECT_POWER, DETECT_PEAK)
         chip0, margin = first_chip(packet, found["crossing"])
         window_first = chip0 + case.start
-        window_last = min(window_first + case.length - 1, len(ppdu.chips) - 1)
+        packet_last = ppdu.psdu_first_chip + psdu_chips(ppdu.rate, ppdu.length, ppdu.extension) - 1
+        window_last = min(window_first + case.length - 1, packet_last)
         packets.append({
             "plan": plan, "packet": packet, "found": found, "chip0": chip0, "margin": margin,
             "window_first": window_first, "window_chips": window_last - window_first + 1,
@@ -320,16 +351,19 @@ def write_case(case):
         previous = {"packet": k, "end": item["window_end_sample"], "lag": bound + drift if always else LAG_LIMIT}
         summary.append((k, first, last, plan, gap, bound, "record" if always else "if measured"))
 
+        # A window that the packet's last chip ends moves its length with chip 0
         ppdu = packet.ppdu
+        count = item["window_chips"]
+        ended = count < case.length
         lo = item["window_first"] - 1
-        hi = item["window_first"] + case.length
+        hi = item["window_first"] + count
         assert lo >= ppdu.psdu_first_chip or case.start < ppdu.psdu_first_chip, case.name
-        assert hi <= len(ppdu.chips) - 1, "window runs past the PSDU in %s" % case.name
+        assert ended or hi <= len(ppdu.chips) - 1, "window runs past the PSDU in %s" % case.name
         inside = overload[:, int(packet.first_sample) - 200:int(packet.last_sample) + 200]
         assert not inside.any(), "samples saturate in %s" % case.name
 
         axis = preamble_axis(samples, packet)
-        nominal, tolerance, _ = window_expectation(samples, packet, item["window_first"], case.length, axis,
+        nominal, tolerance, _ = window_expectation(samples, packet, item["window_first"], count, axis,
                                                    case.seed * 100 + k)
         # mask blocks end before the last chip whatever the detection point, so no end rule applies
         latest = mask_starts(packet.first_sample, found["detection"])[-1]
@@ -348,12 +382,15 @@ def write_case(case):
         lines.append("# mask over %d blocks from sample %d, tolerance over starts %d..%d, packet end %d"
                      % (case.mask_blocks, found["detection"] + 1, starts[0], starts[-1], end))
         lines.append("record %d" % k)
-        lines.append("field chips %d 0" % case.length)
+        lines.append("field chips %d %d" % (count, WINDOW_SHIFT if ended else 0))
         lines.append("field rate %s 0" % {10: "1", 20: "2", 55: "5.5", 110: "11"}[plan.rate])
         lines.append("field short %d 0" % int(plan.short))
         lines.append("field iq_measured %d 0" % nominal["iq_measured"])
         lines.append("field mask_measured 1 0")
         for name in FIELDS:
+            if name in plan.unchecked:
+                lines.append("# %s %s" % (name, plan.unchecked[name]))
+                continue
             if tolerance[name] > PREDICTABLE.get(name, np.inf):
                 lines.append("# %s left out, tolerance %s exceeds its range" % (name, round_up(tolerance[name])))
                 continue

@@ -220,7 +220,7 @@ module evm_analyzer_tb;
   // ==========================================================================
 
   task automatic run_apb_only();
-    harness.start_case("rates_short", READY_NEVER);
+    harness.start_case("packet_end", READY_NEVER);
     harness.start_polling();
     harness.play_case();
     harness.wait_records(1, TAIL_CYCLES);
@@ -591,6 +591,57 @@ module evm_analyzer_tb;
     harness.check_registers("after the reset during a record");
   endtask
 
+  // SOLVE_CYCLES takes its new value when the residual pass starts, and a
+  // pass of 600 chips lasts about 200 cycles at 3 lanes. The reset is
+  // asserted after two register reads (about 35 cycles) once the value has
+  // changed, and STATUS must then still show BUSY with no new record.
+  localparam int PASS_WINDOW = 600;
+
+  task automatic reset_during_residual(reset_kind_t kind);
+    bit [31:0] status;
+    bit [31:0] solve_count;
+    bit [31:0] previous;
+    realtime   start_time;
+    bit        started;
+    bit        hit;
+    int        attempts;
+
+    // the case's settings, and a window that takes effect from the next packet
+    harness.configure_case();
+    harness.write_register(REG_WINDOW, {4'h0, 12'd128, 3'b000, 13'(PASS_WINDOW)});
+    harness.read_register(REG_SOLVE_CYCLES, previous);
+    hit      = 0;
+    attempts = 0;
+    while (!hit && attempts < 6) begin
+      status = 0;
+      for (int i = 0; i < 20000 && !status[8]; i++)
+        harness.read_register(REG_STATUS, status);
+      if (!status[8])
+        break;
+      attempts++;
+      harness.write_register(REG_STATUS, 32'h1, 4'b0001);
+      started = 0;
+      while (!started && status[8]) begin
+        harness.read_register(REG_SOLVE_CYCLES, solve_count);
+        start_time = $realtime;
+        started    = solve_count != previous;
+        if (!started)
+          harness.read_register(REG_STATUS, status);
+      end
+      previous = solve_count;
+      if (started) begin
+        harness.read_register(REG_STATUS, status);
+        hit = status[8] && !status[0];
+      end
+    end
+    expect_true(hit, $sformatf("no reset landed in a residual pass in %0d windows", attempts));
+    looping = 0;
+    harness.u_samples.stop();
+    $display("%s reset in the residual pass of window %0d, %0.0f ns after SOLVE_CYCLES changed", kind.name(),
+             attempts, $realtime - start_time);
+    pulse(kind, 0);
+  endtask
+
   task automatic run_resets(reset_kind_t kind);
     int variants;
     harness.u_sink.ready_mode = READY_RANDOM;
@@ -612,12 +663,18 @@ module evm_analyzer_tb;
       for (int variant = 0; variant < variants; variant++)
         for (int offset = 0; offset < HANDSHAKE_OFFSETS; offset++)
           reset_during_access(kind, write[0], offset, variant);
-    looping = 0;
-    harness.u_samples.stop();
     $display("resets during APB handshakes done at %0.0f ns", $realtime);
 
-    // clean start and the whole case against the model
-    pulse(RESET_BOTH, 0);
+    // Clean start and the whole case against the model. A core reset is
+    // taken in a residual pass, so nothing of the cut pass may reach the
+    // case's records.
+    if (kind == RESET_APB) begin
+      looping = 0;
+      harness.u_samples.stop();
+      pulse(RESET_BOTH, 0);
+    end else begin
+      reset_during_residual(kind);
+    end
     harness.shadow.reset();
     harness.apb_cycles(6);
     harness.begin_model_check();
