@@ -835,6 +835,90 @@ module evm_analyzer_tb;
   endtask
 
   // ==========================================================================
+  // Impairments, mask measurement abandoned in its divide phase
+  // ==========================================================================
+
+  // The mask ratios of a packet are divided one after another in the 310
+  // cycles after its last block. CTRL.MASK_EN is cleared 160 cycles after
+  // packet 2's last block, counted from the read that saw MEASURING rise,
+  // which lies in that phase, and set again before packet 3 is detected.
+  // Packet 2 then has no mask result, and packet 3, whose tones give each
+  // offset its own ratio, must show all four in their places.
+  localparam int ABANDONED_PACKET = 2;
+  localparam int ABANDON_OFFSET   = 160;
+
+  task automatic run_impairments();
+    packet_info     packet;
+    packet_info     next;
+    expected_field  kept [$];
+    bit [31:0]      status;
+    int             changed;
+    int             blocks;
+    realtime        detection;
+
+    harness.u_sink.ready_mode = READY_RANDOM;
+    harness.load_case("impairments");
+    packet = harness.tc.find_packet(ABANDONED_PACKET);
+    next   = harness.tc.find_packet(ABANDONED_PACKET + 1);
+    if (packet == null || next == null) begin
+      fail("impairments case has no packets 2 and 3");
+      return;
+    end
+    changed = 0;
+    foreach (harness.tc.records[i]) begin
+      if (harness.tc.records[i].packet != ABANDONED_PACKET)
+        continue;
+      kept.delete();
+      foreach (harness.tc.records[i].fields[j])
+        if (harness.tc.records[i].fields[j].name == "mask_measured") begin
+          harness.tc.records[i].fields[j].value = 0.0;
+          kept.push_back(harness.tc.records[i].fields[j]);
+          changed++;
+        end else if (harness.tc.records[i].fields[j].name.substr(0, 4) != "mask_") begin
+          kept.push_back(harness.tc.records[i].fields[j]);
+        end
+      harness.tc.records[i].fields = kept;
+    end
+    expect_true(changed == 1, "impairments case has no mask result for packet 2");
+    blocks = 0;
+    foreach (harness.tc.config_names[i])
+      if (harness.tc.config_names[i] == "MASK")
+        blocks = int'(harness.tc.config_values[i][15:0]);
+    expect_true(blocks > 0, "impairments case measures no mask blocks");
+
+    harness.arm_watchdog((real'(harness.tc.sample_count) * 11.0 / 8.0 + 2.0 * TAIL_CYCLES) * harness.core_period
+                         + 20000.0);
+    harness.power_on();
+    harness.check_id();
+    harness.configure_case();
+    harness.begin_model_check();
+    fork
+      harness.play_case();
+    join_none
+    #0;
+
+    // detection of packet 2
+    while (harness.u_samples.index < packet.first_sample)
+      @(posedge core_clk);
+    do
+      harness.read_register(REG_STATUS, status);
+    while (!status[9] && harness.u_samples.index < packet.last_sample);
+    detection = $realtime;
+    expect_true(status[9], "packet 2 of the impairments case was not measured");
+
+    // mask unit off in the divide phase, on again before packet 3
+    harness.wait_until(detection + (real'(blocks) * 64.0 * 11.0 / 8.0 + real'(ABANDON_OFFSET)) * harness.core_period);
+    harness.write_register(REG_CTRL, 32'h1);
+    harness.core_cycles(1000);
+    harness.write_register(REG_CTRL, 32'h3);
+    expect_true(harness.u_samples.index < next.first_sample, "CTRL.MASK_EN set again after packet 3 began");
+    harness.u_samples.wait_done();
+    harness.wait_records(0, TAIL_CYCLES);
+    harness.core_cycles(SETTLE_CYCLES);
+    harness.check_case_end(1);
+  endtask
+
+  // ==========================================================================
   // Test selection
   // ==========================================================================
 
@@ -845,7 +929,7 @@ module evm_analyzer_tb;
       "rates_short": harness.run_model_case("rates_short", READY_RANDOM);
       "sifs":        run_sifs();
       "one_axis":    run_one_axis();
-      "impairments": harness.run_model_case("impairments", READY_RANDOM);
+      "impairments": run_impairments();
       "case": begin
         string name;
         void'($value$plusargs("case=%s", name));
