@@ -42,7 +42,7 @@ MASK_BLOCKS_SHORT = 128
 # The packet_end case's packets hold as few as 1,056 chips (8,448 samples).
 MASK_BLOCKS_END = 64
 # The analyzer's known miss on LENGTH 0 headers, checked in full by the length_zero case
-LENGTH_ZERO_MISS = "left out, LENGTH 0 frequency error is a listed miss (tb/pending, length_zero case)"
+LENGTH_ZERO_MISS = "left out, the LENGTH 0 frequency error is an open item of the testbench (length_zero case)"
 
 # a field whose tolerance exceeds the range of its impairment is not predictable
 PREDICTABLE = {"frequency_error_hz": 62e3, "chip_clock_error_ppb": 25e3}
