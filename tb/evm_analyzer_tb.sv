@@ -87,12 +87,37 @@ module evm_analyzer_tb;
     return 0;
   endfunction
 
+  // Records of the given packets lose their mask results: mask_measured is
+  // 0 and the ratios, which must then be 0, are not compared.
+  function automatic int drop_mask_results(int first, int last);
+    expected_field kept [$];
+    int            changed;
+    changed = 0;
+    foreach (harness.tc.records[i]) begin
+      if (harness.tc.records[i].packet < first || harness.tc.records[i].packet > last)
+        continue;
+      kept.delete();
+      foreach (harness.tc.records[i].fields[j])
+        if (harness.tc.records[i].fields[j].name == "mask_measured") begin
+          harness.tc.records[i].fields[j].value = 0.0;
+          kept.push_back(harness.tc.records[i].fields[j]);
+          changed++;
+        end else if (harness.tc.records[i].fields[j].name.substr(0, 4) != "mask_") begin
+          kept.push_back(harness.tc.records[i].fields[j]);
+        end
+      harness.tc.records[i].fields = kept;
+    end
+    return changed;
+  endfunction
+
   // ==========================================================================
   // Timing loop
   // ==========================================================================
 
   // The packets of the impairments case with the largest chip-clock
   // offsets, alone, with a different valid pattern from the full case's run.
+  // MASK.BLOCKS is written as 0 once the first packet is detected, so the
+  // last packet has no mask result.
   task automatic run_timing();
     real   value;
     real   largest;
@@ -102,6 +127,7 @@ module evm_analyzer_tb;
     int    first_sample;
     int    last_sample;
     bit    found;
+    bit [31:0] status;
 
     harness.u_sink.ready_mode = READY_ALWAYS;
     harness.load_case("impairments");
@@ -125,6 +151,8 @@ module evm_analyzer_tb;
       found = has_field(harness.tc.records[i], "chip_clock_error_ppb", value);
       expect_true(found, $sformatf("packet %0d has no chip-clock result to check", harness.tc.records[i].packet));
     end
+    expect_true(first_packet < last_packet && drop_mask_results(last_packet, last_packet) == 1,
+                $sformatf("packet %0d has no mask result to leave out", last_packet));
     harness.play_first = first_sample;
     harness.play_last  = last_sample;
 
@@ -134,7 +162,18 @@ module evm_analyzer_tb;
     harness.check_id();
     harness.configure_case();
     harness.begin_model_check();
-    harness.play_case();
+    fork
+      harness.play_case();
+    join_none
+    #0;
+
+    // no mask blocks from the second packet's detection on
+    do
+      harness.read_register(REG_STATUS, status);
+    while (!status[9] && harness.u_samples.playing);
+    expect_true(status[9], "first packet of the timing run was not measured");
+    harness.write_register(REG_MASK, 32'h0);
+    harness.u_samples.wait_done();
     harness.wait_records(0, TAIL_CYCLES);
     harness.core_cycles(SETTLE_CYCLES);
     harness.check_case_end(1);
@@ -164,6 +203,10 @@ module evm_analyzer_tb;
 
     harness.start_case("workload", READY_ALWAYS);
     harness.read_register(REG_ID, id);
+
+    // WINDOW.LENGTH above 4,096 acts as 4,096
+    expect_true(harness.shadow.value[1][12:0] == 13'd4096, "workload case does not measure 4,096 chips");
+    harness.write_register(REG_WINDOW, {harness.shadow.value[1][31:13], 13'h1FFF});
     expect_true(harness.shadow.value[0][1] == 1, "workload runs with CTRL.MASK_EN at 0");
     expect_true(harness.tc.packets.size() >= 2, "workload case has no second packet");
 
@@ -771,9 +814,7 @@ module evm_analyzer_tb;
   task automatic run_sifs();
     packet_info     earlier;
     packet_info     packet;
-    expected_field  kept [$];
     bit [31:0]      status;
-    int             changed;
 
     harness.u_sink.ready_mode = READY_RANDOM;
     harness.load_case("sifs");
@@ -783,22 +824,7 @@ module evm_analyzer_tb;
       fail("sifs case has no packets 0 and 1");
       return;
     end
-    changed = 0;
-    foreach (harness.tc.records[i]) begin
-      if (harness.tc.records[i].packet > 1)
-        continue;
-      kept.delete();
-      foreach (harness.tc.records[i].fields[j])
-        if (harness.tc.records[i].fields[j].name == "mask_measured") begin
-          harness.tc.records[i].fields[j].value = 0.0;
-          kept.push_back(harness.tc.records[i].fields[j]);
-          changed++;
-        end else if (harness.tc.records[i].fields[j].name.substr(0, 4) != "mask_") begin
-          kept.push_back(harness.tc.records[i].fields[j]);
-        end
-      harness.tc.records[i].fields = kept;
-    end
-    expect_true(changed == 2, "sifs case has no mask results for packets 0 and 1");
+    expect_true(drop_mask_results(0, 1) == 2, "sifs case has no mask results for packets 0 and 1");
     harness.arm_watchdog((real'(harness.tc.sample_count) * 11.0 / 8.0 + 2.0 * TAIL_CYCLES) * harness.core_period
                          + 20000.0);
     harness.power_on();
@@ -850,9 +876,7 @@ module evm_analyzer_tb;
   task automatic run_impairments();
     packet_info     packet;
     packet_info     next;
-    expected_field  kept [$];
     bit [31:0]      status;
-    int             changed;
     int             blocks;
     realtime        detection;
 
@@ -864,22 +888,8 @@ module evm_analyzer_tb;
       fail("impairments case has no packets 2 and 3");
       return;
     end
-    changed = 0;
-    foreach (harness.tc.records[i]) begin
-      if (harness.tc.records[i].packet != ABANDONED_PACKET)
-        continue;
-      kept.delete();
-      foreach (harness.tc.records[i].fields[j])
-        if (harness.tc.records[i].fields[j].name == "mask_measured") begin
-          harness.tc.records[i].fields[j].value = 0.0;
-          kept.push_back(harness.tc.records[i].fields[j]);
-          changed++;
-        end else if (harness.tc.records[i].fields[j].name.substr(0, 4) != "mask_") begin
-          kept.push_back(harness.tc.records[i].fields[j]);
-        end
-      harness.tc.records[i].fields = kept;
-    end
-    expect_true(changed == 1, "impairments case has no mask result for packet 2");
+    expect_true(drop_mask_results(ABANDONED_PACKET, ABANDONED_PACKET) == 1,
+                "impairments case has no mask result for packet 2");
     blocks = 0;
     foreach (harness.tc.config_names[i])
       if (harness.tc.config_names[i] == "MASK")
