@@ -79,7 +79,7 @@
     ],
     "plusargs": [
       "+test=rates +seed=1 +level=0.5",
-      "+test=rates_short +seed=2",
+      "+test=rates_short +seed=2 +level=0.25",
       "+test=workload +seed=3",
       "+test=reset_core +seed=4",
       "+test=reset_apb +seed=5",
