@@ -722,6 +722,7 @@ package evm_tb_pkg;
       localparam int  DETECTION_MAX = 528;
       localparam int  WRITE_LATENCY = 176;
       localparam int  MARGIN        = 24;
+      localparam int  LAG_LIMIT     = 2040;
       int         lag_of [int];
       int         record_of [int];
       int         best;
@@ -731,6 +732,7 @@ package evm_tb_pkg;
       int         r;
       real        low;
       real        high;
+      string      outcome;
       packet_info packet;
 
       foreach (start_index[s]) begin
@@ -775,6 +777,26 @@ package evm_tb_pkg;
         expect_true(lag_of[packet.index] >= low && lag_of[packet.index] <= high,
                     $sformatf("packet %0d has LAG %0d, the wait rule gives %0.0f to %0.0f", packet.index,
                               lag_of[packet.index], low, high));
+      end
+
+      // A packet that the case's bounds leave open is measured or skipped
+      // by the lag limit, with the T that the analyzer showed
+      foreach (if_measured[p]) begin
+        packet = find_packet(p);
+        if (packet == null || packet.gap_cycles < 0 || !record_of.exists(p - 1) || !lag_of.exists(p - 1)) begin
+          $display("packet %0d: lag limit not judged, packet %0d has no record or LAG", p, p - 1);
+          continue;
+        end
+        r     = record_of[p - 1];
+        lag_a = lag_of[p - 1];
+        low   = lag_a + real'(sums[r] + solves[r] - packet.gap_cycles) * 8.0 / 11.0 - MARGIN;
+        high  = lag_a + real'(sums[r] + solves[r] + WRITE_LATENCY - packet.gap_cycles) * 8.0 / 11.0 + MARGIN;
+        outcome = record_of.exists(p) ? "measured" : "skipped";
+        $display("packet %0d: lag %0.0f to %0.0f samples by the wait rule, %s", p, low, high, outcome);
+        if (low >= LAG_LIMIT)
+          expect_true(!record_of.exists(p), $sformatf("packet %0d measured with a lag of at least %0.0f samples", p, low));
+        if (high < LAG_LIMIT)
+          expect_true(record_of.exists(p), $sformatf("packet %0d skipped with a lag of at most %0.0f samples", p, high));
       end
     endfunction
   endclass
