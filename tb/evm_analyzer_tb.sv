@@ -116,8 +116,9 @@ module evm_analyzer_tb;
 
   // The packets of the impairments case with the largest chip-clock
   // offsets, alone, with a different valid pattern from the full case's run.
-  // MASK.BLOCKS is written as 0 once the first packet is detected, so the
-  // last packet has no mask result.
+  // MASK.BLOCKS is sampled at detection. It is written as 8 right after the
+  // first packet is detected, which must keep its 256 blocks, and as 0 after
+  // that packet has ended, so the last packet has no mask result.
   task automatic run_timing();
     real   value;
     real   largest;
@@ -128,6 +129,7 @@ module evm_analyzer_tb;
     int    last_sample;
     bit    found;
     bit [31:0] status;
+    packet_info first;
 
     harness.u_sink.ready_mode = READY_ALWAYS;
     harness.load_case("impairments");
@@ -167,11 +169,15 @@ module evm_analyzer_tb;
     join_none
     #0;
 
-    // no mask blocks from the second packet's detection on
+    // MASK.BLOCKS written during the first packet, and before the second
     do
       harness.read_register(REG_STATUS, status);
     while (!status[9] && harness.u_samples.playing);
     expect_true(status[9], "first packet of the timing run was not measured");
+    harness.write_register(REG_MASK, 32'h8);
+    first = harness.tc.find_packet(first_packet);
+    while (harness.u_samples.index < first.last_sample + 100)
+      @(posedge core_clk);
     harness.write_register(REG_MASK, 32'h0);
     harness.u_samples.wait_done();
     harness.wait_records(0, TAIL_CYCLES);
