@@ -116,9 +116,11 @@ module evm_analyzer_tb;
 
   // The packets of the impairments case with the largest chip-clock
   // offsets, alone, with a different valid pattern from the full case's run.
-  // MASK.BLOCKS is sampled at detection. It is written as 8 right after the
-  // first packet is detected, which must keep its 256 blocks, and as 0 after
-  // that packet has ended, so the last packet has no mask result.
+  // MASK.BLOCKS is sampled at detection, WINDOW and LOOPS at the start of a
+  // measurement. All three are written with other values right after the
+  // first packet is detected, which must keep the case's settings. After
+  // that packet has ended WINDOW and LOOPS are written back and MASK.BLOCKS
+  // as 0, so the last packet has no mask result.
   task automatic run_timing();
     real   value;
     real   largest;
@@ -175,9 +177,14 @@ module evm_analyzer_tb;
     while (!status[9] && harness.u_samples.playing);
     expect_true(status[9], "first packet of the timing run was not measured");
     harness.write_register(REG_MASK, 32'h8);
+    harness.write_register(REG_WINDOW, {4'h0, 12'd128, 3'b000, 13'd64});
+    harness.write_register(REG_LOOPS, 32'h0);
     first = harness.tc.find_packet(first_packet);
     while (harness.u_samples.index < first.last_sample + 100)
       @(posedge core_clk);
+    foreach (harness.tc.config_names[i])
+      if (harness.tc.config_names[i] == "WINDOW" || harness.tc.config_names[i] == "LOOPS")
+        harness.write_register(register_address(harness.tc.config_names[i]), harness.tc.config_values[i]);
     harness.write_register(REG_MASK, 32'h0);
     harness.u_samples.wait_done();
     harness.wait_records(0, TAIL_CYCLES);
