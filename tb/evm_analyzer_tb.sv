@@ -87,12 +87,40 @@ module evm_analyzer_tb;
     return 0;
   endfunction
 
+  // Records of the given packets lose their mask results: mask_measured is
+  // 0 and the ratios, which must then be 0, are not compared.
+  function automatic int drop_mask_results(int first, int last);
+    expected_field kept [$];
+    int            changed;
+    changed = 0;
+    foreach (harness.tc.records[i]) begin
+      if (harness.tc.records[i].packet < first || harness.tc.records[i].packet > last)
+        continue;
+      kept.delete();
+      foreach (harness.tc.records[i].fields[j])
+        if (harness.tc.records[i].fields[j].name == "mask_measured") begin
+          harness.tc.records[i].fields[j].value = 0.0;
+          kept.push_back(harness.tc.records[i].fields[j]);
+          changed++;
+        end else if (harness.tc.records[i].fields[j].name.substr(0, 4) != "mask_") begin
+          kept.push_back(harness.tc.records[i].fields[j]);
+        end
+      harness.tc.records[i].fields = kept;
+    end
+    return changed;
+  endfunction
+
   // ==========================================================================
   // Timing loop
   // ==========================================================================
 
   // The packets of the impairments case with the largest chip-clock
   // offsets, alone, with a different valid pattern from the full case's run.
+  // MASK.BLOCKS is sampled at detection, WINDOW and LOOPS at the start of a
+  // measurement. All three are written with other values right after the
+  // first packet is detected, which must keep the case's settings. After
+  // that packet has ended WINDOW and LOOPS are written back and MASK.BLOCKS
+  // as 0, so the last packet has no mask result.
   task automatic run_timing();
     real   value;
     real   largest;
@@ -102,6 +130,8 @@ module evm_analyzer_tb;
     int    first_sample;
     int    last_sample;
     bit    found;
+    bit [31:0] status;
+    packet_info first;
 
     harness.u_sink.ready_mode = READY_ALWAYS;
     harness.load_case("impairments");
@@ -125,6 +155,8 @@ module evm_analyzer_tb;
       found = has_field(harness.tc.records[i], "chip_clock_error_ppb", value);
       expect_true(found, $sformatf("packet %0d has no chip-clock result to check", harness.tc.records[i].packet));
     end
+    expect_true(first_packet < last_packet && drop_mask_results(last_packet, last_packet) == 1,
+                $sformatf("packet %0d has no mask result to leave out", last_packet));
     harness.play_first = first_sample;
     harness.play_last  = last_sample;
 
@@ -134,7 +166,27 @@ module evm_analyzer_tb;
     harness.check_id();
     harness.configure_case();
     harness.begin_model_check();
-    harness.play_case();
+    fork
+      harness.play_case();
+    join_none
+    #0;
+
+    // MASK.BLOCKS written during the first packet, and before the second
+    do
+      harness.read_register(REG_STATUS, status);
+    while (!status[9] && harness.u_samples.playing);
+    expect_true(status[9], "first packet of the timing run was not measured");
+    harness.write_register(REG_MASK, 32'h8);
+    harness.write_register(REG_WINDOW, {4'h0, 12'd128, 3'b000, 13'd64});
+    harness.write_register(REG_LOOPS, 32'h0);
+    first = harness.tc.find_packet(first_packet);
+    while (harness.u_samples.index < first.last_sample + 100)
+      @(posedge core_clk);
+    foreach (harness.tc.config_names[i])
+      if (harness.tc.config_names[i] == "WINDOW" || harness.tc.config_names[i] == "LOOPS")
+        harness.write_register(register_address(harness.tc.config_names[i]), harness.tc.config_values[i]);
+    harness.write_register(REG_MASK, 32'h0);
+    harness.u_samples.wait_done();
     harness.wait_records(0, TAIL_CYCLES);
     harness.core_cycles(SETTLE_CYCLES);
     harness.check_case_end(1);
@@ -164,6 +216,10 @@ module evm_analyzer_tb;
 
     harness.start_case("workload", READY_ALWAYS);
     harness.read_register(REG_ID, id);
+
+    // WINDOW.LENGTH above 4,096 acts as 4,096
+    expect_true(harness.shadow.value[1][12:0] == 13'd4096, "workload case does not measure 4,096 chips");
+    harness.write_register(REG_WINDOW, {harness.shadow.value[1][31:13], 13'h1FFF});
     expect_true(harness.shadow.value[0][1] == 1, "workload runs with CTRL.MASK_EN at 0");
     expect_true(harness.tc.packets.size() >= 2, "workload case has no second packet");
 
@@ -220,7 +276,7 @@ module evm_analyzer_tb;
   // ==========================================================================
 
   task automatic run_apb_only();
-    harness.start_case("rates_short", READY_NEVER);
+    harness.start_case("packet_end", READY_NEVER);
     harness.start_polling();
     harness.play_case();
     harness.wait_records(1, TAIL_CYCLES);
@@ -591,6 +647,57 @@ module evm_analyzer_tb;
     harness.check_registers("after the reset during a record");
   endtask
 
+  // SOLVE_CYCLES takes its new value when the residual pass starts, and a
+  // pass of 600 chips lasts about 200 cycles at 3 lanes. The reset is
+  // asserted after two register reads (about 35 cycles) once the value has
+  // changed, and STATUS must then still show BUSY with no new record.
+  localparam int PASS_WINDOW = 600;
+
+  task automatic reset_during_residual(reset_kind_t kind);
+    bit [31:0] status;
+    bit [31:0] solve_count;
+    bit [31:0] previous;
+    realtime   start_time;
+    bit        started;
+    bit        hit;
+    int        attempts;
+
+    // the case's settings, and a window that takes effect from the next packet
+    harness.configure_case();
+    harness.write_register(REG_WINDOW, {4'h0, 12'd128, 3'b000, 13'(PASS_WINDOW)});
+    harness.read_register(REG_SOLVE_CYCLES, previous);
+    hit      = 0;
+    attempts = 0;
+    while (!hit && attempts < 6) begin
+      status = 0;
+      for (int i = 0; i < 20000 && !status[8]; i++)
+        harness.read_register(REG_STATUS, status);
+      if (!status[8])
+        break;
+      attempts++;
+      harness.write_register(REG_STATUS, 32'h1, 4'b0001);
+      started = 0;
+      while (!started && status[8]) begin
+        harness.read_register(REG_SOLVE_CYCLES, solve_count);
+        start_time = $realtime;
+        started    = solve_count != previous;
+        if (!started)
+          harness.read_register(REG_STATUS, status);
+      end
+      previous = solve_count;
+      if (started) begin
+        harness.read_register(REG_STATUS, status);
+        hit = status[8] && !status[0];
+      end
+    end
+    expect_true(hit, $sformatf("no reset landed in a residual pass in %0d windows", attempts));
+    looping = 0;
+    harness.u_samples.stop();
+    $display("%s reset in the residual pass of window %0d, %0.0f ns after SOLVE_CYCLES changed", kind.name(),
+             attempts, $realtime - start_time);
+    pulse(kind, 0);
+  endtask
+
   task automatic run_resets(reset_kind_t kind);
     int variants;
     harness.u_sink.ready_mode = READY_RANDOM;
@@ -612,18 +719,223 @@ module evm_analyzer_tb;
       for (int variant = 0; variant < variants; variant++)
         for (int offset = 0; offset < HANDSHAKE_OFFSETS; offset++)
           reset_during_access(kind, write[0], offset, variant);
-    looping = 0;
-    harness.u_samples.stop();
     $display("resets during APB handshakes done at %0.0f ns", $realtime);
 
-    // clean start and the whole case against the model
-    pulse(RESET_BOTH, 0);
+    // Clean start and the whole case against the model. A core reset is
+    // taken in a residual pass, so nothing of the cut pass may reach the
+    // case's records.
+    if (kind == RESET_APB) begin
+      looping = 0;
+      harness.u_samples.stop();
+      pulse(RESET_BOTH, 0);
+    end else begin
+      reset_during_residual(kind);
+    end
     harness.shadow.reset();
     harness.apb_cycles(6);
     harness.begin_model_check();
     harness.u_sink.ready_mode = READY_RANDOM;
     harness.configure_case();
     harness.play_case();
+    harness.wait_records(0, TAIL_CYCLES);
+    harness.core_cycles(SETTLE_CYCLES);
+    harness.check_case_end(1);
+  endtask
+
+  // ==========================================================================
+  // 1 Mb/s window after a missed SFD
+  // ==========================================================================
+
+  localparam int HEADER_WAIT_CYCLES = 4095;
+  localparam int DETECTION_BOUND    = 528;
+  // The detector sees a packet end about 200 cycles after its last sample,
+  // and a STATUS read takes up to 20 cycles.
+  localparam int END_LIMIT          = 400;
+
+  // Packet 0 is first cut in its SYNC field, after its measurement has
+  // started, so no header can come. The measurement must end and count a
+  // skip 4,095 cycles after the packet left the pins, and the whole case
+  // played next must then be measured.
+  task automatic run_one_axis();
+    packet_info packet;
+    bit [31:0]  status;
+    bit [31:0]  value;
+    int         cut;
+    realtime    cut_time;
+    int         elapsed;
+
+    harness.u_sink.ready_mode = READY_ALWAYS;
+    harness.load_case("one_axis");
+    packet = harness.tc.find_packet(0);
+    if (packet == null) begin
+      fail("one_axis case has no packet 0");
+      return;
+    end
+    cut = packet.first_sample + 2000;
+    expect_true(cut < packet.last_sample, "one_axis packet is too short to cut in its SYNC field");
+    harness.arm_watchdog((real'(harness.tc.sample_count + cut) * 11.0 / 8.0 + 2.0 * TAIL_CYCLES + HEADER_WAIT_CYCLES)
+                         * harness.core_period + 20000.0);
+    harness.power_on();
+    harness.check_id();
+    harness.configure_case();
+
+    // cut packet
+    harness.u_samples.play(0, cut);
+    harness.u_samples.wait_done();
+    cut_time = $realtime;
+    harness.core_cycles(HEADER_WAIT_CYCLES - 100);
+    harness.read_register(REG_STATUS, status);
+    expect_true(status[9], $sformatf("STATUS is %08h, measurement ended before the header wait", status));
+
+    // measurement ended and skipped
+    do begin
+      harness.read_register(REG_STATUS, status);
+      elapsed = int'(($realtime - cut_time) / harness.core_period);
+    end while (status[9] && elapsed < HEADER_WAIT_CYCLES + END_LIMIT);
+    expect_true(!status[9], $sformatf("measurement of a packet with no SFD still running %0d cycles after it ended",
+                                      elapsed));
+    expect_true(status[1], $sformatf("STATUS is %08h after a packet with no SFD", status));
+    harness.read_register(REG_SKIPPED, value);
+    expect_true(value == 1, $sformatf("SKIPPED is %0d after a packet with no SFD", value));
+    harness.read_register(REG_PACKETS, value);
+    expect_true(value == 0, $sformatf("PACKETS is %0d after a packet with no SFD", value));
+    expect_true(harness.u_sink.records.size() == 0, "record sent for a packet with no SFD");
+    $display("packet cut at sample %0d, measurement ended within %0d cycles", cut, elapsed);
+
+    // whole case after it
+    harness.tc.skipped.push_back(-1);
+    harness.tc.counters["SKIPPED"] = 1;
+    harness.begin_model_check();
+    harness.play_case();
+    harness.wait_records(0, TAIL_CYCLES);
+    harness.core_cycles(SETTLE_CYCLES);
+    harness.check_case_end(1);
+    foreach (harness.u_sink.records[i])
+      expect_true(!harness.u_sink.records[i][0][16], "IQ terms reported as measured in a 1 Mb/s window");
+  endtask
+
+  // ==========================================================================
+  // Frames at SIFS, mask enable toggled while a packet waits
+  // ==========================================================================
+
+  // Packet 1 waits in the delay buffer while packet 0's window holds the
+  // chip buffer. CTRL.MASK_EN is cleared late in packet 0 and set again
+  // after packet 1's detection, before its measurement starts. Packet 0
+  // loses its mask results, and packet 1 has none because the mask unit was
+  // off at its detection. Every other result, and every later packet, stays
+  // as the model gives it.
+  task automatic run_sifs();
+    packet_info     earlier;
+    packet_info     packet;
+    bit [31:0]      status;
+
+    harness.u_sink.ready_mode = READY_RANDOM;
+    harness.load_case("sifs");
+    earlier = harness.tc.find_packet(0);
+    packet  = harness.tc.find_packet(1);
+    if (earlier == null || packet == null) begin
+      fail("sifs case has no packets 0 and 1");
+      return;
+    end
+    expect_true(drop_mask_results(0, 1) == 2, "sifs case has no mask results for packets 0 and 1");
+    harness.arm_watchdog((real'(harness.tc.sample_count) * 11.0 / 8.0 + 2.0 * TAIL_CYCLES) * harness.core_period
+                         + 20000.0);
+    harness.power_on();
+    harness.check_id();
+    harness.configure_case();
+    harness.begin_model_check();
+    fork
+      harness.play_case();
+    join_none
+    #0;
+
+    // mask unit off late in packet 0
+    while (harness.u_samples.index < earlier.last_sample - 2000)
+      @(posedge core_clk);
+    harness.write_register(REG_CTRL, 32'h1);
+    harness.read_register(REG_STATUS, status);
+    expect_true(status[9] && harness.u_samples.index < earlier.last_sample,
+                $sformatf("STATUS is %08h, packet 0 not measured when CTRL.MASK_EN was cleared", status));
+
+    // on again while packet 1 waits
+    while (harness.u_samples.index < packet.first_sample + DETECTION_BOUND + 32)
+      @(posedge core_clk);
+    harness.read_register(REG_STATUS, status);
+    expect_true(status[8] && !status[9], $sformatf("STATUS is %08h, packet 1 is not waiting", status));
+    harness.write_register(REG_CTRL, 32'h3);
+    harness.read_register(REG_STATUS, status);
+    expect_true(status[8] && !status[9], $sformatf("STATUS is %08h, packet 1 started before CTRL.MASK_EN was set", status));
+    harness.u_samples.wait_done();
+    harness.wait_records(0, TAIL_CYCLES);
+    harness.core_cycles(SETTLE_CYCLES);
+    harness.check_case_end(1);
+    expect_true(harness.tc.records.size() >= 2 && harness.tc.skipped.size() >= 1,
+                "sifs case needs a measured frame at SIFS and a skipped one");
+  endtask
+
+  // ==========================================================================
+  // Impairments, mask measurement abandoned in its divide phase
+  // ==========================================================================
+
+  // The mask ratios of a packet are divided one after another in the 310
+  // cycles after its last block. CTRL.MASK_EN is cleared 160 cycles after
+  // packet 2's last block, counted from the read that saw MEASURING rise,
+  // which lies in that phase, and set again before packet 3 is detected.
+  // Packet 2 then has no mask result, and packet 3, whose tones give each
+  // offset its own ratio, must show all four in their places.
+  localparam int ABANDONED_PACKET = 2;
+  localparam int ABANDON_OFFSET   = 160;
+
+  task automatic run_impairments();
+    packet_info     packet;
+    packet_info     next;
+    bit [31:0]      status;
+    int             blocks;
+    realtime        detection;
+
+    harness.u_sink.ready_mode = READY_RANDOM;
+    harness.load_case("impairments");
+    packet = harness.tc.find_packet(ABANDONED_PACKET);
+    next   = harness.tc.find_packet(ABANDONED_PACKET + 1);
+    if (packet == null || next == null) begin
+      fail("impairments case has no packets 2 and 3");
+      return;
+    end
+    expect_true(drop_mask_results(ABANDONED_PACKET, ABANDONED_PACKET) == 1,
+                "impairments case has no mask result for packet 2");
+    blocks = 0;
+    foreach (harness.tc.config_names[i])
+      if (harness.tc.config_names[i] == "MASK")
+        blocks = int'(harness.tc.config_values[i][15:0]);
+    expect_true(blocks > 0, "impairments case measures no mask blocks");
+
+    harness.arm_watchdog((real'(harness.tc.sample_count) * 11.0 / 8.0 + 2.0 * TAIL_CYCLES) * harness.core_period
+                         + 20000.0);
+    harness.power_on();
+    harness.check_id();
+    harness.configure_case();
+    harness.begin_model_check();
+    fork
+      harness.play_case();
+    join_none
+    #0;
+
+    // detection of packet 2
+    while (harness.u_samples.index < packet.first_sample)
+      @(posedge core_clk);
+    do
+      harness.read_register(REG_STATUS, status);
+    while (!status[9] && harness.u_samples.index < packet.last_sample);
+    detection = $realtime;
+    expect_true(status[9], "packet 2 of the impairments case was not measured");
+
+    // mask unit off in the divide phase, on again before packet 3
+    harness.wait_until(detection + (real'(blocks) * 64.0 * 11.0 / 8.0 + real'(ABANDON_OFFSET)) * harness.core_period);
+    harness.write_register(REG_CTRL, 32'h1);
+    harness.core_cycles(1000);
+    harness.write_register(REG_CTRL, 32'h3);
+    expect_true(harness.u_samples.index < next.first_sample, "CTRL.MASK_EN set again after packet 3 began");
+    harness.u_samples.wait_done();
     harness.wait_records(0, TAIL_CYCLES);
     harness.core_cycles(SETTLE_CYCLES);
     harness.check_case_end(1);
@@ -638,17 +950,14 @@ module evm_analyzer_tb;
     case (harness.test_name)
       "rates":       harness.run_model_case("rates", READY_ALWAYS);
       "rates_short": harness.run_model_case("rates_short", READY_RANDOM);
-      "sifs": begin
-        harness.run_model_case("sifs", READY_RANDOM);
-        expect_true(harness.tc.records.size() >= 2 && harness.tc.skipped.size() >= 1,
-                    "sifs case needs a measured frame at SIFS and a skipped one");
+      "sifs":        run_sifs();
+      "one_axis":    run_one_axis();
+      "impairments": run_impairments();
+      "case": begin
+        string name;
+        void'($value$plusargs("case=%s", name));
+        harness.run_model_case(name, READY_ALWAYS);
       end
-      "one_axis": begin
-        harness.run_model_case("one_axis", READY_ALWAYS);
-        foreach (harness.u_sink.records[i])
-          expect_true(!harness.u_sink.records[i][0][16], "IQ terms reported as measured in a 1 Mb/s window");
-      end
-      "impairments": harness.run_model_case("impairments", READY_RANDOM);
       "timing":      run_timing();
       "workload":    run_workload();
       "apb_only":    run_apb_only();
