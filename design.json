@@ -20,7 +20,6 @@
     "rtl/fit_multiplier.sv",
     "rtl/fit_adder.sv",
     "rtl/fit_divider.sv",
-    "rtl/fit_cordic.sv",
     "rtl/fit_gram.sv",
     "rtl/fit_lane.sv",
     "rtl/fit_solver.sv",

@@ -668,8 +668,8 @@ sums.
 10.3 Solve
 ----------
 
-The solver is a sequential unit with one multiply-add chain, one divider and
-one CORDIC. It reduces the lane sums into the augmented matrix, solves the
+The solver is a sequential unit with one multiply-add chain and one divider,
+which also takes square roots. It reduces the lane sums into the augmented matrix, solves the
 6 x 6 Hermitian system by right-looking LDL decomposition with the
 right-hand side as a seventh column, and substitutes back. The
 floating-point format has 33 bits: a sign, an 8-bit two's-complement
@@ -733,6 +733,10 @@ The results are formed from the solution and the loops' applied sums.
   b / conj(a) would turn by twice the phase of K1. With K1 = (1 + conj(G)) / 2
   and K2 = (1 - G) / 2, the transmitter's Q branch has
   G = (1 + epsilon) e^(j phi) = (abs(1 - R) squared - 2 j Im(R)) / (1 - abs(R) squared).
+  The numerator x + j y has x > 0. Four half-angle steps, each replacing
+  x by x + r, where r is the magnitude, bring its angle within pi/32, and
+  16 times the arctangent series of t = y / x up to the fifth power gives
+  phi to within 10^-6 rad, well below the result's LSB of 2^-16 rad.
 * Carrier leakage: abs(d) squared over 2 abs(a) squared.
 * Frequency error: the carrier loop's applied slope plus Im(f / a), in
   radians per chip, times 11 MHz / (2 pi), in Hz.

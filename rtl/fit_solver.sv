@@ -164,13 +164,6 @@ module fit_solver #(
     logic        divide_done;
     logic [32:0] divide_result;
 
-    logic               cordic_start;
-    logic [32:0]        cordic_x;
-    logic [32:0]        cordic_y;
-    logic               cordic_busy;
-    logic               cordic_done;
-    logic signed [29:0] cordic_angle;
-    logic [32:0]        cordic_magnitude;
 
     fit_multiplier u_multiplier (
         .clk          (solver_clk),
@@ -204,18 +197,6 @@ module fit_solver #(
         .busy        (divide_busy),
         .done        (divide_done),
         .result      (divide_result)
-    );
-
-    fit_cordic u_cordic (
-        .clk       (solver_clk),
-        .rst_n     (rst_n),
-        .start     (cordic_start),
-        .operand_x (cordic_x),
-        .operand_y (cordic_y),
-        .busy      (cordic_busy),
-        .done      (cordic_done),
-        .angle     (cordic_angle),
-        .magnitude (cordic_magnitude)
     );
 
     // ------------------------------------------------------------------------
@@ -1624,7 +1605,6 @@ module fit_solver #(
     localparam logic [3:0] OP_SQRT   = 4'd4;
     localparam logic [3:0] OP_ITOF   = 4'd5;
     localparam logic [3:0] OP_FTOI   = 4'd6;
-    localparam logic [3:0] OP_CORDIC = 4'd7;
     localparam logic [3:0] OP_SLOPE  = 4'd8;
     localparam logic [3:0] OP_STEP   = 4'd9;
 
@@ -1641,7 +1621,7 @@ module fit_solver #(
     // Constants
     localparam int C_ONE       = 24;
     localparam int C_TWO_THIRD = 25;
-    localparam int C_GAIN      = 26;
+    localparam int C_TWO_FIFTHS = 26;
     localparam int C_FREQUENCY = 27;
     localparam int C_SLOPE_HZ  = 28;
     localparam int C_CLOCK     = 29;
@@ -1653,7 +1633,7 @@ module fit_solver #(
         case (index)
             3'd0:    value = FLOAT_ONE;
             3'd1:    value = {1'b0, 8'hFF, 24'hAA_AAAB};   // 2/3
-            3'd2:    value = {1'b0, 8'hFF, 24'h9B_74EE};   // 1 / CORDIC gain
+            3'd2:    value = {1'b0, 8'hFE, 24'hCC_CCCD};   // 2/5
             3'd3:    value = {1'b0, 8'h15, 24'hD5_B583};   // 11e6 / pi
             3'd4:    value = {1'b0, 8'h19, 24'hFB_C520};   // 6 x 11e6
             3'd5:    value = {1'b0, 8'h1E, 24'h97_C830};   // 4e9 / pi
@@ -1712,152 +1692,182 @@ module fit_solver #(
         return 16 + index;
     endfunction
 
-    localparam logic [6:0] ENTRY_INIT    = 7'd0;
-    localparam logic [6:0] ENTRY_COEFF   = 7'd10;
-    localparam logic [6:0] ENTRY_RESULTS = 7'd61;
-    localparam logic [6:0] ENTRY_EVM     = 7'd117;
+    localparam logic [7:0] ENTRY_INIT    = 8'd0;
+    localparam logic [7:0] ENTRY_COEFF   = 8'd10;
+    localparam logic [7:0] ENTRY_RESULTS = 8'd61;
+    localparam logic [7:0] ENTRY_EVM     = 8'd141;
 
-    function automatic instruction_t microprogram(input logic [6:0] address);
+    function automatic instruction_t microprogram(input logic [7:0] address);
         instruction_t i;
         case (address)
             // Reduction constants
-            7'd0  : i = op(OP_ITOF, N_REGISTER, 0, INT_N, 0);
-            7'd1  : i = op(OP_ITOF, K0_REGISTER, 0, INT_K0, 0);
-            7'd2  : i = op(OP_ITOF, K1_REGISTER, 0, INT_K1, 0);
-            7'd3  : i = op(OP_ADD, TWO_N_REGISTER, N_REGISTER, N_REGISTER, 0);
-            7'd4  : i = op(OP_MUL, K0_SQUARE, K0_REGISTER, K0_REGISTER, 0);
-            7'd5  : i = op(OP_MUL, 20, N_REGISTER, N_REGISTER, 0);
-            7'd6  : i = op(OP_ADD, 20, 20, neg(C_ONE), 0);
-            7'd7  : i = op(OP_MUL, 20, 20, N_REGISTER, 0);
-            7'd8  : i = op(OP_MUL, G33_REGISTER, 20, C_TWO_THIRD, 0);
-            7'd9  : i = op(OP_END, 0, 0, 0, 0);
+            8'd0  : i = op(OP_ITOF, N_REGISTER, 0, INT_N, 0);
+            8'd1  : i = op(OP_ITOF, K0_REGISTER, 0, INT_K0, 0);
+            8'd2  : i = op(OP_ITOF, K1_REGISTER, 0, INT_K1, 0);
+            8'd3  : i = op(OP_ADD, TWO_N_REGISTER, N_REGISTER, N_REGISTER, 0);
+            8'd4  : i = op(OP_MUL, K0_SQUARE, K0_REGISTER, K0_REGISTER, 0);
+            8'd5  : i = op(OP_MUL, 20, N_REGISTER, N_REGISTER, 0);
+            8'd6  : i = op(OP_ADD, 20, 20, neg(C_ONE), 0);
+            8'd7  : i = op(OP_MUL, 20, 20, N_REGISTER, 0);
+            8'd8  : i = op(OP_MUL, G33_REGISTER, 20, C_TWO_THIRD, 0);
+            8'd9  : i = op(OP_END, 0, 0, 0, 0);
 
             // Lane coefficients: 0-1 a, 2-3 b, 4-5 d, 6-7 f, 8-9 g, 10-11 h
-            7'd10 : i = op(OP_ITOF, 12, 0, INT_N, 0);
-            7'd11 : i = op(OP_ADD, 12, C_ONE, neg(12), 0);
-            7'd12 : i = op(OP_MUL, 13, 6, 12, 0);
-            7'd13 : i = op(OP_MUL, 14, 7, 12, 0);
-            7'd14 : i = op(OP_MUL, 15, 10, 12, 0);
-            7'd15 : i = op(OP_MUL, 16, 11, 12, 0);
-            7'd16 : i = op(OP_ADD, 17, 0, 2, 0);
-            7'd17 : i = op(OP_ADD, 18, 1, 3, 0);
-            7'd18 : i = op(OP_ADD, 19, 0, neg(2), 0);
-            7'd19 : i = op(OP_ADD, 20, 1, neg(3), 0);
-            7'd20 : i = op(OP_ADD, 17, 17, 13, 0);
-            7'd21 : i = op(OP_ADD, 18, 18, 14, 0);
-            7'd22 : i = op(OP_ADD, 19, 19, 13, 0);
-            7'd23 : i = op(OP_ADD, 20, 20, 14, 0);
-            7'd24 : i = op(OP_ADD, 21, 8, 15, 0);
-            7'd25 : i = op(OP_ADD, 22, 9, 16, 0);
+            8'd10 : i = op(OP_ITOF, 12, 0, INT_N, 0);
+            8'd11 : i = op(OP_ADD, 12, C_ONE, neg(12), 0);
+            8'd12 : i = op(OP_MUL, 13, 6, 12, 0);
+            8'd13 : i = op(OP_MUL, 14, 7, 12, 0);
+            8'd14 : i = op(OP_MUL, 15, 10, 12, 0);
+            8'd15 : i = op(OP_MUL, 16, 11, 12, 0);
+            8'd16 : i = op(OP_ADD, 17, 0, 2, 0);
+            8'd17 : i = op(OP_ADD, 18, 1, 3, 0);
+            8'd18 : i = op(OP_ADD, 19, 0, neg(2), 0);
+            8'd19 : i = op(OP_ADD, 20, 1, neg(3), 0);
+            8'd20 : i = op(OP_ADD, 17, 17, 13, 0);
+            8'd21 : i = op(OP_ADD, 18, 18, 14, 0);
+            8'd22 : i = op(OP_ADD, 19, 19, 13, 0);
+            8'd23 : i = op(OP_ADD, 20, 20, 14, 0);
+            8'd24 : i = op(OP_ADD, 21, 8, 15, 0);
+            8'd25 : i = op(OP_ADD, 22, 9, 16, 0);
             // Half an LSB of the lanes' term fraction makes their truncation round
-            7'd26 : i = op(OP_ITOF, 23, 0, INT_ONE, -7);
-            7'd27 : i = op(OP_ADD, 17, 17, 23, 0);
-            7'd28 : i = op(OP_ADD, 18, 18, 23, 0);
-            7'd29 : i = op(OP_ADD, 19, 19, 23, 0);
-            7'd30 : i = op(OP_ADD, 20, 20, neg(23), 0);
-            7'd31 : i = op(OP_ADD, 21, 21, 23, 0);
-            7'd32 : i = op(OP_ADD, 22, 22, 23, 0);
-            7'd33 : i = op(OP_FTOI, 6, 17, 0, fixed(F_V, LANE_RUNNING));
-            7'd34 : i = op(OP_FTOI, 7, 18, 0, fixed(F_V, LANE_RUNNING));
-            7'd35 : i = op(OP_FTOI, 8, neg(20), 0, fixed(F_V, LANE_RUNNING));
-            7'd36 : i = op(OP_FTOI, 9, 19, 0, fixed(F_V, LANE_RUNNING));
-            7'd37 : i = op(OP_FTOI, 10, 21, 0, fixed(F_W, LANE_RUNNING));
-            7'd38 : i = op(OP_FTOI, 11, 22, 0, fixed(F_W, LANE_RUNNING));
-            7'd39 : i = op(OP_FTOI, 0, 6, 0, fixed(F_S24, LANE_RUNNING + 1));
-            7'd40 : i = op(OP_FTOI, 1, 7, 0, fixed(F_S24, LANE_RUNNING + 1));
-            7'd41 : i = op(OP_FTOI, 2, neg(7), 0, fixed(F_S24, LANE_RUNNING + 1));
-            7'd42 : i = op(OP_FTOI, 3, 6, 0, fixed(F_S24, LANE_RUNNING + 1));
-            7'd43 : i = op(OP_FTOI, 4, 10, 0, fixed(F_S24, LANE_RUNNING + 1));
-            7'd44 : i = op(OP_FTOI, 5, 11, 0, fixed(F_S24, LANE_RUNNING + 1));
-            7'd45 : i = op(OP_MUL, 13, 6, C_TWO_LANES, 0);
-            7'd46 : i = op(OP_MUL, 14, 7, C_TWO_LANES, 0);
-            7'd47 : i = op(OP_MUL, 15, 10, C_TWO_LANES, 0);
-            7'd48 : i = op(OP_MUL, 16, 11, C_TWO_LANES, 0);
-            7'd49 : i = op(OP_ADD, 17, 4, 23, 0);
-            7'd50 : i = op(OP_ADD, 18, 5, 23, 0);
-            7'd51 : i = op(OP_FTOI, 12, 17, 0, fixed(F_S24, 10));
-            7'd52 : i = op(OP_FTOI, 13, 18, 0, fixed(F_S24, 10));
-            7'd53 : i = op(OP_STEP, 0, 0, 0, 0);
-            7'd54 : i = op(OP_FTOI, 0, 13, 0, fixed(F_S24, LANE_RUNNING));
-            7'd55 : i = op(OP_FTOI, 1, 14, 0, fixed(F_S24, LANE_RUNNING));
-            7'd56 : i = op(OP_FTOI, 2, neg(14), 0, fixed(F_S24, LANE_RUNNING));
-            7'd57 : i = op(OP_FTOI, 3, 13, 0, fixed(F_S24, LANE_RUNNING));
-            7'd58 : i = op(OP_FTOI, 4, 15, 0, fixed(F_S24, LANE_RUNNING));
-            7'd59 : i = op(OP_FTOI, 5, 16, 0, fixed(F_S24, LANE_RUNNING));
-            7'd60 : i = op(OP_END, 0, 0, 0, 0);
+            8'd26 : i = op(OP_ITOF, 23, 0, INT_ONE, -7);
+            8'd27 : i = op(OP_ADD, 17, 17, 23, 0);
+            8'd28 : i = op(OP_ADD, 18, 18, 23, 0);
+            8'd29 : i = op(OP_ADD, 19, 19, 23, 0);
+            8'd30 : i = op(OP_ADD, 20, 20, neg(23), 0);
+            8'd31 : i = op(OP_ADD, 21, 21, 23, 0);
+            8'd32 : i = op(OP_ADD, 22, 22, 23, 0);
+            8'd33 : i = op(OP_FTOI, 6, 17, 0, fixed(F_V, LANE_RUNNING));
+            8'd34 : i = op(OP_FTOI, 7, 18, 0, fixed(F_V, LANE_RUNNING));
+            8'd35 : i = op(OP_FTOI, 8, neg(20), 0, fixed(F_V, LANE_RUNNING));
+            8'd36 : i = op(OP_FTOI, 9, 19, 0, fixed(F_V, LANE_RUNNING));
+            8'd37 : i = op(OP_FTOI, 10, 21, 0, fixed(F_W, LANE_RUNNING));
+            8'd38 : i = op(OP_FTOI, 11, 22, 0, fixed(F_W, LANE_RUNNING));
+            8'd39 : i = op(OP_FTOI, 0, 6, 0, fixed(F_S24, LANE_RUNNING + 1));
+            8'd40 : i = op(OP_FTOI, 1, 7, 0, fixed(F_S24, LANE_RUNNING + 1));
+            8'd41 : i = op(OP_FTOI, 2, neg(7), 0, fixed(F_S24, LANE_RUNNING + 1));
+            8'd42 : i = op(OP_FTOI, 3, 6, 0, fixed(F_S24, LANE_RUNNING + 1));
+            8'd43 : i = op(OP_FTOI, 4, 10, 0, fixed(F_S24, LANE_RUNNING + 1));
+            8'd44 : i = op(OP_FTOI, 5, 11, 0, fixed(F_S24, LANE_RUNNING + 1));
+            8'd45 : i = op(OP_MUL, 13, 6, C_TWO_LANES, 0);
+            8'd46 : i = op(OP_MUL, 14, 7, C_TWO_LANES, 0);
+            8'd47 : i = op(OP_MUL, 15, 10, C_TWO_LANES, 0);
+            8'd48 : i = op(OP_MUL, 16, 11, C_TWO_LANES, 0);
+            8'd49 : i = op(OP_ADD, 17, 4, 23, 0);
+            8'd50 : i = op(OP_ADD, 18, 5, 23, 0);
+            8'd51 : i = op(OP_FTOI, 12, 17, 0, fixed(F_S24, 10));
+            8'd52 : i = op(OP_FTOI, 13, 18, 0, fixed(F_S24, 10));
+            8'd53 : i = op(OP_STEP, 0, 0, 0, 0);
+            8'd54 : i = op(OP_FTOI, 0, 13, 0, fixed(F_S24, LANE_RUNNING));
+            8'd55 : i = op(OP_FTOI, 1, 14, 0, fixed(F_S24, LANE_RUNNING));
+            8'd56 : i = op(OP_FTOI, 2, neg(14), 0, fixed(F_S24, LANE_RUNNING));
+            8'd57 : i = op(OP_FTOI, 3, 13, 0, fixed(F_S24, LANE_RUNNING));
+            8'd58 : i = op(OP_FTOI, 4, 15, 0, fixed(F_S24, LANE_RUNNING));
+            8'd59 : i = op(OP_FTOI, 5, 16, 0, fixed(F_S24, LANE_RUNNING));
+            8'd60 : i = op(OP_END, 0, 0, 0, 0);
 
-            // Amplitude, leakage, IQ imbalance, frequency and chip-clock error
-            7'd61 : i = op(OP_MUL, 12, 0, 0, 0);
-            7'd62 : i = op(OP_MUL, 13, 1, 1, 0);
-            7'd63 : i = op(OP_ADD, 22, 12, 13, 0);
-            7'd64 : i = op(OP_ADD, 23, 22, 22, 0);
-            7'd65 : i = op(OP_SQRT, 12, 23, 0, 0);
-            7'd66 : i = op(OP_FTOI, word(1), 12, 0, fixed(F_U16, 4));
-            7'd67 : i = op(OP_MUL, 12, 4, 4, 0);
-            7'd68 : i = op(OP_MUL, 13, 5, 5, 0);
-            7'd69 : i = op(OP_ADD, 12, 12, 13, 0);
-            7'd70 : i = op(OP_DIV, 12, 12, 23, 0);
-            7'd71 : i = op(OP_FTOI, word(4), 12, 0, fixed(F_U32, 32));
+            // Amplitude, leakage, IQ imbalance, frequency and chip-clock error,
+            // interleaved so that the chain's latency hides behind other work
+            8'd61 : i = op(OP_MUL, 12, 0, 0, 0);
+            8'd62 : i = op(OP_MUL, 13, 1, 1, 0);
+            8'd63 : i = op(OP_MUL, 14, 4, 4, 0);
+            8'd64 : i = op(OP_MUL, 15, 5, 5, 0);
             // IQ imbalance from N = abs(a - sigma j b)^2 - 2 j Im(sigma j b conj(a))
             // and D = abs(a)^2 - abs(b)^2, which do not turn with the loop's phase
-            7'd72 : i = op(OP_ADD, 12, 0, sigma(3), 0);
-            7'd73 : i = op(OP_ADD, 13, 1, minus_sigma(2), 0);
-            7'd74 : i = op(OP_MUL, 14, 0, 2, 0);
-            7'd75 : i = op(OP_MUL, 15, 1, 3, 0);
-            7'd76 : i = op(OP_MUL, 16, 2, 2, 0);
-            7'd77 : i = op(OP_MUL, 18, 12, 12, 0);
-            7'd78 : i = op(OP_MUL, 19, 13, 13, 0);
-            7'd79 : i = op(OP_MUL, 17, 3, 3, 0);
-            7'd80 : i = op(OP_ADD, 20, 14, 15, 0);
-            7'd81 : i = op(OP_ADD, 18, 18, 19, 0);
-            7'd82 : i = op(OP_ADD, 16, 16, 17, 0);
-            7'd83 : i = op(OP_ADD, 20, 20, 20, 0);
-            7'd84 : i = op(OP_CORDIC, 21, 18, minus_sigma(20), 0);
-            7'd85 : i = op(OP_ADD, 16, 22, neg(16), 0);
-            7'd86 : i = op(OP_MUL, 21, 21, C_GAIN, 0);
-            7'd87 : i = op(OP_DIV, 21, 21, 16, 0);
-            7'd88 : i = op(OP_ADD, 21, 21, neg(C_ONE), 0);
-            7'd89 : i = op(OP_FTOI, word(2), 21, 0, fixed(F_S32, 16));
-            7'd90 : i = op(OP_MUL, 12, 7, 0, 0);
-            7'd91 : i = op(OP_MUL, 13, 6, 1, 0);
-            7'd92 : i = op(OP_ADD, 12, 12, neg(13), 0);
-            7'd93 : i = op(OP_DIV, 12, 12, 22, 0);
-            7'd94 : i = op(OP_MUL, 12, 12, C_FREQUENCY, 0);
-            7'd95 : i = op(OP_ITOF, 13, 0, INT_COUNT, 0);
-            7'd96 : i = op(OP_MUL, 14, 13, 13, 0);
-            7'd97 : i = op(OP_ADD, 14, 14, neg(C_ONE), 0);
-            7'd98 : i = op(OP_MUL, 14, 14, 13, 0);
-            7'd99 : i = op(OP_SLOPE, 0, 0, 0, 1);
-            7'd100: i = op(OP_ITOF, 15, 0, INT_SLOPE, 4 - 24);
-            7'd101: i = op(OP_DIV, 15, 15, 14, 0);
-            7'd102: i = op(OP_MUL, 15, 15, C_SLOPE_HZ, 0);
-            7'd103: i = op(OP_ADD, 12, 12, 15, 0);
-            7'd104: i = op(OP_FTOI, word(5), 12, 0, fixed(F_S32, 0));
-            7'd105: i = op(OP_MUL, 12, 10, 0, 0);
-            7'd106: i = op(OP_MUL, 13, 11, 1, 0);
-            7'd107: i = op(OP_ADD, 12, 12, 13, 0);
-            7'd108: i = op(OP_DIV, 12, 12, 22, 0);
-            7'd109: i = op(OP_MUL, 12, 12, C_CLOCK, 0);
-            7'd110: i = op(OP_SLOPE, 0, 0, 0, 0);
-            7'd111: i = op(OP_ITOF, 15, 0, INT_SLOPE, 4 - 16);
-            7'd112: i = op(OP_DIV, 15, 15, 14, 0);
-            7'd113: i = op(OP_MUL, 15, 15, C_SLOPE_PPB, 0);
-            7'd114: i = op(OP_ADD, 12, 12, neg(15), 0);
-            7'd115: i = op(OP_FTOI, word(6), 12, 0, fixed(F_S32, 0));
-            7'd116: i = op(OP_END, 0, 0, 0, 0);
+            8'd65 : i = op(OP_ADD, 16, 0, sigma(3), 0);
+            8'd66 : i = op(OP_ADD, 17, 1, minus_sigma(2), 0);
+            8'd67 : i = op(OP_ADD, 22, 12, 13, 0);
+            8'd68 : i = op(OP_MUL, 18, 0, 2, 0);
+            8'd69 : i = op(OP_MUL, 19, 1, 3, 0);
+            8'd70 : i = op(OP_ADD, 14, 14, 15, 0);
+            8'd71 : i = op(OP_MUL, 12, 2, 2, 0);
+            8'd72 : i = op(OP_MUL, 13, 3, 3, 0);
+            8'd73 : i = op(OP_ADD, 23, 22, 22, 0);
+            8'd74 : i = op(OP_MUL, 16, 16, 16, 0);
+            8'd75 : i = op(OP_MUL, 17, 17, 17, 0);
+            8'd76 : i = op(OP_ADD, 20, 18, 19, 0);
+            8'd77 : i = op(OP_ADD, 12, 12, 13, 0);
+            8'd78 : i = op(OP_SQRT, 15, 23, 0, 0);
+            8'd79 : i = op(OP_FTOI, word(1), 15, 0, fixed(F_U16, 4));
+            8'd80 : i = op(OP_ADD, 18, 16, 17, 0);
+            8'd81 : i = op(OP_ADD, 20, 20, 20, 0);
+            8'd82 : i = op(OP_ADD, 16, 22, neg(12), 0);
+            8'd83 : i = op(OP_DIV, 14, 14, 23, 0);
+            8'd84 : i = op(OP_FTOI, word(4), 14, 0, fixed(F_U32, 32));
+            // Magnitude r0 of N = x + j y, with the frequency term's numerator
+            8'd85 : i = op(OP_MUL, 19, 20, 20, 0);
+            8'd86 : i = op(OP_MUL, 21, 18, 18, 0);
+            8'd87 : i = op(OP_MUL, 8, 7, 0, 0);
+            8'd88 : i = op(OP_MUL, 9, 6, 1, 0);
+            8'd89 : i = op(OP_ADD, 21, 21, 19, 0);
+            8'd90 : i = op(OP_ADD, 8, 8, neg(9), 0);
+            8'd91 : i = op(OP_SQRT, 21, 21, 0, 0);
+            // Angle of N by four half-angle steps, x' = x + r and r' squared
+            // = 2 r x', then the arctangent series of t = y / x to the fifth power.
+            // The slope terms and the chip-clock numerator fill the gaps.
+            8'd92 : i = op(OP_ADD, 18, 18, 21, 0);
+            8'd93 : i = op(OP_ADD, 17, 21, 21, 0);
+            8'd94 : i = op(OP_DIV, 14, 21, 16, 0);
+            8'd95 : i = op(OP_MUL, 21, 18, 17, 0);
+            8'd96 : i = op(OP_ADD, 14, 14, neg(C_ONE), 0);
+            8'd97 : i = op(OP_ITOF, 13, 0, INT_COUNT, 0);
+            8'd98 : i = op(OP_SQRT, 21, 21, 0, 0);
+            8'd99 : i = op(OP_ADD, 18, 18, 21, 0);
+            8'd100: i = op(OP_ADD, 17, 21, 21, 0);
+            8'd101: i = op(OP_FTOI, word(2), 14, 0, fixed(F_S32, 16));
+            8'd102: i = op(OP_MUL, 21, 18, 17, 0);
+            8'd103: i = op(OP_MUL, 15, 13, 13, 0);
+            8'd104: i = op(OP_MUL, 4, 10, 0, 0);
+            8'd105: i = op(OP_SQRT, 21, 21, 0, 0);
+            8'd106: i = op(OP_ADD, 18, 18, 21, 0);
+            8'd107: i = op(OP_ADD, 17, 21, 21, 0);
+            8'd108: i = op(OP_ADD, 15, 15, neg(C_ONE), 0);
+            8'd109: i = op(OP_MUL, 21, 18, 17, 0);
+            8'd110: i = op(OP_MUL, 5, 11, 1, 0);
+            8'd111: i = op(OP_MUL, 15, 15, 13, 0);
+            8'd112: i = op(OP_SQRT, 21, 21, 0, 0);
+            8'd113: i = op(OP_ADD, 18, 18, 21, 0);
+            8'd114: i = op(OP_ADD, 4, 4, 5, 0);
+            8'd115: i = op(OP_DIV, 12, minus_sigma(20), 18, 0);
+            8'd116: i = op(OP_MUL, 13, 12, 12, 0);
+            8'd117: i = op(OP_ITOF, 2, 0, INT_ONE, 1);
+            8'd118: i = op(OP_DIV, 8, 8, 22, 0);
+            8'd119: i = op(OP_MUL, 14, 13, C_TWO_FIFTHS, 0);
+            8'd120: i = op(OP_MUL, 8, 8, C_FREQUENCY, 0);
+            8'd121: i = op(OP_ADD, 14, 14, neg(C_TWO_THIRD), 0);
+            8'd122: i = op(OP_DIV, 4, 4, 22, 0);
+            8'd123: i = op(OP_MUL, 14, 14, 13, 0);
+            8'd124: i = op(OP_MUL, 4, 4, C_CLOCK, 0);
+            8'd125: i = op(OP_ADD, 14, 14, 2, 0);
+            8'd126: i = op(OP_SLOPE, 0, 0, 0, 1);
+            8'd127: i = op(OP_ITOF, 9, 0, INT_SLOPE, 4 - 24);
+            8'd128: i = op(OP_MUL, 14, 14, 12, 0);
+            8'd129: i = op(OP_DIV, 9, 9, 15, 0);
+            // 2 atan(t) is an eighth of the angle
+            8'd130: i = op(OP_FTOI, word(3), 14, 0, fixed(F_S32, 19));
+            8'd131: i = op(OP_MUL, 9, 9, C_SLOPE_HZ, 0);
+            8'd132: i = op(OP_SLOPE, 0, 0, 0, 0);
+            8'd133: i = op(OP_ITOF, 3, 0, INT_SLOPE, 4 - 16);
+            8'd134: i = op(OP_ADD, 8, 8, 9, 0);
+            8'd135: i = op(OP_DIV, 3, 3, 15, 0);
+            8'd136: i = op(OP_FTOI, word(5), 8, 0, fixed(F_S32, 0));
+            8'd137: i = op(OP_MUL, 3, 3, C_SLOPE_PPB, 0);
+            8'd138: i = op(OP_ADD, 4, 4, neg(3), 0);
+            8'd139: i = op(OP_FTOI, word(6), 4, 0, fixed(F_S32, 0));
+            8'd140: i = op(OP_END, 0, 0, 0, 0);
 
             // EVM
-            7'd117: i = op(OP_ITOF, 12, 0, INT_N, 0);
-            7'd118: i = op(OP_MUL, 12, 12, 23, 0);
-            7'd119: i = op(OP_ITOF, 13, 0, INT_EVM, -6);
-            7'd120: i = op(OP_DIV, 13, 13, 12, 0);
-            7'd121: i = op(OP_SQRT, 13, 13, 0, 0);
-            7'd122: i = op(OP_FTOI, word(7), 13, 0, fixed(F_U32, 16));
-            7'd123: i = op(OP_ITOF, 13, 0, INT_PEAK, -6);
-            7'd124: i = op(OP_DIV, 13, 13, 23, 0);
-            7'd125: i = op(OP_SQRT, 13, 13, 0, 0);
-            7'd126: i = op(OP_FTOI, word(8), 13, 0, fixed(F_U32, 16));
-            7'd127: i = op(OP_END, 0, 0, 0, 0);
+            8'd141: i = op(OP_ITOF, 12, 0, INT_N, 0);
+            8'd142: i = op(OP_MUL, 12, 12, 23, 0);
+            8'd143: i = op(OP_ITOF, 13, 0, INT_EVM, -6);
+            8'd144: i = op(OP_DIV, 13, 13, 12, 0);
+            8'd145: i = op(OP_SQRT, 13, 13, 0, 0);
+            8'd146: i = op(OP_FTOI, word(7), 13, 0, fixed(F_U32, 16));
+            8'd147: i = op(OP_ITOF, 13, 0, INT_PEAK, -6);
+            8'd148: i = op(OP_DIV, 13, 13, 23, 0);
+            8'd149: i = op(OP_SQRT, 13, 13, 0, 0);
+            8'd150: i = op(OP_FTOI, word(8), 13, 0, fixed(F_U32, 16));
+            8'd151: i = op(OP_END, 0, 0, 0, 0);
             default: i = op(OP_END, 0, 0, 0, 0);
         endcase
         return i;
@@ -1878,10 +1888,10 @@ module fit_solver #(
     } fetch_t;
 
     logic         microcode_start;
-    logic [6:0]   microcode_entry;
+    logic [7:0]   microcode_entry;
     logic         microcode_running;
     logic         microcode_done;
-    logic [6:0]   program_counter;
+    logic [7:0]   program_counter;
     instruction_t instruction;
     fetch_t       fetch;
     logic         blocking;
@@ -1951,7 +1961,7 @@ module fit_solver #(
 
     always_comb begin
         case (instruction.operation)
-            OP_MUL, OP_ADD, OP_DIV, OP_CORDIC: begin
+            OP_MUL, OP_ADD, OP_DIV: begin
                 uses_a = 1'b1;
                 uses_b = 1'b1;
             end
@@ -2003,7 +2013,6 @@ module fit_solver #(
     logic micro_convert;
     logic micro_fixed;
     logic micro_divide;
-    logic micro_cordic;
     logic micro_slope;
     logic micro_step;
     logic micro_end;
@@ -2018,7 +2027,6 @@ module fit_solver #(
         micro_convert  = 1'b0;
         micro_fixed    = 1'b0;
         micro_divide   = 1'b0;
-        micro_cordic   = 1'b0;
         micro_slope    = 1'b0;
         micro_step     = 1'b0;
         micro_end      = 1'b0;
@@ -2032,7 +2040,6 @@ module fit_solver #(
                 OP_FTOI:   micro_fixed    = 1'b1;
                 OP_DIV:    micro_divide   = !divide_busy;
                 OP_SQRT:   micro_divide   = !divide_busy;
-                OP_CORDIC: micro_cordic   = !cordic_busy;
                 OP_SLOPE:  micro_slope    = !slope_busy;
                 OP_STEP:   micro_step     = !fixed_in_flight;
                 default:   micro_end      = (pending == '0) && !fixed_in_flight && (chain_valid == '0)
@@ -2076,12 +2083,12 @@ module fit_solver #(
                     end
                     default: begin
                         if (micro_advance) begin
-                            program_counter <= program_counter + 7'd1;
+                            program_counter <= program_counter + 8'd1;
                             fetch           <= FETCH_A;
                         end else if (micro_end) begin
                             microcode_running <= 1'b0;
                             microcode_done    <= 1'b1;
-                        end else if (micro_divide || micro_cordic || micro_slope) begin
+                        end else if (micro_divide || micro_slope) begin
                             blocking <= 1'b1;
                         end else if (micro_step) begin
                             blocking   <= 1'b1;
@@ -2094,14 +2101,13 @@ module fit_solver #(
                     step_count <= step_count + 3'd1;
                     if (int'(step_count) >= LANES - 2) begin
                         blocking        <= 1'b0;
-                        program_counter <= program_counter + 7'd1;
+                        program_counter <= program_counter + 8'd1;
                         fetch           <= FETCH_A;
                     end
                 end else if ((divide_done && (issue_instruction.operation == OP_DIV || issue_instruction.operation == OP_SQRT))
-                          || (cordic_done && issue_instruction.operation == OP_CORDIC)
                           || (slope_done && issue_instruction.operation == OP_SLOPE)) begin
                     blocking        <= 1'b0;
-                    program_counter <= program_counter + 7'd1;
+                    program_counter <= program_counter + 8'd1;
                     fetch           <= FETCH_A;
                 end
             end
@@ -2130,13 +2136,11 @@ module fit_solver #(
     assign prestep_valid = microcode_running && blocking && issue_instruction.operation == OP_STEP;
     assign prestep_index = step_count;
 
-    // Divider and CORDIC results of the microcode
-    logic        microcode_long_write;
-    logic [32:0] microcode_long_value;
+    // Divider results of the microcode
+    logic microcode_long_write;
 
-    assign microcode_long_write = blocking && ((divide_done && (issue_instruction.operation == OP_DIV || issue_instruction.operation == OP_SQRT))
-                                            || (cordic_done && issue_instruction.operation == OP_CORDIC));
-    assign microcode_long_value = (issue_instruction.operation == OP_CORDIC) ? cordic_magnitude : divide_result;
+    assign microcode_long_write = blocking && divide_done
+                               && (issue_instruction.operation == OP_DIV || issue_instruction.operation == OP_SQRT);
 
     // ------------------------------------------------------------------------
     // Unit operands and write port
@@ -2217,10 +2221,6 @@ module fit_solver #(
             divide_b     = operand_b;
         end
 
-        cordic_start   = micro_cordic;
-        cordic_x       = operand_a;
-        cordic_y       = operand_b;
-
         fixed_issue    = micro_fixed;
         fixed_value    = operand_a;
         fixed_fraction = issue_instruction.auxiliary[5:0];
@@ -2232,7 +2232,7 @@ module fit_solver #(
         file_write       = 1'b0;
         file_write_word  = issue_target.word;
         file_write_half  = issue_target.half;
-        file_write_value = microcode_long_value;
+        file_write_value = divide_result;
         if (phase == REDUCE) begin
             file_write       = reduce_finish;
             file_write_word  = reduce_count[5:1];
@@ -2539,20 +2539,17 @@ module fit_solver #(
 
     for (genvar w = 1; w <= 8; w++) begin : g_staged
         logic        staged_clk;
-        logic        angle;
         logic [31:0] value;
-
-        assign angle = (w == 3) && cordic_done;
 
         clock_gate u_gate (
             .clk         (clk),
-            .enable      (angle || (fixed_valid && fixed_result_target == 5'(16 + w))),
+            .enable      (fixed_valid && fixed_result_target == 5'(16 + w)),
             .test_enable (test_enable),
             .gated_clk   (staged_clk)
         );
 
         always_ff @(posedge staged_clk) begin
-            value <= angle ? 32'((32'(cordic_angle) + 32'sd512) >>> 10) : fixed_result[31:0];
+            value <= fixed_result[31:0];
         end
 
         assign staged[w] = value;
