@@ -2278,28 +2278,36 @@ module fit_solver #(
     end
 
     // A = 2 sum(n v) - (C - 1) sum(v), formed by shift and add over the bits
-    // of C - 1, then A / 16 goes to the converter.
+    // of C - 1 from the top, then A / 16 goes to the converter. Each step
+    // takes two cycles through one 30-bit adder, low half first, with the
+    // carry and the low half's old top bit held for the high half.
     logic [3:0]  slope_bit;
-    logic signed [59:0] slope_term;
+    logic        slope_high;
     logic [12:0] slope_factor;
-
-    assign slope_factor = applied_count - 13'd1;
 
     always_ff @(posedge solver_clk or negedge rst_n) begin
         if (!rst_n) begin
             slope_busy <= 1'b0;
             slope_done <= 1'b0;
-            slope_bit  <= '0;
+            slope_bit    <= '0;
+            slope_high   <= 1'b0;
+            slope_factor <= '0;
         end else begin
             slope_done <= 1'b0;
             if (micro_slope) begin
-                slope_busy <= 1'b1;
-                slope_bit  <= 4'd14;
+                slope_busy   <= 1'b1;
+                slope_bit    <= 4'd13;
+                slope_high   <= 1'b0;
+                slope_factor <= applied_count - 13'd1;
             end else if (slope_busy) begin
-                slope_bit <= slope_bit - 4'd1;
-                if (slope_bit == 4'd0) begin
-                    slope_busy <= 1'b0;
-                    slope_done <= 1'b1;
+                slope_high <= !slope_high;
+                if (slope_high) begin
+                    slope_bit    <= slope_bit - 4'd1;
+                    slope_factor <= slope_factor << 1;
+                    if (slope_bit == 4'd0) begin
+                        slope_busy <= 1'b0;
+                        slope_done <= 1'b1;
+                    end
                 end
             end
         end
@@ -2307,26 +2315,47 @@ module fit_solver #(
 
     // The run's loop is chosen by a register of its own, so the microcode
     // decode stays out of the accumulator path
-    logic slope_phi;
+    logic        slope_phi;
+    logic        slope_carry;
+    logic        slope_top;
+    logic [29:0] slope_low;
+    logic [29:0] slope_upper;
+
+    assign slope_accumulator = {slope_upper, slope_low};
 
     always_ff @(posedge solver_clk) begin
-        logic signed [59:0] plain;
-        logic signed [59:0] weighted;
+        logic [59:0] plain;
+        logic [59:0] weighted;
+        logic        step;
+        logic [59:0] shifted;
+        logic [59:0] addend;
+        logic [30:0] sum;
+
         if (micro_slope) begin
             slope_phi <= issue_instruction.auxiliary[0];
         end
         plain    = slope_phi ? 60'(applied_phi) : 60'(applied_theta);
         weighted = slope_phi ? applied_phi_weighted : applied_theta_weighted;
-        // Horner steps run at bits 13 to 1; bit 14 only prepares the term
-        slope_term <= ((slope_bit >= 4'd2) && slope_factor[slope_bit - 4'd2]) ? plain : 60'sd0;
+
+        // Horner steps 2 A - term at bits 13 to 1, then A + 2 sum(n v)
+        step    = (slope_bit != 4'd0);
+        shifted = step ? {slope_upper[28:0], slope_top, slope_low[28:0], 1'b0} : {slope_upper, slope_low};
+        addend  = !step ? (weighted << 1) : (slope_factor[12] ? ~plain : '1);
+        if (slope_high) begin
+            sum = 31'(shifted[59:30]) + 31'(addend[59:30]) + 31'(slope_carry);
+        end else begin
+            sum = 31'(shifted[29:0]) + 31'(addend[29:0]) + 31'(step);
+        end
+
         if (micro_slope) begin
-            slope_accumulator <= '0;
-        end else if (slope_busy && slope_bit != 4'd14) begin
-            if (slope_bit == 4'd0) begin
-                slope_accumulator <= slope_accumulator + (weighted <<< 1);
-            end else begin
-                slope_accumulator <= (slope_accumulator <<< 1) - slope_term;
-            end
+            slope_low   <= '0;
+            slope_upper <= '0;
+        end else if (slope_busy && slope_high) begin
+            slope_upper <= sum[29:0];
+        end else if (slope_busy) begin
+            slope_low   <= sum[29:0];
+            slope_carry <= sum[30];
+            slope_top   <= slope_low[29];
         end
     end
 
