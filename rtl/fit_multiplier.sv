@@ -50,11 +50,27 @@ module fit_multiplier (
     // Partial products
     // ------------------------------------------------------------------------
 
+    // Radix-4 Booth recoding gives 13 partial products of the mantissas. A
+    // negative one enters inverted, with its +1 in the next row's free low
+    // bits. Each row's sign s is taken as 1 - s less 1, and the sum of the
+    // -1 terms is one constant row. A tree of 3:2 compressors reduces the
+    // rows to a sum and a carry, which are registered.
+    localparam int ROWS   = 14;
+    localparam int LEVELS = 6;
+    localparam int COUNTS [LEVELS] = '{14, 10, 7, 5, 4, 3};
+
+    function automatic logic [47:0] sign_constant();
+        logic [47:0] total;
+        total = '0;
+        for (int i = 0; i < 13; i++) begin
+            total = total - (48'd1 << (25 + 2 * i));
+        end
+        return total;
+    endfunction
+
     logic              valid_2;
-    logic [23:0]       product_low_low;
-    logic [23:0]       product_low_high;
-    logic [23:0]       product_high_low;
-    logic [23:0]       product_high_high;
+    logic [47:0]       sum_2;
+    logic [47:0]       carry_2;
     logic              sign_2;
     logic signed [9:0] exponent_2;
     logic              zero_2;
@@ -77,13 +93,55 @@ module fit_multiplier (
     );
 
     always_ff @(posedge partial_clk) begin
-        product_low_low   <= a_1[11:0]  * b_1[11:0];
-        product_low_high  <= a_1[11:0]  * b_1[23:12];
-        product_high_low  <= a_1[23:12] * b_1[11:0];
-        product_high_high <= a_1[23:12] * b_1[23:12];
-        sign_2            <= a_1[32] ^ b_1[32];
-        exponent_2        <= 10'(signed'(a_1[31:24])) + 10'(signed'(b_1[31:24]));
-        zero_2            <= !a_1[23] || !b_1[23];
+        logic [26:0]      multiplier;
+        logic [47:0]      rows [ROWS];
+        logic [2:0]       digit;
+        logic [24:0]      selected;
+        logic             negative;
+        logic [12:0]      negatives;
+        logic [47:0]      x;
+        logic [47:0]      y;
+        logic [47:0]      z;
+
+        // Recoding and rows
+        multiplier = {2'b00, b_1[23:0], 1'b0};
+        rows[13]   = sign_constant();
+        for (int i = 0; i < 13; i++) begin
+            digit = multiplier[2 * i +: 3];
+            case (digit)
+                3'b001, 3'b010: selected = {1'b0, a_1[23:0]};
+                3'b101, 3'b110: selected = {1'b0, a_1[23:0]};
+                3'b011, 3'b100: selected = {a_1[23:0], 1'b0};
+                default:        selected = '0;
+            endcase
+            negative     = digit[2] && (digit[1:0] != 2'b11);
+            negatives[i] = negative;
+            rows[i]      = 48'({!negative, selected ^ {25{negative}}}) << (2 * i);
+        end
+        for (int i = 0; i < 12; i++) begin
+            rows[i + 1][2 * i] = negatives[i];
+        end
+        rows[13][24] = negatives[12];
+
+        // 3:2 reduction to two rows, in place
+        for (int level = 0; level < LEVELS; level++) begin
+            for (int group = 0; group < COUNTS[level] / 3; group++) begin
+                x = rows[3 * group];
+                y = rows[3 * group + 1];
+                z = rows[3 * group + 2];
+                rows[2 * group]     = x ^ y ^ z;
+                rows[2 * group + 1] = ((x & y) | (x & z) | (y & z)) << 1;
+            end
+            for (int i = 0; i < COUNTS[level] % 3; i++) begin
+                rows[2 * (COUNTS[level] / 3) + i] = rows[3 * (COUNTS[level] / 3) + i];
+            end
+        end
+
+        sum_2      <= rows[0];
+        carry_2    <= rows[1];
+        sign_2     <= a_1[32] ^ b_1[32];
+        exponent_2 <= 10'(signed'(a_1[31:24])) + 10'(signed'(b_1[31:24]));
+        zero_2     <= !a_1[23] || !b_1[23];
     end
 
     // ------------------------------------------------------------------------
@@ -114,10 +172,7 @@ module fit_multiplier (
     );
 
     always_ff @(posedge product_clk) begin
-        product_3  <= 48'(product_low_low)
-                    + (48'(product_low_high) << 12)
-                    + (48'(product_high_low) << 12)
-                    + (48'(product_high_high) << 24);
+        product_3  <= sum_2 + carry_2;
         sign_3     <= sign_2;
         exponent_3 <= exponent_2;
         zero_3     <= zero_2;
