@@ -110,16 +110,27 @@ module fit_divider (
     logic [24:0]       rounded;
     logic signed [9:0] scaled;
 
+    // Increment with its carries as a prefix AND tree, because the mapped
+    // incrementer ripples through every bit
+    function automatic logic [24:0] incremented(input logic [23:0] value, input logic carry);
+        logic [23:0] carries;
+        carries = {value[22:0], carry};
+        for (int level = 0; (1 << level) < 24; level++) begin
+            carries = carries & ~((~carries) << (1 << level));
+        end
+        return {carries[23] & value[23], value ^ carries};
+    endfunction
+
     always_ff @(posedge clk) begin
         if (finish) begin
             if (root_mode) begin
-                rounded <= 25'(quotient[24:1]) + 25'(quotient[0]);
+                rounded <= incremented(quotient[24:1], quotient[0]);
                 scaled  <= exponent;
             end else if (quotient[25]) begin
-                rounded <= 25'(quotient[25:2]) + 25'(quotient[1]);
+                rounded <= incremented(quotient[25:2], quotient[1]);
                 scaled  <= exponent;
             end else begin
-                rounded <= 25'(quotient[24:1]) + 25'(quotient[0]);
+                rounded <= incremented(quotient[24:1], quotient[0]);
                 scaled  <= exponent - 10'sd1;
             end
         end

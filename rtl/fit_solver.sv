@@ -458,6 +458,13 @@ module fit_solver #(
     // request logic never drives the read multiplexer directly.
     localparam int WORDS = 27;
 
+    // Record words 1 to 8 are formed into words 7 to 10, which neither the
+    // solution nor the microcode registers use, and wait there for the
+    // record's load
+    localparam logic [4:0] RECORD_WORD = 5'd7;
+
+    logic record_write;
+
     logic        file_write;
     logic [4:0]  file_write_word;
     logic        file_write_half;
@@ -2248,6 +2255,11 @@ module fit_solver #(
             file_write_word  = convert_tags[3].word;
             file_write_half  = convert_tags[3].half;
             file_write_value = convert_result;
+        end else if (record_write) begin
+            file_write       = 1'b1;
+            file_write_word  = RECORD_WORD + 5'((fixed_result_target - 5'd17) >> 1);
+            file_write_half  = !fixed_result_target[0];
+            file_write_value = {1'b0, fixed_result[31:0]};
         end else if (microcode_long_write) begin
             file_write       = 1'b1;
         end
@@ -2255,6 +2267,7 @@ module fit_solver #(
 
     // Lane coefficient loads
     assign load_valid  = fixed_valid && (fixed_result_target < 5'd16);
+    assign record_write = fixed_valid && (fixed_result_target > 5'd16);
     assign load_select = fixed_result_target[3:0];
     assign load_data   = fixed_result[32:0];
 
@@ -2561,27 +2574,12 @@ module fit_solver #(
         end
     end
 
-    // Words 1 to 8 are staged as they are formed and enter the record with
-    // the rest in the cycle of record_valid, so the record changes only then
-    // Each staged word and the record sit on gated clocks
+    // Words 1 to 8 enter the record from the word file with the rest in the
+    // cycle of record_valid, so the record changes only then
     logic [31:0] staged [1:8];
 
     for (genvar w = 1; w <= 8; w++) begin : g_staged
-        logic        staged_clk;
-        logic [31:0] value;
-
-        clock_gate u_gate (
-            .clk         (clk),
-            .enable      (fixed_valid && fixed_result_target == 5'(16 + w)),
-            .test_enable (test_enable),
-            .gated_clk   (staged_clk)
-        );
-
-        always_ff @(posedge staged_clk) begin
-            value <= fixed_result[31:0];
-        end
-
-        assign staged[w] = value;
+        assign staged[w] = file_half[int'(RECORD_WORD) + (w - 1) / 2][(w - 1) % 2][31:0];
     end
 
     logic record_load;
