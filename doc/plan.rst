@@ -751,7 +751,10 @@ The received parts are 12-bit. A lane's plain right-hand sums are at most
 2,048 x 2 x 1,366 chips and need 24 bits, and its index-weighted ones,
 accumulated as running sums of the plain sums, need 33 bits. The Gram
 accumulator keeps 15, 26 and 36 bits for the plain, first and second
-moments.
+moments. The seven Gram types without a second moment keep the first as
+LANES S + Q, with S the running sum of the plain moment in 26 bits and Q
+the sum of the cycles' own index terms in 16 bits, and form it when it is
+read.
 
 10.6 Residual phase bound
 -------------------------

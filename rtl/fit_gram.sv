@@ -61,10 +61,22 @@ module fit_gram #(
     // Per cycle X0 += T, X1 += LANES X0 + U and
     // X2 += LANES X1 + LANES(LANES-1)/2 X0 + V, all from the old values.
     // At the end X0 = sum x, X1 = sum g x and X2 = sum g(g-1)/2 x.
-    logic signed [14:0] moment_0 [TYPES];
-    logic signed [25:0] moment_1 [TYPES];
-    logic signed [35:0] moment_2 [3];
-    logic               moment_clk;
+    //
+    // A type without a second moment keeps X1 as LANES S + Q instead, with
+    // S += X0 and Q += U, so that every update is a two-operand add, and
+    // the read port forms X1. S wraps like X1, so the read is exact while
+    // X1 fits its 26 bits, and Q stays below 4,096 (LANES - 1) in size.
+    localparam int FIRST_BITS = 16;
+
+    function automatic bit is_second(input int t);
+        return t == 3 || t == 4 || t == 9;
+    endfunction
+
+    logic signed [14:0]           moment_0 [TYPES];
+    logic signed [25:0]           moment_1 [TYPES];
+    logic signed [FIRST_BITS-1:0] first_sum [TYPES];
+    logic signed [35:0]           moment_2 [3];
+    logic                         moment_clk;
 
     // The moments change only in a step or a clear, on a clock of their own
     clock_gate u_moment_gate (
@@ -79,9 +91,16 @@ module fit_gram #(
             if (clear) begin
                 moment_0[t] <= '0;
                 moment_1[t] <= '0;
-            end else begin
+                if (!is_second(t)) begin
+                    first_sum[t] <= '0;
+                end
+            end else if (is_second(t)) begin
                 moment_0[t] <= moment_0[t] + 15'(cycle_plain[t]);
                 moment_1[t] <= moment_1[t] + 26'(moment_0[t]) * 26'(LANES) + 26'(cycle_first[t]);
+            end else begin
+                moment_0[t]  <= moment_0[t] + 15'(cycle_plain[t]);
+                moment_1[t]  <= moment_1[t] + 26'(moment_0[t]);
+                first_sum[t] <= first_sum[t] + FIRST_BITS'(cycle_first[t]);
             end
         end
         for (int m = 0; m < 3; m++) begin
@@ -102,15 +121,24 @@ module fit_gram #(
     // ------------------------------------------------------------------------
 
     always_comb begin
-        plain  = '0;
-        first  = '0;
-        second = '0;
+        logic signed [25:0]           sum_part;
+        logic signed [FIRST_BITS-1:0] index_part;
+        logic                         split;
+        plain      = '0;
+        sum_part   = '0;
+        index_part = '0;
+        split      = 1'b0;
         for (int t = 0; t < TYPES; t++) begin
             if (select == 4'(t)) begin
-                plain = moment_0[t];
-                first = moment_1[t];
+                plain    = moment_0[t];
+                sum_part = moment_1[t];
+                if (!is_second(t)) begin
+                    index_part = first_sum[t];
+                    split      = 1'b1;
+                end
             end
         end
+        first = split ? sum_part * 26'(LANES) + 26'(index_part) : sum_part;
         case (select)
             4'd3:    second = moment_2[0];
             4'd4:    second = moment_2[1];
