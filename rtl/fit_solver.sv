@@ -411,7 +411,9 @@ module fit_solver #(
         end else if (shift < 0) begin
             scaled = 37'(fixed_mantissa) >> (-shift);
         end else if (shift > 10'sd12) begin
-            scaled = {37{1'b1}};
+            // One bit short of full, so that the rounding add below can't
+            // carry out and wrap the magnitude to zero.
+            scaled = {1'b0, {36{1'b1}}};
         end else begin
             scaled = 37'(fixed_mantissa) << shift;
         end
