@@ -126,3 +126,13 @@ its own record.
      - 0 router faults; sign-off: 2 spacing, 54 antenna nets
      - 62% of a 5.53 mm2 core
      - route_run5.rst
+   * - 7
+     - RTL of 609101f, flow of aeb40e2 to f85d982 by stage
+     - global route (stopped with overflow)
+     - -2.66 placed, -2.06 before routing
+     - -310 placed, -539 before routing
+     - +0.05 after the tree
+     - 627
+     - none
+     - 53.1% at global placement, 64% after the tree, of a 5.62 mm2 core
+     - placement_run7.rst
