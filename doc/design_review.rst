@@ -113,7 +113,7 @@ showed on the design as it stands.
 2. Status
 =========
 
-The status was read from the testbench on commit 17d9088, where every
+The status was read from the testbench on commit fadaccd, where every
 bench run passes, and from the stitched placement of the flow. Open means
 that the test exists and fails. Not built means that the part it covers is
 not built yet.
