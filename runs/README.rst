@@ -136,3 +136,13 @@ its own record.
      - none
      - 53.1% at global placement, 64% after the tree, of a 5.62 mm2 core
      - placement_run7.rst
+   * - 8
+     - RTL of c509395, flow of d21486b
+     - detailed placement (routing in progress)
+     - -2.34 placed
+     - -305 placed
+     - none yet
+     - none yet
+     - none
+     - 46% at global placement, 56% after repair, of a 5.62 mm2 core
+     - placement_run8.rst
