@@ -1104,7 +1104,7 @@ apb_clk enters on the north edge and drives the APB domain in the north band.
 
 Clock gates sit at the lanes (17 each, one for the lane and one for each
 group of registers that loads together, which are the 14 sum registers, the
-EVM accumulator and the peak), the solver (88, one for the unit and one for
+EVM accumulator and the peak), the solver (80, one for the unit and one for
 each group of registers that loads together, including each half of each
 word of its word file), the CCK demodulator (one) and the mask unit (five,
 one for each group of registers that moves together). Their test enable is
