@@ -138,11 +138,11 @@ its own record.
      - placement_run7.rst
    * - 8
      - RTL of c509395, flow of d21486b
-     - detailed placement (routing in progress)
-     - -2.34 placed
+     - global route (stopped with overflow)
+     - -2.34 placed, -1.94 before routing
      - -305 placed
-     - none yet
-     - none yet
+     - +0.05 after the tree
+     - 453
      - none
      - 46% at global placement, 56% after repair, of a 5.62 mm2 core
      - placement_run8.rst

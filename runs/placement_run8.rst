@@ -91,3 +91,31 @@ the carrier loop's frequency word (-1.88 ns) and the timing loop's
 position (-1.73 ns). As in run 7, the last legalization puts rebuffer
 chains on the worst paths (-1.61 ns before it), and the global-route
 stage takes them out.
+
+4. Clock trees and global routing
+=================================
+
+After the clock trees setup stood at -2.59 ns (TNS -523 ns) and hold at
++0.05 ns in func. The global-route stage took out 1,233 chained rebuffer
+cells and repaired setup to -1.94 ns before routing. Global routing again
+did not converge: after 50 extra iterations the overflow stood as listed
+below, and the run was stopped there.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Total Overflow
+   Metal2          363943        227887           62.62%         7
+   Metal3          742567        526809           70.94%        39
+   Metal4          959506        455401           47.46%       165
+   Metal5         1335543        671012           50.24%       168
+   TopMetal1       159410         18713           11.74%        74
+   Total          3560969       1899822           53.35%       453
+
+Spreading the cells cleared the north band, and the overflow moved south.
+It now lies in the capture channel and around the delay-buffer macros at
+the west edge (x 0 to 400 um, y 0 to 800 um) and below the chip-buffer
+field between x 1,200 and 1,600 um, mostly on Metal4 and Metal5. These
+are the places where the macros leave only narrow channels and where
+Metal5 over the macros is taken by the grid's stripes. The next step is
+read from this map: soft blockages or a lower density in those channels,
+and wider channels around the delay-buffer macros.
