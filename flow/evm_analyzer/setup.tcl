@@ -56,6 +56,13 @@ set dont_use        {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set tie_high        {sg13g2_tiehi L_HI}
 set tie_low         {sg13g2_tielo L_LO}
 set port_buffer     sg13g2_buf_4
+
+# Buffer trees of high-fanout nets in placement repair: the Liberty
+# fanout limit per buffer, sg13g2_buf_4 beside the loads and sg13g2_buf_8
+# on the longer trunk wires.
+set fanout_limit      8
+set fanout_leaf_cell  sg13g2_buf_4
+set fanout_trunk_cell sg13g2_buf_8
 set abc_driver      sg13g2_buf_4
 set abc_load_ff     6.0
 
