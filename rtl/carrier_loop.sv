@@ -612,15 +612,29 @@ module carrier_loop (
     logic [22:0]        sum_low;
     logic               sum_carry;
     logic signed [31:0] applied_phase;
+    logic [1:0][17:0]   phase_history;
+    logic [15:0]        summed_index;
+
+    // The sums take each chip two chips late, from a history of its applied
+    // phase. A header with no PSDU symbol moves the window's last chip back
+    // to the header's last chip 25 or 26 cycles after that chip's stage 0,
+    // when the loop has already started on the two chips after it.
+    always_ff @(posedge clk) begin
+        if (stage[0]) begin
+            phase_history <= {phase_history[0], phase[31:14]};
+        end
+    end
+
+    assign summed_index = ontime_index - 16'd2;
 
     // The sums take the phase that the sine table applied, its index plus
     // half a step, not the full word. With a frequency near a whole number
     // of table steps per chip the difference drifts slowly, and its slope
     // would add up to about 100 Hz to the frequency error of a short window.
-    assign applied_phase = {phase[31:14], 1'b1, 13'd0};
+    assign applied_phase = {phase_history[1], 1'b1, 13'd0};
 
-    assign window_offset = ontime_index - {4'd0, window_start};
-    assign window_member = (ontime_index >= {4'd0, window_start}) & (ontime_index <= window_last_chip);
+    assign window_offset = summed_index - {4'd0, window_start};
+    assign window_member = (summed_index >= {4'd0, window_start}) & (summed_index <= window_last_chip);
 
     // Radix-4 Booth digits of the offset, seven for its 12 bits
     always_comb begin
@@ -688,5 +702,9 @@ module carrier_loop (
 
     index_held: assert property (@(posedge clk) disable iff (!rst_n)
         (|stage[8:0]) |-> $stable(ontime_index));
+
+    // The window's last chip never moves back past a chip already summed
+    window_end_ahead: assert property (@(posedge clk) disable iff (!rst_n)
+        (!meas_start && (window_last_chip < $past(window_last_chip))) |-> (summed_index <= window_last_chip));
 
 endmodule

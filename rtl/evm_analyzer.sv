@@ -728,4 +728,12 @@ module evm_analyzer #(
         .residual_cycles    (residual_cycles)
     );
 
+    // ------------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------------
+
+    // The loops' applied sums hold exactly the written window's chips
+    applied_sums_window: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+        fit_start |-> (slope_count == fit_chips));
+
 endmodule

@@ -266,9 +266,12 @@ module timing_loop (
     // Applied timing over the window
     // ------------------------------------------------------------------------
     // theta(k) = t(k) - t(0) - 8k keeps 8 integer bits, so it is formed from
-    // the low 32 bits of the position rather than summed step by step. The
-    // sums follow the grant by one cycle, when theta of the granted chip is
-    // registered.
+    // the low 32 bits of the position rather than summed step by step. Theta
+    // of a chip is registered with its update and kept for two chips.
+    // The sums take each chip at the update of the chip after next, because a
+    // header with no PSDU symbol moves the window's last chip back to the
+    // header's last chip 37 or 38 cycles after that chip's grant, when the
+    // loop has already updated for the two chips after it.
     logic [7:0]         start_sample;
     logic signed [31:0] theta;
     logic               window_member;
@@ -276,6 +279,8 @@ module timing_loop (
     logic               sum_pending;
     logic [11:0]        sum_offset;
     logic signed [23:0] theta_limited;
+    logic [1:0][23:0]   theta_history;
+    logic [15:0]        summed_chip;
     logic [12:0]        weight_bits;
     logic signed [35:0] weight_single;
     logic signed [35:0] weight_addend;
@@ -294,9 +299,16 @@ module timing_loop (
         theta <= {position[31:24] - start_sample - {chip_count[4:0], 3'd0}, position[23:0]};
     end
 
-    assign window_offset = chip_count - {4'd0, window_start};
-    assign window_member = (chip_count >= {4'd0, window_start}) & (chip_count <= window_last_chip);
-    assign theta_limited = theta[31:8];
+    always_ff @(posedge clk) begin
+        if (ontime_valid) begin
+            theta_history <= {theta_history[0], theta[31:8]};
+        end
+    end
+
+    assign summed_chip   = chip_count - 16'd2;
+    assign window_offset = summed_chip - {4'd0, window_start};
+    assign window_member = (summed_chip >= {4'd0, window_start}) & (summed_chip <= window_last_chip);
+    assign theta_limited = theta_history[1];
 
     // The window offset is taken in radix-4 Booth digits, one a cycle
     always_comb begin
@@ -329,8 +341,8 @@ module timing_loop (
             theta_weighted_sum <= '0;
             weight_steps       <= '0;
         end else begin
-            sum_pending <= fetch_grant & window_member;
-            if (fetch_grant) begin
+            sum_pending <= nco_update & window_member;
+            if (nco_update) begin
                 sum_offset <= window_offset[11:0];
             end
 
@@ -420,6 +432,13 @@ module timing_loop (
         @(posedge clk) disable iff (!rst_n || start_local)
         !(fetch_grant && chip_count != 16'd0)
             || ((update_chip == chip_count - 16'd1) && ({fetch_sample, mu} == update_position[39:16]))
+    );
+
+    // The window's last chip never moves back past a chip already summed.
+    // Between updates summed_chip is the next chip to be summed.
+    window_end_ahead : assert property (
+        @(posedge clk) disable iff (!rst_n)
+        !(!meas_start && (window_last_chip < $past(window_last_chip))) || (summed_chip <= window_last_chip + 16'd1)
     );
 
 endmodule
