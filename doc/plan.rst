@@ -558,6 +558,12 @@ fitted and the packet is counted as skipped. Window index n counts from 0 at
 the first chip of the window. The window can end before the header is
 decoded, and the fit starts only when both are known.
 
+A header with no whole PSDU symbol ends the window on the header's own last
+chip, and the header is decoded only after both loops have started on the
+two chips that follow it. Each loop therefore adds chip k to its applied sums
+(sections 6.4 and 7) when it reaches chip k + 2, so that the sums end
+exactly on the window's last chip.
+
 9.2 Chip buffer
 ---------------
 
