@@ -215,6 +215,7 @@ module evm_analyzer_tb;
     packet_info next;
 
     harness.start_case("workload", READY_ALWAYS);
+    harness.turn_vote_chips();
     harness.read_register(REG_ID, id);
 
     // WINDOW.LENGTH above 4,096 acts as 4,096
@@ -908,6 +909,7 @@ module evm_analyzer_tb;
       if (harness.tc.config_names[i] == "MASK")
         blocks = int'(harness.tc.config_values[i][15:0]);
     expect_true(blocks > 0, "impairments case measures no mask blocks");
+    harness.turn_vote_chips();
 
     harness.arm_watchdog((real'(harness.tc.sample_count) * 11.0 / 8.0 + 2.0 * TAIL_CYCLES) * harness.core_period
                          + 20000.0);

@@ -269,6 +269,28 @@ module evm_harness
     $display("case %s at input level %g", tc.name, level);
   endfunction
 
+  // Chips 128 to 255 elect the carrier loop's main diagonal by majority.
+  // The analyzer's chip 0 lies 11 +- 1 chips ahead of the first transmitted
+  // chip, so its chip 128 is transmitted chip 116, 117 or 118. Those three
+  // chips of every packet are turned onto the other diagonal, and the first
+  // votes then go against a majority that must still win. Only windows from
+  // chip 256 on are played this way, so no compared chip is touched.
+  localparam int VOTE_CHIP_FIRST = 116;
+  localparam int VOTE_CHIP_LAST  = 118;
+
+  function automatic void turn_vote_chips();
+    foreach (tc.config_names[i])
+      if (tc.config_names[i] == "WINDOW")
+        expect_true(tc.config_values[i][27:16] >= 12'd256,
+                    $sformatf("%s starts its windows at chip %0d, before the vote ends", tc.name,
+                              tc.config_values[i][27:16]));
+    expect_true(tc.packets.size() > 0, $sformatf("%s has no packet whose vote could be tested", tc.name));
+    foreach (tc.packets[i]) begin
+      u_samples.turn_first.push_back(tc.packets[i].first_sample + 8 * VOTE_CHIP_FIRST - 4);
+      u_samples.turn_last.push_back(tc.packets[i].first_sample + 8 * VOTE_CHIP_LAST + 3);
+    end
+  endfunction
+
   task automatic configure_case();
     foreach (tc.config_names[i])
       write_register(register_address(tc.config_names[i]), tc.config_values[i]);
