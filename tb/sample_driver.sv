@@ -66,8 +66,7 @@ module sample_driver
   // Samples inside a range are turned by a quarter, which moves the chips
   // there onto the other diagonal. The turn rises and falls as a raised
   // cosine over TURN_RAMP samples on either side, because a step in phase
-  // spreads power into the mask unit's offset bands (up to 8% on a ratio
-  // with a ramp of 16 samples, under 0.5% with 32).
+  // spreads power into the mask unit's offset bands.
   localparam int TURN_RAMP = 32;
 
   int turn_first [$];
