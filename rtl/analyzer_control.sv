@@ -68,6 +68,7 @@ module analyzer_control (
     localparam logic [11:0] WATCHDOG_LIMIT = 12'd4095;
     localparam logic [12:0] WINDOW_MIN     = 13'd64;
     localparam logic [12:0] WINDOW_MAX     = 13'd4096;
+    localparam logic [11:0] START_MIN      = 12'd128;
 
     // ------------------------------------------------------------------------
     // Detection tags
@@ -151,6 +152,13 @@ module analyzer_control (
         end
     end
 
+    // The first decided chip can lie as late as chip 98, and the writer
+    // starts there, so an earlier START would give the loops' sums more
+    // chips than the chip buffer holds.
+    logic [11:0] start_clamped;
+
+    assign start_clamped = (window_start_setting < START_MIN) ? START_MIN : window_start_setting;
+
     logic lag_check;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -175,7 +183,7 @@ module analyzer_control (
                 timing_ki         <= loops_setting[7:4];
                 carrier_kp        <= loops_setting[11:8];
                 carrier_ki        <= loops_setting[15:12];
-                window_start      <= window_start_setting;
+                window_start      <= start_clamped;
                 window_length     <= length_clamped;
             end
         end
@@ -254,7 +262,7 @@ module analyzer_control (
                 header_seen      <= 1'b0;
                 window_seen      <= 1'b0;
                 watchdog         <= 12'd0;
-                window_last_chip <= {4'd0, window_start_setting} + {3'd0, length_clamped} - 16'd1;
+                window_last_chip <= {4'd0, start_clamped} + {3'd0, length_clamped} - 16'd1;
             end else begin
                 if (path_end) begin
                     path_active <= 1'b0;
