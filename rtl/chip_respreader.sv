@@ -229,6 +229,10 @@ module chip_respreader (
     ideal_range: assert property (@(posedge clk) disable iff (!rst_n)
         !(ideal_valid && started && active) || (16'(ideal_index - position) < 16'd16));
 
+    // The first decided chip must not lie past the window start
+    decided_before_window: assert property (@(posedge clk) disable iff (!rst_n)
+        !(active && !started && ideal_valid) || (ideal_index <= {4'd0, window_start}));
+
     ideal_sources: assert property (@(posedge clk) disable iff (!rst_n)
         !(barker_ideal_valid && cck_ideal_valid));
 
