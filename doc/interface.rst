@@ -144,6 +144,8 @@ The fields have the following meaning.
   above 4,096 as 4,096.
 * WINDOW.START: the first window chip, counted from chip 0 of the packet.
   Values below 128 act as 128.
+* WINDOW reads back the values written, also where LENGTH or START acts as
+  another value.
 * DETECT.POWER: the power threshold in units of 256 LSB squared.
 * DETECT.PEAK: the threshold on the squared magnitude of the sign correlation,
   whose largest value is 242.
