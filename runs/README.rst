@@ -146,3 +146,13 @@ its own record.
      - none
      - 46% at global placement, 56% after repair, of a 5.62 mm2 core
      - placement_run8.rst
+   * - 9
+     - RTL of c509395, flow of 3422f50
+     - detailed route, GDS, whole sign-off
+     - -1.98 placed, -3.98 (extracted)
+     - -717 placed
+     - -0.170 at fast, -0.425 at slow
+     - 0
+     - 246 router faults; sign-off: 45 shorts, 38 DRC items, 45 antenna nets
+     - 54% after repair, 58% after the tree, of a 5.62 mm2 core
+     - route_run9.rst
