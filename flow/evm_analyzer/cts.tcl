@@ -111,6 +111,113 @@ proc net_arrival {net} {
     return [get_property $pin arrival_max_rise]
 }
 
+# ----------------------------------------------------------------------
+# Registers on trunk nets
+# ----------------------------------------------------------------------
+
+# The builder can leave a register on a trunk net between tree buffers.
+# In run 10 it hung u_cck.symbol_is_final on a net of the CCK tree that
+# ran 1.3 mm between buffers, and that clock pin's slew reached 553 ps.
+# Every register on a net that also drives tree buffers, whose clock pin
+# slew is over 0.1 ns on the placement's parasitics, is moved to the
+# nearest leaf net of its own tree with room under the fanout limit. In
+# run 10 this was 20 of the 104 such registers.
+proc is_tree_buffer {inst} {
+    return [expr {[string match clkbuf_* [$inst getName]] && [is_buffer $inst]}]
+}
+
+proc tree_top {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
+            return $net
+        }
+        set net [[[$driver getInst] getFirstInput] getNet]
+    }
+}
+
+proc leaf_nets {top} {
+    set leaves {}
+    set nets [list $top]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || ![is_tree_buffer [$iterm getInst]]} continue
+            set leaf 0
+            set output [[$iterm getInst] getFirstOutput]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+            }
+        }
+        if {$leaf} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+set fanout_limit 8
+set trunk_registers {}
+foreach inst [[block] getInsts] {
+    if {![is_tree_buffer $inst]} continue
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [set net [$output getNet]] eq "NULL"} continue
+    set trunk 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {[is_tree_buffer $load]} {
+            set trunk 1
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"
+                  && ![string match *lgcp* [[$load getMaster] getName]]} {
+            lappend registers $iterm
+        }
+    }
+    if {$trunk} {
+        lappend trunk_registers {*}$registers
+    }
+}
+
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+estimate_parasitics -placement
+
+set trunk_slew_limit 0.1
+set slow_registers {}
+foreach iterm $trunk_registers {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[get_property $pin slew_max] > $trunk_slew_limit} {
+        lappend slow_registers $iterm
+    }
+}
+
+foreach iterm $slow_registers {
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] ok x y
+    set chosen ""
+    set d ""
+    foreach leaf [leaf_nets [tree_top $net]] {
+        if {[load_count $leaf] >= $fanout_limit} continue
+        set leaf_d [distance_to $leaf $x $y]
+        if {$leaf_d ne "" && ($d eq "" || $leaf_d < $d)} {
+            set chosen $leaf
+            set d $leaf_d
+        }
+    }
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {$chosen eq ""} {
+        utl::error FLW 33 "no leaf net of [$net getName] has room for $name"
+    }
+    $iterm disconnect
+    $iterm connect $chosen
+    puts [format "%s moved from trunk net %s to %s, %.1f um" \
+        $name [$net getName] [$chosen getName] [dbu $d]]
+}
+puts "registers on trunk nets: [llength $trunk_registers], moved: [llength $slow_registers]"
+
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 estimate_parasitics -placement
