@@ -860,7 +860,9 @@ empty, which means the previous record has been sent whole and res_valid is
 0. A record formed in the cycle in which the last word is taken is
 dropped. Otherwise the
 new record is dropped for the port and counted in DROPPED. The solver never
-waits for the port. A host that reads results only over APB can leave
+waits for the port. The port's words shift down by one as each word is
+taken, so res_data comes straight from the register of word 0 and its
+output budget holds no word select. A host that reads results only over APB can leave
 res_ready at 0.
 
 14. Throughput

@@ -24,7 +24,7 @@ module result_port (
     assign load       = record_valid && !res_valid;
     assign advance    = res_valid && res_ready;
     assign drop_event = record_valid && res_valid;
-    assign res_data   = words[word_index];
+    assign res_data   = words[0];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -44,6 +44,8 @@ module result_port (
             words <= '0;
         end else if (load) begin
             words <= record;
+        end else if (advance) begin
+            words <= {32'd0, words[13:1]};
         end
     end
 
