@@ -86,7 +86,8 @@ class Plan:
 
 
 class Case:
-    def __init__(self, name, seed, start, length, plans, note, mask_blocks=MASK_BLOCKS):
+    def __init__(self, name, seed, start, length, plans, note, mask_blocks=MASK_BLOCKS,
+                 detect_power=DETECT_POWER):
         self.name = name
         self.seed = seed
         self.start = start
@@ -94,6 +95,7 @@ class Case:
         self.plans = plans
         self.note = note
         self.mask_blocks = mask_blocks
+        self.detect_power = detect_power
 
 
 # ----------------------------------------------------------------------
@@ -114,6 +116,8 @@ def mild(rng, snr_db=35.0, tones=None):
 
 
 MASK_TONES = {-22: -42.0, -11: -36.0, 11: -38.0, 22: -44.0}
+LOW_SNR = 6.0
+LOW_SNR_POWER = 0x500
 
 
 def case_list():
@@ -202,6 +206,18 @@ def case_list():
     cases.append(Case("length_zero", 121, 256, 4096, plans,
                       "LENGTH 0 at 11 Mb/s with carrier offsets, every field checked",
                       mask_blocks=MASK_BLOCKS_END))
+
+    # Barker windows at a chip SNR of 6 dB, where single chips often lie
+    # on the wrong side of an axis but despread symbols never do. The first
+    # packet is clean, so the idle stream keeps its low noise floor. Each
+    # packet's noise starts 16 chips ahead of its first chip, so the power
+    # threshold is set above that noise alone, or the crossing would come
+    # early and the detection latency would exceed its bound.
+    plans = [Plan(110, True, mild(rng))]
+    for rate, short in ((10, False), (20, False), (20, True)):
+        plans.append(Plan(rate, short, mild(rng, LOW_SNR)))
+    cases.append(Case("low_snr", 122, 1100, 1024, plans,
+                      "1 and 2 Mb/s windows at a chip SNR of 6 dB", detect_power=LOW_SNR_POWER))
     return cases
 
 
@@ -247,7 +263,7 @@ def build(case):
         capture.add_packet(ppdu.chips, first_sample, plan.imp, floor)
 
         search_from = int(first_sample) - 300
-        found = detect(capture.quantize(), search_from, DETECT_POWER, DETECT_PEAK)
+        found = detect(capture.quantize(), search_from, case.detect_power, DETECT_PEAK)
         chip0, margin = first_chip(packet, found["crossing"])
         window_first = chip0 + case.start
         packet_last = ppdu.psdu_first_chip + psdu_chips(ppdu.rate, ppdu.length, ppdu.extension) - 1
@@ -294,7 +310,7 @@ def write_case(case):
 
     lines = ["# %s" % banner, "# %s" % case.note, "samples %d" % len(samples)]
     window_word = (case.start << 16) | case.length
-    for name, word in (("CTRL", CTRL), ("WINDOW", window_word), ("DETECT", (DETECT_PEAK << 16) | DETECT_POWER),
+    for name, word in (("CTRL", CTRL), ("WINDOW", window_word), ("DETECT", (DETECT_PEAK << 16) | case.detect_power),
                        ("LOOPS", LOOPS), ("MASK", case.mask_blocks)):
         lines.append("config %s %08X" % (name, word))
 
@@ -369,7 +385,7 @@ def write_case(case):
         latest = mask_starts(packet.first_sample, found["detection"])[-1]
         assert latest + MASK_BLOCK * case.mask_blocks <= packet.last_sample, \
             "mask blocks run past the packet in %s" % case.name
-        end = packet_end(samples, found["detection"], DETECT_POWER)
+        end = packet_end(samples, found["detection"], case.detect_power)
         mask, mask_tolerance, _ = mask_expectation(samples, packet.first_sample, found["detection"],
                                                    case.mask_blocks, end)
         starts = mask_starts(packet.first_sample, found["detection"])

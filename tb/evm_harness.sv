@@ -520,6 +520,29 @@ module evm_harness
     check_case_end(1);
   endtask
 
+  // Run time of a case from start to end checks, for the watchdog
+  function automatic realtime case_time(test_case other);
+    return (real'(other.sample_count) * 11.0 / 8.0 + 2.0 * TAIL_CYCLES + SETTLE_CYCLES) * core_period + 20000.0;
+  endfunction
+
+  // Another case in the same run, from a core reset of minimum length
+  task automatic run_next_case(string name, ready_mode_t mode);
+    assert_core_reset();
+    #(CORE_RESET_MIN);
+    release_core_reset();
+    apb_cycles(6);
+    shadow.reset();
+    u_sink.ready_mode = mode;
+    load_case(name);
+    check_id();
+    configure_case();
+    begin_model_check();
+    play_case();
+    wait_records(0, TAIL_CYCLES);
+    core_cycles(SETTLE_CYCLES);
+    check_case_end(1);
+  endtask
+
   // ==========================================================================
   // Watchdog and verdict
   // ==========================================================================
