@@ -221,6 +221,7 @@ def detect(samples, search_from, power_threshold, peak_threshold):
                 "crossing": crossing,
                 "detection": int(points[-1]),
                 "chip_phase": int(points[peak]) % SAMPLES_PER_CHIP,
+                "peak": int(points[peak]),
             }
     raise RuntimeError("packet not detected")
 

@@ -34,6 +34,7 @@ class Impairments:
     snr_db: float = 40.0              # chip power over complex noise power per sample
     tones_dbc: dict = field(default_factory=dict)  # offset MHz -> power over chip power, dB
     start_phase: float = 0.0
+    phase_step: tuple = None          # (sample position, radians), a carrier phase step
 
     @property
     def g(self):
@@ -83,7 +84,11 @@ def chip_positions(first_sample, count, imp):
 
 
 def carrier_phase(position, first_sample, imp):
-    return 2 * np.pi * imp.frequency_hz * (position - first_sample) / SAMPLE_RATE + imp.start_phase
+    phase = 2 * np.pi * imp.frequency_hz * (position - first_sample) / SAMPLE_RATE + imp.start_phase
+    if imp.phase_step is not None:
+        at, angle = imp.phase_step
+        phase = phase + angle * (np.asarray(position) >= at)
+    return phase
 
 
 def render(chips, first_sample, imp, length, rng):
@@ -139,6 +144,7 @@ class Capture:
     def add_packet(self, chips, first_sample, imp, floor_noise_power):
         wave, (begin, end) = render(chips, first_sample, imp, self.length, self.rng)
         self.clean += wave
+        self.last_wave = wave
         extra = imp.noise_power - floor_noise_power
         assert extra >= -1e-9, "packet noise below the case floor"
         if extra > 0:

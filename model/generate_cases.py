@@ -18,7 +18,7 @@ import numpy as np  # noqa: E402
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from model.analysis import MASK_BLOCK, Packet, detect, first_chip, packet_end, preamble_axis  # noqa: E402
-from model.channel import Capture, Impairments, hex_lines  # noqa: E402
+from model.channel import Capture, Impairments, hex_lines, render  # noqa: E402
 from model.dsss import CHIPS_PER_BYTE, Ppdu, psdu_chips  # noqa: E402
 from model.expected import (FIELDS, MASK_FIELDS, WINDOW_SHIFT, mask_expectation, mask_starts,  # noqa: E402
                             window_expectation)
@@ -72,7 +72,7 @@ class Plan:
     """One packet of a case and how it is placed."""
 
     def __init__(self, rate, short, imp, outcome="record", place="idle", gap=IDLE, psdu_bytes=None,
-                 corrupt_crc=False, extension=None, unchecked=None):
+                 corrupt_crc=False, extension=None, unchecked=None, phase_step=False):
         self.rate = rate
         self.short = short
         self.imp = imp
@@ -83,6 +83,7 @@ class Plan:
         self.corrupt_crc = corrupt_crc
         self.extension = extension
         self.unchecked = unchecked or {}
+        self.phase_step = phase_step
 
 
 class Case:
@@ -218,6 +219,12 @@ def case_list():
         plans.append(Plan(rate, short, mild(rng, LOW_SNR)))
     cases.append(Case("low_snr", 122, 1100, 1024, plans,
                       "1 and 2 Mb/s windows at a chip SNR of 6 dB", detect_power=LOW_SNR_POWER))
+
+    plans = [Plan(rate, short, mild(rng), phase_step=True)
+             for rate, short in ((110, True), (55, False), (20, True), (110, False))]
+    cases.append(Case("phase_step", 123, 256, 1024, plans,
+                      "carrier phase step of a quarter turn between the last two detection symbols",
+                      mask_blocks=MASK_BLOCKS_END))
     return cases
 
 
@@ -239,6 +246,28 @@ def psdu_size(plan, case):
     header_chips = 1056 if plan.short else 2112
     chips = case.start + case.length + 2 - header_chips
     return max(1, math.ceil(chips / CHIPS_PER_BYTE[plan.rate]))
+
+
+# A quarter turn of the carrier between the last two of the four detection
+# symbols turns only the newest of the three squared peak products by half
+# a turn. The analyzer's symbol grid starts up to a block of 8 samples after
+# the model's, so the newest peak must lie at least that far from the start
+# of its symbol in the model's grid for both to take the same symbols.
+STEP_MARGIN = 16                 # samples
+
+
+def step_phase(capture, ppdu, imp, packet, found, search_from, power):
+    symbol = round(((found["peak"] - packet.first_sample) * (1 + imp.delta) / 8 - 10) / 11)
+    capture.clean -= capture.last_wave
+    imp.phase_step = (float(packet.positions(11 * symbol - 0.5)), np.pi / 2)
+    wave, _ = render(ppdu.chips, packet.first_sample, imp, capture.length, capture.rng)
+    capture.clean += wave
+    stepped = detect(capture.quantize(), search_from, power, DETECT_PEAK)
+    assert stepped["detection"] == found["detection"], "phase step moved the detection"
+    margin = stepped["peak"] - (stepped["detection"] - 88)
+    assert margin >= STEP_MARGIN, "newest detection peak %d samples into its symbol" % margin
+    stepped["step_symbol"] = symbol
+    return stepped
 
 
 def build(case):
@@ -264,6 +293,8 @@ def build(case):
 
         search_from = int(first_sample) - 300
         found = detect(capture.quantize(), search_from, case.detect_power, DETECT_PEAK)
+        if plan.phase_step:
+            found = step_phase(capture, ppdu, plan.imp, packet, found, search_from, case.detect_power)
         chip0, margin = first_chip(packet, found["crossing"])
         window_first = chip0 + case.start
         packet_last = ppdu.psdu_first_chip + psdu_chips(ppdu.rate, ppdu.length, ppdu.extension) - 1
@@ -340,6 +371,9 @@ def write_case(case):
             window = "no window"
         else:
             window = "window chips %d..%d" % (item["window_first"], item["window_first"] + item["window_chips"] - 1)
+        if imp.phase_step is not None:
+            lines.append("# carrier turned by a quarter at sample %.1f, ahead of SYNC symbol %d, the last "
+                         "detection symbol" % (imp.phase_step[0], found["step_symbol"]))
         lines.append("# crossing %d, nominal detection %d, chip 0 is transmitted chip %d at sample %.1f (%.2f "
                      "samples after the look-back point), %s"
                      % (found["crossing"], found["detection"], item["chip0"], item["first_position"],

@@ -865,15 +865,20 @@ module evm_analyzer_tb;
   // The detector sees a packet end about 200 cycles after its last sample,
   // and a STATUS read takes up to 20 cycles.
   localparam int END_LIMIT          = 400;
-  // Barker windows at a chip SNR of 6 dB, played after the one_axis case
+  // Cases played after the one_axis case, each from a core reset
   localparam string NOISY_CASE      = "low_snr";
+  localparam string STEP_CASE       = "phase_step";
 
   // Packet 0 is first cut in its SYNC field, after its measurement has
   // started, so no header can come. The measurement must end and count a
   // skip 4,095 cycles after the packet left the pins, and the whole case
   // played next must then be measured. The low_snr case follows after a
   // core reset. Its Barker chips are often wrong alone but never after
-  // despreading, so every header must decode and every window match.
+  // despreading, so every header must decode and every window match. The
+  // phase_step case comes last. Its carrier turns by a quarter between the
+  // last two detection symbols, which one of the three squared peak
+  // products does not survive, so its coarse frequency holds only if the
+  // detector sums all three.
   task automatic run_one_axis();
     packet_info packet;
     bit [31:0]  status;
@@ -881,10 +886,12 @@ module evm_analyzer_tb;
     int         cut;
     realtime    cut_time;
     int         elapsed;
-    realtime    noisy_ns;
+    realtime    later_ns;
 
     harness.load_case(NOISY_CASE);
-    noisy_ns = harness.case_time(harness.tc);
+    later_ns = harness.case_time(harness.tc);
+    harness.load_case(STEP_CASE);
+    later_ns += harness.case_time(harness.tc);
     harness.u_sink.ready_mode = READY_ALWAYS;
     harness.load_case("one_axis");
     packet = harness.tc.find_packet(0);
@@ -895,7 +902,7 @@ module evm_analyzer_tb;
     cut = packet.first_sample + 2000;
     expect_true(cut < packet.last_sample, "one_axis packet is too short to cut in its SYNC field");
     harness.arm_watchdog((real'(harness.tc.sample_count + cut) * 11.0 / 8.0 + 2.0 * TAIL_CYCLES + HEADER_WAIT_CYCLES)
-                         * harness.core_period + 20000.0 + noisy_ns);
+                         * harness.core_period + 20000.0 + later_ns);
     harness.power_on();
     harness.check_id();
     harness.configure_case();
@@ -935,6 +942,7 @@ module evm_analyzer_tb;
       expect_true(!harness.u_sink.records[i][0][16], "IQ terms reported as measured in a 1 Mb/s window");
 
     harness.run_next_case(NOISY_CASE, READY_RANDOM);
+    harness.run_next_case(STEP_CASE, READY_RANDOM);
   endtask
 
   // ==========================================================================
