@@ -119,6 +119,7 @@ def mild(rng, snr_db=35.0, tones=None):
 MASK_TONES = {-22: -42.0, -11: -36.0, 11: -38.0, 22: -44.0}
 LOW_SNR = 6.0
 LOW_SNR_POWER = 0x500
+SHORT_AXIS = 82
 
 
 def case_list():
@@ -224,6 +225,15 @@ def case_list():
              for rate, short in ((110, True), (55, False), (20, True), (110, False))]
     cases.append(Case("phase_step", 123, 256, 1024, plans,
                       "carrier phase step of a quarter turn between the last two detection symbols",
+                      mask_blocks=MASK_BLOCKS_END))
+
+    # The b pivot of a one-axis window is 0 in exact arithmetic. With 82
+    # chips the solver's rounded 1/164 leaves 2^-16, below 2^-20 of the
+    # diagonal entry but not of 1, so only the pivot test relative to its
+    # own row drops the term.
+    plans = [Plan(10, False, mild(rng), psdu_bytes=2) for _ in range(2)]
+    cases.append(Case("one_axis_short", 124, 256, SHORT_AXIS, plans,
+                      "1 Mb/s windows of %d chips in the SYNC field, IQ terms not measured" % SHORT_AXIS,
                       mask_blocks=MASK_BLOCKS_END))
     return cases
 

@@ -868,6 +868,7 @@ module evm_analyzer_tb;
   // Cases played after the one_axis case, each from a core reset
   localparam string NOISY_CASE      = "low_snr";
   localparam string STEP_CASE       = "phase_step";
+  localparam string SHORT_AXIS_CASE = "one_axis_short";
 
   // Packet 0 is first cut in its SYNC field, after its measurement has
   // started, so no header can come. The measurement must end and count a
@@ -878,7 +879,8 @@ module evm_analyzer_tb;
   // phase_step case comes last. Its carrier turns by a quarter between the
   // last two detection symbols, which one of the three squared peak
   // products does not survive, so its coarse frequency holds only if the
-  // detector sums all three.
+  // detector sums all three. The one_axis_short case ends the run with two
+  // 1 Mb/s windows of 82 chips, whose IQ terms must read as not measured.
   task automatic run_one_axis();
     packet_info packet;
     bit [31:0]  status;
@@ -891,6 +893,8 @@ module evm_analyzer_tb;
     harness.load_case(NOISY_CASE);
     later_ns = harness.case_time(harness.tc);
     harness.load_case(STEP_CASE);
+    later_ns += harness.case_time(harness.tc);
+    harness.load_case(SHORT_AXIS_CASE);
     later_ns += harness.case_time(harness.tc);
     harness.u_sink.ready_mode = READY_ALWAYS;
     harness.load_case("one_axis");
@@ -943,6 +947,7 @@ module evm_analyzer_tb;
 
     harness.run_next_case(NOISY_CASE, READY_RANDOM);
     harness.run_next_case(STEP_CASE, READY_RANDOM);
+    harness.run_next_case(SHORT_AXIS_CASE, READY_ALWAYS);
   endtask
 
   // ==========================================================================
