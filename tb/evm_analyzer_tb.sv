@@ -875,10 +875,10 @@ module evm_analyzer_tb;
   // skip 4,095 cycles after the packet left the pins, and the whole case
   // played next must then be measured. The low_snr case follows after a
   // core reset. Its Barker chips are often wrong alone but never after
-  // despreading, so every header must decode and every window match. The
-  // phase_step case comes last. Its carrier turns by a quarter between the
-  // last two detection symbols, which one of the three squared peak
-  // products does not survive, so its coarse frequency holds only if the
+  // despreading, so every header must decode and every window match. In
+  // the phase_step case that follows, the carrier turns by a quarter between
+  // the last two detection symbols. That turns one of the three squared
+  // peak products by half a turn, so the coarse frequency holds only if the
   // detector sums all three. The one_axis_short case ends the run with two
   // 1 Mb/s windows of 82 chips, whose IQ terms must read as not measured.
   task automatic run_one_axis();
