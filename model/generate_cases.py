@@ -18,7 +18,7 @@ import numpy as np  # noqa: E402
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from model.analysis import MASK_BLOCK, Packet, detect, first_chip, packet_end, preamble_axis  # noqa: E402
-from model.channel import Capture, Impairments, hex_lines  # noqa: E402
+from model.channel import Capture, Impairments, hex_lines, render  # noqa: E402
 from model.dsss import CHIPS_PER_BYTE, Ppdu, psdu_chips  # noqa: E402
 from model.expected import (FIELDS, MASK_FIELDS, WINDOW_SHIFT, mask_expectation, mask_starts,  # noqa: E402
                             window_expectation)
@@ -72,7 +72,7 @@ class Plan:
     """One packet of a case and how it is placed."""
 
     def __init__(self, rate, short, imp, outcome="record", place="idle", gap=IDLE, psdu_bytes=None,
-                 corrupt_crc=False, extension=None, unchecked=None):
+                 corrupt_crc=False, extension=None, unchecked=None, phase_step=False):
         self.rate = rate
         self.short = short
         self.imp = imp
@@ -83,10 +83,12 @@ class Plan:
         self.corrupt_crc = corrupt_crc
         self.extension = extension
         self.unchecked = unchecked or {}
+        self.phase_step = phase_step
 
 
 class Case:
-    def __init__(self, name, seed, start, length, plans, note, mask_blocks=MASK_BLOCKS):
+    def __init__(self, name, seed, start, length, plans, note, mask_blocks=MASK_BLOCKS,
+                 detect_power=DETECT_POWER):
         self.name = name
         self.seed = seed
         self.start = start
@@ -94,6 +96,7 @@ class Case:
         self.plans = plans
         self.note = note
         self.mask_blocks = mask_blocks
+        self.detect_power = detect_power
 
 
 # ----------------------------------------------------------------------
@@ -114,6 +117,9 @@ def mild(rng, snr_db=35.0, tones=None):
 
 
 MASK_TONES = {-22: -42.0, -11: -36.0, 11: -38.0, 22: -44.0}
+LOW_SNR = 6.0
+LOW_SNR_POWER = 0x500
+SHORT_AXIS = 82
 
 
 def case_list():
@@ -202,6 +208,33 @@ def case_list():
     cases.append(Case("length_zero", 121, 256, 4096, plans,
                       "LENGTH 0 at 11 Mb/s with carrier offsets, every field checked",
                       mask_blocks=MASK_BLOCKS_END))
+
+    # Barker windows at a chip SNR of 6 dB, where single chips often lie
+    # on the wrong side of an axis but despread symbols never do. The first
+    # packet is clean, so the idle stream keeps its low noise floor. Each
+    # packet's noise starts 16 chips ahead of its first chip, so the power
+    # threshold is set above that noise alone, or the crossing would come
+    # early and the detection latency would exceed its bound.
+    plans = [Plan(110, True, mild(rng))]
+    for rate, short in ((10, False), (20, False), (20, True)):
+        plans.append(Plan(rate, short, mild(rng, LOW_SNR)))
+    cases.append(Case("low_snr", 122, 1100, 1024, plans,
+                      "1 and 2 Mb/s windows at a chip SNR of 6 dB", detect_power=LOW_SNR_POWER))
+
+    plans = [Plan(rate, short, mild(rng), phase_step=True)
+             for rate, short in ((110, True), (55, False), (20, True), (110, False))]
+    cases.append(Case("phase_step", 123, 256, 1024, plans,
+                      "carrier phase step of a quarter turn between the last two detection symbols",
+                      mask_blocks=MASK_BLOCKS_END))
+
+    # The b pivot of a one-axis window is 0 in exact arithmetic. With 82
+    # chips the solver's rounded 1/164 leaves 2^-16, below 2^-20 of the
+    # diagonal entry but not of 1, so only the pivot test relative to its
+    # own row drops the term.
+    plans = [Plan(10, False, mild(rng), psdu_bytes=2) for _ in range(2)]
+    cases.append(Case("one_axis_short", 124, 256, SHORT_AXIS, plans,
+                      "1 Mb/s windows of %d chips in the SYNC field, IQ terms not measured" % SHORT_AXIS,
+                      mask_blocks=MASK_BLOCKS_END))
     return cases
 
 
@@ -223,6 +256,28 @@ def psdu_size(plan, case):
     header_chips = 1056 if plan.short else 2112
     chips = case.start + case.length + 2 - header_chips
     return max(1, math.ceil(chips / CHIPS_PER_BYTE[plan.rate]))
+
+
+# A quarter turn of the carrier between the last two of the four detection
+# symbols turns only the newest of the three squared peak products by half
+# a turn. The analyzer's symbol grid starts up to a block of 8 samples after
+# the model's, so the newest peak must lie at least that far from the start
+# of its symbol in the model's grid for both to take the same symbols.
+STEP_MARGIN = 16                 # samples
+
+
+def step_phase(capture, ppdu, imp, packet, found, search_from, power):
+    symbol = round(((found["peak"] - packet.first_sample) * (1 + imp.delta) / 8 - 10) / 11)
+    capture.clean -= capture.last_wave
+    imp.phase_step = (float(packet.positions(11 * symbol - 0.5)), np.pi / 2)
+    wave, _ = render(ppdu.chips, packet.first_sample, imp, capture.length, capture.rng)
+    capture.clean += wave
+    stepped = detect(capture.quantize(), search_from, power, DETECT_PEAK)
+    assert stepped["detection"] == found["detection"], "phase step moved the detection"
+    margin = stepped["peak"] - (stepped["detection"] - 88)
+    assert margin >= STEP_MARGIN, "newest detection peak %d samples into its symbol" % margin
+    stepped["step_symbol"] = symbol
+    return stepped
 
 
 def build(case):
@@ -247,7 +302,9 @@ def build(case):
         capture.add_packet(ppdu.chips, first_sample, plan.imp, floor)
 
         search_from = int(first_sample) - 300
-        found = detect(capture.quantize(), search_from, DETECT_POWER, DETECT_PEAK)
+        found = detect(capture.quantize(), search_from, case.detect_power, DETECT_PEAK)
+        if plan.phase_step:
+            found = step_phase(capture, ppdu, plan.imp, packet, found, search_from, case.detect_power)
         chip0, margin = first_chip(packet, found["crossing"])
         window_first = chip0 + case.start
         packet_last = ppdu.psdu_first_chip + psdu_chips(ppdu.rate, ppdu.length, ppdu.extension) - 1
@@ -294,7 +351,7 @@ def write_case(case):
 
     lines = ["# %s" % banner, "# %s" % case.note, "samples %d" % len(samples)]
     window_word = (case.start << 16) | case.length
-    for name, word in (("CTRL", CTRL), ("WINDOW", window_word), ("DETECT", (DETECT_PEAK << 16) | DETECT_POWER),
+    for name, word in (("CTRL", CTRL), ("WINDOW", window_word), ("DETECT", (DETECT_PEAK << 16) | case.detect_power),
                        ("LOOPS", LOOPS), ("MASK", case.mask_blocks)):
         lines.append("config %s %08X" % (name, word))
 
@@ -324,6 +381,9 @@ def write_case(case):
             window = "no window"
         else:
             window = "window chips %d..%d" % (item["window_first"], item["window_first"] + item["window_chips"] - 1)
+        if imp.phase_step is not None:
+            lines.append("# carrier turned by a quarter at sample %.1f, ahead of SYNC symbol %d, the last "
+                         "detection symbol" % (imp.phase_step[0], found["step_symbol"]))
         lines.append("# crossing %d, nominal detection %d, chip 0 is transmitted chip %d at sample %.1f (%.2f "
                      "samples after the look-back point), %s"
                      % (found["crossing"], found["detection"], item["chip0"], item["first_position"],
@@ -369,7 +429,7 @@ def write_case(case):
         latest = mask_starts(packet.first_sample, found["detection"])[-1]
         assert latest + MASK_BLOCK * case.mask_blocks <= packet.last_sample, \
             "mask blocks run past the packet in %s" % case.name
-        end = packet_end(samples, found["detection"], DETECT_POWER)
+        end = packet_end(samples, found["detection"], case.detect_power)
         mask, mask_tolerance, _ = mask_expectation(samples, packet.first_sample, found["detection"],
                                                    case.mask_blocks, end)
         starts = mask_starts(packet.first_sample, found["detection"])
