@@ -14,12 +14,13 @@ module analyzer_control (
     input  logic [15:0]       live_count,
     input  logic              detect_valid,
     input  logic [15:0]       detect_first_sample,
-    input  logic [23:0]       detect_frequency,
+    input  logic [20:0]       detect_frequency,
     input  logic              packet_end,
 
     output logic              meas_start,
+    output logic              meas_start_late,
     output logic [15:0]       meas_first_sample,
-    output logic [23:0]       meas_frequency,
+    output logic [20:0]       meas_frequency,
     output logic [3:0]        timing_kp,
     output logic [3:0]        timing_ki,
     output logic [3:0]        carrier_kp,
@@ -28,6 +29,7 @@ module analyzer_control (
     output logic [12:0]       window_length,
     output logic [15:0]       window_last_chip,
     output logic              meas_stop,
+    output logic              meas_stop_late,
     input  logic [15:0]       meas_lag,
     input  logic              meas_overrun,
 
@@ -91,7 +93,7 @@ module analyzer_control (
 
     logic        pending_valid;
     logic [15:0] pending_first_sample;
-    logic [23:0] pending_frequency;
+    logic [20:0] pending_frequency;
     logic [7:0]  pending_tag;
     logic        pending_mask_kept;
     logic        pending_gone;
@@ -110,7 +112,7 @@ module analyzer_control (
         if (!rst_n) begin
             pending_valid        <= 1'b0;
             pending_first_sample <= 16'd0;
-            pending_frequency    <= 24'd0;
+            pending_frequency    <= 21'd0;
             pending_tag          <= 8'd0;
             pending_mask_kept    <= 1'b0;
             pending_gone         <= 1'b0;
@@ -159,14 +161,12 @@ module analyzer_control (
 
     assign start_clamped = (window_start_setting < START_MIN) ? START_MIN : window_start_setting;
 
-    logic lag_check;
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             meas_start        <= 1'b0;
-            lag_check         <= 1'b0;
+            meas_start_late   <= 1'b0;
             meas_first_sample <= 16'd0;
-            meas_frequency    <= 24'd0;
+            meas_frequency    <= 21'd0;
             timing_kp         <= 4'd0;
             timing_ki         <= 4'd0;
             carrier_kp        <= 4'd0;
@@ -174,8 +174,8 @@ module analyzer_control (
             window_start      <= 12'd0;
             window_length     <= WINDOW_MIN;
         end else begin
-            meas_start <= start;
-            lag_check  <= meas_start;
+            meas_start      <= start;
+            meas_start_late <= meas_start;
             if (start) begin
                 meas_first_sample <= pending_first_sample;
                 meas_frequency    <= pending_frequency;
@@ -189,7 +189,7 @@ module analyzer_control (
         end
     end
 
-    assign lag_valid = lag_check;
+    assign lag_valid = meas_start_late;
     assign lag       = meas_lag;
 
     // ------------------------------------------------------------------------
@@ -217,7 +217,7 @@ module analyzer_control (
     assign window_known     = window_seen || window_done;
     assign abort_header     = path_active && header_error;
     assign abort_skip       = path_active && !header_error
-                              && ((lag_check && (meas_lag >= LAG_LIMIT)) || overrun_owned
+                              && ((meas_start_late && (meas_lag >= LAG_LIMIT)) || overrun_owned
                                   || packet_short || watchdog_expired);
     assign path_complete    = path_active && window_known && header_known;
     assign path_end         = abort_header || abort_skip || path_complete;
@@ -240,6 +240,7 @@ module analyzer_control (
         if (!rst_n) begin
             path_active      <= 1'b0;
             meas_stop        <= 1'b0;
+            meas_stop_late   <= 1'b0;
             packet_tag       <= 8'd0;
             packet_mask_kept <= 1'b0;
             packet_gone      <= 1'b0;
@@ -252,7 +253,8 @@ module analyzer_control (
             fit_axis         <= 1'b0;
             fit_chips        <= 13'd0;
         end else begin
-            meas_stop <= path_end;
+            meas_stop      <= path_end;
+            meas_stop_late <= meas_stop;
 
             if (start) begin
                 path_active      <= 1'b1;

@@ -7,7 +7,7 @@ module carrier_loop (
     input  logic        rst_n,
 
     input  logic        meas_start,
-    input  logic [23:0] meas_frequency,
+    input  logic [20:0] meas_frequency,
     input  logic        meas_stop,
     input  logic [3:0]  carrier_kp,
     input  logic [3:0]  carrier_ki,
@@ -584,7 +584,7 @@ module carrier_loop (
             frequency_due <= 1'b0;
         end else if (meas_start) begin
             phase         <= '0;
-            frequency     <= {meas_frequency, 8'd0};
+            frequency     <= {24'(signed'(meas_frequency)), 8'd0};
             frequency_due <= 1'b0;
         end else begin
             frequency_due <= stage[7];

@@ -35,18 +35,16 @@ module chip_buffer #(
     logic [30:0] hold_word;
     logic [31:0] macro_write_word;
     logic        write_issue;
-    logic        write_at_macro;
 
-    assign write_ready = !hold_valid && !write_at_macro;
+    // write_done is high while a write is at the macro pins
+    assign write_ready = !hold_valid && !write_done;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            hold_valid     <= 1'b0;
-            write_at_macro <= 1'b0;
-            write_done     <= 1'b0;
+            hold_valid <= 1'b0;
+            write_done <= 1'b0;
         end else begin
-            write_at_macro <= write_issue;
-            write_done     <= write_issue;
+            write_done <= write_issue;
             if (write_valid) begin
                 hold_valid <= 1'b1;
             end else if (write_issue) begin

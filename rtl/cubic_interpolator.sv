@@ -17,6 +17,7 @@ module cubic_interpolator (
     input  logic [2:0]       input_shift,
 
     output logic             point_valid,
+    output logic             last_middle_step,
     output logic [19:0]      error,
     output logic [17:0]      ontime_i,
     output logic [17:0]      ontime_q
@@ -33,7 +34,6 @@ module cubic_interpolator (
     // out                                                   error, on-time
     logic [6:0] step;
     logic       first_step;
-    logic       last_middle_step;
     logic       last_ontime_step;
     logic       gardner_step;
 

@@ -12,8 +12,9 @@ module delay_buffer (
     input  logic [15:0]      sample_total,
 
     input  logic             meas_start,
+    input  logic             meas_start_late,
     input  logic [15:0]      meas_first_sample,
-    input  logic             meas_stop,
+    input  logic             meas_stop_late,
     output logic [15:0]      meas_lag,
     output logic             meas_overrun,
 
@@ -23,6 +24,7 @@ module delay_buffer (
 
     output logic             tap_arrival,
     output logic             taps_valid,
+    input  logic             last_middle_step,
     output logic [3:0][11:0] tap_i,
     output logic [3:0][11:0] tap_q
 );
@@ -32,11 +34,8 @@ module delay_buffer (
     // ------------------------------------------------------------------------
     // Measurement state and lag
     // ------------------------------------------------------------------------
-    // The path runs on its own registered copies of meas_start and
-    // meas_stop, one cycle after the controller, so that the controller's
-    // flops drive no logic here. The lag is still taken at meas_start.
-    logic        start_local;
-    logic        stop_local;
+    // The path follows meas_start and meas_stop one cycle late. The lag is
+    // still taken at meas_start.
     logic        measuring;
     logic        start_check;
     logic [15:0] fetch_lag;
@@ -51,23 +50,19 @@ module delay_buffer (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            start_local  <= 1'b0;
-            stop_local   <= 1'b0;
             measuring    <= 1'b0;
             start_check  <= 1'b0;
             meas_lag     <= '0;
             meas_overrun <= 1'b0;
         end else begin
-            start_local  <= meas_start;
-            stop_local   <= meas_stop;
-            start_check  <= start_local;
+            start_check  <= meas_start_late;
             meas_overrun <= overrun_now;
             if (meas_start) begin
                 meas_lag <= sample_total - meas_first_sample;
             end
-            if (start_local) begin
+            if (meas_start_late) begin
                 measuring <= 1'b1;
-            end else if (stop_local | overrun_now) begin
+            end else if (meas_stop_late | overrun_now) begin
                 measuring <= 1'b0;
             end
         end
@@ -134,18 +129,18 @@ module delay_buffer (
     logic [14:0] first_word;
     logic [14:0] available;
     logic [15:0] fetch_held;
-    logic [7:0]  fetch_stage;
+    logic        fetch_issued;
 
     assign first_word  = fetch_sample[15:1];
     assign available   = stored_word - first_word - {12'd0, 2'b10, fetch_sample[0]};
-    assign fetch_grant = fetch_request & measuring & ~overrun_now & ~available[14] & ~(|fetch_stage[0]);
+    assign fetch_grant = fetch_request & measuring & ~overrun_now & ~available[14] & ~fetch_issued;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            fetch_stage <= '0;
-            fetch_held  <= '0;
+            fetch_issued <= 1'b0;
+            fetch_held   <= '0;
         end else begin
-            fetch_stage <= {fetch_stage[6:0], fetch_grant};
+            fetch_issued <= fetch_grant;
             if (fetch_grant) begin
                 fetch_held <= fetch_sample;
             end
@@ -175,7 +170,7 @@ module delay_buffer (
         read_mask = '0;
         if (fetch_grant) begin
             read_mask = 4'b1111;
-        end else if (fetch_stage[0] & fetch_held[0]) begin
+        end else if (fetch_issued & fetch_held[0]) begin
             read_mask[fetch_held[2:1]] = 1'b1;
         end
     end
@@ -227,14 +222,15 @@ module delay_buffer (
     logic [3:0][23:0] rotated_one;
 
     // The rotation is registered, because its select bits fan out to every
-    // tap bit.
+    // tap bit. Its top bit turns at G+2 (taps_valid) and at G+7, taken from
+    // the interpolator's step sequence.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rotation <= '0;
         end else if (fetch_grant) begin
             rotation <= fetch_sample[2:0];
         end else begin
-            rotation <= {fetch_held[2] ^ (fetch_stage[1] | fetch_stage[6]), fetch_held[1:0]};
+            rotation <= {fetch_held[2] ^ (taps_valid | last_middle_step), fetch_held[1:0]};
         end
     end
 
@@ -261,8 +257,8 @@ module delay_buffer (
             tap_arrival <= 1'b0;
             taps_valid  <= 1'b0;
         end else begin
-            tap_arrival <= (fetch_stage[0] & ~fetch_held[0]) | (fetch_stage[1] & fetch_held[0]);
-            taps_valid  <= fetch_stage[0];
+            tap_arrival <= (fetch_issued & ~fetch_held[0]) | (taps_valid & fetch_held[0]);
+            taps_valid  <= fetch_issued;
         end
     end
 

@@ -195,10 +195,11 @@ module evm_analyzer #(
     logic        capture_write_valid;
     logic [47:0] capture_write_word;
     logic [14:0] capture_write_index;
+    logic [23:0] capture_even_sample;
 
     logic        detect_valid;
     logic [15:0] detect_first_sample;
-    logic [23:0] detect_frequency;
+    logic [20:0] detect_frequency;
     logic [4:0]  detect_level;
     logic        packet_end;
 
@@ -213,6 +214,7 @@ module evm_analyzer #(
         .live_q       (live_q),
         .live_count   (live_count),
         .sample_total (sample_total),
+        .even_sample  (capture_even_sample),
         .write_valid  (capture_write_valid),
         .write_word   (capture_write_word),
         .write_index  (capture_write_index)
@@ -225,6 +227,8 @@ module evm_analyzer #(
         .live_i              (live_i),
         .live_q              (live_q),
         .live_count          (live_count),
+        .line_head_i         (capture_even_sample[23:18]),
+        .line_head_q         (capture_even_sample[11:6]),
         .enable              (ctrl_enable),
         .detect_power        (detect_power),
         .detect_peak         (detect_peak),
@@ -240,8 +244,9 @@ module evm_analyzer #(
     // ------------------------------------------------------------------------
 
     logic        meas_start;
+    logic        meas_start_late;
     logic [15:0] meas_first_sample;
-    logic [23:0] meas_frequency;
+    logic [20:0] meas_frequency;
     logic [3:0]  timing_kp;
     logic [3:0]  timing_ki;
     logic [3:0]  carrier_kp;
@@ -250,6 +255,7 @@ module evm_analyzer #(
     logic [12:0] window_length;
     logic [15:0] window_last_chip;
     logic        meas_stop;
+    logic        meas_stop_late;
     logic [15:0] meas_lag;
     logic        meas_overrun;
 
@@ -291,6 +297,7 @@ module evm_analyzer #(
         .detect_frequency      (detect_frequency),
         .packet_end            (packet_end),
         .meas_start            (meas_start),
+        .meas_start_late       (meas_start_late),
         .meas_first_sample     (meas_first_sample),
         .meas_frequency        (meas_frequency),
         .timing_kp             (timing_kp),
@@ -301,6 +308,7 @@ module evm_analyzer #(
         .window_length         (window_length),
         .window_last_chip      (window_last_chip),
         .meas_stop             (meas_stop),
+        .meas_stop_late        (meas_stop_late),
         .meas_lag              (meas_lag),
         .meas_overrun          (meas_overrun),
         .header_valid          (header_valid),
@@ -363,6 +371,7 @@ module evm_analyzer #(
     logic             fetch_grant;
     logic             tap_arrival;
     logic             taps_valid;
+    logic             last_middle_step;
     logic [3:0][11:0] tap_i;
     logic [3:0][11:0] tap_q;
     logic [7:0]       mu;
@@ -393,8 +402,9 @@ module evm_analyzer #(
         .write_index       (capture_write_index),
         .sample_total      (sample_total),
         .meas_start        (meas_start),
+        .meas_start_late   (meas_start_late),
         .meas_first_sample (meas_first_sample),
-        .meas_stop         (meas_stop),
+        .meas_stop_late    (meas_stop_late),
         .meas_lag          (meas_lag),
         .meas_overrun      (meas_overrun),
         .fetch_request     (fetch_request),
@@ -402,30 +412,33 @@ module evm_analyzer #(
         .fetch_grant       (fetch_grant),
         .tap_arrival       (tap_arrival),
         .taps_valid        (taps_valid),
+        .last_middle_step  (last_middle_step),
         .tap_i             (tap_i),
         .tap_q             (tap_q)
     );
 
     cubic_interpolator u_interpolator (
-        .clk         (core_clk),
-        .rst_n       (core_reset_n),
-        .taps_valid  (taps_valid),
-        .tap_i       (tap_i),
-        .tap_q       (tap_q),
-        .mu          (mu),
-        .input_shift (input_shift),
-        .point_valid (point_valid),
-        .error       (point_error),
-        .ontime_i    (point_ontime_i),
-        .ontime_q    (point_ontime_q)
+        .clk              (core_clk),
+        .rst_n            (core_reset_n),
+        .taps_valid       (taps_valid),
+        .tap_i            (tap_i),
+        .tap_q            (tap_q),
+        .mu               (mu),
+        .input_shift      (input_shift),
+        .point_valid      (point_valid),
+        .last_middle_step (last_middle_step),
+        .error            (point_error),
+        .ontime_i         (point_ontime_i),
+        .ontime_q         (point_ontime_q)
     );
 
     timing_loop u_timing_loop (
         .clk                (core_clk),
         .rst_n              (core_reset_n),
         .meas_start         (meas_start),
+        .meas_start_late    (meas_start_late),
         .meas_first_sample  (meas_first_sample),
-        .meas_stop          (meas_stop),
+        .meas_stop_late     (meas_stop_late),
         .timing_kp          (timing_kp),
         .timing_ki          (timing_ki),
         .detect_level       (detect_level),

@@ -160,8 +160,11 @@ module fit_lane #(
     // operand with a carry in. The choice is decoded from the incoming word
     // and registered with it, so that the chip signs do not fan out into
     // the accumulator paths.
-    localparam int RHS_TYPES     = 8;
-    localparam int DECODED_TYPES = 6;
+    //
+    // Each decoded bit is held once. Types 0, 1, 4 and 5 choose between the
+    // sum and the difference by same_c alone, and their signs are chip
+    // parts of the input word. Type 3 selects the other operand of type 2.
+    localparam int RHS_TYPES = 8;
 
     // One-hot, so that each choice is a single select bit
     typedef enum logic [3:0] {
@@ -176,84 +179,83 @@ module fit_lane #(
         return (code == 2'b01) || (code == 2'b11);
     endfunction
 
-    term_source_t       source_next     [DECODED_TYPES];
-    logic               negative_next   [DECODED_TYPES];
-    term_source_t       term_source     [DECODED_TYPES];
-    logic               source_negative [DECODED_TYPES];
+    term_source_t       slope_source_next;
+    logic [1:0]         slope_negative_next;
+    logic               same_c;
+    term_source_t       slope_source;
+    logic [1:0]         slope_negative;
+    term_source_t       term_source     [RHS_TYPES];
     logic               term_negative   [RHS_TYPES];
     logic signed [12:0] term_value      [RHS_TYPES];
 
+    // si ri + sq rq (type 2) and its sign, with the sign of si rq - sq ri (type 3)
     always_comb begin
-        logic c_i, c_q, s_i, s_q;
+        logic s_i, s_q;
         logic s_i_nonzero, s_q_nonzero;
-        logic same_c, same_s;
-        c_i         = chip_word[25];
-        c_q         = chip_word[24];
+        logic same_s;
         s_i         = (chip_word[29:28] == 2'b11);
         s_q         = (chip_word[27:26] == 2'b11);
         s_i_nonzero = slope_nonzero(chip_word[29:28]);
         s_q_nonzero = slope_nonzero(chip_word[27:26]);
-        same_c      = (c_i == c_q);
         same_s      = (s_i == s_q);
 
-        // ci ri + cq rq and ci rq - cq ri
-        source_next[0]   = same_c ? TERM_SUM : TERM_DIFFERENCE;
-        negative_next[0] = c_i;
-        source_next[1]   = same_c ? TERM_DIFFERENCE : TERM_SUM;
-        negative_next[1] = same_c ? !c_i : c_i;
-
-        // si ri + sq rq and si rq - sq ri
         if (s_i_nonzero && s_q_nonzero) begin
-            source_next[2]   = same_s ? TERM_SUM : TERM_DIFFERENCE;
-            negative_next[2] = s_i;
-            source_next[3]   = same_s ? TERM_DIFFERENCE : TERM_SUM;
-            negative_next[3] = same_s ? !s_i : s_i;
+            slope_source_next      = same_s ? TERM_SUM : TERM_DIFFERENCE;
+            slope_negative_next[0] = s_i;
+            slope_negative_next[1] = same_s ? !s_i : s_i;
         end else if (s_i_nonzero) begin
-            source_next[2]   = TERM_I;
-            negative_next[2] = s_i;
-            source_next[3]   = TERM_Q;
-            negative_next[3] = s_i;
+            slope_source_next      = TERM_I;
+            slope_negative_next[0] = s_i;
+            slope_negative_next[1] = s_i;
         end else if (s_q_nonzero) begin
-            source_next[2]   = TERM_Q;
-            negative_next[2] = s_q;
-            source_next[3]   = TERM_I;
-            negative_next[3] = !s_q;
+            slope_source_next      = TERM_Q;
+            slope_negative_next[0] = s_q;
+            slope_negative_next[1] = !s_q;
         end else begin
-            source_next[2]   = TERM_ZERO;
-            negative_next[2] = 1'b0;
-            source_next[3]   = TERM_ZERO;
-            negative_next[3] = 1'b0;
+            slope_source_next      = TERM_ZERO;
+            slope_negative_next[0] = 1'b0;
+            slope_negative_next[1] = 1'b0;
         end
-
-        // ci ri - cq rq and ci rq + cq ri
-        source_next[4]   = same_c ? TERM_DIFFERENCE : TERM_SUM;
-        negative_next[4] = c_i;
-        source_next[5]   = same_c ? TERM_SUM : TERM_DIFFERENCE;
-        negative_next[5] = same_c ? c_i : !c_i;
     end
 
     always_ff @(posedge lane_clk) begin
-        for (int t = 0; t < DECODED_TYPES; t++) begin
-            term_source[t]     <= source_next[t];
-            source_negative[t] <= negative_next[t];
-        end
+        same_c         <= (chip_word[25] == chip_word[24]);
+        slope_source   <= slope_source_next;
+        slope_negative <= slope_negative_next;
     end
 
-    // Types 6 and 7 (r) take ri and rq as they are. Their choice is fixed,
-    // so it is not held in registers, which would have no reset and only
-    // constants to load.
     always_comb begin
-        for (int t = 0; t < DECODED_TYPES; t++) begin
+        // ci ri + cq rq and ci rq - cq ri
+        term_source[0]   = same_c ? TERM_SUM : TERM_DIFFERENCE;
+        term_negative[0] = ci_negative;
+        term_source[1]   = same_c ? TERM_DIFFERENCE : TERM_SUM;
+        term_negative[1] = !cq_negative;
+
+        // si ri + sq rq and si rq - sq ri
+        term_source[2]   = slope_source;
+        term_negative[2] = slope_negative[0];
+        term_source[3]   = term_source_t'({slope_source[2], slope_source[3],
+                                           slope_source[0], slope_source[1]});
+        term_negative[3] = slope_negative[1];
+
+        // ci ri - cq rq and ci rq + cq ri
+        term_source[4]   = term_source[1];
+        term_negative[4] = ci_negative;
+        term_source[5]   = term_source[0];
+        term_negative[5] = cq_negative;
+
+        // r
+        term_source[6]   = TERM_I;
+        term_negative[6] = 1'b0;
+        term_source[7]   = TERM_Q;
+        term_negative[7] = 1'b0;
+
+        for (int t = 0; t < RHS_TYPES; t++) begin
             term_value[t] = ({13{term_source[t][0]}} & r_sum)
                           | ({13{term_source[t][1]}} & r_difference)
                           | ({13{term_source[t][2]}} & 13'(ri))
                           | ({13{term_source[t][3]}} & 13'(rq));
-            term_negative[t] = source_negative[t];
         end
-        term_value[6]    = 13'(ri);
-        term_negative[6] = 1'b0;
-        term_value[7]    = 13'(rq);
-        term_negative[7] = 1'b0;
     end
 
     // ------------------------------------------------------------------------
@@ -445,8 +447,9 @@ module fit_lane #(
     end
 
     // Error term selects, decoded from the incoming word like the
-    // right-hand terms. The constant holds the ones of the inverted terms,
-    // the leakage's one and the rounding 4.
+    // right-hand terms. The signs are chip parts of the input word. The
+    // constant holds the ones of the inverted terms, the leakage's one and
+    // the rounding 4.
     logic       add_c;
     logic       add_cq;
     logic       use_si;
@@ -465,18 +468,19 @@ module fit_lane #(
 
         // r - d - ci Tc - cq Tcq - si Ts + sq Ts' (real),
         // r - d - ci Tc' - cq Tcq' - si Ts' - sq Ts (imaginary)
-        add_c         <= chip_word[25];
-        add_cq        <= chip_word[24];
         use_si        <= s_i_nonzero;
-        add_si        <= chip_word[29];
         use_sq        <= s_q_nonzero;
-        add_sq_real   <= !chip_word[27];
-        add_sq_imag   <= chip_word[27];
         constant_real <= 4'd5 + 4'(!chip_word[25]) + 4'(!chip_word[24])
                        + 4'(s_i_nonzero && !chip_word[29]) + 4'(s_q_nonzero && chip_word[27]);
         constant_imag <= 4'd5 + 4'(!chip_word[25]) + 4'(!chip_word[24])
                        + 4'(s_i_nonzero && !chip_word[29]) + 4'(s_q_nonzero && !chip_word[27]);
     end
+
+    assign add_c       = ci_negative;
+    assign add_cq      = cq_negative;
+    assign add_si      = si[1];
+    assign add_sq_real = !sq[1];
+    assign add_sq_imag = sq[1];
 
     always_ff @(posedge lane_clk) begin
         error_local <= input_local;

@@ -68,9 +68,11 @@ module fit_multiplier (
         return total;
     endfunction
 
+    // The carry row is zero below bit 6, so the low six bits of the sum
+    // never carry into the rounded bits and are not held.
     logic              valid_2;
-    logic [47:0]       sum_2;
-    logic [47:0]       carry_2;
+    logic [47:6]       sum_2;
+    logic [47:6]       carry_2;
     logic              sign_2;
     logic signed [9:0] exponent_2;
     logic              zero_2;
@@ -137,8 +139,8 @@ module fit_multiplier (
             end
         end
 
-        sum_2      <= rows[0];
-        carry_2    <= rows[1];
+        sum_2      <= rows[0][47:6];
+        carry_2    <= rows[1][47:6];
         sign_2     <= a_1[32] ^ b_1[32];
         exponent_2 <= 10'(signed'(a_1[31:24])) + 10'(signed'(b_1[31:24]));
         zero_2     <= !a_1[23] || !b_1[23];
@@ -149,7 +151,7 @@ module fit_multiplier (
     // ------------------------------------------------------------------------
 
     logic              valid_3;
-    logic [47:0]       product_3;
+    logic [47:6]       product_3;
     logic              sign_3;
     logic signed [9:0] exponent_3;
     logic              zero_3;

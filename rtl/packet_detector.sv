@@ -10,6 +10,8 @@ module packet_detector (
     input  logic [11:0] live_i,
     input  logic [11:0] live_q,
     input  logic [15:0] live_count,
+    input  logic [5:0]  line_head_i,
+    input  logic [5:0]  line_head_q,
 
     input  logic        enable,
     input  logic [15:0] detect_power,
@@ -17,7 +19,7 @@ module packet_detector (
 
     output logic        detect_valid,
     output logic [15:0] detect_first_sample,
-    output logic [23:0] detect_frequency,
+    output logic [20:0] detect_frequency,
     output logic [4:0]  detect_level,
     output logic        packet_end
 );
@@ -176,6 +178,8 @@ module packet_detector (
     // the frequency estimate, because the sign products are too coarse.
     logic [5:0]  line_i [41];
     logic [5:0]  line_q [41];
+    logic [5:0]  held_i [40];
+    logic [5:0]  held_q [40];
     logic        decimated_valid;
     logic [1:0]  decimated_phase;
     logic [10:0] mismatch_i;
@@ -248,18 +252,28 @@ module packet_detector (
         end
     end
 
+    // Tap 0 is the capture unit's even sample, which is loaded with the
+    // same enable and reset. The detector holds taps 1 to 40 only, because
+    // synthesis merges a second copy of tap 0 with the capture register.
+    always_comb begin
+        line_i[0] = line_head_i;
+        line_q[0] = line_head_q;
+        for (int j = 1; j < 41; j++) begin
+            line_i[j] = held_i[j - 1];
+            line_q[j] = held_q[j - 1];
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int j = 0; j < 41; j++) begin
-                line_i[j] <= '0;
-                line_q[j] <= '0;
+            for (int j = 0; j < 40; j++) begin
+                held_i[j] <= '0;
+                held_q[j] <= '0;
             end
         end else if (live_valid & ~live_count[0]) begin
-            line_i[0] <= live_i[11:6];
-            line_q[0] <= live_q[11:6];
-            for (int j = 1; j < 41; j++) begin
-                line_i[j] <= line_i[j - 1];
-                line_q[j] <= line_q[j - 1];
+            for (int j = 0; j < 40; j++) begin
+                held_i[j] <= line_i[j];
+                held_q[j] <= line_q[j];
             end
         end
     end
@@ -631,7 +645,7 @@ module packet_detector (
     // crossing and the peak phase hold from the last symbol until then, and
     // the angle holds from the end of the CORDIC until the next detection.
     assign detect_first_sample = base_sample + 16'(phase_advance);
-    assign detect_frequency    = 24'(angle);
+    assign detect_frequency    = angle;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -15,13 +15,12 @@ module sample_capture (
     output logic [11:0] live_q,
     output logic [15:0] live_count,
     output logic [15:0] sample_total,
+    output logic [23:0] even_sample,
 
     output logic        write_valid,
     output logic [47:0] write_word,
     output logic [14:0] write_index
 );
-
-    logic [23:0] even_sample;
 
     // ------------------------------------------------------------------------
     // Input registers and sample count

@@ -7,8 +7,9 @@ module timing_loop (
     input  logic        rst_n,
 
     input  logic        meas_start,
+    input  logic        meas_start_late,
     input  logic [15:0] meas_first_sample,
-    input  logic        meas_stop,
+    input  logic        meas_stop_late,
     input  logic [3:0]  timing_kp,
     input  logic [3:0]  timing_ki,
     input  logic [4:0]  detect_level,
@@ -49,13 +50,9 @@ module timing_loop (
     // ------------------------------------------------------------------------
     // Slot sequencing
     // ------------------------------------------------------------------------
-    // The loop runs on its own registered copies of meas_start and
-    // meas_stop, one cycle after the controller, so that the controller's
-    // flops drive no logic here. A slot always runs its 11 cycles, also
-    // across a start or stop, so that the interpolator never holds two
-    // chips.
-    logic        start_local;
-    logic        stop_local;
+    // The loop follows meas_start and meas_stop one cycle late. A slot
+    // always runs its 11 cycles, also across a start or stop, so that the
+    // interpolator never holds two chips.
     logic        running;
     logic [3:0]  slot;
     logic        nco_update;
@@ -63,19 +60,14 @@ module timing_loop (
 
     // No fetch in the cycle of a start or stop, because that chip would
     // belong to neither packet.
-    assign fetch_request = running & (slot == 4'd0) & ~start_local & ~stop_local;
+    assign fetch_request = running & (slot == 4'd0) & ~meas_start_late & ~meas_stop_late;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            start_local <= 1'b0;
-            stop_local  <= 1'b0;
             running     <= 1'b0;
             slot        <= '0;
             chip_count  <= '0;
         end else begin
-            start_local <= meas_start;
-            stop_local  <= meas_stop;
-
             if (fetch_grant) begin
                 slot <= 4'd1;
             end else if (slot == 4'd10) begin
@@ -84,10 +76,10 @@ module timing_loop (
                 slot <= slot + 4'd1;
             end
 
-            if (start_local) begin
+            if (meas_start_late) begin
                 running    <= 1'b1;
                 chip_count <= '0;
-            end else if (stop_local) begin
+            end else if (meas_stop_late) begin
                 running <= 1'b0;
             end else if (nco_update) begin
                 chip_count <= chip_count + 16'd1;
@@ -114,7 +106,7 @@ module timing_loop (
             fetch_owned   <= '0;
         end else begin
             grant_history <= {grant_history[8:0], fetch_grant};
-            if (start_local || stop_local) begin
+            if (meas_start_late || meas_stop_late) begin
                 fetch_owned <= '0;
             end else begin
                 fetch_owned <= {fetch_owned[8:0], fetch_grant};
@@ -122,7 +114,7 @@ module timing_loop (
         end
     end
 
-    assign point_owned   = point_valid & fetch_owned[9] & running & ~start_local & ~stop_local;
+    assign point_owned   = point_valid & fetch_owned[9] & running & ~meas_start_late & ~meas_stop_late;
     assign arrival_owned = tap_arrival & (fetch_owned[1] | fetch_owned[2]);
 
     // ------------------------------------------------------------------------
@@ -145,7 +137,7 @@ module timing_loop (
             proportional_shift <= '0;
             integral_shift     <= '0;
             settled            <= 1'b0;
-        end else if (start_local) begin
+        end else if (meas_start_late) begin
             input_shift        <= (level_deficit > 5'd15) ? 3'd7 : level_deficit[3:1];
             proportional_shift <= 5'(timing_kp) + 5'(GAIN_SHIFT) + {4'd0, ~level_deficit[0]};
             integral_shift     <= 5'(timing_ki) + 5'(GAIN_SHIFT) + 5'd1 + {4'd0, ~level_deficit[0]};
@@ -170,7 +162,7 @@ module timing_loop (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             have_previous <= 1'b0;
-        end else if (start_local) begin
+        end else if (meas_start_late) begin
             have_previous <= 1'b0;
         end else if (point_owned) begin
             have_previous <= 1'b1;
@@ -208,7 +200,7 @@ module timing_loop (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             proportional_previous <= '0;
-        end else if (start_local) begin
+        end else if (meas_start_late) begin
             proportional_previous <= '0;
         end else if (nco_update) begin
             proportional_previous <= proportional_term;
@@ -221,7 +213,7 @@ module timing_loop (
         if (!rst_n) begin
             position   <= '0;
             integrator <= '0;
-        end else if (start_local) begin
+        end else if (meas_start_late) begin
             position   <= {meas_first_sample - FIRST_TAP_OFFSET, 24'd0};
             integrator <= '0;
         end else if (nco_update) begin
@@ -290,7 +282,7 @@ module timing_loop (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             start_sample <= '0;
-        end else if (start_local) begin
+        end else if (meas_start_late) begin
             start_sample <= 8'(meas_first_sample - FIRST_TAP_OFFSET);
         end
     end
@@ -334,7 +326,7 @@ module timing_loop (
             weight_steps       <= '0;
             weight_bits        <= '0;
             weight_single      <= '0;
-        end else if (start_local) begin
+        end else if (meas_start_late) begin
             sum_pending        <= 1'b0;
             slope_count        <= '0;
             theta_sum          <= '0;
@@ -397,7 +389,7 @@ module timing_loop (
         if (!rst_n) begin
             arrival_pending <= 1'b0;
             arrival_age     <= '0;
-        end else if (start_local || stop_local) begin
+        end else if (meas_start_late || meas_stop_late) begin
             arrival_pending <= 1'b0;
         end else if (arrival_owned) begin
             arrival_pending <= 1'b1;
@@ -429,7 +421,7 @@ module timing_loop (
     // Chip k+1 is fetched and interpolated at the NCO state that chip k's
     // error produced.
     next_chip_selection : assert property (
-        @(posedge clk) disable iff (!rst_n || start_local)
+        @(posedge clk) disable iff (!rst_n || meas_start_late)
         !(fetch_grant && chip_count != 16'd0)
             || ((update_chip == chip_count - 16'd1) && ({fetch_sample, mu} == update_position[39:16]))
     );
@@ -437,7 +429,7 @@ module timing_loop (
     // Between updates the NCO holds every bit of its position
     position_held : assert property (
         @(posedge clk) disable iff (!rst_n)
-        $past(nco_update || start_local) || (position == $past(position))
+        $past(nco_update || meas_start_late) || (position == $past(position))
     );
 
     // The window's last chip never moves back past a chip already summed.
