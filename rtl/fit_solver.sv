@@ -806,7 +806,7 @@ module fit_solver #(
     logic signed [47:0]    scaled_plain;
 
     logic                  hold_full;
-    logic [5:0]            hold_component;
+    recipe_t               hold_recipe;
     logic signed [47:0]    hold_0;
     logic signed [43:0]    hold_1;
     logic signed [35:0]    hold_2;
@@ -815,11 +815,12 @@ module fit_solver #(
     logic                  hold_release;
     logic                  hold_refill;
 
+    // The recipe of the component being read is held in a register, so the
+    // lane and Gram read selects come from flops and not through the table
     recipe_t               read_recipe;
     logic                  read_last;
     logic                  read_direct;
 
-    assign read_recipe = recipe(read_component);
     assign read_last   = (int'(read_lane) == LANES - 1) && (read_step == read_recipe.weight);
     assign read_direct = read_active && !read_wait
                       && (read_recipe.kind != 2'd2 || read_recipe.source < 5'd10);
@@ -851,7 +852,8 @@ module fit_solver #(
             cascade_ready  <= 1'b0;
             hold_full      <= 1'b0;
             hold_fresh     <= 1'b0;
-            hold_component <= '0;
+            hold_recipe    <= recipe(6'd0);
+            read_recipe    <= recipe(6'd0);
         end else begin
             cascade_valid <= 1'b0;
             cascade_last  <= 1'b0;
@@ -869,16 +871,18 @@ module fit_solver #(
             if (reduce_start) begin
                 read_active    <= 1'b1;
                 read_component <= '0;
+                read_recipe    <= recipe(6'd0);
                 read_lane      <= '0;
                 read_step      <= '0;
                 read_wait      <= 1'b0;
             end else if (hold_refill) begin
                 hold_full      <= 1'b1;
                 hold_fresh     <= 1'b1;
-                hold_component <= read_component;
+                hold_recipe    <= read_recipe;
                 read_wait      <= 1'b0;
                 cascade_ready  <= 1'b0;
                 read_component <= read_component + 6'd1;
+                read_recipe    <= recipe(read_component + 6'd1);
                 if (read_component == 6'd53) begin
                     read_active <= 1'b0;
                 end
@@ -1014,6 +1018,7 @@ module fit_solver #(
 
     always_comb begin
         recipe_t current;
+        current               = '0;
         reduce_multiply       = 1'b0;
         reduce_multiply_a     = FLOAT_ZERO;
         reduce_multiply_b     = FLOAT_ZERO;
@@ -1025,7 +1030,7 @@ module fit_solver #(
         reduce_convert_offset = '0;
 
         if (hold_take) begin
-            current              = recipe(hold_component);
+            current              = hold_recipe;
             reduce_convert       = 1'b1;
             reduce_convert_value = (current.kind == 2'd2) ? 64'(hold_0) : 64'sd0;
         end
@@ -1118,7 +1123,7 @@ module fit_solver #(
     always_ff @(posedge solver_clk) begin
         logic       is_diagonal;
         logic [2:0] row;
-        reduce_pipe[0] <= recipe(hold_component);
+        reduce_pipe[0] <= hold_recipe;
         for (int k = 1; k < 6; k++) begin
             reduce_pipe[k] <= reduce_pipe[k - 1];
         end
