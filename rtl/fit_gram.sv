@@ -68,6 +68,20 @@ module fit_gram #(
     // X1 fits its 26 bits, and Q stays below 4,096 (LANES - 1) in size.
     localparam int FIRST_BITS = 16;
 
+    // The plain sums, S and Q add with a ripple carry. Their paths end well
+    // inside the cycle, and the prefix adder that synthesis builds for a
+    // plain + costs about two cells more per bit.
+    function automatic logic [25:0] ripple(input logic [25:0] a, input logic [25:0] b);
+        logic [25:0] sum;
+        logic        carry;
+        carry = 1'b0;
+        for (int i = 0; i < 26; i++) begin
+            sum[i] = a[i] ^ b[i] ^ carry;
+            carry  = (a[i] & b[i]) | (carry & (a[i] ^ b[i]));
+        end
+        return sum;
+    endfunction
+
     function automatic bit is_second(input int t);
         return t == 3 || t == 4 || t == 9;
     endfunction
@@ -95,12 +109,12 @@ module fit_gram #(
                     first_sum[t] <= '0;
                 end
             end else if (is_second(t)) begin
-                moment_0[t] <= moment_0[t] + 15'(cycle_plain[t]);
+                moment_0[t] <= 15'(ripple(26'(moment_0[t]), 26'(cycle_plain[t])));
                 moment_1[t] <= moment_1[t] + 26'(moment_0[t]) * 26'(LANES) + 26'(cycle_first[t]);
             end else begin
-                moment_0[t]  <= moment_0[t] + 15'(cycle_plain[t]);
-                moment_1[t]  <= moment_1[t] + 26'(moment_0[t]);
-                first_sum[t] <= first_sum[t] + FIRST_BITS'(cycle_first[t]);
+                moment_0[t]  <= 15'(ripple(26'(moment_0[t]), 26'(cycle_plain[t])));
+                moment_1[t]  <= ripple(moment_1[t], 26'(moment_0[t]));
+                first_sum[t] <= FIRST_BITS'(ripple(26'(first_sum[t]), 26'(cycle_first[t])));
             end
         end
         for (int m = 0; m < 3; m++) begin
