@@ -329,7 +329,10 @@ module fit_solver #(
 
     logic        fixed_valid_1;
     logic        fixed_valid_shift;
-    logic signed [9:0] fixed_shift;
+    logic        fixed_zero;
+    logic        fixed_full;
+    logic        fixed_left;
+    logic [4:0]  fixed_amount;
     logic [23:0] fixed_mantissa;
     logic        fixed_sign_1;
     logic [2:0]  fixed_format_shift;
@@ -343,10 +346,6 @@ module fit_solver #(
     logic        fixed_sign_2;
     logic [2:0]  fixed_format_2;
     logic [4:0]  fixed_target_2;
-    logic [32:0] fixed_value_1;
-    logic [5:0]  fixed_fraction_1;
-    logic [2:0]  fixed_format_1;
-    logic [4:0]  fixed_target_1;
 
     always_ff @(posedge solver_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -374,22 +373,9 @@ module fit_solver #(
         return ~value ^ carries;
     endfunction
 
-    logic fixed_clk;
-
-    clock_gate u_fixed_gate (
-        .clk         (solver_clk),
-        .enable      (fixed_issue),
-        .test_enable (test_enable),
-        .gated_clk   (fixed_clk)
-    );
-
-    always_ff @(posedge fixed_clk) begin
-        fixed_value_1    <= fixed_value;
-        fixed_fraction_1 <= fixed_fraction;
-        fixed_format_1   <= fixed_format;
-        fixed_target_1   <= fixed_target;
-    end
-
+    // The operand and the instruction stay in the issue registers until the
+    // next instruction's third fetch cycle, so the shift stage reads them
+    // there one cycle after the issue
     always_ff @(posedge solver_clk) begin
         logic signed [9:0] shift;
         logic [36:0]       scaled;
@@ -398,24 +384,27 @@ module fit_solver #(
         logic              unsigned_format;
 
         // Magnitude with one extra fraction bit for rounding. Anything above
-        // 2^35 saturates every format.
-        fixed_shift        <= 10'(signed'(fixed_value_1[31:24])) - 10'sd22 + 10'(fixed_fraction_1);
-        fixed_mantissa     <= fixed_value_1[23:0];
-        fixed_sign_1       <= fixed_value_1[32];
-        fixed_format_shift <= fixed_format_1;
-        fixed_target_shift <= fixed_target_1;
+        // 2^35 saturates every format. The shift is decoded in its own stage.
+        shift              = 10'(signed'(fixed_value[31:24])) - 10'sd22 + 10'(fixed_fraction);
+        fixed_zero         <= !fixed_value[23] || shift < -10'sd25;
+        fixed_full         <= shift > 10'sd12;
+        fixed_left         <= shift >= 0;
+        fixed_amount       <= (shift >= 0) ? 5'(shift) : 5'(-shift);
+        fixed_mantissa     <= fixed_value[23:0];
+        fixed_sign_1       <= fixed_value[32];
+        fixed_format_shift <= fixed_format;
+        fixed_target_shift <= fixed_target;
 
-        shift = fixed_shift;
-        if (!fixed_mantissa[23] || shift < -10'sd25) begin
+        if (fixed_zero) begin
             scaled = '0;
-        end else if (shift < 0) begin
-            scaled = 37'(fixed_mantissa) >> (-shift);
-        end else if (shift > 10'sd12) begin
+        end else if (fixed_full) begin
             // One bit short of full, so that the rounding add below can't
             // carry out and wrap the magnitude to zero.
             scaled = {1'b0, {36{1'b1}}};
+        end else if (fixed_left) begin
+            scaled = 37'(fixed_mantissa) << fixed_amount;
         end else begin
-            scaled = 37'(fixed_mantissa) << shift;
+            scaled = 37'(fixed_mantissa) >> fixed_amount;
         end
         fixed_magnitude_2 <= 36'((38'(scaled) + 38'd1) >> 1);
         fixed_sign_2      <= fixed_sign_1;
