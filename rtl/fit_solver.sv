@@ -788,11 +788,6 @@ module fit_solver #(
     logic signed [47:0]    cascade_0;
     logic signed [43:0]    cascade_1;
     logic                  cascade_ready;
-    logic                  scale_valid;
-    logic [1:0]            scale_step;
-    logic                  scale_last;
-    logic signed [43:0]    scaled_first;
-    logic signed [47:0]    scaled_plain;
 
     logic                  hold_full;
     recipe_t               hold_recipe;
@@ -846,7 +841,7 @@ module fit_solver #(
         end else begin
             cascade_valid <= 1'b0;
             cascade_last  <= 1'b0;
-            if (scale_valid && scale_last) begin
+            if (cascade_valid && cascade_last) begin
                 cascade_ready <= 1'b1;
             end
 
@@ -894,45 +889,38 @@ module fit_solver #(
         end
     end
 
-    // Lane data is registered at the solver, then scaled for the first and
-    // second moments in a stage of its own
+    // Lane data is registered at the solver and added in the next cycle.
+    // LANES times a first-moment read enters as two shifted copies of it,
+    // LANES being 2 + 1, 4 or 4 + 1, so no adder of its own forms the
+    // product.
+    localparam int LANES_HIGH = (LANES >= 4) ? 4 : 2;
+    localparam int LANES_LOW  = LANES - LANES_HIGH;
 
     always_ff @(posedge solver_clk) begin
-        logic signed [47:0] value;
-        cascade_data  <= lane_read_data[read_lane];
-        value         = 48'(cascade_data);
-        scaled_plain  <= value;
-        scaled_first  <= 44'(value * 48'(LANES));
-    end
-
-    always_ff @(posedge solver_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            scale_valid <= 1'b0;
-            scale_step  <= '0;
-            scale_last  <= 1'b0;
-        end else begin
-            scale_valid <= cascade_valid;
-            scale_step  <= cascade_step;
-            scale_last  <= cascade_last;
-        end
+        cascade_data <= lane_read_data[read_lane];
     end
 
     logic clear_totals;
 
     always_ff @(posedge solver_clk) begin
+        logic signed [43:0] first_high;
+        logic signed [43:0] first_low;
+        if (cascade_step == 2'd0) begin
+            first_high = 44'(cascade_0);
+            first_low  = '0;
+        end else begin
+            first_high = 44'(cascade_data) * 44'(LANES_HIGH);
+            first_low  = 44'(cascade_data) * 44'(LANES_LOW);
+        end
+
         if (reduce_start || hold_refill || clear_totals) begin
             cascade_0 <= '0;
             cascade_1 <= '0;
-        end else if (scale_valid) begin
-            case (scale_step)
-                2'd0: begin
-                    cascade_0 <= cascade_0 + scaled_plain;
-                    cascade_1 <= cascade_1 + 44'(cascade_0);
-                end
-                default: begin
-                    cascade_1 <= cascade_1 + scaled_first;
-                end
-            endcase
+        end else if (cascade_valid) begin
+            if (cascade_step == 2'd0) begin
+                cascade_0 <= cascade_0 + 48'(cascade_data);
+            end
+            cascade_1 <= cascade_1 + first_high + first_low;
         end else if (gather_active) begin
             cascade_0 <= cascade_0 + 48'(lane_evm_sum[gather_lane]);
         end
