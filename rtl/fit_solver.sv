@@ -903,8 +903,10 @@ module fit_solver #(
     logic clear_totals;
 
     always_ff @(posedge solver_clk) begin
+        logic signed [47:0] plain_addend;
         logic signed [43:0] first_high;
         logic signed [43:0] first_low;
+        plain_addend = cascade_valid ? 48'(cascade_data) : 48'(lane_evm_sum[gather_lane]);
         if (cascade_step == 2'd0) begin
             first_high = 44'(cascade_0);
             first_low  = '0;
@@ -916,13 +918,14 @@ module fit_solver #(
         if (reduce_start || hold_refill || clear_totals) begin
             cascade_0 <= '0;
             cascade_1 <= '0;
-        end else if (cascade_valid) begin
-            if (cascade_step == 2'd0) begin
-                cascade_0 <= cascade_0 + 48'(cascade_data);
+        end else begin
+            // One adder takes the plain reads and the gathered error sums
+            if ((cascade_valid && cascade_step == 2'd0) || gather_active) begin
+                cascade_0 <= cascade_0 + plain_addend;
             end
-            cascade_1 <= cascade_1 + first_high + first_low;
-        end else if (gather_active) begin
-            cascade_0 <= cascade_0 + 48'(lane_evm_sum[gather_lane]);
+            if (cascade_valid) begin
+                cascade_1 <= cascade_1 + first_high + first_low;
+            end
         end
     end
 
@@ -2326,6 +2329,9 @@ module fit_solver #(
         logic        step;
         logic [59:0] shifted;
         logic [59:0] addend;
+        logic [29:0] half_shifted;
+        logic [29:0] half_addend;
+        logic        carry_in;
         logic [30:0] sum;
 
         if (micro_slope) begin
@@ -2338,11 +2344,10 @@ module fit_solver #(
         step    = (slope_bit != 4'd0);
         shifted = step ? {slope_upper[28:0], slope_top, slope_low[28:0], 1'b0} : {slope_upper, slope_low};
         addend  = !step ? (weighted << 1) : (slope_factor[12] ? ~plain : '1);
-        if (slope_high) begin
-            sum = 31'(shifted[59:30]) + 31'(addend[59:30]) + 31'(slope_carry);
-        end else begin
-            sum = 31'(shifted[29:0]) + 31'(addend[29:0]) + 31'(step);
-        end
+        half_shifted = slope_high ? shifted[59:30] : shifted[29:0];
+        half_addend  = slope_high ? addend[59:30] : addend[29:0];
+        carry_in     = slope_high ? slope_carry : step;
+        sum          = 31'(half_shifted) + 31'(half_addend) + 31'(carry_in);
 
         if (micro_slope) begin
             slope_low   <= '0;
