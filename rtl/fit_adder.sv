@@ -51,7 +51,7 @@ module fit_adder (
 
     logic              valid_2;
     logic [23:0]       large_mantissa;
-    logic [26:0]       small_aligned;
+    logic [27:0]       small_aligned;
     logic signed [7:0] exponent_2;
     logic              sign_2;
     logic              subtract_2;
@@ -79,6 +79,7 @@ module fit_adder (
         logic [7:0]  key_a;
         logic [7:0]  key_b;
         logic [8:0]  distance;
+        logic        subtract;
         logic [52:0] shifted;
         key_a = a_1[23] ? (a_1[31:24] ^ 8'h80) : 8'h00;
         key_b = b_1[23] ? (b_1[31:24] ^ 8'h80) : 8'h00;
@@ -91,12 +92,16 @@ module fit_adder (
             smaller = a_1;
             distance = 9'(key_b) - 9'(key_a);
         end
-        shifted = {smaller[23:0], 29'd0} >> ((distance > 9'd27) ? 9'd27 : distance);
-        small_aligned  <= {shifted[52:27], |shifted[26:0]};
+        subtract = (bigger[32] != smaller[32]) && smaller[23];
+        shifted  = {smaller[23:0], 29'd0} >> ((distance > 9'd27) ? 9'd27 : distance);
+
+        // A subtraction adds the inverted operand and a carry in, so one
+        // adder serves both
+        small_aligned  <= {1'b0, shifted[52:27], |shifted[26:0]} ^ {28{subtract}};
         large_mantissa <= bigger[23:0];
         exponent_2     <= bigger[31:24];
         sign_2         <= bigger[32];
-        subtract_2     <= (bigger[32] != smaller[32]) && smaller[23];
+        subtract_2     <= subtract;
     end
 
     // ------------------------------------------------------------------------
@@ -129,11 +134,7 @@ module fit_adder (
     always_ff @(posedge sum_clk) begin
         logic [27:0] sum;
         logic [4:0]  zeros;
-        if (subtract_2) begin
-            sum = {1'b0, large_mantissa, 3'd0} - {1'b0, small_aligned};
-        end else begin
-            sum = {1'b0, large_mantissa, 3'd0} + {1'b0, small_aligned};
-        end
+        sum = {1'b0, large_mantissa, 3'd0} + small_aligned + 28'(subtract_2);
         zeros = 5'd28;
         for (int i = 0; i < 28; i++) begin
             if (sum[i]) begin
@@ -171,7 +172,7 @@ module fit_adder (
 
     // A left shift of three or more bits leaves an exact result, because the
     // operands were then within one binade. Only the shifts of -1, 0 and +1
-    // round, and their increments run beside the shifter.
+    // round, and they share one increment beside the shifter.
     logic result_clk;
 
     clock_gate u_result_gate (
@@ -183,21 +184,26 @@ module fit_adder (
 
     always_ff @(posedge result_clk) begin
         logic [27:0]       shifted;
-        logic [24:0]       round_right;
-        logic [24:0]       round_none;
-        logic [24:0]       round_left;
+        logic [23:0]       window;
+        logic              round_bit;
         logic [24:0]       rounded;
         logic signed [9:0] exponent;
-        shifted     = sum_3 << (zeros_3 - 5'd1);
-        round_right = incremented(sum_3[27:4], sum_3[3]);
-        round_none  = incremented(sum_3[26:3], sum_3[2]);
-        round_left  = incremented(sum_3[25:2], sum_3[1]);
+        shifted = sum_3 << (zeros_3 - 5'd1);
         case (zeros_3)
-            5'd0:    rounded = round_right;
-            5'd1:    rounded = round_none;
-            5'd2:    rounded = round_left;
-            default: rounded = {1'b0, shifted[26:3]};
+            5'd0: begin
+                window    = sum_3[27:4];
+                round_bit = sum_3[3];
+            end
+            5'd1: begin
+                window    = sum_3[26:3];
+                round_bit = sum_3[2];
+            end
+            default: begin
+                window    = sum_3[25:2];
+                round_bit = sum_3[1];
+            end
         endcase
+        rounded = (zeros_3 <= 5'd2) ? incremented(window, round_bit) : {1'b0, shifted[26:3]};
         exponent = 10'(exponent_3) + 10'sd1 - 10'(zeros_3);
         if (rounded[24]) begin
             rounded  = 25'h080_0000;
