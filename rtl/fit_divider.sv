@@ -21,7 +21,7 @@ module fit_divider (
     logic [27:0]       remainder;
     logic [25:0]       quotient;
     logic [23:0]       divisor;
-    logic [49:0]       radicand;
+    logic [25:0]       radicand;
     logic              sign;
     logic signed [9:0] exponent;
     logic              zero;
@@ -65,7 +65,7 @@ module fit_divider (
 
     always_comb begin
         if (root_mode) begin
-            partial = {remainder[25:0], radicand[49:48]};
+            partial = {remainder[25:0], radicand[25:24]};
             trial   = {quotient[25:0], 2'b01};
         end else begin
             partial = remainder;
@@ -81,7 +81,9 @@ module fit_divider (
             quotient  <= '0;
             if (square_root) begin
                 remainder <= '0;
-                radicand  <= operand_a[24] ? (50'(operand_a[23:0]) << 26) : (50'(operand_a[23:0]) << 25);
+                // Only the top 26 bits of the radicand hold its mantissa, and
+                // zeros follow it in
+                radicand  <= operand_a[24] ? {operand_a[23:0], 2'b00} : {1'b0, operand_a[23:0], 1'b0};
                 sign      <= 1'b0;
                 exponent  <= 10'(signed'(operand_a[31:24]) >>> 1);
                 zero      <= !operand_a[23] || operand_a[32];
@@ -122,17 +124,18 @@ module fit_divider (
     endfunction
 
     always_ff @(posedge clk) begin
+        logic        wide;
+        logic [23:0] window;
+        logic        round_bit;
+
+        // A quotient at or above 2 drops one more bit, and both cases share
+        // one increment
+        wide      = !root_mode && quotient[25];
+        window    = wide ? quotient[25:2] : quotient[24:1];
+        round_bit = wide ? quotient[1] : quotient[0];
         if (finish) begin
-            if (root_mode) begin
-                rounded <= incremented(quotient[24:1], quotient[0]);
-                scaled  <= exponent;
-            end else if (quotient[25]) begin
-                rounded <= incremented(quotient[25:2], quotient[1]);
-                scaled  <= exponent;
-            end else begin
-                rounded <= incremented(quotient[24:1], quotient[0]);
-                scaled  <= exponent - 10'sd1;
-            end
+            rounded <= incremented(window, round_bit);
+            scaled  <= (root_mode || quotient[25]) ? exponent : exponent - 10'sd1;
         end
         if (pack) begin
             if (zero || (rounded[24] ? scaled + 10'sd1 : scaled) < -10'sd128) begin
