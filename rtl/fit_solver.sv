@@ -331,8 +331,7 @@ module fit_solver #(
     logic        fixed_valid_shift;
     logic        fixed_zero;
     logic        fixed_full;
-    logic        fixed_left;
-    logic [4:0]  fixed_amount;
+    logic [5:0]  fixed_amount;
     logic [23:0] fixed_mantissa;
     logic        fixed_sign_1;
     logic [2:0]  fixed_format_shift;
@@ -384,12 +383,13 @@ module fit_solver #(
         logic              unsigned_format;
 
         // Magnitude with one extra fraction bit for rounding. Anything above
-        // 2^35 saturates every format. The shift is decoded in its own stage.
+        // 2^35 saturates every format. The shift is decoded in its own stage,
+        // where a left shift by up to 12 becomes a right shift of the
+        // mantissa times 2^12, so one shifter serves both directions.
         shift              = 10'(signed'(fixed_value[31:24])) - 10'sd22 + 10'(fixed_fraction);
         fixed_zero         <= !fixed_value[23] || shift < -10'sd25;
         fixed_full         <= shift > 10'sd12;
-        fixed_left         <= shift >= 0;
-        fixed_amount       <= (shift >= 0) ? 5'(shift) : 5'(-shift);
+        fixed_amount       <= 6'(10'sd12 - shift);
         fixed_mantissa     <= fixed_value[23:0];
         fixed_sign_1       <= fixed_value[32];
         fixed_format_shift <= fixed_format;
@@ -401,10 +401,8 @@ module fit_solver #(
             // One bit short of full, so that the rounding add below can't
             // carry out and wrap the magnitude to zero.
             scaled = {1'b0, {36{1'b1}}};
-        end else if (fixed_left) begin
-            scaled = 37'(fixed_mantissa) << fixed_amount;
         end else begin
-            scaled = 37'(fixed_mantissa) >> fixed_amount;
+            scaled = 37'({fixed_mantissa, 12'd0} >> fixed_amount);
         end
         fixed_magnitude_2 <= 36'((38'(scaled) + 38'd1) >> 1);
         fixed_sign_2      <= fixed_sign_1;
