@@ -587,8 +587,6 @@ module fit_solver #(
     } target_t;
 
     logic                 chain_issue;
-    logic [32:0]          chain_a;
-    logic [32:0]          chain_b;
     logic [32:0]          chain_c;
     target_t              chain_target;
     logic [7:0]           chain_valid;
@@ -974,8 +972,6 @@ module fit_solver #(
     logic [5:0]  reduce_count;
 
     logic        reduce_multiply;
-    logic [32:0] reduce_multiply_a;
-    logic [32:0] reduce_multiply_b;
     logic        reduce_add;
     logic [32:0] reduce_add_a;
     logic [32:0] reduce_add_b;
@@ -997,9 +993,7 @@ module fit_solver #(
     always_comb begin
         recipe_t current;
         current               = '0;
-        reduce_multiply       = 1'b0;
-        reduce_multiply_a     = FLOAT_ZERO;
-        reduce_multiply_b     = FLOAT_ZERO;
+        reduce_multiply       = reduce_token[3] || reduce_token[4] || reduce_token[5];
         reduce_add            = 1'b0;
         reduce_add_a          = FLOAT_ZERO;
         reduce_add_b          = FLOAT_ZERO;
@@ -1022,36 +1016,6 @@ module fit_solver #(
             reduce_convert        = 1'b1;
             reduce_convert_value  = (current.kind == 2'd2 && current.weight == 2'd2) ? 64'(hold_2) : 64'sd0;
             reduce_convert_offset = 8'sd3;
-        end
-
-        if (reduce_token[3]) begin
-            current         = reduce_pipe[3];
-            reduce_multiply = 1'b1;
-            case (current.kind)
-                2'd2:    reduce_multiply_a = convert_result;
-                2'd1:    reduce_multiply_a = reduction_constant[3'(current.source - 5'd14)];
-                default: reduce_multiply_a = FLOAT_ZERO;
-            endcase
-            case (current.weight)
-                2'd1:    reduce_multiply_b = reduction_constant[K0_REGISTER - 14];
-                2'd2:    reduce_multiply_b = reduction_constant[K0_SQUARE - 14];
-                default: reduce_multiply_b = FLOAT_ONE;
-            endcase
-        end
-        if (reduce_token[4]) begin
-            current           = reduce_pipe[4];
-            reduce_multiply   = 1'b1;
-            reduce_multiply_a = convert_result;
-            case (current.weight)
-                2'd1:    reduce_multiply_b = FLOAT_MINUS_TWO;
-                2'd2:    reduce_multiply_b = reduction_constant[K1_REGISTER - 14];
-                default: reduce_multiply_b = FLOAT_ZERO;
-            endcase
-        end
-        if (reduce_token[5]) begin
-            reduce_multiply   = 1'b1;
-            reduce_multiply_a = convert_result;
-            reduce_multiply_b = FLOAT_ONE;
         end
 
         if (reduce_token[8]) begin
@@ -1267,60 +1231,38 @@ module fit_solver #(
                       && fetched == READ_NONE && !second_pending;
     end
 
-    // Operations of an operand read
+    // Operations of an operand read. Their multiplier operands are selected
+    // with those of the microcode and the reduction, under the unit operands.
     logic        engine_issue;
-    logic [32:0] engine_a;
-    logic [32:0] engine_b;
     logic [32:0] engine_c;
     target_t     engine_issue_target;
 
     always_comb begin
-        logic [32:0] real_part;
-        logic [32:0] imag_part;
-        real_part           = file_read_data[32:0];
-        imag_part           = file_read_data[65:33];
         engine_issue        = 1'b0;
-        engine_a            = coefficient;
-        engine_b            = FLOAT_ZERO;
         engine_c            = FLOAT_ZERO;
         engine_issue_target = '{word: fetched_target, half: 1'b0, pivot: 1'b0};
 
         if (engine_inverse) begin
             engine_issue        = 1'b1;
-            engine_a            = pivot_inverse;
-            engine_b            = FLOAT_ONE;
             engine_issue_target = '{word: word_at(engine_step, engine_step), half: 1'b1, pivot: 1'b0};
         end else if (second_pending) begin
             engine_issue        = 1'b1;
             engine_c            = second_sweep == SWEEP_SCALE ? FLOAT_ZERO : row_word[65:33];
-            engine_b            = second_sweep == SWEEP_R     ? negated(operand_word[65:33])
-                                : second_sweep == SWEEP_I     ? negated(operand_word[32:0])
-                                :                               operand_word[65:33];
             engine_issue_target = '{word: second_target, half: 1'b1, pivot: 1'b0};
         end else if (fetched == READ_OPERAND && !fetched_pivot) begin
             engine_issue = 1'b1;
             case (fetched_sweep)
-                SWEEP_M1: begin
-                    engine_a            = pivot_inverse;
-                    engine_b            = real_part;
-                    engine_issue_target = '{word: fetched_target, half: 1'b1, pivot: 1'b0};
-                end
-                SWEEP_M2: begin
-                    engine_a            = pivot_inverse;
-                    engine_b            = negated(imag_part);
+                SWEEP_M1, SWEEP_M2: begin
                     engine_issue_target = '{word: fetched_target, half: 1'b1, pivot: 1'b0};
                 end
                 SWEEP_R: begin
-                    engine_b = negated(real_part);
                     engine_c = row_word[32:0];
                 end
                 SWEEP_I: begin
-                    engine_b = imag_part;
                     engine_c = row_word[32:0];
                     engine_issue_target.pivot = fetched_next_pivot;
                 end
                 default: begin
-                    engine_b = real_part;
                 end
             endcase
         end
@@ -2156,14 +2098,10 @@ module fit_solver #(
         // Chain
         if (engine_active) begin
             chain_issue  = engine_issue;
-            chain_a      = engine_a;
-            chain_b      = engine_b;
             chain_c      = engine_c;
             chain_target = engine_issue_target;
         end else begin
             chain_issue  = micro_issue;
-            chain_a      = operand_a;
-            chain_b      = micro_add ? FLOAT_ONE : operand_b;
             chain_c      = micro_add ? operand_b : FLOAT_ZERO;
             chain_target = issue_target;
         end
@@ -2181,8 +2119,6 @@ module fit_solver #(
 
         if (phase == REDUCE) begin
             multiply_issue = reduce_multiply;
-            multiply_a     = reduce_multiply_a;
-            multiply_b     = reduce_multiply_b;
             add_issue      = reduce_add;
             add_a          = reduce_add_a;
             add_b          = reduce_add_b;
@@ -2191,8 +2127,6 @@ module fit_solver #(
             convert_offset = reduce_convert_offset;
         end else begin
             multiply_issue = chain_issue;
-            multiply_a     = chain_a;
-            multiply_b     = chain_b;
             add_issue      = chain_valid[3];
             add_a          = chain_addend[3];
             add_b          = multiply_result;
@@ -2247,6 +2181,89 @@ module fit_solver #(
             file_write_value = {1'b0, fixed_result[31:0]};
         end else if (microcode_long_write) begin
             file_write       = 1'b1;
+        end
+    end
+
+    // Multiplier operands, as an OR of one-hot selections rather than a
+    // chain of multiplexers. The multiplier takes them only when it issues,
+    // and then exactly one source of each is selected (none for zero).
+    logic       micro_phase;
+    logic       engine_first;
+    logic       engine_multiplier;
+    logic       a_convert;
+    logic [5:0] a_constant;
+    logic       a_inverse;
+    logic       a_coefficient;
+    logic       a_operand;
+    logic       b_k0;
+    logic       b_k0_square;
+    logic       b_k1;
+    logic       b_one;
+    logic       b_minus_two;
+    logic       b_operand_high;
+    logic       b_operand_low;
+    logic       b_real;
+    logic       b_imaginary;
+    logic       b_micro;
+    logic       b_negate;
+
+    always_comb begin
+        micro_phase       = (phase != REDUCE) && !engine_active;
+        engine_first      = !engine_inverse && !second_pending && fetched == READ_OPERAND && !fetched_pivot;
+        engine_multiplier = engine_inverse
+                         || (engine_first && (fetched_sweep == SWEEP_M1 || fetched_sweep == SWEEP_M2));
+
+        // Reduction: c0 r0 at offset 3, c1 r1 at 4 and r2 at 5
+        a_convert = (phase == REDUCE)
+                 && (reduce_token[4] || reduce_token[5] || (reduce_token[3] && reduce_pipe[3].kind == 2'd2));
+        for (int r = 0; r < 6; r++) begin
+            a_constant[r] = (phase == REDUCE) && reduce_token[3] && reduce_pipe[3].kind == 2'd1
+                         && 3'(reduce_pipe[3].source - 5'd14) == 3'(r);
+        end
+        b_k0        = (phase == REDUCE) && reduce_token[3] && reduce_pipe[3].weight == 2'd1;
+        b_k0_square = (phase == REDUCE) && reduce_token[3] && reduce_pipe[3].weight == 2'd2;
+        b_minus_two = (phase == REDUCE) && reduce_token[4] && reduce_pipe[4].weight == 2'd1;
+        b_k1        = (phase == REDUCE) && reduce_token[4] && reduce_pipe[4].weight == 2'd2;
+
+        // Engine: the pivot inverse or the row multiplier times the operand
+        a_inverse      = engine_active && engine_multiplier;
+        a_coefficient  = engine_active && !engine_multiplier;
+        b_operand_high = engine_active && !engine_inverse && second_pending && second_sweep != SWEEP_I;
+        b_operand_low  = engine_active && !engine_inverse && second_pending && second_sweep == SWEEP_I;
+        b_real         = engine_active && engine_first && fetched_sweep != SWEEP_M2 && fetched_sweep != SWEEP_I;
+        b_imaginary    = engine_active && engine_first && (fetched_sweep == SWEEP_M2 || fetched_sweep == SWEEP_I);
+        b_negate       = engine_active && !engine_inverse
+                      && (second_pending ? (second_sweep == SWEEP_R || second_sweep == SWEEP_I)
+                                         : (fetched_sweep == SWEEP_M2 || fetched_sweep == SWEEP_R));
+
+        // Microcode: a b, or a + b as a times one plus b
+        a_operand = micro_phase;
+        b_micro   = micro_phase && !micro_add;
+
+        b_one = ((phase == REDUCE) && (reduce_token[5] || (reduce_token[3] && reduce_pipe[3].weight == 2'd0)))
+             || (engine_active && engine_inverse)
+             || (micro_phase && micro_add);
+
+        multiply_a = ({33{a_convert}} & convert_result)
+                   | ({33{a_inverse}} & pivot_inverse)
+                   | ({33{a_coefficient}} & coefficient)
+                   | ({33{a_operand}} & operand_a);
+        for (int r = 0; r < 6; r++) begin
+            multiply_a = multiply_a | ({33{a_constant[r]}} & reduction_constant[r]);
+        end
+
+        multiply_b = ({33{b_k0}} & reduction_constant[K0_REGISTER - 14])
+                   | ({33{b_k0_square}} & reduction_constant[K0_SQUARE - 14])
+                   | ({33{b_k1}} & reduction_constant[K1_REGISTER - 14])
+                   | ({33{b_one}} & FLOAT_ONE)
+                   | ({33{b_minus_two}} & FLOAT_MINUS_TWO)
+                   | ({33{b_operand_high}} & operand_word[65:33])
+                   | ({33{b_operand_low}} & operand_word[32:0])
+                   | ({33{b_real}} & file_read_data[32:0])
+                   | ({33{b_imaginary}} & file_read_data[65:33])
+                   | ({33{b_micro}} & operand_b);
+        if (b_negate) begin
+            multiply_b = negated(multiply_b);
         end
     end
 
