@@ -1231,15 +1231,13 @@ module fit_solver #(
                       && fetched == READ_NONE && !second_pending;
     end
 
-    // Operations of an operand read. Their multiplier operands are selected
-    // with those of the microcode and the reduction, under the unit operands.
+    // Operations of an operand read. Their operands are selected with those
+    // of the microcode and the reduction, under the unit operands.
     logic        engine_issue;
-    logic [32:0] engine_c;
     target_t     engine_issue_target;
 
     always_comb begin
         engine_issue        = 1'b0;
-        engine_c            = FLOAT_ZERO;
         engine_issue_target = '{word: fetched_target, half: 1'b0, pivot: 1'b0};
 
         if (engine_inverse) begin
@@ -1247,7 +1245,6 @@ module fit_solver #(
             engine_issue_target = '{word: word_at(engine_step, engine_step), half: 1'b1, pivot: 1'b0};
         end else if (second_pending) begin
             engine_issue        = 1'b1;
-            engine_c            = second_sweep == SWEEP_SCALE ? FLOAT_ZERO : row_word[65:33];
             engine_issue_target = '{word: second_target, half: 1'b1, pivot: 1'b0};
         end else if (fetched == READ_OPERAND && !fetched_pivot) begin
             engine_issue = 1'b1;
@@ -1255,11 +1252,7 @@ module fit_solver #(
                 SWEEP_M1, SWEEP_M2: begin
                     engine_issue_target = '{word: fetched_target, half: 1'b1, pivot: 1'b0};
                 end
-                SWEEP_R: begin
-                    engine_c = row_word[32:0];
-                end
                 SWEEP_I: begin
-                    engine_c = row_word[32:0];
                     engine_issue_target.pivot = fetched_next_pivot;
                 end
                 default: begin
@@ -2098,11 +2091,9 @@ module fit_solver #(
         // Chain
         if (engine_active) begin
             chain_issue  = engine_issue;
-            chain_c      = engine_c;
             chain_target = engine_issue_target;
         end else begin
             chain_issue  = micro_issue;
-            chain_c      = micro_add ? operand_b : FLOAT_ZERO;
             chain_target = issue_target;
         end
 
@@ -2265,6 +2256,14 @@ module fit_solver #(
         if (b_negate) begin
             multiply_b = negated(multiply_b);
         end
+
+        // Addend of the chain: the row word's half in an elimination or
+        // substitution sweep, or the microcode's b in an add
+        chain_c = ({33{engine_active && !engine_inverse && second_pending && second_sweep != SWEEP_SCALE}}
+                   & row_word[65:33])
+                | ({33{engine_active && engine_first && (fetched_sweep == SWEEP_R || fetched_sweep == SWEEP_I)}}
+                   & row_word[32:0])
+                | ({33{micro_phase && micro_add}} & operand_b);
     end
 
     // Lane coefficient loads
