@@ -515,23 +515,31 @@ module fit_solver #(
     endfunction
 
     // Microcode registers of the reduction constants. They lie in row 0,
-    // which the reduction overwrites, so their values are kept here.
-    localparam int K0_REGISTER    = 14;
-    localparam int K0_SQUARE      = 15;
-    localparam int K1_REGISTER    = 16;
-    localparam int TWO_N_REGISTER = 17;
-    localparam int N_REGISTER     = 18;
-    localparam int G33_REGISTER   = 19;
+    // which the reduction overwrites, so the values of K0, K0^2, K1 and G33
+    // are kept here. N and 2 N come from the converter instead.
+    localparam int K0_REGISTER  = 14;
+    localparam int K0_SQUARE    = 15;
+    localparam int K1_REGISTER  = 16;
+    localparam int N_REGISTER   = 18;
+    localparam int G33_REGISTER = 19;
+    localparam int CONSTANTS    = 4;
 
-    logic [32:0] reduction_constant [6];
+    function automatic int constant_register(input int index);
+        return (index < 3) ? K0_REGISTER + index : G33_REGISTER;
+    endfunction
 
-    for (genvar r = 0; r < 6; r++) begin : g_constant
+    logic [32:0] reduction_constant [CONSTANTS];
+
+    for (genvar r = 0; r < CONSTANTS; r++) begin : g_constant
+        localparam int WORD = (constant_register(r) - 12) / 2;
+        localparam int HALF = constant_register(r) % 2;
+
         logic        constant_clk;
         logic [32:0] value;
 
         clock_gate u_gate (
             .clk         (solver_clk),
-            .enable      (phase == INIT && file_write && file_write_word == 5'(1 + r / 2) && file_write_half == 1'(r % 2)),
+            .enable      (phase == INIT && file_write && file_write_word == 5'(WORD) && file_write_half == 1'(HALF)),
             .test_enable (test_enable),
             .gated_clk   (constant_clk)
         );
@@ -659,7 +667,8 @@ module fit_solver #(
     // ------------------------------------------------------------------------
 
     // Component c is part c mod 2 (0 real, 1 imaginary) of matrix word c / 2.
-    // Kinds: 0 zero, 1 float register, 2 lane sum. The lane select names the
+    // Kinds: 0 zero, 1 float register (G33), 2 lane sum, 3 the window's
+    // length N, doubled when the source is 1. The lane select names the
     // plain sum; weight 1 is the U-weighted sum, weight 2 the U^2-weighted.
     typedef struct packed {
         logic [1:0] kind;
@@ -679,6 +688,14 @@ module fit_solver #(
         return r;
     endfunction
 
+    function automatic recipe_t length_term(input int doubled);
+        recipe_t r;
+        r        = '0;
+        r.kind   = 2'd3;
+        r.source = 5'(doubled);
+        return r;
+    endfunction
+
     function automatic recipe_t register_term(input int index);
         recipe_t r;
         r        = '0;
@@ -693,7 +710,7 @@ module fit_solver #(
         recipe_t r;
         r = '0;
         case (component)
-            6'd0  : r = register_term(TWO_N_REGISTER);
+            6'd0  : r = length_term(1);
             6'd3  : r = lane_term(0, 0, 1, 1);
             6'd4  : r = lane_term(1, 0, 0, 0);
             6'd5  : r = lane_term(2, 0, 1, 0);
@@ -703,7 +720,7 @@ module fit_solver #(
             6'd11 : r = lane_term(4, 1, 0, 0);
             6'd12 : r = lane_term(24, 0, 0, 0);
             6'd13 : r = lane_term(25, 0, 0, 0);
-            6'd14 : r = register_term(TWO_N_REGISTER);
+            6'd14 : r = length_term(1);
             6'd16 : r = lane_term(1, 0, 0, 0);
             6'd17 : r = lane_term(2, 0, 0, 0);
             6'd19 : r = lane_term(0, 1, 0, 1);
@@ -713,7 +730,7 @@ module fit_solver #(
             6'd23 : r = lane_term(6, 1, 0, 0);
             6'd24 : r = lane_term(28, 0, 0, 0);
             6'd25 : r = lane_term(29, 0, 0, 0);
-            6'd26 : r = register_term(N_REGISTER);
+            6'd26 : r = length_term(0);
             6'd28 : r = lane_term(1, 1, 0, 0);
             6'd29 : r = lane_term(2, 1, 0, 0);
             6'd30 : r = lane_term(7, 0, 0, 0);
@@ -958,7 +975,8 @@ module fit_solver #(
     //   offset 13     v = t + m2
     // Weight 0: c0 = 1, c1 = 0. Weight 1: c0 = K0, c1 = -2, giving K0 X0 - 2 X1.
     // Weight 2: c0 = K0^2, c1 = 4 - 4 K0, giving K0^2 X0 + (4 - 4 K0) X1 + 8 X2.
-    // A float register or zero enters as r0 with c0 = 1.
+    // The window's length, converted with an offset of 1 for 2 N, the G33
+    // register or zero enter as r0 with c0 = 1.
     localparam logic [32:0] FLOAT_MINUS_TWO = {1'b1, 8'h01, 24'h80_0000};
 
     logic [16:0] reduce_token;
@@ -1004,7 +1022,12 @@ module fit_solver #(
         if (hold_take) begin
             current              = hold_recipe;
             reduce_convert       = 1'b1;
-            reduce_convert_value = (current.kind == 2'd2) ? 64'(hold_0) : 64'sd0;
+            case (current.kind)
+                2'd2:    reduce_convert_value = 64'(hold_0);
+                2'd3:    reduce_convert_value = 64'(chips);
+                default: reduce_convert_value = 64'sd0;
+            endcase
+            reduce_convert_offset = (current.kind == 2'd3) ? 8'(current.source[0]) : 8'sd0;
         end
         if (reduce_token[0]) begin
             current              = reduce_pipe[0];
@@ -1620,9 +1643,9 @@ module fit_solver #(
     endfunction
 
     localparam logic [7:0] ENTRY_INIT    = 8'd0;
-    localparam logic [7:0] ENTRY_COEFF   = 8'd10;
-    localparam logic [7:0] ENTRY_RESULTS = 8'd61;
-    localparam logic [7:0] ENTRY_EVM     = 8'd141;
+    localparam logic [7:0] ENTRY_COEFF   = 8'd9;
+    localparam logic [7:0] ENTRY_RESULTS = 8'd60;
+    localparam logic [7:0] ENTRY_EVM     = 8'd140;
 
     function automatic instruction_t microprogram(input logic [7:0] address);
         instruction_t i;
@@ -1631,170 +1654,169 @@ module fit_solver #(
             8'd0  : i = op(OP_ITOF, N_REGISTER, 0, INT_N, 0);
             8'd1  : i = op(OP_ITOF, K0_REGISTER, 0, INT_K0, 0);
             8'd2  : i = op(OP_ITOF, K1_REGISTER, 0, INT_K1, 0);
-            8'd3  : i = op(OP_ADD, TWO_N_REGISTER, N_REGISTER, N_REGISTER, 0);
-            8'd4  : i = op(OP_MUL, K0_SQUARE, K0_REGISTER, K0_REGISTER, 0);
-            8'd5  : i = op(OP_MUL, 20, N_REGISTER, N_REGISTER, 0);
-            8'd6  : i = op(OP_ADD, 20, 20, neg(C_ONE), 0);
-            8'd7  : i = op(OP_MUL, 20, 20, N_REGISTER, 0);
-            8'd8  : i = op(OP_MUL, G33_REGISTER, 20, C_TWO_THIRD, 0);
-            8'd9  : i = op(OP_END, 0, 0, 0, 0);
+            8'd3  : i = op(OP_MUL, K0_SQUARE, K0_REGISTER, K0_REGISTER, 0);
+            8'd4  : i = op(OP_MUL, 20, N_REGISTER, N_REGISTER, 0);
+            8'd5  : i = op(OP_ADD, 20, 20, neg(C_ONE), 0);
+            8'd6  : i = op(OP_MUL, 20, 20, N_REGISTER, 0);
+            8'd7  : i = op(OP_MUL, G33_REGISTER, 20, C_TWO_THIRD, 0);
+            8'd8  : i = op(OP_END, 0, 0, 0, 0);
 
             // Lane coefficients: 0-1 a, 2-3 b, 4-5 d, 6-7 f, 8-9 g, 10-11 h
-            8'd10 : i = op(OP_ITOF, 12, 0, INT_N, 0);
-            8'd11 : i = op(OP_ADD, 12, C_ONE, neg(12), 0);
-            8'd12 : i = op(OP_MUL, 13, 6, 12, 0);
-            8'd13 : i = op(OP_MUL, 14, 7, 12, 0);
-            8'd14 : i = op(OP_MUL, 15, 10, 12, 0);
-            8'd15 : i = op(OP_MUL, 16, 11, 12, 0);
-            8'd16 : i = op(OP_ADD, 17, 0, 2, 0);
-            8'd17 : i = op(OP_ADD, 18, 1, 3, 0);
-            8'd18 : i = op(OP_ADD, 19, 0, neg(2), 0);
-            8'd19 : i = op(OP_ADD, 20, 1, neg(3), 0);
-            8'd20 : i = op(OP_ADD, 17, 17, 13, 0);
-            8'd21 : i = op(OP_ADD, 18, 18, 14, 0);
-            8'd22 : i = op(OP_ADD, 19, 19, 13, 0);
-            8'd23 : i = op(OP_ADD, 20, 20, 14, 0);
-            8'd24 : i = op(OP_ADD, 21, 8, 15, 0);
-            8'd25 : i = op(OP_ADD, 22, 9, 16, 0);
+            8'd9  : i = op(OP_ITOF, 12, 0, INT_N, 0);
+            8'd10 : i = op(OP_ADD, 12, C_ONE, neg(12), 0);
+            8'd11 : i = op(OP_MUL, 13, 6, 12, 0);
+            8'd12 : i = op(OP_MUL, 14, 7, 12, 0);
+            8'd13 : i = op(OP_MUL, 15, 10, 12, 0);
+            8'd14 : i = op(OP_MUL, 16, 11, 12, 0);
+            8'd15 : i = op(OP_ADD, 17, 0, 2, 0);
+            8'd16 : i = op(OP_ADD, 18, 1, 3, 0);
+            8'd17 : i = op(OP_ADD, 19, 0, neg(2), 0);
+            8'd18 : i = op(OP_ADD, 20, 1, neg(3), 0);
+            8'd19 : i = op(OP_ADD, 17, 17, 13, 0);
+            8'd20 : i = op(OP_ADD, 18, 18, 14, 0);
+            8'd21 : i = op(OP_ADD, 19, 19, 13, 0);
+            8'd22 : i = op(OP_ADD, 20, 20, 14, 0);
+            8'd23 : i = op(OP_ADD, 21, 8, 15, 0);
+            8'd24 : i = op(OP_ADD, 22, 9, 16, 0);
             // Half an LSB of the lanes' term fraction makes their truncation round
-            8'd26 : i = op(OP_ITOF, 23, 0, INT_ONE, -7);
-            8'd27 : i = op(OP_ADD, 17, 17, 23, 0);
-            8'd28 : i = op(OP_ADD, 18, 18, 23, 0);
-            8'd29 : i = op(OP_ADD, 19, 19, 23, 0);
-            8'd30 : i = op(OP_ADD, 20, 20, neg(23), 0);
-            8'd31 : i = op(OP_ADD, 21, 21, 23, 0);
-            8'd32 : i = op(OP_ADD, 22, 22, 23, 0);
-            8'd33 : i = op(OP_FTOI, 6, 17, 0, fixed(F_V, LANE_RUNNING));
-            8'd34 : i = op(OP_FTOI, 7, 18, 0, fixed(F_V, LANE_RUNNING));
-            8'd35 : i = op(OP_FTOI, 8, neg(20), 0, fixed(F_V, LANE_RUNNING));
-            8'd36 : i = op(OP_FTOI, 9, 19, 0, fixed(F_V, LANE_RUNNING));
-            8'd37 : i = op(OP_FTOI, 10, 21, 0, fixed(F_W, LANE_RUNNING));
-            8'd38 : i = op(OP_FTOI, 11, 22, 0, fixed(F_W, LANE_RUNNING));
-            8'd39 : i = op(OP_FTOI, 0, 6, 0, fixed(F_S24, LANE_RUNNING + 1));
-            8'd40 : i = op(OP_FTOI, 1, 7, 0, fixed(F_S24, LANE_RUNNING + 1));
-            8'd41 : i = op(OP_FTOI, 2, neg(7), 0, fixed(F_S24, LANE_RUNNING + 1));
-            8'd42 : i = op(OP_FTOI, 3, 6, 0, fixed(F_S24, LANE_RUNNING + 1));
-            8'd43 : i = op(OP_FTOI, 4, 10, 0, fixed(F_S24, LANE_RUNNING + 1));
-            8'd44 : i = op(OP_FTOI, 5, 11, 0, fixed(F_S24, LANE_RUNNING + 1));
-            8'd45 : i = op(OP_MUL, 13, 6, C_TWO_LANES, 0);
-            8'd46 : i = op(OP_MUL, 14, 7, C_TWO_LANES, 0);
-            8'd47 : i = op(OP_MUL, 15, 10, C_TWO_LANES, 0);
-            8'd48 : i = op(OP_MUL, 16, 11, C_TWO_LANES, 0);
-            8'd49 : i = op(OP_ADD, 17, 4, 23, 0);
-            8'd50 : i = op(OP_ADD, 18, 5, 23, 0);
-            8'd51 : i = op(OP_FTOI, 12, 17, 0, fixed(F_S24, 10));
-            8'd52 : i = op(OP_FTOI, 13, 18, 0, fixed(F_S24, 10));
-            8'd53 : i = op(OP_STEP, 0, 0, 0, 0);
-            8'd54 : i = op(OP_FTOI, 0, 13, 0, fixed(F_S24, LANE_RUNNING));
-            8'd55 : i = op(OP_FTOI, 1, 14, 0, fixed(F_S24, LANE_RUNNING));
-            8'd56 : i = op(OP_FTOI, 2, neg(14), 0, fixed(F_S24, LANE_RUNNING));
-            8'd57 : i = op(OP_FTOI, 3, 13, 0, fixed(F_S24, LANE_RUNNING));
-            8'd58 : i = op(OP_FTOI, 4, 15, 0, fixed(F_S24, LANE_RUNNING));
-            8'd59 : i = op(OP_FTOI, 5, 16, 0, fixed(F_S24, LANE_RUNNING));
-            8'd60 : i = op(OP_END, 0, 0, 0, 0);
+            8'd25 : i = op(OP_ITOF, 23, 0, INT_ONE, -7);
+            8'd26 : i = op(OP_ADD, 17, 17, 23, 0);
+            8'd27 : i = op(OP_ADD, 18, 18, 23, 0);
+            8'd28 : i = op(OP_ADD, 19, 19, 23, 0);
+            8'd29 : i = op(OP_ADD, 20, 20, neg(23), 0);
+            8'd30 : i = op(OP_ADD, 21, 21, 23, 0);
+            8'd31 : i = op(OP_ADD, 22, 22, 23, 0);
+            8'd32 : i = op(OP_FTOI, 6, 17, 0, fixed(F_V, LANE_RUNNING));
+            8'd33 : i = op(OP_FTOI, 7, 18, 0, fixed(F_V, LANE_RUNNING));
+            8'd34 : i = op(OP_FTOI, 8, neg(20), 0, fixed(F_V, LANE_RUNNING));
+            8'd35 : i = op(OP_FTOI, 9, 19, 0, fixed(F_V, LANE_RUNNING));
+            8'd36 : i = op(OP_FTOI, 10, 21, 0, fixed(F_W, LANE_RUNNING));
+            8'd37 : i = op(OP_FTOI, 11, 22, 0, fixed(F_W, LANE_RUNNING));
+            8'd38 : i = op(OP_FTOI, 0, 6, 0, fixed(F_S24, LANE_RUNNING + 1));
+            8'd39 : i = op(OP_FTOI, 1, 7, 0, fixed(F_S24, LANE_RUNNING + 1));
+            8'd40 : i = op(OP_FTOI, 2, neg(7), 0, fixed(F_S24, LANE_RUNNING + 1));
+            8'd41 : i = op(OP_FTOI, 3, 6, 0, fixed(F_S24, LANE_RUNNING + 1));
+            8'd42 : i = op(OP_FTOI, 4, 10, 0, fixed(F_S24, LANE_RUNNING + 1));
+            8'd43 : i = op(OP_FTOI, 5, 11, 0, fixed(F_S24, LANE_RUNNING + 1));
+            8'd44 : i = op(OP_MUL, 13, 6, C_TWO_LANES, 0);
+            8'd45 : i = op(OP_MUL, 14, 7, C_TWO_LANES, 0);
+            8'd46 : i = op(OP_MUL, 15, 10, C_TWO_LANES, 0);
+            8'd47 : i = op(OP_MUL, 16, 11, C_TWO_LANES, 0);
+            8'd48 : i = op(OP_ADD, 17, 4, 23, 0);
+            8'd49 : i = op(OP_ADD, 18, 5, 23, 0);
+            8'd50 : i = op(OP_FTOI, 12, 17, 0, fixed(F_S24, 10));
+            8'd51 : i = op(OP_FTOI, 13, 18, 0, fixed(F_S24, 10));
+            8'd52 : i = op(OP_STEP, 0, 0, 0, 0);
+            8'd53 : i = op(OP_FTOI, 0, 13, 0, fixed(F_S24, LANE_RUNNING));
+            8'd54 : i = op(OP_FTOI, 1, 14, 0, fixed(F_S24, LANE_RUNNING));
+            8'd55 : i = op(OP_FTOI, 2, neg(14), 0, fixed(F_S24, LANE_RUNNING));
+            8'd56 : i = op(OP_FTOI, 3, 13, 0, fixed(F_S24, LANE_RUNNING));
+            8'd57 : i = op(OP_FTOI, 4, 15, 0, fixed(F_S24, LANE_RUNNING));
+            8'd58 : i = op(OP_FTOI, 5, 16, 0, fixed(F_S24, LANE_RUNNING));
+            8'd59 : i = op(OP_END, 0, 0, 0, 0);
 
             // Amplitude, leakage, IQ imbalance, frequency and chip-clock error,
             // interleaved so that the chain's latency hides behind other work
-            8'd61 : i = op(OP_MUL, 12, 0, 0, 0);
-            8'd62 : i = op(OP_MUL, 13, 1, 1, 0);
-            8'd63 : i = op(OP_MUL, 14, 4, 4, 0);
-            8'd64 : i = op(OP_MUL, 15, 5, 5, 0);
+            8'd60 : i = op(OP_MUL, 12, 0, 0, 0);
+            8'd61 : i = op(OP_MUL, 13, 1, 1, 0);
+            8'd62 : i = op(OP_MUL, 14, 4, 4, 0);
+            8'd63 : i = op(OP_MUL, 15, 5, 5, 0);
             // IQ imbalance from N = abs(a - sigma j b)^2 - 2 j Im(sigma j b conj(a))
             // and D = abs(a)^2 - abs(b)^2, which do not turn with the loop's phase
-            8'd65 : i = op(OP_ADD, 16, 0, sigma(3), 0);
-            8'd66 : i = op(OP_ADD, 17, 1, minus_sigma(2), 0);
-            8'd67 : i = op(OP_ADD, 22, 12, 13, 0);
-            8'd68 : i = op(OP_MUL, 18, 0, 2, 0);
-            8'd69 : i = op(OP_MUL, 19, 1, 3, 0);
-            8'd70 : i = op(OP_ADD, 14, 14, 15, 0);
-            8'd71 : i = op(OP_MUL, 12, 2, 2, 0);
-            8'd72 : i = op(OP_MUL, 13, 3, 3, 0);
-            8'd73 : i = op(OP_ADD, 23, 22, 22, 0);
-            8'd74 : i = op(OP_MUL, 16, 16, 16, 0);
-            8'd75 : i = op(OP_MUL, 17, 17, 17, 0);
-            8'd76 : i = op(OP_ADD, 20, 18, 19, 0);
-            8'd77 : i = op(OP_ADD, 12, 12, 13, 0);
-            8'd78 : i = op(OP_SQRT, 15, 23, 0, 0);
-            8'd79 : i = op(OP_FTOI, word(1), 15, 0, fixed(F_U16, 4));
-            8'd80 : i = op(OP_ADD, 18, 16, 17, 0);
-            8'd81 : i = op(OP_ADD, 20, 20, 20, 0);
-            8'd82 : i = op(OP_ADD, 16, 22, neg(12), 0);
-            8'd83 : i = op(OP_DIV, 14, 14, 23, 0);
-            8'd84 : i = op(OP_FTOI, word(4), 14, 0, fixed(F_U32, 32));
+            8'd64 : i = op(OP_ADD, 16, 0, sigma(3), 0);
+            8'd65 : i = op(OP_ADD, 17, 1, minus_sigma(2), 0);
+            8'd66 : i = op(OP_ADD, 22, 12, 13, 0);
+            8'd67 : i = op(OP_MUL, 18, 0, 2, 0);
+            8'd68 : i = op(OP_MUL, 19, 1, 3, 0);
+            8'd69 : i = op(OP_ADD, 14, 14, 15, 0);
+            8'd70 : i = op(OP_MUL, 12, 2, 2, 0);
+            8'd71 : i = op(OP_MUL, 13, 3, 3, 0);
+            8'd72 : i = op(OP_ADD, 23, 22, 22, 0);
+            8'd73 : i = op(OP_MUL, 16, 16, 16, 0);
+            8'd74 : i = op(OP_MUL, 17, 17, 17, 0);
+            8'd75 : i = op(OP_ADD, 20, 18, 19, 0);
+            8'd76 : i = op(OP_ADD, 12, 12, 13, 0);
+            8'd77 : i = op(OP_SQRT, 15, 23, 0, 0);
+            8'd78 : i = op(OP_FTOI, word(1), 15, 0, fixed(F_U16, 4));
+            8'd79 : i = op(OP_ADD, 18, 16, 17, 0);
+            8'd80 : i = op(OP_ADD, 20, 20, 20, 0);
+            8'd81 : i = op(OP_ADD, 16, 22, neg(12), 0);
+            8'd82 : i = op(OP_DIV, 14, 14, 23, 0);
+            8'd83 : i = op(OP_FTOI, word(4), 14, 0, fixed(F_U32, 32));
             // Magnitude r0 of N = x + j y, with the frequency term's numerator
-            8'd85 : i = op(OP_MUL, 19, 20, 20, 0);
-            8'd86 : i = op(OP_MUL, 21, 18, 18, 0);
-            8'd87 : i = op(OP_MUL, 8, 7, 0, 0);
-            8'd88 : i = op(OP_MUL, 9, 6, 1, 0);
-            8'd89 : i = op(OP_ADD, 21, 21, 19, 0);
-            8'd90 : i = op(OP_ADD, 8, 8, neg(9), 0);
-            8'd91 : i = op(OP_SQRT, 21, 21, 0, 0);
+            8'd84 : i = op(OP_MUL, 19, 20, 20, 0);
+            8'd85 : i = op(OP_MUL, 21, 18, 18, 0);
+            8'd86 : i = op(OP_MUL, 8, 7, 0, 0);
+            8'd87 : i = op(OP_MUL, 9, 6, 1, 0);
+            8'd88 : i = op(OP_ADD, 21, 21, 19, 0);
+            8'd89 : i = op(OP_ADD, 8, 8, neg(9), 0);
+            8'd90 : i = op(OP_SQRT, 21, 21, 0, 0);
             // Angle of N by four half-angle steps, x' = x + r and r' squared
             // = 2 r x', then the arctangent series of t = y / x to the fifth power.
             // The slope terms and the chip-clock numerator fill the gaps.
-            8'd92 : i = op(OP_ADD, 18, 18, 21, 0);
-            8'd93 : i = op(OP_ADD, 17, 21, 21, 0);
-            8'd94 : i = op(OP_DIV, 14, 21, 16, 0);
-            8'd95 : i = op(OP_MUL, 21, 18, 17, 0);
-            8'd96 : i = op(OP_ADD, 14, 14, neg(C_ONE), 0);
-            8'd97 : i = op(OP_ITOF, 13, 0, INT_COUNT, 0);
-            8'd98 : i = op(OP_SQRT, 21, 21, 0, 0);
-            8'd99 : i = op(OP_ADD, 18, 18, 21, 0);
-            8'd100: i = op(OP_ADD, 17, 21, 21, 0);
-            8'd101: i = op(OP_FTOI, word(2), 14, 0, fixed(F_S32, 16));
-            8'd102: i = op(OP_MUL, 21, 18, 17, 0);
-            8'd103: i = op(OP_MUL, 15, 13, 13, 0);
-            8'd104: i = op(OP_MUL, 4, 10, 0, 0);
-            8'd105: i = op(OP_SQRT, 21, 21, 0, 0);
-            8'd106: i = op(OP_ADD, 18, 18, 21, 0);
-            8'd107: i = op(OP_ADD, 17, 21, 21, 0);
-            8'd108: i = op(OP_ADD, 15, 15, neg(C_ONE), 0);
-            8'd109: i = op(OP_MUL, 21, 18, 17, 0);
-            8'd110: i = op(OP_MUL, 5, 11, 1, 0);
-            8'd111: i = op(OP_MUL, 15, 15, 13, 0);
-            8'd112: i = op(OP_SQRT, 21, 21, 0, 0);
-            8'd113: i = op(OP_ADD, 18, 18, 21, 0);
-            8'd114: i = op(OP_ADD, 4, 4, 5, 0);
-            8'd115: i = op(OP_DIV, 12, minus_sigma(20), 18, 0);
-            8'd116: i = op(OP_MUL, 13, 12, 12, 0);
-            8'd117: i = op(OP_ITOF, 2, 0, INT_ONE, 1);
-            8'd118: i = op(OP_DIV, 8, 8, 22, 0);
-            8'd119: i = op(OP_MUL, 14, 13, C_TWO_FIFTHS, 0);
-            8'd120: i = op(OP_MUL, 8, 8, C_FREQUENCY, 0);
-            8'd121: i = op(OP_ADD, 14, 14, neg(C_TWO_THIRD), 0);
-            8'd122: i = op(OP_DIV, 4, 4, 22, 0);
-            8'd123: i = op(OP_MUL, 14, 14, 13, 0);
-            8'd124: i = op(OP_MUL, 4, 4, C_CLOCK, 0);
-            8'd125: i = op(OP_ADD, 14, 14, 2, 0);
-            8'd126: i = op(OP_SLOPE, 0, 0, 0, 1);
-            8'd127: i = op(OP_ITOF, 9, 0, INT_SLOPE, 4 - 24);
-            8'd128: i = op(OP_MUL, 14, 14, 12, 0);
-            8'd129: i = op(OP_DIV, 9, 9, 15, 0);
+            8'd91 : i = op(OP_ADD, 18, 18, 21, 0);
+            8'd92 : i = op(OP_ADD, 17, 21, 21, 0);
+            8'd93 : i = op(OP_DIV, 14, 21, 16, 0);
+            8'd94 : i = op(OP_MUL, 21, 18, 17, 0);
+            8'd95 : i = op(OP_ADD, 14, 14, neg(C_ONE), 0);
+            8'd96 : i = op(OP_ITOF, 13, 0, INT_COUNT, 0);
+            8'd97 : i = op(OP_SQRT, 21, 21, 0, 0);
+            8'd98 : i = op(OP_ADD, 18, 18, 21, 0);
+            8'd99 : i = op(OP_ADD, 17, 21, 21, 0);
+            8'd100: i = op(OP_FTOI, word(2), 14, 0, fixed(F_S32, 16));
+            8'd101: i = op(OP_MUL, 21, 18, 17, 0);
+            8'd102: i = op(OP_MUL, 15, 13, 13, 0);
+            8'd103: i = op(OP_MUL, 4, 10, 0, 0);
+            8'd104: i = op(OP_SQRT, 21, 21, 0, 0);
+            8'd105: i = op(OP_ADD, 18, 18, 21, 0);
+            8'd106: i = op(OP_ADD, 17, 21, 21, 0);
+            8'd107: i = op(OP_ADD, 15, 15, neg(C_ONE), 0);
+            8'd108: i = op(OP_MUL, 21, 18, 17, 0);
+            8'd109: i = op(OP_MUL, 5, 11, 1, 0);
+            8'd110: i = op(OP_MUL, 15, 15, 13, 0);
+            8'd111: i = op(OP_SQRT, 21, 21, 0, 0);
+            8'd112: i = op(OP_ADD, 18, 18, 21, 0);
+            8'd113: i = op(OP_ADD, 4, 4, 5, 0);
+            8'd114: i = op(OP_DIV, 12, minus_sigma(20), 18, 0);
+            8'd115: i = op(OP_MUL, 13, 12, 12, 0);
+            8'd116: i = op(OP_ITOF, 2, 0, INT_ONE, 1);
+            8'd117: i = op(OP_DIV, 8, 8, 22, 0);
+            8'd118: i = op(OP_MUL, 14, 13, C_TWO_FIFTHS, 0);
+            8'd119: i = op(OP_MUL, 8, 8, C_FREQUENCY, 0);
+            8'd120: i = op(OP_ADD, 14, 14, neg(C_TWO_THIRD), 0);
+            8'd121: i = op(OP_DIV, 4, 4, 22, 0);
+            8'd122: i = op(OP_MUL, 14, 14, 13, 0);
+            8'd123: i = op(OP_MUL, 4, 4, C_CLOCK, 0);
+            8'd124: i = op(OP_ADD, 14, 14, 2, 0);
+            8'd125: i = op(OP_SLOPE, 0, 0, 0, 1);
+            8'd126: i = op(OP_ITOF, 9, 0, INT_SLOPE, 4 - 24);
+            8'd127: i = op(OP_MUL, 14, 14, 12, 0);
+            8'd128: i = op(OP_DIV, 9, 9, 15, 0);
             // 2 atan(t) is an eighth of the angle
-            8'd130: i = op(OP_FTOI, word(3), 14, 0, fixed(F_S32, 19));
-            8'd131: i = op(OP_MUL, 9, 9, C_SLOPE_HZ, 0);
-            8'd132: i = op(OP_SLOPE, 0, 0, 0, 0);
-            8'd133: i = op(OP_ITOF, 3, 0, INT_SLOPE, 4 - 16);
-            8'd134: i = op(OP_ADD, 8, 8, 9, 0);
-            8'd135: i = op(OP_DIV, 3, 3, 15, 0);
-            8'd136: i = op(OP_FTOI, word(5), 8, 0, fixed(F_S32, 0));
-            8'd137: i = op(OP_MUL, 3, 3, C_SLOPE_PPB, 0);
-            8'd138: i = op(OP_ADD, 4, 4, neg(3), 0);
-            8'd139: i = op(OP_FTOI, word(6), 4, 0, fixed(F_S32, 0));
-            8'd140: i = op(OP_END, 0, 0, 0, 0);
+            8'd129: i = op(OP_FTOI, word(3), 14, 0, fixed(F_S32, 19));
+            8'd130: i = op(OP_MUL, 9, 9, C_SLOPE_HZ, 0);
+            8'd131: i = op(OP_SLOPE, 0, 0, 0, 0);
+            8'd132: i = op(OP_ITOF, 3, 0, INT_SLOPE, 4 - 16);
+            8'd133: i = op(OP_ADD, 8, 8, 9, 0);
+            8'd134: i = op(OP_DIV, 3, 3, 15, 0);
+            8'd135: i = op(OP_FTOI, word(5), 8, 0, fixed(F_S32, 0));
+            8'd136: i = op(OP_MUL, 3, 3, C_SLOPE_PPB, 0);
+            8'd137: i = op(OP_ADD, 4, 4, neg(3), 0);
+            8'd138: i = op(OP_FTOI, word(6), 4, 0, fixed(F_S32, 0));
+            8'd139: i = op(OP_END, 0, 0, 0, 0);
 
             // EVM
-            8'd141: i = op(OP_ITOF, 12, 0, INT_N, 0);
-            8'd142: i = op(OP_MUL, 12, 12, 23, 0);
-            8'd143: i = op(OP_ITOF, 13, 0, INT_EVM, -6);
-            8'd144: i = op(OP_DIV, 13, 13, 12, 0);
-            8'd145: i = op(OP_SQRT, 13, 13, 0, 0);
-            8'd146: i = op(OP_FTOI, word(7), 13, 0, fixed(F_U32, 16));
-            8'd147: i = op(OP_ITOF, 13, 0, INT_PEAK, -6);
-            8'd148: i = op(OP_DIV, 13, 13, 23, 0);
-            8'd149: i = op(OP_SQRT, 13, 13, 0, 0);
-            8'd150: i = op(OP_FTOI, word(8), 13, 0, fixed(F_U32, 16));
-            8'd151: i = op(OP_END, 0, 0, 0, 0);
+            8'd140: i = op(OP_ITOF, 12, 0, INT_N, 0);
+            8'd141: i = op(OP_MUL, 12, 12, 23, 0);
+            8'd142: i = op(OP_ITOF, 13, 0, INT_EVM, -6);
+            8'd143: i = op(OP_DIV, 13, 13, 12, 0);
+            8'd144: i = op(OP_SQRT, 13, 13, 0, 0);
+            8'd145: i = op(OP_FTOI, word(7), 13, 0, fixed(F_U32, 16));
+            8'd146: i = op(OP_ITOF, 13, 0, INT_PEAK, -6);
+            8'd147: i = op(OP_DIV, 13, 13, 23, 0);
+            8'd148: i = op(OP_SQRT, 13, 13, 0, 0);
+            8'd149: i = op(OP_FTOI, word(8), 13, 0, fixed(F_U32, 16));
+            8'd150: i = op(OP_END, 0, 0, 0, 0);
             default: i = op(OP_END, 0, 0, 0, 0);
         endcase
         return i;
@@ -2182,7 +2204,7 @@ module fit_solver #(
     logic       engine_first;
     logic       engine_multiplier;
     logic       a_convert;
-    logic [5:0] a_constant;
+    logic       a_constant;
     logic       a_inverse;
     logic       a_coefficient;
     logic       a_operand;
@@ -2205,12 +2227,9 @@ module fit_solver #(
                          || (engine_first && (fetched_sweep == SWEEP_M1 || fetched_sweep == SWEEP_M2));
 
         // Reduction: c0 r0 at offset 3, c1 r1 at 4 and r2 at 5
-        a_convert = (phase == REDUCE)
-                 && (reduce_token[4] || reduce_token[5] || (reduce_token[3] && reduce_pipe[3].kind == 2'd2));
-        for (int r = 0; r < 6; r++) begin
-            a_constant[r] = (phase == REDUCE) && reduce_token[3] && reduce_pipe[3].kind == 2'd1
-                         && 3'(reduce_pipe[3].source - 5'd14) == 3'(r);
-        end
+        a_convert  = (phase == REDUCE)
+                  && (reduce_token[4] || reduce_token[5] || (reduce_token[3] && reduce_pipe[3].kind[1]));
+        a_constant = (phase == REDUCE) && reduce_token[3] && reduce_pipe[3].kind == 2'd1;
         b_k0        = (phase == REDUCE) && reduce_token[3] && reduce_pipe[3].weight == 2'd1;
         b_k0_square = (phase == REDUCE) && reduce_token[3] && reduce_pipe[3].weight == 2'd2;
         b_minus_two = (phase == REDUCE) && reduce_token[4] && reduce_pipe[4].weight == 2'd1;
@@ -2236,12 +2255,10 @@ module fit_solver #(
              || (micro_phase && micro_add);
 
         multiply_a = ({33{a_convert}} & convert_result)
+                   | ({33{a_constant}} & reduction_constant[3])
                    | ({33{a_inverse}} & pivot_inverse)
                    | ({33{a_coefficient}} & coefficient)
                    | ({33{a_operand}} & operand_a);
-        for (int r = 0; r < 6; r++) begin
-            multiply_a = multiply_a | ({33{a_constant[r]}} & reduction_constant[r]);
-        end
 
         multiply_b = ({33{b_k0}} & reduction_constant[K0_REGISTER - 14])
                    | ({33{b_k0_square}} & reduction_constant[K0_SQUARE - 14])
