@@ -211,16 +211,15 @@ module fit_multiplier (
     );
 
     always_ff @(posedge result_clk) begin
-        logic [23:0]       window;
-        logic              round_bit;
         logic [24:0]       rounded;
         logic signed [9:0] exponent;
-
-        // Both normalizations share one increment
-        window    = product_3[47] ? product_3[47:24] : product_3[46:23];
-        round_bit = product_3[47] ? product_3[23] : product_3[22];
-        rounded   = incremented(window, round_bit);
-        exponent  = product_3[47] ? exponent_3 + 10'sd1 : exponent_3;
+        if (product_3[47]) begin
+            rounded  = incremented(product_3[47:24], product_3[23]);
+            exponent = exponent_3 + 10'sd1;
+        end else begin
+            rounded  = incremented(product_3[46:23], product_3[22]);
+            exponent = exponent_3;
+        end
         if (rounded[24]) begin
             rounded  = 25'h080_0000;
             exponent = exponent + 10'sd1;
