@@ -329,7 +329,9 @@ module fit_solver #(
 
     logic        fixed_valid_1;
     logic        fixed_valid_shift;
-    logic signed [9:0] fixed_shift;
+    logic        fixed_zero;
+    logic        fixed_full;
+    logic [5:0]  fixed_amount;
     logic [23:0] fixed_mantissa;
     logic        fixed_sign_1;
     logic [2:0]  fixed_format_shift;
@@ -343,10 +345,6 @@ module fit_solver #(
     logic        fixed_sign_2;
     logic [2:0]  fixed_format_2;
     logic [4:0]  fixed_target_2;
-    logic [32:0] fixed_value_1;
-    logic [5:0]  fixed_fraction_1;
-    logic [2:0]  fixed_format_1;
-    logic [4:0]  fixed_target_1;
 
     always_ff @(posedge solver_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -374,22 +372,9 @@ module fit_solver #(
         return ~value ^ carries;
     endfunction
 
-    logic fixed_clk;
-
-    clock_gate u_fixed_gate (
-        .clk         (solver_clk),
-        .enable      (fixed_issue),
-        .test_enable (test_enable),
-        .gated_clk   (fixed_clk)
-    );
-
-    always_ff @(posedge fixed_clk) begin
-        fixed_value_1    <= fixed_value;
-        fixed_fraction_1 <= fixed_fraction;
-        fixed_format_1   <= fixed_format;
-        fixed_target_1   <= fixed_target;
-    end
-
+    // The operand and the instruction stay in the issue registers until the
+    // next instruction's third fetch cycle, so the shift stage reads them
+    // there one cycle after the issue
     always_ff @(posedge solver_clk) begin
         logic signed [9:0] shift;
         logic [36:0]       scaled;
@@ -398,24 +383,26 @@ module fit_solver #(
         logic              unsigned_format;
 
         // Magnitude with one extra fraction bit for rounding. Anything above
-        // 2^35 saturates every format.
-        fixed_shift        <= 10'(signed'(fixed_value_1[31:24])) - 10'sd22 + 10'(fixed_fraction_1);
-        fixed_mantissa     <= fixed_value_1[23:0];
-        fixed_sign_1       <= fixed_value_1[32];
-        fixed_format_shift <= fixed_format_1;
-        fixed_target_shift <= fixed_target_1;
+        // 2^35 saturates every format. The shift is decoded in its own stage,
+        // where a left shift by up to 12 becomes a right shift of the
+        // mantissa times 2^12, so one shifter serves both directions.
+        shift              = 10'(signed'(fixed_value[31:24])) - 10'sd22 + 10'(fixed_fraction);
+        fixed_zero         <= !fixed_value[23] || shift < -10'sd25;
+        fixed_full         <= shift > 10'sd12;
+        fixed_amount       <= 6'(10'sd12 - shift);
+        fixed_mantissa     <= fixed_value[23:0];
+        fixed_sign_1       <= fixed_value[32];
+        fixed_format_shift <= fixed_format;
+        fixed_target_shift <= fixed_target;
 
-        shift = fixed_shift;
-        if (!fixed_mantissa[23] || shift < -10'sd25) begin
+        if (fixed_zero) begin
             scaled = '0;
-        end else if (shift < 0) begin
-            scaled = 37'(fixed_mantissa) >> (-shift);
-        end else if (shift > 10'sd12) begin
+        end else if (fixed_full) begin
             // One bit short of full, so that the rounding add below can't
             // carry out and wrap the magnitude to zero.
             scaled = {1'b0, {36{1'b1}}};
         end else begin
-            scaled = 37'(fixed_mantissa) << shift;
+            scaled = 37'({fixed_mantissa, 12'd0} >> fixed_amount);
         end
         fixed_magnitude_2 <= 36'((38'(scaled) + 38'd1) >> 1);
         fixed_sign_2      <= fixed_sign_1;
@@ -528,23 +515,31 @@ module fit_solver #(
     endfunction
 
     // Microcode registers of the reduction constants. They lie in row 0,
-    // which the reduction overwrites, so their values are kept here.
-    localparam int K0_REGISTER    = 14;
-    localparam int K0_SQUARE      = 15;
-    localparam int K1_REGISTER    = 16;
-    localparam int TWO_N_REGISTER = 17;
-    localparam int N_REGISTER     = 18;
-    localparam int G33_REGISTER   = 19;
+    // which the reduction overwrites, so the values of K0, K0^2, K1 and G33
+    // are kept here. N and 2 N come from the converter instead.
+    localparam int K0_REGISTER  = 14;
+    localparam int K0_SQUARE    = 15;
+    localparam int K1_REGISTER  = 16;
+    localparam int N_REGISTER   = 18;
+    localparam int G33_REGISTER = 19;
+    localparam int CONSTANTS    = 4;
 
-    logic [32:0] reduction_constant [6];
+    function automatic int constant_register(input int index);
+        return (index < 3) ? K0_REGISTER + index : G33_REGISTER;
+    endfunction
 
-    for (genvar r = 0; r < 6; r++) begin : g_constant
+    logic [32:0] reduction_constant [CONSTANTS];
+
+    for (genvar r = 0; r < CONSTANTS; r++) begin : g_constant
+        localparam int WORD = (constant_register(r) - 12) / 2;
+        localparam int HALF = constant_register(r) % 2;
+
         logic        constant_clk;
         logic [32:0] value;
 
         clock_gate u_gate (
             .clk         (solver_clk),
-            .enable      (phase == INIT && file_write && file_write_word == 5'(1 + r / 2) && file_write_half == 1'(r % 2)),
+            .enable      (phase == INIT && file_write && file_write_word == 5'(WORD) && file_write_half == 1'(HALF)),
             .test_enable (test_enable),
             .gated_clk   (constant_clk)
         );
@@ -600,8 +595,6 @@ module fit_solver #(
     } target_t;
 
     logic                 chain_issue;
-    logic [32:0]          chain_a;
-    logic [32:0]          chain_b;
     logic [32:0]          chain_c;
     target_t              chain_target;
     logic [7:0]           chain_valid;
@@ -674,7 +667,8 @@ module fit_solver #(
     // ------------------------------------------------------------------------
 
     // Component c is part c mod 2 (0 real, 1 imaginary) of matrix word c / 2.
-    // Kinds: 0 zero, 1 float register, 2 lane sum. The lane select names the
+    // Kinds: 0 zero, 1 float register (G33), 2 lane sum, 3 the window's
+    // length N, doubled when the source is 1. The lane select names the
     // plain sum; weight 1 is the U-weighted sum, weight 2 the U^2-weighted.
     typedef struct packed {
         logic [1:0] kind;
@@ -694,6 +688,14 @@ module fit_solver #(
         return r;
     endfunction
 
+    function automatic recipe_t length_term(input int doubled);
+        recipe_t r;
+        r        = '0;
+        r.kind   = 2'd3;
+        r.source = 5'(doubled);
+        return r;
+    endfunction
+
     function automatic recipe_t register_term(input int index);
         recipe_t r;
         r        = '0;
@@ -708,7 +710,7 @@ module fit_solver #(
         recipe_t r;
         r = '0;
         case (component)
-            6'd0  : r = register_term(TWO_N_REGISTER);
+            6'd0  : r = length_term(1);
             6'd3  : r = lane_term(0, 0, 1, 1);
             6'd4  : r = lane_term(1, 0, 0, 0);
             6'd5  : r = lane_term(2, 0, 1, 0);
@@ -718,7 +720,7 @@ module fit_solver #(
             6'd11 : r = lane_term(4, 1, 0, 0);
             6'd12 : r = lane_term(24, 0, 0, 0);
             6'd13 : r = lane_term(25, 0, 0, 0);
-            6'd14 : r = register_term(TWO_N_REGISTER);
+            6'd14 : r = length_term(1);
             6'd16 : r = lane_term(1, 0, 0, 0);
             6'd17 : r = lane_term(2, 0, 0, 0);
             6'd19 : r = lane_term(0, 1, 0, 1);
@@ -728,7 +730,7 @@ module fit_solver #(
             6'd23 : r = lane_term(6, 1, 0, 0);
             6'd24 : r = lane_term(28, 0, 0, 0);
             6'd25 : r = lane_term(29, 0, 0, 0);
-            6'd26 : r = register_term(N_REGISTER);
+            6'd26 : r = length_term(0);
             6'd28 : r = lane_term(1, 1, 0, 0);
             6'd29 : r = lane_term(2, 1, 0, 0);
             6'd30 : r = lane_term(7, 0, 0, 0);
@@ -799,14 +801,9 @@ module fit_solver #(
     logic signed [47:0]    cascade_0;
     logic signed [43:0]    cascade_1;
     logic                  cascade_ready;
-    logic                  scale_valid;
-    logic [1:0]            scale_step;
-    logic                  scale_last;
-    logic signed [43:0]    scaled_first;
-    logic signed [47:0]    scaled_plain;
 
     logic                  hold_full;
-    logic [5:0]            hold_component;
+    recipe_t               hold_recipe;
     logic signed [47:0]    hold_0;
     logic signed [43:0]    hold_1;
     logic signed [35:0]    hold_2;
@@ -815,11 +812,12 @@ module fit_solver #(
     logic                  hold_release;
     logic                  hold_refill;
 
+    // The recipe of the component being read is held in a register, so the
+    // lane and Gram read selects come from flops and not through the table
     recipe_t               read_recipe;
     logic                  read_last;
     logic                  read_direct;
 
-    assign read_recipe = recipe(read_component);
     assign read_last   = (int'(read_lane) == LANES - 1) && (read_step == read_recipe.weight);
     assign read_direct = read_active && !read_wait
                       && (read_recipe.kind != 2'd2 || read_recipe.source < 5'd10);
@@ -851,11 +849,12 @@ module fit_solver #(
             cascade_ready  <= 1'b0;
             hold_full      <= 1'b0;
             hold_fresh     <= 1'b0;
-            hold_component <= '0;
+            hold_recipe    <= recipe(6'd0);
+            read_recipe    <= recipe(6'd0);
         end else begin
             cascade_valid <= 1'b0;
             cascade_last  <= 1'b0;
-            if (scale_valid && scale_last) begin
+            if (cascade_valid && cascade_last) begin
                 cascade_ready <= 1'b1;
             end
 
@@ -869,16 +868,18 @@ module fit_solver #(
             if (reduce_start) begin
                 read_active    <= 1'b1;
                 read_component <= '0;
+                read_recipe    <= recipe(6'd0);
                 read_lane      <= '0;
                 read_step      <= '0;
                 read_wait      <= 1'b0;
             end else if (hold_refill) begin
                 hold_full      <= 1'b1;
                 hold_fresh     <= 1'b1;
-                hold_component <= read_component;
+                hold_recipe    <= read_recipe;
                 read_wait      <= 1'b0;
                 cascade_ready  <= 1'b0;
                 read_component <= read_component + 6'd1;
+                read_recipe    <= recipe(read_component + 6'd1);
                 if (read_component == 6'd53) begin
                     read_active <= 1'b0;
                 end
@@ -901,47 +902,43 @@ module fit_solver #(
         end
     end
 
-    // Lane data is registered at the solver, then scaled for the first and
-    // second moments in a stage of its own
+    // Lane data is registered at the solver and added in the next cycle.
+    // LANES times a first-moment read enters as two shifted copies of it,
+    // LANES being 2 + 1, 4 or 4 + 1, so no adder of its own forms the
+    // product.
+    localparam int LANES_HIGH = (LANES >= 4) ? 4 : 2;
+    localparam int LANES_LOW  = LANES - LANES_HIGH;
 
     always_ff @(posedge solver_clk) begin
-        logic signed [47:0] value;
-        cascade_data  <= lane_read_data[read_lane];
-        value         = 48'(cascade_data);
-        scaled_plain  <= value;
-        scaled_first  <= 44'(value * 48'(LANES));
-    end
-
-    always_ff @(posedge solver_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            scale_valid <= 1'b0;
-            scale_step  <= '0;
-            scale_last  <= 1'b0;
-        end else begin
-            scale_valid <= cascade_valid;
-            scale_step  <= cascade_step;
-            scale_last  <= cascade_last;
-        end
+        cascade_data <= lane_read_data[read_lane];
     end
 
     logic clear_totals;
 
     always_ff @(posedge solver_clk) begin
+        logic signed [47:0] plain_addend;
+        logic signed [43:0] first_high;
+        logic signed [43:0] first_low;
+        plain_addend = cascade_valid ? 48'(cascade_data) : 48'(lane_evm_sum[gather_lane]);
+        if (cascade_step == 2'd0) begin
+            first_high = 44'(cascade_0);
+            first_low  = '0;
+        end else begin
+            first_high = 44'(cascade_data) * 44'(LANES_HIGH);
+            first_low  = 44'(cascade_data) * 44'(LANES_LOW);
+        end
+
         if (reduce_start || hold_refill || clear_totals) begin
             cascade_0 <= '0;
             cascade_1 <= '0;
-        end else if (scale_valid) begin
-            case (scale_step)
-                2'd0: begin
-                    cascade_0 <= cascade_0 + scaled_plain;
-                    cascade_1 <= cascade_1 + 44'(cascade_0);
-                end
-                default: begin
-                    cascade_1 <= cascade_1 + scaled_first;
-                end
-            endcase
-        end else if (gather_active) begin
-            cascade_0 <= cascade_0 + 48'(lane_evm_sum[gather_lane]);
+        end else begin
+            // One adder takes the plain reads and the gathered error sums
+            if ((cascade_valid && cascade_step == 2'd0) || gather_active) begin
+                cascade_0 <= cascade_0 + plain_addend;
+            end
+            if (cascade_valid) begin
+                cascade_1 <= cascade_1 + first_high + first_low;
+            end
         end
     end
 
@@ -978,7 +975,8 @@ module fit_solver #(
     //   offset 13     v = t + m2
     // Weight 0: c0 = 1, c1 = 0. Weight 1: c0 = K0, c1 = -2, giving K0 X0 - 2 X1.
     // Weight 2: c0 = K0^2, c1 = 4 - 4 K0, giving K0^2 X0 + (4 - 4 K0) X1 + 8 X2.
-    // A float register or zero enters as r0 with c0 = 1.
+    // The window's length, converted with an offset of 1 for 2 N, the G33
+    // register or zero enter as r0 with c0 = 1.
     localparam logic [32:0] FLOAT_MINUS_TWO = {1'b1, 8'h01, 24'h80_0000};
 
     logic [16:0] reduce_token;
@@ -992,8 +990,6 @@ module fit_solver #(
     logic [5:0]  reduce_count;
 
     logic        reduce_multiply;
-    logic [32:0] reduce_multiply_a;
-    logic [32:0] reduce_multiply_b;
     logic        reduce_add;
     logic [32:0] reduce_add_a;
     logic [32:0] reduce_add_b;
@@ -1014,9 +1010,8 @@ module fit_solver #(
 
     always_comb begin
         recipe_t current;
-        reduce_multiply       = 1'b0;
-        reduce_multiply_a     = FLOAT_ZERO;
-        reduce_multiply_b     = FLOAT_ZERO;
+        current               = '0;
+        reduce_multiply       = reduce_token[3] || reduce_token[4] || reduce_token[5];
         reduce_add            = 1'b0;
         reduce_add_a          = FLOAT_ZERO;
         reduce_add_b          = FLOAT_ZERO;
@@ -1025,9 +1020,14 @@ module fit_solver #(
         reduce_convert_offset = '0;
 
         if (hold_take) begin
-            current              = recipe(hold_component);
+            current              = hold_recipe;
             reduce_convert       = 1'b1;
-            reduce_convert_value = (current.kind == 2'd2) ? 64'(hold_0) : 64'sd0;
+            case (current.kind)
+                2'd2:    reduce_convert_value = 64'(hold_0);
+                2'd3:    reduce_convert_value = 64'(chips);
+                default: reduce_convert_value = 64'sd0;
+            endcase
+            reduce_convert_offset = (current.kind == 2'd3) ? 8'(current.source[0]) : 8'sd0;
         end
         if (reduce_token[0]) begin
             current              = reduce_pipe[0];
@@ -1039,36 +1039,6 @@ module fit_solver #(
             reduce_convert        = 1'b1;
             reduce_convert_value  = (current.kind == 2'd2 && current.weight == 2'd2) ? 64'(hold_2) : 64'sd0;
             reduce_convert_offset = 8'sd3;
-        end
-
-        if (reduce_token[3]) begin
-            current         = reduce_pipe[3];
-            reduce_multiply = 1'b1;
-            case (current.kind)
-                2'd2:    reduce_multiply_a = convert_result;
-                2'd1:    reduce_multiply_a = reduction_constant[3'(current.source - 5'd14)];
-                default: reduce_multiply_a = FLOAT_ZERO;
-            endcase
-            case (current.weight)
-                2'd1:    reduce_multiply_b = reduction_constant[K0_REGISTER - 14];
-                2'd2:    reduce_multiply_b = reduction_constant[K0_SQUARE - 14];
-                default: reduce_multiply_b = FLOAT_ONE;
-            endcase
-        end
-        if (reduce_token[4]) begin
-            current           = reduce_pipe[4];
-            reduce_multiply   = 1'b1;
-            reduce_multiply_a = convert_result;
-            case (current.weight)
-                2'd1:    reduce_multiply_b = FLOAT_MINUS_TWO;
-                2'd2:    reduce_multiply_b = reduction_constant[K1_REGISTER - 14];
-                default: reduce_multiply_b = FLOAT_ZERO;
-            endcase
-        end
-        if (reduce_token[5]) begin
-            reduce_multiply   = 1'b1;
-            reduce_multiply_a = convert_result;
-            reduce_multiply_b = FLOAT_ONE;
         end
 
         if (reduce_token[8]) begin
@@ -1118,7 +1088,7 @@ module fit_solver #(
     always_ff @(posedge solver_clk) begin
         logic       is_diagonal;
         logic [2:0] row;
-        reduce_pipe[0] <= recipe(hold_component);
+        reduce_pipe[0] <= hold_recipe;
         for (int k = 1; k < 6; k++) begin
             reduce_pipe[k] <= reduce_pipe[k - 1];
         end
@@ -1284,60 +1254,31 @@ module fit_solver #(
                       && fetched == READ_NONE && !second_pending;
     end
 
-    // Operations of an operand read
+    // Operations of an operand read. Their operands are selected with those
+    // of the microcode and the reduction, under the unit operands.
     logic        engine_issue;
-    logic [32:0] engine_a;
-    logic [32:0] engine_b;
-    logic [32:0] engine_c;
     target_t     engine_issue_target;
 
     always_comb begin
-        logic [32:0] real_part;
-        logic [32:0] imag_part;
-        real_part           = file_read_data[32:0];
-        imag_part           = file_read_data[65:33];
         engine_issue        = 1'b0;
-        engine_a            = coefficient;
-        engine_b            = FLOAT_ZERO;
-        engine_c            = FLOAT_ZERO;
         engine_issue_target = '{word: fetched_target, half: 1'b0, pivot: 1'b0};
 
         if (engine_inverse) begin
             engine_issue        = 1'b1;
-            engine_a            = pivot_inverse;
-            engine_b            = FLOAT_ONE;
             engine_issue_target = '{word: word_at(engine_step, engine_step), half: 1'b1, pivot: 1'b0};
         end else if (second_pending) begin
             engine_issue        = 1'b1;
-            engine_c            = second_sweep == SWEEP_SCALE ? FLOAT_ZERO : row_word[65:33];
-            engine_b            = second_sweep == SWEEP_R     ? negated(operand_word[65:33])
-                                : second_sweep == SWEEP_I     ? negated(operand_word[32:0])
-                                :                               operand_word[65:33];
             engine_issue_target = '{word: second_target, half: 1'b1, pivot: 1'b0};
         end else if (fetched == READ_OPERAND && !fetched_pivot) begin
             engine_issue = 1'b1;
             case (fetched_sweep)
-                SWEEP_M1: begin
-                    engine_a            = pivot_inverse;
-                    engine_b            = real_part;
+                SWEEP_M1, SWEEP_M2: begin
                     engine_issue_target = '{word: fetched_target, half: 1'b1, pivot: 1'b0};
-                end
-                SWEEP_M2: begin
-                    engine_a            = pivot_inverse;
-                    engine_b            = negated(imag_part);
-                    engine_issue_target = '{word: fetched_target, half: 1'b1, pivot: 1'b0};
-                end
-                SWEEP_R: begin
-                    engine_b = negated(real_part);
-                    engine_c = row_word[32:0];
                 end
                 SWEEP_I: begin
-                    engine_b = imag_part;
-                    engine_c = row_word[32:0];
                     engine_issue_target.pivot = fetched_next_pivot;
                 end
                 default: begin
-                    engine_b = real_part;
                 end
             endcase
         end
@@ -1702,9 +1643,9 @@ module fit_solver #(
     endfunction
 
     localparam logic [7:0] ENTRY_INIT    = 8'd0;
-    localparam logic [7:0] ENTRY_COEFF   = 8'd10;
-    localparam logic [7:0] ENTRY_RESULTS = 8'd61;
-    localparam logic [7:0] ENTRY_EVM     = 8'd141;
+    localparam logic [7:0] ENTRY_COEFF   = 8'd9;
+    localparam logic [7:0] ENTRY_RESULTS = 8'd60;
+    localparam logic [7:0] ENTRY_EVM     = 8'd140;
 
     function automatic instruction_t microprogram(input logic [7:0] address);
         instruction_t i;
@@ -1713,170 +1654,169 @@ module fit_solver #(
             8'd0  : i = op(OP_ITOF, N_REGISTER, 0, INT_N, 0);
             8'd1  : i = op(OP_ITOF, K0_REGISTER, 0, INT_K0, 0);
             8'd2  : i = op(OP_ITOF, K1_REGISTER, 0, INT_K1, 0);
-            8'd3  : i = op(OP_ADD, TWO_N_REGISTER, N_REGISTER, N_REGISTER, 0);
-            8'd4  : i = op(OP_MUL, K0_SQUARE, K0_REGISTER, K0_REGISTER, 0);
-            8'd5  : i = op(OP_MUL, 20, N_REGISTER, N_REGISTER, 0);
-            8'd6  : i = op(OP_ADD, 20, 20, neg(C_ONE), 0);
-            8'd7  : i = op(OP_MUL, 20, 20, N_REGISTER, 0);
-            8'd8  : i = op(OP_MUL, G33_REGISTER, 20, C_TWO_THIRD, 0);
-            8'd9  : i = op(OP_END, 0, 0, 0, 0);
+            8'd3  : i = op(OP_MUL, K0_SQUARE, K0_REGISTER, K0_REGISTER, 0);
+            8'd4  : i = op(OP_MUL, 20, N_REGISTER, N_REGISTER, 0);
+            8'd5  : i = op(OP_ADD, 20, 20, neg(C_ONE), 0);
+            8'd6  : i = op(OP_MUL, 20, 20, N_REGISTER, 0);
+            8'd7  : i = op(OP_MUL, G33_REGISTER, 20, C_TWO_THIRD, 0);
+            8'd8  : i = op(OP_END, 0, 0, 0, 0);
 
             // Lane coefficients: 0-1 a, 2-3 b, 4-5 d, 6-7 f, 8-9 g, 10-11 h
-            8'd10 : i = op(OP_ITOF, 12, 0, INT_N, 0);
-            8'd11 : i = op(OP_ADD, 12, C_ONE, neg(12), 0);
-            8'd12 : i = op(OP_MUL, 13, 6, 12, 0);
-            8'd13 : i = op(OP_MUL, 14, 7, 12, 0);
-            8'd14 : i = op(OP_MUL, 15, 10, 12, 0);
-            8'd15 : i = op(OP_MUL, 16, 11, 12, 0);
-            8'd16 : i = op(OP_ADD, 17, 0, 2, 0);
-            8'd17 : i = op(OP_ADD, 18, 1, 3, 0);
-            8'd18 : i = op(OP_ADD, 19, 0, neg(2), 0);
-            8'd19 : i = op(OP_ADD, 20, 1, neg(3), 0);
-            8'd20 : i = op(OP_ADD, 17, 17, 13, 0);
-            8'd21 : i = op(OP_ADD, 18, 18, 14, 0);
-            8'd22 : i = op(OP_ADD, 19, 19, 13, 0);
-            8'd23 : i = op(OP_ADD, 20, 20, 14, 0);
-            8'd24 : i = op(OP_ADD, 21, 8, 15, 0);
-            8'd25 : i = op(OP_ADD, 22, 9, 16, 0);
+            8'd9  : i = op(OP_ITOF, 12, 0, INT_N, 0);
+            8'd10 : i = op(OP_ADD, 12, C_ONE, neg(12), 0);
+            8'd11 : i = op(OP_MUL, 13, 6, 12, 0);
+            8'd12 : i = op(OP_MUL, 14, 7, 12, 0);
+            8'd13 : i = op(OP_MUL, 15, 10, 12, 0);
+            8'd14 : i = op(OP_MUL, 16, 11, 12, 0);
+            8'd15 : i = op(OP_ADD, 17, 0, 2, 0);
+            8'd16 : i = op(OP_ADD, 18, 1, 3, 0);
+            8'd17 : i = op(OP_ADD, 19, 0, neg(2), 0);
+            8'd18 : i = op(OP_ADD, 20, 1, neg(3), 0);
+            8'd19 : i = op(OP_ADD, 17, 17, 13, 0);
+            8'd20 : i = op(OP_ADD, 18, 18, 14, 0);
+            8'd21 : i = op(OP_ADD, 19, 19, 13, 0);
+            8'd22 : i = op(OP_ADD, 20, 20, 14, 0);
+            8'd23 : i = op(OP_ADD, 21, 8, 15, 0);
+            8'd24 : i = op(OP_ADD, 22, 9, 16, 0);
             // Half an LSB of the lanes' term fraction makes their truncation round
-            8'd26 : i = op(OP_ITOF, 23, 0, INT_ONE, -7);
-            8'd27 : i = op(OP_ADD, 17, 17, 23, 0);
-            8'd28 : i = op(OP_ADD, 18, 18, 23, 0);
-            8'd29 : i = op(OP_ADD, 19, 19, 23, 0);
-            8'd30 : i = op(OP_ADD, 20, 20, neg(23), 0);
-            8'd31 : i = op(OP_ADD, 21, 21, 23, 0);
-            8'd32 : i = op(OP_ADD, 22, 22, 23, 0);
-            8'd33 : i = op(OP_FTOI, 6, 17, 0, fixed(F_V, LANE_RUNNING));
-            8'd34 : i = op(OP_FTOI, 7, 18, 0, fixed(F_V, LANE_RUNNING));
-            8'd35 : i = op(OP_FTOI, 8, neg(20), 0, fixed(F_V, LANE_RUNNING));
-            8'd36 : i = op(OP_FTOI, 9, 19, 0, fixed(F_V, LANE_RUNNING));
-            8'd37 : i = op(OP_FTOI, 10, 21, 0, fixed(F_W, LANE_RUNNING));
-            8'd38 : i = op(OP_FTOI, 11, 22, 0, fixed(F_W, LANE_RUNNING));
-            8'd39 : i = op(OP_FTOI, 0, 6, 0, fixed(F_S24, LANE_RUNNING + 1));
-            8'd40 : i = op(OP_FTOI, 1, 7, 0, fixed(F_S24, LANE_RUNNING + 1));
-            8'd41 : i = op(OP_FTOI, 2, neg(7), 0, fixed(F_S24, LANE_RUNNING + 1));
-            8'd42 : i = op(OP_FTOI, 3, 6, 0, fixed(F_S24, LANE_RUNNING + 1));
-            8'd43 : i = op(OP_FTOI, 4, 10, 0, fixed(F_S24, LANE_RUNNING + 1));
-            8'd44 : i = op(OP_FTOI, 5, 11, 0, fixed(F_S24, LANE_RUNNING + 1));
-            8'd45 : i = op(OP_MUL, 13, 6, C_TWO_LANES, 0);
-            8'd46 : i = op(OP_MUL, 14, 7, C_TWO_LANES, 0);
-            8'd47 : i = op(OP_MUL, 15, 10, C_TWO_LANES, 0);
-            8'd48 : i = op(OP_MUL, 16, 11, C_TWO_LANES, 0);
-            8'd49 : i = op(OP_ADD, 17, 4, 23, 0);
-            8'd50 : i = op(OP_ADD, 18, 5, 23, 0);
-            8'd51 : i = op(OP_FTOI, 12, 17, 0, fixed(F_S24, 10));
-            8'd52 : i = op(OP_FTOI, 13, 18, 0, fixed(F_S24, 10));
-            8'd53 : i = op(OP_STEP, 0, 0, 0, 0);
-            8'd54 : i = op(OP_FTOI, 0, 13, 0, fixed(F_S24, LANE_RUNNING));
-            8'd55 : i = op(OP_FTOI, 1, 14, 0, fixed(F_S24, LANE_RUNNING));
-            8'd56 : i = op(OP_FTOI, 2, neg(14), 0, fixed(F_S24, LANE_RUNNING));
-            8'd57 : i = op(OP_FTOI, 3, 13, 0, fixed(F_S24, LANE_RUNNING));
-            8'd58 : i = op(OP_FTOI, 4, 15, 0, fixed(F_S24, LANE_RUNNING));
-            8'd59 : i = op(OP_FTOI, 5, 16, 0, fixed(F_S24, LANE_RUNNING));
-            8'd60 : i = op(OP_END, 0, 0, 0, 0);
+            8'd25 : i = op(OP_ITOF, 23, 0, INT_ONE, -7);
+            8'd26 : i = op(OP_ADD, 17, 17, 23, 0);
+            8'd27 : i = op(OP_ADD, 18, 18, 23, 0);
+            8'd28 : i = op(OP_ADD, 19, 19, 23, 0);
+            8'd29 : i = op(OP_ADD, 20, 20, neg(23), 0);
+            8'd30 : i = op(OP_ADD, 21, 21, 23, 0);
+            8'd31 : i = op(OP_ADD, 22, 22, 23, 0);
+            8'd32 : i = op(OP_FTOI, 6, 17, 0, fixed(F_V, LANE_RUNNING));
+            8'd33 : i = op(OP_FTOI, 7, 18, 0, fixed(F_V, LANE_RUNNING));
+            8'd34 : i = op(OP_FTOI, 8, neg(20), 0, fixed(F_V, LANE_RUNNING));
+            8'd35 : i = op(OP_FTOI, 9, 19, 0, fixed(F_V, LANE_RUNNING));
+            8'd36 : i = op(OP_FTOI, 10, 21, 0, fixed(F_W, LANE_RUNNING));
+            8'd37 : i = op(OP_FTOI, 11, 22, 0, fixed(F_W, LANE_RUNNING));
+            8'd38 : i = op(OP_FTOI, 0, 6, 0, fixed(F_S24, LANE_RUNNING + 1));
+            8'd39 : i = op(OP_FTOI, 1, 7, 0, fixed(F_S24, LANE_RUNNING + 1));
+            8'd40 : i = op(OP_FTOI, 2, neg(7), 0, fixed(F_S24, LANE_RUNNING + 1));
+            8'd41 : i = op(OP_FTOI, 3, 6, 0, fixed(F_S24, LANE_RUNNING + 1));
+            8'd42 : i = op(OP_FTOI, 4, 10, 0, fixed(F_S24, LANE_RUNNING + 1));
+            8'd43 : i = op(OP_FTOI, 5, 11, 0, fixed(F_S24, LANE_RUNNING + 1));
+            8'd44 : i = op(OP_MUL, 13, 6, C_TWO_LANES, 0);
+            8'd45 : i = op(OP_MUL, 14, 7, C_TWO_LANES, 0);
+            8'd46 : i = op(OP_MUL, 15, 10, C_TWO_LANES, 0);
+            8'd47 : i = op(OP_MUL, 16, 11, C_TWO_LANES, 0);
+            8'd48 : i = op(OP_ADD, 17, 4, 23, 0);
+            8'd49 : i = op(OP_ADD, 18, 5, 23, 0);
+            8'd50 : i = op(OP_FTOI, 12, 17, 0, fixed(F_S24, 10));
+            8'd51 : i = op(OP_FTOI, 13, 18, 0, fixed(F_S24, 10));
+            8'd52 : i = op(OP_STEP, 0, 0, 0, 0);
+            8'd53 : i = op(OP_FTOI, 0, 13, 0, fixed(F_S24, LANE_RUNNING));
+            8'd54 : i = op(OP_FTOI, 1, 14, 0, fixed(F_S24, LANE_RUNNING));
+            8'd55 : i = op(OP_FTOI, 2, neg(14), 0, fixed(F_S24, LANE_RUNNING));
+            8'd56 : i = op(OP_FTOI, 3, 13, 0, fixed(F_S24, LANE_RUNNING));
+            8'd57 : i = op(OP_FTOI, 4, 15, 0, fixed(F_S24, LANE_RUNNING));
+            8'd58 : i = op(OP_FTOI, 5, 16, 0, fixed(F_S24, LANE_RUNNING));
+            8'd59 : i = op(OP_END, 0, 0, 0, 0);
 
             // Amplitude, leakage, IQ imbalance, frequency and chip-clock error,
             // interleaved so that the chain's latency hides behind other work
-            8'd61 : i = op(OP_MUL, 12, 0, 0, 0);
-            8'd62 : i = op(OP_MUL, 13, 1, 1, 0);
-            8'd63 : i = op(OP_MUL, 14, 4, 4, 0);
-            8'd64 : i = op(OP_MUL, 15, 5, 5, 0);
+            8'd60 : i = op(OP_MUL, 12, 0, 0, 0);
+            8'd61 : i = op(OP_MUL, 13, 1, 1, 0);
+            8'd62 : i = op(OP_MUL, 14, 4, 4, 0);
+            8'd63 : i = op(OP_MUL, 15, 5, 5, 0);
             // IQ imbalance from N = abs(a - sigma j b)^2 - 2 j Im(sigma j b conj(a))
             // and D = abs(a)^2 - abs(b)^2, which do not turn with the loop's phase
-            8'd65 : i = op(OP_ADD, 16, 0, sigma(3), 0);
-            8'd66 : i = op(OP_ADD, 17, 1, minus_sigma(2), 0);
-            8'd67 : i = op(OP_ADD, 22, 12, 13, 0);
-            8'd68 : i = op(OP_MUL, 18, 0, 2, 0);
-            8'd69 : i = op(OP_MUL, 19, 1, 3, 0);
-            8'd70 : i = op(OP_ADD, 14, 14, 15, 0);
-            8'd71 : i = op(OP_MUL, 12, 2, 2, 0);
-            8'd72 : i = op(OP_MUL, 13, 3, 3, 0);
-            8'd73 : i = op(OP_ADD, 23, 22, 22, 0);
-            8'd74 : i = op(OP_MUL, 16, 16, 16, 0);
-            8'd75 : i = op(OP_MUL, 17, 17, 17, 0);
-            8'd76 : i = op(OP_ADD, 20, 18, 19, 0);
-            8'd77 : i = op(OP_ADD, 12, 12, 13, 0);
-            8'd78 : i = op(OP_SQRT, 15, 23, 0, 0);
-            8'd79 : i = op(OP_FTOI, word(1), 15, 0, fixed(F_U16, 4));
-            8'd80 : i = op(OP_ADD, 18, 16, 17, 0);
-            8'd81 : i = op(OP_ADD, 20, 20, 20, 0);
-            8'd82 : i = op(OP_ADD, 16, 22, neg(12), 0);
-            8'd83 : i = op(OP_DIV, 14, 14, 23, 0);
-            8'd84 : i = op(OP_FTOI, word(4), 14, 0, fixed(F_U32, 32));
+            8'd64 : i = op(OP_ADD, 16, 0, sigma(3), 0);
+            8'd65 : i = op(OP_ADD, 17, 1, minus_sigma(2), 0);
+            8'd66 : i = op(OP_ADD, 22, 12, 13, 0);
+            8'd67 : i = op(OP_MUL, 18, 0, 2, 0);
+            8'd68 : i = op(OP_MUL, 19, 1, 3, 0);
+            8'd69 : i = op(OP_ADD, 14, 14, 15, 0);
+            8'd70 : i = op(OP_MUL, 12, 2, 2, 0);
+            8'd71 : i = op(OP_MUL, 13, 3, 3, 0);
+            8'd72 : i = op(OP_ADD, 23, 22, 22, 0);
+            8'd73 : i = op(OP_MUL, 16, 16, 16, 0);
+            8'd74 : i = op(OP_MUL, 17, 17, 17, 0);
+            8'd75 : i = op(OP_ADD, 20, 18, 19, 0);
+            8'd76 : i = op(OP_ADD, 12, 12, 13, 0);
+            8'd77 : i = op(OP_SQRT, 15, 23, 0, 0);
+            8'd78 : i = op(OP_FTOI, word(1), 15, 0, fixed(F_U16, 4));
+            8'd79 : i = op(OP_ADD, 18, 16, 17, 0);
+            8'd80 : i = op(OP_ADD, 20, 20, 20, 0);
+            8'd81 : i = op(OP_ADD, 16, 22, neg(12), 0);
+            8'd82 : i = op(OP_DIV, 14, 14, 23, 0);
+            8'd83 : i = op(OP_FTOI, word(4), 14, 0, fixed(F_U32, 32));
             // Magnitude r0 of N = x + j y, with the frequency term's numerator
-            8'd85 : i = op(OP_MUL, 19, 20, 20, 0);
-            8'd86 : i = op(OP_MUL, 21, 18, 18, 0);
-            8'd87 : i = op(OP_MUL, 8, 7, 0, 0);
-            8'd88 : i = op(OP_MUL, 9, 6, 1, 0);
-            8'd89 : i = op(OP_ADD, 21, 21, 19, 0);
-            8'd90 : i = op(OP_ADD, 8, 8, neg(9), 0);
-            8'd91 : i = op(OP_SQRT, 21, 21, 0, 0);
+            8'd84 : i = op(OP_MUL, 19, 20, 20, 0);
+            8'd85 : i = op(OP_MUL, 21, 18, 18, 0);
+            8'd86 : i = op(OP_MUL, 8, 7, 0, 0);
+            8'd87 : i = op(OP_MUL, 9, 6, 1, 0);
+            8'd88 : i = op(OP_ADD, 21, 21, 19, 0);
+            8'd89 : i = op(OP_ADD, 8, 8, neg(9), 0);
+            8'd90 : i = op(OP_SQRT, 21, 21, 0, 0);
             // Angle of N by four half-angle steps, x' = x + r and r' squared
             // = 2 r x', then the arctangent series of t = y / x to the fifth power.
             // The slope terms and the chip-clock numerator fill the gaps.
-            8'd92 : i = op(OP_ADD, 18, 18, 21, 0);
-            8'd93 : i = op(OP_ADD, 17, 21, 21, 0);
-            8'd94 : i = op(OP_DIV, 14, 21, 16, 0);
-            8'd95 : i = op(OP_MUL, 21, 18, 17, 0);
-            8'd96 : i = op(OP_ADD, 14, 14, neg(C_ONE), 0);
-            8'd97 : i = op(OP_ITOF, 13, 0, INT_COUNT, 0);
-            8'd98 : i = op(OP_SQRT, 21, 21, 0, 0);
-            8'd99 : i = op(OP_ADD, 18, 18, 21, 0);
-            8'd100: i = op(OP_ADD, 17, 21, 21, 0);
-            8'd101: i = op(OP_FTOI, word(2), 14, 0, fixed(F_S32, 16));
-            8'd102: i = op(OP_MUL, 21, 18, 17, 0);
-            8'd103: i = op(OP_MUL, 15, 13, 13, 0);
-            8'd104: i = op(OP_MUL, 4, 10, 0, 0);
-            8'd105: i = op(OP_SQRT, 21, 21, 0, 0);
-            8'd106: i = op(OP_ADD, 18, 18, 21, 0);
-            8'd107: i = op(OP_ADD, 17, 21, 21, 0);
-            8'd108: i = op(OP_ADD, 15, 15, neg(C_ONE), 0);
-            8'd109: i = op(OP_MUL, 21, 18, 17, 0);
-            8'd110: i = op(OP_MUL, 5, 11, 1, 0);
-            8'd111: i = op(OP_MUL, 15, 15, 13, 0);
-            8'd112: i = op(OP_SQRT, 21, 21, 0, 0);
-            8'd113: i = op(OP_ADD, 18, 18, 21, 0);
-            8'd114: i = op(OP_ADD, 4, 4, 5, 0);
-            8'd115: i = op(OP_DIV, 12, minus_sigma(20), 18, 0);
-            8'd116: i = op(OP_MUL, 13, 12, 12, 0);
-            8'd117: i = op(OP_ITOF, 2, 0, INT_ONE, 1);
-            8'd118: i = op(OP_DIV, 8, 8, 22, 0);
-            8'd119: i = op(OP_MUL, 14, 13, C_TWO_FIFTHS, 0);
-            8'd120: i = op(OP_MUL, 8, 8, C_FREQUENCY, 0);
-            8'd121: i = op(OP_ADD, 14, 14, neg(C_TWO_THIRD), 0);
-            8'd122: i = op(OP_DIV, 4, 4, 22, 0);
-            8'd123: i = op(OP_MUL, 14, 14, 13, 0);
-            8'd124: i = op(OP_MUL, 4, 4, C_CLOCK, 0);
-            8'd125: i = op(OP_ADD, 14, 14, 2, 0);
-            8'd126: i = op(OP_SLOPE, 0, 0, 0, 1);
-            8'd127: i = op(OP_ITOF, 9, 0, INT_SLOPE, 4 - 24);
-            8'd128: i = op(OP_MUL, 14, 14, 12, 0);
-            8'd129: i = op(OP_DIV, 9, 9, 15, 0);
+            8'd91 : i = op(OP_ADD, 18, 18, 21, 0);
+            8'd92 : i = op(OP_ADD, 17, 21, 21, 0);
+            8'd93 : i = op(OP_DIV, 14, 21, 16, 0);
+            8'd94 : i = op(OP_MUL, 21, 18, 17, 0);
+            8'd95 : i = op(OP_ADD, 14, 14, neg(C_ONE), 0);
+            8'd96 : i = op(OP_ITOF, 13, 0, INT_COUNT, 0);
+            8'd97 : i = op(OP_SQRT, 21, 21, 0, 0);
+            8'd98 : i = op(OP_ADD, 18, 18, 21, 0);
+            8'd99 : i = op(OP_ADD, 17, 21, 21, 0);
+            8'd100: i = op(OP_FTOI, word(2), 14, 0, fixed(F_S32, 16));
+            8'd101: i = op(OP_MUL, 21, 18, 17, 0);
+            8'd102: i = op(OP_MUL, 15, 13, 13, 0);
+            8'd103: i = op(OP_MUL, 4, 10, 0, 0);
+            8'd104: i = op(OP_SQRT, 21, 21, 0, 0);
+            8'd105: i = op(OP_ADD, 18, 18, 21, 0);
+            8'd106: i = op(OP_ADD, 17, 21, 21, 0);
+            8'd107: i = op(OP_ADD, 15, 15, neg(C_ONE), 0);
+            8'd108: i = op(OP_MUL, 21, 18, 17, 0);
+            8'd109: i = op(OP_MUL, 5, 11, 1, 0);
+            8'd110: i = op(OP_MUL, 15, 15, 13, 0);
+            8'd111: i = op(OP_SQRT, 21, 21, 0, 0);
+            8'd112: i = op(OP_ADD, 18, 18, 21, 0);
+            8'd113: i = op(OP_ADD, 4, 4, 5, 0);
+            8'd114: i = op(OP_DIV, 12, minus_sigma(20), 18, 0);
+            8'd115: i = op(OP_MUL, 13, 12, 12, 0);
+            8'd116: i = op(OP_ITOF, 2, 0, INT_ONE, 1);
+            8'd117: i = op(OP_DIV, 8, 8, 22, 0);
+            8'd118: i = op(OP_MUL, 14, 13, C_TWO_FIFTHS, 0);
+            8'd119: i = op(OP_MUL, 8, 8, C_FREQUENCY, 0);
+            8'd120: i = op(OP_ADD, 14, 14, neg(C_TWO_THIRD), 0);
+            8'd121: i = op(OP_DIV, 4, 4, 22, 0);
+            8'd122: i = op(OP_MUL, 14, 14, 13, 0);
+            8'd123: i = op(OP_MUL, 4, 4, C_CLOCK, 0);
+            8'd124: i = op(OP_ADD, 14, 14, 2, 0);
+            8'd125: i = op(OP_SLOPE, 0, 0, 0, 1);
+            8'd126: i = op(OP_ITOF, 9, 0, INT_SLOPE, 4 - 24);
+            8'd127: i = op(OP_MUL, 14, 14, 12, 0);
+            8'd128: i = op(OP_DIV, 9, 9, 15, 0);
             // 2 atan(t) is an eighth of the angle
-            8'd130: i = op(OP_FTOI, word(3), 14, 0, fixed(F_S32, 19));
-            8'd131: i = op(OP_MUL, 9, 9, C_SLOPE_HZ, 0);
-            8'd132: i = op(OP_SLOPE, 0, 0, 0, 0);
-            8'd133: i = op(OP_ITOF, 3, 0, INT_SLOPE, 4 - 16);
-            8'd134: i = op(OP_ADD, 8, 8, 9, 0);
-            8'd135: i = op(OP_DIV, 3, 3, 15, 0);
-            8'd136: i = op(OP_FTOI, word(5), 8, 0, fixed(F_S32, 0));
-            8'd137: i = op(OP_MUL, 3, 3, C_SLOPE_PPB, 0);
-            8'd138: i = op(OP_ADD, 4, 4, neg(3), 0);
-            8'd139: i = op(OP_FTOI, word(6), 4, 0, fixed(F_S32, 0));
-            8'd140: i = op(OP_END, 0, 0, 0, 0);
+            8'd129: i = op(OP_FTOI, word(3), 14, 0, fixed(F_S32, 19));
+            8'd130: i = op(OP_MUL, 9, 9, C_SLOPE_HZ, 0);
+            8'd131: i = op(OP_SLOPE, 0, 0, 0, 0);
+            8'd132: i = op(OP_ITOF, 3, 0, INT_SLOPE, 4 - 16);
+            8'd133: i = op(OP_ADD, 8, 8, 9, 0);
+            8'd134: i = op(OP_DIV, 3, 3, 15, 0);
+            8'd135: i = op(OP_FTOI, word(5), 8, 0, fixed(F_S32, 0));
+            8'd136: i = op(OP_MUL, 3, 3, C_SLOPE_PPB, 0);
+            8'd137: i = op(OP_ADD, 4, 4, neg(3), 0);
+            8'd138: i = op(OP_FTOI, word(6), 4, 0, fixed(F_S32, 0));
+            8'd139: i = op(OP_END, 0, 0, 0, 0);
 
             // EVM
-            8'd141: i = op(OP_ITOF, 12, 0, INT_N, 0);
-            8'd142: i = op(OP_MUL, 12, 12, 23, 0);
-            8'd143: i = op(OP_ITOF, 13, 0, INT_EVM, -6);
-            8'd144: i = op(OP_DIV, 13, 13, 12, 0);
-            8'd145: i = op(OP_SQRT, 13, 13, 0, 0);
-            8'd146: i = op(OP_FTOI, word(7), 13, 0, fixed(F_U32, 16));
-            8'd147: i = op(OP_ITOF, 13, 0, INT_PEAK, -6);
-            8'd148: i = op(OP_DIV, 13, 13, 23, 0);
-            8'd149: i = op(OP_SQRT, 13, 13, 0, 0);
-            8'd150: i = op(OP_FTOI, word(8), 13, 0, fixed(F_U32, 16));
-            8'd151: i = op(OP_END, 0, 0, 0, 0);
+            8'd140: i = op(OP_ITOF, 12, 0, INT_N, 0);
+            8'd141: i = op(OP_MUL, 12, 12, 23, 0);
+            8'd142: i = op(OP_ITOF, 13, 0, INT_EVM, -6);
+            8'd143: i = op(OP_DIV, 13, 13, 12, 0);
+            8'd144: i = op(OP_SQRT, 13, 13, 0, 0);
+            8'd145: i = op(OP_FTOI, word(7), 13, 0, fixed(F_U32, 16));
+            8'd146: i = op(OP_ITOF, 13, 0, INT_PEAK, -6);
+            8'd147: i = op(OP_DIV, 13, 13, 23, 0);
+            8'd148: i = op(OP_SQRT, 13, 13, 0, 0);
+            8'd149: i = op(OP_FTOI, word(8), 13, 0, fixed(F_U32, 16));
+            8'd150: i = op(OP_END, 0, 0, 0, 0);
             default: i = op(OP_END, 0, 0, 0, 0);
         endcase
         return i;
@@ -2173,15 +2113,9 @@ module fit_solver #(
         // Chain
         if (engine_active) begin
             chain_issue  = engine_issue;
-            chain_a      = engine_a;
-            chain_b      = engine_b;
-            chain_c      = engine_c;
             chain_target = engine_issue_target;
         end else begin
             chain_issue  = micro_issue;
-            chain_a      = operand_a;
-            chain_b      = micro_add ? FLOAT_ONE : operand_b;
-            chain_c      = micro_add ? operand_b : FLOAT_ZERO;
             chain_target = issue_target;
         end
 
@@ -2198,8 +2132,6 @@ module fit_solver #(
 
         if (phase == REDUCE) begin
             multiply_issue = reduce_multiply;
-            multiply_a     = reduce_multiply_a;
-            multiply_b     = reduce_multiply_b;
             add_issue      = reduce_add;
             add_a          = reduce_add_a;
             add_b          = reduce_add_b;
@@ -2208,8 +2140,6 @@ module fit_solver #(
             convert_offset = reduce_convert_offset;
         end else begin
             multiply_issue = chain_issue;
-            multiply_a     = chain_a;
-            multiply_b     = chain_b;
             add_issue      = chain_valid[3];
             add_a          = chain_addend[3];
             add_b          = multiply_result;
@@ -2265,6 +2195,92 @@ module fit_solver #(
         end else if (microcode_long_write) begin
             file_write       = 1'b1;
         end
+    end
+
+    // Multiplier operands, as an OR of one-hot selections rather than a
+    // chain of multiplexers. The multiplier takes them only when it issues,
+    // and then exactly one source of each is selected (none for zero).
+    logic       micro_phase;
+    logic       engine_first;
+    logic       engine_multiplier;
+    logic       a_convert;
+    logic       a_constant;
+    logic       a_inverse;
+    logic       a_coefficient;
+    logic       a_operand;
+    logic       b_k0;
+    logic       b_k0_square;
+    logic       b_k1;
+    logic       b_one;
+    logic       b_minus_two;
+    logic       b_operand_high;
+    logic       b_operand_low;
+    logic       b_real;
+    logic       b_imaginary;
+    logic       b_micro;
+    logic       b_negate;
+
+    always_comb begin
+        micro_phase       = (phase != REDUCE) && !engine_active;
+        engine_first      = !engine_inverse && !second_pending && fetched == READ_OPERAND && !fetched_pivot;
+        engine_multiplier = engine_inverse
+                         || (engine_first && (fetched_sweep == SWEEP_M1 || fetched_sweep == SWEEP_M2));
+
+        // Reduction: c0 r0 at offset 3, c1 r1 at 4 and r2 at 5
+        a_convert  = (phase == REDUCE)
+                  && (reduce_token[4] || reduce_token[5] || (reduce_token[3] && reduce_pipe[3].kind[1]));
+        a_constant = (phase == REDUCE) && reduce_token[3] && reduce_pipe[3].kind == 2'd1;
+        b_k0        = (phase == REDUCE) && reduce_token[3] && reduce_pipe[3].weight == 2'd1;
+        b_k0_square = (phase == REDUCE) && reduce_token[3] && reduce_pipe[3].weight == 2'd2;
+        b_minus_two = (phase == REDUCE) && reduce_token[4] && reduce_pipe[4].weight == 2'd1;
+        b_k1        = (phase == REDUCE) && reduce_token[4] && reduce_pipe[4].weight == 2'd2;
+
+        // Engine: the pivot inverse or the row multiplier times the operand
+        a_inverse      = engine_active && engine_multiplier;
+        a_coefficient  = engine_active && !engine_multiplier;
+        b_operand_high = engine_active && !engine_inverse && second_pending && second_sweep != SWEEP_I;
+        b_operand_low  = engine_active && !engine_inverse && second_pending && second_sweep == SWEEP_I;
+        b_real         = engine_active && engine_first && fetched_sweep != SWEEP_M2 && fetched_sweep != SWEEP_I;
+        b_imaginary    = engine_active && engine_first && (fetched_sweep == SWEEP_M2 || fetched_sweep == SWEEP_I);
+        b_negate       = engine_active && !engine_inverse
+                      && (second_pending ? (second_sweep == SWEEP_R || second_sweep == SWEEP_I)
+                                         : (fetched_sweep == SWEEP_M2 || fetched_sweep == SWEEP_R));
+
+        // Microcode: a b, or a + b as a times one plus b
+        a_operand = micro_phase;
+        b_micro   = micro_phase && !micro_add;
+
+        b_one = ((phase == REDUCE) && (reduce_token[5] || (reduce_token[3] && reduce_pipe[3].weight == 2'd0)))
+             || (engine_active && engine_inverse)
+             || (micro_phase && micro_add);
+
+        multiply_a = ({33{a_convert}} & convert_result)
+                   | ({33{a_constant}} & reduction_constant[3])
+                   | ({33{a_inverse}} & pivot_inverse)
+                   | ({33{a_coefficient}} & coefficient)
+                   | ({33{a_operand}} & operand_a);
+
+        multiply_b = ({33{b_k0}} & reduction_constant[K0_REGISTER - 14])
+                   | ({33{b_k0_square}} & reduction_constant[K0_SQUARE - 14])
+                   | ({33{b_k1}} & reduction_constant[K1_REGISTER - 14])
+                   | ({33{b_one}} & FLOAT_ONE)
+                   | ({33{b_minus_two}} & FLOAT_MINUS_TWO)
+                   | ({33{b_operand_high}} & operand_word[65:33])
+                   | ({33{b_operand_low}} & operand_word[32:0])
+                   | ({33{b_real}} & file_read_data[32:0])
+                   | ({33{b_imaginary}} & file_read_data[65:33])
+                   | ({33{b_micro}} & operand_b);
+        if (b_negate) begin
+            multiply_b = negated(multiply_b);
+        end
+
+        // Addend of the chain: the row word's half in an elimination or
+        // substitution sweep, or the microcode's b in an add
+        chain_c = ({33{engine_active && !engine_inverse && second_pending && second_sweep != SWEEP_SCALE}}
+                   & row_word[65:33])
+                | ({33{engine_active && engine_first && (fetched_sweep == SWEEP_R || fetched_sweep == SWEEP_I)}}
+                   & row_word[32:0])
+                | ({33{micro_phase && micro_add}} & operand_b);
     end
 
     // Lane coefficient loads
@@ -2344,6 +2360,9 @@ module fit_solver #(
         logic        step;
         logic [59:0] shifted;
         logic [59:0] addend;
+        logic [29:0] half_shifted;
+        logic [29:0] half_addend;
+        logic        carry_in;
         logic [30:0] sum;
 
         if (micro_slope) begin
@@ -2356,11 +2375,10 @@ module fit_solver #(
         step    = (slope_bit != 4'd0);
         shifted = step ? {slope_upper[28:0], slope_top, slope_low[28:0], 1'b0} : {slope_upper, slope_low};
         addend  = !step ? (weighted << 1) : (slope_factor[12] ? ~plain : '1);
-        if (slope_high) begin
-            sum = 31'(shifted[59:30]) + 31'(addend[59:30]) + 31'(slope_carry);
-        end else begin
-            sum = 31'(shifted[29:0]) + 31'(addend[29:0]) + 31'(step);
-        end
+        half_shifted = slope_high ? shifted[59:30] : shifted[29:0];
+        half_addend  = slope_high ? addend[59:30] : addend[29:0];
+        carry_in     = slope_high ? slope_carry : step;
+        sum          = 31'(half_shifted) + 31'(half_addend) + 31'(carry_in);
 
         if (micro_slope) begin
             slope_low   <= '0;
