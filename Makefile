@@ -108,15 +108,17 @@ $(OUT)/inputs/cts.sha256:        $(OUT)/placed.odb $(SETUP) $(FLOW_LIB) $(BLOCK)
 $(OUT)/inputs/cts_shift.sha256:  $(OUT)/cts_func.odb $(SETUP) $(FLOW_LIB) $(BLOCK)/cts_shift.tcl $(SDC_FILES)
 $(OUT)/inputs/grt.sha256:        $(OUT)/cts.odb $(SETUP) $(FLOW_LIB) $(BLOCK)/grt.tcl $(SDC_FILES)
 $(OUT)/inputs/drt.sha256:        $(OUT)/grt.odb $(SETUP) $(FLOW_LIB) $(BLOCK)/drt.tcl $(SDC_FILES)
+$(OUT)/inputs/eco.sha256:        $(OUT)/routed.odb $(SETUP) $(FLOW_LIB) $(BLOCK)/eco.tcl $(SDC_FILES)
 $(OUT)/inputs/gds.sha256:        $(OUT)/final.odb flow/lib/stream.py flow/lib/def.tcl
 $(OUT)/inputs/views.sha256:      $(OUT)/final.odb $(SETUP) $(FLOW_LIB) flow/lib/views.tcl $(SDC_FILES)
 
-.PHONY: cts grt drt route gds views clock-report test-clock-report route-image
+.PHONY: cts grt drt eco route gds views clock-report test-clock-report route-image
 
 cts:         $(OUT)/cts.odb
 grt:         $(OUT)/grt.odb
-drt:         $(OUT)/final.odb
-route:       drt
+drt:         $(OUT)/routed.odb
+eco:         $(OUT)/final.odb
+route:       eco
 gds:         $(OUT)/final.gds
 views:       $(VIEWS)/$(DESIGN).v
 
@@ -129,8 +131,13 @@ $(OUT)/cts.odb: $(OUT)/inputs/cts_shift.sha256
 $(OUT)/grt.odb: $(OUT)/inputs/grt.sha256
 	STEP=grt IN=$(OUT)/cts.odb DB=$@ $(OPENROAD) $(STAGE) 2>&1 | tee $(LOGS)/grt.log
 
-$(OUT)/final.odb: $(OUT)/inputs/drt.sha256
+$(OUT)/routed.odb: $(OUT)/inputs/drt.sha256
 	STEP=drt IN=$(OUT)/grt.odb DB=$@ $(OPENROAD) $(STAGE) 2>&1 | tee $(LOGS)/drt.log
+
+# Repair on the extracted routes, then routing of the changed nets only.
+# The GDS, views and sign-off take its database.
+$(OUT)/final.odb: $(OUT)/inputs/eco.sha256
+	STEP=eco IN=$(OUT)/routed.odb DB=$@ $(OPENROAD) $(STAGE) 2>&1 | tee $(LOGS)/eco.log
 
 clock-report: $(OUT)/cts.odb
 	scripts/clock_report.sh $< $(OUT)/reports

@@ -1,0 +1,391 @@
+# ======================================================================
+# eco.tcl   evm_analyzer repair and incremental reroute after routing
+# ======================================================================
+
+set ::clock_tree_built 1
+
+set eco_dir $::env(OUT)/eco
+file mkdir $eco_dir
+
+# ----------------------------------------------------------------------
+# Procedures
+# ----------------------------------------------------------------------
+
+# Both modes define the same clocks, case-analysis pins, port delays and
+# crossing bounds, so reading one mode's files over the other's replaces
+# every value.
+set mode_sdc [dict create func $flow_sdc shift $shift_sdc]
+
+proc use_mode {mode} {
+    global mode_sdc
+    read_constraints [dict get $mode_sdc $mode]
+    puts "timing mode: $mode"
+}
+
+# The platform's set_layer_rc gives the cuts a hundredth of their
+# resistance, so they are set back to the technology LEF's own values
+# before extraction, as sign-off does.
+proc lef_cut_resistances {lef} {
+    set values [dict create]
+    set layer ""
+    set cut 0
+    set file [open $lef]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> value]} {
+            dict set values $layer $value
+        } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $layer} {
+            set layer ""
+            set cut 0
+        }
+    }
+    close $file
+    if {![dict size $values]} {
+        utl::error FLW 60 "$lef: no cut resistance found"
+    }
+    return $values
+}
+
+# Extracted with the kit's rules. The slow and fast corners scale the
+# capacitance through the SPEF's unit, as sign-off's own SPEF files do.
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set cap_scale [dict create slow 1.12 fast 0.88]
+set cut_resistance [lef_cut_resistances $tech_lef]
+
+define_process_corner -ext_model_index 0 X
+
+proc read_routed_parasitics {} {
+    global rcx_rules cap_scale cut_resistance eco_dir
+    dict for {layer ohms} $cut_resistance {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    set raw $eco_dir/routed.spef
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $raw
+    dict for {corner scale} $cap_scale {
+        set spef $eco_dir/routed_$corner.spef
+        exec sed -e "1,20s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $raw > $spef
+        if {[catch {exec grep -m1 -x "\\*C_UNIT $scale PF" $spef}]} {
+            utl::error FLW 50 "$spef: capacitance unit not scaled"
+        }
+        read_spef -corner $corner $spef
+    }
+    file delete $raw
+}
+
+proc worst_slack {min_max corner} {
+    return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $min_max]]
+}
+
+proc total_slack {min_max} {
+    return [sta::time_sta_ui [sta::total_negative_slack_cmd $min_max]]
+}
+
+# Drivers with more loads than the Liberty limit, antenna diodes aside.
+# The timer's own fanout count (sta::max_fanout_violation_count) crashed
+# on this database.
+proc fanout_violations {} {
+    global fanout_limit
+    set count 0
+    foreach net [[block] getNets] {
+        if {[$net isSpecial]} continue
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![string match *antenna* [[[$iterm getInst] getMaster] getName]]} {
+                incr loads
+            }
+        }
+        if {$loads > $fanout_limit} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Setup at the slow corner, hold at both, and the electrical counts, in
+# the mode now read.
+set figures {}
+
+proc record_figures {stage mode} {
+    global figures
+    set row [list $stage $mode \
+        [format %.3f [worst_slack max slow]] \
+        [format %.1f [total_slack max]] \
+        [sta::endpoint_violation_count max] \
+        [format %.3f [worst_slack min slow]] \
+        [format %.3f [worst_slack min fast]] \
+        [sta::endpoint_violation_count min] \
+        [sta::max_slew_violation_count] \
+        [sta::max_capacitance_violation_count] \
+        [fanout_violations]]
+    lappend figures $row
+    puts "figures: $row"
+}
+
+proc stamp {step} {
+    global stamps
+    lappend stamps [list $step [clock seconds]]
+    puts "step $step at [clock format [clock seconds] -format %H:%M:%S -gmt 1]"
+}
+
+proc count_antennas {} {
+    check_antennas
+    return [ant::antenna_violation_count]
+}
+
+# Master, place and orientation of every cell, and the pins of every
+# signal net, to find what the repairs changed.
+proc cell_states {} {
+    set states [dict create]
+    foreach inst [[block] getInsts] {
+        dict set states [$inst getName] \
+            [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $states
+}
+
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[block] getNets] {
+        if {[$net isSpecial]} continue
+        dict set pins [$net getName] [lsort [concat \
+            [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
+            [lmap bterm [$net getBTerms] {$bterm getName}]]]
+    }
+    return $pins
+}
+
+# Cells that the repairs left alone are locked, so that legalization
+# moves only new and resized ones.
+proc legalize_changed {cells_before} {
+    set locked {}
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {![dict exists $cells_before $name]} continue
+        if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    puts "cells locked during legalization: [llength $locked]"
+}
+
+# Nets whose pins changed, or whose cells were resized or moved.
+proc changed_nets {cells_before pins_before} {
+    set cells_after [cell_states]
+    set touched [dict create]
+    dict for {name state} $cells_after {
+        if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} continue
+        set inst [[block] findInst $name]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+    dict for {name pins} [net_pins] {
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+            dict set touched $name 1
+        }
+    }
+    return [dict keys $touched]
+}
+
+# The router keeps every net that has wires through its first three
+# passes and routes only those without. It reads the global-route guides
+# of all nets, though, and its track assignment lays wires on every guide:
+# with guides left on the unchanged, routed nets, run 5's ECO ended its
+# first pass with 1,077,919 violations (Metal2 min area and shorts on
+# every layer). Only the nets that lost their wires keep their guides.
+proc prepare_reroute {nets} {
+    set destroyed 0
+    foreach name $nets {
+        set net [[block] findNet $name]
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    set rerouted 0
+    set cleared 0
+    foreach net [[block] getNets] {
+        if {[$net isSpecial]} continue
+        if {[$net getWire] eq "NULL"} {
+            if {[$net getTermCount] > 1} {
+                incr rerouted
+            }
+        } elseif {[llength [$net getGuides]]} {
+            $net clearGuides
+            incr cleared
+        }
+    }
+    puts "reroute: $rerouted nets without wires ($destroyed destroyed here), guides cleared on $cleared routed nets"
+    return $rerouted
+}
+
+proc unrouted_nets {} {
+    set names {}
+    foreach net [[block] getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}
+
+set route_report $eco_dir/drt_violations.rpt
+set last_iteration 16
+
+proc route_changed {} {
+    global route_report last_iteration
+    detailed_route -output_drc $route_report -droute_end_iter $last_iteration -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+    puts "detailed route violations: $violations"
+    return $violations
+}
+
+# ----------------------------------------------------------------------
+# Figures before
+# ----------------------------------------------------------------------
+
+stamp start
+use_mode func
+
+# Placement estimates stand for the nets that the repairs create or
+# change, and the extracted parasitics for every other net.
+estimate_parasitics -placement
+read_routed_parasitics
+stamp extracted
+
+record_figures routed func
+report_check_types -max_slew -max_capacitance -violators
+use_mode shift
+record_figures routed shift
+set antennas_before [count_antennas]
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+# As at global routing, so that rerouted nets see the same capacity.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-[lindex $signal_layers end] 0.15
+
+remove_fillers
+set cells_before [cell_states]
+set pins_before  [net_pins]
+set area_before  [sta::format_area [rsz::design_area] 0]
+
+global_route -start_incremental -allow_congestion
+
+# Slew, capacitance and fanout first, in func, since the weak drivers on
+# long wires that they find also carry the worst setup paths.
+use_mode func
+repair_design
+stamp design
+
+# Setup on the worst endpoints only. Unbounded, setup repair on this
+# database ran for an hour without ending a pass.
+set setup_share  [expr {[info exists ::env(ECO_SETUP_SHARE)] ? $::env(ECO_SETUP_SHARE) : 5}]
+set setup_passes [expr {[info exists ::env(ECO_SETUP_PASSES)] ? $::env(ECO_SETUP_PASSES) : 10}]
+repair_timing -setup -repair_tns $setup_share -max_passes $setup_passes
+stamp setup
+
+# Hold in both modes, func last
+use_mode shift
+repair_timing -hold -hold_margin $hold_margin
+use_mode func
+repair_timing -hold -hold_margin $hold_margin
+stamp hold
+
+legalize_changed $cells_before
+global_route -end_incremental -allow_congestion
+stamp global_route
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+# The global router has already removed the wires of the nets it saw
+# change. Every net whose pins changed or whose cells moved loses its
+# wires here too, whether or not the router saw it.
+set touched [changed_nets $cells_before $pins_before]
+puts "nets changed by the repairs: [llength $touched]"
+set rerouted [prepare_reroute $touched]
+set violations [route_changed]
+stamp detailed_route
+
+# Rerouted long nets can break the antenna rules again. Each round routes
+# only the nets of the new diodes.
+set antenna_rounds 3
+set antennas [count_antennas]
+for {set round 0} {$antennas > 0 && $round < $antenna_rounds} {incr round} {
+    set cells_before [cell_states]
+    set pins_before  [net_pins]
+    global_route -start_incremental -allow_congestion
+    repair_antennas sg13g2_antennanp -iterations 1
+    legalize_changed $cells_before
+    global_route -end_incremental -allow_congestion
+    prepare_reroute [changed_nets $cells_before $pins_before]
+    set violations [route_changed]
+    set antennas [count_antennas]
+    puts "antenna round $round: $antennas nets"
+}
+stamp antennas
+
+# ----------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------
+
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# ----------------------------------------------------------------------
+# Figures after
+# ----------------------------------------------------------------------
+
+use_mode func
+read_routed_parasitics
+stamp extracted_again
+
+record_figures final func
+report_check_types -max_slew -max_capacitance -violators
+use_mode shift
+record_figures final shift
+
+puts ""
+puts [format "%-7s %-6s %8s %9s %6s %8s %8s %6s %6s %5s %6s" \
+    stage mode setup "setup TNS" ends "hold sl" "hold fa" ends slew cap fanout]
+foreach row $figures {
+    puts [format "%-7s %-6s %8s %9s %6s %8s %8s %6s %6s %5s %6s" {*}$row]
+}
+puts "cell area: $area_before before, [sta::format_area [rsz::design_area] 0] after"
+puts "nets rerouted: $rerouted, changed by the repairs: [llength $touched]"
+puts "antenna nets: $antennas_before before, $antennas after"
+puts "detailed route violations: $violations"
+set previous [lindex $stamps 0 1]
+foreach stamp [lrange $stamps 1 end] {
+    lassign $stamp step seconds
+    puts [format "time %-16s %5.1f min" $step [expr {($seconds - $previous) / 60.0}]]
+    set previous $seconds
+}
+
+set unrouted [unrouted_nets]
+if {[llength $unrouted]} {
+    utl::error FLW 61 "[llength $unrouted] nets left without wires, first: [lindex $unrouted 0]"
+}
