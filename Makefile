@@ -21,7 +21,7 @@ export THREADS
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv 2>/dev/null)
 export RTL_FILES
 
-FLOW_LIB   := $(filter-out flow/lib/def.tcl flow/lib/views.tcl,$(wildcard flow/lib/*.tcl))
+FLOW_LIB   := $(filter-out flow/lib/def.tcl flow/lib/views.tcl flow/lib/extract.tcl,$(wildcard flow/lib/*.tcl))
 BLOCK      := flow/$(DESIGN)
 SETUP      := $(BLOCK)/setup.tcl
 SDC_FILES  := $(wildcard constraints/*.sdc)
@@ -108,7 +108,7 @@ $(OUT)/inputs/cts.sha256:        $(OUT)/placed.odb $(SETUP) $(FLOW_LIB) $(BLOCK)
 $(OUT)/inputs/cts_shift.sha256:  $(OUT)/cts_func.odb $(SETUP) $(FLOW_LIB) $(BLOCK)/cts_shift.tcl $(SDC_FILES)
 $(OUT)/inputs/grt.sha256:        $(OUT)/cts.odb $(SETUP) $(FLOW_LIB) $(BLOCK)/grt.tcl $(SDC_FILES)
 $(OUT)/inputs/drt.sha256:        $(OUT)/grt.odb $(SETUP) $(FLOW_LIB) $(BLOCK)/drt.tcl $(SDC_FILES)
-$(OUT)/inputs/eco.sha256:        $(OUT)/routed.odb $(SETUP) $(FLOW_LIB) $(BLOCK)/eco.tcl $(SDC_FILES)
+$(OUT)/inputs/eco.sha256:        $(OUT)/routed.odb $(SETUP) $(FLOW_LIB) flow/lib/extract.tcl $(BLOCK)/eco.tcl $(SDC_FILES)
 $(OUT)/inputs/gds.sha256:        $(OUT)/final.odb flow/lib/stream.py flow/lib/def.tcl
 $(OUT)/inputs/views.sha256:      $(OUT)/final.odb $(SETUP) $(FLOW_LIB) flow/lib/views.tcl $(SDC_FILES)
 

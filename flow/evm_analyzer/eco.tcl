@@ -22,50 +22,24 @@ proc use_mode {mode} {
     puts "timing mode: $mode"
 }
 
-# The platform's set_layer_rc gives the cuts a hundredth of their
-# resistance, so they are set back to the technology LEF's own values
-# before extraction, as sign-off does.
-proc lef_cut_resistances {lef} {
-    set values [dict create]
-    set layer ""
-    set cut 0
-    set file [open $lef]
-    foreach line [split [read $file] \n] {
-        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-            set layer $name
-            set cut 0
-        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-            set cut 1
-        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> value]} {
-            dict set values $layer $value
-        } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $layer} {
-            set layer ""
-            set cut 0
-        }
-    }
-    close $file
-    if {![dict size $values]} {
-        utl::error FLW 60 "$lef: no cut resistance found"
-    }
-    return $values
-}
-
-# Extracted with the kit's rules. The slow and fast corners scale the
+# Extraction runs in a session of its own, on a database written for
+# it. Extracted in this session, the wires are rewritten in the
+# extractor's order, and the router then misread them: 276,775
+# violations halfway through its first pass, and diagonal wires at SRAM
+# pins and ports (DRT-1010). The slow and fast corners scale the
 # capacitance through the SPEF's unit, as sign-off's own SPEF files do.
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set cap_scale [dict create slow 1.12 fast 0.88]
-set cut_resistance [lef_cut_resistances $tech_lef]
 
-define_process_corner -ext_model_index 0 X
-
-proc read_routed_parasitics {} {
-    global rcx_rules cap_scale cut_resistance eco_dir
-    dict for {layer ohms} $cut_resistance {
-        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-    }
+proc read_extracted_parasitics {odb} {
+    global rcx_rules cap_scale eco_dir tech_lef
     set raw $eco_dir/routed.spef
-    extract_parasitics -ext_model_file $rcx_rules
-    write_spef $raw
+    file delete $raw
+    exec env IN=$odb SPEF=$raw RULES=$rcx_rules TECH_LEF=$tech_lef \
+        openroad -no_init -threads 1 -exit flow/lib/extract.tcl >@ stdout 2>@ stderr
+    if {![file exists $raw]} {
+        utl::error FLW 62 "extraction of $odb wrote no SPEF"
+    }
     dict for {corner scale} $cap_scale {
         set spef $eco_dir/routed_$corner.spef
         exec sed -e "1,20s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $raw > $spef
@@ -201,11 +175,10 @@ proc changed_nets {cells_before pins_before} {
 }
 
 # The router keeps every net that has wires through its first three
-# passes and routes only those without. It reads the global-route guides
-# of all nets, though, and its track assignment lays wires on every guide:
-# with guides left on the unchanged, routed nets, run 5's ECO ended its
-# first pass with 1,077,919 violations (Metal2 min area and shorts on
-# every layer). Only the nets that lost their wires keep their guides.
+# passes and routes only those without. Only the nets that lost their
+# wires keep their global-route guides, so that track assignment and the
+# guide reader see those nets alone (23,105 guides, against 1.2 million
+# for the whole database).
 proc prepare_reroute {nets} {
     set destroyed 0
     foreach name $nets {
@@ -244,6 +217,27 @@ proc unrouted_nets {} {
     return $names
 }
 
+# The router reads its own off-grid access jogs at SRAM pins and ports
+# back as diagonal wires, and stops (DRT-1010) once a pass works near
+# one: 25 nets of run 10, all on an SRAM pin or a port. These nets lose
+# their wires and are routed again from their guides.
+proc macro_and_port_nets {} {
+    set names {}
+    foreach net [[block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        set edge [expr {[llength [$net getBTerms]] > 0}]
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set edge 1
+            }
+        }
+        if {$edge} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}
+
 set route_report $eco_dir/drt_violations.rpt
 set last_iteration 16
 
@@ -262,10 +256,13 @@ proc route_changed {} {
 stamp start
 use_mode func
 
-# Placement estimates stand for the nets that the repairs create or
-# change, and the extracted parasitics for every other net.
+# Fill is taken out ahead of the estimates: removed later, it leaves the
+# supply nets' parasitics invalid, and repair_design stopped on that
+# (EST-0104). Placement estimates stand for the nets that the repairs
+# create or change, and the extracted parasitics for every other net.
+remove_fillers
 estimate_parasitics -placement
-read_routed_parasitics
+read_extracted_parasitics $::env(IN)
 stamp extracted
 
 record_figures routed func
@@ -283,7 +280,6 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-[lindex $signal_layers end] 0.15
 
-remove_fillers
 set cells_before [cell_states]
 set pins_before  [net_pins]
 set area_before  [sta::format_area [rsz::design_area] 0]
@@ -297,10 +293,12 @@ repair_design
 stamp design
 
 # Setup on the worst endpoints only. Unbounded, setup repair on this
-# database ran for an hour without ending a pass.
-set setup_share  [expr {[info exists ::env(ECO_SETUP_SHARE)] ? $::env(ECO_SETUP_SHARE) : 5}]
-set setup_passes [expr {[info exists ::env(ECO_SETUP_PASSES)] ? $::env(ECO_SETUP_PASSES) : 10}]
-repair_timing -setup -repair_tns $setup_share -max_passes $setup_passes
+# database ran for an hour without ending a pass. Buffers are not
+# removed: merging two nets inside the incremental route stopped the
+# global router (GRT-0703).
+set setup_share  [expr {[info exists ::env(ECO_SETUP_SHARE)] ? $::env(ECO_SETUP_SHARE) : 20}]
+set setup_passes [expr {[info exists ::env(ECO_SETUP_PASSES)] ? $::env(ECO_SETUP_PASSES) : 20}]
+repair_timing -setup -repair_tns $setup_share -max_passes $setup_passes -skip_buffer_removal
 stamp setup
 
 # Hold in both modes, func last
@@ -322,8 +320,9 @@ stamp global_route
 # change. Every net whose pins changed or whose cells moved loses its
 # wires here too, whether or not the router saw it.
 set touched [changed_nets $cells_before $pins_before]
-puts "nets changed by the repairs: [llength $touched]"
-set rerouted [prepare_reroute $touched]
+set edge_nets [macro_and_port_nets]
+puts "nets changed by the repairs: [llength $touched], on SRAM pins or ports: [llength $edge_nets]"
+set rerouted [prepare_reroute [concat $touched $edge_nets]]
 set violations [route_changed]
 stamp detailed_route
 
@@ -338,7 +337,7 @@ for {set round 0} {$antennas > 0 && $round < $antenna_rounds} {incr round} {
     repair_antennas sg13g2_antennanp -iterations 1
     legalize_changed $cells_before
     global_route -end_incremental -allow_congestion
-    prepare_reroute [changed_nets $cells_before $pins_before]
+    prepare_reroute [concat [changed_nets $cells_before $pins_before] [macro_and_port_nets]]
     set violations [route_changed]
     set antennas [count_antennas]
     puts "antenna round $round: $antennas nets"
@@ -359,8 +358,11 @@ check_placement
 # Figures after
 # ----------------------------------------------------------------------
 
+set routed_db $eco_dir/eco_routed.odb
+write_db $routed_db
 use_mode func
-read_routed_parasitics
+read_extracted_parasitics $routed_db
+file delete $routed_db
 stamp extracted_again
 
 record_figures final func
