@@ -166,3 +166,13 @@ its own record.
      - 24 router faults on one net; sign-off: 2 shorts, DRC clean, no antenna net
      - 54% after repair, 60% after the tree, of a 5.62 mm2 core
      - route_run10.rst
+   * - 10, ECO
+     - flow of this record's commit on run 10's routed database
+     - repair done, detailed route of the changed nets not finished
+     - -4.78 before, -1.89 after repair (estimate)
+     - -2,528 before
+     - +0.050 after repair (estimate)
+     - none
+     - 709 router violations after the ninth pass, still routing
+     - 1,177 cells added, 348 resized
+     - eco_run10.rst

@@ -217,10 +217,11 @@ proc unrouted_nets {} {
     return $names
 }
 
-# The router reads its own off-grid access jogs at SRAM pins and ports
-# back as diagonal wires, and stops (DRT-1010) once a pass works near
-# one: 25 nets of run 10, all on an SRAM pin or a port. These nets lose
-# their wires and are routed again from their guides.
+# The router read its own off-grid access jogs at SRAM pins and ports
+# back as diagonal wires, and stopped (DRT-1010) once a pass worked near
+# one: 25 nets of run 10, all on an SRAM pin or a port, in a session
+# that had extracted the wires. These nets lose their wires and are
+# routed again from their guides.
 proc macro_and_port_nets {} {
     set names {}
     foreach net [[block] getNets] {
