@@ -118,7 +118,7 @@ clean.
 
 The stage times were 2.3 minutes for extraction, 3.7 for repair_design,
 6.6 for setup, 2.5 for hold and 0.1 for legalization and global routing.
-The machine was shared with another 8-thread job throughout.
+Another 8-thread job ran on the machine throughout.
 
 4. Not done or not checked
 ==========================
