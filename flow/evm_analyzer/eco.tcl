@@ -217,28 +217,6 @@ proc unrouted_nets {} {
     return $names
 }
 
-# The router read its own off-grid access jogs at SRAM pins and ports
-# back as diagonal wires, and stopped (DRT-1010) once a pass worked near
-# one: 25 nets of run 10, all on an SRAM pin or a port, in a session
-# that had extracted the wires. These nets lose their wires and are
-# routed again from their guides.
-proc macro_and_port_nets {} {
-    set names {}
-    foreach net [[block] getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-        set edge [expr {[llength [$net getBTerms]] > 0}]
-        foreach iterm [$net getITerms] {
-            if {[[[$iterm getInst] getMaster] isBlock]} {
-                set edge 1
-            }
-        }
-        if {$edge} {
-            lappend names [$net getName]
-        }
-    }
-    return $names
-}
-
 set route_report $eco_dir/drt_violations.rpt
 set last_iteration 16
 
@@ -320,10 +298,13 @@ stamp global_route
 # The global router has already removed the wires of the nets it saw
 # change. Every net whose pins changed or whose cells moved loses its
 # wires here too, whether or not the router saw it.
+# On run 10, 2,846 nets on SRAM pins and ports were rerouted as well,
+# against stops on diagonal wires (DRT-1010) that came only with an
+# extraction in the same session, and the route stalled at 709 faults.
+# Extraction now runs in a session of its own, so they keep their wires.
 set touched [changed_nets $cells_before $pins_before]
-set edge_nets [macro_and_port_nets]
-puts "nets changed by the repairs: [llength $touched], on SRAM pins or ports: [llength $edge_nets]"
-set rerouted [prepare_reroute [concat $touched $edge_nets]]
+puts "nets changed by the repairs: [llength $touched]"
+set rerouted [prepare_reroute $touched]
 set violations [route_changed]
 stamp detailed_route
 
@@ -338,7 +319,7 @@ for {set round 0} {$antennas > 0 && $round < $antenna_rounds} {incr round} {
     repair_antennas sg13g2_antennanp -iterations 1
     legalize_changed $cells_before
     global_route -end_incremental -allow_congestion
-    prepare_reroute [concat [changed_nets $cells_before $pins_before] [macro_and_port_nets]]
+    prepare_reroute [changed_nets $cells_before $pins_before]
     set violations [route_changed]
     set antennas [count_antennas]
     puts "antenna round $round: $antennas nets"
