@@ -1,5 +1,5 @@
 # ======================================================================
-# eco.tcl   evm_analyzer repair and incremental reroute after routing
+# eco.tcl   evm_analyzer repair on the routed database
 # ======================================================================
 
 set ::clock_tree_built 1
@@ -106,13 +106,7 @@ proc stamp {step} {
     puts "step $step at [clock format [clock seconds] -format %H:%M:%S -gmt 1]"
 }
 
-proc count_antennas {} {
-    check_antennas
-    return [ant::antenna_violation_count]
-}
-
-# Master, place and orientation of every cell, and the pins of every
-# signal net, to find what the repairs changed.
+# Master, place and orientation of every cell
 proc cell_states {} {
     set states [dict create]
     foreach inst [[block] getInsts] {
@@ -120,17 +114,6 @@ proc cell_states {} {
             [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
     return $states
-}
-
-proc net_pins {} {
-    set pins [dict create]
-    foreach net [[block] getNets] {
-        if {[$net isSpecial]} continue
-        dict set pins [$net getName] [lsort [concat \
-            [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
-            [lmap bterm [$net getBTerms] {$bterm getName}]]]
-    }
-    return $pins
 }
 
 # Cells that the repairs left alone are locked, so that legalization
@@ -150,82 +133,6 @@ proc legalize_changed {cells_before} {
         $inst setPlacementStatus PLACED
     }
     puts "cells locked during legalization: [llength $locked]"
-}
-
-# Nets whose pins changed, or whose cells were resized or moved.
-proc changed_nets {cells_before pins_before} {
-    set cells_after [cell_states]
-    set touched [dict create]
-    dict for {name state} $cells_after {
-        if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} continue
-        set inst [[block] findInst $name]
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] 1
-            }
-        }
-    }
-    dict for {name pins} [net_pins] {
-        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-            dict set touched $name 1
-        }
-    }
-    return [dict keys $touched]
-}
-
-# The router keeps every net that has wires through its first three
-# passes and routes only those without. Only the nets that lost their
-# wires keep their global-route guides, so that track assignment and the
-# guide reader see those nets alone (23,105 guides, against 1.2 million
-# for the whole database).
-proc prepare_reroute {nets} {
-    set destroyed 0
-    foreach name $nets {
-        set net [[block] findNet $name]
-        if {$net eq "NULL"} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr destroyed
-        }
-    }
-    set rerouted 0
-    set cleared 0
-    foreach net [[block] getNets] {
-        if {[$net isSpecial]} continue
-        if {[$net getWire] eq "NULL"} {
-            if {[$net getTermCount] > 1} {
-                incr rerouted
-            }
-        } elseif {[llength [$net getGuides]]} {
-            $net clearGuides
-            incr cleared
-        }
-    }
-    puts "reroute: $rerouted nets without wires ($destroyed destroyed here), guides cleared on $cleared routed nets"
-    return $rerouted
-}
-
-proc unrouted_nets {} {
-    set names {}
-    foreach net [[block] getNets] {
-        if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1} {
-            lappend names [$net getName]
-        }
-    }
-    return $names
-}
-
-set route_report $eco_dir/drt_violations.rpt
-set last_iteration 16
-
-proc route_changed {} {
-    global route_report last_iteration
-    detailed_route -output_drc $route_report -droute_end_iter $last_iteration -verbose 1
-    set violations [drt::detailed_route_num_drvs]
-    puts "detailed route violations: $violations"
-    return $violations
 }
 
 # ----------------------------------------------------------------------
@@ -248,19 +155,17 @@ record_figures routed func
 report_check_types -max_slew -max_capacitance -violators
 use_mode shift
 record_figures routed shift
-set antennas_before [count_antennas]
 
 # ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------
 
-# As at global routing, so that rerouted nets see the same capacity.
+# As at global routing, for the incremental route around the repairs.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-[lindex $signal_layers end] 0.15
 
 set cells_before [cell_states]
-set pins_before  [net_pins]
 set area_before  [sta::format_area [rsz::design_area] 0]
 
 global_route -start_incremental -allow_congestion
@@ -292,84 +197,28 @@ global_route -end_incremental -allow_congestion
 stamp global_route
 
 # ----------------------------------------------------------------------
-# Routing
+# Figures after repair
 # ----------------------------------------------------------------------
 
-# The global router has already removed the wires of the nets it saw
-# change. Every net whose pins changed or whose cells moved loses its
-# wires here too, whether or not the router saw it.
-# On run 10, 2,846 nets on SRAM pins and ports were rerouted as well,
-# against stops on diagonal wires (DRT-1010) that came only with an
-# extraction in the same session, and the route stalled at 709 faults.
-# Extraction now runs in a session of its own, so they keep their wires.
-set touched [changed_nets $cells_before $pins_before]
-puts "nets changed by the repairs: [llength $touched]"
-set rerouted [prepare_reroute $touched]
-set violations [route_changed]
-stamp detailed_route
-
-# Rerouted long nets can break the antenna rules again. Each round routes
-# only the nets of the new diodes.
-set antenna_rounds 3
-set antennas [count_antennas]
-for {set round 0} {$antennas > 0 && $round < $antenna_rounds} {incr round} {
-    set cells_before [cell_states]
-    set pins_before  [net_pins]
-    global_route -start_incremental -allow_congestion
-    repair_antennas sg13g2_antennanp -iterations 1
-    legalize_changed $cells_before
-    global_route -end_incremental -allow_congestion
-    prepare_reroute [changed_nets $cells_before $pins_before]
-    set violations [route_changed]
-    set antennas [count_antennas]
-    puts "antenna round $round: $antennas nets"
-}
-stamp antennas
-
-# ----------------------------------------------------------------------
-# Fill
-# ----------------------------------------------------------------------
-
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-
-filler_placement $fill_cells
-global_connect
-check_placement
-
-# ----------------------------------------------------------------------
-# Figures after
-# ----------------------------------------------------------------------
-
-set routed_db $eco_dir/eco_routed.odb
-write_db $routed_db
-use_mode func
-read_extracted_parasitics $routed_db
-file delete $routed_db
-stamp extracted_again
-
-record_figures final func
-report_check_types -max_slew -max_capacitance -violators
+# The changed nets were routed alone in runs 10 and 11, and the router
+# stalled at about 700 faults after 16 passes, because it keeps the
+# other nets' wires as they are. The reroute stage that follows routes
+# the whole design again.
+estimate_parasitics -placement
+record_figures repaired func
 use_mode shift
-record_figures final shift
+record_figures repaired shift
 
 puts ""
-puts [format "%-7s %-6s %8s %9s %6s %8s %8s %6s %6s %5s %6s" \
+puts [format "%-9s %-6s %8s %9s %6s %8s %8s %6s %6s %5s %6s" \
     stage mode setup "setup TNS" ends "hold sl" "hold fa" ends slew cap fanout]
 foreach row $figures {
-    puts [format "%-7s %-6s %8s %9s %6s %8s %8s %6s %6s %5s %6s" {*}$row]
+    puts [format "%-9s %-6s %8s %9s %6s %8s %8s %6s %6s %5s %6s" {*}$row]
 }
 puts "cell area: $area_before before, [sta::format_area [rsz::design_area] 0] after"
-puts "nets rerouted: $rerouted, changed by the repairs: [llength $touched]"
-puts "antenna nets: $antennas_before before, $antennas after"
-puts "detailed route violations: $violations"
 set previous [lindex $stamps 0 1]
 foreach stamp [lrange $stamps 1 end] {
     lassign $stamp step seconds
     puts [format "time %-16s %5.1f min" $step [expr {($seconds - $previous) / 60.0}]]
     set previous $seconds
-}
-
-set unrouted [unrouted_nets]
-if {[llength $unrouted]} {
-    utl::error FLW 61 "[llength $unrouted] nets left without wires, first: [lindex $unrouted 0]"
 }
