@@ -1,0 +1,224 @@
+# ======================================================================
+# eco.tcl   evm_analyzer repair on the routed database
+# ======================================================================
+
+set ::clock_tree_built 1
+
+set eco_dir $::env(OUT)/eco
+file mkdir $eco_dir
+
+# ----------------------------------------------------------------------
+# Procedures
+# ----------------------------------------------------------------------
+
+# Both modes define the same clocks, case-analysis pins, port delays and
+# crossing bounds, so reading one mode's files over the other's replaces
+# every value.
+set mode_sdc [dict create func $flow_sdc shift $shift_sdc]
+
+proc use_mode {mode} {
+    global mode_sdc
+    read_constraints [dict get $mode_sdc $mode]
+    puts "timing mode: $mode"
+}
+
+# Extraction runs in a session of its own, on a database written for
+# it. Extracted in this session, the wires are rewritten in the
+# extractor's order, and the router then misread them: 276,775
+# violations halfway through its first pass, and diagonal wires at SRAM
+# pins and ports (DRT-1010). The slow and fast corners scale the
+# capacitance through the SPEF's unit, as sign-off's own SPEF files do.
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set cap_scale [dict create slow 1.12 fast 0.88]
+
+proc read_extracted_parasitics {odb} {
+    global rcx_rules cap_scale eco_dir tech_lef
+    set raw $eco_dir/routed.spef
+    file delete $raw
+    exec env IN=$odb SPEF=$raw RULES=$rcx_rules TECH_LEF=$tech_lef \
+        openroad -no_init -threads 1 -exit flow/lib/extract.tcl >@ stdout 2>@ stderr
+    if {![file exists $raw]} {
+        utl::error FLW 62 "extraction of $odb wrote no SPEF"
+    }
+    dict for {corner scale} $cap_scale {
+        set spef $eco_dir/routed_$corner.spef
+        exec sed -e "1,20s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $raw > $spef
+        if {[catch {exec grep -m1 -x "\\*C_UNIT $scale PF" $spef}]} {
+            utl::error FLW 50 "$spef: capacitance unit not scaled"
+        }
+        read_spef -corner $corner $spef
+    }
+    file delete $raw
+}
+
+proc worst_slack {min_max corner} {
+    return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $min_max]]
+}
+
+proc total_slack {min_max} {
+    return [sta::time_sta_ui [sta::total_negative_slack_cmd $min_max]]
+}
+
+# Drivers with more loads than the Liberty limit, antenna diodes aside.
+# The timer's own fanout count (sta::max_fanout_violation_count) crashed
+# on this database.
+proc fanout_violations {} {
+    global fanout_limit
+    set count 0
+    foreach net [[block] getNets] {
+        if {[$net isSpecial]} continue
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![string match *antenna* [[[$iterm getInst] getMaster] getName]]} {
+                incr loads
+            }
+        }
+        if {$loads > $fanout_limit} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Setup at the slow corner, hold at both, and the electrical counts, in
+# the mode now read.
+set figures {}
+
+proc record_figures {stage mode} {
+    global figures
+    set row [list $stage $mode \
+        [format %.3f [worst_slack max slow]] \
+        [format %.1f [total_slack max]] \
+        [sta::endpoint_violation_count max] \
+        [format %.3f [worst_slack min slow]] \
+        [format %.3f [worst_slack min fast]] \
+        [sta::endpoint_violation_count min] \
+        [sta::max_slew_violation_count] \
+        [sta::max_capacitance_violation_count] \
+        [fanout_violations]]
+    lappend figures $row
+    puts "figures: $row"
+}
+
+proc stamp {step} {
+    global stamps
+    lappend stamps [list $step [clock seconds]]
+    puts "step $step at [clock format [clock seconds] -format %H:%M:%S -gmt 1]"
+}
+
+# Master, place and orientation of every cell
+proc cell_states {} {
+    set states [dict create]
+    foreach inst [[block] getInsts] {
+        dict set states [$inst getName] \
+            [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $states
+}
+
+# Cells that the repairs left alone are locked, so that legalization
+# moves only new and resized ones.
+proc legalize_changed {cells_before} {
+    set locked {}
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {![dict exists $cells_before $name]} continue
+        if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    puts "cells locked during legalization: [llength $locked]"
+}
+
+# ----------------------------------------------------------------------
+# Figures before
+# ----------------------------------------------------------------------
+
+stamp start
+use_mode func
+
+# Fill is taken out ahead of the estimates: removed later, it leaves the
+# supply nets' parasitics invalid, and repair_design stopped on that
+# (EST-0104). Placement estimates stand for the nets that the repairs
+# create or change, and the extracted parasitics for every other net.
+remove_fillers
+estimate_parasitics -placement
+read_extracted_parasitics $::env(IN)
+stamp extracted
+
+record_figures routed func
+report_check_types -max_slew -max_capacitance -violators
+use_mode shift
+record_figures routed shift
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+# As at global routing, for the incremental route around the repairs.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-[lindex $signal_layers end] 0.15
+
+set cells_before [cell_states]
+set area_before  [sta::format_area [rsz::design_area] 0]
+
+global_route -start_incremental -allow_congestion
+
+# Slew, capacitance and fanout first, in func, since the weak drivers on
+# long wires that they find also carry the worst setup paths.
+use_mode func
+repair_design
+stamp design
+
+# Setup on the worst endpoints only. Unbounded, setup repair on this
+# database ran for an hour without ending a pass. Buffers are not
+# removed: merging two nets inside the incremental route stopped the
+# global router (GRT-0703).
+set setup_share  [expr {[info exists ::env(ECO_SETUP_SHARE)] ? $::env(ECO_SETUP_SHARE) : 20}]
+set setup_passes [expr {[info exists ::env(ECO_SETUP_PASSES)] ? $::env(ECO_SETUP_PASSES) : 20}]
+repair_timing -setup -repair_tns $setup_share -max_passes $setup_passes -skip_buffer_removal
+stamp setup
+
+# Hold in both modes, func last
+use_mode shift
+repair_timing -hold -hold_margin $hold_margin
+use_mode func
+repair_timing -hold -hold_margin $hold_margin
+stamp hold
+
+legalize_changed $cells_before
+global_route -end_incremental -allow_congestion
+stamp global_route
+
+# ----------------------------------------------------------------------
+# Figures after repair
+# ----------------------------------------------------------------------
+
+# The changed nets were routed alone in runs 10 and 11, and the router
+# stalled at about 700 faults after 16 passes, because it keeps the
+# other nets' wires as they are. The reroute stage that follows routes
+# the whole design again.
+estimate_parasitics -placement
+record_figures repaired func
+use_mode shift
+record_figures repaired shift
+
+puts ""
+puts [format "%-9s %-6s %8s %9s %6s %8s %8s %6s %6s %5s %6s" \
+    stage mode setup "setup TNS" ends "hold sl" "hold fa" ends slew cap fanout]
+foreach row $figures {
+    puts [format "%-9s %-6s %8s %9s %6s %8s %8s %6s %6s %5s %6s" {*}$row]
+}
+puts "cell area: $area_before before, [sta::format_area [rsz::design_area] 0] after"
+set previous [lindex $stamps 0 1]
+foreach stamp [lrange $stamps 1 end] {
+    lassign $stamp step seconds
+    puts [format "time %-16s %5.1f min" $step [expr {($seconds - $previous) / 60.0}]]
+    set previous $seconds
+}
