@@ -176,3 +176,23 @@ its own record.
      - 709 router violations after the ninth pass, still routing
      - 1,177 cells added, 348 resized
      - eco_run10.rst
+   * - 11
+     - cc6ebce (RTL), e8938dc (flow)
+     - sign-off
+     - -3.58 routed, -1.96 placed
+     - -1,163 routed, -296 placed
+     - -0.130 slow, -0.087 fast
+     - none
+     - router clean; sign-off: routing, LVS and DRC pass, no antenna net
+     - 54% after repair, 60% after routing, of a 5.62 mm2 core
+     - route_run11.rst
+   * - 11e
+     - run 11's routed database, ECO and reroute stages of d0cc8ef
+     - sign-off without drc, rtl, bench, coverage and mutants
+     - -2.02 routed
+     - -440 routed
+     - +0.032 fast
+     - none
+     - router clean; sign-off: routing and LVS pass, no antenna net, DRC not run
+     - 60% after the reroute
+     - route_run11.rst

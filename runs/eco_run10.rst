@@ -136,3 +136,13 @@ were not repaired. The router starts far higher than in the trials
 SRAM pins and ports are routed again with the 3,288 changed ones, and
 whether those nets still break the router without the extraction in the
 session (DRT-1010) was not tried. The stage was not run on run 11.
+
+5. Later
+========
+
+The stage routed only the changed nets on run 11 as well (run 11e),
+this time without the nets on SRAM pins and ports (3,732 changed nets).
+The first pass left 6,527 violations, and the route stalled the same way
+at 759 after its sixth pass, so it was stopped. The stage now ends with the repaired and legalized
+database, and a reroute stage routes the whole design again from a new
+global route (runs/route_run11.rst).

@@ -5,18 +5,18 @@ evm_analyzer,bench_peak_to_ns,457850
 evm_analyzer,bench_residual_cycles,1375
 evm_analyzer,bench_solve_cycles,1314
 evm_analyzer,bench_sums_cycles,1372
-evm_analyzer,cell_area_um2,2.43361e+06
+evm_analyzer,cell_area_um2,2.42848e+06
 evm_analyzer,core_area_um2,5.61843e+06
 evm_analyzer,die_area_um2,5.72374e+06
-evm_analyzer,excepted_endpoints,10986
-evm_analyzer,exceptions,18
-evm_analyzer,hold_slack_ns,-0.152872
-evm_analyzer,max_delays_ns,8
+evm_analyzer,excepted_endpoints,11166
+evm_analyzer,exceptions,19
+evm_analyzer,hold_slack_ns,-0.129931
+evm_analyzer,max_delays_ns,12
 evm_analyzer,period_ns,8.264
-evm_analyzer,power_mw,180.31
+evm_analyzer,power_mw,179.492
 evm_analyzer,residual_pass_overhead_cycles,9.66667
-evm_analyzer,setup_slack_ns,-4.77815
+evm_analyzer,setup_slack_ns,-3.58103
 evm_analyzer,sums_pass_overhead_cycles,6.66667
-evm_analyzer,synth_cells,103315
-evm_analyzer,timed_endpoints,77204
-evm_analyzer,wire_length_um,7.95947e+06
+evm_analyzer,synth_cells,102807
+evm_analyzer,timed_endpoints,77314
+evm_analyzer,wire_length_um,7.88267e+06
