@@ -230,6 +230,7 @@ estimate_parasitics -placement
 # neighbouring branch came 6 ps ahead of its SRAM at the fast corner.
 set fanout_limit 8
 set levels_up    2
+set wire_delay   0.00005    ;# ns per um of wire to an SRAM clock pin
 set tree [ungated_tree core_clk]
 
 foreach inst $sram_clocks {
@@ -262,23 +263,28 @@ foreach inst $sram_clocks {
         utl::error FLW 31 "no net above the clock of [$register getName] has room for [$inst getName]/$sram_clock_pin"
     }
 
-    # Any tree net with room whose driver switches no later than the
-    # chosen one's, and at most 0.2 ns earlier, serves as well, and the
-    # nearest is taken. In run 10 the first choice lay up to 955 um from
-    # its SRAM, and that pin's slew broke its limit. An earlier net would
-    # take the time from the SRAM's write inputs.
+    # The nearest tree net with room serves in its place if its driver
+    # switches at most 0.2 ns earlier and the wire to the SRAM still lets
+    # the pin switch no later than the chosen net's driver. In run 10 the
+    # first choice lay up to 955 um from its SRAM, and that pin's slew
+    # broke its limit. An earlier net would take the time from the SRAM's
+    # write inputs. Without the wire, run 11 put delay-buffer SRAM 0 on a
+    # net 727 um away and clocked it 2 ps after its capture registers at
+    # the fast corner.
     set latest   [net_arrival $chosen]
     set earliest [expr {$latest - 0.2}]
-    set d [distance_to $chosen $x $y]
+    set d        [distance_to $chosen $x $y]
+    set nearest  ""
     foreach other $tree {
         if {[load_count $other] >= $fanout_limit} continue
         set arrival [net_arrival $other]
-        if {$arrival eq "" || $arrival > $latest || $arrival < $earliest} continue
+        if {$arrival eq "" || $arrival < $earliest} continue
         set other_d [distance_to $other $x $y]
-        if {$other_d ne "" && $other_d < $d} {
-            set chosen $other
-            set d $other_d
-        }
+        if {$other_d eq "" || ($nearest ne "" && $other_d >= $d)} continue
+        if {$arrival + [dbu $other_d] * $wire_delay > $latest} continue
+        set chosen  $other
+        set d       $other_d
+        set nearest $other
     }
     $iterm connect $chosen
     puts [format "%s/%s on %s, %.1f um, capture from %.3f ns" \
