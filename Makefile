@@ -108,7 +108,7 @@ $(OUT)/inputs/cts.sha256:        $(OUT)/placed.odb $(SETUP) $(FLOW_LIB) $(BLOCK)
 $(OUT)/inputs/cts_shift.sha256:  $(OUT)/cts_func.odb $(SETUP) $(FLOW_LIB) $(BLOCK)/cts_shift.tcl $(SDC_FILES)
 $(OUT)/inputs/grt.sha256:        $(OUT)/cts.odb $(SETUP) $(FLOW_LIB) $(BLOCK)/grt.tcl $(BLOCK)/chains.tcl $(SDC_FILES)
 $(OUT)/inputs/drt.sha256:        $(OUT)/grt.odb $(SETUP) $(FLOW_LIB) $(BLOCK)/drt.tcl $(SDC_FILES)
-$(OUT)/inputs/eco.sha256:        $(OUT)/routed.odb $(SETUP) $(FLOW_LIB) flow/lib/extract.tcl $(BLOCK)/eco.tcl $(BLOCK)/chains.tcl $(SDC_FILES)
+$(OUT)/inputs/eco.sha256:        $(OUT)/routed.odb $(SETUP) $(FLOW_LIB) flow/lib/extract.tcl $(BLOCK)/eco.tcl $(SDC_FILES)
 $(OUT)/inputs/reroute.sha256:    $(OUT)/eco.odb $(SETUP) $(FLOW_LIB) $(BLOCK)/reroute.tcl $(BLOCK)/drt.tcl $(SDC_FILES)
 $(OUT)/inputs/gds.sha256:        $(OUT)/final.odb flow/lib/stream.py flow/lib/def.tcl
 $(OUT)/inputs/views.sha256:      $(OUT)/final.odb $(SETUP) $(FLOW_LIB) flow/lib/views.tcl $(SDC_FILES)
