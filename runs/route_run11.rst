@@ -182,8 +182,10 @@ IR drop, VDD / VSS              0.59% / 0.62%          0.59% / 0.62%
 wire, vias                      7.88 m, 940,977        7.90 m, 947,720
 =============================== ====================== ======================
 
-The worst setup path of run 11e is RTL depth in the timing loop
-(integrator to position_base), which placement already reported. The ECO
+The worst setup path of run 11e runs from the timing loop's integrator
+to position_base. Read again for run 12, 4.5 ns of it are 37 rebuffer
+cells in series that the ECO stage's setup repair had inserted, and
+1,171 cells of run 11e sat in such chains of four or more. The ECO
 stage repairs setup in func only. Recovery from core_rst_n in shift
 became worse (75 endpoints on the reset tree), and the shift setup item
 now ends at an antenna diode on a net that core_rst_n reaches. Neither

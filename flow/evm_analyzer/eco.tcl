@@ -292,8 +292,8 @@ repair_timing -setup -repair_tns $setup_share -max_passes $setup_passes
 use_mode shift
 repair_timing -setup -setup_margin 0.3 -repair_tns $setup_share -max_passes $setup_passes
 
-# In run 11e a chain of 45 rebuffer cells from this repair made the worst
-# path (5.5 ns of it), and 1,171 cells sat in chains of four or more.
+# In run 11e 37 rebuffer cells in series from this repair made 4.5 ns of
+# the worst path, and 1,171 cells sat in chains of four or more.
 # Only series chains go. Removing every rebuffer cell that drives or is
 # driven by another, as the global-route stage does, took 1,285 cells
 # from run 11 here and left setup at -3.26 ns against -1.62 ns.
