@@ -104,9 +104,31 @@ module analyzer_control (
     logic        window_held;
     logic        start;
 
+    // The age is compared a cycle ahead, so that start, which loads the mask
+    // slot and the measurement settings, does not wait for the subtraction.
+    // The age steps by at most one a cycle and starts far below the limit,
+    // so a packet expires in the cycle after its age stood one below the
+    // limit, if live_count moved. A packet loaded in the cycle before cannot.
+    logic pending_age_last;
+    logic pending_loaded;
+    logic live_count_low;
+
     assign pending_age     = live_count - pending_first_sample;
-    assign pending_expired = pending_valid && (pending_age >= LAG_LIMIT);
+    assign pending_expired = pending_valid && !pending_loaded && pending_age_last
+                             && (live_count[0] != live_count_low);
     assign start           = pending_valid && !pending_expired && !path_active && !window_held;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending_age_last <= 1'b0;
+            pending_loaded   <= 1'b0;
+            live_count_low   <= 1'b0;
+        end else begin
+            pending_age_last <= (pending_age == LAG_LIMIT - 16'd1);
+            pending_loaded   <= detect_valid;
+            live_count_low   <= live_count[0];
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -419,5 +441,8 @@ module analyzer_control (
 
     one_writer: assert property (@(posedge clk) disable iff (!rst_n)
         meas_start |-> !window_held);
+
+    pending_expiry: assert property (@(posedge clk) disable iff (!rst_n)
+        pending_expired == (pending_valid && (pending_age >= LAG_LIMIT)));
 
 endmodule
