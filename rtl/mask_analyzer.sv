@@ -305,8 +305,9 @@ module mask_analyzer (
     logic signed [18:0] running    [REALS];
     logic signed [20:0] cumulative [REALS];
 
-    // The mixer phase is a registered copy of the position, taken with every
-    // update, which keeps the source select fanout off the position flops.
+    // The mixer phase and the sum controls are registered copies of the
+    // position decode, taken with every update, which keeps the select
+    // fanout and the compares off the position flops.
     logic [5:0] position_next;
 
     always_comb begin
@@ -320,15 +321,17 @@ module mask_analyzer (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            phase <= 3'd0;
+            phase   <= 3'd0;
+            restart <= 1'b1;
+            reload  <= 1'b0;
+            negate  <= 1'b0;
         end else begin
-            phase <= position_next[2:0];
+            phase   <= position_next[2:0];
+            restart <= (position_next == 6'd0);
+            reload  <= (position_next == 6'd1);
+            negate  <= (position_next == 6'd32);
         end
     end
-
-    assign restart = (position == 6'd0);
-    assign reload  = (position == 6'd1);
-    assign negate  = (position == 6'd32);
 
     always_ff @(posedge bank_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -644,5 +647,8 @@ module mask_analyzer (
 
     adder_free: assert property (@(posedge clk) disable iff (!rst_n)
         dividing |-> !(add_low || add_high));
+
+    position_decode: assert property (@(posedge clk) disable iff (!rst_n)
+        (restart == (position == 6'd0)) && (reload == (position == 6'd1)) && (negate == (position == 6'd32)));
 
 endmodule
