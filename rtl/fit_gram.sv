@@ -93,9 +93,13 @@ module fit_gram #(
     logic                         moment_clk;
 
     // The moments change only in a step or a clear, on a clock of their own
+    logic moment_enable;
+
+    assign moment_enable = clear || cycle_step;
+
     clock_gate u_moment_gate (
         .clk         (clk),
-        .enable      (clear || cycle_step),
+        .enable      (moment_enable),
         .test_enable (test_enable),
         .gated_clk   (moment_clk)
     );
@@ -134,25 +138,36 @@ module fit_gram #(
     // Read port
     // ------------------------------------------------------------------------
 
-    always_comb begin
-        logic signed [25:0]           sum_part;
-        logic signed [FIRST_BITS-1:0] index_part;
-        logic                         split;
-        plain      = '0;
-        sum_part   = '0;
-        index_part = '0;
-        split      = 1'b0;
+    // The solver holds a select for at least three cycles before it takes
+    // the first moment, and the moments are still by then, so X1 is read
+    // through two register stages: the selection, then LANES S + Q.
+    logic signed [25:0]           read_sum;
+    logic signed [FIRST_BITS-1:0] read_index;
+    logic                         read_split;
+
+    always_ff @(posedge clk) begin
+        read_sum   <= '0;
+        read_index <= '0;
+        read_split <= 1'b0;
         for (int t = 0; t < TYPES; t++) begin
             if (select == 4'(t)) begin
-                plain    = moment_0[t];
-                sum_part = moment_1[t];
+                read_sum <= moment_1[t];
                 if (!is_second(t)) begin
-                    index_part = first_sum[t];
-                    split      = 1'b1;
+                    read_index <= first_sum[t];
+                    read_split <= 1'b1;
                 end
             end
         end
-        first = split ? sum_part * 26'(LANES) + 26'(index_part) : sum_part;
+        first <= read_split ? read_sum * 26'(LANES) + 26'(read_index) : read_sum;
+    end
+
+    always_comb begin
+        plain = '0;
+        for (int t = 0; t < TYPES; t++) begin
+            if (select == 4'(t)) begin
+                plain = moment_0[t];
+            end
+        end
         case (select)
             4'd3:    second = moment_2[0];
             4'd4:    second = moment_2[1];
@@ -160,5 +175,25 @@ module fit_gram #(
             default: second = '0;
         endcase
     end
+
+    // ------------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------------
+
+    logic signed [25:0] first_direct;
+
+    always_comb begin
+        first_direct = '0;
+        for (int t = 0; t < TYPES; t++) begin
+            if (select == 4'(t)) begin
+                first_direct = is_second(t) ? moment_1[t] : moment_1[t] * 26'(LANES) + 26'(first_sum[t]);
+            end
+        end
+    end
+
+    first_settled: assert property (@(posedge clk)
+        (select == $past(select, 1)) && (select == $past(select, 2))
+        && !$past(moment_enable, 1) && !$past(moment_enable, 2)
+        |-> (first == first_direct));
 
 endmodule

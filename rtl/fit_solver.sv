@@ -963,6 +963,12 @@ module fit_solver #(
         end
     end
 
+    // The Gram read port registers X1 twice, so a direct read that uses X1
+    // must find its select unchanged over the two cycles before
+    gram_select_held: assert property (@(posedge solver_clk) disable iff (!rst_n)
+        hold_refill && read_direct && (read_recipe.kind == 2'd2) && (read_recipe.weight != 2'd0)
+        |-> (gram_select == $past(gram_select, 1)) && (gram_select == $past(gram_select, 2)));
+
     // ------------------------------------------------------------------------
     // Reduction float phase
     // ------------------------------------------------------------------------
