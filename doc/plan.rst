@@ -668,9 +668,9 @@ g = LANES J - 1 - n. The ideal values are small integers, so the sums pass
 needs no multiplier. Every right-hand term of a chip is a sign times one of
 ri + rq, ri - rq, ri, rq or 0, so a lane forms the sum and the difference
 once and adds each term with its sign as a carry in. The sum, the
-difference and the choice of term are formed from the chip word ahead of the
-lane's input register. The solver centres the index when it reduces the
-sums.
+difference, the choice of term and its inversion are formed from the chip
+word ahead of the lane's input register. The solver centres the index when
+it reduces the sums.
 
 10.3 Solve
 ----------

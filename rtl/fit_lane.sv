@@ -58,8 +58,6 @@ module fit_lane #(
     logic               input_chip;
     logic [29:0]        input_word;
     logic [10:0]        input_local;
-    logic signed [12:0] r_sum;
-    logic signed [12:0] r_difference;
 
     always_ff @(posedge lane_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -71,13 +69,9 @@ module fit_lane #(
         end
     end
 
-    // The sum and difference of the received parts are formed ahead of the
-    // input register, to keep one adder off the accumulator paths
     always_ff @(posedge lane_clk) begin
-        input_word   <= chip_word[29:0];
-        input_local  <= chip_local;
-        r_sum        <= 13'($signed(chip_word[23:12])) + 13'($signed(chip_word[11:0]));
-        r_difference <= 13'($signed(chip_word[23:12])) - 13'($signed(chip_word[11:0]));
+        input_word  <= chip_word[29:0];
+        input_local <= chip_local;
     end
 
     // Chip-buffer word fields
@@ -157,14 +151,12 @@ module fit_lane #(
     // Right-hand types: 0-1 conj(c) r, 2-3 conj(s) r, 4-5 c r, 6-7 r.
     // With unit chip parts every term is a sign times one of ri + rq,
     // ri - rq, ri, rq or 0. The sign enters the accumulator as an inverted
-    // operand with a carry in. The choice is decoded from the incoming word
-    // and registered with it, so that the chip signs do not fan out into
-    // the accumulator paths.
-    //
-    // Each decoded bit is held once. Types 0, 1, 4 and 5 choose between the
-    // sum and the difference by same_c alone, and their signs are chip
-    // parts of the input word. Type 3 selects the other operand of type 2.
+    // operand with a carry in. The operands of types 0 to 5 are chosen and
+    // inverted from the incoming word and registered, so that neither the
+    // choice nor the chip signs fan out into the accumulator paths. Only
+    // the carries come from the input word.
     localparam int RHS_TYPES = 8;
+    localparam int OPERANDS  = 6;
 
     // One-hot, so that each choice is a single select bit
     typedef enum logic [3:0] {
@@ -181,12 +173,12 @@ module fit_lane #(
 
     term_source_t       slope_source_next;
     logic [1:0]         slope_negative_next;
-    logic               same_c;
-    term_source_t       slope_source;
     logic [1:0]         slope_negative;
-    term_source_t       term_source     [RHS_TYPES];
-    logic               term_negative   [RHS_TYPES];
-    logic signed [12:0] term_value      [RHS_TYPES];
+    term_source_t       operand_source   [OPERANDS];
+    logic               operand_negative [OPERANDS];
+    logic signed [12:0] operand          [OPERANDS];
+    logic               term_negative    [RHS_TYPES];
+    logic signed [12:0] term_value       [RHS_TYPES];
 
     // si ri + sq rq (type 2) and its sign, with the sign of si rq - sq ri (type 3)
     always_comb begin
@@ -218,44 +210,62 @@ module fit_lane #(
         end
     end
 
+    always_comb begin
+        logic same_c;
+        same_c = (chip_word[25] == chip_word[24]);
+
+        // ci ri + cq rq and ci rq - cq ri
+        operand_source[0]   = same_c ? TERM_SUM : TERM_DIFFERENCE;
+        operand_negative[0] = chip_word[25];
+        operand_source[1]   = same_c ? TERM_DIFFERENCE : TERM_SUM;
+        operand_negative[1] = !chip_word[24];
+
+        // si ri + sq rq and si rq - sq ri
+        operand_source[2]   = slope_source_next;
+        operand_negative[2] = slope_negative_next[0];
+        operand_source[3]   = term_source_t'({slope_source_next[2], slope_source_next[3],
+                                              slope_source_next[0], slope_source_next[1]});
+        operand_negative[3] = slope_negative_next[1];
+
+        // ci ri - cq rq and ci rq + cq ri
+        operand_source[4]   = operand_source[1];
+        operand_negative[4] = chip_word[25];
+        operand_source[5]   = operand_source[0];
+        operand_negative[5] = chip_word[24];
+    end
+
     always_ff @(posedge lane_clk) begin
-        same_c         <= (chip_word[25] == chip_word[24]);
-        slope_source   <= slope_source_next;
+        logic signed [12:0] chip_sum;
+        logic signed [12:0] chip_difference;
+        chip_sum        = 13'($signed(chip_word[23:12])) + 13'($signed(chip_word[11:0]));
+        chip_difference = 13'($signed(chip_word[23:12])) - 13'($signed(chip_word[11:0]));
+
         slope_negative <= slope_negative_next;
+        for (int t = 0; t < OPERANDS; t++) begin
+            operand[t] <= (({13{operand_source[t][0]}} & chip_sum)
+                         | ({13{operand_source[t][1]}} & chip_difference)
+                         | ({13{operand_source[t][2]}} & 13'($signed(chip_word[23:12])))
+                         | ({13{operand_source[t][3]}} & 13'($signed(chip_word[11:0]))))
+                         ^ {13{operand_negative[t]}};
+        end
     end
 
     always_comb begin
-        // ci ri + cq rq and ci rq - cq ri
-        term_source[0]   = same_c ? TERM_SUM : TERM_DIFFERENCE;
+        for (int t = 0; t < OPERANDS; t++) begin
+            term_value[t] = operand[t];
+        end
         term_negative[0] = ci_negative;
-        term_source[1]   = same_c ? TERM_DIFFERENCE : TERM_SUM;
         term_negative[1] = !cq_negative;
-
-        // si ri + sq rq and si rq - sq ri
-        term_source[2]   = slope_source;
         term_negative[2] = slope_negative[0];
-        term_source[3]   = term_source_t'({slope_source[2], slope_source[3],
-                                           slope_source[0], slope_source[1]});
         term_negative[3] = slope_negative[1];
-
-        // ci ri - cq rq and ci rq + cq ri
-        term_source[4]   = term_source[1];
         term_negative[4] = ci_negative;
-        term_source[5]   = term_source[0];
         term_negative[5] = cq_negative;
 
         // r
-        term_source[6]   = TERM_I;
+        term_value[6]    = 13'(ri);
         term_negative[6] = 1'b0;
-        term_source[7]   = TERM_Q;
+        term_value[7]    = 13'(rq);
         term_negative[7] = 1'b0;
-
-        for (int t = 0; t < RHS_TYPES; t++) begin
-            term_value[t] = ({13{term_source[t][0]}} & r_sum)
-                          | ({13{term_source[t][1]}} & r_difference)
-                          | ({13{term_source[t][2]}} & 13'(ri))
-                          | ({13{term_source[t][3]}} & 13'(rq));
-        end
     end
 
     // ------------------------------------------------------------------------
@@ -320,7 +330,7 @@ module fit_lane #(
             if (plain_load) begin
                 sum <= load_bus[23:0];
             end else begin
-                sum <= sum + (24'(term_value[t]) ^ {24{term_negative[t]}}) + 24'(term_negative[t]);
+                sum <= sum + 24'(term_value[t]) + 24'(term_negative[t]);
             end
         end
 
