@@ -787,7 +787,8 @@ e(n) = r(n) minus the fitted model for its chips and accumulates abs(e)
 squared in a 48-bit accumulator that closes in one cycle with its addend
 registered. It also keeps the largest abs(e) squared and its chip index.
 The error, its magnitude, the sum of the two squares and the accumulation
-take one cycle each. The accumulator's add is a parallel-prefix adder over
+take one cycle each. The error is registered as a sum and a carry row,
+which the magnitude's cycle adds. The accumulator's add is a parallel-prefix adder over
 the 29 bits of the addend, and the upper 19 bits take their increment on
 its carry. Its prefix levels are kept through synthesis, which would
 otherwise map the add as a ripple.

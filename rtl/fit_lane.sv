@@ -441,10 +441,46 @@ module fit_lane #(
         return subtract ? ~23'(value) : 23'(value);
     endfunction
 
-    // The error registers hold the error plus 4 (half an LSB at 3 fraction
-    // bits), so that rounding below is a plain truncation
-    logic signed [22:0] error_real;
-    logic signed [22:0] error_imag;
+    // Three rows of full adders reduce the six operands to a sum and a
+    // carry row, which are registered. The magnitude stage adds them, so
+    // that the error stage holds no carry chain.
+    function automatic logic [45:0] carry_save(input logic [22:0] a, input logic [22:0] b,
+                                               input logic [22:0] c);
+        logic [22:0] sum;
+        logic [22:0] carry;
+        sum   = a ^ b ^ c;
+        carry = (a & b) | (c & (a ^ b));
+        return {sum, carry[21:0], 1'b0};
+    endfunction
+
+    function automatic logic [45:0] error_rows(input logic [22:0] part [6]);
+        logic [45:0] first_a;
+        logic [45:0] first_b;
+        logic [45:0] second;
+        first_a = carry_save(part[0], part[1], part[2]);
+        first_b = carry_save(part[3], part[4], part[5]);
+        second  = carry_save(first_a[45:23], first_a[22:0], first_b[45:23]);
+        return carry_save(second[45:23], second[22:0], first_b[22:0]);
+    endfunction
+
+    // The error rows add up to the error plus 4 (half an LSB at 3 fraction
+    // bits), so that rounding below is a plain truncation. Only the rows
+    // above the fraction bits that rounding drops are registered, with the
+    // carry out of those bits.
+    function automatic logic [40:0] error_rounding(input logic [45:0] rows);
+        logic [3:0] low;
+        low = {1'b0, rows[25:23]} + {1'b0, rows[2:0]};
+        return {rows[45:26], rows[22:3], low[3]};
+    endfunction
+
+    logic [19:0]        error_real_sum;
+    logic [19:0]        error_real_carry;
+    logic               error_real_round;
+    logic [19:0]        error_imag_sum;
+    logic [19:0]        error_imag_carry;
+    logic               error_imag_round;
+    logic signed [19:0] error_real;
+    logic signed [19:0] error_imag;
     logic               error_valid;
     logic [10:0]        error_local;
 
@@ -492,27 +528,34 @@ module fit_lane #(
     assign add_sq_real = !sq[1];
     assign add_sq_imag = sq[1];
 
+    // The received part has six zero fraction bits, which hold the constant
     always_ff @(posedge lane_clk) begin
+        logic [22:0] real_operand [6];
+        logic [22:0] imag_operand [6];
+        real_operand[0] = {17'(ri), 2'd0, constant_real};
+        real_operand[1] = ~23'(leak_real);
+        real_operand[2] = minus_term(!add_c, term_c_real);
+        real_operand[3] = minus_term(!add_cq, term_cq_real);
+        real_operand[4] = use_si ? minus_term(!add_si, term_s_real) : 23'sd0;
+        real_operand[5] = use_sq ? minus_term(!add_sq_real, term_s_imag) : 23'sd0;
+        imag_operand[0] = {17'(rq), 2'd0, constant_imag};
+        imag_operand[1] = ~23'(leak_imag);
+        imag_operand[2] = minus_term(!add_c, term_c_imag);
+        imag_operand[3] = minus_term(!add_cq, term_cq_imag);
+        imag_operand[4] = use_si ? minus_term(!add_si, term_s_imag) : 23'sd0;
+        imag_operand[5] = use_sq ? minus_term(!add_sq_imag, term_s_real) : 23'sd0;
+
         error_local <= input_local;
-        error_real  <= (23'(ri) <<< 6) + ~23'(leak_real)
-                     + minus_term(!add_c, term_c_real)
-                     + minus_term(!add_cq, term_cq_real)
-                     + (use_si ? minus_term(!add_si, term_s_real) : 23'sd0)
-                     + (use_sq ? minus_term(!add_sq_real, term_s_imag) : 23'sd0)
-                     + 23'(constant_real);
-        error_imag  <= (23'(rq) <<< 6) + ~23'(leak_imag)
-                     + minus_term(!add_c, term_c_imag)
-                     + minus_term(!add_cq, term_cq_imag)
-                     + (use_si ? minus_term(!add_si, term_s_imag) : 23'sd0)
-                     + (use_sq ? minus_term(!add_sq_imag, term_s_real) : 23'sd0)
-                     + 23'(constant_imag);
+        {error_real_sum, error_real_carry, error_real_round} <= error_rounding(error_rows(real_operand));
+        {error_imag_sum, error_imag_carry, error_imag_round} <= error_rounding(error_rows(imag_operand));
     end
 
+    assign error_real = error_real_sum + error_real_carry + 20'(error_real_round);
+    assign error_imag = error_imag_sum + error_imag_carry + 20'(error_imag_round);
+
     // Magnitude at 3 fraction bits, limited below 2,048 LSB
-    function automatic logic [13:0] error_magnitude(input logic signed [22:0] value);
-        logic signed [19:0] rounded;
-        logic        [19:0] magnitude;
-        rounded   = value[22:3];
+    function automatic logic [13:0] error_magnitude(input logic signed [19:0] rounded);
+        logic [19:0] magnitude;
         magnitude = rounded[19] ? 20'(-rounded) : 20'(rounded);
         return (magnitude > 20'd16383) ? 14'd16383 : magnitude[13:0];
     endfunction
