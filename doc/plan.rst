@@ -788,10 +788,12 @@ squared in a 48-bit accumulator that closes in one cycle with its addend
 registered. It also keeps the largest abs(e) squared and its chip index.
 The error, its magnitude, the sum of the two squares and the accumulation
 take one cycle each. The error is registered as a sum and a carry row,
-which the magnitude's cycle adds. The accumulator's add is a parallel-prefix adder over
-the 29 bits of the addend, and the upper 19 bits take their increment on
-its carry. Its prefix levels are kept through synthesis, which would
-otherwise map the add as a ripple.
+which the magnitude's cycle adds. The sum of the squares is registered
+complete below bit 8 and as two rows above it, and one row of full adders
+in the accumulation folds the two rows in. The accumulator's add is then a
+parallel-prefix adder over the 29 bits of the addend, and the upper 19 bits
+take their increment on its carry. Its prefix levels are kept through
+synthesis, which would otherwise map the add as a ripple.
 
 The model terms carry 20 bits and the error 23 bits, both with 6 fraction
 bits. The solver adds half an LSB to the running terms so that the lanes'

@@ -564,6 +564,10 @@ module fit_lane #(
     logic [13:0] magnitude_imag;
     logic        magnitude_valid;
     logic [10:0] magnitude_local;
+    logic [7:0]  energy_low;
+    logic        energy_low_carry;
+    logic [20:0] energy_sum;
+    logic [20:0] energy_carry;
     logic [28:0] energy;
     logic        energy_valid;
     logic [10:0] energy_local;
@@ -711,12 +715,23 @@ module fit_lane #(
         assign square_row_b[k] = square_stage[TREE_STAGES - 1].square_column[k].bits[1];
     end
 
+    // The energy is registered as the tree's two rows above bit 8, and
+    // below it as their sum with its carry, which the accumulator adds in
+    // that order. The low columns are short, so their carry chain runs
+    // beside the tall columns' last stages.
+    logic [8:0] energy_low_next;
+
+    assign energy_low_next = {1'b0, square_row_a[7:0]} + {1'b0, square_row_b[7:0]};
+
     always_ff @(posedge lane_clk) begin
-        magnitude_real  <= error_magnitude(error_real);
-        magnitude_imag  <= error_magnitude(error_imag);
-        magnitude_local <= error_local;
-        energy          <= square_row_a + square_row_b;
-        energy_local    <= magnitude_local;
+        magnitude_real   <= error_magnitude(error_real);
+        magnitude_imag   <= error_magnitude(error_imag);
+        magnitude_local  <= error_local;
+        energy_low       <= energy_low_next[7:0];
+        energy_low_carry <= energy_low_next[8];
+        energy_sum       <= square_row_a[28:8];
+        energy_carry     <= square_row_b[28:8];
+        energy_local     <= magnitude_local;
     end
 
     // ------------------------------------------------------------------------
@@ -737,9 +752,24 @@ module fit_lane #(
     logic [18:0]                          evm_high_increment;
     logic [LOW_BITS-1:0]                  evm_low_next;
     logic [18:0]                          evm_high_next;
+    logic [20:0]                          fold_sum;
+    logic [20:0]                          fold_carry;
+    logic [LOW_BITS-1:0]                  addend_a;
+    logic [LOW_BITS-1:0]                  addend_b;
+    logic                                 low_carry;
 
-    assign group_generate[0]  = evm_sum[LOW_BITS-1:0] & energy;
-    assign group_propagate[0] = evm_sum[LOW_BITS-1:0] ^ energy;
+    // Above bit 8 one row of full adders folds the energy's two rows into
+    // the sum. Below it the energy is complete, so its carry takes the free
+    // place at bit 8 of the fold's carry row. The low bits and the energy
+    // add to less than 2^30, so the fold's top carry and the prefix carry
+    // are never both set, and either one increments the upper bits.
+    assign fold_sum   = evm_sum[28:8] ^ energy_sum ^ energy_carry;
+    assign fold_carry = (evm_sum[28:8] & energy_sum) | (energy_carry & (evm_sum[28:8] ^ energy_sum));
+    assign addend_a   = {fold_sum, evm_sum[7:0]};
+    assign addend_b   = {fold_carry[19:0], energy_low_carry, energy_low};
+
+    assign group_generate[0]  = addend_a & addend_b;
+    assign group_propagate[0] = addend_a ^ addend_b;
     assign high_ones[0]       = evm_sum[47:LOW_BITS];
 
     // A propagate node is needed only where a later level reads it, as the
@@ -795,14 +825,15 @@ module fit_lane #(
 
     assign evm_low_next       = group_propagate[0] ^ {group_generate[PREFIX_LEVELS][LOW_BITS-2:0], 1'b0};
     assign evm_high_increment = evm_sum[47:LOW_BITS] ^ {high_ones[PREFIX_LEVELS][17:0], 1'b1};
-    assign evm_high_next      = group_generate[PREFIX_LEVELS][LOW_BITS-1] ? evm_high_increment
-                                                                          : evm_sum[47:LOW_BITS];
+    assign low_carry          = group_generate[PREFIX_LEVELS][LOW_BITS-1] || fold_carry[20];
+    assign evm_high_next      = low_carry ? evm_high_increment : evm_sum[47:LOW_BITS];
 
     // The accumulator and the peak have their own gated clocks
     logic evm_clk;
     logic peak_clk;
     logic peak_step;
 
+    assign energy    = {energy_sum + energy_carry + 21'(energy_low_carry), energy_low};
     assign peak_step = energy_valid && (energy > peak_value);
 
     clock_gate u_evm_gate (
@@ -841,5 +872,13 @@ module fit_lane #(
             peak_local <= energy_local;
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------------
+
+    energy_rows: assert property (@(posedge clk) disable iff (!rst_n)
+        energy_valid |-> ((22'(energy_sum) + 22'(energy_carry) + 22'(energy_low_carry)) < 22'h20_0000)
+                         && !(group_generate[PREFIX_LEVELS][LOW_BITS-1] && fold_carry[20]));
 
 endmodule
