@@ -221,73 +221,91 @@ module mask_analyzer (
     // Mixers
     // ------------------------------------------------------------------------
 
+    // The mixer selects and the sum controls are registered decodes of the
+    // next position, taken with every update, which keeps the decodes and
+    // their fanout off the position flops.
+    logic [5:0] position_next;
+
+    always_comb begin
+        position_next = position;
+        if (start_new) begin
+            position_next = 6'd0;
+        end else if (!abandon && advance) begin
+            position_next = position + 6'd1;
+        end
+    end
+
     // Each real adds one of a, b, a K(a+b) or K(a-b) term, possibly negated.
     // Source 0 is a, 1 is b, 2 is K(a+b), 3 is K(a-b).
-    logic [2:0]  phase;
+    logic [2:0]  phase_next;
     logic        restart;
     logic        reload;
     logic        negate;
-    logic [1:0]  source   [REALS];
-    logic        negative [REALS];
+    logic [1:0]  source_next   [REALS];
+    logic        negative_next [REALS];
+    logic [1:0]  source        [REALS];
+    logic        negative      [REALS];
+
+    assign phase_next = position_next[2:0];
 
     always_comb begin
         // 0 Hz
-        source[8] = 2'd0;  negative[8] = 1'b0;
-        source[9] = 2'd1;  negative[9] = 1'b0;
+        source_next[8] = 2'd0;  negative_next[8] = 1'b0;
+        source_next[9] = 2'd1;  negative_next[9] = 1'b0;
 
         // -22 MHz, multiplier j^n, and +22 MHz, (-j)^n
-        case (phase[1:0])
+        case (phase_next[1:0])
             2'd0: begin
-                source[0] = 2'd0;  negative[0] = 1'b0;  source[4] = 2'd1;  negative[4] = 1'b0;
-                source[3] = 2'd0;  negative[3] = 1'b0;  source[7] = 2'd1;  negative[7] = 1'b0;
+                source_next[0] = 2'd0;  negative_next[0] = 1'b0;  source_next[4] = 2'd1;  negative_next[4] = 1'b0;
+                source_next[3] = 2'd0;  negative_next[3] = 1'b0;  source_next[7] = 2'd1;  negative_next[7] = 1'b0;
             end
             2'd1: begin
-                source[0] = 2'd1;  negative[0] = 1'b1;  source[4] = 2'd0;  negative[4] = 1'b0;
-                source[3] = 2'd1;  negative[3] = 1'b0;  source[7] = 2'd0;  negative[7] = 1'b1;
+                source_next[0] = 2'd1;  negative_next[0] = 1'b1;  source_next[4] = 2'd0;  negative_next[4] = 1'b0;
+                source_next[3] = 2'd1;  negative_next[3] = 1'b0;  source_next[7] = 2'd0;  negative_next[7] = 1'b1;
             end
             2'd2: begin
-                source[0] = 2'd0;  negative[0] = 1'b1;  source[4] = 2'd1;  negative[4] = 1'b1;
-                source[3] = 2'd0;  negative[3] = 1'b1;  source[7] = 2'd1;  negative[7] = 1'b1;
+                source_next[0] = 2'd0;  negative_next[0] = 1'b1;  source_next[4] = 2'd1;  negative_next[4] = 1'b1;
+                source_next[3] = 2'd0;  negative_next[3] = 1'b1;  source_next[7] = 2'd1;  negative_next[7] = 1'b1;
             end
             default: begin
-                source[0] = 2'd1;  negative[0] = 1'b0;  source[4] = 2'd0;  negative[4] = 1'b1;
-                source[3] = 2'd1;  negative[3] = 1'b1;  source[7] = 2'd0;  negative[7] = 1'b0;
+                source_next[0] = 2'd1;  negative_next[0] = 1'b0;  source_next[4] = 2'd0;  negative_next[4] = 1'b1;
+                source_next[3] = 2'd1;  negative_next[3] = 1'b1;  source_next[7] = 2'd0;  negative_next[7] = 1'b0;
             end
         endcase
 
         // -11 MHz, multiplier e^(j pi n/4), and +11 MHz, e^(-j pi n/4)
-        case (phase)
+        case (phase_next)
             3'd0: begin
-                source[1] = 2'd0;  negative[1] = 1'b0;  source[5] = 2'd1;  negative[5] = 1'b0;
-                source[2] = 2'd0;  negative[2] = 1'b0;  source[6] = 2'd1;  negative[6] = 1'b0;
+                source_next[1] = 2'd0;  negative_next[1] = 1'b0;  source_next[5] = 2'd1;  negative_next[5] = 1'b0;
+                source_next[2] = 2'd0;  negative_next[2] = 1'b0;  source_next[6] = 2'd1;  negative_next[6] = 1'b0;
             end
             3'd1: begin
-                source[1] = 2'd3;  negative[1] = 1'b0;  source[5] = 2'd2;  negative[5] = 1'b0;
-                source[2] = 2'd2;  negative[2] = 1'b0;  source[6] = 2'd3;  negative[6] = 1'b1;
+                source_next[1] = 2'd3;  negative_next[1] = 1'b0;  source_next[5] = 2'd2;  negative_next[5] = 1'b0;
+                source_next[2] = 2'd2;  negative_next[2] = 1'b0;  source_next[6] = 2'd3;  negative_next[6] = 1'b1;
             end
             3'd2: begin
-                source[1] = 2'd1;  negative[1] = 1'b1;  source[5] = 2'd0;  negative[5] = 1'b0;
-                source[2] = 2'd1;  negative[2] = 1'b0;  source[6] = 2'd0;  negative[6] = 1'b1;
+                source_next[1] = 2'd1;  negative_next[1] = 1'b1;  source_next[5] = 2'd0;  negative_next[5] = 1'b0;
+                source_next[2] = 2'd1;  negative_next[2] = 1'b0;  source_next[6] = 2'd0;  negative_next[6] = 1'b1;
             end
             3'd3: begin
-                source[1] = 2'd2;  negative[1] = 1'b1;  source[5] = 2'd3;  negative[5] = 1'b0;
-                source[2] = 2'd3;  negative[2] = 1'b1;  source[6] = 2'd2;  negative[6] = 1'b1;
+                source_next[1] = 2'd2;  negative_next[1] = 1'b1;  source_next[5] = 2'd3;  negative_next[5] = 1'b0;
+                source_next[2] = 2'd3;  negative_next[2] = 1'b1;  source_next[6] = 2'd2;  negative_next[6] = 1'b1;
             end
             3'd4: begin
-                source[1] = 2'd0;  negative[1] = 1'b1;  source[5] = 2'd1;  negative[5] = 1'b1;
-                source[2] = 2'd0;  negative[2] = 1'b1;  source[6] = 2'd1;  negative[6] = 1'b1;
+                source_next[1] = 2'd0;  negative_next[1] = 1'b1;  source_next[5] = 2'd1;  negative_next[5] = 1'b1;
+                source_next[2] = 2'd0;  negative_next[2] = 1'b1;  source_next[6] = 2'd1;  negative_next[6] = 1'b1;
             end
             3'd5: begin
-                source[1] = 2'd3;  negative[1] = 1'b1;  source[5] = 2'd2;  negative[5] = 1'b1;
-                source[2] = 2'd2;  negative[2] = 1'b1;  source[6] = 2'd3;  negative[6] = 1'b0;
+                source_next[1] = 2'd3;  negative_next[1] = 1'b1;  source_next[5] = 2'd2;  negative_next[5] = 1'b1;
+                source_next[2] = 2'd2;  negative_next[2] = 1'b1;  source_next[6] = 2'd3;  negative_next[6] = 1'b0;
             end
             3'd6: begin
-                source[1] = 2'd1;  negative[1] = 1'b0;  source[5] = 2'd0;  negative[5] = 1'b1;
-                source[2] = 2'd1;  negative[2] = 1'b1;  source[6] = 2'd0;  negative[6] = 1'b0;
+                source_next[1] = 2'd1;  negative_next[1] = 1'b0;  source_next[5] = 2'd0;  negative_next[5] = 1'b1;
+                source_next[2] = 2'd1;  negative_next[2] = 1'b1;  source_next[6] = 2'd0;  negative_next[6] = 1'b0;
             end
             default: begin
-                source[1] = 2'd2;  negative[1] = 1'b0;  source[5] = 2'd3;  negative[5] = 1'b1;
-                source[2] = 2'd3;  negative[2] = 1'b0;  source[6] = 2'd2;  negative[6] = 1'b0;
+                source_next[1] = 2'd2;  negative_next[1] = 1'b0;  source_next[5] = 2'd3;  negative_next[5] = 1'b1;
+                source_next[2] = 2'd3;  negative_next[2] = 1'b0;  source_next[6] = 2'd2;  negative_next[6] = 1'b0;
             end
         endcase
     end
@@ -305,31 +323,26 @@ module mask_analyzer (
     logic signed [18:0] running    [REALS];
     logic signed [20:0] cumulative [REALS];
 
-    // The mixer phase and the sum controls are registered copies of the
-    // position decode, taken with every update, which keeps the select
-    // fanout and the compares off the position flops.
-    logic [5:0] position_next;
-
-    always_comb begin
-        position_next = position;
-        if (start_new) begin
-            position_next = 6'd0;
-        end else if (!abandon && advance) begin
-            position_next = position + 6'd1;
-        end
-    end
+    // One-hot digit select of the squares, by position[1:0]
+    logic [3:0] digit_select;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            phase   <= 3'd0;
-            restart <= 1'b1;
-            reload  <= 1'b0;
-            negate  <= 1'b0;
+            for (int r = 0; r < REALS; r++) begin
+                source[r]   <= 2'd0;
+                negative[r] <= 1'b0;
+            end
+            restart      <= 1'b1;
+            reload       <= 1'b0;
+            negate       <= 1'b0;
+            digit_select <= 4'b0001;
         end else begin
-            phase   <= position_next[2:0];
-            restart <= (position_next == 6'd0);
-            reload  <= (position_next == 6'd1);
-            negate  <= (position_next == 6'd32);
+            source       <= source_next;
+            negative     <= negative_next;
+            restart      <= (position_next == 6'd0);
+            reload       <= (position_next == 6'd1);
+            negate       <= (position_next == 6'd32);
+            digit_select <= 4'b0001 << position_next[1:0];
         end
     end
 
@@ -395,9 +408,14 @@ module mask_analyzer (
                 band[r] <= '0;
             end
         end else begin
-            for (int r = 0; r < REALS - 1; r++) begin
+            logic [16:0] head;
+            for (int r = 1; r < REALS - 1; r++) begin
                 band[r] <= reload ? cumulative[r][20:4] : band[r+1];
             end
+
+            // The head holds the magnitude, so the squares start from a flop
+            head    = reload ? cumulative[0][20:4] : band[1];
+            band[0] <= {1'b0, head[15:0] ^ {16{head[16]}}};
             band[REALS-1] <= cumulative[REALS-1][20:4];
         end
     end
@@ -418,17 +436,12 @@ module mask_analyzer (
     logic [7:0]  square_high;
     logic        digit_last;
 
-    assign magnitude   = band[0][15:0] ^ {16{band[0][16]}};
-    assign digit_last  = (position[1:0] == 2'd1);
-
-    always_comb begin
-        case (position[1:0])
-            2'd2:    digit = magnitude[15:12];
-            2'd3:    digit = magnitude[11:8];
-            2'd0:    digit = magnitude[7:4];
-            default: digit = magnitude[3:0];
-        endcase
-    end
+    assign magnitude   = band[0][15:0];
+    assign digit_last  = digit_select[1];
+    assign digit       = ({4{digit_select[2]}} & magnitude[15:12])
+                       | ({4{digit_select[3]}} & magnitude[11:8])
+                       | ({4{digit_select[0]}} & magnitude[7:4])
+                       | ({4{digit_select[1]}} & magnitude[3:0]);
 
     assign partial = 21'(magnitude * digit) + (digit_last ? 21'(magnitude) : 21'd0);
 
@@ -649,6 +662,7 @@ module mask_analyzer (
         dividing |-> !(add_low || add_high));
 
     position_decode: assert property (@(posedge clk) disable iff (!rst_n)
-        (restart == (position == 6'd0)) && (reload == (position == 6'd1)) && (negate == (position == 6'd32)));
+        (restart == (position == 6'd0)) && (reload == (position == 6'd1)) && (negate == (position == 6'd32))
+        && (digit_select == (4'b0001 << position[1:0])));
 
 endmodule
