@@ -553,13 +553,23 @@ module fit_lane #(
     assign error_real = error_real_sum + error_real_carry + 20'(error_real_round);
     assign error_imag = error_imag_sum + error_imag_carry + 20'(error_imag_round);
 
-    // Magnitude at 3 fraction bits, limited below 2,048 LSB
-    function automatic logic [13:0] error_magnitude(input logic signed [19:0] rounded);
-        logic [19:0] magnitude;
-        magnitude = rounded[19] ? 20'(-rounded) : 20'(rounded);
-        return (magnitude > 20'd16383) ? 14'd16383 : magnitude[13:0];
+    // Magnitude at 3 fraction bits, limited below 2,048 LSB. Only its low
+    // 14 bits are registered, with a flag for 2,048 LSB and above that is
+    // read from the error's own upper bits, and the square stage applies
+    // the limit, so that the negation spans 14 bits and no limit follows it.
+    function automatic logic [14:0] error_magnitude(input logic signed [19:0] rounded);
+        logic [13:0] low;
+        logic        limit;
+        low   = rounded[19] ? 14'(-rounded[13:0]) : rounded[13:0];
+        limit = rounded[19] ? ((rounded[18:14] != 5'h1F) || (rounded[13:0] == 14'd0))
+                            : (rounded[18:14] != 5'd0);
+        return {limit, low};
     endfunction
 
+    logic [13:0] magnitude_real_low;
+    logic [13:0] magnitude_imag_low;
+    logic        magnitude_real_limit;
+    logic        magnitude_imag_limit;
     logic [13:0] magnitude_real;
     logic [13:0] magnitude_imag;
     logic        magnitude_valid;
@@ -633,6 +643,10 @@ module fit_lane #(
     logic [COLUMN_DEPTH-1:0] square_product [ENERGY_BITS];
     logic [ENERGY_BITS-1:0]  square_row_a;
     logic [ENERGY_BITS-1:0]  square_row_b;
+
+    // The limit is 16383, all ones
+    assign magnitude_real = magnitude_real_low | {14{magnitude_real_limit}};
+    assign magnitude_imag = magnitude_imag_low | {14{magnitude_imag_limit}};
 
     // Partial products
     always_comb begin
@@ -724,8 +738,8 @@ module fit_lane #(
     assign energy_low_next = {1'b0, square_row_a[7:0]} + {1'b0, square_row_b[7:0]};
 
     always_ff @(posedge lane_clk) begin
-        magnitude_real   <= error_magnitude(error_real);
-        magnitude_imag   <= error_magnitude(error_imag);
+        {magnitude_real_limit, magnitude_real_low} <= error_magnitude(error_real);
+        {magnitude_imag_limit, magnitude_imag_low} <= error_magnitude(error_imag);
         magnitude_local  <= error_local;
         energy_low       <= energy_low_next[7:0];
         energy_low_carry <= energy_low_next[8];
