@@ -668,9 +668,9 @@ g = LANES J - 1 - n. The ideal values are small integers, so the sums pass
 needs no multiplier. Every right-hand term of a chip is a sign times one of
 ri + rq, ri - rq, ri, rq or 0, so a lane forms the sum and the difference
 once and adds each term with its sign as a carry in. The sum, the
-difference and the choice of term are formed from the chip word ahead of the
-lane's input register. The solver centres the index when it reduces the
-sums.
+difference, the choice of term and its inversion are formed from the chip
+word ahead of the lane's input register. The solver centres the index when
+it reduces the sums.
 
 10.3 Solve
 ----------
@@ -787,10 +787,13 @@ e(n) = r(n) minus the fitted model for its chips and accumulates abs(e)
 squared in a 48-bit accumulator that closes in one cycle with its addend
 registered. It also keeps the largest abs(e) squared and its chip index.
 The error, its magnitude, the sum of the two squares and the accumulation
-take one cycle each. The accumulator's add is a parallel-prefix adder over
-the 29 bits of the addend, and the upper 19 bits take their increment on
-its carry. Its prefix levels are kept through synthesis, which would
-otherwise map the add as a ripple.
+take one cycle each. The error is registered as a sum and a carry row,
+which the magnitude's cycle adds. The sum of the squares is registered
+complete below bit 8 and as two rows above it, and one row of full adders
+in the accumulation folds the two rows in. The accumulator's add is then a
+parallel-prefix adder over the 29 bits of the addend, and the upper 19 bits
+take their increment on its carry. Its prefix levels are kept through
+synthesis, which would otherwise map the add as a ripple.
 
 The model terms carry 20 bits and the error 23 bits, both with 6 fraction
 bits. The solver adds half an LSB to the running terms so that the lanes'

@@ -58,8 +58,6 @@ module fit_lane #(
     logic               input_chip;
     logic [29:0]        input_word;
     logic [10:0]        input_local;
-    logic signed [12:0] r_sum;
-    logic signed [12:0] r_difference;
 
     always_ff @(posedge lane_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -71,13 +69,9 @@ module fit_lane #(
         end
     end
 
-    // The sum and difference of the received parts are formed ahead of the
-    // input register, to keep one adder off the accumulator paths
     always_ff @(posedge lane_clk) begin
-        input_word   <= chip_word[29:0];
-        input_local  <= chip_local;
-        r_sum        <= 13'($signed(chip_word[23:12])) + 13'($signed(chip_word[11:0]));
-        r_difference <= 13'($signed(chip_word[23:12])) - 13'($signed(chip_word[11:0]));
+        input_word  <= chip_word[29:0];
+        input_local <= chip_local;
     end
 
     // Chip-buffer word fields
@@ -157,14 +151,12 @@ module fit_lane #(
     // Right-hand types: 0-1 conj(c) r, 2-3 conj(s) r, 4-5 c r, 6-7 r.
     // With unit chip parts every term is a sign times one of ri + rq,
     // ri - rq, ri, rq or 0. The sign enters the accumulator as an inverted
-    // operand with a carry in. The choice is decoded from the incoming word
-    // and registered with it, so that the chip signs do not fan out into
-    // the accumulator paths.
-    //
-    // Each decoded bit is held once. Types 0, 1, 4 and 5 choose between the
-    // sum and the difference by same_c alone, and their signs are chip
-    // parts of the input word. Type 3 selects the other operand of type 2.
+    // operand with a carry in. The operands of types 0 to 5 are chosen and
+    // inverted from the incoming word and registered, so that neither the
+    // choice nor the chip signs fan out into the accumulator paths. Only
+    // the carries come from the input word.
     localparam int RHS_TYPES = 8;
+    localparam int OPERANDS  = 6;
 
     // One-hot, so that each choice is a single select bit
     typedef enum logic [3:0] {
@@ -181,12 +173,12 @@ module fit_lane #(
 
     term_source_t       slope_source_next;
     logic [1:0]         slope_negative_next;
-    logic               same_c;
-    term_source_t       slope_source;
     logic [1:0]         slope_negative;
-    term_source_t       term_source     [RHS_TYPES];
-    logic               term_negative   [RHS_TYPES];
-    logic signed [12:0] term_value      [RHS_TYPES];
+    term_source_t       operand_source   [OPERANDS];
+    logic               operand_negative [OPERANDS];
+    logic signed [12:0] operand          [OPERANDS];
+    logic               term_negative    [RHS_TYPES];
+    logic signed [12:0] term_value       [RHS_TYPES];
 
     // si ri + sq rq (type 2) and its sign, with the sign of si rq - sq ri (type 3)
     always_comb begin
@@ -218,44 +210,62 @@ module fit_lane #(
         end
     end
 
+    always_comb begin
+        logic same_c;
+        same_c = (chip_word[25] == chip_word[24]);
+
+        // ci ri + cq rq and ci rq - cq ri
+        operand_source[0]   = same_c ? TERM_SUM : TERM_DIFFERENCE;
+        operand_negative[0] = chip_word[25];
+        operand_source[1]   = same_c ? TERM_DIFFERENCE : TERM_SUM;
+        operand_negative[1] = !chip_word[24];
+
+        // si ri + sq rq and si rq - sq ri
+        operand_source[2]   = slope_source_next;
+        operand_negative[2] = slope_negative_next[0];
+        operand_source[3]   = term_source_t'({slope_source_next[2], slope_source_next[3],
+                                              slope_source_next[0], slope_source_next[1]});
+        operand_negative[3] = slope_negative_next[1];
+
+        // ci ri - cq rq and ci rq + cq ri
+        operand_source[4]   = operand_source[1];
+        operand_negative[4] = chip_word[25];
+        operand_source[5]   = operand_source[0];
+        operand_negative[5] = chip_word[24];
+    end
+
     always_ff @(posedge lane_clk) begin
-        same_c         <= (chip_word[25] == chip_word[24]);
-        slope_source   <= slope_source_next;
+        logic signed [12:0] chip_sum;
+        logic signed [12:0] chip_difference;
+        chip_sum        = 13'($signed(chip_word[23:12])) + 13'($signed(chip_word[11:0]));
+        chip_difference = 13'($signed(chip_word[23:12])) - 13'($signed(chip_word[11:0]));
+
         slope_negative <= slope_negative_next;
+        for (int t = 0; t < OPERANDS; t++) begin
+            operand[t] <= (({13{operand_source[t][0]}} & chip_sum)
+                         | ({13{operand_source[t][1]}} & chip_difference)
+                         | ({13{operand_source[t][2]}} & 13'($signed(chip_word[23:12])))
+                         | ({13{operand_source[t][3]}} & 13'($signed(chip_word[11:0]))))
+                         ^ {13{operand_negative[t]}};
+        end
     end
 
     always_comb begin
-        // ci ri + cq rq and ci rq - cq ri
-        term_source[0]   = same_c ? TERM_SUM : TERM_DIFFERENCE;
+        for (int t = 0; t < OPERANDS; t++) begin
+            term_value[t] = operand[t];
+        end
         term_negative[0] = ci_negative;
-        term_source[1]   = same_c ? TERM_DIFFERENCE : TERM_SUM;
         term_negative[1] = !cq_negative;
-
-        // si ri + sq rq and si rq - sq ri
-        term_source[2]   = slope_source;
         term_negative[2] = slope_negative[0];
-        term_source[3]   = term_source_t'({slope_source[2], slope_source[3],
-                                           slope_source[0], slope_source[1]});
         term_negative[3] = slope_negative[1];
-
-        // ci ri - cq rq and ci rq + cq ri
-        term_source[4]   = term_source[1];
         term_negative[4] = ci_negative;
-        term_source[5]   = term_source[0];
         term_negative[5] = cq_negative;
 
         // r
-        term_source[6]   = TERM_I;
+        term_value[6]    = 13'(ri);
         term_negative[6] = 1'b0;
-        term_source[7]   = TERM_Q;
+        term_value[7]    = 13'(rq);
         term_negative[7] = 1'b0;
-
-        for (int t = 0; t < RHS_TYPES; t++) begin
-            term_value[t] = ({13{term_source[t][0]}} & r_sum)
-                          | ({13{term_source[t][1]}} & r_difference)
-                          | ({13{term_source[t][2]}} & 13'(ri))
-                          | ({13{term_source[t][3]}} & 13'(rq));
-        end
     end
 
     // ------------------------------------------------------------------------
@@ -320,7 +330,7 @@ module fit_lane #(
             if (plain_load) begin
                 sum <= load_bus[23:0];
             end else begin
-                sum <= sum + (24'(term_value[t]) ^ {24{term_negative[t]}}) + 24'(term_negative[t]);
+                sum <= sum + 24'(term_value[t]) + 24'(term_negative[t]);
             end
         end
 
@@ -431,10 +441,46 @@ module fit_lane #(
         return subtract ? ~23'(value) : 23'(value);
     endfunction
 
-    // The error registers hold the error plus 4 (half an LSB at 3 fraction
-    // bits), so that rounding below is a plain truncation
-    logic signed [22:0] error_real;
-    logic signed [22:0] error_imag;
+    // Three rows of full adders reduce the six operands to a sum and a
+    // carry row, which are registered. The magnitude stage adds them, so
+    // that the error stage holds no carry chain.
+    function automatic logic [45:0] carry_save(input logic [22:0] a, input logic [22:0] b,
+                                               input logic [22:0] c);
+        logic [22:0] sum;
+        logic [22:0] carry;
+        sum   = a ^ b ^ c;
+        carry = (a & b) | (c & (a ^ b));
+        return {sum, carry[21:0], 1'b0};
+    endfunction
+
+    function automatic logic [45:0] error_rows(input logic [22:0] part [6]);
+        logic [45:0] first_a;
+        logic [45:0] first_b;
+        logic [45:0] second;
+        first_a = carry_save(part[0], part[1], part[2]);
+        first_b = carry_save(part[3], part[4], part[5]);
+        second  = carry_save(first_a[45:23], first_a[22:0], first_b[45:23]);
+        return carry_save(second[45:23], second[22:0], first_b[22:0]);
+    endfunction
+
+    // The error rows add up to the error plus 4 (half an LSB at 3 fraction
+    // bits), so that rounding below is a plain truncation. Only the rows
+    // above the fraction bits that rounding drops are registered, with the
+    // carry out of those bits.
+    function automatic logic [40:0] error_rounding(input logic [45:0] rows);
+        logic [3:0] low;
+        low = {1'b0, rows[25:23]} + {1'b0, rows[2:0]};
+        return {rows[45:26], rows[22:3], low[3]};
+    endfunction
+
+    logic [19:0]        error_real_sum;
+    logic [19:0]        error_real_carry;
+    logic               error_real_round;
+    logic [19:0]        error_imag_sum;
+    logic [19:0]        error_imag_carry;
+    logic               error_imag_round;
+    logic signed [19:0] error_real;
+    logic signed [19:0] error_imag;
     logic               error_valid;
     logic [10:0]        error_local;
 
@@ -482,35 +528,56 @@ module fit_lane #(
     assign add_sq_real = !sq[1];
     assign add_sq_imag = sq[1];
 
+    // The received part has six zero fraction bits, which hold the constant
     always_ff @(posedge lane_clk) begin
+        logic [22:0] real_operand [6];
+        logic [22:0] imag_operand [6];
+        real_operand[0] = {17'(ri), 2'd0, constant_real};
+        real_operand[1] = ~23'(leak_real);
+        real_operand[2] = minus_term(!add_c, term_c_real);
+        real_operand[3] = minus_term(!add_cq, term_cq_real);
+        real_operand[4] = use_si ? minus_term(!add_si, term_s_real) : 23'sd0;
+        real_operand[5] = use_sq ? minus_term(!add_sq_real, term_s_imag) : 23'sd0;
+        imag_operand[0] = {17'(rq), 2'd0, constant_imag};
+        imag_operand[1] = ~23'(leak_imag);
+        imag_operand[2] = minus_term(!add_c, term_c_imag);
+        imag_operand[3] = minus_term(!add_cq, term_cq_imag);
+        imag_operand[4] = use_si ? minus_term(!add_si, term_s_imag) : 23'sd0;
+        imag_operand[5] = use_sq ? minus_term(!add_sq_imag, term_s_real) : 23'sd0;
+
         error_local <= input_local;
-        error_real  <= (23'(ri) <<< 6) + ~23'(leak_real)
-                     + minus_term(!add_c, term_c_real)
-                     + minus_term(!add_cq, term_cq_real)
-                     + (use_si ? minus_term(!add_si, term_s_real) : 23'sd0)
-                     + (use_sq ? minus_term(!add_sq_real, term_s_imag) : 23'sd0)
-                     + 23'(constant_real);
-        error_imag  <= (23'(rq) <<< 6) + ~23'(leak_imag)
-                     + minus_term(!add_c, term_c_imag)
-                     + minus_term(!add_cq, term_cq_imag)
-                     + (use_si ? minus_term(!add_si, term_s_imag) : 23'sd0)
-                     + (use_sq ? minus_term(!add_sq_imag, term_s_real) : 23'sd0)
-                     + 23'(constant_imag);
+        {error_real_sum, error_real_carry, error_real_round} <= error_rounding(error_rows(real_operand));
+        {error_imag_sum, error_imag_carry, error_imag_round} <= error_rounding(error_rows(imag_operand));
     end
 
-    // Magnitude at 3 fraction bits, limited below 2,048 LSB
-    function automatic logic [13:0] error_magnitude(input logic signed [22:0] value);
-        logic signed [19:0] rounded;
-        logic        [19:0] magnitude;
-        rounded   = value[22:3];
-        magnitude = rounded[19] ? 20'(-rounded) : 20'(rounded);
-        return (magnitude > 20'd16383) ? 14'd16383 : magnitude[13:0];
+    assign error_real = error_real_sum + error_real_carry + 20'(error_real_round);
+    assign error_imag = error_imag_sum + error_imag_carry + 20'(error_imag_round);
+
+    // Magnitude at 3 fraction bits, limited below 2,048 LSB. Only its low
+    // 14 bits are registered, with a flag for 2,048 LSB and above that is
+    // read from the error's own upper bits, and the square stage applies
+    // the limit, so that the negation spans 14 bits and no limit follows it.
+    function automatic logic [14:0] error_magnitude(input logic signed [19:0] rounded);
+        logic [13:0] low;
+        logic        limit;
+        low   = rounded[19] ? 14'(-rounded[13:0]) : rounded[13:0];
+        limit = rounded[19] ? ((rounded[18:14] != 5'h1F) || (rounded[13:0] == 14'd0))
+                            : (rounded[18:14] != 5'd0);
+        return {limit, low};
     endfunction
 
+    logic [13:0] magnitude_real_low;
+    logic [13:0] magnitude_imag_low;
+    logic        magnitude_real_limit;
+    logic        magnitude_imag_limit;
     logic [13:0] magnitude_real;
     logic [13:0] magnitude_imag;
     logic        magnitude_valid;
     logic [10:0] magnitude_local;
+    logic [7:0]  energy_low;
+    logic        energy_low_carry;
+    logic [20:0] energy_sum;
+    logic [20:0] energy_carry;
     logic [28:0] energy;
     logic        energy_valid;
     logic [10:0] energy_local;
@@ -576,6 +643,10 @@ module fit_lane #(
     logic [COLUMN_DEPTH-1:0] square_product [ENERGY_BITS];
     logic [ENERGY_BITS-1:0]  square_row_a;
     logic [ENERGY_BITS-1:0]  square_row_b;
+
+    // The limit is 16383, all ones
+    assign magnitude_real = magnitude_real_low | {14{magnitude_real_limit}};
+    assign magnitude_imag = magnitude_imag_low | {14{magnitude_imag_limit}};
 
     // Partial products
     always_comb begin
@@ -658,12 +729,23 @@ module fit_lane #(
         assign square_row_b[k] = square_stage[TREE_STAGES - 1].square_column[k].bits[1];
     end
 
+    // The energy is registered as the tree's two rows above bit 8, and
+    // below it as their sum with its carry, which the accumulator adds in
+    // that order. The low columns are short, so their carry chain runs
+    // beside the tall columns' last stages.
+    logic [8:0] energy_low_next;
+
+    assign energy_low_next = {1'b0, square_row_a[7:0]} + {1'b0, square_row_b[7:0]};
+
     always_ff @(posedge lane_clk) begin
-        magnitude_real  <= error_magnitude(error_real);
-        magnitude_imag  <= error_magnitude(error_imag);
-        magnitude_local <= error_local;
-        energy          <= square_row_a + square_row_b;
-        energy_local    <= magnitude_local;
+        {magnitude_real_limit, magnitude_real_low} <= error_magnitude(error_real);
+        {magnitude_imag_limit, magnitude_imag_low} <= error_magnitude(error_imag);
+        magnitude_local  <= error_local;
+        energy_low       <= energy_low_next[7:0];
+        energy_low_carry <= energy_low_next[8];
+        energy_sum       <= square_row_a[28:8];
+        energy_carry     <= square_row_b[28:8];
+        energy_local     <= magnitude_local;
     end
 
     // ------------------------------------------------------------------------
@@ -684,9 +766,24 @@ module fit_lane #(
     logic [18:0]                          evm_high_increment;
     logic [LOW_BITS-1:0]                  evm_low_next;
     logic [18:0]                          evm_high_next;
+    logic [20:0]                          fold_sum;
+    logic [20:0]                          fold_carry;
+    logic [LOW_BITS-1:0]                  addend_a;
+    logic [LOW_BITS-1:0]                  addend_b;
+    logic                                 low_carry;
 
-    assign group_generate[0]  = evm_sum[LOW_BITS-1:0] & energy;
-    assign group_propagate[0] = evm_sum[LOW_BITS-1:0] ^ energy;
+    // Above bit 8 one row of full adders folds the energy's two rows into
+    // the sum. Below it the energy is complete, so its carry takes the free
+    // place at bit 8 of the fold's carry row. The low bits and the energy
+    // add to less than 2^30, so the fold's top carry and the prefix carry
+    // are never both set, and either one increments the upper bits.
+    assign fold_sum   = evm_sum[28:8] ^ energy_sum ^ energy_carry;
+    assign fold_carry = (evm_sum[28:8] & energy_sum) | (energy_carry & (evm_sum[28:8] ^ energy_sum));
+    assign addend_a   = {fold_sum, evm_sum[7:0]};
+    assign addend_b   = {fold_carry[19:0], energy_low_carry, energy_low};
+
+    assign group_generate[0]  = addend_a & addend_b;
+    assign group_propagate[0] = addend_a ^ addend_b;
     assign high_ones[0]       = evm_sum[47:LOW_BITS];
 
     // A propagate node is needed only where a later level reads it, as the
@@ -742,14 +839,15 @@ module fit_lane #(
 
     assign evm_low_next       = group_propagate[0] ^ {group_generate[PREFIX_LEVELS][LOW_BITS-2:0], 1'b0};
     assign evm_high_increment = evm_sum[47:LOW_BITS] ^ {high_ones[PREFIX_LEVELS][17:0], 1'b1};
-    assign evm_high_next      = group_generate[PREFIX_LEVELS][LOW_BITS-1] ? evm_high_increment
-                                                                          : evm_sum[47:LOW_BITS];
+    assign low_carry          = group_generate[PREFIX_LEVELS][LOW_BITS-1] || fold_carry[20];
+    assign evm_high_next      = low_carry ? evm_high_increment : evm_sum[47:LOW_BITS];
 
     // The accumulator and the peak have their own gated clocks
     logic evm_clk;
     logic peak_clk;
     logic peak_step;
 
+    assign energy    = {energy_sum + energy_carry + 21'(energy_low_carry), energy_low};
     assign peak_step = energy_valid && (energy > peak_value);
 
     clock_gate u_evm_gate (
@@ -788,5 +886,13 @@ module fit_lane #(
             peak_local <= energy_local;
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------------
+
+    energy_rows: assert property (@(posedge clk) disable iff (!rst_n)
+        energy_valid |-> ((22'(energy_sum) + 22'(energy_carry) + 22'(energy_low_carry)) < 22'h20_0000)
+                         && !(group_generate[PREFIX_LEVELS][LOW_BITS-1] && fold_carry[20]));
 
 endmodule
