@@ -375,6 +375,17 @@ module carrier_loop (
         end
     end
 
+    // One, two and negative flags of a radix-4 Booth digit
+    function automatic logic [2:0] booth_flags(input logic [2:0] digit);
+        logic one;
+        logic two;
+        logic negative;
+        one      = digit[1] ^ digit[0];
+        two      = (digit == 3'b011) || (digit == 3'b100);
+        negative = digit[2] & ~(digit[1] & digit[0]);
+        return {negative, two, one};
+    endfunction
+
     // Radix-4 Booth digits of a multiplier field, given with the bit below
     // it and zero or sign bits above it, as one, two and negative flags
     function automatic logic [11:0] booth_digits(input logic [8:0] bits);
@@ -524,6 +535,9 @@ module carrier_loop (
     logic [5:0]         phase_shift;
     logic [4:0]         frequency_shift;
     logic               frequency_due;
+    logic               frequency_high_due;
+    logic [16:0]        frequency_low;
+    logic               frequency_carry;
     logic [5:0]         step_shift;
     logic [5:0]         start_phase_shift;
     logic signed [39:0] step;
@@ -576,23 +590,36 @@ module carrier_loop (
 
     // The frequency word carries 8 bits below the phase word's resolution.
     // Its update follows the phase update by one cycle, and a start in
-    // either cycle cancels both, as in a joint update.
+    // either cycle cancels both, as in a joint update. The word is added in
+    // two halves with the carry registered between them. The step holds
+    // for both cycles, and the next phase update reads the word ten cycles
+    // later.
+    assign frequency_low = {1'b0, frequency[15:0]} + {1'b0, step[15:0]};
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            phase         <= '0;
-            frequency     <= '0;
-            frequency_due <= 1'b0;
+            phase              <= '0;
+            frequency          <= '0;
+            frequency_due      <= 1'b0;
+            frequency_high_due <= 1'b0;
+            frequency_carry    <= 1'b0;
         end else if (meas_start) begin
-            phase         <= '0;
-            frequency     <= {24'(signed'(meas_frequency)), 8'd0};
-            frequency_due <= 1'b0;
+            phase              <= '0;
+            frequency          <= {24'(signed'(meas_frequency)), 8'd0};
+            frequency_due      <= 1'b0;
+            frequency_high_due <= 1'b0;
         end else begin
-            frequency_due <= stage[7];
+            frequency_due      <= stage[7];
+            frequency_high_due <= frequency_due;
             if (stage[7]) begin
                 phase <= phase + (frequency >>> 8) + 32'(step);
             end
             if (frequency_due) begin
-                frequency <= frequency + 32'(step);
+                frequency[15:0] <= frequency_low[15:0];
+                frequency_carry <= frequency_low[16];
+            end
+            if (frequency_high_due) begin
+                frequency[31:16] <= frequency[31:16] + step[31:16] + {15'd0, frequency_carry};
             end
         end
     end
@@ -605,6 +632,8 @@ module carrier_loop (
     logic [12:0]        weight_bits;
     logic signed [43:0] weight_single;
     logic signed [43:0] weight_addend;
+    logic               weight_one;
+    logic               weight_two;
     logic               weight_negative;
     logic [3:0]         weight_steps;
     logic [28:0]        weighted_low;
@@ -625,7 +654,13 @@ module carrier_loop (
         end
     end
 
-    assign summed_index = ontime_index - 16'd2;
+    // The index of the summed chip is registered, because the on-time index
+    // comes from the timing loop and the window compare follows it. The
+    // index holds from the on-time point on, so the register is current
+    // from stage 0.
+    always_ff @(posedge clk) begin
+        summed_index <= ontime_index - 16'd2;
+    end
 
     // The sums take the phase that the sine table applied, its index plus
     // half a step, not the full word. With a frequency near a whole number
@@ -636,17 +671,12 @@ module carrier_loop (
     assign window_offset = summed_index - {4'd0, window_start};
     assign window_member = (summed_index >= {4'd0, window_start}) & (summed_index <= window_last_chip);
 
-    // Radix-4 Booth digits of the offset, seven for its 12 bits
+    // Radix-4 Booth digits of the offset, seven for its 12 bits. The next
+    // digit's flags are registered at each shift, so that the select of all
+    // 44 addend bits starts at flops.
     always_comb begin
-        logic [2:0] digit;
-        logic       one;
-        logic       two;
-        digit           = weight_bits[2:0];
-        one             = digit[1] ^ digit[0];
-        two             = (digit == 3'b011) || (digit == 3'b100);
-        weight_negative = digit[2] & ~(digit[1] & digit[0]);
-        weight_addend   = ({44{one}} & weight_single) | ({44{two}} & (weight_single <<< 1));
-        weight_addend   = weight_addend ^ {44{weight_negative}};
+        weight_addend = ({44{weight_one}} & weight_single) | ({44{weight_two}} & (weight_single <<< 1));
+        weight_addend = weight_addend ^ {44{weight_negative}};
     end
 
     // The weighted sum is added in two halves with the carry registered
@@ -666,18 +696,15 @@ module carrier_loop (
             weight_steps     <= '0;
             weight_bits      <= '0;
             weight_single    <= '0;
+            weight_one       <= 1'b0;
+            weight_two       <= 1'b0;
+            weight_negative  <= 1'b0;
         end else if (meas_start) begin
             phi_sum          <= '0;
             phi_weighted_sum <= '0;
             weighted_carry   <= 1'b0;
             sum_carry        <= 1'b0;
             weight_steps     <= '0;
-        end else if (stage[0] & window_member) begin
-            phi_sum[21:0] <= sum_low[21:0];
-            sum_carry     <= sum_low[22];
-            weight_bits   <= {window_offset[11:0], 1'b0};
-            weight_single <= 44'(applied_phase);
-            weight_steps  <= 4'd8;
         end else if (weight_steps != 4'd0) begin
             if (weight_steps == 4'd8) begin
                 phi_sum[43:22] <= phi_sum[43:22] + weight_single[43:22] + {21'd0, sum_carry};
@@ -688,6 +715,14 @@ module carrier_loop (
             weight_bits             <= weight_bits >> 2;
             weight_single           <= weight_single <<< 2;
             weight_steps            <= weight_steps - 4'd1;
+            {weight_negative, weight_two, weight_one} <= booth_flags(weight_bits[4:2]);
+        end else if (stage[0] & window_member) begin
+            phi_sum[21:0] <= sum_low[21:0];
+            sum_carry     <= sum_low[22];
+            weight_bits   <= {window_offset[11:0], 1'b0};
+            weight_single <= 44'(applied_phase);
+            weight_steps  <= 4'd8;
+            {weight_negative, weight_two, weight_one} <= booth_flags({window_offset[1:0], 1'b0});
         end
     end
 
@@ -705,6 +740,15 @@ module carrier_loop (
 
     // The window's last chip never moves back past a chip already summed
     window_end_ahead: assert property (@(posedge clk) disable iff (!rst_n)
-        (!meas_start && (window_last_chip < $past(window_last_chip))) |-> (summed_index <= window_last_chip));
+        (!meas_start && (window_last_chip < $past(window_last_chip))) |-> ((ontime_index - 16'd2) <= window_last_chip));
+
+    // The weighting steps end before the next chip's stage 0, so the steps
+    // take their enables without the window compare.
+    steps_done: assert property (@(posedge clk) disable iff (!rst_n)
+        stage[0] |-> (weight_steps == 4'd0));
+
+    // The upper half of the frequency word adds the step of the lower half
+    frequency_step_held: assert property (@(posedge clk) disable iff (!rst_n)
+        frequency_high_due |-> $stable(step));
 
 endmodule
