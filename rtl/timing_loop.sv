@@ -176,6 +176,8 @@ module timing_loop (
     // the floor of the small integral steps biases the integrator. The
     // update adds both shifted terms to a base that is formed beforehand,
     // since position and integrator hold for ten cycles after an update.
+    // The base is added in two halves with the carry registered between
+    // them, so it is complete two cycles after an update.
     logic [39:0]        position;
     logic signed [31:0] integrator;
     logic signed [35:0] error_scaled;
@@ -183,12 +185,18 @@ module timing_loop (
     logic signed [31:0] proportional_term;
     logic [39:0]        position_base;
     logic [39:0]        position_next;
+    logic [20:0]        base_low;
+    logic               base_carry;
 
     assign error_scaled      = 36'(error) <<< 16;
     assign integral_term     = 32'(error_scaled >>> integral_shift);
     assign proportional_term = 32'(error_scaled >>> proportional_shift);
+    assign base_low          = {1'b0, position[19:0]} + {1'b0, integrator[19:0]};
+
     always_ff @(posedge clk) begin
-        position_base <= position + {16'd8, 24'd0} + 40'(integrator);
+        position_base[19:0]  <= base_low[19:0];
+        base_carry           <= base_low[20];
+        position_base[39:20] <= position[39:20] + {16'd8, 4'd0} + 20'(integrator >>> 20) + {19'd0, base_carry};
     end
 
     // The proportional term of chip k moves chip k+2, one chip later than
@@ -276,8 +284,12 @@ module timing_loop (
     logic [12:0]        weight_bits;
     logic signed [35:0] weight_single;
     logic signed [35:0] weight_addend;
+    logic               weight_one;
+    logic               weight_two;
     logic               weight_negative;
-    logic [2:0]         weight_steps;
+    logic [3:0]         weight_steps;
+    logic [24:0]        weighted_low;
+    logic               weighted_carry;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -302,19 +314,27 @@ module timing_loop (
     assign window_member = (summed_chip >= {4'd0, window_start}) & (summed_chip <= window_last_chip);
     assign theta_limited = theta_history[1];
 
-    // The window offset is taken in radix-4 Booth digits, one a cycle
-    always_comb begin
-        logic [2:0] digit;
-        logic       one;
-        logic       two;
+    // The window offset is taken in radix-4 Booth digits, one a cycle. The
+    // next digit's flags are registered at each shift, so that the select
+    // of all 36 addend bits starts at flops.
+    function automatic logic [2:0] booth_flags(input logic [2:0] digit);
+        logic one;
+        logic two;
+        logic negative;
+        one      = digit[0] ^ digit[1];
+        two      = (digit == 3'b011) | (digit == 3'b100);
+        negative = digit[2] & ~(digit[1] & digit[0]);
+        return {negative, two, one};
+    endfunction
 
-        digit           = weight_bits[2:0];
-        one             = digit[0] ^ digit[1];
-        two             = (digit == 3'b011) | (digit == 3'b100);
-        weight_negative = digit[2] & ~(digit[1] & digit[0]);
-        weight_addend   = ({36{one}} & weight_single) | ({36{two}} & (weight_single <<< 1));
-        weight_addend   = weight_addend ^ {36{weight_negative}};
+    always_comb begin
+        weight_addend = ({36{weight_one}} & weight_single) | ({36{weight_two}} & (weight_single <<< 1));
+        weight_addend = weight_addend ^ {36{weight_negative}};
     end
+
+    // The weighted sum is added in two halves with the carry registered
+    // between them, and an eighth step passes the last carry on.
+    assign weighted_low = {1'b0, theta_weighted_sum[23:0]} + {1'b0, weight_addend[23:0]} + 25'(weight_negative);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -323,14 +343,19 @@ module timing_loop (
             slope_count        <= '0;
             theta_sum          <= '0;
             theta_weighted_sum <= '0;
+            weighted_carry     <= 1'b0;
             weight_steps       <= '0;
             weight_bits        <= '0;
             weight_single      <= '0;
+            weight_one         <= 1'b0;
+            weight_two         <= 1'b0;
+            weight_negative    <= 1'b0;
         end else if (meas_start_late) begin
             sum_pending        <= 1'b0;
             slope_count        <= '0;
             theta_sum          <= '0;
             theta_weighted_sum <= '0;
+            weighted_carry     <= 1'b0;
             weight_steps       <= '0;
         end else begin
             sum_pending <= nco_update & window_member;
@@ -346,12 +371,16 @@ module timing_loop (
             if (sum_pending) begin
                 weight_bits   <= {sum_offset, 1'b0};
                 weight_single <= 36'(theta_limited);
-                weight_steps  <= 3'd7;
-            end else if (weight_steps != 3'd0) begin
-                theta_weighted_sum <= theta_weighted_sum + 48'(weight_addend) + 48'(weight_negative);
-                weight_bits        <= weight_bits >> 2;
-                weight_single      <= weight_single <<< 2;
-                weight_steps       <= weight_steps - 3'd1;
+                weight_steps  <= 4'd8;
+                {weight_negative, weight_two, weight_one} <= booth_flags({sum_offset[1:0], 1'b0});
+            end else if (weight_steps != 4'd0) begin
+                theta_weighted_sum[23:0]  <= weighted_low[23:0];
+                theta_weighted_sum[47:24] <= theta_weighted_sum[47:24] + 24'(weight_addend >>> 24) + {23'd0, weighted_carry};
+                weighted_carry            <= weighted_low[24];
+                weight_bits               <= weight_bits >> 2;
+                weight_single             <= weight_single <<< 2;
+                weight_steps              <= weight_steps - 4'd1;
+                {weight_negative, weight_two, weight_one} <= booth_flags(weight_bits[4:2]);
             end
         end
     end
@@ -424,6 +453,12 @@ module timing_loop (
         @(posedge clk) disable iff (!rst_n || meas_start_late)
         !(fetch_grant && chip_count != 16'd0)
             || ((update_chip == chip_count - 16'd1) && ({fetch_sample, mu} == update_position[39:16]))
+    );
+
+    // The base is complete at every update
+    base_settled : assert property (
+        @(posedge clk) disable iff (!rst_n)
+        !nco_update || (position_base == position + {16'd8, 24'd0} + 40'(integrator))
     );
 
     // Between updates the NCO holds every bit of its position
