@@ -52,16 +52,16 @@ module cubic_interpolator (
     assign last_ontime_step = step[5];
     assign gardner_step     = step[6];
 
-    // Error normalization: shift by the level, drop 6 bits, limit to 10 bits
+    // Error normalization: shift by the level, drop 6 bits, limit to 10 bits.
+    // The limit is found from the bits above the result, not by compares,
+    // because the Gardner product waits for it.
     function automatic logic signed [9:0] normalize(input logic signed [17:0] value, input logic [2:0] shift);
         logic signed [25:0] wide;
-        wide = (26'(value) <<< shift) >>> 6;
-        if (wide > 26'sd511) begin
-            return 10'sd511;
-        end else if (wide < -26'sd512) begin
-            return -10'sd512;
+        wide = 26'(value) <<< shift;
+        if (wide[25:15] == {11{wide[25]}}) begin
+            return wide[15:6];
         end else begin
-            return wide[9:0];
+            return value[17] ? -10'sd512 : 10'sd511;
         end
     endfunction
 
@@ -80,41 +80,53 @@ module cubic_interpolator (
         end
 
         // Farrow coefficients, times 6. Every coefficient is exact in 16
-        // bits, so the intermediate sums may wrap. coefficient1 holds -c1.
+        // bits, so the intermediate sums may wrap. middle1 and ontime1 hold
+        // -c1, which is coefficient3 plus side_triple.
         logic signed [15:0] difference_a;
         logic signed [15:0] difference_d;
         logic signed [15:0] curvature;
         logic signed [15:0] triple_a;
+        logic signed [15:0] side_difference;
+        logic signed [15:0] side_triple;
         logic signed [15:0] coefficient3;
         logic signed [15:0] coefficient2;
-        logic signed [15:0] coefficient1;
         logic signed [15:0] coefficient0;
         logic signed [15:0] held3;
         logic signed [15:0] held2;
+        logic signed [15:0] held1;
         logic signed [15:0] middle1;
         logic signed [15:0] ontime1;
+        logic signed [17:0] last_addend;
+        logic signed [17:0] previous;
 
         always_comb begin
-            difference_a = 16'(tap[1]) - 16'(tap[2]);
-            difference_d = 16'(tap[3]) - 16'(tap[0]);
-            curvature    = 16'(tap[0]) - 16'(tap[1]) - difference_a;
-            triple_a     = difference_a + (difference_a <<< 1);
-            coefficient3 = difference_d + triple_a;
-            coefficient2 = curvature + (curvature <<< 1);
-            coefficient1 = coefficient2 + coefficient3 + (triple_a <<< 1);
-            coefficient0 = (16'(tap[1]) <<< 2) + (16'(tap[1]) <<< 1);
+            difference_a    = 16'(tap[1]) - 16'(tap[2]);
+            difference_d    = 16'(tap[3]) - 16'(tap[0]);
+            curvature       = 16'(tap[0]) + 16'(tap[2]) - (16'(tap[1]) <<< 1);
+            triple_a        = difference_a + (difference_a <<< 1);
+            side_difference = 16'(tap[0]) - 16'(tap[2]);
+            side_triple     = side_difference + (side_difference <<< 1);
+            coefficient3    = difference_d + triple_a;
+            coefficient2    = curvature + (curvature <<< 1);
+            coefficient0    = (16'(tap[1]) <<< 2) + (16'(tap[1]) <<< 1);
         end
 
-        // held3 and held2 are read only at G+3 and G+4, so they load in
-        // every cycle.
+        // The taps settle late in their cycle, so c1 is added from
+        // registered parts one cycle later, at G+3 and G+4, still ahead of
+        // its first use at G+5. c0 is registered ahead of its step, the
+        // mid-chip one in held1 at G+6 and the on-time one at G+3, already
+        // taken from the previous on-time point. The held registers are
+        // otherwise read only at G+3 and G+4, so they load in every cycle.
         always_ff @(posedge clk) begin
             held3 <= coefficient3;
             held2 <= coefficient2;
-            if (taps_valid) begin
-                middle1 <= coefficient1;
-            end
+            held1 <= step[3] ? coefficient0 : side_triple;
             if (step[0]) begin
-                ontime1 <= coefficient1;
+                middle1     <= held3 + held1;
+                last_addend <= previous - 18'(coefficient0);
+            end
+            if (step[1]) begin
+                ontime1 <= held3 + held1;
             end
         end
 
@@ -128,7 +140,6 @@ module cubic_interpolator (
         // mid-chip point is normalized as it is passed on.
         logic signed [17:0] newest;
         logic signed [17:0] older;
-        logic signed [17:0] previous;
         logic signed [17:0] factor;
         logic signed [9:0]  multiplier;
         logic signed [17:0] addend;
@@ -146,9 +157,9 @@ module cubic_interpolator (
             if (first_step) begin
                 addend = 18'(held2);
             end else if (last_middle_step) begin
-                addend = 18'(coefficient0);
+                addend = 18'(held1);
             end else if (last_ontime_step) begin
-                addend = previous - 18'(coefficient0);
+                addend = last_addend;
             end else if (gardner_step) begin
                 addend = '0;
             end else begin
