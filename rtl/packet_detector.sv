@@ -631,6 +631,7 @@ module packet_detector (
     logic signed [18:0] vector_y;
     logic signed [20:0] angle;
     logic [4:0]         iteration;
+    logic [16:0]        angle_step;
     logic [15:0]        base_sample;
     logic [2:0]         phase_advance;
 
@@ -646,6 +647,12 @@ module packet_detector (
     // the angle holds from the end of the CORDIC until the next detection.
     assign detect_first_sample = base_sample + 16'(phase_advance);
     assign detect_frequency    = angle;
+
+    // The arctangent of each iteration is looked up a cycle ahead, so that
+    // the angle update starts at flops. Every entry is below 2^17.
+    always_ff @(posedge clk) begin
+        angle_step <= 17'(arctangent((state == SOLVE) ? iteration + 5'd1 : 5'd0));
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -689,11 +696,11 @@ module packet_detector (
                     if (vector_y < 0) begin
                         vector_x <= vector_x - 19'(vector_y >>> iteration);
                         vector_y <= 19'(vector_y + signed'({1'b0, vector_x >> iteration}));
-                        angle    <= angle - arctangent(iteration);
+                        angle    <= angle - 21'(angle_step);
                     end else begin
                         vector_x <= vector_x + 19'(vector_y >>> iteration);
                         vector_y <= 19'(vector_y - signed'({1'b0, vector_x >> iteration}));
-                        angle    <= angle + arctangent(iteration);
+                        angle    <= angle + 21'(angle_step);
                     end
                     if (iteration == 5'(CORDIC_STEPS - 1)) begin
                         state <= DETECTED;
