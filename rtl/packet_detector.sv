@@ -414,6 +414,7 @@ module packet_detector (
     logic [3:0]          scale_needed;
     logic [3:0]          scale;
     logic signed [19:0]  halved;
+    logic signed [10:0]  scaled_next;
     logic signed [10:0]  scaled_i;
     logic signed [10:0]  scaled_q;
     logic signed [20:0]  square_i;
@@ -447,18 +448,28 @@ module packet_detector (
     logic        multiply_subtract;
     logic [21:0] multiply_addend;
 
+    // The right factor, whose Booth digits select every term, is registered
+    // in the step before its own, so that the digits start at flops. Step 6
+    // squares the scaled I part, and steps 7 and 8 take the scaled Q part.
+    // The right factors of steps 4, 5 and 9 are not used.
+    always_ff @(posedge clk) begin
+        if (symbol_valid && (state == SEARCH)) begin
+            factor_right <= 11'(newer_i);
+        end else if (multiply_step[0] | multiply_step[2]) begin
+            factor_right <= 11'(older_q);
+        end else if (multiply_step[1]) begin
+            factor_right <= 11'(older_i);
+        end else if (multiply_step[5] | multiply_step[6]) begin
+            factor_right <= scaled_next;
+        end
+    end
+
     always_comb begin
         case (1'b1)
             multiply_step[0] | multiply_step[3]: factor_left = 11'(newer_i);
             multiply_step[1] | multiply_step[2]: factor_left = 11'(newer_q);
             multiply_step[7]:                    factor_left = scaled_q;
             default:                             factor_left = scaled_i;
-        endcase
-        case (1'b1)
-            multiply_step[0] | multiply_step[2]: factor_right = 11'(older_i);
-            multiply_step[1] | multiply_step[3]: factor_right = 11'(older_q);
-            multiply_step[6]:                    factor_right = scaled_i;
-            default:                             factor_right = scaled_q;
         endcase
         case (1'b1)
             multiply_step[1]: multiply_addend = 22'(product_i);
@@ -513,7 +524,8 @@ module packet_detector (
 
     // Rounded to nearest, because a truncated product leans by half an LSB.
     // One shifter scales I in step 5 and Q in step 6, before its square.
-    assign halved = signed'({(multiply_step[5] ? product_i : product_q), 1'b0}) >>> scale;
+    assign halved      = signed'({(multiply_step[5] ? product_i : product_q), 1'b0}) >>> scale;
+    assign scaled_next = 11'((halved + 20'sd1) >>> 1);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -562,10 +574,10 @@ module packet_detector (
             scale <= scale_needed;
         end
         if (multiply_step[5]) begin
-            scaled_i <= 11'((halved + 20'sd1) >>> 1);
+            scaled_i <= scaled_next;
         end
         if (multiply_step[6]) begin
-            scaled_q <= 11'((halved + 20'sd1) >>> 1);
+            scaled_q <= scaled_next;
         end
         if (multiply_step[6] | multiply_step[7]) begin
             square_i <= 21'(factor_product);
@@ -742,5 +754,9 @@ module packet_detector (
 
     fine_tree_free: assert property (@(posedge clk) disable iff (!rst_n)
         decimated_valid |-> !correlation_valid);
+
+    // The right factor is loaded for one step at a time
+    multiply_one_step: assert property (@(posedge clk) disable iff (!rst_n)
+        $onehot0({multiply_step, symbol_valid && (state == SEARCH)}));
 
 endmodule
