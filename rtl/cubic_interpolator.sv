@@ -65,6 +65,16 @@ module cubic_interpolator (
         end
     endfunction
 
+    // The level shift is registered again next to the normalization. It
+    // changes only at a packet's start, and the packet's first point is
+    // normalized at least eight cycles later, so the copy's cycle of lag is
+    // never seen.
+    logic [2:0] shift_held;
+
+    always_ff @(posedge clk) begin
+        shift_held <= input_shift;
+    end
+
     // ------------------------------------------------------------------------
     // Parts
     // ------------------------------------------------------------------------
@@ -96,6 +106,7 @@ module cubic_interpolator (
         logic signed [15:0] held1;
         logic signed [15:0] middle1;
         logic signed [15:0] ontime1;
+        logic signed [11:0] ontime_center;
         logic signed [17:0] last_addend;
         logic signed [17:0] previous;
 
@@ -114,19 +125,21 @@ module cubic_interpolator (
         // The taps settle late in their cycle, so c1 is added from
         // registered parts one cycle later, at G+3 and G+4, still ahead of
         // its first use at G+5. c0 is registered ahead of its step, the
-        // mid-chip one in held1 at G+6 and the on-time one at G+3, already
-        // taken from the previous on-time point. The held registers are
-        // otherwise read only at G+3 and G+4, so they load in every cycle.
+        // mid-chip one in held1 at G+6. The on-time one is taken from its
+        // tap registered at G+3 and subtracted from the previous on-time
+        // point at G+4. The held registers are otherwise read only at G+3
+        // and G+4, so they load in every cycle.
         always_ff @(posedge clk) begin
             held3 <= coefficient3;
             held2 <= coefficient2;
             held1 <= step[3] ? coefficient0 : side_triple;
             if (step[0]) begin
-                middle1     <= held3 + held1;
-                last_addend <= previous - 18'(coefficient0);
+                middle1       <= held3 + held1;
+                ontime_center <= tap[1];
             end
             if (step[1]) begin
-                ontime1 <= held3 + held1;
+                ontime1     <= held3 + held1;
+                last_addend <= previous - 18'((16'(ontime_center) <<< 2) + (16'(ontime_center) <<< 1));
             end
         end
 
@@ -148,7 +161,7 @@ module cubic_interpolator (
         always_comb begin
             subtract = last_ontime_step;
             if (gardner_step) begin
-                factor     = 18'(normalize(newest, input_shift));
+                factor     = 18'(normalize(newest, shift_held));
                 multiplier = older[9:0];
             end else begin
                 factor     = first_step ? 18'(held3) : older;
@@ -228,7 +241,7 @@ module cubic_interpolator (
         // between G+10 and the next chip's third step.
         always_ff @(posedge clk) begin
             newest <= sum[25:8];
-            older  <= last_ontime_step ? 18'(normalize(newest, input_shift)) : newest;
+            older  <= last_ontime_step ? 18'(normalize(newest, shift_held)) : newest;
         end
 
         // The previous on-time point is needed at the next chip's last step
