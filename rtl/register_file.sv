@@ -250,7 +250,9 @@ module register_file #(
     // was launched, and read_data loads from it only in the cycle after.
     // RESULT reads the solver's record in place. The solver changes it only
     // in the record_valid cycle, so a read never sees a half-formed record.
-    localparam int SOURCES = 30;
+    localparam int SOURCES     = 30;
+    localparam int GROUPS      = 4;
+    localparam int GROUP_WORDS = 8;
 
     logic [SOURCES-1:0] read_select;
     logic [31:0]        read_source [SOURCES];
@@ -284,10 +286,31 @@ module register_file #(
         for (int w = 0; w < 14; w++) begin
             read_source[int'(RESULT0) + w] = record[w];
         end
+    end
 
+    // Each group of eight words is muxed on its own kept net, next to its
+    // sources. As one flat AND-OR, synthesis strung the 30 sources into a
+    // chain of nine gates that zigzagged across the north band, 9.2 ns at
+    // placement.
+    logic [31:0] group_value [GROUPS];
+
+    for (genvar g = 0; g < GROUPS; g++) begin : gen_group
+        (* keep *) logic [31:0] node;
+
+        always_comb begin
+            node = 32'd0;
+            for (int w = 0; w < GROUP_WORDS && g * GROUP_WORDS + w < SOURCES; w++) begin
+                node = node | (read_source[g * GROUP_WORDS + w] & {32{read_select[g * GROUP_WORDS + w]}});
+            end
+        end
+
+        assign group_value[g] = node;
+    end
+
+    always_comb begin
         read_value = 32'd0;
-        for (int k = 0; k < SOURCES; k++) begin
-            read_value = read_value | (read_source[k] & {32{read_select[k]}});
+        for (int g = 0; g < GROUPS; g++) begin
+            read_value = read_value | group_value[g];
         end
     end
 
