@@ -82,6 +82,49 @@ module fit_gram #(
         return sum;
     endfunction
 
+    // The X2 update is summed as rows in carry-save form down to two rows,
+    // which a prefix adder of kept nodes resolves. Written as products it
+    // mapped to three carry chains in series, 8.6 ns at placement, and a
+    // plain + on the two rows still became a ripple carry.
+    localparam int WEIGHT_0      = LANES * (LANES - 1) / 2;
+    localparam int SECOND_ROWS   = 2 + $countones(LANES) + $countones(WEIGHT_0);
+    localparam int PREFIX_LEVELS = 6;
+
+    function automatic logic [1:0][35:0] second_rows(input logic [35:0] x2, input logic [25:0] x1,
+                                                     input logic [14:0] x0, input logic [6:0] v);
+        logic [3*SECOND_ROWS-5:0][35:0] row;
+        logic [35:0]                    a;
+        logic [35:0]                    b;
+        logic [35:0]                    c;
+        int                             count;
+        row      = '0;
+        row[0]   = x2;
+        row[1]   = 36'(signed'(v));
+        count    = 2;
+        for (int i = 0; i < 16; i++) begin
+            if (LANES & (1 << i)) begin
+                row[count] = 36'(signed'(x1)) << i;
+                count++;
+            end
+        end
+        for (int i = 0; i < 16; i++) begin
+            if (WEIGHT_0 & (1 << i)) begin
+                row[count] = 36'(signed'(x0)) << i;
+                count++;
+            end
+        end
+
+        // Three rows in, two out, until two are left
+        for (int s = 0; s < SECOND_ROWS - 2; s++) begin
+            a = row[3 * s];
+            b = row[3 * s + 1];
+            c = row[3 * s + 2];
+            row[SECOND_ROWS + 2 * s]     = a ^ b ^ c;
+            row[SECOND_ROWS + 2 * s + 1] = ((a & b) | (a & c) | (b & c)) << 1;
+        end
+        return {row[3 * SECOND_ROWS - 5], row[3 * SECOND_ROWS - 6]};
+    endfunction
+
     function automatic bit is_second(input int t);
         return t == 3 || t == 4 || t == 9;
     endfunction
@@ -104,6 +147,46 @@ module fit_gram #(
         .gated_clk   (moment_clk)
     );
 
+    // Sum and carry rows into a Sklansky prefix. A group propagate is
+    // formed only where a later level reads it.
+    logic [35:0] second_next [3];
+
+    for (genvar m = 0; m < 3; m++) begin : gen_second
+        localparam int T = (m == 2) ? 9 : m + 3;
+
+        logic [1:0][35:0]                     rows;
+        logic [PREFIX_LEVELS:0][35:0]         group_generate;
+        logic [PREFIX_LEVELS:0][35:0]         group_propagate;
+
+        assign rows               = second_rows(moment_2[m], moment_1[T], moment_0[T], cycle_second[T]);
+        assign group_generate[0]  = rows[0] & rows[1];
+        assign group_propagate[0] = rows[0] ^ rows[1];
+
+        for (genvar level = 0; level < PREFIX_LEVELS; level++) begin : gen_level
+            for (genvar i = 0; i < 36; i++) begin : gen_bit
+                if (((i >> level) & 1) == 1) begin : gen_join
+                    localparam int J = ((i >> level) << level) - 1;
+                    (* keep *) logic node;
+                    assign node                         = group_generate[level][i]
+                                                        | (group_propagate[level][i] & group_generate[level][J]);
+                    assign group_generate[level + 1][i] = node;
+                    if ((i >> (level + 1)) != 0) begin : gen_read
+                        (* keep *) logic propagate_node;
+                        assign propagate_node                = group_propagate[level][i] & group_propagate[level][J];
+                        assign group_propagate[level + 1][i] = propagate_node;
+                    end else begin : gen_unread
+                        assign group_propagate[level + 1][i] = 1'b0;
+                    end
+                end else begin : gen_pass
+                    assign group_generate[level + 1][i]  = group_generate[level][i];
+                    assign group_propagate[level + 1][i] = group_propagate[level][i];
+                end
+            end
+        end
+
+        assign second_next[m] = group_propagate[0] ^ {group_generate[PREFIX_LEVELS][34:0], 1'b0};
+    end
+
     always_ff @(posedge moment_clk) begin
         for (int t = 0; t < TYPES; t++) begin
             if (clear) begin
@@ -122,14 +205,10 @@ module fit_gram #(
             end
         end
         for (int m = 0; m < 3; m++) begin
-            int t;
-            t = (m == 2) ? 9 : m + 3;
             if (clear) begin
                 moment_2[m] <= '0;
             end else begin
-                moment_2[m] <= moment_2[m] + 36'(moment_1[t]) * 36'(LANES)
-                             + 36'(moment_0[t]) * 36'(LANES * (LANES - 1) / 2)
-                             + 36'(cycle_second[t]);
+                moment_2[m] <= second_next[m];
             end
         end
     end
