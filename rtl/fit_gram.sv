@@ -147,30 +147,42 @@ module fit_gram #(
         .gated_clk   (moment_clk)
     );
 
-    // Sum and carry rows into a Sklansky prefix. A group propagate is
-    // formed only where a later level reads it.
+    // Sum and carry rows into a Brent-Kung prefix: groups of 2, 4, ... 32
+    // bits on the way up, then the bits between them on the way down
     logic [35:0] second_next [3];
+
+    // Whether a join on the way up or down reads the propagate of the group
+    // of 2^level bits that ends at bit i
+    function automatic bit propagate_read(input int level, input int i);
+        bit up_own;
+        bit up_lower;
+        bit down;
+        up_own   = level < PREFIX_LEVELS && (i + 1) % (2 << level) == 0;
+        up_lower = level < PREFIX_LEVELS && i + (1 << level) < 36 && (i + 1 + (1 << level)) % (2 << level) == 0;
+        down     = level <= PREFIX_LEVELS - 2 && (i + 1) % (2 << level) == (1 << level) && i >= (2 << level);
+        return up_own || up_lower || down;
+    endfunction
 
     for (genvar m = 0; m < 3; m++) begin : gen_second
         localparam int T = (m == 2) ? 9 : m + 3;
 
         logic [1:0][35:0]                     rows;
-        logic [PREFIX_LEVELS:0][35:0]         group_generate;
+        logic [2*PREFIX_LEVELS-1:0][35:0]     group_generate;
         logic [PREFIX_LEVELS:0][35:0]         group_propagate;
 
         assign rows               = second_rows(moment_2[m], moment_1[T], moment_0[T], cycle_second[T]);
         assign group_generate[0]  = rows[0] & rows[1];
         assign group_propagate[0] = rows[0] ^ rows[1];
 
-        for (genvar level = 0; level < PREFIX_LEVELS; level++) begin : gen_level
+        for (genvar level = 0; level < PREFIX_LEVELS; level++) begin : gen_up
             for (genvar i = 0; i < 36; i++) begin : gen_bit
-                if (((i >> level) & 1) == 1) begin : gen_join
-                    localparam int J = ((i >> level) << level) - 1;
+                if ((i + 1) % (2 << level) == 0) begin : gen_join
+                    localparam int J = i - (1 << level);
                     (* keep *) logic node;
-                    assign node                         = group_generate[level][i]
-                                                        | (group_propagate[level][i] & group_generate[level][J]);
-                    assign group_generate[level + 1][i] = node;
-                    if ((i >> (level + 1)) != 0) begin : gen_read
+                    assign node                          = group_generate[level][i]
+                                                         | (group_propagate[level][i] & group_generate[level][J]);
+                    assign group_generate[level + 1][i]  = node;
+                    if (propagate_read(level + 1, i)) begin : gen_read
                         (* keep *) logic propagate_node;
                         assign propagate_node                = group_propagate[level][i] & group_propagate[level][J];
                         assign group_propagate[level + 1][i] = propagate_node;
@@ -184,7 +196,23 @@ module fit_gram #(
             end
         end
 
-        assign second_next[m] = group_propagate[0] ^ {group_generate[PREFIX_LEVELS][34:0], 1'b0};
+        for (genvar step = 0; step < PREFIX_LEVELS - 1; step++) begin : gen_down
+            localparam int STAGE = PREFIX_LEVELS + 1 + step;
+            localparam int LEVEL = PREFIX_LEVELS - 2 - step;
+            for (genvar i = 0; i < 36; i++) begin : gen_bit
+                if ((i + 1) % (2 << LEVEL) == (1 << LEVEL) && i >= (2 << LEVEL)) begin : gen_join
+                    localparam int J = i - (1 << LEVEL);
+                    (* keep *) logic node;
+                    assign node                      = group_generate[STAGE - 1][i]
+                                                     | (group_propagate[LEVEL][i] & group_generate[STAGE - 1][J]);
+                    assign group_generate[STAGE][i] = node;
+                end else begin : gen_pass
+                    assign group_generate[STAGE][i] = group_generate[STAGE - 1][i];
+                end
+            end
+        end
+
+        assign second_next[m] = group_propagate[0] ^ {group_generate[2*PREFIX_LEVELS-1][34:0], 1'b0};
     end
 
     always_ff @(posedge moment_clk) begin
