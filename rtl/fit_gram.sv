@@ -82,6 +82,49 @@ module fit_gram #(
         return sum;
     endfunction
 
+    // The X2 update is summed as rows in carry-save form down to two rows,
+    // which a prefix adder of kept nodes resolves. Written as products it
+    // mapped to three carry chains in series, 8.6 ns at placement, and a
+    // plain + on the two rows still became a ripple carry.
+    localparam int WEIGHT_0      = LANES * (LANES - 1) / 2;
+    localparam int SECOND_ROWS   = 2 + $countones(LANES) + $countones(WEIGHT_0);
+    localparam int PREFIX_LEVELS = 6;
+
+    function automatic logic [1:0][35:0] second_rows(input logic [35:0] x2, input logic [25:0] x1,
+                                                     input logic [14:0] x0, input logic [6:0] v);
+        logic [3*SECOND_ROWS-5:0][35:0] row;
+        logic [35:0]                    a;
+        logic [35:0]                    b;
+        logic [35:0]                    c;
+        int                             count;
+        row      = '0;
+        row[0]   = x2;
+        row[1]   = 36'(signed'(v));
+        count    = 2;
+        for (int i = 0; i < 16; i++) begin
+            if (LANES & (1 << i)) begin
+                row[count] = 36'(signed'(x1)) << i;
+                count++;
+            end
+        end
+        for (int i = 0; i < 16; i++) begin
+            if (WEIGHT_0 & (1 << i)) begin
+                row[count] = 36'(signed'(x0)) << i;
+                count++;
+            end
+        end
+
+        // Three rows in, two out, until two are left
+        for (int s = 0; s < SECOND_ROWS - 2; s++) begin
+            a = row[3 * s];
+            b = row[3 * s + 1];
+            c = row[3 * s + 2];
+            row[SECOND_ROWS + 2 * s]     = a ^ b ^ c;
+            row[SECOND_ROWS + 2 * s + 1] = ((a & b) | (a & c) | (b & c)) << 1;
+        end
+        return {row[3 * SECOND_ROWS - 5], row[3 * SECOND_ROWS - 6]};
+    endfunction
+
     function automatic bit is_second(input int t);
         return t == 3 || t == 4 || t == 9;
     endfunction
@@ -104,6 +147,74 @@ module fit_gram #(
         .gated_clk   (moment_clk)
     );
 
+    // Sum and carry rows into a Brent-Kung prefix: groups of 2, 4, ... 32
+    // bits on the way up, then the bits between them on the way down
+    logic [35:0] second_next [3];
+
+    // Whether a join on the way up or down reads the propagate of the group
+    // of 2^level bits that ends at bit i
+    function automatic bit propagate_read(input int level, input int i);
+        bit up_own;
+        bit up_lower;
+        bit down;
+        up_own   = level < PREFIX_LEVELS && (i + 1) % (2 << level) == 0;
+        up_lower = level < PREFIX_LEVELS && i + (1 << level) < 36 && (i + 1 + (1 << level)) % (2 << level) == 0;
+        down     = level <= PREFIX_LEVELS - 2 && (i + 1) % (2 << level) == (1 << level) && i >= (2 << level);
+        return up_own || up_lower || down;
+    endfunction
+
+    for (genvar m = 0; m < 3; m++) begin : gen_second
+        localparam int T = (m == 2) ? 9 : m + 3;
+
+        logic [1:0][35:0]                     rows;
+        logic [2*PREFIX_LEVELS-1:0][35:0]     group_generate;
+        logic [PREFIX_LEVELS:0][35:0]         group_propagate;
+
+        assign rows               = second_rows(moment_2[m], moment_1[T], moment_0[T], cycle_second[T]);
+        assign group_generate[0]  = rows[0] & rows[1];
+        assign group_propagate[0] = rows[0] ^ rows[1];
+
+        for (genvar level = 0; level < PREFIX_LEVELS; level++) begin : gen_up
+            for (genvar i = 0; i < 36; i++) begin : gen_bit
+                if ((i + 1) % (2 << level) == 0) begin : gen_join
+                    localparam int J = i - (1 << level);
+                    (* keep *) logic node;
+                    assign node                          = group_generate[level][i]
+                                                         | (group_propagate[level][i] & group_generate[level][J]);
+                    assign group_generate[level + 1][i]  = node;
+                    if (propagate_read(level + 1, i)) begin : gen_read
+                        (* keep *) logic propagate_node;
+                        assign propagate_node                = group_propagate[level][i] & group_propagate[level][J];
+                        assign group_propagate[level + 1][i] = propagate_node;
+                    end else begin : gen_unread
+                        assign group_propagate[level + 1][i] = 1'b0;
+                    end
+                end else begin : gen_pass
+                    assign group_generate[level + 1][i]  = group_generate[level][i];
+                    assign group_propagate[level + 1][i] = group_propagate[level][i];
+                end
+            end
+        end
+
+        for (genvar step = 0; step < PREFIX_LEVELS - 1; step++) begin : gen_down
+            localparam int STAGE = PREFIX_LEVELS + 1 + step;
+            localparam int LEVEL = PREFIX_LEVELS - 2 - step;
+            for (genvar i = 0; i < 36; i++) begin : gen_bit
+                if ((i + 1) % (2 << LEVEL) == (1 << LEVEL) && i >= (2 << LEVEL)) begin : gen_join
+                    localparam int J = i - (1 << LEVEL);
+                    (* keep *) logic node;
+                    assign node                      = group_generate[STAGE - 1][i]
+                                                     | (group_propagate[LEVEL][i] & group_generate[STAGE - 1][J]);
+                    assign group_generate[STAGE][i] = node;
+                end else begin : gen_pass
+                    assign group_generate[STAGE][i] = group_generate[STAGE - 1][i];
+                end
+            end
+        end
+
+        assign second_next[m] = group_propagate[0] ^ {group_generate[2*PREFIX_LEVELS-1][34:0], 1'b0};
+    end
+
     always_ff @(posedge moment_clk) begin
         for (int t = 0; t < TYPES; t++) begin
             if (clear) begin
@@ -122,14 +233,10 @@ module fit_gram #(
             end
         end
         for (int m = 0; m < 3; m++) begin
-            int t;
-            t = (m == 2) ? 9 : m + 3;
             if (clear) begin
                 moment_2[m] <= '0;
             end else begin
-                moment_2[m] <= moment_2[m] + 36'(moment_1[t]) * 36'(LANES)
-                             + 36'(moment_0[t]) * 36'(LANES * (LANES - 1) / 2)
-                             + 36'(cycle_second[t]);
+                moment_2[m] <= second_next[m];
             end
         end
     end
