@@ -120,6 +120,9 @@ MASK_TONES = {-22: -42.0, -11: -36.0, 11: -38.0, 22: -44.0}
 LOW_SNR = 6.0
 LOW_SNR_POWER = 0x500
 SHORT_AXIS = 82
+LEAKAGE_SEED = 133
+LEAKAGE_SNR = 45.0
+LEAKAGE_DBC = -15.0
 
 
 def case_list():
@@ -235,6 +238,21 @@ def case_list():
     cases.append(Case("one_axis_short", 124, 256, SHORT_AXIS, plans,
                       "1 Mb/s windows of %d chips in the SYNC field, IQ terms not measured" % SHORT_AXIS,
                       mask_blocks=MASK_BLOCKS_END))
+
+    # Leakage of -15 dBc in windows of 64 chips, where the Gram entry that
+    # joins the leakage and frequency terms counts most against the
+    # frequency term's diagonal. The impairments come from the case's own
+    # generator, so the cases above keep theirs, and its seed gives windows
+    # whose chips weight that entry strongly at every carrier lock.
+    local = np.random.default_rng(LEAKAGE_SEED)
+    plans = []
+    for _ in range(4):
+        imp = mild(local, LEAKAGE_SNR)
+        imp.leakage_dbc = LEAKAGE_DBC
+        plans.append(Plan(110, True, imp))
+    cases.append(Case("leakage_short", LEAKAGE_SEED, 1100, 64, plans,
+                      "%.0f dBc leakage in windows of 64 chips" % LEAKAGE_DBC,
+                      mask_blocks=MASK_BLOCKS_SHORT))
     return cases
 
 

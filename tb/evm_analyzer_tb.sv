@@ -1018,9 +1018,13 @@ module evm_analyzer_tb;
   // packet 2's last block, counted from the read that saw MEASURING rise,
   // which lies in that phase, and set again before packet 3 is detected.
   // Packet 2 then has no mask result, and packet 3, whose tones give each
-  // offset its own ratio, must show all four in their places.
-  localparam int ABANDONED_PACKET = 2;
-  localparam int ABANDON_OFFSET   = 160;
+  // offset its own ratio, must show all four in their places. The
+  // leakage_short case follows after a core reset, with -15 dBc leakage in
+  // windows of 64 chips, where the Gram entry that joins the leakage and
+  // frequency terms weighs most against the frequency term.
+  localparam int    ABANDONED_PACKET = 2;
+  localparam int    ABANDON_OFFSET   = 160;
+  localparam string LEAKAGE_CASE     = "leakage_short";
 
   task automatic run_impairments();
     packet_info     packet;
@@ -1028,7 +1032,10 @@ module evm_analyzer_tb;
     bit [31:0]      status;
     int             blocks;
     realtime        detection;
+    realtime        later_ns;
 
+    harness.load_case(LEAKAGE_CASE);
+    later_ns = harness.case_time(harness.tc);
     harness.u_sink.ready_mode = READY_RANDOM;
     harness.load_case("impairments");
     packet = harness.tc.find_packet(ABANDONED_PACKET);
@@ -1047,7 +1054,7 @@ module evm_analyzer_tb;
     harness.turn_vote_chips();
 
     harness.arm_watchdog((real'(harness.tc.sample_count) * 11.0 / 8.0 + 2.0 * TAIL_CYCLES) * harness.core_period
-                         + 20000.0);
+                         + 20000.0 + later_ns);
     harness.power_on();
     harness.check_id();
     harness.configure_case();
@@ -1076,6 +1083,8 @@ module evm_analyzer_tb;
     harness.wait_records(0, TAIL_CYCLES);
     harness.core_cycles(SETTLE_CYCLES);
     harness.check_case_end(1);
+
+    harness.run_next_case(LEAKAGE_CASE, READY_RANDOM);
   endtask
 
   // ==========================================================================
