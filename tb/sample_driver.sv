@@ -131,6 +131,9 @@ module sample_driver
     samples[count]     = 24'hBAD0BA;
     $readmemh(path, samples);
     sample_count = count;
+    // Turned chips belong to the case they were placed for
+    turn_first.delete();
+    turn_last.delete();
     expect_true(samples[count - 1] !== 24'hBAD0BA, {path, " is shorter than its samples statement"});
     expect_true(samples[count] === 24'hBAD0BA, {path, " is longer than its samples statement"});
   endtask
