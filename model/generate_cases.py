@@ -242,8 +242,8 @@ def case_list():
     # Leakage of -15 dBc in windows of 64 chips, where the Gram entry that
     # joins the leakage and frequency terms counts most against the
     # frequency term's diagonal. The impairments come from the case's own
-    # generator, so the cases above keep theirs, and its seed gives windows
-    # whose chips weight that entry strongly at every carrier lock.
+    # generator, so the cases above keep theirs. Its seed was picked for
+    # windows whose chips weight that entry strongly.
     local = np.random.default_rng(LEAKAGE_SEED)
     plans = []
     for _ in range(4):
