@@ -196,3 +196,33 @@ its own record.
      - router clean; sign-off: routing and LVS pass, no antenna net, DRC not run
      - 60% after the reroute
      - route_run11.rst
+   * - 12
+     - 6c57b0e (RTL), c9f5608 and 8a984a3 (flow)
+     - sign-off in parts (the whole run ran out of memory)
+     - -1.72 routed, -1.25 placed
+     - -578 routed, -288 placed
+     - -0.038 slow, -0.055 fast
+     - none
+     - router clean; sign-off: routing passes, no antenna net, DRC and LVS in section 5 of the record
+     - 54% after placement, of a 5.62 mm2 core
+     - route_run12.rst
+   * - 13
+     - 65be68f (RTL of two placed-timing rounds)
+     - detailed placement
+     - -1.30
+     - -51
+     - none
+     - none
+     - none
+     - 55% after placement
+     - route_run12.rst, section 6
+   * - 14
+     - ad2f984 (RTL of three placed-timing rounds)
+     - detailed placement
+     - -1.96
+     - -70
+     - none
+     - none
+     - none
+     - 54% after placement
+     - route_run12.rst, section 6
