@@ -160,11 +160,11 @@ RTL commit                         6c57b0e    65be68f    ad2f984
 synthesized cells                  101,808    not read   103,547
 setup WNS, placed (ns)             -1.25      -1.30      -1.96
 setup TNS, placed (ns)             -288       -51        -70
-endpoints under 0 ns               319        not read   169
+endpoints under 0 ns               319 (a)    not read   169
 ================================== ========== ========== ==========
 
-The rounds took TNS from -288 to -70 ns and about half of the failing
-endpoints away, but not WNS. In run 14 the 37 worst endpoints start at
+(a) The list was cut at 300 endpoints a path group, so run 12 had at least
+this many. The rounds took TNS from -288 to -70 ns, but not WNS. In run 14 the 37 worst endpoints start at
 the interpolator's held level shift and end at point_error and the
 newest part (-1.96 ns). That chain (normalize, Booth select, an 8-row
 sum, a 26-bit adder and the two products' add) must finish within its
