@@ -139,6 +139,9 @@ is open only on the cell count, and the current-density script gives
 
 LVS, run alone, passes (11 of 11 items, the kit's SRAMs as black boxes).
 The RTL comparison (7 of 7) and gate-level simulation (24 of 24) pass.
+The comparison holds scan_en at 0, and 108 of its 51,084 compare points,
+among them bits of lane 0's error_imag, rest on 20,000 random cycles
+rather than a proof.
 The DRC run had not ended at this commit.
 
 6. Placed-timing rounds after run 12
