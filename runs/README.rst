@@ -203,7 +203,7 @@ its own record.
      - -578 routed, -288 placed
      - -0.038 slow, -0.055 fast
      - none
-     - router clean; sign-off: routing passes, no antenna net, DRC and LVS in section 5 of the record
+     - router clean; sign-off: routing, LVS and DRC pass, no antenna net
      - 54% after placement, of a 5.62 mm2 core
      - route_run12.rst
    * - 13

@@ -94,9 +94,10 @@ routing left no violation, and its antenna rounds took about an hour.
 4. Sign-off
 ===========
 
-Sign-off failed. Routing, LVS, antenna, crossings, equivalence,
+Sign-off failed. Routing, DRC, LVS, antenna, crossings, equivalence,
 structure, gate-level simulation, the RTL comparison, power, IR,
-parasitics, corners, macros and the SDC checks pass. The split runs found the following.
+parasitics, corners, macros and the SDC checks pass. The split runs found
+the following.
 
 =============================== ====================== ======================
 Check                           Run 11e                Run 12
@@ -113,7 +114,7 @@ capacitance, slow / typ / fast  45 / 26 / not listed   17 / 6 / 1 pins
 fanout                          1 pin                  pass
 clock pin slew, typ             pass                   4 pins, 174 ps (150)
 routing, antenna                pass                   pass
-LVS                             pass                   section 5
+LVS, DRC                        pass, DRC not run      pass
 power                           180.0 mW               179.5 mW
 IR drop, VDD / VSS              0.59% / 0.62%          0.60% / 0.58%
 current density                 23.3% (run 11)         23.2% (TopMetal2)
@@ -142,7 +143,10 @@ The RTL comparison (7 of 7) and gate-level simulation (24 of 24) pass.
 The comparison holds scan_en at 0, and 108 of its 51,084 compare points,
 among them bits of lane 0's error_imag, rest on 20,000 random cycles
 rather than a proof.
-The DRC run had not ended at this commit.
+DRC, run with the RTL comparison and gate-level simulation, passes (3 of
+3 items, the kit's SRAMs as black boxes, no violation in any deck). Its
+longest deck took 77 minutes. Sign-off notes that it did not check
+density.
 
 6. Placed-timing rounds after run 12
 ====================================
