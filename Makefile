@@ -108,19 +108,21 @@ $(OUT)/inputs/cts.sha256:        $(OUT)/placed.odb $(SETUP) $(FLOW_LIB) $(BLOCK)
 $(OUT)/inputs/cts_shift.sha256:  $(OUT)/cts_func.odb $(SETUP) $(FLOW_LIB) $(BLOCK)/cts_shift.tcl $(SDC_FILES)
 $(OUT)/inputs/grt.sha256:        $(OUT)/cts.odb $(SETUP) $(FLOW_LIB) $(BLOCK)/grt.tcl $(BLOCK)/chains.tcl $(SDC_FILES)
 $(OUT)/inputs/drt.sha256:        $(OUT)/grt.odb $(SETUP) $(FLOW_LIB) $(BLOCK)/drt.tcl $(SDC_FILES)
-$(OUT)/inputs/eco.sha256:        $(OUT)/routed.odb $(SETUP) $(FLOW_LIB) flow/lib/extract.tcl $(BLOCK)/eco.tcl $(SDC_FILES)
+$(OUT)/inputs/eco.sha256:        $(OUT)/routed.odb $(SETUP) $(FLOW_LIB) flow/lib/extract.tcl $(BLOCK)/eco.tcl $(BLOCK)/eco_lib.tcl $(SDC_FILES)
 $(OUT)/inputs/reroute.sha256:    $(OUT)/eco.odb $(SETUP) $(FLOW_LIB) $(BLOCK)/reroute.tcl $(BLOCK)/drt.tcl $(SDC_FILES)
+$(OUT)/inputs/fix.sha256:        $(OUT)/rerouted.odb $(SETUP) $(FLOW_LIB) flow/lib/extract.tcl $(BLOCK)/fix.tcl $(BLOCK)/eco_lib.tcl $(SDC_FILES)
 $(OUT)/inputs/gds.sha256:        $(OUT)/final.odb flow/lib/stream.py flow/lib/def.tcl
 $(OUT)/inputs/views.sha256:      $(OUT)/final.odb $(SETUP) $(FLOW_LIB) flow/lib/views.tcl $(SDC_FILES)
 
-.PHONY: cts grt drt eco reroute route gds views clock-report test-clock-report route-image
+.PHONY: cts grt drt eco reroute fix route gds views clock-report test-clock-report route-image
 
 cts:         $(OUT)/cts.odb
 grt:         $(OUT)/grt.odb
 drt:         $(OUT)/routed.odb
 eco:         $(OUT)/eco.odb
-reroute:     $(OUT)/final.odb
-route:       reroute
+reroute:     $(OUT)/rerouted.odb
+fix:         $(OUT)/final.odb
+route:       fix
 gds:         $(OUT)/final.gds
 views:       $(VIEWS)/$(DESIGN).v
 
@@ -136,13 +138,17 @@ $(OUT)/grt.odb: $(OUT)/inputs/grt.sha256
 $(OUT)/routed.odb: $(OUT)/inputs/drt.sha256
 	STEP=drt IN=$(OUT)/grt.odb DB=$@ $(OPENROAD) $(STAGE) 2>&1 | tee $(LOGS)/drt.log
 
-# Repair on the extracted routes, then the whole design routed again.
-# The GDS, views and sign-off take the rerouted database.
+# Repair on the extracted routes, then the whole design routed again,
+# then a few last repairs with only their own nets routed again. The GDS,
+# views and sign-off take the final database.
 $(OUT)/eco.odb: $(OUT)/inputs/eco.sha256
 	STEP=eco IN=$(OUT)/routed.odb DB=$@ $(OPENROAD) $(STAGE) 2>&1 | tee $(LOGS)/eco.log
 
-$(OUT)/final.odb: $(OUT)/inputs/reroute.sha256
+$(OUT)/rerouted.odb: $(OUT)/inputs/reroute.sha256
 	STEP=reroute IN=$(OUT)/eco.odb DB=$@ $(OPENROAD) $(STAGE) 2>&1 | tee $(LOGS)/reroute.log
+
+$(OUT)/final.odb: $(OUT)/inputs/fix.sha256
+	STEP=fix IN=$(OUT)/rerouted.odb DB=$@ $(OPENROAD) $(STAGE) 2>&1 | tee $(LOGS)/fix.log
 
 clock-report: $(OUT)/cts.odb
 	scripts/clock_report.sh $< $(OUT)/reports

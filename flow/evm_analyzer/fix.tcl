@@ -1,0 +1,142 @@
+# ======================================================================
+# fix.tcl   evm_analyzer last repairs on the rerouted database
+# ======================================================================
+
+set ::clock_tree_built 1
+
+set eco_dir $::env(OUT)/fix
+file mkdir $eco_dir
+
+source $block_dir/eco_lib.tcl
+
+# ----------------------------------------------------------------------
+# Figures before
+# ----------------------------------------------------------------------
+
+stamp start
+use_mode func
+remove_fillers
+estimate_parasitics -placement
+read_extracted_parasitics $::env(IN)
+stamp extracted
+
+record_figures rerouted func
+report_check_types -max_slew -max_capacitance -violators
+use_mode shift
+record_figures rerouted shift
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+# The ECO stage repairs on the wires of the first detailed route, and the
+# reroute lays new ones. In run 12 that left delay-buffer SRAM 2's data
+# inputs 55 ps short of hold, 25 slew and 17 capacitance misses, and weak
+# drivers on long wires in the worst setup paths. The changes here are
+# kept few, so that only their own nets are routed again and every other
+# wire stays as it is.
+set cells_before [cell_states]
+set area_before  [sta::format_area [rsz::design_area] 0]
+
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-[lindex $signal_layers end] 0.15
+global_route -start_incremental -allow_congestion
+stamp incremental
+
+use_mode func
+repair_design -slew_margin 10 -cap_margin 10
+stamp design
+
+# Setup by sizing alone, on the worst endpoints
+set fix_setup_share [expr {[info exists ::env(FIX_SETUP_SHARE)] ? $::env(FIX_SETUP_SHARE) : 5}]
+repair_timing -setup -repair_tns $fix_setup_share -max_passes 10 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+stamp setup
+
+use_mode shift
+repair_timing -hold -hold_margin $hold_margin
+use_mode func
+repair_timing -hold -hold_margin $hold_margin
+stamp hold
+
+legalize_changed $cells_before
+stamp legalize
+
+# ----------------------------------------------------------------------
+# Route of the changed nets
+# ----------------------------------------------------------------------
+
+# Every net on a new, resized or moved cell loses its wire and is routed
+# again. The rest keep theirs.
+set changed_cells 0
+set touched [dict create]
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} continue
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched [$net getName] $net
+    }
+}
+set rewired 0
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rewired
+    }
+}
+puts "changed cells: $changed_cells, nets routed again: [dict size $touched], wires removed: $rewired"
+
+global_route -end_incremental -allow_congestion
+stamp global_route
+
+set route_report $::env(OUT)/reports/fix_violations.rpt
+set last_iteration 16
+detailed_route -output_drc $route_report -droute_end_iter $last_iteration -verbose 1
+puts "detailed route violations: [drt::detailed_route_num_drvs]"
+stamp detailed_route
+
+set antenna_rounds 3
+for {set round 0} {$round < $antenna_rounds} {incr round} {
+    check_antennas
+    set antennas [ant::antenna_violation_count]
+    puts "antenna round $round: $antennas nets"
+    if {$antennas == 0} break
+    repair_antennas sg13g2_antennanp
+    detailed_route -output_drc $route_report -droute_end_iter $last_iteration -verbose 1
+    puts "detailed route violations: [drt::detailed_route_num_drvs]"
+}
+stamp antennas
+
+# ----------------------------------------------------------------------
+# Fill and figures after
+# ----------------------------------------------------------------------
+
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+global_connect
+check_placement
+check_antennas
+
+set written $eco_dir/fixed.odb
+write_db $written
+use_mode func
+read_extracted_parasitics $written
+file delete $written
+record_figures fixed func
+report_check_types -max_slew -max_capacitance -violators
+use_mode shift
+record_figures fixed shift
+stamp extracted_after
+
+foreach mode {func shift} {
+    use_mode $mode
+    report_checks -path_delay max -fields {slew cap fanout}
+    report_checks -path_delay min -fields {slew cap fanout}
+}
+
+report_summary $area_before
