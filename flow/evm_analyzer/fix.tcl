@@ -44,7 +44,46 @@ set_global_routing_layer_adjustment Metal4-[lindex $signal_layers end] 0.15
 global_route -start_incremental -allow_congestion
 stamp incremental
 
+# Leaf clock buffers far from their registers
+# In run 12 a buffer of lane 2's timing-sum clock sat 260 um from its four
+# registers, and the wire, routed round an SRAM, had 983 ohm and 222 fF.
+# Their clock pins switched in 174 ps at the typical corner, against a
+# limit of 150 ps. A tree buffer whose loads switch slower than 0.15 ns at
+# the slow corner (218 ps there for those 174 ps) moves to the middle of
+# its loads.
 use_mode func
+set clock_slew_limit 0.15
+set moved_buffers 0
+foreach net [[block] getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set buffer [$driver getInst]
+    if {![string match clkbuf_* [$buffer getName]] || ![is_buffer $buffer]} continue
+    set slew 0.0
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+        lassign [$iterm getAvgXY] ok x y
+        incr sum_x $x
+        incr sum_y $y
+        incr loads
+    }
+    if {$loads == 0 || $slew <= $clock_slew_limit} continue
+    set master [$buffer getMaster]
+    set x [expr {$sum_x / $loads - [$master getWidth] / 2}]
+    set y [expr {$sum_y / $loads - [$master getHeight] / 2}]
+    lassign [$buffer getLocation] old_x old_y
+    $buffer setLocation $x $y
+    incr moved_buffers
+    puts [format "%s: loads at %.3f ns, moved %.1f um" [$buffer getName] $slew \
+        [dbu [expr {abs($x - $old_x) + abs($y - $old_y)}]]]
+}
+puts "clock buffers moved: $moved_buffers"
+
 repair_design -slew_margin 10 -cap_margin 10
 stamp design
 

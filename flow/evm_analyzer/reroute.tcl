@@ -35,6 +35,12 @@ set_global_routing_layer_adjustment Metal4-[lindex $signal_layers end] 0.15
 global_route -congestion_report_file $::env(OUT)/reports/congestion_reroute.rpt \
     -allow_congestion -verbose
 
+# Diodes on the global routes first. In run 12 the detailed routes left
+# 165 nets over the antenna ratio, and each round of repair after them
+# cost another detailed route of about eight minutes.
+repair_antennas sg13g2_antennanp -iterations 5 -allow_congestion
+global_connect
+
 # ----------------------------------------------------------------------
 # Detailed route, antennas and fill
 # ----------------------------------------------------------------------
