@@ -44,46 +44,7 @@ set_global_routing_layer_adjustment Metal4-[lindex $signal_layers end] 0.15
 global_route -start_incremental -allow_congestion
 stamp incremental
 
-# Leaf clock buffers far from their registers
-# In run 12 a buffer of lane 2's timing-sum clock sat 260 um from its four
-# registers, and the wire, routed round an SRAM, had 983 ohm and 222 fF.
-# Their clock pins switched in 174 ps at the typical corner, against a
-# limit of 150 ps. A tree buffer whose loads switch slower than 0.15 ns at
-# the slow corner (218 ps there for those 174 ps) moves to the middle of
-# its loads.
 use_mode func
-set clock_slew_limit 0.15
-set moved_buffers 0
-foreach net [[block] getNets] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set buffer [$driver getInst]
-    if {![string match clkbuf_* [$buffer getName]] || ![is_buffer $buffer]} continue
-    set slew 0.0
-    set sum_x 0
-    set sum_y 0
-    set loads 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        set slew [expr {max($slew, [get_property $pin slew_max])}]
-        lassign [$iterm getAvgXY] ok x y
-        incr sum_x $x
-        incr sum_y $y
-        incr loads
-    }
-    if {$loads == 0 || $slew <= $clock_slew_limit} continue
-    set master [$buffer getMaster]
-    set x [expr {$sum_x / $loads - [$master getWidth] / 2}]
-    set y [expr {$sum_y / $loads - [$master getHeight] / 2}]
-    lassign [$buffer getLocation] old_x old_y
-    $buffer setLocation $x $y
-    incr moved_buffers
-    puts [format "%s: loads at %.3f ns, moved %.1f um" [$buffer getName] $slew \
-        [dbu [expr {abs($x - $old_x) + abs($y - $old_y)}]]]
-}
-puts "clock buffers moved: $moved_buffers"
-
 repair_design -slew_margin 10 -cap_margin 10
 stamp design
 
@@ -93,11 +54,21 @@ repair_timing -setup -repair_tns $fix_setup_share -max_passes 10 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 stamp setup
 
+# Shift mode's reset bound, as in the ECO stage. Sized in func alone on
+# run 12, one reset path lost its recovery margin and missed by 0.33 ns.
 use_mode shift
+repair_timing -setup -setup_margin 0.3 -repair_tns $fix_setup_share -max_passes 10 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+
 repair_timing -hold -hold_margin $hold_margin
 use_mode func
 repair_timing -hold -hold_margin $hold_margin
 stamp hold
+
+# Sizing again over the hold buffers
+repair_timing -setup -repair_tns $fix_setup_share -max_passes 10 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+stamp resize
 
 legalize_changed $cells_before
 stamp legalize
@@ -150,6 +121,15 @@ for {set round 0} {$round < $antenna_rounds} {incr round} {
     puts "detailed route violations: [drt::detailed_route_num_drvs]"
 }
 stamp antennas
+
+# On run 12 the last antenna round ended with two shorts between a new
+# net and a TopMetal1 supply strap. Up to two more routes run while any
+# violation is left.
+for {set try 0} {$try < 2 && [drt::detailed_route_num_drvs] > 0} {incr try} {
+    detailed_route -output_drc $route_report -droute_end_iter $last_iteration -verbose 1
+    puts "detailed route violations: [drt::detailed_route_num_drvs]"
+}
+stamp clean
 
 # ----------------------------------------------------------------------
 # Fill and figures after
