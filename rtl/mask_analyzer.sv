@@ -28,6 +28,44 @@ module mask_analyzer (
     localparam int REALS = 10;
 
     // ------------------------------------------------------------------------
+    // Input stage
+    // ------------------------------------------------------------------------
+
+    // The unit runs one cycle behind its inputs. The sample's sum and
+    // difference are formed on the way in, so the 1/sqrt(2) scaling starts
+    // from a local flop rather than from the capture register. MASK.BLOCKS
+    // is still taken in the detection cycle, below.
+    logic               input_valid;
+    logic               input_detect;
+    logic               input_end;
+    logic               input_enable;
+    logic signed [11:0] input_i;
+    logic signed [11:0] input_q;
+    logic signed [12:0] input_sum;
+    logic signed [12:0] input_difference;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            input_valid  <= 1'b0;
+            input_detect <= 1'b0;
+            input_end    <= 1'b0;
+            input_enable <= 1'b0;
+        end else begin
+            input_valid  <= live_valid;
+            input_detect <= detect_valid;
+            input_end    <= packet_end;
+            input_enable <= mask_enable;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        input_i          <= live_i;
+        input_q          <= live_q;
+        input_sum        <= 13'($signed(live_i)) + 13'($signed(live_q));
+        input_difference <= 13'($signed(live_i)) - 13'($signed(live_q));
+    end
+
+    // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
 
@@ -50,7 +88,9 @@ module mask_analyzer (
     logic        first_pass;
     logic [1:0]  ratio_index;
     logic [5:0]  divide_step;
+    logic        divide_first;
     logic        divide_high;
+    logic        dividing;
 
     logic        advance;
     logic        abandon;
@@ -61,8 +101,8 @@ module mask_analyzer (
     logic        nothing_measured;
     logic        power_zero;
 
-    assign start_new   = detect_valid && mask_enable;
-    assign abandon     = (state != IDLE) && (detect_valid || !mask_enable);
+    assign start_new   = input_detect && input_enable;
+    assign abandon     = (state != IDLE) && (input_detect || !input_enable);
     assign advance     = ((state == RUN) && sample_valid) || (state == FLUSH) || (state == DIVIDE);
     assign block_end   = (state == RUN) && sample_valid && (position == 6'd63);
 
@@ -74,7 +114,7 @@ module mask_analyzer (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             detection_count <= 8'd0;
-        end else if (detect_valid) begin
+        end else if (input_detect) begin
             detection_count <= detection_count + 8'd1;
         end
     end
@@ -84,7 +124,7 @@ module mask_analyzer (
         if (!rst_n) begin
             sample_valid <= 1'b0;
         end else begin
-            sample_valid <= live_valid && (state == RUN) && !detect_valid && mask_enable;
+            sample_valid <= input_valid && (state == RUN) && !input_detect && input_enable;
         end
     end
 
@@ -92,7 +132,6 @@ module mask_analyzer (
         if (!rst_n) begin
             state          <= IDLE;
             current_tag    <= 8'd0;
-            blocks_left    <= 16'd0;
             block_done     <= 1'b0;
             position       <= 6'd0;
             block_ready    <= 1'b0;
@@ -100,18 +139,21 @@ module mask_analyzer (
             first_pass     <= 1'b0;
             ratio_index    <= 2'd0;
             divide_step    <= 6'd0;
+            divide_first   <= 1'b1;
             divide_high    <= 1'b0;
+            dividing       <= 1'b0;
         end else if (start_new) begin
-            state          <= (mask_blocks == 16'd0) ? FLUSH : RUN;
+            state          <= (blocks_left == 16'd0) ? FLUSH : RUN;
+            dividing       <= 1'b0;
             current_tag    <= detection_count;
-            blocks_left    <= mask_blocks;
             block_done     <= 1'b0;
             position       <= 6'd0;
             block_ready    <= 1'b0;
             squares_active <= 1'b0;
             first_pass     <= 1'b1;
         end else if (abandon) begin
-            state <= IDLE;
+            state    <= IDLE;
+            dividing <= 1'b0;
         end else begin
             if (advance) begin
                 position <= position + 6'd1;
@@ -128,11 +170,10 @@ module mask_analyzer (
             case (state)
                 RUN: begin
                     if (block_end) begin
-                        blocks_left <= blocks_left - 16'd1;
                         block_done  <= 1'b1;
                         block_ready <= 1'b1;
                     end
-                    if ((block_end && (blocks_left == 16'd1)) || packet_end) begin
+                    if ((block_end && (blocks_left == 16'd1)) || input_end) begin
                         state <= FLUSH;
                     end
                 end
@@ -141,10 +182,12 @@ module mask_analyzer (
                     if (nothing_measured) begin
                         state <= IDLE;
                     end else if (divide_go) begin
-                        state       <= DIVIDE;
-                        ratio_index <= 2'd0;
-                        divide_step <= 6'd0;
-                        divide_high <= 1'b0;
+                        state        <= DIVIDE;
+                        dividing     <= 1'b1;
+                        ratio_index  <= 2'd0;
+                        divide_step  <= 6'd0;
+                        divide_first <= 1'b1;
+                        divide_high  <= 1'b0;
                     end
                 end
 
@@ -152,19 +195,34 @@ module mask_analyzer (
                     divide_high <= !divide_high;
                     if (!divide_high) begin
                     end else if (divide_step == 6'd32) begin
-                        divide_step <= 6'd0;
-                        ratio_index <= ratio_index + 2'd1;
+                        divide_step  <= 6'd0;
+                        divide_first <= 1'b1;
+                        ratio_index  <= ratio_index + 2'd1;
                         if (ratio_index == 2'd3) begin
-                            state <= IDLE;
+                            state    <= IDLE;
+                            dividing <= 1'b0;
                         end
                     end else begin
-                        divide_step <= divide_step + 6'd1;
+                        divide_step  <= divide_step + 6'd1;
+                        divide_first <= 1'b0;
                     end
                 end
 
                 default: begin
                 end
             endcase
+        end
+    end
+
+    // MASK.BLOCKS is taken at the raw detection, one cycle ahead of the
+    // restart that uses it. The packet being abandoned then counts no more.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            blocks_left <= 16'd0;
+        end else if (detect_valid) begin
+            blocks_left <= mask_blocks;
+        end else if (block_end && !abandon) begin
+            blocks_left <= blocks_left - 16'd1;
         end
     end
 
@@ -194,8 +252,6 @@ module mask_analyzer (
     logic signed [11:0] sample_q;
     logic signed [12:0] sum_scaled;
     logic signed [12:0] difference_scaled;
-    logic signed [12:0] live_sum;
-    logic signed [12:0] live_difference;
 
     function automatic logic signed [12:0] scale_half_root(input logic signed [12:0] value);
         logic signed [29:0] wide;
@@ -207,14 +263,11 @@ module mask_analyzer (
         return 13'((upper + lower) >>> 16);
     endfunction
 
-    assign live_sum        = 13'($signed(live_i)) + 13'($signed(live_q));
-    assign live_difference = 13'($signed(live_i)) - 13'($signed(live_q));
-
     always_ff @(posedge clk) begin
-        sample_i          <= live_i;
-        sample_q          <= live_q;
-        sum_scaled        <= scale_half_root(live_sum);
-        difference_scaled <= scale_half_root(live_difference);
+        sample_i          <= input_i;
+        sample_q          <= input_q;
+        sum_scaled        <= scale_half_root(input_sum);
+        difference_scaled <= scale_half_root(input_difference);
     end
 
     // ------------------------------------------------------------------------
@@ -466,9 +519,7 @@ module mask_analyzer (
     logic            add_high;
     logic            add_centre;
     logic            add_first;
-    logic            dividing;
-    logic            divide_first;
-    logic            divide_subtract;
+    logic            divide_invert;
     logic            remainder_negative;
     logic            carry;
     logic            shift_bit;
@@ -495,17 +546,30 @@ module mask_analyzer (
         end
     end
 
-    assign dividing        = (state == DIVIDE);
-    assign divide_first    = (divide_step == 6'd0);
-    assign divide_subtract = divide_first || !remainder_negative;
+    // Subtract on the first step and while the remainder is not negative.
+    // The operand inversion is a flop of its own, set from the next step's
+    // first flag and sign, because its fanout spans the adder.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            divide_invert <= 1'b0;
+        end else if (start_new || abandon) begin
+            divide_invert <= 1'b0;
+        end else if (divide_go) begin
+            divide_invert <= 1'b1;
+        end else if (dividing && divide_high) begin
+            if (divide_step != 6'd32) begin
+                divide_invert <= !half_sum[HALF+1];
+            end else begin
+                divide_invert <= (ratio_index != 2'd3);
+            end
+        end
+    end
 
     // Non-restoring division: 2r - d while r >= 0, else 2r + d. The first
     // step forms the sum minus the 0 Hz sum, whose sign saturates the ratio.
     always_comb begin
         operand_a = '0;
-        operand_b = '0;
         if (dividing) begin
-            operand_b = (HALF+2)'(centre[0]);
             if (divide_first) begin
                 operand_a = (HALF+2)'(ring[0]);
             end else if (divide_high) begin
@@ -517,15 +581,27 @@ module mask_analyzer (
             if (!add_first) begin
                 operand_a = (HALF+2)'(add_centre ? centre[0] : ring[0]);
             end
-            operand_b = add_high ? (HALF+2)'(square_high) : (HALF+2)'(square[HALF-1:0]);
         end
     end
 
-    assign carry_in = (dividing ? divide_high : add_high) ? carry : (dividing && divide_subtract);
-    assign half_sum = operand_a + (operand_b ^ {(HALF+2){dividing && divide_subtract}}) + (HALF+2)'(carry_in);
+    // The divisor is the default operand, which keeps the state off this
+    // select. The adder is free while dividing, and its result is unused
+    // in a step that neither adds nor divides.
+    always_comb begin
+        if (add_high) begin
+            operand_b = (HALF+2)'(square_high);
+        end else if (add_low) begin
+            operand_b = (HALF+2)'(square[HALF-1:0]);
+        end else begin
+            operand_b = (HALF+2)'(centre[0]);
+        end
+    end
+
+    assign carry_in = (dividing ? divide_high : add_high) ? carry : divide_invert;
+    assign half_sum = operand_a + (operand_b ^ {(HALF+2){divide_invert}}) + (HALF+2)'(carry_in);
 
     always_ff @(posedge bank_clk) begin
-        carry              <= half_sum[HALF] ^ (dividing && divide_subtract);
+        carry              <= half_sum[HALF] ^ divide_invert;
         shift_bit          <= remainder[0][HALF-1];
         remainder[0]       <= remainder[1];
         remainder[1]       <= half_sum[HALF:0];
@@ -664,5 +740,13 @@ module mask_analyzer (
     position_decode: assert property (@(posedge clk) disable iff (!rst_n)
         (restart == (position == 6'd0)) && (reload == (position == 6'd1)) && (negate == (position == 6'd32))
         && (digit_select == (4'b0001 << position[1:0])));
+
+    // dividing and divide_first are flops beside the state and step, since
+    // they steer the divider's operands
+    divide_decode: assert property (@(posedge clk) disable iff (!rst_n)
+        (divide_first == (divide_step == 6'd0)) && (dividing == (state == DIVIDE)));
+
+    divide_operation: assert property (@(posedge clk) disable iff (!rst_n)
+        divide_invert == (dividing && (divide_first || !remainder_negative)));
 
 endmodule
