@@ -153,8 +153,8 @@ module fit_lane #(
     // ri - rq, ri, rq or 0. The sign enters the accumulator as an inverted
     // operand with a carry in. The operands of types 0 to 5 are chosen and
     // inverted from the incoming word and registered, so that neither the
-    // choice nor the chip signs fan out into the accumulator paths. Only
-    // the carries come from the input word.
+    // choice nor the chip signs fan out into the accumulator paths. The
+    // carries are registered beside them.
     localparam int RHS_TYPES = 8;
     localparam int OPERANDS  = 6;
 
@@ -174,6 +174,7 @@ module fit_lane #(
     term_source_t       slope_source_next;
     logic [1:0]         slope_negative_next;
     logic [1:0]         slope_negative;
+    logic [2:0]         chip_carry;
     term_source_t       operand_source   [OPERANDS];
     logic               operand_negative [OPERANDS];
     logic signed [12:0] operand          [OPERANDS];
@@ -241,6 +242,13 @@ module fit_lane #(
         chip_difference = 13'($signed(chip_word[23:12])) - 13'($signed(chip_word[11:0]));
 
         slope_negative <= slope_negative_next;
+
+        // Cleared without a chip, when no plain sum steps, which keeps these
+        // flops apart from the word register and off its wide fanout
+        chip_carry[0] <= chip_valid && chip_word[25];
+        chip_carry[1] <= chip_valid && !chip_word[24];
+        chip_carry[2] <= chip_valid && chip_word[24];
+
         for (int t = 0; t < OPERANDS; t++) begin
             operand[t] <= (({13{operand_source[t][0]}} & chip_sum)
                          | ({13{operand_source[t][1]}} & chip_difference)
@@ -254,12 +262,12 @@ module fit_lane #(
         for (int t = 0; t < OPERANDS; t++) begin
             term_value[t] = operand[t];
         end
-        term_negative[0] = ci_negative;
-        term_negative[1] = !cq_negative;
+        term_negative[0] = chip_carry[0];
+        term_negative[1] = chip_carry[1];
         term_negative[2] = slope_negative[0];
         term_negative[3] = slope_negative[1];
-        term_negative[4] = ci_negative;
-        term_negative[5] = cq_negative;
+        term_negative[4] = chip_carry[0];
+        term_negative[5] = chip_carry[2];
 
         // r
         term_value[6]    = 13'(ri);
@@ -362,10 +370,16 @@ module fit_lane #(
         assign rhs_first[t] = sum;
     end
 
+    // The timing terms are kept in carry-save form at bit 20, so that a
+    // step carries through 20 bits at most. The upper bits take the step's
+    // upper part and the carry of the step before, and the residual reads
+    // them with that carry added.
     for (genvar t = 0; t < 2; t++) begin : gen_timing
-        logic               timing_load;
-        logic               timing_clk;
-        logic signed [30:0] sum;
+        logic        timing_load;
+        logic        timing_clk;
+        logic [19:0] low;
+        logic [10:0] high;
+        logic        carry;
 
         assign timing_load = load_hit(t + 10);
 
@@ -378,13 +392,15 @@ module fit_lane #(
 
         always_ff @(posedge timing_clk) begin
             if (timing_load) begin
-                sum <= load_data[30:0];
+                {high, low} <= load_data[30:0];
+                carry       <= 1'b0;
             end else begin
-                sum <= sum + 31'(rhs_plain[t + 6]);
+                {carry, low} <= {1'b0, low} + {1'b0, rhs_plain[t + 6][19:0]};
+                high         <= high + 11'($signed(rhs_plain[t + 6][23:20])) + 11'(carry);
             end
         end
 
-        assign timing_term[t] = sum;
+        assign timing_term[t] = {high + 11'(carry), low};
     end
 
     // ------------------------------------------------------------------------
