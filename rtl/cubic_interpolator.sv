@@ -37,42 +37,61 @@ module cubic_interpolator (
     logic       last_ontime_step;
     logic       gardner_step;
 
+    // The first-step select is registered on its own, because it steers
+    // the factor and addend of both parts.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             step        <= '0;
+            first_step  <= 1'b0;
             point_valid <= 1'b0;
         end else begin
             step        <= {step[5:0], taps_valid};
+            first_step  <= taps_valid | step[0];
             point_valid <= step[6];
         end
     end
 
-    assign first_step       = step[0] | step[1];
     assign last_middle_step = step[4];
     assign last_ontime_step = step[5];
     assign gardner_step     = step[6];
 
     // Error normalization: shift by the level, drop 6 bits, limit to 10 bits.
-    // The limit is found from the bits above the result, not by compares,
-    // because the Gardner product waits for it.
-    function automatic logic signed [9:0] normalize(input logic signed [17:0] value, input logic [2:0] shift);
-        logic signed [25:0] wide;
-        wide = 26'(value) <<< shift;
-        if (wide[25:15] == {11{wide[25]}}) begin
-            return wide[15:6];
+    // Whether a step result fits is found from the sum and registered with
+    // it, so the Gardner product, which waits for the normalized
+    // difference, sees only the shift and a select.
+    function automatic logic fits_window(input logic signed [17:0] value, input logic [6:0] checked);
+        logic fits;
+        fits = (value[16] == value[17]) & (value[15] == value[17]);
+        for (int k = 0; k < 7; k++) begin
+            fits = fits & (~checked[k] | (value[8 + k] == value[17]));
+        end
+        return fits;
+    endfunction
+
+    function automatic logic signed [9:0] normalize(input logic signed [17:0] value,
+                                                    input logic               fits,
+                                                    input logic [2:0]         shift);
+        logic [25:0] wide;
+        wide = 26'(value) << shift;
+        if (fits) begin
+            return signed'(wide[15:6]);
         end else begin
             return value[17] ? -10'sd512 : 10'sd511;
         end
     endfunction
 
-    // The level shift is registered again next to the normalization. It
-    // changes only at a packet's start, and the packet's first point is
-    // normalized at least eight cycles later, so the copy's cycle of lag is
-    // never seen.
+    // The level shift is registered again next to the normalization, with
+    // the mask of result bits that must match the sign. It changes only at
+    // a packet's start, and the packet's first step result is checked at
+    // least seven cycles later, so the copy's cycle of lag is never seen.
     logic [2:0] shift_held;
+    logic [6:0] sign_checked;
 
     always_ff @(posedge clk) begin
         shift_held <= input_shift;
+        for (int k = 0; k < 7; k++) begin
+            sign_checked[k] <= (input_shift >= 3'(7 - k));
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -106,7 +125,7 @@ module cubic_interpolator (
         logic signed [15:0] held1;
         logic signed [15:0] middle1;
         logic signed [15:0] ontime1;
-        logic signed [11:0] ontime_center;
+        logic signed [15:0] ontime_center;
         logic signed [17:0] last_addend;
         logic signed [17:0] previous;
 
@@ -125,9 +144,8 @@ module cubic_interpolator (
         // The taps settle late in their cycle, so c1 is added from
         // registered parts one cycle later, at G+3 and G+4, still ahead of
         // its first use at G+5. c0 is registered ahead of its step, the
-        // mid-chip one in held1 at G+6. The on-time one is taken from its
-        // tap registered at G+3 and subtracted from the previous on-time
-        // point at G+4. The held registers are otherwise read only at G+3
+        // mid-chip one in held1 at G+6. The on-time one is registered at
+        // G+3 and subtracted from the previous on-time point at G+4. The held registers are otherwise read only at G+3
         // and G+4, so they load in every cycle.
         always_ff @(posedge clk) begin
             held3 <= coefficient3;
@@ -135,11 +153,11 @@ module cubic_interpolator (
             held1 <= step[3] ? coefficient0 : side_triple;
             if (step[0]) begin
                 middle1       <= held3 + held1;
-                ontime_center <= tap[1];
+                ontime_center <= coefficient0;
             end
             if (step[1]) begin
                 ontime1     <= held3 + held1;
-                last_addend <= previous - 18'((16'(ontime_center) <<< 2) + (16'(ontime_center) <<< 1));
+                last_addend <= previous - 18'(ontime_center);
             end
         end
 
@@ -157,11 +175,15 @@ module cubic_interpolator (
         logic signed [9:0]  multiplier;
         logic signed [17:0] addend;
         logic               subtract;
+        logic               newest_fits;
+        logic signed [9:0]  normalized;
+
+        assign normalized = normalize(newest, newest_fits, shift_held);
 
         always_comb begin
             subtract = last_ontime_step;
             if (gardner_step) begin
-                factor     = 18'(normalize(newest, shift_held));
+                factor     = 18'(normalized);
                 multiplier = older[9:0];
             end else begin
                 factor     = first_step ? 18'(held3) : older;
@@ -240,8 +262,9 @@ module cubic_interpolator (
         // The step registers shift in every cycle, since nothing reads them
         // between G+10 and the next chip's third step.
         always_ff @(posedge clk) begin
-            newest <= sum[25:8];
-            older  <= last_ontime_step ? 18'(normalize(newest, shift_held)) : newest;
+            newest      <= sum[25:8];
+            newest_fits <= fits_window(sum[25:8], sign_checked);
+            older       <= last_ontime_step ? 18'(normalized) : newest;
         end
 
         // The previous on-time point is needed at the next chip's last step
