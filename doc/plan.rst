@@ -385,10 +385,10 @@ G+4..8   Horner steps, on-time and mid-chip in turn, mid-chip point
          normalized at G+8, Gardner difference at G+8
 G+9      Gardner products of both parts and their sum, previous on-time
          point replaced
-G+10     error shifted into both terms, NCO and integrator loaded,
+G+10     error shifted into both terms, NCO loaded,
          t(k+1) = t(k) + 8 + I(k-1) + Ki e(k) + Kp e(k-1),
          on-time point out
-G+11     next grant
+G+11     next grant, integrator loaded
 ======== ==============================================================
 
 The loop processes one chip in each slot of 11 cycles, and a slot runs its

@@ -174,37 +174,39 @@ module timing_loop (
     // ------------------------------------------------------------------------
     // Position and integrator carry 24 fraction bits of a sample. With fewer,
     // the floor of the small integral steps biases the integrator. The
-    // update adds both shifted terms to a base that is formed beforehand,
-    // since position and integrator hold for ten cycles after an update.
-    // The base is added in two halves with the carry registered between
-    // them, so it is complete two cycles after an update.
+    // update adds the integral term to a base that is formed beforehand,
+    // since position, integrator and the previous proportional term hold
+    // for ten cycles after an update. The base is added in two halves with
+    // the carries registered between them, so it is complete three cycles
+    // after an update.
     logic [39:0]        position;
     logic signed [31:0] integrator;
     logic signed [35:0] error_scaled;
     logic signed [31:0] integral_term;
+    logic signed [31:0] integral_applied;
     logic signed [31:0] proportional_term;
+    logic signed [31:0] proportional_previous;
     logic [39:0]        position_base;
     logic [39:0]        position_next;
-    logic [20:0]        base_low;
-    logic               base_carry;
+    logic [21:0]        base_low;
+    logic [1:0]         base_carry;
 
     assign error_scaled      = 36'(error) <<< 16;
     assign integral_term     = 32'(error_scaled >>> integral_shift);
     assign proportional_term = 32'(error_scaled >>> proportional_shift);
-    assign base_low          = {1'b0, position[19:0]} + {1'b0, integrator[19:0]};
+    assign base_low          = {2'b00, position[19:0]} + {2'b00, integrator[19:0]} + {2'b00, proportional_previous[19:0]};
 
     always_ff @(posedge clk) begin
         position_base[19:0]  <= base_low[19:0];
-        base_carry           <= base_low[20];
-        position_base[39:20] <= position[39:20] + {16'd8, 4'd0} + 20'(integrator >>> 20) + {19'd0, base_carry};
+        base_carry           <= base_low[21:20];
+        position_base[39:20] <= position[39:20] + {16'd8, 4'd0} + 20'(integrator >>> 20)
+                                + 20'(proportional_previous >>> 20) + {18'd0, base_carry};
     end
 
     // The proportional term of chip k moves chip k+2, one chip later than
     // the integral term. Chip k's Gardner error contains chip k+1 through
     // the mid-chip point's intersymbol interference, so a step at chip k+1
     // would follow that chip's own value and lower the measured amplitude.
-    logic signed [31:0] proportional_previous;
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             proportional_previous <= '0;
@@ -215,7 +217,15 @@ module timing_loop (
         end
     end
 
-    assign position_next = position_base + 40'(integral_term) + 40'(proportional_previous);
+    assign position_next = position_base + 40'(integral_term);
+
+    // The integrator takes the integral term in the cycle after the update
+    // (ontime_valid), from a register, because the shift and a second
+    // carry chain would not fit in the update cycle. A start in that cycle
+    // clears it and drops the term.
+    always_ff @(posedge clk) begin
+        integral_applied <= integral_term;
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -224,9 +234,13 @@ module timing_loop (
         end else if (meas_start_late) begin
             position   <= {meas_first_sample - FIRST_TAP_OFFSET, 24'd0};
             integrator <= '0;
-        end else if (nco_update) begin
-            position   <= position_next;
-            integrator <= integrator + integral_term;
+        end else begin
+            if (nco_update) begin
+                position <= position_next;
+            end
+            if (ontime_valid) begin
+                integrator <= integrator + integral_applied;
+            end
         end
     end
 
@@ -458,7 +472,7 @@ module timing_loop (
     // The base is complete at every update
     base_settled : assert property (
         @(posedge clk) disable iff (!rst_n)
-        !nco_update || (position_base == position + {16'd8, 24'd0} + 40'(integrator))
+        !nco_update || (position_base == position + {16'd8, 24'd0} + 40'(integrator) + 40'(proportional_previous))
     );
 
     // Between updates the NCO holds every bit of its position
