@@ -56,9 +56,9 @@ module cubic_interpolator (
     assign gardner_step     = step[6];
 
     // Error normalization: shift by the level, drop 6 bits, limit to 10 bits.
-    // Whether a step result fits is found from the sum and registered with
-    // it, so the Gardner product, which waits for the normalized
-    // difference, sees only the shift and a select.
+    // The window and whether the result fits it are taken from the sum and
+    // registered with each step result, so the Gardner product, which
+    // waits for the normalized difference, sees only the limit select.
     function automatic logic fits_window(input logic signed [17:0] value, input logic [6:0] checked);
         logic fits;
         fits = (value[16] == value[17]) & (value[15] == value[17]);
@@ -68,21 +68,15 @@ module cubic_interpolator (
         return fits;
     endfunction
 
-    function automatic logic signed [9:0] normalize(input logic signed [17:0] value,
-                                                    input logic               fits,
-                                                    input logic [2:0]         shift);
+    function automatic logic [9:0] window(input logic signed [17:0] value, input logic [2:0] shift);
         logic [25:0] wide;
         wide = 26'(value) << shift;
-        if (fits) begin
-            return signed'(wide[15:6]);
-        end else begin
-            return value[17] ? -10'sd512 : 10'sd511;
-        end
+        return wide[15:6];
     endfunction
 
     // The level shift is registered again next to the normalization, with
     // the mask of result bits that must match the sign. It changes only at
-    // a packet's start, and the packet's first step result is checked at
+    // a packet's start, and the packet's first step result is taken at
     // least seven cycles later, so the copy's cycle of lag is never seen.
     logic [2:0] shift_held;
     logic [6:0] sign_checked;
@@ -128,6 +122,7 @@ module cubic_interpolator (
         logic signed [15:0] ontime_center;
         logic signed [17:0] last_addend;
         logic signed [17:0] previous;
+        logic signed [17:0] previous_less;
 
         always_comb begin
             difference_a    = 16'(tap[1]) - 16'(tap[2]);
@@ -145,8 +140,9 @@ module cubic_interpolator (
         // registered parts one cycle later, at G+3 and G+4, still ahead of
         // its first use at G+5. c0 is registered ahead of its step, the
         // mid-chip one in held1 at G+6. The on-time one is registered at
-        // G+3 and subtracted from the previous on-time point at G+4. The held registers are otherwise read only at G+3
-        // and G+4, so they load in every cycle.
+        // G+3 and subtracted from the previous on-time point at G+4. The
+        // held registers are otherwise read only at G+3 and G+4, so they
+        // load in every cycle.
         always_ff @(posedge clk) begin
             held3 <= coefficient3;
             held2 <= coefficient2;
@@ -157,7 +153,7 @@ module cubic_interpolator (
             end
             if (step[1]) begin
                 ontime1     <= held3 + held1;
-                last_addend <= previous - 18'(ontime_center);
+                last_addend <= previous_less;
             end
         end
 
@@ -176,9 +172,10 @@ module cubic_interpolator (
         logic signed [17:0] addend;
         logic               subtract;
         logic               newest_fits;
+        logic [9:0]         newest_window;
         logic signed [9:0]  normalized;
 
-        assign normalized = normalize(newest, newest_fits, shift_held);
+        assign normalized = newest_fits ? signed'(newest_window) : (newest[17] ? -10'sd512 : 10'sd511);
 
         always_comb begin
             subtract = last_ontime_step;
@@ -262,17 +259,21 @@ module cubic_interpolator (
         // The step registers shift in every cycle, since nothing reads them
         // between G+10 and the next chip's third step.
         always_ff @(posedge clk) begin
-            newest      <= sum[25:8];
-            newest_fits <= fits_window(sum[25:8], sign_checked);
-            older       <= last_ontime_step ? 18'(normalized) : newest;
+            newest        <= sum[25:8];
+            newest_fits   <= fits_window(sum[25:8], sign_checked);
+            newest_window <= window(sum[25:8], shift_held);
+            older         <= last_ontime_step ? 18'(normalized) : newest;
         end
 
-        // The previous on-time point is needed at the next chip's last step
+        // The previous on-time point is needed at the next chip's last step.
+        // One subtractor serves it at G+4 (step[1]) and at G+9.
+        assign previous_less = previous - (step[1] ? 18'(ontime_center) : newest);
+
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 previous <= '0;
             end else if (gardner_step) begin
-                previous <= previous - newest;
+                previous <= previous_less;
             end
         end
 
