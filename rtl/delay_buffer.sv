@@ -216,21 +216,23 @@ module delay_buffer (
     // registers then hold until the next grant's data arrives, because a
     // macro's output holds while it is not read.
     logic [7:0][23:0] window_sample;
-    logic [2:0]       rotation;
-    logic [7:0][23:0] rotated_four;
-    logic [7:0][23:0] rotated_two;
-    logic [3:0][23:0] rotated_one;
+    logic [2:0]       rotation_next;
+    logic [7:0]       rotation;
 
-    // The rotation is registered, because its select bits fan out to every
-    // tap bit. Its top bit turns at G+2 (taps_valid) and at G+7, taken from
+    // The rotation is registered one-hot, because its select bits fan out
+    // to every tap bit, and each tap bit is then one AND-OR of the eight
+    // halves. Its top bit turns at G+2 (taps_valid) and at G+7, taken from
     // the interpolator's step sequence.
+    assign rotation_next = fetch_grant ? fetch_sample[2:0]
+                                       : {fetch_held[2] ^ (taps_valid | last_middle_step), fetch_held[1:0]};
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            rotation <= '0;
-        end else if (fetch_grant) begin
-            rotation <= fetch_sample[2:0];
+            rotation <= 8'd1;
         end else begin
-            rotation <= {fetch_held[2] ^ (taps_valid | last_middle_step), fetch_held[1:0]};
+            for (int r = 0; r < 8; r++) begin
+                rotation[r] <= (rotation_next == 3'(r));
+            end
         end
     end
 
@@ -239,16 +241,14 @@ module delay_buffer (
             window_sample[2 * m]     = read_register[m][23:0];
             window_sample[2 * m + 1] = read_register[m][47:24];
         end
-        for (int j = 0; j < 8; j++) begin
-            rotated_four[j] = rotation[2] ? window_sample[(j + 4) % 8] : window_sample[j];
-        end
-        for (int j = 0; j < 8; j++) begin
-            rotated_two[j] = rotation[1] ? rotated_four[(j + 2) % 8] : rotated_four[j];
-        end
         for (int j = 0; j < 4; j++) begin
-            rotated_one[j] = rotation[0] ? rotated_two[j + 1] : rotated_two[j];
-            tap_i[j]       = rotated_one[j][23:12];
-            tap_q[j]       = rotated_one[j][11:0];
+            logic [23:0] tap;
+            tap = '0;
+            for (int r = 0; r < 8; r++) begin
+                tap = tap | ({24{rotation[r]}} & window_sample[(j + r) % 8]);
+            end
+            tap_i[j] = tap[23:12];
+            tap_q[j] = tap[11:0];
         end
     end
 
