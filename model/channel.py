@@ -35,6 +35,7 @@ class Impairments:
     tones_dbc: dict = field(default_factory=dict)  # offset MHz -> power over chip power, dB
     start_phase: float = 0.0
     phase_step: tuple = None          # (sample position, radians), a carrier phase step
+    frequency_step: tuple = None      # (sample position, Hz), a carrier frequency step
 
     @property
     def g(self):
@@ -88,6 +89,9 @@ def carrier_phase(position, first_sample, imp):
     if imp.phase_step is not None:
         at, angle = imp.phase_step
         phase = phase + angle * (np.asarray(position) >= at)
+    if imp.frequency_step is not None:
+        at, step_hz = imp.frequency_step
+        phase = phase + 2 * np.pi * step_hz * np.maximum(np.asarray(position) - at, 0) / SAMPLE_RATE
     return phase
 
 

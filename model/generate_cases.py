@@ -17,7 +17,8 @@ import numpy as np  # noqa: E402
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
-from model.analysis import MASK_BLOCK, Packet, detect, first_chip, packet_end, preamble_axis  # noqa: E402
+from model.analysis import (MASK_BLOCK, Packet, basis, detect, first_chip, fit, packet_end,  # noqa: E402
+                            preamble_axis, receive, window_chips)
 from model.channel import Capture, Impairments, hex_lines, render  # noqa: E402
 from model.dsss import CHIPS_PER_BYTE, Ppdu, psdu_chips  # noqa: E402
 from model.expected import (FIELDS, MASK_FIELDS, WINDOW_SHIFT, mask_expectation, mask_starts,  # noqa: E402
@@ -72,7 +73,8 @@ class Plan:
     """One packet of a case and how it is placed."""
 
     def __init__(self, rate, short, imp, outcome="record", place="idle", gap=IDLE, psdu_bytes=None,
-                 corrupt_crc=False, extension=None, unchecked=None, phase_step=False):
+                 corrupt_crc=False, extension=None, unchecked=None, phase_step=False, outlier=None,
+                 frequency_step=None):
         self.rate = rate
         self.short = short
         self.imp = imp
@@ -84,6 +86,8 @@ class Plan:
         self.extension = extension
         self.unchecked = unchecked or {}
         self.phase_step = phase_step
+        self.outlier = outlier
+        self.frequency_step = frequency_step
 
 
 class Case:
@@ -123,6 +127,13 @@ SHORT_AXIS = 82
 LEAKAGE_SEED = 133
 LEAKAGE_SNR = 45.0
 LEAKAGE_DBC = -15.0
+OUTLIER_SEED = 134
+OUTLIER_SNR = 50.0
+OUTLIER_OFFSETS = (30, 31, 32, 33, 34, 35)
+STEP_SEED = 140
+STEP_SNR = 50.0
+STEP_HZ = 2500.0
+STEP_LEAD = 50                   # chips from the frequency step to the window
 
 
 def case_list():
@@ -253,6 +264,31 @@ def case_list():
     cases.append(Case("leakage_short", LEAKAGE_SEED, 1100, 64, plans,
                       "%.0f dBc leakage in windows of 64 chips" % LEAKAGE_DBC,
                       mask_blocks=MASK_BLOCKS_SHORT))
+
+    # One chip of each window is sent larger, so that its error is the
+    # window's peak with both parts near 56 LSB. The offsets take every
+    # lane, whichever chip the analyzer takes as its chip 0.
+    local = np.random.default_rng(OUTLIER_SEED)
+    plans = []
+    for offset in OUTLIER_OFFSETS:
+        imp = mild(local, OUTLIER_SNR)
+        plans.append(Plan(110, True, imp, outlier=offset))
+    cases.append(Case("peak_outlier", OUTLIER_SEED, 1100, 64, plans,
+                      "one chip a window sent with an error of 56 + 56j LSB",
+                      mask_blocks=MASK_BLOCKS_SHORT))
+
+    # The carrier frequency steps by 2.5 kHz 50 chips ahead of a window of 64
+    # chips. The carrier loop has not yet followed the step, so the fit's
+    # frequency term carries the rest, and the lanes step their model terms
+    # by large amounts in the residual pass.
+    local = np.random.default_rng(STEP_SEED)
+    plans = []
+    for k in range(6):
+        imp = mild(local, STEP_SNR)
+        plans.append(Plan(110, True, imp, frequency_step=(-STEP_LEAD, STEP_HZ if k % 2 == 0 else -STEP_HZ)))
+    cases.append(Case("frequency_step", STEP_SEED, 1100, 64, plans,
+                      "carrier frequency step of 2.5 kHz 50 chips ahead of a window of 64 chips",
+                      mask_blocks=MASK_BLOCKS_SHORT))
     return cases
 
 
@@ -298,6 +334,50 @@ def step_phase(capture, ppdu, imp, packet, found, search_from, power):
     return stepped
 
 
+# Both parts of the outlier's error lie in the middle of 48 to 64 LSB,
+# where the square of the error takes every partial product of those
+# bits. The margin covers the analyzer's loops and chip 0.
+OUTLIER_PART = 56.0              # LSB
+OUTLIER_MARGIN = 4.0             # LSB
+
+
+def raise_chip(capture, ppdu, imp, packet, first, count, chip, found, search_from, power):
+    """Sends one chip larger. The fit takes up part of its error, so the
+    step is scaled once by what the model's fit leaves of it."""
+    step = OUTLIER_PART * np.sqrt(2) / abs(imp.k1)
+    for _ in range(2):
+        chips = ppdu.chips.copy()
+        chips[chip] *= 1 + step
+        capture.clean -= capture.last_wave
+        wave, _ = render(chips, packet.first_sample, imp, capture.length, capture.rng)
+        capture.clean += wave
+        capture.last_wave = wave
+        error = outlier_error(capture.quantize(), packet, first, count, chip)
+        step *= OUTLIER_PART / np.mean([abs(error.real), abs(error.imag)])
+    raised = detect(capture.quantize(), search_from, power, DETECT_PEAK)
+    assert raised["detection"] == found["detection"], "outlier chip moved the detection"
+    return raised
+
+
+def outlier_error(samples, packet, first, count, chip):
+    index, c, s = window_chips(packet, first, count)
+    r, _, _ = receive(samples, packet, index)
+    terms = np.array(list(fit(r, c, s)["terms"].values()))
+    error = r - basis(c, s) @ terms
+    return error[chip - first]
+
+
+def step_frequency(capture, ppdu, imp, packet, chip, step_hz, found, search_from, power):
+    imp.frequency_step = (float(packet.positions(chip)), step_hz)
+    capture.clean -= capture.last_wave
+    wave, _ = render(ppdu.chips, packet.first_sample, imp, capture.length, capture.rng)
+    capture.clean += wave
+    capture.last_wave = wave
+    stepped = detect(capture.quantize(), search_from, power, DETECT_PEAK)
+    assert stepped["detection"] == found["detection"], "frequency step moved the detection"
+    return stepped
+
+
 def build(case):
     rng = np.random.default_rng(case.seed)
     ppdus = [Ppdu(p.rate, p.short, rng.integers(0, 256, psdu_size(p, case)), p.corrupt_crc, p.extension)
@@ -327,6 +407,13 @@ def build(case):
         window_first = chip0 + case.start
         packet_last = ppdu.psdu_first_chip + psdu_chips(ppdu.rate, ppdu.length, ppdu.extension) - 1
         window_last = min(window_first + case.length - 1, packet_last)
+        if plan.frequency_step is not None:
+            lead, step_hz = plan.frequency_step
+            found = step_frequency(capture, ppdu, plan.imp, packet, window_first + lead, step_hz, found,
+                                   search_from, case.detect_power)
+        if plan.outlier is not None:
+            found = raise_chip(capture, ppdu, plan.imp, packet, window_first, window_last - window_first + 1,
+                               window_first + plan.outlier, found, search_from, case.detect_power)
         packets.append({
             "plan": plan, "packet": packet, "found": found, "chip0": chip0, "margin": margin,
             "window_first": window_first, "window_chips": window_last - window_first + 1,
@@ -399,6 +486,9 @@ def write_case(case):
             window = "no window"
         else:
             window = "window chips %d..%d" % (item["window_first"], item["window_first"] + item["window_chips"] - 1)
+        if imp.frequency_step is not None:
+            lines.append("# carrier frequency stepped by %+.0f Hz at sample %.1f" % (imp.frequency_step[1],
+                                                                                  imp.frequency_step[0]))
         if imp.phase_step is not None:
             lines.append("# carrier turned by a quarter at sample %.1f, ahead of SYNC symbol %d, the last "
                          "detection symbol" % (imp.phase_step[0], found["step_symbol"]))
@@ -443,6 +533,14 @@ def write_case(case):
         axis = preamble_axis(samples, packet)
         nominal, tolerance, _ = window_expectation(samples, packet, item["window_first"], count, axis,
                                                    case.seed * 100 + k)
+        if plan.outlier is not None:
+            chip = item["window_first"] + plan.outlier
+            error = outlier_error(samples, packet, item["window_first"], count, chip)
+            assert max(abs(abs(error.real) - OUTLIER_PART), abs(abs(error.imag) - OUTLIER_PART)) <= OUTLIER_MARGIN, \
+                "outlier error %.1f%+.1fj LSB in %s" % (error.real, error.imag, case.name)
+            assert nominal["peak_chip"] == plan.outlier, "outlier is not the peak in %s" % case.name
+            lines.append("# window chip %d sent larger, error %.1f%+.1fj LSB in the model's frame"
+                         % (plan.outlier, error.real, error.imag))
         # mask blocks end before the last chip whatever the detection point, so no end rule applies
         latest = mask_starts(packet.first_sample, found["detection"])[-1]
         assert latest + MASK_BLOCK * case.mask_blocks <= packet.last_sample, \
@@ -473,6 +571,8 @@ def write_case(case):
                 lines.append("# %s left out, tolerance %s exceeds its range" % (name, round_up(tolerance[name])))
                 continue
             lines.append("field %s %s %s" % (name, value_text(nominal[name]), round_up(tolerance[name])))
+        if plan.outlier is not None:
+            lines.append("field peak_chip %d %d" % (plan.outlier, WINDOW_SHIFT))
         for name in MASK_FIELDS:
             lines.append("field %s %s %s" % (name, value_text(mask[name]), round_up(mask_tolerance[name])))
         lines.append("end")

@@ -120,7 +120,11 @@ module evm_analyzer_tb;
   // measurement. All three are written with other values right after the
   // first packet is detected, which must keep the case's settings. After
   // that packet has ended WINDOW and LOOPS are written back and MASK.BLOCKS
-  // as 0, so the last packet has no mask result.
+  // as 0, so the last packet has no mask result. The frequency_step case
+  // follows after a core reset, with the carrier stepped by 2.5 kHz 50 chips
+  // ahead of each window of 64 chips, before the carrier loop has followed.
+  localparam string FREQUENCY_CASE = "frequency_step";
+
   task automatic run_timing();
     real   value;
     real   largest;
@@ -132,7 +136,10 @@ module evm_analyzer_tb;
     bit    found;
     bit [31:0] status;
     packet_info first;
+    realtime   later_ns;
 
+    harness.load_case(FREQUENCY_CASE);
+    later_ns = harness.case_time(harness.tc);
     harness.u_sink.ready_mode = READY_ALWAYS;
     harness.load_case("impairments");
     largest = 0.0;
@@ -161,7 +168,7 @@ module evm_analyzer_tb;
     harness.play_last  = last_sample;
 
     harness.arm_watchdog((real'(last_sample - first_sample) * 11.0 / 8.0 + 2.0 * TAIL_CYCLES) * harness.core_period
-                         + 20000.0);
+                         + 20000.0 + later_ns);
     harness.power_on();
     harness.check_id();
     harness.configure_case();
@@ -190,6 +197,10 @@ module evm_analyzer_tb;
     harness.wait_records(0, TAIL_CYCLES);
     harness.core_cycles(SETTLE_CYCLES);
     harness.check_case_end(1);
+
+    harness.play_first = 0;
+    harness.play_last  = -1;
+    harness.run_next_case(FREQUENCY_CASE, READY_RANDOM);
   endtask
 
   // ==========================================================================
@@ -1021,10 +1032,13 @@ module evm_analyzer_tb;
   // offset its own ratio, must show all four in their places. The
   // leakage_short case follows after a core reset, with -15 dBc leakage in
   // windows of 64 chips, where the Gram entry that joins the leakage and
-  // frequency terms weighs most against the frequency term.
+  // frequency terms weighs most against the frequency term. The
+  // peak_outlier case ends the run with one chip of each window sent with
+  // an error of about 56 + 56j LSB, the peak of its window, in every lane.
   localparam int    ABANDONED_PACKET = 2;
   localparam int    ABANDON_OFFSET   = 160;
   localparam string LEAKAGE_CASE     = "leakage_short";
+  localparam string OUTLIER_CASE     = "peak_outlier";
 
   task automatic run_impairments();
     packet_info     packet;
@@ -1036,6 +1050,8 @@ module evm_analyzer_tb;
 
     harness.load_case(LEAKAGE_CASE);
     later_ns = harness.case_time(harness.tc);
+    harness.load_case(OUTLIER_CASE);
+    later_ns += harness.case_time(harness.tc);
     harness.u_sink.ready_mode = READY_RANDOM;
     harness.load_case("impairments");
     packet = harness.tc.find_packet(ABANDONED_PACKET);
@@ -1085,6 +1101,7 @@ module evm_analyzer_tb;
     harness.check_case_end(1);
 
     harness.run_next_case(LEAKAGE_CASE, READY_RANDOM);
+    harness.run_next_case(OUTLIER_CASE, READY_RANDOM);
   endtask
 
   // ==========================================================================

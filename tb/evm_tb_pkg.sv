@@ -222,7 +222,7 @@ package evm_tb_pkg;
     case (name)
       "chips", "rate", "short", "iq_measured", "mask_measured", "amplitude_lsb",
       "iq_gain_imbalance", "quadrature_error_rad", "carrier_leakage",
-      "frequency_error_hz", "chip_clock_error_ppb", "evm_rms", "evm_peak",
+      "frequency_error_hz", "chip_clock_error_ppb", "evm_rms", "evm_peak", "peak_chip",
       "mask_m22", "mask_m11", "mask_p11", "mask_p22":
         return 1;
       default:
@@ -290,6 +290,7 @@ package evm_tb_pkg;
         "chip_clock_error_ppb": return signed_real(words[6]);
         "evm_rms":              return unsigned_real(words[7]) / 65536.0;
         "evm_peak":             return unsigned_real(words[8]) / 65536.0;
+        "peak_chip":            return real'(int'(words[9][12:0]));
         "mask_m22":             return unsigned_real(words[10]) / 4294967296.0;
         "mask_m11":             return unsigned_real(words[11]) / 4294967296.0;
         "mask_p11":             return unsigned_real(words[12]) / 4294967296.0;
