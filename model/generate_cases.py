@@ -133,7 +133,7 @@ OUTLIER_OFFSETS = (30, 31, 32, 33, 34, 35)
 STEP_SEED = 140
 STEP_SNR = 50.0
 STEP_HZ = 2500.0
-STEP_LEAD = 50                   # chips from the frequency step to the window
+STEP_AHEAD = 50                  # chips from the frequency step to the window
 
 
 def case_list():
@@ -285,7 +285,7 @@ def case_list():
     plans = []
     for k in range(6):
         imp = mild(local, STEP_SNR)
-        plans.append(Plan(110, True, imp, frequency_step=(-STEP_LEAD, STEP_HZ if k % 2 == 0 else -STEP_HZ)))
+        plans.append(Plan(110, True, imp, frequency_step=(-STEP_AHEAD, STEP_HZ if k % 2 == 0 else -STEP_HZ)))
     cases.append(Case("frequency_step", STEP_SEED, 1100, 64, plans,
                       "carrier frequency step of 2.5 kHz 50 chips ahead of a window of 64 chips",
                       mask_blocks=MASK_BLOCKS_SHORT))
@@ -408,8 +408,8 @@ def build(case):
         packet_last = ppdu.psdu_first_chip + psdu_chips(ppdu.rate, ppdu.length, ppdu.extension) - 1
         window_last = min(window_first + case.length - 1, packet_last)
         if plan.frequency_step is not None:
-            lead, step_hz = plan.frequency_step
-            found = step_frequency(capture, ppdu, plan.imp, packet, window_first + lead, step_hz, found,
+            offset, step_hz = plan.frequency_step
+            found = step_frequency(capture, ppdu, plan.imp, packet, window_first + offset, step_hz, found,
                                    search_from, case.detect_power)
         if plan.outlier is not None:
             found = raise_chip(capture, ppdu, plan.imp, packet, window_first, window_last - window_first + 1,
