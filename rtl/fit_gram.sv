@@ -21,6 +21,11 @@ module fit_gram #(
     // 7-8 s, 9 abs(s)^2. Only 3, 4 and 9 need the second moment.
     localparam int TYPES = 10;
 
+    // Types whose terms are -1, 0 or +1
+    function automatic bit is_unit(input int t);
+        return t <= 2 || t == 7 || t == 8;
+    endfunction
+
     // ------------------------------------------------------------------------
     // Cycle terms
     // ------------------------------------------------------------------------
@@ -43,10 +48,11 @@ module fit_gram #(
             first_sum  = '0;
             second_sum = '0;
             for (int k = 0; k < LANES; k++) begin
-                plain_sum  = plain_sum + 5'(signed'(lane_term[k][t]));
-                first_sum  = first_sum + 6'(signed'(lane_term[k][t])) * 6'(LANES - 1 - k);
-                second_sum = second_sum
-                           + 7'(signed'(lane_term[k][t])) * 7'((LANES - 1 - k) * (LANES - 2 - k) / 2);
+                logic signed [2:0] term;
+                term       = is_unit(t) ? 3'(signed'(lane_term[k][t][1:0])) : signed'(lane_term[k][t]);
+                plain_sum  = plain_sum + 5'(term);
+                first_sum  = first_sum + 6'(term) * 6'(LANES - 1 - k);
+                second_sum = second_sum + 7'(term) * 7'((LANES - 1 - k) * (LANES - 2 - k) / 2);
             end
             cycle_plain[t]  <= plain_sum;
             cycle_first[t]  <= first_sum;
@@ -58,58 +64,189 @@ module fit_gram #(
     // Moments
     // ------------------------------------------------------------------------
 
-    // Per cycle X0 += T, X1 += LANES X0 + U and
-    // X2 += LANES X1 + LANES(LANES-1)/2 X0 + V, all from the old values.
-    // At the end X0 = sum x, X1 = sum g x and X2 = sum g(g-1)/2 x.
+    // With a = cycles to go after a step, the moments are X0 = sum T,
+    // X1 = LANES S + Q and X2 = LANES^2 SS + LANES QQ + LANES(LANES-1)/2 S + W,
+    // where per step S += X0, Q += U, SS += S, QQ += Q and W += V, all from
+    // the old values. Every update is then a two-operand add, and the read
+    // port forms X1 and X2. Only types 3, 4 and 9 keep SS, QQ and W.
     //
-    // A type without a second moment keeps X1 as LANES S + Q instead, with
-    // S += X0 and Q += U, so that every update is a two-operand add, and
-    // the read port forms X1. S wraps like X1, so the read is exact while
-    // X1 fits its 26 bits, and Q stays below 4,096 (LANES - 1) in size.
-    localparam int FIRST_BITS = 16;
+    // Each register holds its true value, so the read is exact. The widths
+    // follow from a window of at most 4,096 chips in CYCLES steps and terms
+    // of at most 1 in size for ci*cq, ci, cq and s, and 2 for the others.
+    localparam longint CYCLES = (4096 + LANES - 1) / LANES;
 
-    // The plain sums, S and Q add with a ripple carry. Their paths end well
-    // inside the cycle, and the prefix adder that synthesis builds for a
-    // plain + costs about two cells more per bit.
-    function automatic logic [25:0] ripple(input logic [25:0] a, input logic [25:0] b);
-        logic [25:0] sum;
+    function automatic int signed_bits(input longint bound);
+        return $clog2(bound + 1) + 1;
+    endfunction
+
+    function automatic longint plain_bound(input int size);
+        return size * 4096;
+    endfunction
+
+    function automatic longint sum_bound(input int size);
+        return size * LANES * CYCLES * (CYCLES - 1) / 2;
+    endfunction
+
+    function automatic longint first_bound(input int size);
+        return size * CYCLES * LANES * (LANES - 1) / 2;
+    endfunction
+
+    localparam int PLAIN_BITS   = signed_bits(plain_bound(2));
+    localparam int SUM_BITS     = signed_bits(sum_bound(2));
+    localparam int FIRST_BITS   = signed_bits(first_bound(2));
+    localparam int UNIT_PLAIN   = signed_bits(plain_bound(1));
+    localparam int UNIT_SUM     = signed_bits(sum_bound(1));
+    localparam int UNIT_FIRST   = signed_bits(first_bound(1));
+    localparam int SUM_2_BITS   = signed_bits(2 * LANES * CYCLES * (CYCLES - 1) * (CYCLES - 2) / 6);
+    localparam int FIRST_2_BITS = signed_bits(first_bound(2) * (CYCLES - 1) / 2);
+    localparam int THIRD_BITS   = signed_bits(2 * CYCLES * LANES * (LANES - 1) * (LANES - 2) / 6);
+
+    // Most moments add with a ripple carry, because the prefix adder that
+    // synthesis builds for a plain + costs about two cells more per bit.
+    // S of the three second-moment types and their SS and QQ use a plain +,
+    // because the ripple through their loaded carry chains took the whole
+    // cycle.
+    function automatic logic [35:0] ripple(input logic [35:0] a, input logic [35:0] b);
+        logic [35:0] sum;
         logic        carry;
         carry = 1'b0;
-        for (int i = 0; i < 26; i++) begin
+        for (int i = 0; i < 36; i++) begin
             sum[i] = a[i] ^ b[i] ^ carry;
             carry  = (a[i] & b[i]) | (carry & (a[i] ^ b[i]));
         end
         return sum;
     endfunction
 
-    // The X2 update is summed as rows in carry-save form down to two rows,
-    // which a prefix adder of kept nodes resolves. Written as products it
-    // mapped to three carry chains in series, 8.6 ns at placement, and a
-    // plain + on the two rows still became a ripple carry.
-    localparam int WEIGHT_0      = LANES * (LANES - 1) / 2;
-    localparam int SECOND_ROWS   = 2 + $countones(LANES) + $countones(WEIGHT_0);
+    function automatic int second_index(input int t);
+        return (t == 9) ? 2 : t - 3;
+    endfunction
+
+    function automatic bit is_second(input int t);
+        return t == 3 || t == 4 || t == 9;
+    endfunction
+
+    logic signed [PLAIN_BITS-1:0]   moment_0  [TYPES];
+    logic signed [SUM_BITS-1:0]     sum_1     [TYPES];
+    logic signed [FIRST_BITS-1:0]   first_sum [TYPES];
+    logic signed [SUM_2_BITS-1:0]   sum_2     [3];
+    logic signed [FIRST_2_BITS-1:0] first_2   [3];
+    logic signed [THIRD_BITS-1:0]   third_sum [3];
+
+    // The moments change only in a step or a clear, on a clock of their own
+    logic moment_enable;
+    logic moment_clk;
+
+    assign moment_enable = clear || cycle_step;
+
+    clock_gate u_moment_gate (
+        .clk         (clk),
+        .enable      (moment_enable),
+        .test_enable (test_enable),
+        .gated_clk   (moment_clk)
+    );
+
+    always_ff @(posedge moment_clk) begin
+        for (int t = 0; t < TYPES; t++) begin
+            if (clear) begin
+                moment_0[t]  <= '0;
+                sum_1[t]     <= '0;
+                first_sum[t] <= '0;
+            end else if (is_unit(t)) begin
+                moment_0[t]  <= PLAIN_BITS'(signed'(UNIT_PLAIN'(ripple(36'(moment_0[t]), 36'(cycle_plain[t])))));
+                sum_1[t]     <= SUM_BITS'(signed'(UNIT_SUM'(ripple(36'(sum_1[t]), 36'(moment_0[t])))));
+                first_sum[t] <= FIRST_BITS'(signed'(UNIT_FIRST'(ripple(36'(first_sum[t]), 36'(cycle_first[t])))));
+            end else if (!is_second(t)) begin
+                moment_0[t]  <= PLAIN_BITS'(ripple(36'(moment_0[t]), 36'(cycle_plain[t])));
+                sum_1[t]     <= SUM_BITS'(ripple(36'(sum_1[t]), 36'(moment_0[t])));
+                first_sum[t] <= FIRST_BITS'(ripple(36'(first_sum[t]), 36'(cycle_first[t])));
+            end else begin
+                moment_0[t]  <= PLAIN_BITS'(ripple(36'(moment_0[t]), 36'(cycle_plain[t])));
+                sum_1[t]     <= sum_1[t] + SUM_BITS'(moment_0[t]);
+                first_sum[t] <= FIRST_BITS'(ripple(36'(first_sum[t]), 36'(cycle_first[t])));
+            end
+        end
+        for (int t = 0; t < TYPES; t++) begin
+            if (is_second(t)) begin
+                if (clear) begin
+                    sum_2[second_index(t)]     <= '0;
+                    first_2[second_index(t)]   <= '0;
+                    third_sum[second_index(t)] <= '0;
+                end else begin
+                    sum_2[second_index(t)]     <= sum_2[second_index(t)] + SUM_2_BITS'(sum_1[t]);
+                    first_2[second_index(t)]   <= first_2[second_index(t)] + FIRST_2_BITS'(first_sum[t]);
+                    third_sum[second_index(t)] <= THIRD_BITS'(ripple(36'(third_sum[second_index(t)]),
+                                                                     36'(cycle_second[t])));
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Read port
+    // ------------------------------------------------------------------------
+
+    // The solver holds a select for at least three cycles before it takes
+    // the first moment, and the moments are still by then, so X1 is read
+    // through two register stages: the selection, then LANES S + Q.
+    logic signed [SUM_BITS-1:0]   read_sum;
+    logic signed [FIRST_BITS-1:0] read_index;
+
+    always_ff @(posedge clk) begin
+        read_sum   <= '0;
+        read_index <= '0;
+        for (int t = 0; t < TYPES; t++) begin
+            if (select == 4'(t)) begin
+                read_sum   <= sum_1[t];
+                read_index <= first_sum[t];
+            end
+        end
+        first <= 26'(read_sum) * 26'(LANES) + 26'(read_index);
+    end
+
+    always_comb begin
+        plain = '0;
+        for (int t = 0; t < TYPES; t++) begin
+            if (select == 4'(t)) begin
+                plain = moment_0[t];
+            end
+        end
+    end
+
+    // X2 is summed as rows in carry-save form down to two rows, which a
+    // prefix adder of kept nodes resolves into a register. The select is
+    // held for at least two cycles before the solver takes X2. Written as
+    // products it mapped to carry chains in series, and a plain + on the
+    // two rows still became a ripple carry.
+    localparam int SQUARE_WEIGHT = LANES * LANES;
+    localparam int PAIR_WEIGHT   = LANES * (LANES - 1) / 2;
+    localparam int SECOND_ROWS   = 1 + $countones(SQUARE_WEIGHT) + $countones(LANES) + $countones(PAIR_WEIGHT);
     localparam int PREFIX_LEVELS = 6;
 
-    function automatic logic [1:0][35:0] second_rows(input logic [35:0] x2, input logic [25:0] x1,
-                                                     input logic [14:0] x0, input logic [6:0] v);
+    function automatic logic [1:0][35:0] second_rows(input logic [35:0] square_sum, input logic [35:0] index_sum,
+                                                     input logic [35:0] pair_sum, input logic [35:0] third);
         logic [3*SECOND_ROWS-5:0][35:0] row;
         logic [35:0]                    a;
         logic [35:0]                    b;
         logic [35:0]                    c;
         int                             count;
         row      = '0;
-        row[0]   = x2;
-        row[1]   = 36'(signed'(v));
-        count    = 2;
+        row[0]   = third;
+        count    = 1;
         for (int i = 0; i < 16; i++) begin
-            if (LANES & (1 << i)) begin
-                row[count] = 36'(signed'(x1)) << i;
+            if (SQUARE_WEIGHT & (1 << i)) begin
+                row[count] = square_sum << i;
                 count++;
             end
         end
         for (int i = 0; i < 16; i++) begin
-            if (WEIGHT_0 & (1 << i)) begin
-                row[count] = 36'(signed'(x0)) << i;
+            if (LANES & (1 << i)) begin
+                row[count] = index_sum << i;
+                count++;
+            end
+        end
+        for (int i = 0; i < 16; i++) begin
+            if (PAIR_WEIGHT & (1 << i)) begin
+                row[count] = pair_sum << i;
                 count++;
             end
         end
@@ -125,32 +262,6 @@ module fit_gram #(
         return {row[3 * SECOND_ROWS - 5], row[3 * SECOND_ROWS - 6]};
     endfunction
 
-    function automatic bit is_second(input int t);
-        return t == 3 || t == 4 || t == 9;
-    endfunction
-
-    logic signed [14:0]           moment_0 [TYPES];
-    logic signed [25:0]           moment_1 [TYPES];
-    logic signed [FIRST_BITS-1:0] first_sum [TYPES];
-    logic signed [35:0]           moment_2 [3];
-    logic                         moment_clk;
-
-    // The moments change only in a step or a clear, on a clock of their own
-    logic moment_enable;
-
-    assign moment_enable = clear || cycle_step;
-
-    clock_gate u_moment_gate (
-        .clk         (clk),
-        .enable      (moment_enable),
-        .test_enable (test_enable),
-        .gated_clk   (moment_clk)
-    );
-
-    // Sum and carry rows into a Brent-Kung prefix: groups of 2, 4, ... 32
-    // bits on the way up, then the bits between them on the way down
-    logic [35:0] second_next [3];
-
     // Whether a join on the way up or down reads the propagate of the group
     // of 2^level bits that ends at bit i
     function automatic bit propagate_read(input int level, input int i);
@@ -163,124 +274,75 @@ module fit_gram #(
         return up_own || up_lower || down;
     endfunction
 
-    for (genvar m = 0; m < 3; m++) begin : gen_second
-        localparam int T = (m == 2) ? 9 : m + 3;
-
-        logic [1:0][35:0]                     rows;
-        logic [2*PREFIX_LEVELS-1:0][35:0]     group_generate;
-        logic [PREFIX_LEVELS:0][35:0]         group_propagate;
-
-        assign rows               = second_rows(moment_2[m], moment_1[T], moment_0[T], cycle_second[T]);
-        assign group_generate[0]  = rows[0] & rows[1];
-        assign group_propagate[0] = rows[0] ^ rows[1];
-
-        for (genvar level = 0; level < PREFIX_LEVELS; level++) begin : gen_up
-            for (genvar i = 0; i < 36; i++) begin : gen_bit
-                if ((i + 1) % (2 << level) == 0) begin : gen_join
-                    localparam int J = i - (1 << level);
-                    (* keep *) logic node;
-                    assign node                          = group_generate[level][i]
-                                                         | (group_propagate[level][i] & group_generate[level][J]);
-                    assign group_generate[level + 1][i]  = node;
-                    if (propagate_read(level + 1, i)) begin : gen_read
-                        (* keep *) logic propagate_node;
-                        assign propagate_node                = group_propagate[level][i] & group_propagate[level][J];
-                        assign group_propagate[level + 1][i] = propagate_node;
-                    end else begin : gen_unread
-                        assign group_propagate[level + 1][i] = 1'b0;
-                    end
-                end else begin : gen_pass
-                    assign group_generate[level + 1][i]  = group_generate[level][i];
-                    assign group_propagate[level + 1][i] = group_propagate[level][i];
-                end
-            end
-        end
-
-        for (genvar step = 0; step < PREFIX_LEVELS - 1; step++) begin : gen_down
-            localparam int STAGE = PREFIX_LEVELS + 1 + step;
-            localparam int LEVEL = PREFIX_LEVELS - 2 - step;
-            for (genvar i = 0; i < 36; i++) begin : gen_bit
-                if ((i + 1) % (2 << LEVEL) == (1 << LEVEL) && i >= (2 << LEVEL)) begin : gen_join
-                    localparam int J = i - (1 << LEVEL);
-                    (* keep *) logic node;
-                    assign node                      = group_generate[STAGE - 1][i]
-                                                     | (group_propagate[LEVEL][i] & group_generate[STAGE - 1][J]);
-                    assign group_generate[STAGE][i] = node;
-                end else begin : gen_pass
-                    assign group_generate[STAGE][i] = group_generate[STAGE - 1][i];
-                end
-            end
-        end
-
-        assign second_next[m] = group_propagate[0] ^ {group_generate[2*PREFIX_LEVELS-1][34:0], 1'b0};
-    end
-
-    always_ff @(posedge moment_clk) begin
-        for (int t = 0; t < TYPES; t++) begin
-            if (clear) begin
-                moment_0[t] <= '0;
-                moment_1[t] <= '0;
-                if (!is_second(t)) begin
-                    first_sum[t] <= '0;
-                end
-            end else if (is_second(t)) begin
-                moment_0[t] <= 15'(ripple(26'(moment_0[t]), 26'(cycle_plain[t])));
-                moment_1[t] <= moment_1[t] + 26'(moment_0[t]) * 26'(LANES) + 26'(cycle_first[t]);
-            end else begin
-                moment_0[t]  <= 15'(ripple(26'(moment_0[t]), 26'(cycle_plain[t])));
-                moment_1[t]  <= ripple(moment_1[t], 26'(moment_0[t]));
-                first_sum[t] <= FIRST_BITS'(ripple(26'(first_sum[t]), 26'(cycle_first[t])));
-            end
-        end
-        for (int m = 0; m < 3; m++) begin
-            if (clear) begin
-                moment_2[m] <= '0;
-            end else begin
-                moment_2[m] <= second_next[m];
-            end
-        end
-    end
-
-    // ------------------------------------------------------------------------
-    // Read port
-    // ------------------------------------------------------------------------
-
-    // The solver holds a select for at least three cycles before it takes
-    // the first moment, and the moments are still by then, so X1 is read
-    // through two register stages: the selection, then LANES S + Q.
-    logic signed [25:0]           read_sum;
-    logic signed [FIRST_BITS-1:0] read_index;
-    logic                         read_split;
-
-    always_ff @(posedge clk) begin
-        read_sum   <= '0;
-        read_index <= '0;
-        read_split <= 1'b0;
-        for (int t = 0; t < TYPES; t++) begin
-            if (select == 4'(t)) begin
-                read_sum <= moment_1[t];
-                if (!is_second(t)) begin
-                    read_index <= first_sum[t];
-                    read_split <= 1'b1;
-                end
-            end
-        end
-        first <= read_split ? read_sum * 26'(LANES) + 26'(read_index) : read_sum;
-    end
+    logic [35:0]                      second_square;
+    logic [35:0]                      second_index_sum;
+    logic [35:0]                      second_pair;
+    logic [35:0]                      second_third;
+    logic [1:0][35:0]                 rows;
+    logic [2*PREFIX_LEVELS-1:0][35:0] group_generate;
+    logic [PREFIX_LEVELS:0][35:0]     group_propagate;
 
     always_comb begin
-        plain = '0;
+        second_square    = '0;
+        second_index_sum = '0;
+        second_pair      = '0;
+        second_third     = '0;
         for (int t = 0; t < TYPES; t++) begin
-            if (select == 4'(t)) begin
-                plain = moment_0[t];
+            if (is_second(t) && select == 4'(t)) begin
+                second_square    = 36'(sum_2[second_index(t)]);
+                second_index_sum = 36'(first_2[second_index(t)]);
+                second_pair      = 36'(sum_1[t]);
+                second_third     = 36'(third_sum[second_index(t)]);
             end
         end
-        case (select)
-            4'd3:    second = moment_2[0];
-            4'd4:    second = moment_2[1];
-            4'd9:    second = moment_2[2];
-            default: second = '0;
-        endcase
+    end
+
+    // Sum and carry rows into a Brent-Kung prefix: groups of 2, 4, ... 32
+    // bits on the way up, then the bits between them on the way down
+    assign rows               = second_rows(second_square, second_index_sum, second_pair, second_third);
+    assign group_generate[0]  = rows[0] & rows[1];
+    assign group_propagate[0] = rows[0] ^ rows[1];
+
+    for (genvar level = 0; level < PREFIX_LEVELS; level++) begin : gen_up
+        for (genvar i = 0; i < 36; i++) begin : gen_bit
+            if ((i + 1) % (2 << level) == 0) begin : gen_join
+                localparam int J = i - (1 << level);
+                (* keep *) logic node;
+                assign node                          = group_generate[level][i]
+                                                     | (group_propagate[level][i] & group_generate[level][J]);
+                assign group_generate[level + 1][i]  = node;
+                if (propagate_read(level + 1, i)) begin : gen_read
+                    (* keep *) logic propagate_node;
+                    assign propagate_node                = group_propagate[level][i] & group_propagate[level][J];
+                    assign group_propagate[level + 1][i] = propagate_node;
+                end else begin : gen_unread
+                    assign group_propagate[level + 1][i] = 1'b0;
+                end
+            end else begin : gen_pass
+                assign group_generate[level + 1][i]  = group_generate[level][i];
+                assign group_propagate[level + 1][i] = group_propagate[level][i];
+            end
+        end
+    end
+
+    for (genvar step = 0; step < PREFIX_LEVELS - 1; step++) begin : gen_down
+        localparam int STAGE = PREFIX_LEVELS + 1 + step;
+        localparam int LEVEL = PREFIX_LEVELS - 2 - step;
+        for (genvar i = 0; i < 36; i++) begin : gen_bit
+            if ((i + 1) % (2 << LEVEL) == (1 << LEVEL) && i >= (2 << LEVEL)) begin : gen_join
+                localparam int J = i - (1 << LEVEL);
+                (* keep *) logic node;
+                assign node                     = group_generate[STAGE - 1][i]
+                                                | (group_propagate[LEVEL][i] & group_generate[STAGE - 1][J]);
+                assign group_generate[STAGE][i] = node;
+            end else begin : gen_pass
+                assign group_generate[STAGE][i] = group_generate[STAGE - 1][i];
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        second <= group_propagate[0] ^ {group_generate[2*PREFIX_LEVELS-1][34:0], 1'b0};
     end
 
     // ------------------------------------------------------------------------
@@ -293,7 +355,7 @@ module fit_gram #(
         first_direct = '0;
         for (int t = 0; t < TYPES; t++) begin
             if (select == 4'(t)) begin
-                first_direct = is_second(t) ? moment_1[t] : moment_1[t] * 26'(LANES) + 26'(first_sum[t]);
+                first_direct = 26'(sum_1[t]) * 26'(LANES) + 26'(first_sum[t]);
             end
         end
     end

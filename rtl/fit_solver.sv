@@ -795,9 +795,11 @@ module fit_solver #(
     logic                  read_wait;
 
     logic                  cascade_valid;
-    logic [1:0]            cascade_step;
+    logic                  cascade_plain;
+    logic                  cascade_take;
     logic                  cascade_last;
-    logic signed [32:0]    cascade_data;
+    logic                  cascade_issue;
+    logic signed [47:0]    cascade_data;
     logic signed [47:0]    cascade_0;
     logic signed [43:0]    cascade_1;
     logic                  cascade_ready;
@@ -845,15 +847,18 @@ module fit_solver #(
             read_wait      <= 1'b0;
             cascade_valid  <= 1'b0;
             cascade_last   <= 1'b0;
-            cascade_step   <= '0;
+            cascade_plain  <= 1'b0;
+            cascade_take   <= 1'b0;
             cascade_ready  <= 1'b0;
             hold_full      <= 1'b0;
             hold_fresh     <= 1'b0;
             hold_recipe    <= recipe(6'd0);
             read_recipe    <= recipe(6'd0);
         end else begin
-            cascade_valid <= 1'b0;
-            cascade_last  <= 1'b0;
+            cascade_valid <= cascade_issue;
+            cascade_plain <= cascade_issue && (read_step == 2'd0);
+            cascade_take  <= (cascade_issue && (read_step == 2'd0)) || gather_active;
+            cascade_last  <= cascade_issue && read_last;
             if (cascade_valid && cascade_last) begin
                 cascade_ready <= 1'b1;
             end
@@ -883,10 +888,7 @@ module fit_solver #(
                 if (read_component == 6'd53) begin
                     read_active <= 1'b0;
                 end
-            end else if (read_active && !read_wait && !read_direct) begin
-                cascade_valid <= 1'b1;
-                cascade_step  <= read_step;
-                cascade_last  <= read_last;
+            end else if (cascade_issue) begin
                 if (read_step == read_recipe.weight) begin
                     read_step <= '0;
                     if (read_last) begin
@@ -909,18 +911,28 @@ module fit_solver #(
     localparam int LANES_HIGH = (LANES >= 4) ? 4 : 2;
     localparam int LANES_LOW  = LANES - LANES_HIGH;
 
+    assign cascade_issue = !reduce_start && !hold_refill && read_active && !read_wait && !read_direct;
+
+    // The lanes' error sums of the gather are registered in the same place,
+    // and data is zero in a cycle without a read, so the cascade adds it
+    // without an enable
     always_ff @(posedge solver_clk) begin
-        cascade_data <= lane_read_data[read_lane];
+        if (gather_active) begin
+            cascade_data <= 48'(lane_evm_sum[gather_lane]);
+        end else if (cascade_issue) begin
+            cascade_data <= 48'(signed'(lane_read_data[read_lane]));
+        end else begin
+            cascade_data <= '0;
+        end
     end
 
     logic clear_totals;
 
+    // cascade_1 also takes the gathered error sums, where it is never read
     always_ff @(posedge solver_clk) begin
-        logic signed [47:0] plain_addend;
         logic signed [43:0] first_high;
         logic signed [43:0] first_low;
-        plain_addend = cascade_valid ? 48'(cascade_data) : 48'(lane_evm_sum[gather_lane]);
-        if (cascade_step == 2'd0) begin
+        if (cascade_plain) begin
             first_high = 44'(cascade_0);
             first_low  = '0;
         end else begin
@@ -933,12 +945,8 @@ module fit_solver #(
             cascade_1 <= '0;
         end else begin
             // One adder takes the plain reads and the gathered error sums
-            if ((cascade_valid && cascade_step == 2'd0) || gather_active) begin
-                cascade_0 <= cascade_0 + plain_addend;
-            end
-            if (cascade_valid) begin
-                cascade_1 <= cascade_1 + first_high + first_low;
-            end
+            cascade_0 <= cascade_0 + (cascade_data & {48{cascade_take}});
+            cascade_1 <= cascade_1 + first_high + first_low;
         end
     end
 
