@@ -153,7 +153,7 @@ module fit_gram #(
                 first_sum[t] <= '0;
             end else if (is_unit(t)) begin
                 moment_0[t]  <= PLAIN_BITS'(signed'(UNIT_PLAIN'(ripple(36'(moment_0[t]), 36'(cycle_plain[t])))));
-                sum_1[t]     <= SUM_BITS'(signed'(UNIT_SUM'(ripple(36'(sum_1[t]), 36'(moment_0[t])))));
+                sum_1[t]     <= SUM_BITS'(signed'(UNIT_SUM'(sum_1[t] + SUM_BITS'(moment_0[t]))));
                 first_sum[t] <= FIRST_BITS'(signed'(UNIT_FIRST'(ripple(36'(first_sum[t]), 36'(cycle_first[t])))));
             end else if (!is_second(t)) begin
                 moment_0[t]  <= PLAIN_BITS'(ripple(36'(moment_0[t]), 36'(cycle_plain[t])));
@@ -213,8 +213,7 @@ module fit_gram #(
     end
 
     // X2 is summed as rows in carry-save form down to two rows, which a
-    // prefix adder of kept nodes resolves into a register. The select is
-    // held for at least two cycles before the solver takes X2. Written as
+    // prefix adder of kept nodes resolves into a register. Written as
     // products it mapped to carry chains in series, and a plain + on the
     // two rows still became a ripple carry.
     localparam int SQUARE_WEIGHT = LANES * LANES;
@@ -282,13 +281,23 @@ module fit_gram #(
     logic [2*PREFIX_LEVELS-1:0][35:0] group_generate;
     logic [PREFIX_LEVELS:0][35:0]     group_propagate;
 
+    // The select of X2 is decoded into a register of its own, so X2 follows
+    // the select two cycles later, as X1 does
+    logic [TYPES-1:0] second_select;
+
+    always_ff @(posedge clk) begin
+        for (int t = 0; t < TYPES; t++) begin
+            second_select[t] <= is_second(t) && (select == 4'(t));
+        end
+    end
+
     always_comb begin
         second_square    = '0;
         second_index_sum = '0;
         second_pair      = '0;
         second_third     = '0;
         for (int t = 0; t < TYPES; t++) begin
-            if (is_second(t) && select == 4'(t)) begin
+            if (is_second(t) && second_select[t]) begin
                 second_square    = 36'(sum_2[second_index(t)]);
                 second_index_sum = 36'(first_2[second_index(t)]);
                 second_pair      = 36'(sum_1[t]);

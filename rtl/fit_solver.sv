@@ -1506,15 +1506,6 @@ module fit_solver #(
         .gated_clk   (operand_clk)
     );
 
-    logic inverse_clk;
-
-    clock_gate u_inverse_gate (
-        .clk         (solver_clk),
-        .enable      (engine_divide_done),
-        .test_enable (test_enable),
-        .gated_clk   (inverse_clk)
-    );
-
     // Elimination and scaling take the imaginary half of a diagonal word,
     // substitution takes x_j, the real half in R and the imaginary in I
     always_ff @(posedge coefficient_clk) begin
@@ -1531,9 +1522,10 @@ module fit_solver #(
         second_target <= fetched_target;
     end
 
-    always_ff @(posedge inverse_clk) begin
-        pivot_inverse <= inverse_good ? divide_result : FLOAT_ZERO;
-    end
+    // The pivot inverse is taken from the divider's result register, which
+    // holds it until the next pivot's divide ends. That divide starts in
+    // sweep I, after the last multiplier of this step has issued.
+    assign pivot_inverse = inverse_good ? divide_result : FLOAT_ZERO;
 
     assign engine_done = (sweep == SWEEP_DRAIN) && engine_solved;
 
@@ -1569,13 +1561,13 @@ module fit_solver #(
     localparam logic [3:0] OP_SQRT   = 4'd4;
     localparam logic [3:0] OP_ITOF   = 4'd5;
     localparam logic [3:0] OP_FTOI   = 4'd6;
-    localparam logic [3:0] OP_SLOPE  = 4'd8;
     localparam logic [3:0] OP_STEP   = 4'd9;
 
     // Integer sources of OP_ITOF
     localparam int INT_N     = 0;
     localparam int INT_K0    = 1;
     localparam int INT_SLOPE = 2;
+    localparam int INT_SLOPE_PHI = 8;
     localparam int INT_EVM   = 3;
     localparam int INT_PEAK  = 4;
     localparam int INT_COUNT = 5;
@@ -1659,24 +1651,24 @@ module fit_solver #(
     localparam logic [7:0] ENTRY_INIT    = 8'd0;
     localparam logic [7:0] ENTRY_COEFF   = 8'd9;
     localparam logic [7:0] ENTRY_RESULTS = 8'd60;
-    localparam logic [7:0] ENTRY_EVM     = 8'd140;
+    localparam logic [7:0] ENTRY_EVM     = 8'd138;
 
     function automatic instruction_t microprogram(input logic [7:0] address);
         instruction_t i;
         case (address)
             // Reduction constants
-            8'd0  : i = op(OP_ITOF, N_REGISTER, 0, INT_N, 0);
-            8'd1  : i = op(OP_ITOF, K0_REGISTER, 0, INT_K0, 0);
-            8'd2  : i = op(OP_ITOF, K1_REGISTER, 0, INT_K1, 0);
-            8'd3  : i = op(OP_MUL, K0_SQUARE, K0_REGISTER, K0_REGISTER, 0);
-            8'd4  : i = op(OP_MUL, 20, N_REGISTER, N_REGISTER, 0);
-            8'd5  : i = op(OP_ADD, 20, 20, neg(C_ONE), 0);
-            8'd6  : i = op(OP_MUL, 20, 20, N_REGISTER, 0);
-            8'd7  : i = op(OP_MUL, G33_REGISTER, 20, C_TWO_THIRD, 0);
-            8'd8  : i = op(OP_END, 0, 0, 0, 0);
+            8'd0 : i = op(OP_ITOF, N_REGISTER, 0, INT_N, 0);
+            8'd1 : i = op(OP_ITOF, K0_REGISTER, 0, INT_K0, 0);
+            8'd2 : i = op(OP_ITOF, K1_REGISTER, 0, INT_K1, 0);
+            8'd3 : i = op(OP_MUL, K0_SQUARE, K0_REGISTER, K0_REGISTER, 0);
+            8'd4 : i = op(OP_MUL, 20, N_REGISTER, N_REGISTER, 0);
+            8'd5 : i = op(OP_ADD, 20, 20, neg(C_ONE), 0);
+            8'd6 : i = op(OP_MUL, 20, 20, N_REGISTER, 0);
+            8'd7 : i = op(OP_MUL, G33_REGISTER, 20, C_TWO_THIRD, 0);
+            8'd8 : i = op(OP_END, 0, 0, 0, 0);
 
             // Lane coefficients: 0-1 a, 2-3 b, 4-5 d, 6-7 f, 8-9 g, 10-11 h
-            8'd9  : i = op(OP_ITOF, 12, 0, INT_N, 0);
+            8'd9 : i = op(OP_ITOF, 12, 0, INT_N, 0);
             8'd10 : i = op(OP_ADD, 12, C_ONE, neg(12), 0);
             8'd11 : i = op(OP_MUL, 13, 6, 12, 0);
             8'd12 : i = op(OP_MUL, 14, 7, 12, 0);
@@ -1802,35 +1794,33 @@ module fit_solver #(
             8'd122: i = op(OP_MUL, 14, 14, 13, 0);
             8'd123: i = op(OP_MUL, 4, 4, C_CLOCK, 0);
             8'd124: i = op(OP_ADD, 14, 14, 2, 0);
-            8'd125: i = op(OP_SLOPE, 0, 0, 0, 1);
-            8'd126: i = op(OP_ITOF, 9, 0, INT_SLOPE, 4 - 24);
-            8'd127: i = op(OP_MUL, 14, 14, 12, 0);
-            8'd128: i = op(OP_DIV, 9, 9, 15, 0);
+            8'd125: i = op(OP_ITOF, 9, 0, INT_SLOPE_PHI, 4 - 24);
+            8'd126: i = op(OP_MUL, 14, 14, 12, 0);
+            8'd127: i = op(OP_DIV, 9, 9, 15, 0);
             // 2 atan(t) is an eighth of the angle
-            8'd129: i = op(OP_FTOI, word(3), 14, 0, fixed(F_S32, 19));
-            8'd130: i = op(OP_MUL, 9, 9, C_SLOPE_HZ, 0);
-            8'd131: i = op(OP_SLOPE, 0, 0, 0, 0);
-            8'd132: i = op(OP_ITOF, 3, 0, INT_SLOPE, 4 - 16);
-            8'd133: i = op(OP_ADD, 8, 8, 9, 0);
-            8'd134: i = op(OP_DIV, 3, 3, 15, 0);
-            8'd135: i = op(OP_FTOI, word(5), 8, 0, fixed(F_S32, 0));
-            8'd136: i = op(OP_MUL, 3, 3, C_SLOPE_PPB, 0);
-            8'd137: i = op(OP_ADD, 4, 4, neg(3), 0);
-            8'd138: i = op(OP_FTOI, word(6), 4, 0, fixed(F_S32, 0));
-            8'd139: i = op(OP_END, 0, 0, 0, 0);
+            8'd128: i = op(OP_FTOI, word(3), 14, 0, fixed(F_S32, 19));
+            8'd129: i = op(OP_MUL, 9, 9, C_SLOPE_HZ, 0);
+            8'd130: i = op(OP_ITOF, 3, 0, INT_SLOPE, 4 - 16);
+            8'd131: i = op(OP_ADD, 8, 8, 9, 0);
+            8'd132: i = op(OP_DIV, 3, 3, 15, 0);
+            8'd133: i = op(OP_FTOI, word(5), 8, 0, fixed(F_S32, 0));
+            8'd134: i = op(OP_MUL, 3, 3, C_SLOPE_PPB, 0);
+            8'd135: i = op(OP_ADD, 4, 4, neg(3), 0);
+            8'd136: i = op(OP_FTOI, word(6), 4, 0, fixed(F_S32, 0));
+            8'd137: i = op(OP_END, 0, 0, 0, 0);
 
             // EVM
-            8'd140: i = op(OP_ITOF, 12, 0, INT_N, 0);
-            8'd141: i = op(OP_MUL, 12, 12, 23, 0);
-            8'd142: i = op(OP_ITOF, 13, 0, INT_EVM, -6);
-            8'd143: i = op(OP_DIV, 13, 13, 12, 0);
-            8'd144: i = op(OP_SQRT, 13, 13, 0, 0);
-            8'd145: i = op(OP_FTOI, word(7), 13, 0, fixed(F_U32, 16));
-            8'd146: i = op(OP_ITOF, 13, 0, INT_PEAK, -6);
-            8'd147: i = op(OP_DIV, 13, 13, 23, 0);
-            8'd148: i = op(OP_SQRT, 13, 13, 0, 0);
-            8'd149: i = op(OP_FTOI, word(8), 13, 0, fixed(F_U32, 16));
-            8'd150: i = op(OP_END, 0, 0, 0, 0);
+            8'd138: i = op(OP_ITOF, 12, 0, INT_N, 0);
+            8'd139: i = op(OP_MUL, 12, 12, 23, 0);
+            8'd140: i = op(OP_ITOF, 13, 0, INT_EVM, -6);
+            8'd141: i = op(OP_DIV, 13, 13, 12, 0);
+            8'd142: i = op(OP_SQRT, 13, 13, 0, 0);
+            8'd143: i = op(OP_FTOI, word(7), 13, 0, fixed(F_U32, 16));
+            8'd144: i = op(OP_ITOF, 13, 0, INT_PEAK, -6);
+            8'd145: i = op(OP_DIV, 13, 13, 23, 0);
+            8'd146: i = op(OP_SQRT, 13, 13, 0, 0);
+            8'd147: i = op(OP_FTOI, word(8), 13, 0, fixed(F_U32, 16));
+            8'd148: i = op(OP_END, 0, 0, 0, 0);
             default: i = op(OP_END, 0, 0, 0, 0);
         endcase
         return i;
@@ -1947,19 +1937,21 @@ module fit_solver #(
     // Integer operands of OP_ITOF
     logic [12:0]        applied_count;
     logic signed [59:0] slope_accumulator;
+    logic [55:0]        slope_phi_value;
     logic [28:0]        best_value;
     logic [12:0]        best_index;
     logic signed [63:0] integer_value;
 
     always_comb begin
-        case (issue_instruction.source_b[2:0])
-            3'd0:    integer_value = 64'(chips);
-            3'd1:    integer_value = 64'(k0);
-            3'd2:    integer_value = 64'(slope_accumulator >>> 4);   // A / 16
-            3'd3:    integer_value = 64'(cascade_0);
-            3'd4:    integer_value = 64'(best_value);
-            3'd5:    integer_value = 64'(applied_count);
-            3'd6:    integer_value = 64'sd4 - (64'(k0) <<< 2);
+        case (issue_instruction.source_b[3:0])
+            4'd0:    integer_value = 64'(chips);
+            4'd1:    integer_value = 64'(k0);
+            4'd2:    integer_value = 64'(slope_accumulator >>> 4);   // A / 16
+            4'd3:    integer_value = 64'(cascade_0);
+            4'd4:    integer_value = 64'(best_value);
+            4'd5:    integer_value = 64'(applied_count);
+            4'd6:    integer_value = 64'sd4 - (64'(k0) <<< 2);
+            4'd8:    integer_value = 64'(signed'(slope_phi_value));
             default: integer_value = 64'sd1;
         endcase
     end
@@ -1976,7 +1968,6 @@ module fit_solver #(
     logic micro_convert;
     logic micro_fixed;
     logic micro_divide;
-    logic micro_slope;
     logic micro_step;
     logic micro_end;
     logic micro_advance;
@@ -1990,7 +1981,6 @@ module fit_solver #(
         micro_convert  = 1'b0;
         micro_fixed    = 1'b0;
         micro_divide   = 1'b0;
-        micro_slope    = 1'b0;
         micro_step     = 1'b0;
         micro_end      = 1'b0;
         if (ready) begin
@@ -2003,7 +1993,6 @@ module fit_solver #(
                 OP_FTOI:   micro_fixed    = 1'b1;
                 OP_DIV:    micro_divide   = !divide_busy;
                 OP_SQRT:   micro_divide   = !divide_busy;
-                OP_SLOPE:  micro_slope    = !slope_busy;
                 OP_STEP:   micro_step     = !fixed_in_flight;
                 default:   micro_end      = (pending == '0) && !fixed_in_flight && (chain_valid == '0)
                                          && (convert_tag_valid == '0);
@@ -2051,7 +2040,7 @@ module fit_solver #(
                         end else if (micro_end) begin
                             microcode_running <= 1'b0;
                             microcode_done    <= 1'b1;
-                        end else if (micro_divide || micro_slope) begin
+                        end else if (micro_divide) begin
                             blocking <= 1'b1;
                         end else if (micro_step) begin
                             blocking   <= 1'b1;
@@ -2067,8 +2056,7 @@ module fit_solver #(
                         program_counter <= program_counter + 8'd1;
                         fetch           <= FETCH_A;
                     end
-                end else if ((divide_done && (issue_instruction.operation == OP_DIV || issue_instruction.operation == OP_SQRT))
-                          || (slope_done && issue_instruction.operation == OP_SLOPE)) begin
+                end else if (divide_done && (issue_instruction.operation == OP_DIV || issue_instruction.operation == OP_SQRT)) begin
                     blocking        <= 1'b0;
                     program_counter <= program_counter + 8'd1;
                     fetch           <= FETCH_A;
@@ -2307,19 +2295,12 @@ module fit_solver #(
     // Applied slope numerators
     // ------------------------------------------------------------------------
 
-    // The applied sums are held from fit_start because the front end clears
-    // them at the next meas_start, which can come before the results run.
-    logic signed [47:0] applied_theta;
-    logic signed [59:0] applied_theta_weighted;
-    logic signed [47:0] applied_phi;
-    logic signed [59:0] applied_phi_weighted;
-
+    // Both numerators are formed from the loops' sums right after fit_start,
+    // the carrier loop's first, and kept until the results run. The front
+    // end clears its sums only at the next meas_start, which cannot come
+    // before the residual pass has started.
     always_ff @(posedge window_clk) begin
-        applied_count          <= slope_count;
-        applied_theta          <= theta_sum;
-        applied_theta_weighted <= 60'(theta_weighted_sum);
-        applied_phi            <= phi_sum;
-        applied_phi_weighted   <= 60'(phi_weighted_sum);
+        applied_count <= slope_count;
     end
 
     // A = 2 sum(n v) - (C - 1) sum(v), formed by shift and add over the bits
@@ -2329,6 +2310,10 @@ module fit_solver #(
     logic [3:0]  slope_bit;
     logic        slope_high;
     logic [12:0] slope_factor;
+    logic        slope_start;
+    logic        slope_phi;
+
+    assign slope_start = (phase == IDLE && fit_start) || (slope_done && slope_phi);
 
     always_ff @(posedge solver_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -2339,11 +2324,11 @@ module fit_solver #(
             slope_factor <= '0;
         end else begin
             slope_done <= 1'b0;
-            if (micro_slope) begin
+            if (slope_start) begin
                 slope_busy   <= 1'b1;
                 slope_bit    <= 4'd13;
                 slope_high   <= 1'b0;
-                slope_factor <= applied_count - 13'd1;
+                slope_factor <= ((phase == IDLE) ? slope_count : applied_count) - 13'd1;
             end else if (slope_busy) begin
                 slope_high <= !slope_high;
                 if (slope_high) begin
@@ -2358,9 +2343,6 @@ module fit_solver #(
         end
     end
 
-    // The run's loop is chosen by a register of its own, so the microcode
-    // decode stays out of the accumulator path
-    logic        slope_phi;
     logic        slope_carry;
     logic        slope_top;
     logic [29:0] slope_low;
@@ -2379,11 +2361,14 @@ module fit_solver #(
         logic        carry_in;
         logic [30:0] sum;
 
-        if (micro_slope) begin
-            slope_phi <= issue_instruction.auxiliary[0];
+        if (slope_start) begin
+            slope_phi <= (phase == IDLE);
         end
-        plain    = slope_phi ? 60'(applied_phi) : 60'(applied_theta);
-        weighted = slope_phi ? applied_phi_weighted : applied_theta_weighted;
+        if (slope_done && slope_phi) begin
+            slope_phi_value <= 56'(slope_accumulator >>> 4);
+        end
+        plain    = slope_phi ? 60'(signed'(phi_sum)) : 60'(signed'(theta_sum));
+        weighted = slope_phi ? 60'(phi_weighted_sum) : 60'(theta_weighted_sum);
 
         // Horner steps 2 A - term at bits 13 to 1, then A + 2 sum(n v)
         step    = (slope_bit != 4'd0);
@@ -2394,7 +2379,7 @@ module fit_solver #(
         carry_in     = slope_high ? slope_carry : step;
         sum          = 31'(half_shifted) + 31'(half_addend) + 31'(carry_in);
 
-        if (micro_slope) begin
+        if (slope_start) begin
             slope_low   <= '0;
             slope_upper <= '0;
         end else if (slope_busy && slope_high) begin
@@ -2405,6 +2390,16 @@ module fit_solver #(
             slope_top   <= slope_low[29];
         end
     end
+
+    // The loops' sums stay still while the numerators are formed, and the
+    // results run reads a numerator only once it is complete
+    applied_sums_still: assert property (@(posedge clk) disable iff (!rst_n)
+        slope_busy |-> $stable(slope_count) && $stable(theta_sum) && $stable(theta_weighted_sum)
+                       && $stable(phi_sum) && $stable(phi_weighted_sum));
+
+    slope_complete: assert property (@(posedge solver_clk) disable iff (!rst_n)
+        micro_convert && (issue_instruction.source_b[3:0] inside {4'(INT_SLOPE), 4'(INT_SLOPE_PHI)})
+        |-> !slope_busy && !slope_start);
 
     // ------------------------------------------------------------------------
     // Phase control and pass counters
