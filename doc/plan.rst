@@ -700,8 +700,16 @@ Words                 Content
                       during elimination, and the pivot inverse after it
 (r, 6)                the right-hand side, replaced by the solution x_r
                       (microcode registers 0 to 11)
-0 to 5                microcode registers 12 to 23 once the solve is done
+0 to 5                microcode registers 12 to 23 once the solve is done,
+                      except register 16
+(5, 5), imaginary     microcode register 16
 ===================== =========================================================
+
+Ahead of the reduction the microcode leaves the reduction's constants in
+words that the reduction writes only after their last use. The index offset
+K0 and its square are held in (5, 6), the entry (3, 3) in (4, 6),
+and 4 - 4 K0 in the imaginary half of (5, 5). The reduction reads them
+through the word file's read port, which is otherwise idle in that phase.
 
 Step k of the elimination runs four sweeps over the rows i > k. The first
 writes the real part of m_i = conj(A(k,i)) / d_k, the second updates

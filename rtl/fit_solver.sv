@@ -514,42 +514,16 @@ module fit_solver #(
         return base + 5'(column);
     endfunction
 
-    // Microcode registers of the reduction constants. They lie in row 0,
-    // which the reduction overwrites, so the values of K0, K0^2, K1 and G33
-    // are kept here. N and 2 N come from the converter instead.
-    localparam int K0_REGISTER  = 14;
-    localparam int K0_SQUARE    = 15;
+    // Microcode registers of the reduction constants. They lie in words
+    // that the reduction writes after its last use of them: K0 and K0^2 in
+    // word 26, written by components 52 and 53, G33 in word 24 and K1 in
+    // the imaginary half of word 25, where register 16 lies. N and 2 N come
+    // from the converter instead.
+    localparam int K0_REGISTER  = 11;
+    localparam int K0_SQUARE    = 10;
     localparam int K1_REGISTER  = 16;
     localparam int N_REGISTER   = 18;
-    localparam int G33_REGISTER = 19;
-    localparam int CONSTANTS    = 4;
-
-    function automatic int constant_register(input int index);
-        return (index < 3) ? K0_REGISTER + index : G33_REGISTER;
-    endfunction
-
-    logic [32:0] reduction_constant [CONSTANTS];
-
-    for (genvar r = 0; r < CONSTANTS; r++) begin : g_constant
-        localparam int WORD = (constant_register(r) - 12) / 2;
-        localparam int HALF = constant_register(r) % 2;
-
-        logic        constant_clk;
-        logic [32:0] value;
-
-        clock_gate u_gate (
-            .clk         (solver_clk),
-            .enable      (phase == INIT && file_write && file_write_word == 5'(WORD) && file_write_half == 1'(HALF)),
-            .test_enable (test_enable),
-            .gated_clk   (constant_clk)
-        );
-
-        always_ff @(posedge constant_clk) begin
-            value <= file_write_value;
-        end
-
-        assign reduction_constant[r] = value;
-    end
+    localparam int G33_REGISTER = 8;
 
     // ------------------------------------------------------------------------
     // Scoreboard
@@ -1869,13 +1843,17 @@ module fit_solver #(
     endfunction
 
     // Registers 0-11 are the solution in the right-hand words, 12-23 the
-    // words of row 0, which the solve no longer needs
+    // words of row 0, which the solve no longer needs, but for register 16
+    // in the imaginary half of the last diagonal word
     function automatic target_t register_target(input logic [4:0] index);
         target_t t;
         t.half  = index[0];
         t.pivot = 1'b0;
         if (index < 5'd12) begin
             t.word = word_at(3'(index[4:1]), 3'd6);
+        end else if (index == 5'(K1_REGISTER)) begin
+            t.word = word_at(3'd5, 3'd5);
+            t.half = 1'b1;
         end else begin
             t.word = 5'(index[4:1] - 4'd6);
         end
@@ -2103,9 +2081,14 @@ module fit_solver #(
     assign engine_divide_done = engine_active && divide_done;
 
     always_comb begin
-        // Reads
+        // Reads. The reduction reads its constants two cycles ahead of their
+        // multiplications at offsets 3 and 4.
         if (engine_active) begin
             file_read_word = engine_read_word;
+        end else if (phase == REDUCE) begin
+            file_read_word = reduce_token[2]            ? register_target(5'(K1_REGISTER)).word
+                           : (reduce_pipe[1].kind == 2'd1) ? register_target(5'(G33_REGISTER)).word
+                                                           : register_target(5'(K0_REGISTER)).word;
         end else if (fetch == FETCH_A) begin
             file_read_word = source_a_target.word;
         end else begin
@@ -2257,14 +2240,13 @@ module fit_solver #(
              || (micro_phase && micro_add);
 
         multiply_a = ({33{a_convert}} & convert_result)
-                   | ({33{a_constant}} & reduction_constant[3])
+                   | ({33{a_constant}} & file_read_data[32:0])
                    | ({33{a_inverse}} & pivot_inverse)
                    | ({33{a_coefficient}} & coefficient)
                    | ({33{a_operand}} & operand_a);
 
-        multiply_b = ({33{b_k0}} & reduction_constant[K0_REGISTER - 14])
-                   | ({33{b_k0_square}} & reduction_constant[K0_SQUARE - 14])
-                   | ({33{b_k1}} & reduction_constant[K1_REGISTER - 14])
+        multiply_b = ({33{b_k0 || b_k1}} & file_read_data[65:33])
+                   | ({33{b_k0_square}} & file_read_data[32:0])
                    | ({33{b_one}} & FLOAT_ONE)
                    | ({33{b_minus_two}} & FLOAT_MINUS_TWO)
                    | ({33{b_operand_high}} & operand_word[65:33])
