@@ -74,21 +74,29 @@ module fit_divider (
         difference = partial - trial;
     end
 
+    // A zero operand gives zero through the zero flag, so both mantissas are
+    // taken with their leading one set
+    logic [23:0] mantissa_a;
+    logic [23:0] mantissa_b;
+
+    assign mantissa_a = {1'b1, operand_a[22:0]};
+    assign mantissa_b = {1'b1, operand_b[22:0]};
+
     always_ff @(posedge clk) begin
         if (start) begin
             root_mode <= square_root;
-            divisor   <= operand_b[23:0];
+            divisor   <= mantissa_b;
             quotient  <= '0;
             if (square_root) begin
                 remainder <= '0;
                 // Only the top 26 bits of the radicand hold its mantissa, and
                 // zeros follow it in
-                radicand  <= operand_a[24] ? {operand_a[23:0], 2'b00} : {1'b0, operand_a[23:0], 1'b0};
+                radicand  <= operand_a[24] ? {mantissa_a, 2'b00} : {1'b0, mantissa_a, 1'b0};
                 sign      <= 1'b0;
                 exponent  <= 10'(signed'(operand_a[31:24]) >>> 1);
                 zero      <= !operand_a[23] || operand_a[32];
             end else begin
-                remainder <= 28'(operand_a[23:0]);
+                remainder <= 28'(mantissa_a);
                 radicand  <= '0;
                 sign      <= operand_a[32] ^ operand_b[32];
                 exponent  <= 10'(signed'(operand_a[31:24])) - 10'(signed'(operand_b[31:24]));

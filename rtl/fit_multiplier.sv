@@ -95,6 +95,7 @@ module fit_multiplier (
     );
 
     always_ff @(posedge partial_clk) begin
+        logic [23:0]      multiplicand;
         logic [26:0]      multiplier;
         logic [47:0]      rows [ROWS];
         logic [2:0]       digit;
@@ -105,15 +106,17 @@ module fit_multiplier (
         logic [47:0]      y;
         logic [47:0]      z;
 
-        // Recoding and rows
-        multiplier = {2'b00, b_1[23:0], 1'b0};
+        // A zero operand gives zero through zero_2, so both mantissas are
+        // taken with their leading one set, which fixes the top digit to +1
+        multiplicand = {1'b1, a_1[22:0]};
+        multiplier   = {2'b00, 1'b1, b_1[22:0], 1'b0};
         rows[13]   = sign_constant();
         for (int i = 0; i < 13; i++) begin
             digit = multiplier[2 * i +: 3];
             case (digit)
-                3'b001, 3'b010: selected = {1'b0, a_1[23:0]};
-                3'b101, 3'b110: selected = {1'b0, a_1[23:0]};
-                3'b011, 3'b100: selected = {a_1[23:0], 1'b0};
+                3'b001, 3'b010: selected = {1'b0, multiplicand};
+                3'b101, 3'b110: selected = {1'b0, multiplicand};
+                3'b011, 3'b100: selected = {multiplicand, 1'b0};
                 default:        selected = '0;
             endcase
             negative     = digit[2] && (digit[1:0] != 2'b11);
