@@ -218,7 +218,34 @@ module fit_gram #(
     // two rows still became a ripple carry.
     localparam int SQUARE_WEIGHT = LANES * LANES;
     localparam int PAIR_WEIGHT   = LANES * (LANES - 1) / 2;
-    localparam int SECOND_ROWS   = 1 + $countones(SQUARE_WEIGHT) + $countones(LANES) + $countones(PAIR_WEIGHT);
+    localparam int SECOND_ROWS   = 2 + $countones(SQUARE_WEIGHT) + $countones(LANES) + $countones(PAIR_WEIGHT);
+
+    // Each row enters with its sign bit inverted and no sign extension,
+    // which adds 2^(width - 1) to it, and one constant row takes all of
+    // these back. The rows' upper bits are then constants.
+    function automatic logic [35:0] offset_row(input logic [35:0] value, input int width, input int shift);
+        logic [35:0] row;
+        row            = value & ((36'd1 << width) - 36'd1);
+        row[width - 1] = !row[width - 1];
+        return row << shift;
+    endfunction
+
+    function automatic logic [35:0] row_correction();
+        logic [35:0] total;
+        total = -(36'd1 << (THIRD_BITS - 1));
+        for (int i = 0; i < 16; i++) begin
+            if (SQUARE_WEIGHT & (1 << i)) begin
+                total = total - (36'd1 << (SUM_2_BITS - 1 + i));
+            end
+            if (LANES & (1 << i)) begin
+                total = total - (36'd1 << (FIRST_2_BITS - 1 + i));
+            end
+            if (PAIR_WEIGHT & (1 << i)) begin
+                total = total - (36'd1 << (SUM_BITS - 1 + i));
+            end
+        end
+        return total;
+    endfunction
     localparam int PREFIX_LEVELS = 6;
 
     function automatic logic [1:0][35:0] second_rows(input logic [35:0] square_sum, input logic [35:0] index_sum,
@@ -229,23 +256,24 @@ module fit_gram #(
         logic [35:0]                    c;
         int                             count;
         row      = '0;
-        row[0]   = third;
-        count    = 1;
+        row[0]   = offset_row(third, THIRD_BITS, 0);
+        row[1]   = row_correction();
+        count    = 2;
         for (int i = 0; i < 16; i++) begin
             if (SQUARE_WEIGHT & (1 << i)) begin
-                row[count] = square_sum << i;
+                row[count] = offset_row(square_sum, SUM_2_BITS, i);
                 count++;
             end
         end
         for (int i = 0; i < 16; i++) begin
             if (LANES & (1 << i)) begin
-                row[count] = index_sum << i;
+                row[count] = offset_row(index_sum, FIRST_2_BITS, i);
                 count++;
             end
         end
         for (int i = 0; i < 16; i++) begin
             if (PAIR_WEIGHT & (1 << i)) begin
-                row[count] = pair_sum << i;
+                row[count] = offset_row(pair_sum, SUM_BITS, i);
                 count++;
             end
         end
