@@ -103,9 +103,8 @@ module fit_gram #(
 
     // Most moments add with a ripple carry, because the prefix adder that
     // synthesis builds for a plain + costs about two cells more per bit.
-    // S of the three second-moment types and their SS and QQ use a plain +,
-    // because the ripple through their loaded carry chains took the whole
-    // cycle.
+    // S of every type and QQ use a plain +, because the ripple through
+    // their loaded carry chains took the whole cycle.
     function automatic logic [35:0] ripple(input logic [35:0] a, input logic [35:0] b);
         logic [35:0] sum;
         logic        carry;
@@ -115,6 +114,20 @@ module fit_gram #(
             carry  = (a[i] & b[i]) | (carry & (a[i] ^ b[i]));
         end
         return sum;
+    endfunction
+
+    // SS adds in two halves, with the carry between them registered, so
+    // that its carry chain is half as long. SS is then its register plus
+    // the pending carry at SUM_2_SPLIT, which the read adds. The register
+    // alone stays more than 2^SUM_2_SPLIT inside its range, so its value
+    // as a signed number is exact.
+    localparam int SUM_2_SPLIT = SUM_2_BITS / 2;
+
+    // Upper half of S as an addend of SS, sign-extended
+    function automatic logic [SUM_2_BITS-SUM_2_SPLIT-1:0] sum_2_addend(input logic signed [SUM_BITS-1:0] sum);
+        logic signed [SUM_2_BITS-1:0] extended;
+        extended = SUM_2_BITS'(sum);
+        return extended[SUM_2_BITS-1:SUM_2_SPLIT];
     endfunction
 
     function automatic int second_index(input int t);
@@ -129,6 +142,7 @@ module fit_gram #(
     logic signed [SUM_BITS-1:0]     sum_1     [TYPES];
     logic signed [FIRST_BITS-1:0]   first_sum [TYPES];
     logic signed [SUM_2_BITS-1:0]   sum_2     [3];
+    logic [2:0]                     sum_2_carry;
     logic signed [FIRST_2_BITS-1:0] first_2   [3];
     logic signed [THIRD_BITS-1:0]   third_sum [3];
 
@@ -146,6 +160,9 @@ module fit_gram #(
     );
 
     always_ff @(posedge moment_clk) begin
+        logic [36:0] sum_2_low;
+        logic [36:0] sum_2_high;
+
         for (int t = 0; t < TYPES; t++) begin
             if (clear) begin
                 moment_0[t]  <= '0;
@@ -168,14 +185,20 @@ module fit_gram #(
         for (int t = 0; t < TYPES; t++) begin
             if (is_second(t)) begin
                 if (clear) begin
-                    sum_2[second_index(t)]     <= '0;
-                    first_2[second_index(t)]   <= '0;
-                    third_sum[second_index(t)] <= '0;
+                    sum_2[second_index(t)]       <= '0;
+                    sum_2_carry[second_index(t)] <= 1'b0;
+                    first_2[second_index(t)]     <= '0;
+                    third_sum[second_index(t)]   <= '0;
                 end else begin
-                    sum_2[second_index(t)]     <= sum_2[second_index(t)] + SUM_2_BITS'(sum_1[t]);
-                    first_2[second_index(t)]   <= first_2[second_index(t)] + FIRST_2_BITS'(first_sum[t]);
-                    third_sum[second_index(t)] <= THIRD_BITS'(ripple(36'(third_sum[second_index(t)]),
-                                                                     36'(cycle_second[t])));
+                    sum_2_low  = 37'(sum_2[second_index(t)][SUM_2_SPLIT-1:0]) + 37'(sum_1[t][SUM_2_SPLIT-1:0]);
+                    sum_2_high = 37'(sum_2[second_index(t)][SUM_2_BITS-1:SUM_2_SPLIT]) + 37'(sum_2_addend(sum_1[t]))
+                               + 37'(sum_2_carry[second_index(t)]);
+                    sum_2[second_index(t)]       <= {sum_2_high[SUM_2_BITS-SUM_2_SPLIT-1:0],
+                                                     sum_2_low[SUM_2_SPLIT-1:0]};
+                    sum_2_carry[second_index(t)] <= sum_2_low[SUM_2_SPLIT];
+                    first_2[second_index(t)]     <= first_2[second_index(t)] + FIRST_2_BITS'(first_sum[t]);
+                    third_sum[second_index(t)]   <= THIRD_BITS'(ripple(36'(third_sum[second_index(t)]),
+                                                                       36'(cycle_second[t])));
                 end
             end
         end
@@ -218,7 +241,7 @@ module fit_gram #(
     // two rows still became a ripple carry.
     localparam int SQUARE_WEIGHT = LANES * LANES;
     localparam int PAIR_WEIGHT   = LANES * (LANES - 1) / 2;
-    localparam int SECOND_ROWS   = 2 + $countones(SQUARE_WEIGHT) + $countones(LANES) + $countones(PAIR_WEIGHT);
+    localparam int SECOND_ROWS   = 2 + 2 * $countones(SQUARE_WEIGHT) + $countones(LANES) + $countones(PAIR_WEIGHT);
 
     // Each row enters with its sign bit inverted and no sign extension,
     // which adds 2^(width - 1) to it, and one constant row takes all of
@@ -248,8 +271,9 @@ module fit_gram #(
     endfunction
     localparam int PREFIX_LEVELS = 6;
 
-    function automatic logic [1:0][35:0] second_rows(input logic [35:0] square_sum, input logic [35:0] index_sum,
-                                                     input logic [35:0] pair_sum, input logic [35:0] third);
+    function automatic logic [1:0][35:0] second_rows(input logic [35:0] square_sum, input logic square_carry,
+                                                     input logic [35:0] index_sum, input logic [35:0] pair_sum,
+                                                     input logic [35:0] third);
         logic [3*SECOND_ROWS-5:0][35:0] row;
         logic [35:0]                    a;
         logic [35:0]                    b;
@@ -261,8 +285,9 @@ module fit_gram #(
         count    = 2;
         for (int i = 0; i < 16; i++) begin
             if (SQUARE_WEIGHT & (1 << i)) begin
-                row[count] = offset_row(square_sum, SUM_2_BITS, i);
-                count++;
+                row[count]     = offset_row(square_sum, SUM_2_BITS, i);
+                row[count + 1] = 36'(square_carry) << (SUM_2_SPLIT + i);
+                count += 2;
             end
         end
         for (int i = 0; i < 16; i++) begin
@@ -302,6 +327,7 @@ module fit_gram #(
     endfunction
 
     logic [35:0]                      second_square;
+    logic                             second_carry;
     logic [35:0]                      second_index_sum;
     logic [35:0]                      second_pair;
     logic [35:0]                      second_third;
@@ -321,12 +347,14 @@ module fit_gram #(
 
     always_comb begin
         second_square    = '0;
+        second_carry     = 1'b0;
         second_index_sum = '0;
         second_pair      = '0;
         second_third     = '0;
         for (int t = 0; t < TYPES; t++) begin
             if (is_second(t) && second_select[t]) begin
                 second_square    = 36'(sum_2[second_index(t)]);
+                second_carry     = sum_2_carry[second_index(t)];
                 second_index_sum = 36'(first_2[second_index(t)]);
                 second_pair      = 36'(sum_1[t]);
                 second_third     = 36'(third_sum[second_index(t)]);
@@ -336,7 +364,8 @@ module fit_gram #(
 
     // Sum and carry rows into a Brent-Kung prefix: groups of 2, 4, ... 32
     // bits on the way up, then the bits between them on the way down
-    assign rows               = second_rows(second_square, second_index_sum, second_pair, second_third);
+    assign rows               = second_rows(second_square, second_carry, second_index_sum, second_pair,
+                                            second_third);
     assign group_generate[0]  = rows[0] & rows[1];
     assign group_propagate[0] = rows[0] ^ rows[1];
 
