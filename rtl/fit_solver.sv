@@ -514,42 +514,16 @@ module fit_solver #(
         return base + 5'(column);
     endfunction
 
-    // Microcode registers of the reduction constants. They lie in row 0,
-    // which the reduction overwrites, so the values of K0, K0^2, K1 and G33
-    // are kept here. N and 2 N come from the converter instead.
-    localparam int K0_REGISTER  = 14;
-    localparam int K0_SQUARE    = 15;
+    // Microcode registers of the reduction constants. They lie in words
+    // that the reduction writes after its last use of them: K0 and K0^2 in
+    // word 26, written by components 52 and 53, G33 in word 24 and K1 in
+    // the imaginary half of word 25, where register 16 lies. N and 2 N come
+    // from the converter instead.
+    localparam int K0_REGISTER  = 11;
+    localparam int K0_SQUARE    = 10;
     localparam int K1_REGISTER  = 16;
     localparam int N_REGISTER   = 18;
-    localparam int G33_REGISTER = 19;
-    localparam int CONSTANTS    = 4;
-
-    function automatic int constant_register(input int index);
-        return (index < 3) ? K0_REGISTER + index : G33_REGISTER;
-    endfunction
-
-    logic [32:0] reduction_constant [CONSTANTS];
-
-    for (genvar r = 0; r < CONSTANTS; r++) begin : g_constant
-        localparam int WORD = (constant_register(r) - 12) / 2;
-        localparam int HALF = constant_register(r) % 2;
-
-        logic        constant_clk;
-        logic [32:0] value;
-
-        clock_gate u_gate (
-            .clk         (solver_clk),
-            .enable      (phase == INIT && file_write && file_write_word == 5'(WORD) && file_write_half == 1'(HALF)),
-            .test_enable (test_enable),
-            .gated_clk   (constant_clk)
-        );
-
-        always_ff @(posedge constant_clk) begin
-            value <= file_write_value;
-        end
-
-        assign reduction_constant[r] = value;
-    end
+    localparam int G33_REGISTER = 8;
 
     // ------------------------------------------------------------------------
     // Scoreboard
@@ -795,9 +769,11 @@ module fit_solver #(
     logic                  read_wait;
 
     logic                  cascade_valid;
-    logic [1:0]            cascade_step;
+    logic                  cascade_plain;
+    logic                  cascade_take;
     logic                  cascade_last;
-    logic signed [32:0]    cascade_data;
+    logic                  cascade_issue;
+    logic signed [47:0]    cascade_data;
     logic signed [47:0]    cascade_0;
     logic signed [43:0]    cascade_1;
     logic                  cascade_ready;
@@ -845,15 +821,18 @@ module fit_solver #(
             read_wait      <= 1'b0;
             cascade_valid  <= 1'b0;
             cascade_last   <= 1'b0;
-            cascade_step   <= '0;
+            cascade_plain  <= 1'b0;
+            cascade_take   <= 1'b0;
             cascade_ready  <= 1'b0;
             hold_full      <= 1'b0;
             hold_fresh     <= 1'b0;
             hold_recipe    <= recipe(6'd0);
             read_recipe    <= recipe(6'd0);
         end else begin
-            cascade_valid <= 1'b0;
-            cascade_last  <= 1'b0;
+            cascade_valid <= cascade_issue;
+            cascade_plain <= cascade_issue && (read_step == 2'd0);
+            cascade_take  <= (cascade_issue && (read_step == 2'd0)) || gather_active;
+            cascade_last  <= cascade_issue && read_last;
             if (cascade_valid && cascade_last) begin
                 cascade_ready <= 1'b1;
             end
@@ -883,10 +862,7 @@ module fit_solver #(
                 if (read_component == 6'd53) begin
                     read_active <= 1'b0;
                 end
-            end else if (read_active && !read_wait && !read_direct) begin
-                cascade_valid <= 1'b1;
-                cascade_step  <= read_step;
-                cascade_last  <= read_last;
+            end else if (cascade_issue) begin
                 if (read_step == read_recipe.weight) begin
                     read_step <= '0;
                     if (read_last) begin
@@ -909,18 +885,28 @@ module fit_solver #(
     localparam int LANES_HIGH = (LANES >= 4) ? 4 : 2;
     localparam int LANES_LOW  = LANES - LANES_HIGH;
 
+    assign cascade_issue = !reduce_start && !hold_refill && read_active && !read_wait && !read_direct;
+
+    // The lanes' error sums of the gather are registered in the same place,
+    // and data is zero in a cycle without a read, so the cascade adds it
+    // without an enable
     always_ff @(posedge solver_clk) begin
-        cascade_data <= lane_read_data[read_lane];
+        if (gather_active) begin
+            cascade_data <= 48'(lane_evm_sum[gather_lane]);
+        end else if (cascade_issue) begin
+            cascade_data <= 48'(signed'(lane_read_data[read_lane]));
+        end else begin
+            cascade_data <= '0;
+        end
     end
 
     logic clear_totals;
 
+    // cascade_1 also takes the gathered error sums, where it is never read
     always_ff @(posedge solver_clk) begin
-        logic signed [47:0] plain_addend;
         logic signed [43:0] first_high;
         logic signed [43:0] first_low;
-        plain_addend = cascade_valid ? 48'(cascade_data) : 48'(lane_evm_sum[gather_lane]);
-        if (cascade_step == 2'd0) begin
+        if (cascade_plain) begin
             first_high = 44'(cascade_0);
             first_low  = '0;
         end else begin
@@ -933,12 +919,8 @@ module fit_solver #(
             cascade_1 <= '0;
         end else begin
             // One adder takes the plain reads and the gathered error sums
-            if ((cascade_valid && cascade_step == 2'd0) || gather_active) begin
-                cascade_0 <= cascade_0 + plain_addend;
-            end
-            if (cascade_valid) begin
-                cascade_1 <= cascade_1 + first_high + first_low;
-            end
+            cascade_0 <= cascade_0 + (cascade_data & {48{cascade_take}});
+            cascade_1 <= cascade_1 + first_high + first_low;
         end
     end
 
@@ -1498,15 +1480,6 @@ module fit_solver #(
         .gated_clk   (operand_clk)
     );
 
-    logic inverse_clk;
-
-    clock_gate u_inverse_gate (
-        .clk         (solver_clk),
-        .enable      (engine_divide_done),
-        .test_enable (test_enable),
-        .gated_clk   (inverse_clk)
-    );
-
     // Elimination and scaling take the imaginary half of a diagonal word,
     // substitution takes x_j, the real half in R and the imaginary in I
     always_ff @(posedge coefficient_clk) begin
@@ -1523,9 +1496,10 @@ module fit_solver #(
         second_target <= fetched_target;
     end
 
-    always_ff @(posedge inverse_clk) begin
-        pivot_inverse <= inverse_good ? divide_result : FLOAT_ZERO;
-    end
+    // The pivot inverse is taken from the divider's result register, which
+    // holds it until the next pivot's divide ends. That divide starts in
+    // sweep I, after the last multiplier of this step has issued.
+    assign pivot_inverse = inverse_good ? divide_result : FLOAT_ZERO;
 
     assign engine_done = (sweep == SWEEP_DRAIN) && engine_solved;
 
@@ -1561,13 +1535,13 @@ module fit_solver #(
     localparam logic [3:0] OP_SQRT   = 4'd4;
     localparam logic [3:0] OP_ITOF   = 4'd5;
     localparam logic [3:0] OP_FTOI   = 4'd6;
-    localparam logic [3:0] OP_SLOPE  = 4'd8;
     localparam logic [3:0] OP_STEP   = 4'd9;
 
     // Integer sources of OP_ITOF
     localparam int INT_N     = 0;
     localparam int INT_K0    = 1;
     localparam int INT_SLOPE = 2;
+    localparam int INT_SLOPE_PHI = 8;
     localparam int INT_EVM   = 3;
     localparam int INT_PEAK  = 4;
     localparam int INT_COUNT = 5;
@@ -1651,24 +1625,24 @@ module fit_solver #(
     localparam logic [7:0] ENTRY_INIT    = 8'd0;
     localparam logic [7:0] ENTRY_COEFF   = 8'd9;
     localparam logic [7:0] ENTRY_RESULTS = 8'd60;
-    localparam logic [7:0] ENTRY_EVM     = 8'd140;
+    localparam logic [7:0] ENTRY_EVM     = 8'd138;
 
     function automatic instruction_t microprogram(input logic [7:0] address);
         instruction_t i;
         case (address)
             // Reduction constants
-            8'd0  : i = op(OP_ITOF, N_REGISTER, 0, INT_N, 0);
-            8'd1  : i = op(OP_ITOF, K0_REGISTER, 0, INT_K0, 0);
-            8'd2  : i = op(OP_ITOF, K1_REGISTER, 0, INT_K1, 0);
-            8'd3  : i = op(OP_MUL, K0_SQUARE, K0_REGISTER, K0_REGISTER, 0);
-            8'd4  : i = op(OP_MUL, 20, N_REGISTER, N_REGISTER, 0);
-            8'd5  : i = op(OP_ADD, 20, 20, neg(C_ONE), 0);
-            8'd6  : i = op(OP_MUL, 20, 20, N_REGISTER, 0);
-            8'd7  : i = op(OP_MUL, G33_REGISTER, 20, C_TWO_THIRD, 0);
-            8'd8  : i = op(OP_END, 0, 0, 0, 0);
+            8'd0 : i = op(OP_ITOF, N_REGISTER, 0, INT_N, 0);
+            8'd1 : i = op(OP_ITOF, K0_REGISTER, 0, INT_K0, 0);
+            8'd2 : i = op(OP_ITOF, K1_REGISTER, 0, INT_K1, 0);
+            8'd3 : i = op(OP_MUL, K0_SQUARE, K0_REGISTER, K0_REGISTER, 0);
+            8'd4 : i = op(OP_MUL, 20, N_REGISTER, N_REGISTER, 0);
+            8'd5 : i = op(OP_ADD, 20, 20, neg(C_ONE), 0);
+            8'd6 : i = op(OP_MUL, 20, 20, N_REGISTER, 0);
+            8'd7 : i = op(OP_MUL, G33_REGISTER, 20, C_TWO_THIRD, 0);
+            8'd8 : i = op(OP_END, 0, 0, 0, 0);
 
             // Lane coefficients: 0-1 a, 2-3 b, 4-5 d, 6-7 f, 8-9 g, 10-11 h
-            8'd9  : i = op(OP_ITOF, 12, 0, INT_N, 0);
+            8'd9 : i = op(OP_ITOF, 12, 0, INT_N, 0);
             8'd10 : i = op(OP_ADD, 12, C_ONE, neg(12), 0);
             8'd11 : i = op(OP_MUL, 13, 6, 12, 0);
             8'd12 : i = op(OP_MUL, 14, 7, 12, 0);
@@ -1794,35 +1768,33 @@ module fit_solver #(
             8'd122: i = op(OP_MUL, 14, 14, 13, 0);
             8'd123: i = op(OP_MUL, 4, 4, C_CLOCK, 0);
             8'd124: i = op(OP_ADD, 14, 14, 2, 0);
-            8'd125: i = op(OP_SLOPE, 0, 0, 0, 1);
-            8'd126: i = op(OP_ITOF, 9, 0, INT_SLOPE, 4 - 24);
-            8'd127: i = op(OP_MUL, 14, 14, 12, 0);
-            8'd128: i = op(OP_DIV, 9, 9, 15, 0);
+            8'd125: i = op(OP_ITOF, 9, 0, INT_SLOPE_PHI, 4 - 24);
+            8'd126: i = op(OP_MUL, 14, 14, 12, 0);
+            8'd127: i = op(OP_DIV, 9, 9, 15, 0);
             // 2 atan(t) is an eighth of the angle
-            8'd129: i = op(OP_FTOI, word(3), 14, 0, fixed(F_S32, 19));
-            8'd130: i = op(OP_MUL, 9, 9, C_SLOPE_HZ, 0);
-            8'd131: i = op(OP_SLOPE, 0, 0, 0, 0);
-            8'd132: i = op(OP_ITOF, 3, 0, INT_SLOPE, 4 - 16);
-            8'd133: i = op(OP_ADD, 8, 8, 9, 0);
-            8'd134: i = op(OP_DIV, 3, 3, 15, 0);
-            8'd135: i = op(OP_FTOI, word(5), 8, 0, fixed(F_S32, 0));
-            8'd136: i = op(OP_MUL, 3, 3, C_SLOPE_PPB, 0);
-            8'd137: i = op(OP_ADD, 4, 4, neg(3), 0);
-            8'd138: i = op(OP_FTOI, word(6), 4, 0, fixed(F_S32, 0));
-            8'd139: i = op(OP_END, 0, 0, 0, 0);
+            8'd128: i = op(OP_FTOI, word(3), 14, 0, fixed(F_S32, 19));
+            8'd129: i = op(OP_MUL, 9, 9, C_SLOPE_HZ, 0);
+            8'd130: i = op(OP_ITOF, 3, 0, INT_SLOPE, 4 - 16);
+            8'd131: i = op(OP_ADD, 8, 8, 9, 0);
+            8'd132: i = op(OP_DIV, 3, 3, 15, 0);
+            8'd133: i = op(OP_FTOI, word(5), 8, 0, fixed(F_S32, 0));
+            8'd134: i = op(OP_MUL, 3, 3, C_SLOPE_PPB, 0);
+            8'd135: i = op(OP_ADD, 4, 4, neg(3), 0);
+            8'd136: i = op(OP_FTOI, word(6), 4, 0, fixed(F_S32, 0));
+            8'd137: i = op(OP_END, 0, 0, 0, 0);
 
             // EVM
-            8'd140: i = op(OP_ITOF, 12, 0, INT_N, 0);
-            8'd141: i = op(OP_MUL, 12, 12, 23, 0);
-            8'd142: i = op(OP_ITOF, 13, 0, INT_EVM, -6);
-            8'd143: i = op(OP_DIV, 13, 13, 12, 0);
-            8'd144: i = op(OP_SQRT, 13, 13, 0, 0);
-            8'd145: i = op(OP_FTOI, word(7), 13, 0, fixed(F_U32, 16));
-            8'd146: i = op(OP_ITOF, 13, 0, INT_PEAK, -6);
-            8'd147: i = op(OP_DIV, 13, 13, 23, 0);
-            8'd148: i = op(OP_SQRT, 13, 13, 0, 0);
-            8'd149: i = op(OP_FTOI, word(8), 13, 0, fixed(F_U32, 16));
-            8'd150: i = op(OP_END, 0, 0, 0, 0);
+            8'd138: i = op(OP_ITOF, 12, 0, INT_N, 0);
+            8'd139: i = op(OP_MUL, 12, 12, 23, 0);
+            8'd140: i = op(OP_ITOF, 13, 0, INT_EVM, -6);
+            8'd141: i = op(OP_DIV, 13, 13, 12, 0);
+            8'd142: i = op(OP_SQRT, 13, 13, 0, 0);
+            8'd143: i = op(OP_FTOI, word(7), 13, 0, fixed(F_U32, 16));
+            8'd144: i = op(OP_ITOF, 13, 0, INT_PEAK, -6);
+            8'd145: i = op(OP_DIV, 13, 13, 23, 0);
+            8'd146: i = op(OP_SQRT, 13, 13, 0, 0);
+            8'd147: i = op(OP_FTOI, word(8), 13, 0, fixed(F_U32, 16));
+            8'd148: i = op(OP_END, 0, 0, 0, 0);
             default: i = op(OP_END, 0, 0, 0, 0);
         endcase
         return i;
@@ -1871,13 +1843,17 @@ module fit_solver #(
     endfunction
 
     // Registers 0-11 are the solution in the right-hand words, 12-23 the
-    // words of row 0, which the solve no longer needs
+    // words of row 0, which the solve no longer needs, but for register 16
+    // in the imaginary half of the last diagonal word
     function automatic target_t register_target(input logic [4:0] index);
         target_t t;
         t.half  = index[0];
         t.pivot = 1'b0;
         if (index < 5'd12) begin
             t.word = word_at(3'(index[4:1]), 3'd6);
+        end else if (index == 5'(K1_REGISTER)) begin
+            t.word = word_at(3'd5, 3'd5);
+            t.half = 1'b1;
         end else begin
             t.word = 5'(index[4:1] - 4'd6);
         end
@@ -1939,19 +1915,21 @@ module fit_solver #(
     // Integer operands of OP_ITOF
     logic [12:0]        applied_count;
     logic signed [59:0] slope_accumulator;
+    logic [55:0]        slope_phi_value;
     logic [28:0]        best_value;
     logic [12:0]        best_index;
     logic signed [63:0] integer_value;
 
     always_comb begin
-        case (issue_instruction.source_b[2:0])
-            3'd0:    integer_value = 64'(chips);
-            3'd1:    integer_value = 64'(k0);
-            3'd2:    integer_value = 64'(slope_accumulator >>> 4);   // A / 16
-            3'd3:    integer_value = 64'(cascade_0);
-            3'd4:    integer_value = 64'(best_value);
-            3'd5:    integer_value = 64'(applied_count);
-            3'd6:    integer_value = 64'sd4 - (64'(k0) <<< 2);
+        case (issue_instruction.source_b[3:0])
+            4'd0:    integer_value = 64'(chips);
+            4'd1:    integer_value = 64'(k0);
+            4'd2:    integer_value = 64'(slope_accumulator >>> 4);   // A / 16
+            4'd3:    integer_value = 64'(cascade_0);
+            4'd4:    integer_value = 64'(best_value);
+            4'd5:    integer_value = 64'(applied_count);
+            4'd6:    integer_value = 64'sd4 - (64'(k0) <<< 2);
+            4'd8:    integer_value = 64'(signed'(slope_phi_value));
             default: integer_value = 64'sd1;
         endcase
     end
@@ -1968,7 +1946,6 @@ module fit_solver #(
     logic micro_convert;
     logic micro_fixed;
     logic micro_divide;
-    logic micro_slope;
     logic micro_step;
     logic micro_end;
     logic micro_advance;
@@ -1982,7 +1959,6 @@ module fit_solver #(
         micro_convert  = 1'b0;
         micro_fixed    = 1'b0;
         micro_divide   = 1'b0;
-        micro_slope    = 1'b0;
         micro_step     = 1'b0;
         micro_end      = 1'b0;
         if (ready) begin
@@ -1995,7 +1971,6 @@ module fit_solver #(
                 OP_FTOI:   micro_fixed    = 1'b1;
                 OP_DIV:    micro_divide   = !divide_busy;
                 OP_SQRT:   micro_divide   = !divide_busy;
-                OP_SLOPE:  micro_slope    = !slope_busy;
                 OP_STEP:   micro_step     = !fixed_in_flight;
                 default:   micro_end      = (pending == '0) && !fixed_in_flight && (chain_valid == '0)
                                          && (convert_tag_valid == '0);
@@ -2043,7 +2018,7 @@ module fit_solver #(
                         end else if (micro_end) begin
                             microcode_running <= 1'b0;
                             microcode_done    <= 1'b1;
-                        end else if (micro_divide || micro_slope) begin
+                        end else if (micro_divide) begin
                             blocking <= 1'b1;
                         end else if (micro_step) begin
                             blocking   <= 1'b1;
@@ -2059,8 +2034,7 @@ module fit_solver #(
                         program_counter <= program_counter + 8'd1;
                         fetch           <= FETCH_A;
                     end
-                end else if ((divide_done && (issue_instruction.operation == OP_DIV || issue_instruction.operation == OP_SQRT))
-                          || (slope_done && issue_instruction.operation == OP_SLOPE)) begin
+                end else if (divide_done && (issue_instruction.operation == OP_DIV || issue_instruction.operation == OP_SQRT)) begin
                     blocking        <= 1'b0;
                     program_counter <= program_counter + 8'd1;
                     fetch           <= FETCH_A;
@@ -2107,9 +2081,14 @@ module fit_solver #(
     assign engine_divide_done = engine_active && divide_done;
 
     always_comb begin
-        // Reads
+        // Reads. The reduction reads its constants two cycles ahead of their
+        // multiplications at offsets 3 and 4.
         if (engine_active) begin
             file_read_word = engine_read_word;
+        end else if (phase == REDUCE) begin
+            file_read_word = reduce_token[2]            ? register_target(5'(K1_REGISTER)).word
+                           : (reduce_pipe[1].kind == 2'd1) ? register_target(5'(G33_REGISTER)).word
+                                                           : register_target(5'(K0_REGISTER)).word;
         end else if (fetch == FETCH_A) begin
             file_read_word = source_a_target.word;
         end else begin
@@ -2261,14 +2240,13 @@ module fit_solver #(
              || (micro_phase && micro_add);
 
         multiply_a = ({33{a_convert}} & convert_result)
-                   | ({33{a_constant}} & reduction_constant[3])
+                   | ({33{a_constant}} & file_read_data[32:0])
                    | ({33{a_inverse}} & pivot_inverse)
                    | ({33{a_coefficient}} & coefficient)
                    | ({33{a_operand}} & operand_a);
 
-        multiply_b = ({33{b_k0}} & reduction_constant[K0_REGISTER - 14])
-                   | ({33{b_k0_square}} & reduction_constant[K0_SQUARE - 14])
-                   | ({33{b_k1}} & reduction_constant[K1_REGISTER - 14])
+        multiply_b = ({33{b_k0 || b_k1}} & file_read_data[65:33])
+                   | ({33{b_k0_square}} & file_read_data[32:0])
                    | ({33{b_one}} & FLOAT_ONE)
                    | ({33{b_minus_two}} & FLOAT_MINUS_TWO)
                    | ({33{b_operand_high}} & operand_word[65:33])
@@ -2299,19 +2277,12 @@ module fit_solver #(
     // Applied slope numerators
     // ------------------------------------------------------------------------
 
-    // The applied sums are held from fit_start because the front end clears
-    // them at the next meas_start, which can come before the results run.
-    logic signed [47:0] applied_theta;
-    logic signed [59:0] applied_theta_weighted;
-    logic signed [47:0] applied_phi;
-    logic signed [59:0] applied_phi_weighted;
-
+    // Both numerators are formed from the loops' sums right after fit_start,
+    // the carrier loop's first, and kept until the results run. The front
+    // end clears its sums only at the next meas_start, which cannot come
+    // before the residual pass has started.
     always_ff @(posedge window_clk) begin
-        applied_count          <= slope_count;
-        applied_theta          <= theta_sum;
-        applied_theta_weighted <= 60'(theta_weighted_sum);
-        applied_phi            <= phi_sum;
-        applied_phi_weighted   <= 60'(phi_weighted_sum);
+        applied_count <= slope_count;
     end
 
     // A = 2 sum(n v) - (C - 1) sum(v), formed by shift and add over the bits
@@ -2321,6 +2292,10 @@ module fit_solver #(
     logic [3:0]  slope_bit;
     logic        slope_high;
     logic [12:0] slope_factor;
+    logic        slope_start;
+    logic        slope_phi;
+
+    assign slope_start = (phase == IDLE && fit_start) || (slope_done && slope_phi);
 
     always_ff @(posedge solver_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -2331,11 +2306,11 @@ module fit_solver #(
             slope_factor <= '0;
         end else begin
             slope_done <= 1'b0;
-            if (micro_slope) begin
+            if (slope_start) begin
                 slope_busy   <= 1'b1;
                 slope_bit    <= 4'd13;
                 slope_high   <= 1'b0;
-                slope_factor <= applied_count - 13'd1;
+                slope_factor <= ((phase == IDLE) ? slope_count : applied_count) - 13'd1;
             end else if (slope_busy) begin
                 slope_high <= !slope_high;
                 if (slope_high) begin
@@ -2350,9 +2325,6 @@ module fit_solver #(
         end
     end
 
-    // The run's loop is chosen by a register of its own, so the microcode
-    // decode stays out of the accumulator path
-    logic        slope_phi;
     logic        slope_carry;
     logic        slope_top;
     logic [29:0] slope_low;
@@ -2371,11 +2343,14 @@ module fit_solver #(
         logic        carry_in;
         logic [30:0] sum;
 
-        if (micro_slope) begin
-            slope_phi <= issue_instruction.auxiliary[0];
+        if (slope_start) begin
+            slope_phi <= (phase == IDLE);
         end
-        plain    = slope_phi ? 60'(applied_phi) : 60'(applied_theta);
-        weighted = slope_phi ? applied_phi_weighted : applied_theta_weighted;
+        if (slope_done && slope_phi) begin
+            slope_phi_value <= 56'(slope_accumulator >>> 4);
+        end
+        plain    = slope_phi ? 60'(signed'(phi_sum)) : 60'(signed'(theta_sum));
+        weighted = slope_phi ? 60'(phi_weighted_sum) : 60'(theta_weighted_sum);
 
         // Horner steps 2 A - term at bits 13 to 1, then A + 2 sum(n v)
         step    = (slope_bit != 4'd0);
@@ -2386,7 +2361,7 @@ module fit_solver #(
         carry_in     = slope_high ? slope_carry : step;
         sum          = 31'(half_shifted) + 31'(half_addend) + 31'(carry_in);
 
-        if (micro_slope) begin
+        if (slope_start) begin
             slope_low   <= '0;
             slope_upper <= '0;
         end else if (slope_busy && slope_high) begin
@@ -2397,6 +2372,16 @@ module fit_solver #(
             slope_top   <= slope_low[29];
         end
     end
+
+    // The loops' sums stay still while the numerators are formed, and the
+    // results run reads a numerator only once it is complete
+    applied_sums_still: assert property (@(posedge clk) disable iff (!rst_n)
+        slope_busy |-> $stable(slope_count) && $stable(theta_sum) && $stable(theta_weighted_sum)
+                       && $stable(phi_sum) && $stable(phi_weighted_sum));
+
+    slope_complete: assert property (@(posedge solver_clk) disable iff (!rst_n)
+        micro_convert && (issue_instruction.source_b[3:0] inside {4'(INT_SLOPE), 4'(INT_SLOPE_PHI)})
+        |-> !slope_busy && !slope_start);
 
     // ------------------------------------------------------------------------
     // Phase control and pass counters
