@@ -37,42 +37,55 @@ module cubic_interpolator (
     logic       last_ontime_step;
     logic       gardner_step;
 
+    // The first-step select is registered on its own, because it steers
+    // the factor and addend of both parts.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             step        <= '0;
+            first_step  <= 1'b0;
             point_valid <= 1'b0;
         end else begin
             step        <= {step[5:0], taps_valid};
+            first_step  <= taps_valid | step[0];
             point_valid <= step[6];
         end
     end
 
-    assign first_step       = step[0] | step[1];
     assign last_middle_step = step[4];
     assign last_ontime_step = step[5];
     assign gardner_step     = step[6];
 
     // Error normalization: shift by the level, drop 6 bits, limit to 10 bits.
-    // The limit is found from the bits above the result, not by compares,
-    // because the Gardner product waits for it.
-    function automatic logic signed [9:0] normalize(input logic signed [17:0] value, input logic [2:0] shift);
-        logic signed [25:0] wide;
-        wide = 26'(value) <<< shift;
-        if (wide[25:15] == {11{wide[25]}}) begin
-            return wide[15:6];
-        end else begin
-            return value[17] ? -10'sd512 : 10'sd511;
+    // The window and whether the result fits it are taken from the sum and
+    // registered with each step result, so the Gardner product, which
+    // waits for the normalized difference, sees only the limit select.
+    function automatic logic fits_window(input logic signed [17:0] value, input logic [6:0] checked);
+        logic fits;
+        fits = (value[16] == value[17]) & (value[15] == value[17]);
+        for (int k = 0; k < 7; k++) begin
+            fits = fits & (~checked[k] | (value[8 + k] == value[17]));
         end
+        return fits;
     endfunction
 
-    // The level shift is registered again next to the normalization. It
-    // changes only at a packet's start, and the packet's first point is
-    // normalized at least eight cycles later, so the copy's cycle of lag is
-    // never seen.
+    function automatic logic [9:0] window(input logic signed [17:0] value, input logic [2:0] shift);
+        logic [25:0] wide;
+        wide = 26'(value) << shift;
+        return wide[15:6];
+    endfunction
+
+    // The level shift is registered again next to the normalization, with
+    // the mask of result bits that must match the sign. It changes only at
+    // a packet's start, and the packet's first step result is taken at
+    // least seven cycles later, so the copy's cycle of lag is never seen.
     logic [2:0] shift_held;
+    logic [6:0] sign_checked;
 
     always_ff @(posedge clk) begin
         shift_held <= input_shift;
+        for (int k = 0; k < 7; k++) begin
+            sign_checked[k] <= (input_shift >= 3'(7 - k));
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -106,9 +119,10 @@ module cubic_interpolator (
         logic signed [15:0] held1;
         logic signed [15:0] middle1;
         logic signed [15:0] ontime1;
-        logic signed [11:0] ontime_center;
+        logic signed [15:0] ontime_center;
         logic signed [17:0] last_addend;
         logic signed [17:0] previous;
+        logic signed [17:0] previous_less;
 
         always_comb begin
             difference_a    = 16'(tap[1]) - 16'(tap[2]);
@@ -125,21 +139,21 @@ module cubic_interpolator (
         // The taps settle late in their cycle, so c1 is added from
         // registered parts one cycle later, at G+3 and G+4, still ahead of
         // its first use at G+5. c0 is registered ahead of its step, the
-        // mid-chip one in held1 at G+6. The on-time one is taken from its
-        // tap registered at G+3 and subtracted from the previous on-time
-        // point at G+4. The held registers are otherwise read only at G+3
-        // and G+4, so they load in every cycle.
+        // mid-chip one in held1 at G+6. The on-time one is registered at
+        // G+3 and subtracted from the previous on-time point at G+4. The
+        // held registers are otherwise read only at G+3 and G+4, so they
+        // load in every cycle.
         always_ff @(posedge clk) begin
             held3 <= coefficient3;
             held2 <= coefficient2;
             held1 <= step[3] ? coefficient0 : side_triple;
             if (step[0]) begin
                 middle1       <= held3 + held1;
-                ontime_center <= tap[1];
+                ontime_center <= coefficient0;
             end
             if (step[1]) begin
                 ontime1     <= held3 + held1;
-                last_addend <= previous - 18'((16'(ontime_center) <<< 2) + (16'(ontime_center) <<< 1));
+                last_addend <= previous_less;
             end
         end
 
@@ -157,11 +171,16 @@ module cubic_interpolator (
         logic signed [9:0]  multiplier;
         logic signed [17:0] addend;
         logic               subtract;
+        logic               newest_fits;
+        logic [9:0]         newest_window;
+        logic signed [9:0]  normalized;
+
+        assign normalized = newest_fits ? signed'(newest_window) : (newest[17] ? -10'sd512 : 10'sd511);
 
         always_comb begin
             subtract = last_ontime_step;
             if (gardner_step) begin
-                factor     = 18'(normalize(newest, shift_held));
+                factor     = 18'(normalized);
                 multiplier = older[9:0];
             end else begin
                 factor     = first_step ? 18'(held3) : older;
@@ -240,16 +259,21 @@ module cubic_interpolator (
         // The step registers shift in every cycle, since nothing reads them
         // between G+10 and the next chip's third step.
         always_ff @(posedge clk) begin
-            newest <= sum[25:8];
-            older  <= last_ontime_step ? 18'(normalize(newest, shift_held)) : newest;
+            newest        <= sum[25:8];
+            newest_fits   <= fits_window(sum[25:8], sign_checked);
+            newest_window <= window(sum[25:8], shift_held);
+            older         <= last_ontime_step ? 18'(normalized) : newest;
         end
 
-        // The previous on-time point is needed at the next chip's last step
+        // The previous on-time point is needed at the next chip's last step.
+        // One subtractor serves it at G+4 (step[1]) and at G+9.
+        assign previous_less = previous - (step[1] ? 18'(ontime_center) : newest);
+
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 previous <= '0;
             end else if (gardner_step) begin
-                previous <= previous - newest;
+                previous <= previous_less;
             end
         end
 
