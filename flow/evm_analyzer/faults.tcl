@@ -1,0 +1,61 @@
+# ======================================================================
+# faults.tcl   evm_analyzer route faults cleared net by net
+# ======================================================================
+
+# The detailed router can leave a fault that its own repair passes keep
+# moving. In run 15 the fix stage ended with four spacing faults on
+# TopMetal1 between a lane sum net and a clock net, which two more routes
+# of the whole design left as they were. Here the named signal nets lose
+# their wires and are routed again along their guides, with every other
+# wire in place.
+proc fault_nets {report} {
+    set names {}
+    if {![file exists $report]} {
+        utl::error FLW 80 "$report: route report not found"
+    }
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {![regexp {^\s*srcs:} $line]} continue
+        foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+            lappend names $name
+        }
+    }
+    close $file
+    set nets {}
+    foreach name [lsort -unique $names] {
+        set net [[block] findNet $name]
+        if {$net eq "NULL"} {
+            set net [[block] findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+            utl::error FLW 81 "$report: net $name not found"
+        }
+        if {[$net isSpecial]} continue
+        lappend nets $net
+    }
+    return $nets
+}
+
+set route_report $::env(OUT)/reports/fix_violations.rpt
+set last_iteration 16
+set faults_report $::env(OUT)/reports/faults_violations.rpt
+
+for {set round 0} {$round < 3} {incr round} {
+    set nets [fault_nets $route_report]
+    puts "route fault round $round: [llength $nets] signal nets"
+    if {![llength $nets]} break
+    foreach net $nets {
+        puts "  [$net getName]"
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_route -output_drc $faults_report -droute_end_iter $last_iteration -verbose 1
+    puts "detailed route violations: [drt::detailed_route_num_drvs]"
+    set route_report $faults_report
+    if {[drt::detailed_route_num_drvs] == 0} break
+}
+
+check_antennas
+global_connect
+check_placement
