@@ -218,6 +218,63 @@ foreach iterm $slow_registers {
 }
 puts "registers on trunk nets: [llength $trunk_registers], moved: [llength $slow_registers]"
 
+# ----------------------------------------------------------------------
+# Leaf buffers far from their registers
+# ----------------------------------------------------------------------
+
+# In runs 12 and 15 the builder left leaf buffers of lane 2's gated clocks
+# 260 to 430 um from the middle of their registers, across a chip-buffer
+# SRAM, while the registers lay within 100 um of that middle. Routed round
+# the macro, those wires gave the clock pins 174 and 434 ps of slew at the
+# typical corner, against 150 ps. A leaf buffer that lies over 150 um from
+# the middle of its loads, and over twice as far as its farthest load,
+# moves to that middle. Leaves whose loads are spread out stay, because a
+# move does not shorten their wires. The builder leaves its buffers FIRM,
+# which the legalizer does not move, so a moved one is set PLACED.
+set leaf_offset 150
+set moved_leaves 0
+foreach inst [[block] getInsts] {
+    if {![is_tree_buffer $inst]} continue
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [set net [$output getNet]] eq "NULL"} continue
+    set leaf 1
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[is_tree_buffer [$iterm getInst]]} {
+            set leaf 0
+            break
+        }
+        lassign [$iterm getAvgXY] ok x y
+        lappend points $x $y
+    }
+    if {!$leaf || ![llength $points]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach {x y} $points {
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set loads [expr {[llength $points] / 2}]
+    set middle_x [expr {$sum_x / $loads}]
+    set middle_y [expr {$sum_y / $loads}]
+    set spread 0
+    foreach {x y} $points {
+        set spread [expr {max($spread, abs($x - $middle_x) + abs($y - $middle_y))}]
+    }
+    lassign [$output getAvgXY] ok out_x out_y
+    set offset [expr {abs($out_x - $middle_x) + abs($out_y - $middle_y)}]
+    if {[dbu $offset] <= $leaf_offset || $offset <= 2 * $spread} continue
+    set master [$inst getMaster]
+    $inst setLocation [expr {$middle_x - [$master getWidth] / 2}] \
+        [expr {$middle_y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    incr moved_leaves
+    puts [format "%s: %.1f um from the middle of %d loads within %.1f um" \
+        [$inst getName] [dbu $offset] $loads [dbu $spread]]
+}
+puts "leaf buffers moved: $moved_leaves"
+
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 estimate_parasitics -placement
