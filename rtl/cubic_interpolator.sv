@@ -33,20 +33,15 @@ module cubic_interpolator (
     // multiply       mid  on   mid  on   mid  on   Gardner
     // out                                                   error, on-time
     logic [6:0] step;
-    logic       first_step;
     logic       last_ontime_step;
     logic       gardner_step;
 
-    // The first-step select is registered on its own, because it steers
-    // the factor and addend of both parts.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             step        <= '0;
-            first_step  <= 1'b0;
             point_valid <= 1'b0;
         end else begin
             step        <= {step[5:0], taps_valid};
-            first_step  <= taps_valid | step[0];
             point_valid <= step[6];
         end
     end
@@ -114,7 +109,6 @@ module cubic_interpolator (
         logic signed [15:0] coefficient3;
         logic signed [15:0] coefficient2;
         logic signed [15:0] coefficient0;
-        logic signed [15:0] held3;
         logic signed [15:0] held2;
         logic signed [15:0] held1;
         logic signed [15:0] middle1;
@@ -123,6 +117,8 @@ module cubic_interpolator (
         logic signed [17:0] last_addend;
         logic signed [17:0] previous;
         logic signed [17:0] previous_less;
+        logic signed [17:0] newest;
+        logic signed [17:0] older;
 
         always_comb begin
             difference_a    = 16'(tap[1]) - 16'(tap[2]);
@@ -138,21 +134,21 @@ module cubic_interpolator (
 
         // The taps settle late in their cycle, so c1 is added from
         // registered parts one cycle later, at G+3 and G+4, still ahead of
-        // its first use at G+5. c0 is registered ahead of its step, the
-        // mid-chip one in held1 at G+6. The on-time one is registered at
-        // G+3 and subtracted from the previous on-time point at G+4. The
-        // held registers are otherwise read only at G+3 and G+4, so they
-        // load in every cycle.
+        // its first use at G+5. c3 is registered in the step register older,
+        // which is the first steps' factor. c0 is registered ahead of its
+        // step, the mid-chip one in held1 at G+6. The on-time one is
+        // registered at G+3 and subtracted from the previous on-time point
+        // at G+4. held2 and held1 are otherwise read only at G+3 and G+4,
+        // so they load in every cycle.
         always_ff @(posedge clk) begin
-            held3 <= coefficient3;
             held2 <= coefficient2;
             held1 <= step[3] ? coefficient0 : side_triple;
             if (step[0]) begin
-                middle1       <= held3 + held1;
+                middle1       <= older[15:0] + held1;
                 ontime_center <= coefficient0;
             end
             if (step[1]) begin
-                ontime1     <= held3 + held1;
+                ontime1     <= older[15:0] + held1;
                 last_addend <= previous_less;
             end
         end
@@ -165,37 +161,55 @@ module cubic_interpolator (
         // on-time point's last step subtracts from the previous on-time
         // point and so gives the Gardner difference directly, and the
         // mid-chip point is normalized as it is passed on.
-        logic signed [17:0] newest;
-        logic signed [17:0] older;
         logic signed [17:0] factor;
-        logic signed [9:0]  multiplier;
         logic signed [17:0] addend;
-        logic               subtract;
         logic               newest_fits;
         logic [9:0]         newest_window;
         logic signed [9:0]  normalized;
+        logic               window_taken;
+        logic               limit_high;
+        logic               limit_low;
+        logic [9:0]         difference;
 
         assign normalized = newest_fits ? signed'(newest_window) : (newest[17] ? -10'sd512 : 10'sd511);
 
+        // The factor is an OR of older and the normalized difference, and
+        // each is zero in the other's steps, so no select fans out to every
+        // factor bit. older is cleared for the Gardner step, and the
+        // difference is gated by flags registered with it.
+        assign difference = ({10{window_taken}} & newest_window) | {limit_low, {9{limit_high}}};
+
         always_comb begin
-            subtract = last_ontime_step;
-            if (gardner_step) begin
-                factor     = 18'(normalized);
-                multiplier = older[9:0];
-            end else begin
-                factor     = first_step ? 18'(held3) : older;
-                multiplier = signed'({2'b00, mu});
-            end
-            if (first_step) begin
-                addend = 18'(held2);
-            end else if (last_middle_step) begin
-                addend = 18'(held1);
-            end else if (last_ontime_step) begin
-                addend = last_addend;
-            end else if (gardner_step) begin
-                addend = '0;
-            end else begin
-                addend = ~(step[2] ? 18'(middle1) : 18'(ontime1));
+            factor = older | 18'(signed'(difference));
+            addend = ({18{step[0] | step[1]}} & 18'(held2))
+                   | ({18{step[2]}} & ~18'(middle1))
+                   | ({18{step[3]}} & ~18'(ontime1))
+                   | ({18{last_middle_step}} & 18'(held1))
+                   | ({18{last_ontime_step}} & last_addend);
+        end
+
+        // --------------------------------------------------------------------
+        // Booth digits
+        // --------------------------------------------------------------------
+        // The digits of the next step's multiplier are decoded a cycle
+        // early: mu for the Horner steps and the normalized mid-chip point
+        // for the Gardner step.
+        logic [9:0]  multiplier_next;
+        logic [10:0] digits_next;
+        logic [4:0]  booth_one;
+        logic [4:0]  booth_two;
+        logic [4:0]  booth_negative;
+
+        assign multiplier_next = last_ontime_step ? normalized : {2'b00, mu};
+        assign digits_next     = {multiplier_next, 1'b0};
+
+        always_ff @(posedge clk) begin
+            for (int k = 0; k < 5; k++) begin
+                logic [2:0] digit;
+                digit             = digits_next[2 * k +: 3];
+                booth_one[k]      <= digit[0] ^ digit[1];
+                booth_two[k]      <= (digit == 3'b011) | (digit == 3'b100);
+                booth_negative[k] <= (digit[2] & ~(digit[1] & digit[0])) ^ last_middle_step;
             end
         end
 
@@ -209,35 +223,23 @@ module cubic_interpolator (
         // out the 2^(18+2k) that the inverted sign bits add. The second
         // step adds the inverse of -c1 and another 256, which is c1 in
         // the shifted sum.
-        logic [10:0]       digits;
         logic [7:0][25:0]  row;
         logic [25:0]       sum;
-
-        assign digits = {multiplier, 1'b0};
 
         localparam logic [25:0] SIGN_OFFSET = 26'(-(64'd1 << 18) - (64'd1 << 20) - (64'd1 << 22) - (64'd1 << 24));
 
         always_comb begin
             row[5] = '0;
             for (int k = 0; k < 5; k++) begin
-                logic [2:0]  digit;
-                logic        one;
-                logic        two;
-                logic        negative;
                 logic [18:0] selected;
-
-                digit    = digits[2 * k +: 3];
-                one      = digit[0] ^ digit[1];
-                two      = (digit == 3'b011) | (digit == 3'b100);
-                negative = (digit[2] & ~(digit[1] & digit[0])) ^ subtract;
-                selected = ({19{one}} & 19'(factor)) | ({19{two}} & {factor, 1'b0});
-                selected = selected ^ {19{negative}};
+                selected = ({19{booth_one[k]}} & 19'(factor)) | ({19{booth_two[k]}} & {factor, 1'b0});
+                selected = selected ^ {19{booth_negative[k]}};
                 row[k]   = 26'({~selected[18], selected[17:0]}) << (2 * k);
-                row[5][2 * k] = negative;
+                row[5][2 * k] = booth_negative[k];
             end
             if (gardner_step) begin
                 row[6] = SIGN_OFFSET;
-            end else if (subtract) begin
+            end else if (last_ontime_step) begin
                 row[6] = SIGN_OFFSET + 26'd127;
             end else if (step[2] || step[3]) begin
                 row[6] = SIGN_OFFSET + 26'd128 + 26'd256;
@@ -257,12 +259,26 @@ module cubic_interpolator (
         // Step registers
         // --------------------------------------------------------------------
         // The step registers shift in every cycle, since nothing reads them
-        // between G+10 and the next chip's third step.
+        // between G+10 and the next chip's third step. The Gardner flags are
+        // set only by the on-time point's last step.
+        logic sum_fits;
+
+        assign sum_fits = fits_window(sum[25:8], sign_checked);
+
         always_ff @(posedge clk) begin
             newest        <= sum[25:8];
-            newest_fits   <= fits_window(sum[25:8], sign_checked);
+            newest_fits   <= sum_fits;
             newest_window <= window(sum[25:8], shift_held);
-            older         <= last_ontime_step ? 18'(normalized) : newest;
+            window_taken  <= last_ontime_step & sum_fits;
+            limit_high    <= last_ontime_step & ~sum_fits & ~sum[25];
+            limit_low     <= last_ontime_step & ~sum_fits & sum[25];
+            if (taps_valid || step[0]) begin
+                older <= 18'(coefficient3);
+            end else if (last_ontime_step) begin
+                older <= '0;
+            end else begin
+                older <= newest;
+            end
         end
 
         // The previous on-time point is needed at the next chip's last step.
