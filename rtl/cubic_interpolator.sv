@@ -99,7 +99,7 @@ module cubic_interpolator (
 
         // Farrow coefficients, times 6. Every coefficient is exact in 16
         // bits, so the intermediate sums may wrap. middle1 and ontime1 hold
-        // -c1, which is coefficient3 plus side_triple.
+        // c1, which is side_triple less coefficient3.
         logic signed [15:0] difference_a;
         logic signed [15:0] difference_d;
         logic signed [15:0] curvature;
@@ -125,7 +125,7 @@ module cubic_interpolator (
             difference_d    = 16'(tap[3]) - 16'(tap[0]);
             curvature       = 16'(tap[0]) + 16'(tap[2]) - (16'(tap[1]) <<< 1);
             triple_a        = difference_a + (difference_a <<< 1);
-            side_difference = 16'(tap[0]) - 16'(tap[2]);
+            side_difference = 16'(tap[2]) - 16'(tap[0]);
             side_triple     = side_difference + (side_difference <<< 1);
             coefficient3    = difference_d + triple_a;
             coefficient2    = curvature + (curvature <<< 1);
@@ -144,11 +144,11 @@ module cubic_interpolator (
             held2 <= coefficient2;
             held1 <= step[3] ? coefficient0 : side_triple;
             if (step[0]) begin
-                middle1       <= older[15:0] + held1;
+                middle1       <= held1 - older[15:0];
                 ontime_center <= coefficient0;
             end
             if (step[1]) begin
-                ontime1     <= older[15:0] + held1;
+                ontime1     <= held1 - older[15:0];
                 last_addend <= previous_less;
             end
         end
@@ -160,7 +160,9 @@ module cubic_interpolator (
         // alternate, so the factor is the result of two steps before. The
         // on-time point's last step subtracts from the previous on-time
         // point and so gives the Gardner difference directly, and the
-        // mid-chip point is normalized as it is passed on.
+        // mid-chip point is normalized as it is passed on. That step adds
+        // the inverse of its addend and inverts the sum, because
+        // a - t = ~(t + ~a), so no step negates the product.
         logic signed [17:0] factor;
         logic signed [17:0] addend;
         logic               newest_fits;
@@ -182,10 +184,10 @@ module cubic_interpolator (
         always_comb begin
             factor = older | 18'(signed'(difference));
             addend = ({18{step[0] | step[1]}} & 18'(held2))
-                   | ({18{step[2]}} & ~18'(middle1))
-                   | ({18{step[3]}} & ~18'(ontime1))
+                   | ({18{step[2]}} & 18'(middle1))
+                   | ({18{step[3]}} & 18'(ontime1))
                    | ({18{last_middle_step}} & 18'(held1))
-                   | ({18{last_ontime_step}} & last_addend);
+                   | ({18{last_ontime_step}} & ~last_addend);
         end
 
         // --------------------------------------------------------------------
@@ -209,48 +211,40 @@ module cubic_interpolator (
                 digit             = digits_next[2 * k +: 3];
                 booth_one[k]      <= digit[0] ^ digit[1];
                 booth_two[k]      <= (digit == 3'b011) | (digit == 3'b100);
-                booth_negative[k] <= (digit[2] & ~(digit[1] & digit[0])) ^ last_middle_step;
+                booth_negative[k] <= digit[2] & ~(digit[1] & digit[0]);
             end
         end
 
         // --------------------------------------------------------------------
         // Multiplier
         // --------------------------------------------------------------------
-        // Radix-4 Booth rows, added as one sum. A subtracting step
-        // negates every digit and rounds with 127, which gives
-        // addend - ((factor mu + 128) >> 8) exactly. Each row carries its
-        // sign bit inverted and no sign extension, and SIGN_OFFSET takes
-        // out the 2^(18+2k) that the inverted sign bits add. The second
-        // step adds the inverse of -c1 and another 256, which is c1 in
-        // the shifted sum.
-        logic [7:0][25:0]  row;
-        logic [25:0]       sum;
-
-        localparam logic [25:0] SIGN_OFFSET = 26'(-(64'd1 << 18) - (64'd1 << 20) - (64'd1 << 22) - (64'd1 << 24));
+        // Radix-4 Booth rows, added as one sum. Each row is sign-extended
+        // by the usual prefix (row 0 with ~s s s, the others with 1 ~s) and
+        // takes the previous row's negation bit in its two free low bits.
+        // The last row's negation bit goes into the addend row, which is
+        // zero in the Gardner step, because only the Gardner step has a
+        // negative top digit. No column then holds more than six bits. The
+        // Horner steps round with 128.
+        logic [4:0][18:0] selected;
+        logic [5:0][25:0] row;
+        logic [25:0]      sum;
 
         always_comb begin
-            row[5] = '0;
             for (int k = 0; k < 5; k++) begin
-                logic [18:0] selected;
-                selected = ({19{booth_one[k]}} & 19'(factor)) | ({19{booth_two[k]}} & {factor, 1'b0});
-                selected = selected ^ {19{booth_negative[k]}};
-                row[k]   = 26'({~selected[18], selected[17:0]}) << (2 * k);
-                row[5][2 * k] = booth_negative[k];
+                selected[k] = ({19{booth_one[k]}} & 19'(factor)) | ({19{booth_two[k]}} & {factor, 1'b0});
+                selected[k] = selected[k] ^ {19{booth_negative[k]}};
             end
-            if (gardner_step) begin
-                row[6] = SIGN_OFFSET;
-            end else if (last_ontime_step) begin
-                row[6] = SIGN_OFFSET + 26'd127;
-            end else if (step[2] || step[3]) begin
-                row[6] = SIGN_OFFSET + 26'd128 + 26'd256;
-            end else begin
-                row[6] = SIGN_OFFSET + 26'd128;
+            row[0] = 26'({~selected[0][18], selected[0][18], selected[0][18], selected[0][17:0]});
+            for (int k = 1; k < 5; k++) begin
+                row[k] = (26'({1'b1, ~selected[k][18], selected[k][17:0]}) << (2 * k))
+                       | (26'(booth_negative[k - 1]) << (2 * k - 2));
             end
-            row[7] = {addend, 8'd0};
+            row[5]    = {addend, ~gardner_step, 7'd0};
+            row[5][8] = addend[0] | booth_negative[4];
         end
 
         always_comb begin
-            sum = row[0] + row[1] + row[2] + row[3] + row[4] + row[5] + row[6] + row[7];
+            sum = row[0] + row[1] + row[2] + row[3] + row[4] + row[5];
         end
 
         assign product[p] = signed'(sum[19:0]);
@@ -260,18 +254,24 @@ module cubic_interpolator (
         // --------------------------------------------------------------------
         // The step registers shift in every cycle, since nothing reads them
         // between G+10 and the next chip's third step. The Gardner flags are
-        // set only by the on-time point's last step.
-        logic sum_fits;
+        // set only by the on-time point's last step, whose sum is inverted.
+        // Inversion keeps the fit and inverts the window, except the zero
+        // that the largest shift brings in at its bottom.
+        logic [17:0] result;
+        logic [9:0]  window_flip;
+        logic        sum_fits;
 
-        assign sum_fits = fits_window(sum[25:8], sign_checked);
+        assign result      = sum[25:8] ^ {18{last_ontime_step}};
+        assign window_flip = {{9{last_ontime_step}}, last_ontime_step & ~sign_checked[0]};
+        assign sum_fits    = fits_window(sum[25:8], sign_checked);
 
         always_ff @(posedge clk) begin
-            newest        <= sum[25:8];
+            newest        <= result;
             newest_fits   <= sum_fits;
-            newest_window <= window(sum[25:8], shift_held);
+            newest_window <= window(sum[25:8], shift_held) ^ window_flip;
             window_taken  <= last_ontime_step & sum_fits;
-            limit_high    <= last_ontime_step & ~sum_fits & ~sum[25];
-            limit_low     <= last_ontime_step & ~sum_fits & sum[25];
+            limit_high    <= last_ontime_step & ~sum_fits & sum[25];
+            limit_low     <= last_ontime_step & ~sum_fits & ~sum[25];
             if (taps_valid || step[0]) begin
                 older <= 18'(coefficient3);
             end else if (last_ontime_step) begin
