@@ -78,6 +78,7 @@ module delay_buffer (
     // cycles, before the next word can need the holding register.
     logic        capture_waiting;
     logic        capture_pending;
+    logic        write_pending;
     logic        held_valid;
     logic [47:0] held_word;
     logic [9:0]  held_index;
@@ -90,9 +91,10 @@ module delay_buffer (
     logic [3:0]  read_mask;
 
     assign capture_pending    = write_valid | capture_waiting;
+    assign write_pending      = held_valid | capture_pending;
     assign write_slot         = held_valid ? held_index : write_index[9:0];
     assign write_data         = held_valid ? held_word : write_word;
-    assign write_now          = (held_valid | capture_pending) & ~read_mask[write_slot[1:0]];
+    assign write_now          = write_pending & ~read_mask[write_slot[1:0]];
     assign write_from_capture = write_now & ~held_valid;
     assign hold_capture       = capture_pending & ~write_from_capture & (~held_valid | write_now);
 
@@ -152,6 +154,7 @@ module delay_buffer (
     // ------------------------------------------------------------------------
     logic [3:0][7:0]  read_address;
     logic [7:0]       fifth_address;
+    logic [3:0]       fifth_read;
     logic [3:0]       macro_enable;
     logic [3:0]       macro_write;
     logic [3:0][7:0]  macro_address;
@@ -167,17 +170,19 @@ module delay_buffer (
     assign fifth_address = fetch_held[10:3] + 8'd1;
 
     always_comb begin
-        read_mask = '0;
-        if (fetch_grant) begin
-            read_mask = 4'b1111;
-        end else if (fetch_issued & fetch_held[0]) begin
-            read_mask[fetch_held[2:1]] = 1'b1;
+        for (int m = 0; m < 4; m++) begin
+            fifth_read[m] = fetch_issued & fetch_held[0] & (fetch_held[2:1] == 2'(m));
         end
     end
 
+    assign read_mask = {4{fetch_grant}} | fifth_read;
+
+    // The write term of a macro's enable leaves out the read mask, since a
+    // read of that macro enables it anyway. The grant is then one OR ahead
+    // of the enable pin.
     always_comb begin
         for (int m = 0; m < 4; m++) begin
-            macro_enable[m]  = read_mask[m] | (write_now & (write_slot[1:0] == 2'(m)));
+            macro_enable[m]  = read_mask[m] | (write_pending & (write_slot[1:0] == 2'(m)));
             macro_write[m]   = ~read_mask[m];
             macro_address[m] = write_slot[9:2];
             if (fetch_grant) begin
