@@ -35,7 +35,6 @@ module packet_detector (
     // ------------------------------------------------------------------------
     logic               square_valid;
     logic               square_last;
-    logic [15:0]        square_value;
     logic [18:0]        block_accumulator;
     logic               block_restart;
     logic               block_valid;
@@ -44,13 +43,23 @@ module packet_detector (
     logic [22:0]        window_power;
     logic               power_valid;
     logic [22:0]        threshold;
-    logic signed [7:0]  sample_i;
-    logic signed [7:0]  sample_q;
+    logic               negative_i;
+    logic               negative_q;
+    logic [6:0]         folded_i;
+    logic [6:0]         folded_q;
 
     // Squares of the upper 8 bits of each part give the power directly in
-    // units of 256 LSB squared, the unit of DETECT.POWER.
-    assign sample_i = signed'(live_i[11:4]);
-    assign sample_q = signed'(live_q[11:4]);
+    // units of 256 LSB squared, the unit of DETECT.POWER. A negative part is
+    // kept as its sign and ones' complement y, and squared as y^2 + 2y + 1,
+    // so that no negation carry runs ahead of the sum. The bits are
+    // registered beside the detector, so that the route from the capture
+    // register carries no arithmetic.
+    always_ff @(posedge clk) begin
+        negative_i <= live_i[11];
+        negative_q <= live_q[11];
+        folded_i   <= live_i[10:4] ^ {7{live_i[11]}};
+        folded_q   <= live_q[10:4] ^ {7{live_q[11]}};
+    end
 
     // Block number of the newest block end, for the crossing sample
     always_ff @(posedge clk or negedge rst_n) begin
@@ -61,33 +70,21 @@ module packet_detector (
         end
     end
 
-    // Squares as one sum of partial products over both magnitudes, about half
-    // the cells of two multipliers.
-    logic [7:0]  absolute_i;
-    logic [7:0]  absolute_q;
-    logic [15:0] square_sum;
+    // Squares and block add as one sum of partial products. The accumulator
+    // holds a block's sum until the next block's first square replaces it.
     logic [18:0] block_sum;
 
-    assign absolute_i = sample_i[7] ? 8'(-sample_i) : 8'(sample_i);
-    assign absolute_q = sample_q[7] ? 8'(-sample_q) : 8'(sample_q);
-
     always_comb begin
-        square_sum = '0;
-        for (int a = 0; a < 8; a++) begin
-            square_sum = square_sum + (16'(absolute_i[a]) << (2 * a)) + (16'(absolute_q[a]) << (2 * a));
-            for (int b = a + 1; b < 8; b++) begin
-                square_sum = square_sum + (16'(absolute_i[a] & absolute_i[b]) << (a + b + 1))
-                                        + (16'(absolute_q[a] & absolute_q[b]) << (a + b + 1));
+        block_sum = block_restart ? 19'd0 : block_accumulator;
+        block_sum = block_sum + 19'(negative_i) + (19'(folded_i & {7{negative_i}}) << 1)
+                              + 19'(negative_q) + (19'(folded_q & {7{negative_q}}) << 1);
+        for (int a = 0; a < 7; a++) begin
+            block_sum = block_sum + (19'(folded_i[a]) << (2 * a)) + (19'(folded_q[a]) << (2 * a));
+            for (int b = a + 1; b < 7; b++) begin
+                block_sum = block_sum + (19'(folded_i[a] & folded_i[b]) << (a + b + 1))
+                                      + (19'(folded_q[a] & folded_q[b]) << (a + b + 1));
             end
         end
-    end
-
-    // The accumulator holds a block's sum until the next block's first
-    // square replaces it.
-    assign block_sum = (block_restart ? 19'd0 : block_accumulator) + 19'(square_value);
-
-    always_ff @(posedge clk) begin
-        square_value <= square_sum;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
