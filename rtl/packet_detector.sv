@@ -188,6 +188,10 @@ module packet_detector (
     logic        magnitude_valid;
     logic [7:0]  magnitude;
     logic [1:0]  magnitude_phase;
+    logic [9:0]  fine_sum_i;
+    logic [9:0]  fine_sum_q;
+    logic [9:1]  fine_carry_i;
+    logic [9:1]  fine_carry_q;
     logic signed [9:0] fine_i;
     logic signed [9:0] fine_q;
 
@@ -198,21 +202,61 @@ module packet_detector (
         end
     end
 
-    function automatic logic signed [8:0] barker_term(input logic [5:0] value, input logic negative);
-        return negative ? -9'(signed'(value)) : 9'(signed'(value));
-    endfunction
-
     // Fine correlation, one adder tree for both parts
     // Points are at least two cycles apart, so the tree forms I in the
     // first cycle of a point and Q in the second, while the line holds.
-    logic signed [9:0] fine_sum;
+    // Every term enters as 6 unsigned bits, its sign bit inverted and a
+    // negated tap taken as its ones' complement. The sign offsets and the
+    // +1 of each negated tap are one constant row. Rows of 3:2 compressors
+    // reduce the twelve rows to a sum and a carry, which are registered,
+    // and the peak stage adds them. Tap 0 comes from the capture register,
+    // so it passes fewer compressor rows than the others. The Q rows are
+    // taken in every cycle, because they are read only in the cycle after
+    // the Q cycle.
+    localparam logic [9:0] FINE_OFFSET = 10'($countones(BARKER_NEGATIVE) - 11 * 32);
 
+    function automatic logic [19:0] carry_save(input logic [9:0] a, input logic [9:0] b,
+                                               input logic [9:0] c);
+        logic [9:0] sum;
+        logic [9:0] carry;
+        sum   = a ^ b ^ c;
+        carry = (a & b) | (c & (a ^ b));
+        return {sum, carry[8:0], 1'b0};
+    endfunction
+
+    logic [9:0]  fine_row [12];
+    logic [19:0] fine_first [3];
+    logic [19:0] fine_second [3];
+    logic [19:0] fine_third [2];
+    logic [19:0] fine_fourth;
+    logic [19:0] fine_rows;
+
+    // Half of the taps select on decimated_valid, which is low exactly when
+    // correlation_valid is high in both cycles of a point, so that each
+    // select drives half of the multiplexers.
     always_comb begin
-        fine_sum = '0;
         for (int j = 0; j < 11; j++) begin
-            fine_sum = fine_sum + 10'(barker_term(correlation_valid ? line_q[4 * j] : line_i[4 * j],
-                                                  BARKER_NEGATIVE[10 - j]));
+            logic       quadrature;
+            logic [5:0] part;
+            quadrature  = (j % 2 == 0) ? correlation_valid : ~decimated_valid;
+            part        = (quadrature ? line_q[4 * j] : line_i[4 * j]) ^ {6{BARKER_NEGATIVE[10 - j]}};
+            fine_row[j] = {4'd0, ~part[5], part[4:0]};
         end
+        fine_row[11] = FINE_OFFSET;
+
+        for (int k = 0; k < 3; k++) begin
+            fine_first[k] = carry_save(fine_row[3 * k + 1], fine_row[3 * k + 2], fine_row[3 * k + 3]);
+        end
+
+        fine_second[0] = carry_save(fine_first[0][19:10], fine_first[0][9:0], fine_first[1][19:10]);
+        fine_second[1] = carry_save(fine_first[1][9:0], fine_first[2][19:10], fine_first[2][9:0]);
+        fine_second[2] = carry_save(fine_row[10], fine_row[11], fine_row[0]);
+
+        fine_third[0] = carry_save(fine_second[0][19:10], fine_second[0][9:0], fine_second[1][19:10]);
+        fine_third[1] = carry_save(fine_second[1][9:0], fine_second[2][19:10], fine_second[2][9:0]);
+
+        fine_fourth = carry_save(fine_third[0][19:10], fine_third[0][9:0], fine_third[1][19:10]);
+        fine_rows   = carry_save(fine_fourth[19:10], fine_fourth[9:0], fine_third[1][9:0]);
     end
 
     function automatic logic [3:0] ones(input logic [10:0] bits);
@@ -281,14 +325,17 @@ module packet_detector (
         correlation_q     <= ones(mismatch_q);
         correlation_phase <= decimated_phase;
         if (decimated_valid) begin
-            fine_i <= fine_sum;
+            fine_sum_i   <= fine_rows[19:10];
+            fine_carry_i <= fine_rows[9:1];
         end
-        if (correlation_valid) begin
-            fine_q <= fine_sum;
-        end
+        fine_sum_q        <= fine_rows[19:10];
+        fine_carry_q      <= fine_rows[9:1];
         magnitude         <= 8'(squared_correlation(correlation_i)) + 8'(squared_correlation(correlation_q));
         magnitude_phase   <= correlation_phase;
     end
+
+    assign fine_i = signed'(fine_sum_i + {fine_carry_i, 1'b0});
+    assign fine_q = signed'(fine_sum_q + {fine_carry_q, 1'b0});
 
     // ------------------------------------------------------------------------
     // Peak of each symbol
