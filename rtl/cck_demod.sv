@@ -84,7 +84,7 @@ module cck_demod (
     logic [11:0] held_q [7];
     logic signed [11:0] slot_re [8];
     logic signed [11:0] slot_im [8];
-    logic [15:0] symbol_first_chip;
+    logic [15:0] symbol_last_chip;
     logic        symbol_is_final;
 
     assign chip_position = chip_index[2:0] - psdu_first_chip[2:0];
@@ -117,7 +117,7 @@ module cck_demod (
             end
         end
         if (symbol_end) begin
-            symbol_first_chip <= chip_index - 16'd7;
+            symbol_last_chip  <= chip_index;
             symbol_is_final   <= symbol_final;
         end
     end
@@ -156,10 +156,12 @@ module cck_demod (
     // With X = r0 e^-j phi3 + r2, Y = r1 e^-j phi3 - r3, U = r4 e^-j phi3 - r6
     // and V = r5 e^-j phi3 + r7, even steps give (X, -Y) and odd steps, with
     // the rotation turned by a further half, (-U, V).
+    // With 12-bit chips the sums of each stage need one bit more than their
+    // operands, so the three stages hold 13, 14 and 15 bits.
     logic [1:0]         turn1;
     logic signed [15:0] lead_re, lead_im, trail_re, trail_im;
     logic               lead_negate_re, lead_negate_im, trail_negate_re, trail_negate_im;
-    logic signed [13:0] first_re, first_im, second_re, second_im;
+    logic signed [12:0] first_re, first_im, second_re, second_im;
     logic [4:0]         stage1_step;
     logic               stage1_valid;
 
@@ -175,10 +177,10 @@ module cck_demod (
     assign trail_negate_im = !(turn1[1] ^ turn1[0]);
 
     always_ff @(posedge cck_clk) begin
-        first_re    <= 14'(add_or_subtract(16'(slot_re[2]), lead_re, lead_negate_re));
-        first_im    <= 14'(add_or_subtract(16'(slot_im[2]), lead_im, lead_negate_im));
-        second_re   <= 14'(add_or_subtract(16'(slot_re[3]), trail_re, trail_negate_re));
-        second_im   <= 14'(add_or_subtract(16'(slot_im[3]), trail_im, trail_negate_im));
+        first_re    <= 13'(add_or_subtract(16'(slot_re[2]), lead_re, lead_negate_re));
+        first_im    <= 13'(add_or_subtract(16'(slot_im[2]), lead_im, lead_negate_im));
+        second_re   <= 13'(add_or_subtract(16'(slot_re[3]), trail_re, trail_negate_re));
+        second_im   <= 13'(add_or_subtract(16'(slot_im[3]), trail_im, trail_negate_im));
         stage1_step <= search_step;
     end
 
@@ -190,9 +192,9 @@ module cck_demod (
     // and B = U e^-j phi2 + V from an odd step.
     logic [1:0]         turn2;
     logic signed [15:0] half_operand_re, half_operand_im;
-    logic signed [14:0] half_re, half_im;
-    logic signed [14:0] early_re, early_im;
-    logic signed [14:0] late_re, late_im;
+    logic signed [13:0] half_re, half_im;
+    logic signed [13:0] early_re, early_im;
+    logic signed [13:0] late_re, late_im;
     logic [4:0]         stage2_step;
     logic [4:0]         early_step;
     logic               stage2_valid;
@@ -206,8 +208,8 @@ module cck_demod (
     // The pair's -A and B are kept for two cycles in a free-running delay
     // line: half and early in the first cycle, early and late in the second.
     always_ff @(posedge cck_clk) begin
-        half_re     <= 15'(add_or_subtract(16'(second_re), half_operand_re, !turn2[1]));
-        half_im     <= 15'(add_or_subtract(16'(second_im), half_operand_im, !(turn2[1] ^ turn2[0])));
+        half_re     <= 14'(add_or_subtract(16'(second_re), half_operand_re, !turn2[1]));
+        half_im     <= 14'(add_or_subtract(16'(second_im), half_operand_im, !(turn2[1] ^ turn2[0])));
         early_re    <= half_re;
         early_im    <= half_im;
         late_re     <= early_re;
@@ -225,9 +227,9 @@ module cck_demod (
     logic               score_low;
     logic               score_high;
     logic               score_valid;
-    logic signed [14:0] a_re, a_im, b_re, b_im;
+    logic signed [13:0] a_re, a_im, b_re, b_im;
     logic signed [15:0] cross_re, cross_im;
-    logic signed [15:0] near_re, near_im, far_re, far_im;
+    logic signed [14:0] near_re, near_im, far_re, far_im;
     logic [4:0]         stage3_step;
     logic               stage3_valid;
 
@@ -243,10 +245,10 @@ module cck_demod (
     assign cross_im = 16'(score_high ? a_re : a_im);
 
     always_ff @(posedge cck_clk) begin
-        near_re     <= add_or_subtract(16'(b_re), cross_re, 1'b1);
-        near_im     <= add_or_subtract(16'(b_im), cross_im, !score_high);
-        far_re      <= add_or_subtract(16'(b_re), cross_re, 1'b0);
-        far_im      <= add_or_subtract(16'(b_im), cross_im, score_high);
+        near_re     <= 15'(add_or_subtract(16'(b_re), cross_re, 1'b1));
+        near_im     <= 15'(add_or_subtract(16'(b_im), cross_im, !score_high));
+        far_re      <= 15'(add_or_subtract(16'(b_re), cross_re, 1'b0));
+        far_im      <= 15'(add_or_subtract(16'(b_im), cross_im, score_high));
         stage3_step <= {early_step[4:1], score_high};
     end
 
@@ -271,10 +273,10 @@ module cck_demod (
     logic        stage4_valid;
 
     always_ff @(posedge cck_clk) begin
-        near_metric <= diagonal_metric(near_re, near_im);
-        far_metric  <= diagonal_metric(far_re, far_im);
-        near_sign   <= {near_re[15], near_im[15]};
-        far_sign    <= {far_re[15], far_im[15]};
+        near_metric <= diagonal_metric(16'(near_re), 16'(near_im));
+        far_metric  <= diagonal_metric(16'(far_re), 16'(far_im));
+        near_sign   <= {near_re[14], near_im[14]};
+        far_sign    <= {far_re[14], far_im[14]};
         stage4_step <= stage3_step;
     end
 
@@ -283,8 +285,12 @@ module cck_demod (
     // ------------------------------------------------------------------------
 
     // Candidates are taken in the order pair, phi4 low bit, phi4 high bit,
-    // and a tie keeps the earlier one.
+    // and a tie keeps the earlier one. The larger of the two candidates
+    // beats the best if either of them does, so both are compared with the
+    // best beside their own compare.
     logic        far_wins;
+    logic        far_beats_best;
+    logic        near_beats_best;
     logic [15:0] step_metric;
     logic [1:0]  step_sign;
     logic [15:0] best_metric;
@@ -292,12 +298,14 @@ module cck_demod (
     logic [1:0]  best_sign;
     logic        decision_valid;
 
-    assign far_wins    = far_metric > near_metric;
-    assign step_metric = far_wins ? far_metric : near_metric;
-    assign step_sign   = far_wins ? far_sign : near_sign;
+    assign far_wins        = far_metric > near_metric;
+    assign far_beats_best  = far_metric > best_metric;
+    assign near_beats_best = near_metric > best_metric;
+    assign step_metric     = far_wins ? far_metric : near_metric;
+    assign step_sign       = far_wins ? far_sign : near_sign;
 
     always_ff @(posedge cck_clk) begin
-        if (stage4_valid && ((stage4_step == 5'd0) || (step_metric > best_metric))) begin
+        if (stage4_valid && ((stage4_step == 5'd0) || far_beats_best || near_beats_best)) begin
             best_metric   <= step_metric;
             best_codeword <= {stage4_step[4:1], far_wins, stage4_step[0]};
             best_sign     <= step_sign;
@@ -389,8 +397,9 @@ module cck_demod (
         end
     end
 
+    // 7 - burst_chip is its complement, so the index is one subtract
     always_ff @(posedge cck_clk) begin
-        ideal_index <= symbol_first_chip + 16'(burst_chip);
+        ideal_index <= symbol_last_chip - {13'd0, ~burst_chip};
         ideal_chip  <= {chip_quarter[1] ^ chip_quarter[0], chip_quarter[1]};
     end
 
