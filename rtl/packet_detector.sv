@@ -210,9 +210,10 @@ module packet_detector (
     // +1 of each negated tap are one constant row. Rows of 3:2 compressors
     // reduce the twelve rows to a sum and a carry, which are registered,
     // and the peak stage adds them. Tap 0 comes from the capture register,
-    // so it passes fewer compressor rows than the others. The Q rows are
-    // taken in every cycle, because they are read only in the cycle after
-    // the Q cycle.
+    // so it passes fewer compressor rows than the others. The rows pass a
+    // two-stage line in every cycle, which holds I in its older stage and
+    // Q in its newer one in the cycle after the Q cycle, where they are
+    // read.
     localparam logic [9:0] FINE_OFFSET = 10'($countones(BARKER_NEGATIVE) - 11 * 32);
 
     function automatic logic [19:0] carry_save(input logic [9:0] a, input logic [9:0] b,
@@ -324,12 +325,10 @@ module packet_detector (
         correlation_i     <= ones(mismatch_i);
         correlation_q     <= ones(mismatch_q);
         correlation_phase <= decimated_phase;
-        if (decimated_valid) begin
-            fine_sum_i   <= fine_rows[19:10];
-            fine_carry_i <= fine_rows[9:1];
-        end
         fine_sum_q        <= fine_rows[19:10];
         fine_carry_q      <= fine_rows[9:1];
+        fine_sum_i        <= fine_sum_q;
+        fine_carry_i      <= fine_carry_q;
         magnitude         <= 8'(squared_correlation(correlation_i)) + 8'(squared_correlation(correlation_q));
         magnitude_phase   <= correlation_phase;
     end
@@ -521,7 +520,16 @@ module packet_detector (
             multiply_step[7]: multiply_addend = 22'(square_i);
             default:          multiply_addend = '0;
         endcase
-        multiply_subtract = multiply_step[3] | multiply_step[7];
+    end
+
+    // The subtract flag is set in the step before steps 3 and 7, so that
+    // the term inversions start at a flop.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            multiply_subtract <= 1'b0;
+        end else begin
+            multiply_subtract <= multiply_step[2] | multiply_step[6];
+        end
     end
 
     // Radix-4 Booth product: six signed digits of the right factor, each
@@ -798,6 +806,10 @@ module packet_detector (
 
     fine_tree_free: assert property (@(posedge clk) disable iff (!rst_n)
         decimated_valid |-> !correlation_valid);
+
+    // The subtract flag follows its steps
+    multiply_subtract_step: assert property (@(posedge clk) disable iff (!rst_n)
+        multiply_subtract == (multiply_step[3] | multiply_step[7]));
 
     // The right factor is loaded for one step at a time
     multiply_one_step: assert property (@(posedge clk) disable iff (!rst_n)
