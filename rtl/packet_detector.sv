@@ -43,23 +43,8 @@ module packet_detector (
     logic [22:0]        window_power;
     logic               power_valid;
     logic [22:0]        threshold;
-    logic               negative_i;
-    logic               negative_q;
-    logic [6:0]         folded_i;
-    logic [6:0]         folded_q;
-
-    // Squares of the upper 8 bits of each part give the power directly in
-    // units of 256 LSB squared, the unit of DETECT.POWER. A negative part is
-    // kept as its sign and ones' complement y, and squared as y^2 + 2y + 1,
-    // so that no negation carry runs ahead of the sum. The bits are
-    // registered beside the detector, so that the route from the capture
-    // register carries no arithmetic.
-    always_ff @(posedge clk) begin
-        negative_i <= live_i[11];
-        negative_q <= live_q[11];
-        folded_i   <= live_i[10:4] ^ {7{live_i[11]}};
-        folded_q   <= live_q[10:4] ^ {7{live_q[11]}};
-    end
+    logic [15:0]        square_sum;
+    logic [15:1]        square_carry;
 
     // Block number of the newest block end, for the crossing sample
     always_ff @(posedge clk or negedge rst_n) begin
@@ -70,22 +55,79 @@ module packet_detector (
         end
     end
 
-    // Squares and block add as one sum of partial products. The accumulator
-    // holds a block's sum until the next block's first square replaces it.
-    logic [18:0] block_sum;
+    // Squares of the upper 8 bits of each part give the power directly in
+    // units of 256 LSB squared, the unit of DETECT.POWER. A negative part is
+    // taken as its ones' complement y and squared as y^2 + 2y + 1, so that
+    // no negation carry runs ahead of the sum. The partial products fall
+    // into five rows of disjoint bits per part, and rows of 3:2 compressors
+    // reduce the ten rows to a sum and a carry, which are registered. The
+    // block add takes both in the next cycle, so neither cycle holds more
+    // than one carry chain.
+    function automatic logic [31:0] square_carry_save(input logic [15:0] a, input logic [15:0] b,
+                                                      input logic [15:0] c);
+        logic [15:0] sum;
+        logic [15:0] carry;
+        sum   = a ^ b ^ c;
+        carry = (a & b) | (c & (a ^ b));
+        return {sum, carry[14:0], 1'b0};
+    endfunction
+
+    // Row of each diagonal term y[a], with the products y[a] y[b] of b > a
+    function automatic int square_row(input int a);
+        return (a == 5) ? 0 : (a == 6) ? 4 : a;
+    endfunction
+
+    logic [15:0] square_part [10];
+    logic [31:0] square_first [3];
+    logic [31:0] square_second [2];
+    logic [31:0] square_third;
+    logic [31:0] square_fourth;
+    logic [31:0] square_rows;
 
     always_comb begin
-        block_sum = block_restart ? 19'd0 : block_accumulator;
-        block_sum = block_sum + 19'(negative_i) + (19'(folded_i & {7{negative_i}}) << 1)
-                              + 19'(negative_q) + (19'(folded_q & {7{negative_q}}) << 1);
-        for (int a = 0; a < 7; a++) begin
-            block_sum = block_sum + (19'(folded_i[a]) << (2 * a)) + (19'(folded_q[a]) << (2 * a));
-            for (int b = a + 1; b < 7; b++) begin
-                block_sum = block_sum + (19'(folded_i[a] & folded_i[b]) << (a + b + 1))
-                                      + (19'(folded_q[a] & folded_q[b]) << (a + b + 1));
+        for (int part = 0; part < 2; part++) begin
+            logic        negative;
+            logic [6:0]  folded;
+            logic [15:0] row [5];
+            negative = (part == 0) ? live_i[11] : live_q[11];
+            folded   = ((part == 0) ? live_i[10:4] : live_q[10:4]) ^ {7{negative}};
+            for (int r = 0; r < 5; r++) begin
+                row[r] = '0;
+            end
+            for (int a = 0; a < 7; a++) begin
+                row[square_row(a)][2 * a] = folded[a];
+                for (int b = a + 1; b < 7; b++) begin
+                    row[square_row(a)][a + b + 1] = folded[a] & folded[b];
+                end
+            end
+            row[4][7:0] = {folded & {7{negative}}, negative};
+            for (int r = 0; r < 5; r++) begin
+                square_part[5 * part + r] = row[r];
             end
         end
+
+        for (int k = 0; k < 3; k++) begin
+            square_first[k] = square_carry_save(square_part[3 * k], square_part[3 * k + 1], square_part[3 * k + 2]);
+        end
+
+        square_second[0] = square_carry_save(square_first[0][31:16], square_first[0][15:0], square_first[1][31:16]);
+        square_second[1] = square_carry_save(square_first[1][15:0], square_first[2][31:16], square_first[2][15:0]);
+
+        square_third  = square_carry_save(square_second[0][31:16], square_second[0][15:0], square_second[1][31:16]);
+        square_fourth = square_carry_save(square_second[1][15:0], square_part[9], square_third[31:16]);
+        square_rows   = square_carry_save(square_third[15:0], square_fourth[31:16], square_fourth[15:0]);
     end
+
+    always_ff @(posedge clk) begin
+        square_sum   <= square_rows[31:16];
+        square_carry <= square_rows[15:1];
+    end
+
+    // The accumulator holds a block's sum until the next block's first
+    // square replaces it.
+    logic [18:0] block_sum;
+
+    assign block_sum = (block_restart ? 19'd0 : block_accumulator) + 19'(square_sum) + 19'({square_carry, 1'b0});
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
