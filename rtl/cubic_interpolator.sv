@@ -33,20 +33,15 @@ module cubic_interpolator (
     // multiply       mid  on   mid  on   mid  on   Gardner
     // out                                                   error, on-time
     logic [6:0] step;
-    logic       first_step;
     logic       last_ontime_step;
     logic       gardner_step;
 
-    // The first-step select is registered on its own, because it steers
-    // the factor and addend of both parts.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             step        <= '0;
-            first_step  <= 1'b0;
             point_valid <= 1'b0;
         end else begin
             step        <= {step[5:0], taps_valid};
-            first_step  <= taps_valid | step[0];
             point_valid <= step[6];
         end
     end
@@ -104,7 +99,7 @@ module cubic_interpolator (
 
         // Farrow coefficients, times 6. Every coefficient is exact in 16
         // bits, so the intermediate sums may wrap. middle1 and ontime1 hold
-        // -c1, which is coefficient3 plus side_triple.
+        // c1, which is side_triple less coefficient3.
         logic signed [15:0] difference_a;
         logic signed [15:0] difference_d;
         logic signed [15:0] curvature;
@@ -114,7 +109,6 @@ module cubic_interpolator (
         logic signed [15:0] coefficient3;
         logic signed [15:0] coefficient2;
         logic signed [15:0] coefficient0;
-        logic signed [15:0] held3;
         logic signed [15:0] held2;
         logic signed [15:0] held1;
         logic signed [15:0] middle1;
@@ -123,13 +117,15 @@ module cubic_interpolator (
         logic signed [17:0] last_addend;
         logic signed [17:0] previous;
         logic signed [17:0] previous_less;
+        logic signed [17:0] newest;
+        logic signed [17:0] older;
 
         always_comb begin
             difference_a    = 16'(tap[1]) - 16'(tap[2]);
             difference_d    = 16'(tap[3]) - 16'(tap[0]);
             curvature       = 16'(tap[0]) + 16'(tap[2]) - (16'(tap[1]) <<< 1);
             triple_a        = difference_a + (difference_a <<< 1);
-            side_difference = 16'(tap[0]) - 16'(tap[2]);
+            side_difference = 16'(tap[2]) - 16'(tap[0]);
             side_triple     = side_difference + (side_difference <<< 1);
             coefficient3    = difference_d + triple_a;
             coefficient2    = curvature + (curvature <<< 1);
@@ -138,21 +134,21 @@ module cubic_interpolator (
 
         // The taps settle late in their cycle, so c1 is added from
         // registered parts one cycle later, at G+3 and G+4, still ahead of
-        // its first use at G+5. c0 is registered ahead of its step, the
-        // mid-chip one in held1 at G+6. The on-time one is registered at
-        // G+3 and subtracted from the previous on-time point at G+4. The
-        // held registers are otherwise read only at G+3 and G+4, so they
-        // load in every cycle.
+        // its first use at G+5. c3 is registered in the step register older,
+        // which is the first steps' factor. c0 is registered ahead of its
+        // step, the mid-chip one in held1 at G+6. The on-time one is
+        // registered at G+3 and subtracted from the previous on-time point
+        // at G+4. held2 and held1 are otherwise read only at G+3 and G+4,
+        // so they load in every cycle.
         always_ff @(posedge clk) begin
-            held3 <= coefficient3;
             held2 <= coefficient2;
             held1 <= step[3] ? coefficient0 : side_triple;
             if (step[0]) begin
-                middle1       <= held3 + held1;
+                middle1       <= held1 - older[15:0];
                 ontime_center <= coefficient0;
             end
             if (step[1]) begin
-                ontime1     <= held3 + held1;
+                ontime1     <= held1 - older[15:0];
                 last_addend <= previous_less;
             end
         end
@@ -164,91 +160,91 @@ module cubic_interpolator (
         // alternate, so the factor is the result of two steps before. The
         // on-time point's last step subtracts from the previous on-time
         // point and so gives the Gardner difference directly, and the
-        // mid-chip point is normalized as it is passed on.
-        logic signed [17:0] newest;
-        logic signed [17:0] older;
+        // mid-chip point is normalized as it is passed on. That step adds
+        // the inverse of its addend and inverts the sum, because
+        // a - t = ~(t + ~a), so no step negates the product.
         logic signed [17:0] factor;
-        logic signed [9:0]  multiplier;
         logic signed [17:0] addend;
-        logic               subtract;
         logic               newest_fits;
         logic [9:0]         newest_window;
         logic signed [9:0]  normalized;
+        logic               window_taken;
+        logic               limit_high;
+        logic               limit_low;
+        logic [9:0]         difference;
 
         assign normalized = newest_fits ? signed'(newest_window) : (newest[17] ? -10'sd512 : 10'sd511);
 
+        // The factor is an OR of older and the normalized difference, and
+        // each is zero in the other's steps, so no select fans out to every
+        // factor bit. older is cleared for the Gardner step, and the
+        // difference is gated by flags registered with it.
+        assign difference = ({10{window_taken}} & newest_window) | {limit_low, {9{limit_high}}};
+
         always_comb begin
-            subtract = last_ontime_step;
-            if (gardner_step) begin
-                factor     = 18'(normalized);
-                multiplier = older[9:0];
-            end else begin
-                factor     = first_step ? 18'(held3) : older;
-                multiplier = signed'({2'b00, mu});
-            end
-            if (first_step) begin
-                addend = 18'(held2);
-            end else if (last_middle_step) begin
-                addend = 18'(held1);
-            end else if (last_ontime_step) begin
-                addend = last_addend;
-            end else if (gardner_step) begin
-                addend = '0;
-            end else begin
-                addend = ~(step[2] ? 18'(middle1) : 18'(ontime1));
+            factor = older | 18'(signed'(difference));
+            addend = ({18{step[0] | step[1]}} & 18'(held2))
+                   | ({18{step[2]}} & 18'(middle1))
+                   | ({18{step[3]}} & 18'(ontime1))
+                   | ({18{last_middle_step}} & 18'(held1))
+                   | ({18{last_ontime_step}} & ~last_addend);
+        end
+
+        // --------------------------------------------------------------------
+        // Booth digits
+        // --------------------------------------------------------------------
+        // The digits of the next step's multiplier are decoded a cycle
+        // early: mu for the Horner steps and the normalized mid-chip point
+        // for the Gardner step.
+        logic [9:0]  multiplier_next;
+        logic [10:0] digits_next;
+        logic [4:0]  booth_one;
+        logic [4:0]  booth_two;
+        logic [4:0]  booth_negative;
+
+        assign multiplier_next = last_ontime_step ? normalized : {2'b00, mu};
+        assign digits_next     = {multiplier_next, 1'b0};
+
+        always_ff @(posedge clk) begin
+            for (int k = 0; k < 5; k++) begin
+                logic [2:0] digit;
+                digit             = digits_next[2 * k +: 3];
+                booth_one[k]      <= digit[0] ^ digit[1];
+                booth_two[k]      <= (digit == 3'b011) | (digit == 3'b100);
+                booth_negative[k] <= digit[2] & ~(digit[1] & digit[0]);
             end
         end
 
         // --------------------------------------------------------------------
         // Multiplier
         // --------------------------------------------------------------------
-        // Radix-4 Booth rows, added as one sum. A subtracting step
-        // negates every digit and rounds with 127, which gives
-        // addend - ((factor mu + 128) >> 8) exactly. Each row carries its
-        // sign bit inverted and no sign extension, and SIGN_OFFSET takes
-        // out the 2^(18+2k) that the inverted sign bits add. The second
-        // step adds the inverse of -c1 and another 256, which is c1 in
-        // the shifted sum.
-        logic [10:0]       digits;
-        logic [7:0][25:0]  row;
-        logic [25:0]       sum;
-
-        assign digits = {multiplier, 1'b0};
-
-        localparam logic [25:0] SIGN_OFFSET = 26'(-(64'd1 << 18) - (64'd1 << 20) - (64'd1 << 22) - (64'd1 << 24));
+        // Radix-4 Booth rows, added as one sum. Each row is sign-extended
+        // by the usual prefix (row 0 with ~s s s, the others with 1 ~s) and
+        // takes the previous row's negation bit in its two free low bits.
+        // The last row's negation bit goes into the addend row, which is
+        // zero in the Gardner step, because only the Gardner step has a
+        // negative top digit. No column then holds more than six bits. The
+        // Horner steps round with 128.
+        logic [4:0][18:0] selected;
+        logic [5:0][25:0] row;
+        logic [25:0]      sum;
 
         always_comb begin
-            row[5] = '0;
             for (int k = 0; k < 5; k++) begin
-                logic [2:0]  digit;
-                logic        one;
-                logic        two;
-                logic        negative;
-                logic [18:0] selected;
-
-                digit    = digits[2 * k +: 3];
-                one      = digit[0] ^ digit[1];
-                two      = (digit == 3'b011) | (digit == 3'b100);
-                negative = (digit[2] & ~(digit[1] & digit[0])) ^ subtract;
-                selected = ({19{one}} & 19'(factor)) | ({19{two}} & {factor, 1'b0});
-                selected = selected ^ {19{negative}};
-                row[k]   = 26'({~selected[18], selected[17:0]}) << (2 * k);
-                row[5][2 * k] = negative;
+                selected[k] = ({19{booth_one[k]}} & 19'(factor)) | ({19{booth_two[k]}} & {factor, 1'b0});
+                selected[k] = selected[k] ^ {19{booth_negative[k]}};
             end
-            if (gardner_step) begin
-                row[6] = SIGN_OFFSET;
-            end else if (subtract) begin
-                row[6] = SIGN_OFFSET + 26'd127;
-            end else if (step[2] || step[3]) begin
-                row[6] = SIGN_OFFSET + 26'd128 + 26'd256;
-            end else begin
-                row[6] = SIGN_OFFSET + 26'd128;
+            row[0] = 26'({~selected[0][18], selected[0][18], selected[0][18], selected[0][17:0]});
+            for (int k = 1; k < 5; k++) begin
+                row[k] = (26'({1'b1, ~selected[k][18], selected[k][17:0]}) << (2 * k))
+                       | (26'(booth_negative[k - 1]) << (2 * k - 2));
             end
-            row[7] = {addend, 8'd0};
+            row[5]    = {addend, ~gardner_step, 7'd0};
+            row[5][8] = addend[0] | booth_negative[4];
         end
 
         always_comb begin
-            sum = row[0] + row[1] + row[2] + row[3] + row[4] + row[5] + row[6] + row[7];
+            sum = row[0] + row[1] + row[2] + row[3] + row[4] + row[5];
         end
 
         assign product[p] = signed'(sum[19:0]);
@@ -257,12 +253,32 @@ module cubic_interpolator (
         // Step registers
         // --------------------------------------------------------------------
         // The step registers shift in every cycle, since nothing reads them
-        // between G+10 and the next chip's third step.
+        // between G+10 and the next chip's third step. The Gardner flags are
+        // set only by the on-time point's last step, whose sum is inverted.
+        // Inversion keeps the fit and inverts the window, except the zero
+        // that the largest shift brings in at its bottom.
+        logic [17:0] result;
+        logic [9:0]  window_flip;
+        logic        sum_fits;
+
+        assign result      = sum[25:8] ^ {18{last_ontime_step}};
+        assign window_flip = {{9{last_ontime_step}}, last_ontime_step & ~sign_checked[0]};
+        assign sum_fits    = fits_window(sum[25:8], sign_checked);
+
         always_ff @(posedge clk) begin
-            newest        <= sum[25:8];
-            newest_fits   <= fits_window(sum[25:8], sign_checked);
-            newest_window <= window(sum[25:8], shift_held);
-            older         <= last_ontime_step ? 18'(normalized) : newest;
+            newest        <= result;
+            newest_fits   <= sum_fits;
+            newest_window <= window(sum[25:8], shift_held) ^ window_flip;
+            window_taken  <= last_ontime_step & sum_fits;
+            limit_high    <= last_ontime_step & ~sum_fits & sum[25];
+            limit_low     <= last_ontime_step & ~sum_fits & ~sum[25];
+            if (taps_valid || step[0]) begin
+                older <= 18'(coefficient3);
+            end else if (last_ontime_step) begin
+                older <= '0;
+            end else begin
+                older <= newest;
+            end
         end
 
         // The previous on-time point is needed at the next chip's last step.

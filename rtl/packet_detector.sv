@@ -35,7 +35,6 @@ module packet_detector (
     // ------------------------------------------------------------------------
     logic               square_valid;
     logic               square_last;
-    logic [15:0]        square_value;
     logic [18:0]        block_accumulator;
     logic               block_restart;
     logic               block_valid;
@@ -44,13 +43,8 @@ module packet_detector (
     logic [22:0]        window_power;
     logic               power_valid;
     logic [22:0]        threshold;
-    logic signed [7:0]  sample_i;
-    logic signed [7:0]  sample_q;
-
-    // Squares of the upper 8 bits of each part give the power directly in
-    // units of 256 LSB squared, the unit of DETECT.POWER.
-    assign sample_i = signed'(live_i[11:4]);
-    assign sample_q = signed'(live_q[11:4]);
+    logic [15:0]        square_sum;
+    logic [15:1]        square_carry;
 
     // Block number of the newest block end, for the crossing sample
     always_ff @(posedge clk or negedge rst_n) begin
@@ -61,34 +55,79 @@ module packet_detector (
         end
     end
 
-    // Squares as one sum of partial products over both magnitudes, about half
-    // the cells of two multipliers.
-    logic [7:0]  absolute_i;
-    logic [7:0]  absolute_q;
-    logic [15:0] square_sum;
-    logic [18:0] block_sum;
+    // Squares of the upper 8 bits of each part give the power directly in
+    // units of 256 LSB squared, the unit of DETECT.POWER. A negative part is
+    // taken as its ones' complement y and squared as y^2 + 2y + 1, so that
+    // no negation carry runs ahead of the sum. The partial products fall
+    // into five rows of disjoint bits per part, and rows of 3:2 compressors
+    // reduce the ten rows to a sum and a carry, which are registered. The
+    // block add takes both in the next cycle, so neither cycle holds more
+    // than one carry chain.
+    function automatic logic [31:0] square_carry_save(input logic [15:0] a, input logic [15:0] b,
+                                                      input logic [15:0] c);
+        logic [15:0] sum;
+        logic [15:0] carry;
+        sum   = a ^ b ^ c;
+        carry = (a & b) | (c & (a ^ b));
+        return {sum, carry[14:0], 1'b0};
+    endfunction
 
-    assign absolute_i = sample_i[7] ? 8'(-sample_i) : 8'(sample_i);
-    assign absolute_q = sample_q[7] ? 8'(-sample_q) : 8'(sample_q);
+    // Row of each diagonal term y[a], with the products y[a] y[b] of b > a
+    function automatic int square_row(input int a);
+        return (a == 5) ? 0 : (a == 6) ? 4 : a;
+    endfunction
+
+    logic [15:0] square_part [10];
+    logic [31:0] square_first [3];
+    logic [31:0] square_second [2];
+    logic [31:0] square_third;
+    logic [31:0] square_fourth;
+    logic [31:0] square_rows;
 
     always_comb begin
-        square_sum = '0;
-        for (int a = 0; a < 8; a++) begin
-            square_sum = square_sum + (16'(absolute_i[a]) << (2 * a)) + (16'(absolute_q[a]) << (2 * a));
-            for (int b = a + 1; b < 8; b++) begin
-                square_sum = square_sum + (16'(absolute_i[a] & absolute_i[b]) << (a + b + 1))
-                                        + (16'(absolute_q[a] & absolute_q[b]) << (a + b + 1));
+        for (int part = 0; part < 2; part++) begin
+            logic        negative;
+            logic [6:0]  folded;
+            logic [15:0] row [5];
+            negative = (part == 0) ? live_i[11] : live_q[11];
+            folded   = ((part == 0) ? live_i[10:4] : live_q[10:4]) ^ {7{negative}};
+            for (int r = 0; r < 5; r++) begin
+                row[r] = '0;
+            end
+            for (int a = 0; a < 7; a++) begin
+                row[square_row(a)][2 * a] = folded[a];
+                for (int b = a + 1; b < 7; b++) begin
+                    row[square_row(a)][a + b + 1] = folded[a] & folded[b];
+                end
+            end
+            row[4][7:0] = {folded & {7{negative}}, negative};
+            for (int r = 0; r < 5; r++) begin
+                square_part[5 * part + r] = row[r];
             end
         end
+
+        for (int k = 0; k < 3; k++) begin
+            square_first[k] = square_carry_save(square_part[3 * k], square_part[3 * k + 1], square_part[3 * k + 2]);
+        end
+
+        square_second[0] = square_carry_save(square_first[0][31:16], square_first[0][15:0], square_first[1][31:16]);
+        square_second[1] = square_carry_save(square_first[1][15:0], square_first[2][31:16], square_first[2][15:0]);
+
+        square_third  = square_carry_save(square_second[0][31:16], square_second[0][15:0], square_second[1][31:16]);
+        square_fourth = square_carry_save(square_second[1][15:0], square_part[9], square_third[31:16]);
+        square_rows   = square_carry_save(square_third[15:0], square_fourth[31:16], square_fourth[15:0]);
+    end
+
+    always_ff @(posedge clk) begin
+        square_sum   <= square_rows[31:16];
+        square_carry <= square_rows[15:1];
     end
 
     // The accumulator holds a block's sum until the next block's first
     // square replaces it.
-    assign block_sum = (block_restart ? 19'd0 : block_accumulator) + 19'(square_value);
+    logic [18:0] block_sum;
 
-    always_ff @(posedge clk) begin
-        square_value <= square_sum;
-    end
+    assign block_sum = (block_restart ? 19'd0 : block_accumulator) + 19'(square_sum) + 19'({square_carry, 1'b0});
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -191,6 +230,10 @@ module packet_detector (
     logic        magnitude_valid;
     logic [7:0]  magnitude;
     logic [1:0]  magnitude_phase;
+    logic [9:0]  fine_sum_i;
+    logic [9:0]  fine_sum_q;
+    logic [9:1]  fine_carry_i;
+    logic [9:1]  fine_carry_q;
     logic signed [9:0] fine_i;
     logic signed [9:0] fine_q;
 
@@ -201,21 +244,62 @@ module packet_detector (
         end
     end
 
-    function automatic logic signed [8:0] barker_term(input logic [5:0] value, input logic negative);
-        return negative ? -9'(signed'(value)) : 9'(signed'(value));
-    endfunction
-
     // Fine correlation, one adder tree for both parts
     // Points are at least two cycles apart, so the tree forms I in the
     // first cycle of a point and Q in the second, while the line holds.
-    logic signed [9:0] fine_sum;
+    // Every term enters as 6 unsigned bits, its sign bit inverted and a
+    // negated tap taken as its ones' complement. The sign offsets and the
+    // +1 of each negated tap are one constant row. Rows of 3:2 compressors
+    // reduce the twelve rows to a sum and a carry, which are registered,
+    // and the peak stage adds them. Tap 0 comes from the capture register,
+    // so it passes fewer compressor rows than the others. The rows pass a
+    // two-stage line in every cycle, which holds I in its older stage and
+    // Q in its newer one in the cycle after the Q cycle, where they are
+    // read.
+    localparam logic [9:0] FINE_OFFSET = 10'($countones(BARKER_NEGATIVE) - 11 * 32);
 
+    function automatic logic [19:0] carry_save(input logic [9:0] a, input logic [9:0] b,
+                                               input logic [9:0] c);
+        logic [9:0] sum;
+        logic [9:0] carry;
+        sum   = a ^ b ^ c;
+        carry = (a & b) | (c & (a ^ b));
+        return {sum, carry[8:0], 1'b0};
+    endfunction
+
+    logic [9:0]  fine_row [12];
+    logic [19:0] fine_first [3];
+    logic [19:0] fine_second [3];
+    logic [19:0] fine_third [2];
+    logic [19:0] fine_fourth;
+    logic [19:0] fine_rows;
+
+    // Half of the taps select on decimated_valid, which is low exactly when
+    // correlation_valid is high in both cycles of a point, so that each
+    // select drives half of the multiplexers.
     always_comb begin
-        fine_sum = '0;
         for (int j = 0; j < 11; j++) begin
-            fine_sum = fine_sum + 10'(barker_term(correlation_valid ? line_q[4 * j] : line_i[4 * j],
-                                                  BARKER_NEGATIVE[10 - j]));
+            logic       quadrature;
+            logic [5:0] part;
+            quadrature  = (j % 2 == 0) ? correlation_valid : ~decimated_valid;
+            part        = (quadrature ? line_q[4 * j] : line_i[4 * j]) ^ {6{BARKER_NEGATIVE[10 - j]}};
+            fine_row[j] = {4'd0, ~part[5], part[4:0]};
         end
+        fine_row[11] = FINE_OFFSET;
+
+        for (int k = 0; k < 3; k++) begin
+            fine_first[k] = carry_save(fine_row[3 * k + 1], fine_row[3 * k + 2], fine_row[3 * k + 3]);
+        end
+
+        fine_second[0] = carry_save(fine_first[0][19:10], fine_first[0][9:0], fine_first[1][19:10]);
+        fine_second[1] = carry_save(fine_first[1][9:0], fine_first[2][19:10], fine_first[2][9:0]);
+        fine_second[2] = carry_save(fine_row[10], fine_row[11], fine_row[0]);
+
+        fine_third[0] = carry_save(fine_second[0][19:10], fine_second[0][9:0], fine_second[1][19:10]);
+        fine_third[1] = carry_save(fine_second[1][9:0], fine_second[2][19:10], fine_second[2][9:0]);
+
+        fine_fourth = carry_save(fine_third[0][19:10], fine_third[0][9:0], fine_third[1][19:10]);
+        fine_rows   = carry_save(fine_fourth[19:10], fine_fourth[9:0], fine_third[1][9:0]);
     end
 
     function automatic logic [3:0] ones(input logic [10:0] bits);
@@ -283,15 +367,16 @@ module packet_detector (
         correlation_i     <= ones(mismatch_i);
         correlation_q     <= ones(mismatch_q);
         correlation_phase <= decimated_phase;
-        if (decimated_valid) begin
-            fine_i <= fine_sum;
-        end
-        if (correlation_valid) begin
-            fine_q <= fine_sum;
-        end
+        fine_sum_q        <= fine_rows[19:10];
+        fine_carry_q      <= fine_rows[9:1];
+        fine_sum_i        <= fine_sum_q;
+        fine_carry_i      <= fine_carry_q;
         magnitude         <= 8'(squared_correlation(correlation_i)) + 8'(squared_correlation(correlation_q));
         magnitude_phase   <= correlation_phase;
     end
+
+    assign fine_i = signed'(fine_sum_i + {fine_carry_i, 1'b0});
+    assign fine_q = signed'(fine_sum_q + {fine_carry_q, 1'b0});
 
     // ------------------------------------------------------------------------
     // Peak of each symbol
@@ -477,7 +562,16 @@ module packet_detector (
             multiply_step[7]: multiply_addend = 22'(square_i);
             default:          multiply_addend = '0;
         endcase
-        multiply_subtract = multiply_step[3] | multiply_step[7];
+    end
+
+    // The subtract flag is set in the step before steps 3 and 7, so that
+    // the term inversions start at a flop.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            multiply_subtract <= 1'b0;
+        end else begin
+            multiply_subtract <= multiply_step[2] | multiply_step[6];
+        end
     end
 
     // Radix-4 Booth product: six signed digits of the right factor, each
@@ -754,6 +848,10 @@ module packet_detector (
 
     fine_tree_free: assert property (@(posedge clk) disable iff (!rst_n)
         decimated_valid |-> !correlation_valid);
+
+    // The subtract flag follows its steps
+    multiply_subtract_step: assert property (@(posedge clk) disable iff (!rst_n)
+        multiply_subtract == (multiply_step[3] | multiply_step[7]));
 
     // The right factor is loaded for one step at a time
     multiply_one_step: assert property (@(posedge clk) disable iff (!rst_n)
