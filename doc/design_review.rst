@@ -54,7 +54,7 @@ showed on the design as it stands.
      - Reset synchronizers in a scan chain reset their domain in mid-shift.
      - In scan mode the reset synchronizers pass the reset pins straight through.
      - Scan flush of every chain on the final netlist
-     - passes on the routed netlist of run 12 (eight chains, 6,875 bits each, 0 mismatches)
+     - passes on the routed netlist of run 15 (eight chains, 7,115 bits each, 0 mismatches)
    * - R6
      - medium
      - A frame at SIFS after a full window lost its EVM when the solve was long.

@@ -226,3 +226,33 @@ its own record.
      - none
      - 54% after placement
      - route_run12.rst, section 6
+   * - 15
+     - ad2f984 (RTL), 74e991e (flow from the tree on)
+     - sign-off, whole run
+     - -2.73 routed, -1.96 placed
+     - -144 routed, -70 placed
+     - +0.141 slow, +0.048 fast
+     - none
+     - router clean; sign-off: routing, LVS and DRC pass, no antenna net
+     - 60% after routing, of a 5.62 mm2 core
+     - route_run15.rst
+   * - 16
+     - 9e656b3 (RTL of the run 14 rounds and the solver's size round)
+     - detailed placement
+     - -1.48
+     - -28
+     - none
+     - none
+     - none
+     - 54% after placement
+     - route_run15.rst, section 6
+   * - 17
+     - 00d4b34 (RTL of the second rounds); a9de0b2 (flow) for the tree and global route
+     - global route
+     - -0.42 placed, -0.22 after the tree, -1.48 at global route
+     - -22 placed, -276 at global route
+     - +0.05 after the tree (flow estimate)
+     - 0
+     - none
+     - 54% after placement, 59% after the tree
+     - route_run15.rst, sections 6 and 7
