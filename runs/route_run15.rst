@@ -41,7 +41,9 @@ leaf buffer 260 um from its registers, whose wire (983 ohm, 222 fF) runs
 round an SRAM. Moving such buffers to the middle of their loads in the
 fix stage was tried twice on run 12's database, and both times the
 detailed router found no access point on the moved buffers' outputs
-(DRT-0073). The move was taken out, and the clock-slew item stays open.
+(DRT-0073). The move was taken out of the fix stage, and the tree stage
+now makes it before legalization (commit 72c12fd, section 7), too late
+for run 15.
 
 Route faults. Run 15's fix stage ended with four TopMetal1 spacing
 faults between a lane sum net and a clock net, which two more routes of
@@ -81,12 +83,13 @@ rerouted, extracted: setup / TNS   not read           -2.68 / -336
 rerouted, extracted: hold          not read           -0.112 (21 ends)
 rerouted: slew / cap pins          not read           35 / 28
 fixed, extracted: setup / TNS      none               -2.74 / -144
-fixed, extracted: hold             none               +0.047
+fixed, extracted: hold             none               +0.048
 fixed: slew / cap pins             none               22 / 19
 ================================== ================== ==================
 
-The fix stage changed 517 cells and routed 1,337 nets again. It took
-45 minutes, two thirds of it in detailed routing and antenna rounds.
+The fix stage changed 517 cells and routed 1,337 nets again. It took 57
+minutes, most of it in detailed routing, one antenna round and the two
+further routes that left the four faults.
 Its figures are the flow's own extraction, whose func figures on run
 12's rerouted database equalled sign-off's (-1.716 ns, 1,347 endpoints).
 
