@@ -48,6 +48,64 @@ use_mode func
 repair_design -slew_margin 10 -cap_margin 10
 stamp design
 
+# Drivers left over their limits
+# On run 15, repair_design left 22 slew and 19 capacitance pins on the
+# extracted wires: single gates whose loads lay 270 um away across an
+# SRAM, lane flops on long wires and SRAM outputs. Each such net gets a
+# strong buffer beside its driver, which then drives the wire.
+proc limit_violator_nets {} {
+    with_output_to_variable text {
+        report_check_types -max_slew -max_capacitance -violators
+    }
+    set nets [dict create]
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set pin [get_ports -quiet $name]
+        }
+        if {$pin eq ""} {
+            utl::error FLW 63 "limit violator $name: no such pin"
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        dict set nets [get_full_name $net] $net
+    }
+    return $nets
+}
+
+set limit_buffer sg13g2_buf_4
+set limit_buffers 0
+dict for {name net} [limit_violator_nets] {
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    set clock_net 0
+    foreach iterm [$db_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            set clock_net 1
+        }
+    }
+    if {$clock_net} continue
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found x y
+    if {!$found} {
+        set box [[$driver getInst] getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+    }
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $limit_buffer -net $net \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name limit_buffer_$limit_buffers -net_name limit_net_$limit_buffers
+    incr limit_buffers
+}
+puts "limit buffers inserted: $limit_buffers"
+stamp limits
+
 # Setup by sizing alone, on the worst endpoints
 set fix_setup_share [expr {[info exists ::env(FIX_SETUP_SHARE)] ? $::env(FIX_SETUP_SHARE) : 5}]
 repair_timing -setup -repair_tns $fix_setup_share -max_passes 10 \
