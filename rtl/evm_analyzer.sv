@@ -652,6 +652,9 @@ module evm_analyzer #(
     logic                   load_valid;
     logic [3:0]             load_select;
     logic [32:0]            load_data;
+    logic                   next_sums_clear;
+    logic                   next_load_valid;
+    logic [3:0]             next_load_select;
     logic                   prestep_valid;
     logic [2:0]             prestep_index;
     logic [5:0]             read_select;
@@ -669,28 +672,31 @@ module evm_analyzer #(
             .LANES (LANES),
             .LANE  (k)
         ) u_lane (
-            .clk            (core_clk),
-            .rst_n          (core_reset_n),
-            .test_enable    (scan_en),
-            .cycle_valid    (pass_cycle),
-            .chip_valid     (lane_valid[k]),
-            .chip_word      (lane_word[k]),
-            .chip_local     (lane_local),
-            .sums_clear     (sums_clear),
-            .sums_mode      (sums_mode),
-            .residual_clear (residual_clear),
-            .residual_mode  (residual_mode),
-            .load_valid     (load_valid),
-            .load_select    (load_select),
-            .load_data      (load_data),
-            .prestep_valid  (prestep_valid),
-            .prestep_index  (prestep_index),
-            .read_select    (read_select),
-            .read_data      (lane_read_data[k]),
-            .evm_sum        (lane_evm_sum[k]),
-            .peak_value     (lane_peak_value[k]),
-            .peak_local     (lane_peak_local[k]),
-            .gram_term      (lane_gram_term[k])
+            .clk              (core_clk),
+            .rst_n            (core_reset_n),
+            .test_enable      (scan_en),
+            .cycle_valid      (pass_cycle),
+            .chip_valid       (lane_valid[k]),
+            .chip_word        (lane_word[k]),
+            .chip_local       (lane_local),
+            .sums_clear       (sums_clear),
+            .sums_mode        (sums_mode),
+            .residual_clear   (residual_clear),
+            .residual_mode    (residual_mode),
+            .load_valid       (load_valid),
+            .load_select      (load_select),
+            .load_data        (load_data),
+            .next_sums_clear  (next_sums_clear),
+            .next_load_valid  (next_load_valid),
+            .next_load_select (next_load_select),
+            .prestep_valid    (prestep_valid),
+            .prestep_index    (prestep_index),
+            .read_select      (read_select),
+            .read_data        (lane_read_data[k]),
+            .evm_sum          (lane_evm_sum[k]),
+            .peak_value       (lane_peak_value[k]),
+            .peak_local       (lane_peak_local[k]),
+            .gram_term        (lane_gram_term[k])
         );
     end
 
@@ -726,6 +732,9 @@ module evm_analyzer #(
         .load_valid         (load_valid),
         .load_select        (load_select),
         .load_data          (load_data),
+        .next_sums_clear    (next_sums_clear),
+        .next_load_valid    (next_load_valid),
+        .next_load_select   (next_load_select),
         .prestep_valid      (prestep_valid),
         .prestep_index      (prestep_index),
         .read_select        (read_select),

@@ -22,6 +22,9 @@ module fit_lane #(
     input  logic               load_valid,
     input  logic [3:0]         load_select,
     input  logic [32:0]        load_data,
+    input  logic               next_sums_clear,
+    input  logic               next_load_valid,
+    input  logic [3:0]         next_load_select,
     input  logic               prestep_valid,
     input  logic [2:0]         prestep_index,
 
@@ -41,7 +44,7 @@ module fit_lane #(
     logic lane_enable;
 
     assign lane_enable = sums_mode | residual_mode | sums_clear | residual_clear
-                       | load_valid | prestep_valid;
+                       | load_valid | prestep_valid | next_sums_clear | next_load_valid;
 
     clock_gate u_clock_gate (
         .clk         (clk),
@@ -287,7 +290,7 @@ module fit_lane #(
     // and the plain sums below them hold the steps (types 6-7 hold the
     // timing steps, 4-5 the carrier leakage).
     //
-    // sums_clear loads zero through the load bus. The step enables, with
+    // The clear loads zero through the load bus. The step enables, with
     // prestep_valid that arrives late from the solver, reach only the clock
     // gates.
     logic signed [23:0] rhs_plain [RHS_TYPES];
@@ -299,14 +302,36 @@ module fit_lane #(
     logic        chip_step;
     logic [32:0] load_bus;
 
+    // Each lane registers its own clear and load strobe from the solver's
+    // values one cycle ahead, so that the load selects stay inside the lane.
+    // The copies sit on the lane's gated clock, which keeps synthesis from
+    // merging them across the lanes, and that clock runs in the cycle ahead.
+    logic        lane_sums_clear;
+    logic        lane_load_valid;
+    logic [3:0]  lane_load_select;
+
+    always_ff @(posedge lane_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lane_sums_clear <= 1'b0;
+            lane_load_valid <= 1'b0;
+        end else begin
+            lane_sums_clear <= next_sums_clear;
+            lane_load_valid <= next_load_valid;
+        end
+    end
+
+    always_ff @(posedge lane_clk) begin
+        lane_load_select <= next_load_select;
+    end
+
     assign sum_step   = sums_mode && input_cycle;
     assign chip_step  = sums_mode && input_chip;
     assign model_step = (residual_mode && input_cycle)
                       || (prestep_valid && (int'(prestep_index) < LANE));
-    assign load_bus   = sums_clear ? 33'd0 : load_data;
+    assign load_bus   = lane_sums_clear ? 33'd0 : load_data;
 
     function automatic logic load_hit(input int code);
-        return load_valid && (load_select == 4'(code));
+        return lane_load_valid && (lane_load_select == 4'(code));
     endfunction
 
     // Load codes of the plain sums
@@ -325,7 +350,7 @@ module fit_lane #(
         logic               plain_clk;
         logic signed [23:0] sum;
 
-        assign plain_load = sums_clear || load_hit(plain_code(t));
+        assign plain_load = lane_sums_clear || load_hit(plain_code(t));
 
         clock_gate u_plain_gate (
             .clk         (lane_clk),
@@ -350,7 +375,7 @@ module fit_lane #(
         logic               first_clk;
         logic signed [32:0] sum;
 
-        assign first_load = sums_clear || load_hit(t + 6);
+        assign first_load = lane_sums_clear || load_hit(t + 6);
 
         clock_gate u_first_gate (
             .clk         (lane_clk),
@@ -906,6 +931,11 @@ module fit_lane #(
     // ------------------------------------------------------------------------
     // Checks
     // ------------------------------------------------------------------------
+
+    // Lane copies match the solver's strobes
+    load_copies: assert property (@(posedge clk) disable iff (!rst_n)
+        (lane_sums_clear == sums_clear) && (lane_load_valid == load_valid)
+        && (!load_valid || (lane_load_select == load_select)));
 
     energy_rows: assert property (@(posedge clk) disable iff (!rst_n)
         energy_valid |-> ((22'(energy_sum) + 22'(energy_carry) + 22'(energy_low_carry)) < 22'h20_0000)

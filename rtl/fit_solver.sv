@@ -37,6 +37,9 @@ module fit_solver #(
     output logic                   load_valid,
     output logic [3:0]             load_select,
     output logic [32:0]            load_data,
+    output logic                   next_sums_clear,
+    output logic                   next_load_valid,
+    output logic [3:0]             next_load_select,
     output logic                   prestep_valid,
     output logic [2:0]             prestep_index,
     output logic [5:0]             read_select,
@@ -2273,6 +2276,10 @@ module fit_solver #(
     assign load_select = fixed_result_target[3:0];
     assign load_data   = fixed_result[32:0];
 
+    // The same strobe one cycle ahead, for the lanes' own copies
+    assign next_load_valid  = fixed_valid_3 && (fixed_target_3 < 5'd16);
+    assign next_load_select = fixed_target_3[3:0];
+
     // ------------------------------------------------------------------------
     // Applied slope numerators
     // ------------------------------------------------------------------------
@@ -2401,6 +2408,9 @@ module fit_solver #(
     assign gather_active = (phase == GATHER) && (gather_count != 3'd0);
     assign gather_lane   = LANE_BITS'(gather_count - 3'd1);
     assign fit_busy      = (phase != IDLE);
+
+    // Input of sums_clear, for the lanes' own copies
+    assign next_sums_clear = (phase == IDLE) && fit_start;
 
     always_comb begin
         microcode_start = 1'b0;
