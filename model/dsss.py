@@ -190,6 +190,35 @@ class Ppdu:
         return self.header_chips
 
 
+def cck_psdu(short, codewords):
+    """PSDU bytes whose 11 Mb/s symbols carry the given CCK phases.
+
+    Each codeword is (p1, p2, p3, p4) in quarter turns, with p1 absolute
+    rather than a change. The wanted scrambled bits are mapped back through
+    the scrambler, which continues from the header.
+    """
+    probe = Ppdu(110, short, np.zeros(len(codewords), dtype=np.uint8))
+    head_end = probe.preamble_bits + 48
+    history = list(probe.bits[:head_end])
+    phase = int(np.round(np.angle(probe.chips[probe.header_chips - 11]) / (np.pi / 2)))
+    step_bits = {v: k for k, v in DQPSK.items()}
+    phase_bits = {v: k for k, v in QPSK.items()}
+
+    wanted = []
+    for symbol, (p1, p2, p3, p4) in enumerate(codewords):
+        step = (p1 - phase - 2 * (symbol % 2)) % 4
+        phase = p1
+        for bits in (step_bits[step], phase_bits[p2 % 4], phase_bits[p3 % 4], phase_bits[p4 % 4]):
+            wanted += list(bits)
+
+    plain = []
+    for bit in wanted:
+        plain.append(bit ^ history[-4] ^ history[-7])
+        history.append(bit)
+    return np.array([sum(plain[8 * m + i] << i for i in range(8)) for m in range(len(codewords))],
+                    dtype=np.uint8)
+
+
 # ----------------------------------------------------------------------
 # Header decoding from despread Barker symbols
 # ----------------------------------------------------------------------

@@ -20,7 +20,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 from model.analysis import (MASK_BLOCK, Packet, basis, detect, first_chip, fit, packet_end,  # noqa: E402
                             preamble_axis, receive, window_chips)
 from model.channel import Capture, Impairments, hex_lines, render  # noqa: E402
-from model.dsss import CHIPS_PER_BYTE, Ppdu, psdu_chips  # noqa: E402
+from model.dsss import CHIPS_PER_BYTE, Ppdu, cck_psdu, psdu_chips  # noqa: E402
 from model.expected import (FIELDS, MASK_FIELDS, WINDOW_SHIFT, mask_expectation, mask_starts,  # noqa: E402
                             window_expectation)
 
@@ -74,7 +74,7 @@ class Plan:
 
     def __init__(self, rate, short, imp, outcome="record", place="idle", gap=IDLE, psdu_bytes=None,
                  corrupt_crc=False, extension=None, unchecked=None, phase_step=False, outlier=None,
-                 frequency_step=None):
+                 frequency_step=None, codewords=None, lock=None, window_from=None):
         self.rate = rate
         self.short = short
         self.imp = imp
@@ -88,6 +88,9 @@ class Plan:
         self.phase_step = phase_step
         self.outlier = outlier
         self.frequency_step = frequency_step
+        self.codewords = codewords
+        self.lock = lock
+        self.window_from = window_from
 
 
 class Case:
@@ -134,7 +137,19 @@ STEP_SEED = 140
 STEP_SNR = 50.0
 STEP_HZ = 2500.0
 STEP_AHEAD = 50                  # chips from the frequency step to the window
-
+LOW_LEVEL_SEED = 141
+LOW_LEVEL_SNR = 60.0
+LOW_LEVEL_PART = 56.0            # LSB per chip part, so the two parts add to a multiple of 16
+LOW_LEVEL_LEAKAGE = 12.0         # LSB of I + Q in the frame where the carrier loop locks
+LOW_LEVEL_POWER = 0x08
+LOW_LEVEL_QUARTERS = (1, 0, 3, 2, 1, 0)
+# PSDU codewords (p1, p2, p3, p4) for a loop locked at quarter 1, found by a
+# local search. With 3 lanes and the window from PSDU chip 35 to 39, lane 0
+# takes about 11 chips whose slope lies on the 1 - j diagonal with one sign.
+LOW_LEVEL_CODEWORDS = [(0, 0, 0, 0), (0, 0, 0, 0), (3, 2, 3, 1), (1, 1, 0, 1), (0, 0, 0, 2), (2, 0, 2, 2),
+                       (0, 2, 2, 0), (0, 0, 0, 0), (0, 2, 0, 2), (1, 3, 0, 2), (2, 2, 2, 0), (2, 0, 0, 0),
+                       (0, 0, 0, 0), (2, 2, 1, 1)]
+LOW_LEVEL_FIRST = (36, 38)       # PSDU chips at which the model's window may start
 
 def case_list():
     rng = np.random.default_rng(20240611)
@@ -289,6 +304,23 @@ def case_list():
     cases.append(Case("frequency_step", STEP_SEED, 1100, 64, plans,
                       "carrier frequency step of 2.5 kHz 50 chips ahead of a window of 64 chips",
                       mask_blocks=MASK_BLOCKS_SHORT))
+
+    # Windows of 64 chips at 56 LSB a part, in which bit 3 of ri + rq is set
+    # on every chip. The doubled part is a multiple of 16 and the leakage adds
+    # 12 LSB to I + Q, because each packet's start phase and leakage angle
+    # are set for the quarter at which the carrier loop locks. The codewords
+    # are turned with that quarter.
+    local = np.random.default_rng(LOW_LEVEL_SEED)
+    plans = []
+    for quarter in LOW_LEVEL_QUARTERS:
+        imp = Impairments(amplitude=LOW_LEVEL_PART * np.sqrt(2), frequency_hz=float(local.uniform(-1e3, 1e3)),
+                          clock_ppm=float(local.uniform(-5, 5)), snr_db=LOW_LEVEL_SNR)
+        codewords = [(p1 + quarter - 1, p2, p3, p4) for p1, p2, p3, p4 in LOW_LEVEL_CODEWORDS]
+        plans.append(Plan(110, True, imp, codewords=codewords, lock=(quarter, LOW_LEVEL_LEAKAGE),
+                          window_from=LOW_LEVEL_FIRST))
+    cases.append(Case("low_level", LOW_LEVEL_SEED, 1100, 64, plans,
+                      "CCK windows of 64 chips at 56 LSB a part with bit 3 of I + Q set",
+                      mask_blocks=MASK_BLOCKS_SHORT, detect_power=LOW_LEVEL_POWER))
     return cases
 
 
@@ -378,10 +410,27 @@ def step_frequency(capture, ppdu, imp, packet, chip, step_hz, found, search_from
     return stepped
 
 
+def psdu_bytes(plan, case, rng):
+    """Random bytes, or the plan's codewords with the last one repeated."""
+    count = psdu_size(plan, case)
+    if plan.codewords is None:
+        return rng.integers(0, 256, count)
+    codewords = plan.codewords + [plan.codewords[-1]] * max(0, count - len(plan.codewords))
+    return cck_psdu(plan.short, codewords[:count])
+
+
+def set_lock(imp, quarter, leakage_sum):
+    """Start phase at which the carrier loop, which starts at phase 0, is
+    already locked with the preamble's chip +1 on (1 + j) j^-quarter, and a
+    leakage angle that puts the leakage on (1 + j) in that frame."""
+    imp.start_phase = np.pi / 4 - quarter * np.pi / 2 - float(np.angle(imp.k1 + imp.k2))
+    imp.leakage_angle = np.pi / 4 - imp.start_phase
+    imp.leakage_dbc = 20 * np.log10(leakage_sum / np.sqrt(2) / abs(imp.k1))
+
+
 def build(case):
     rng = np.random.default_rng(case.seed)
-    ppdus = [Ppdu(p.rate, p.short, rng.integers(0, 256, psdu_size(p, case)), p.corrupt_crc, p.extension)
-             for p in case.plans]
+    ppdus = [Ppdu(p.rate, p.short, psdu_bytes(p, case, rng), p.corrupt_crc, p.extension) for p in case.plans]
     upper = LEAD + sum(8 * len(x.chips) + p.gap + 400 for x, p in zip(ppdus, case.plans)) + LEAD
     floor = min(p.imp.noise_power for p in case.plans)
     capture = Capture(upper, floor, rng)
@@ -391,6 +440,8 @@ def build(case):
     for plan, ppdu in zip(case.plans, ppdus):
         plan.imp.start_phase = float(rng.uniform(0, 2 * np.pi))
         plan.imp.leakage_angle = float(rng.uniform(0, 2 * np.pi))
+        if plan.lock is not None:
+            set_lock(plan.imp, *plan.lock)
         if plan.place == "after_window":
             anchor = packets[-1]["window_end_sample"]
         else:
@@ -407,6 +458,10 @@ def build(case):
         window_first = chip0 + case.start
         packet_last = ppdu.psdu_first_chip + psdu_chips(ppdu.rate, ppdu.length, ppdu.extension) - 1
         window_last = min(window_first + case.length - 1, packet_last)
+        if plan.window_from is not None:
+            lowest, highest = plan.window_from
+            assert lowest <= window_first - ppdu.psdu_first_chip <= highest, \
+                "window of %s starts at PSDU chip %d" % (case.name, window_first - ppdu.psdu_first_chip)
         if plan.frequency_step is not None:
             offset, step_hz = plan.frequency_step
             found = step_frequency(capture, ppdu, plan.imp, packet, window_first + offset, step_hz, found,
@@ -489,6 +544,9 @@ def write_case(case):
         if imp.frequency_step is not None:
             lines.append("# carrier frequency stepped by %+.0f Hz at sample %.1f" % (imp.frequency_step[1],
                                                                                   imp.frequency_step[0]))
+        if plan.lock is not None:
+            lines.append("# start phase %.4f rad, so the carrier loop starts locked at quarter %d, leakage I + Q of "
+                         "%.0f LSB in that frame, PSDU of set codewords" % (imp.start_phase, plan.lock[0], plan.lock[1]))
         if imp.phase_step is not None:
             lines.append("# carrier turned by a quarter at sample %.1f, ahead of SYNC symbol %d, the last "
                          "detection symbol" % (imp.phase_step[0], found["step_symbol"]))

@@ -21,8 +21,8 @@ from model.analysis import (FRAME, MASK_BLOCK, MASK_OFFSETS, PIVOT_LIMIT, Packet
                             iq_from_terms, mask_ratios, mask_window, measure, packet_end, preamble_axis,
                             receive)
 from model.channel import Capture, Impairments, SAMPLE_RATE  # noqa: E402
-from model.dsss import (CHIPS_PER_BYTE, LONG_SFD, SHORT_SFD, SIGNAL, Ppdu, crc16,  # noqa: E402
-                        decode_header, length_field, lsb_first)
+from model.dsss import (CHIPS_PER_BYTE, LONG_SFD, SHORT_SFD, SIGNAL, Ppdu, cck_chips, cck_psdu,  # noqa: E402
+                        crc16, decode_header, length_field, lsb_first)
 
 
 def transmit(rate, short, imp, psdu_bytes=40, seed=5, corrupt_crc=False):
@@ -85,6 +85,24 @@ def test_header_decodes():
 def test_flipped_crc_bit_is_caught():
     samples, packet = transmit(110, False, Impairments(snr_db=40), corrupt_crc=True)
     assert not received_header(samples, packet)["crc_ok"]
+
+
+CODEWORDS = [(m % 4, 3 * m % 4, 2 * (m % 2), m // 3 % 4) for m in range(24)]
+
+
+def codeword_error(short, flipped_bit=None):
+    """Chips of a PSDU built for CODEWORDS that differ from the codewords' own."""
+    psdu = cck_psdu(short, CODEWORDS)
+    if flipped_bit is not None:
+        psdu[flipped_bit // 8] ^= 1 << (flipped_bit % 8)
+    ppdu = Ppdu(110, short, psdu)
+    wanted = np.concatenate([cck_chips(codeword) for codeword in CODEWORDS])
+    return int(np.sum(np.abs(ppdu.chips[ppdu.header_chips:] - wanted) > 1e-9))
+
+
+def test_cck_psdu():
+    for short in (False, True):
+        assert codeword_error(short) == 0, short
 
 
 # ----------------------------------------------------------------------
@@ -301,10 +319,11 @@ TESTS = [value for name, value in sorted(globals().items()) if name.startswith("
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--inject-fault", nargs="?", const="crc", choices=("crc", "mask", "datapath"),
+    parser.add_argument("--inject-fault", nargs="?", const="crc", choices=("crc", "mask", "datapath", "psdu"),
                         help="crc: flip a CRC bit in the header check's input, mask: move the mask "
                              "check's burst half a block off the grid, datapath: drop the random part "
-                             "of the mask datapath allowance. The check must then fail.")
+                             "of the mask datapath allowance, psdu: flip one bit of the codeword PSDU. "
+                             "The check must then fail.")
     options = parser.parse_args()
 
     if options.inject_fault == "crc":
@@ -322,6 +341,12 @@ def main():
         excess = datapath_excess(0)
         print("allowance without its random part: ratio error reaches %.2f of it" % excess)
         assert excess <= 1, "mask datapath check failed without the random part"
+        return 0
+
+    if options.inject_fault == "psdu":
+        wrong = codeword_error(True, flipped_bit=37)
+        print("codeword PSDU with bit 37 flipped: %d chips differ" % wrong)
+        assert wrong == 0, "codeword PSDU check failed on the flipped bit"
         return 0
 
     passed = failed = 0

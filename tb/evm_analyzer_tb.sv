@@ -1033,12 +1033,16 @@ module evm_analyzer_tb;
   // leakage_short case follows after a core reset, with -15 dBc leakage in
   // windows of 64 chips, where the Gram entry that joins the leakage and
   // frequency terms weighs most against the frequency term. The
-  // peak_outlier case ends the run with one chip of each window sent with
-  // an error of about 56 + 56j LSB, the peak of its window, in every lane.
+  // peak_outlier case follows with one chip of each window sent with an
+  // error of about 56 + 56j LSB, the peak of its window, in every lane. The
+  // low_level case ends the run with windows at 56 LSB a part whose chips
+  // all have bit 3 of I + Q set, and whose slopes load lane 0 with many
+  // chips of the same sign on the 1 - j diagonal.
   localparam int    ABANDONED_PACKET = 2;
   localparam int    ABANDON_OFFSET   = 160;
   localparam string LEAKAGE_CASE     = "leakage_short";
   localparam string OUTLIER_CASE     = "peak_outlier";
+  localparam string LOW_LEVEL_CASE   = "low_level";
 
   task automatic run_impairments();
     packet_info     packet;
@@ -1051,6 +1055,8 @@ module evm_analyzer_tb;
     harness.load_case(LEAKAGE_CASE);
     later_ns = harness.case_time(harness.tc);
     harness.load_case(OUTLIER_CASE);
+    later_ns += harness.case_time(harness.tc);
+    harness.load_case(LOW_LEVEL_CASE);
     later_ns += harness.case_time(harness.tc);
     harness.u_sink.ready_mode = READY_RANDOM;
     harness.load_case("impairments");
@@ -1102,6 +1108,7 @@ module evm_analyzer_tb;
 
     harness.run_next_case(LEAKAGE_CASE, READY_RANDOM);
     harness.run_next_case(OUTLIER_CASE, READY_RANDOM);
+    harness.run_next_case(LOW_LEVEL_CASE, READY_RANDOM);
   endtask
 
   // ==========================================================================
