@@ -144,8 +144,9 @@ LOW_LEVEL_LEAKAGE = 12.0         # LSB of I + Q in the frame where the carrier l
 LOW_LEVEL_POWER = 0x08
 LOW_LEVEL_QUARTERS = (1, 0, 3, 2, 1, 0)
 # PSDU codewords (p1, p2, p3, p4) for a loop locked at quarter 1, found by a
-# local search. With 3 lanes and the window from PSDU chip 35 to 39, lane 0
-# takes about 11 chips whose slope lies on the 1 - j diagonal with one sign.
+# local search on the model's fit. With 3 lanes and a window from PSDU chip
+# 35 to 39, lane 0 takes 9 to 11 chips whose slope lies on the 1 - j diagonal,
+# mostly with one sign, so that bit 3 of its slope operand weighs most.
 LOW_LEVEL_CODEWORDS = [(0, 0, 0, 0), (0, 0, 0, 0), (3, 2, 3, 1), (1, 1, 0, 1), (0, 0, 0, 2), (2, 0, 2, 2),
                        (0, 2, 2, 0), (0, 0, 0, 0), (0, 2, 0, 2), (1, 3, 0, 2), (2, 2, 2, 0), (2, 0, 0, 0),
                        (0, 0, 0, 0), (2, 2, 1, 1)]
