@@ -147,6 +147,7 @@ LOW_LEVEL_QUARTERS = (1, 0, 3, 2, 1, 0)
 # local search on the model's fit. With 3 lanes and a window from PSDU chip
 # 35 to 39, lane 0 takes 9 to 11 chips whose slope lies on the 1 - j diagonal,
 # mostly with one sign, so that bit 3 of its slope operand weighs most.
+# Another lane count needs another search.
 LOW_LEVEL_CODEWORDS = [(0, 0, 0, 0), (0, 0, 0, 0), (3, 2, 3, 1), (1, 1, 0, 1), (0, 0, 0, 2), (2, 0, 2, 2),
                        (0, 2, 2, 0), (0, 0, 0, 0), (0, 2, 0, 2), (1, 3, 0, 2), (2, 2, 2, 0), (2, 0, 0, 0),
                        (0, 0, 0, 0), (2, 2, 1, 1)]
