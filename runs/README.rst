@@ -256,3 +256,13 @@ its own record.
      - none
      - 54% after placement, 59% after the tree
      - route_run15.rst, sections 6 and 7
+   * - 19
+     - ea0e8c4 (the lanes' own clear and load-strobe copies on run 17's RTL)
+     - global route
+     - -0.04 placed, -0.35 after the tree, -1.52 at global route
+     - -0.04 placed, -3.1 after the tree, -222 at global route
+     - +0.05 after the tree (flow estimate)
+     - 0
+     - none
+     - 54% after placement, 60% at global route
+     - placement_run19.rst
