@@ -23,7 +23,7 @@ export RTL_FILES
 
 FLOW_LIB   := $(filter-out flow/lib/def.tcl flow/lib/views.tcl flow/lib/extract.tcl,$(wildcard flow/lib/*.tcl))
 BLOCK      := flow/$(DESIGN)
-SETUP      := $(BLOCK)/setup.tcl
+SETUP      := $(BLOCK)/setup.tcl $(BLOCK)/layer_rc.tcl
 SDC_FILES  := $(wildcard constraints/*.sdc)
 
 OPENROAD   := openroad -no_init -threads $(THREADS) -exit
@@ -115,7 +115,7 @@ $(OUT)/inputs/faults.sha256:     $(OUT)/fixed.odb $(OUT)/reports/fix_violations.
 $(OUT)/inputs/gds.sha256:        $(OUT)/final.odb flow/lib/stream.py flow/lib/def.tcl
 $(OUT)/inputs/views.sha256:      $(OUT)/final.odb $(SETUP) $(FLOW_LIB) flow/lib/views.tcl $(SDC_FILES)
 
-.PHONY: cts grt drt eco reroute fix faults route gds views clock-report test-clock-report route-image
+.PHONY: cts grt drt eco reroute fix faults route gds views clock-report test-clock-report route-image layer-rc
 
 cts:         $(OUT)/cts.odb
 grt:         $(OUT)/grt.odb
@@ -184,6 +184,17 @@ $(VIEWS)/$(DESIGN).v: $(OUT)/inputs/views.sha256
 
 test-clock-report: $(OUT)/cts.odb
 	$(call expect_failure,IN=$< DB=$(TESTS)/late_sram_clock.odb $(OPENROAD) $(CASES)/late_sram_clock.tcl && scripts/clock_report.sh $(TESTS)/late_sram_clock.odb $(TESTS)/late_sram_clock,late_sram_clock,arrive after their capture registers)
+
+# Layer RC of the flow's estimates, fitted to the extraction of a routed
+# run's first detailed route (RC_RUN names it in the generated file)
+RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+layer-rc: $(OUT)/routed.odb scripts/net_rc.tcl scripts/fit_layer_rc.py
+	IN=$< SPEF=$(OUT)/reports/routed_nominal.spef RULES=$(RCX_RULES) TECH_LEF=$(TECH_LEF) \
+	    $(OPENROAD) flow/lib/extract.tcl 2>&1 | tee $(LOGS)/layer_rc_extract.log
+	IN=$< SPEF=$(OUT)/reports/routed_nominal.spef CSV=$(OUT)/reports/net_rc.csv \
+	    $(OPENROAD) scripts/net_rc.tcl 2>&1 | tee $(LOGS)/layer_rc_nets.log
+	python3 scripts/fit_layer_rc.py $(OUT)/reports/net_rc.csv --run "$(RC_RUN)" --out $(BLOCK)/layer_rc.tcl
 
 route-image: $(OUT)/final.odb flow/lib/image.tcl
 	QT_QPA_PLATFORM=offscreen IN=$< PNG=$(OUT)/routed.png ROUTED=1 openroad -no_init -threads $(THREADS) -exit flow/lib/image.tcl 2>&1 | tee $(LOGS)/route_image.log

@@ -49,10 +49,15 @@ proc load_input {path} {
     }
 }
 
+# The platform's RC halves Metal5's capacitance against the kit's
+# extraction, and global routing puts the long detours round the SRAM
+# rows on Metal5, so their drivers were sized for half their load. The
+# block's own values, fitted to a routed run's extraction, replace it.
 proc set_layers {} {
     global platform signal_layers clock_layers
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
     source $platform/setRC.tcl
+    source flow/$::env(DESIGN)/layer_rc.tcl
 }
 
 # ----------------------------------------------------------------------
