@@ -20,7 +20,7 @@ module fit_divider (
     logic [4:0]        count;
     logic [27:0]       remainder;
     logic [25:0]       quotient;
-    logic [23:0]       divisor;
+    logic [22:0]       divisor;
     logic [25:0]       radicand;
     logic              sign;
     logic signed [9:0] exponent;
@@ -69,13 +69,15 @@ module fit_divider (
             trial   = {quotient[25:0], 2'b01};
         end else begin
             partial = remainder;
-            trial   = 28'(divisor);
+            trial   = 28'({1'b1, divisor});
         end
         difference = partial - trial;
     end
 
     // A zero operand gives zero through the zero flag, so both mantissas are
-    // taken with their leading one set
+    // taken with their leading one set. The divisor keeps its fraction
+    // alone, because a register that only ever loads a one is dropped by
+    // synthesis and then has no partner in the netlist.
     logic [23:0] mantissa_a;
     logic [23:0] mantissa_b;
 
@@ -85,7 +87,7 @@ module fit_divider (
     always_ff @(posedge clk) begin
         if (start) begin
             root_mode <= square_root;
-            divisor   <= mantissa_b;
+            divisor   <= mantissa_b[22:0];
             quotient  <= '0;
             if (square_root) begin
                 remainder <= '0;
