@@ -256,6 +256,16 @@ its own record.
      - none
      - 54% after placement, 59% after the tree
      - route_run15.rst, sections 6 and 7
+   * - 18
+     - 00d4b34 (RTL), 5257ecb (flow)
+     - sign-off, whole run
+     - -0.645 routed, -0.42 placed, -4.13 at the first route (extracted)
+     - -11.0 routed, -22 placed
+     - +0.164 slow, +0.048 fast
+     - 0
+     - sign-off: DRC and LVS clean, no antenna net, 1 Metal5 short against the flow's blockage
+     - cell area 2.42 mm2 of a 5.62 mm2 core
+     - route_run18.rst
    * - 19
      - ea0e8c4 (the lanes' own clear and load-strobe copies on run 17's RTL)
      - global route
@@ -266,3 +276,13 @@ its own record.
      - none
      - 54% after placement, 60% at global route
      - placement_run19.rst
+   * - 20
+     - ea0e8c4 (RTL), 302e9b5 (flow, fitted layer RC)
+     - first route and ECO repair; the reroute was still running when the session ended, and did not finish
+     - -0.13 placed, -0.96 after the tree, -2.29 at global route, -1.92 at the first route (extracted)
+     - -0.15 placed, -391 at global route, -205 at the first route
+     - -0.022 fast at the first route, +0.050 after the ECO repair (estimate)
+     - 0
+     - router clean after the first route
+     - 54% after placement
+     - route_run18.rst, section 5
