@@ -121,7 +121,11 @@ proc net_arrival {net} {
 # Every register on a net that also drives tree buffers, whose clock pin
 # slew is over 0.1 ns on the placement's parasitics, is moved to the
 # nearest leaf net of its own tree with room under the fanout limit. In
-# run 10 this was 20 of the 104 such registers.
+# run 10 this was 20 of the 104 such registers. A move is bounded: in
+# run 18 the nearest leaf with room lay 209 and 217 um from two lane-1
+# chip_word registers, whose clock pins then switched in 298 ps at the
+# typical corner, against 150 ps. A register with no such leaf within
+# 60 um gets a leaf buffer of its own beside it, driven from the trunk.
 proc is_tree_buffer {inst} {
     return [expr {[string match clkbuf_* [$inst getName]] && [is_buffer $inst]}]
 }
@@ -194,6 +198,9 @@ foreach iterm $trunk_registers {
     }
 }
 
+set trunk_move_limit 60
+set trunk_leaf_buffer sg13g2_buf_4
+set trunk_leaves 0
 foreach iterm $slow_registers {
     set net [$iterm getNet]
     lassign [$iterm getAvgXY] ok x y
@@ -208,14 +215,41 @@ foreach iterm $slow_registers {
         }
     }
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    if {$chosen eq ""} {
-        utl::error FLW 33 "no leaf net of [$net getName] has room for $name"
+    if {$chosen ne "" && [dbu $d] <= $trunk_move_limit} {
+        $iterm disconnect
+        $iterm connect $chosen
+        puts [format "%s moved from trunk net %s to %s, %.1f um" \
+            $name [$net getName] [$chosen getName] [dbu $d]]
+        continue
     }
+    # A leaf buffer of its own, named as the builder names its buffers
+    # so that the steps below count it as part of the tree.
+    set master [[ord::get_db] findMaster $trunk_leaf_buffer]
+    if {$master eq "NULL"} {
+        utl::error FLW 34 "$trunk_leaf_buffer not found"
+    }
+    set buffer [odb::dbInst_create [block] $master clkbuf_trunk_leaf_$trunk_leaves]
+    set leaf [odb::dbNet_create [block] clknet_trunk_leaf_$trunk_leaves]
+    $leaf setSigType CLOCK
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
     $iterm disconnect
-    $iterm connect $chosen
-    puts [format "%s moved from trunk net %s to %s, %.1f um" \
-        $name [$net getName] [$chosen getName] [dbu $d]]
+    $iterm connect $leaf
+    foreach buffer_iterm [$buffer getITerms] {
+        set mterm [$buffer_iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        if {[$mterm getIoType] eq "INPUT"} {
+            $buffer_iterm connect $net
+        } elseif {[$mterm getIoType] eq "OUTPUT"} {
+            $buffer_iterm connect $leaf
+        }
+    }
+    incr trunk_leaves
+    puts [format "%s on its own leaf buffer %s from trunk net %s (nearest leaf with room %s um)" \
+        $name [$buffer getName] [$net getName] \
+        [expr {$d eq "" ? "none" : [format %.1f [dbu $d]]}]]
 }
+puts "trunk leaf buffers added: $trunk_leaves"
 puts "registers on trunk nets: [llength $trunk_registers], moved: [llength $slow_registers]"
 
 # ----------------------------------------------------------------------

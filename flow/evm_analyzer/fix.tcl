@@ -108,8 +108,12 @@ stamp limits
 
 # Setup by sizing alone, on the worst endpoints
 set fix_setup_share [expr {[info exists ::env(FIX_SETUP_SHARE)] ? $::env(FIX_SETUP_SHARE) : 5}]
+# The first pass may buffer too. Run 18's worst paths (solver gram_select
+# to cascade_data) ran through sg13g2_a22oi_1 gates driving 0.13 and
+# 0.16 pF of wire: the kit has no larger size of that cell, so sizing
+# alone left them at -0.645 ns.
 repair_timing -setup -repair_tns $fix_setup_share -max_passes 10 \
-    -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+    -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 stamp setup
 
 # Shift mode's reset bound, as in the ECO stage. Sized in func alone on
