@@ -74,23 +74,23 @@ proc limit_violator_nets {} {
     return $nets
 }
 
-set limit_buffer sg13g2_buf_4
-set limit_buffers 0
-dict for {name net} [limit_violator_nets] {
+proc buffer_at_driver {net prefix index} {
     set db_net [sta::sta_to_db_net $net]
-    if {[$db_net getSigType] ne "SIGNAL"} continue
+    if {[$db_net getSigType] ne "SIGNAL"} {
+        return 0
+    }
     set driver ""
-    set clock_net 0
     foreach iterm [$db_net getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver $iterm
         }
         if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-            set clock_net 1
+            return 0
         }
     }
-    if {$clock_net} continue
-    if {$driver eq ""} continue
+    if {$driver eq ""} {
+        return 0
+    }
     lassign [$driver getAvgXY] found x y
     if {!$found} {
         set box [[$driver getInst] getBBox]
@@ -98,13 +98,46 @@ dict for {name net} [limit_violator_nets] {
         set y [$box yMin]
     }
     set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
-    insert_buffer -buffer_cell $limit_buffer -net $net \
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name limit_buffer_$limit_buffers -net_name limit_net_$limit_buffers
-    incr limit_buffers
+        -buffer_name ${prefix}_buffer_$index -net_name ${prefix}_net_$index
+    return 1
+}
+
+set limit_buffers 0
+dict for {name net} [limit_violator_nets] {
+    incr limit_buffers [buffer_at_driver $net limit $limit_buffers]
 }
 puts "limit buffers inserted: $limit_buffers"
 stamp limits
+
+# Slow edges on failing paths
+# In run 21 the worst path ended in an sg13g2_nand3_1 whose output ran
+# round a chip-buffer SRAM row to its load (0.13 pF, 1.73 ns edge, 1.46 ns
+# of delay), under the slew limit and so left by repair_design, and
+# repair_timing did not rebuffer it. Every net on a failing path whose
+# driver pin switches slower than 1 ns gets the same buffer beside its
+# driver.
+set slow_edge 1.0
+set slow_nets [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 500 \
+                  -endpoint_path_count 1 -slack_max 0.0] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        if {[get_property $pin slew_max] <= $slow_edge} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+            dict set slow_nets [get_full_name $net] $net
+        }
+    }
+}
+set slow_buffers 0
+dict for {name net} $slow_nets {
+    incr slow_buffers [buffer_at_driver $net slow_edge $slow_buffers]
+}
+puts "slow-edge nets on failing paths: [dict size $slow_nets], buffers inserted: $slow_buffers"
+stamp slow_edges
 
 # Setup by sizing alone, on the worst endpoints
 set fix_setup_share [expr {[info exists ::env(FIX_SETUP_SHARE)] ? $::env(FIX_SETUP_SHARE) : 5}]
