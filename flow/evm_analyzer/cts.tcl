@@ -198,16 +198,22 @@ foreach iterm $trunk_registers {
     }
 }
 
-set trunk_move_limit 60
-set trunk_leaf_buffer sg13g2_buf_4
-set trunk_leaves 0
-foreach iterm $slow_registers {
+set move_limit 60
+set own_leaf_buffer sg13g2_buf_4
+set own_leaves 0
+
+# A register joins the nearest other leaf net of its tree with room, or
+# a leaf buffer of its own beside it, driven from its present net. The
+# new buffer is named as the builder names its own, so that the steps
+# below count it as part of the tree.
+proc rehome_register {iterm} {
+    global fanout_limit move_limit own_leaf_buffer own_leaves
     set net [$iterm getNet]
     lassign [$iterm getAvgXY] ok x y
     set chosen ""
     set d ""
     foreach leaf [leaf_nets [tree_top $net]] {
-        if {[load_count $leaf] >= $fanout_limit} continue
+        if {$leaf eq $net || [load_count $leaf] >= $fanout_limit} continue
         set leaf_d [distance_to $leaf $x $y]
         if {$leaf_d ne "" && ($d eq "" || $leaf_d < $d)} {
             set chosen $leaf
@@ -215,21 +221,19 @@ foreach iterm $slow_registers {
         }
     }
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    if {$chosen ne "" && [dbu $d] <= $trunk_move_limit} {
+    if {$chosen ne "" && [dbu $d] <= $move_limit} {
         $iterm disconnect
         $iterm connect $chosen
-        puts [format "%s moved from trunk net %s to %s, %.1f um" \
+        puts [format "%s moved from %s to %s, %.1f um" \
             $name [$net getName] [$chosen getName] [dbu $d]]
-        continue
+        return
     }
-    # A leaf buffer of its own, named as the builder names its buffers
-    # so that the steps below count it as part of the tree.
-    set master [[ord::get_db] findMaster $trunk_leaf_buffer]
+    set master [[ord::get_db] findMaster $own_leaf_buffer]
     if {$master eq "NULL"} {
-        utl::error FLW 34 "$trunk_leaf_buffer not found"
+        utl::error FLW 34 "$own_leaf_buffer not found"
     }
-    set buffer [odb::dbInst_create [block] $master clkbuf_trunk_leaf_$trunk_leaves]
-    set leaf [odb::dbNet_create [block] clknet_trunk_leaf_$trunk_leaves]
+    set buffer [odb::dbInst_create [block] $master clkbuf_trunk_leaf_$own_leaves]
+    set leaf [odb::dbNet_create [block] clknet_trunk_leaf_$own_leaves]
     $leaf setSigType CLOCK
     $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
@@ -244,12 +248,16 @@ foreach iterm $slow_registers {
             $buffer_iterm connect $leaf
         }
     }
-    incr trunk_leaves
-    puts [format "%s on its own leaf buffer %s from trunk net %s (nearest leaf with room %s um)" \
+    incr own_leaves
+    puts [format "%s on its own leaf buffer %s from %s (nearest leaf with room %s um)" \
         $name [$buffer getName] [$net getName] \
         [expr {$d eq "" ? "none" : [format %.1f [dbu $d]]}]]
 }
-puts "trunk leaf buffers added: $trunk_leaves"
+
+foreach iterm $slow_registers {
+    rehome_register $iterm
+}
+puts "own leaf buffers after the trunk moves: $own_leaves"
 puts "registers on trunk nets: [llength $trunk_registers], moved: [llength $slow_registers]"
 
 # ----------------------------------------------------------------------
@@ -308,6 +316,48 @@ foreach inst [[block] getInsts] {
         [$inst getName] [dbu $offset] $loads [dbu $spread]]
 }
 puts "leaf buffers moved: $moved_leaves"
+
+# ----------------------------------------------------------------------
+# Registers far from their leaf buffer
+# ----------------------------------------------------------------------
+
+# A leaf whose registers lie far apart keeps its buffer where it is. In
+# run 22 one leaf of the solver's window clock drove two registers at
+# x = 1,780 to 1,830 um and three at x = 771 to 786 um from x = 1,093 um,
+# and the far pair's clock pins switched in 172.5 ps at the typical
+# corner, against 150 ps. In run 22 no other register lay over 380 um
+# from its leaf buffer. Every register over 500 um from its leaf buffer
+# is moved as the trunk registers are.
+set far_register 500
+set far_registers {}
+foreach inst [[block] getInsts] {
+    if {![is_tree_buffer $inst]} continue
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [set net [$output getNet]] eq "NULL"} continue
+    lassign [$output getAvgXY] ok out_x out_y
+    set registers {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {[is_tree_buffer $load]} {
+            set leaf 0
+            break
+        }
+        if {[[$iterm getMTerm] getName] ne "CLK" || [string match *lgcp* [[$load getMaster] getName]]} continue
+        lassign [$iterm getAvgXY] ok x y
+        if {[dbu [expr {abs($x - $out_x) + abs($y - $out_y)}]] > $far_register} {
+            lappend registers $iterm
+        }
+    }
+    if {$leaf} {
+        lappend far_registers {*}$registers
+    }
+}
+foreach iterm $far_registers {
+    rehome_register $iterm
+}
+puts "registers far from their leaf buffer: [llength $far_registers], own leaf buffers in all: $own_leaves"
 
 set ::clock_tree_built 1
 read_constraints $flow_sdc
