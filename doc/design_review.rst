@@ -54,7 +54,7 @@ showed on the design as it stands.
      - Reset synchronizers in a scan chain reset their domain in mid-shift.
      - In scan mode the reset synchronizers pass the reset pins straight through.
      - Scan flush of every chain on the final netlist
-     - passes on the routed netlist of run 15 (eight chains, 7,115 bits each, 0 mismatches)
+     - passes on the routed netlist of run 22 (eight chains, 7,133 bits each, 0 mismatches)
    * - R6
      - medium
      - A frame at SIFS after a full window lost its EVM when the solve was long.
@@ -84,7 +84,7 @@ showed on the design as it stands.
      - The core-in-reset flag changed asynchronously inside the APB logic, so the state and request registers could disagree and hang the handshake.
      - The flag passes two more apb_clk flops and the APB logic reads only their output. core_rst_n's minimum length covers the delay (spec 2.3).
      - Bench reset runs, and the crossings check (core_rst_n reaches only its synchronizer in apb_clk)
-     - passes in the bench, and sign-off's crossings check passes on runs 11 and 11e
+     - passes in the bench, and sign-off's crossings check passes on runs 11, 11e, 18 and 22
    * - S2
      - medium
      - The fit had no constant timing term, so a mean sampling offset of 0.01 chip read as 3.7 ppm of chip-clock error with the plan's uncentred index.
@@ -113,8 +113,9 @@ showed on the design as it stands.
 2. Status
 =========
 
-The status was read from the sign-off bench on commit c0c7f66, where
-every bench run passes, from the floorplan check in CI, and from the
-routed layouts of runs 11 and 11e. Open means
+The status was read from the sign-off of run 22 (RTL d40c8b3), whose
+bench runs, crossings, coverage and mutants checks pass, from the
+floorplan check in CI, from the LANES check on d40c8b3, and from the scan
+flush on run 22's routed netlist. Open means
 that the test exists and fails. Not built means that the part it covers is
 not built yet.

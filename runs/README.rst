@@ -278,7 +278,7 @@ its own record.
      - placement_run19.rst
    * - 20
      - ea0e8c4 (RTL), 302e9b5 (flow, fitted layer RC)
-     - first route and ECO repair; the reroute was still running when the session ended, and did not finish
+     - first route and ECO repair; the reroute did not finish (ended by a session stop, then restarted at 4 threads and stopped after 95 minutes once run 21 had passed it)
      - -0.13 placed, -0.96 after the tree, -2.29 at global route, -1.92 at the first route (extracted)
      - -0.15 placed, -391 at global route, -205 at the first route
      - -0.022 fast at the first route, +0.050 after the ECO repair (estimate)
@@ -286,3 +286,33 @@ its own record.
      - router clean after the first route
      - 54% after placement
      - route_run18.rst, section 5
+   * - 21
+     - d40c8b3 (RTL, the divider change), 47b1e35 (flow)
+     - sign-off, whole run; ended by the out-of-memory killer during DRC, every other check finished
+     - -0.599 routed, 0.00 placed, -1.84 at global route, -2.06 at the first route (extracted)
+     - -19.8 routed, -306 at global route
+     - passes at every corner in sign-off
+     - 0
+     - router clean after the reroute; sign-off's DRC did not finish
+     - 54% after placement, 59% after the tree
+     - route_run21.rst
+   * - 22
+     - d40c8b3 (RTL), 4f9a6d6 (flow); run 21's database from the reroute on
+     - sign-off, whole run
+     - -0.178 routed
+     - -7.65 routed
+     - +0.117 slow, +0.045 fast
+     - 0
+     - sign-off: DRC and LVS clean, no antenna net, routing clean
+     - 59% after the fix stage
+     - route_run21.rst
+   * - 23
+     - d40c8b3 (RTL), f6c1198 (flow, registers far from their leaf buffer moved); run 21's placement
+     - global route
+     - -0.83 after the tree, -2.06 at global route
+     - -5.7 after the tree, -333 at global route
+     - +0.05 after the tree (flow estimate)
+     - 0
+     - none
+     - 59% after the tree
+     - route_run21.rst, section 4
