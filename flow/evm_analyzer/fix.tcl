@@ -145,9 +145,93 @@ set fix_setup_share [expr {[info exists ::env(FIX_SETUP_SHARE)] ? $::env(FIX_SET
 # to cascade_data) ran through sg13g2_a22oi_1 gates driving 0.13 and
 # 0.16 pF of wire: the kit has no larger size of that cell, so sizing
 # alone left them at -0.645 ns.
+set cells_before_setup [cell_states]
 repair_timing -setup -repair_tns $fix_setup_share -max_passes 10 \
     -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 stamp setup
+
+# Series chains of new rebuffer cells
+# In run 22 this pass strung eleven sg13g2_buf_1 rebuffer cells in a row,
+# each driving under 0.01 pF, onto the worst path (1.2 ns of its delay).
+# remove_buffers merges nets, and a merge inside the incremental global
+# route stopped the router (GRT-0703), so each chain is taken out by
+# moving the loads of its last net onto the net that feeds its first
+# cell; the chain's cells and nets are then deleted. On run 21's
+# rerouted database this took out two chains (21 cells) and gave -0.090 ns
+# after the route, against -0.178 ns with the chains in and -0.133 ns with
+# a setup pass that only sizes (trials 24a and 24b, runs/route_run24.rst).
+proc new_rebuffer {inst cells_before} {
+    return [expr {[string match rebuffer* [$inst getName]]
+                  && ![dict exists $cells_before [$inst getName]]}]
+}
+
+proc only_load {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {[llength [$net getBTerms]] || [llength $loads] != 1} {
+        return ""
+    }
+    return [lindex $loads 0]
+}
+
+proc bypass_series_chains {cells_before shortest} {
+    set chains {}
+    foreach inst [[block] getInsts] {
+        if {![new_rebuffer $inst $cells_before]} continue
+        set input_net [[$inst getFirstInput] getNet]
+        set driver [$input_net getFirstOutput]
+        if {$driver ne "NULL" && [new_rebuffer [$driver getInst] $cells_before]
+            && [only_load $input_net] ne ""} continue
+        set chain [list $inst]
+        while 1 {
+            set next [only_load [[[lindex $chain end] getFirstOutput] getNet]]
+            if {$next eq "" || ![new_rebuffer $next $cells_before]} break
+            lappend chain $next
+        }
+        if {[llength $chain] >= $shortest} {
+            lappend chains $chain
+        }
+    }
+    set removed 0
+    set bypassed 0
+    foreach chain $chains {
+        set head_net [[[lindex $chain 0] getFirstInput] getNet]
+        set tail_net [[[lindex $chain end] getFirstOutput] getNet]
+        if {[llength [$tail_net getBTerms]]} continue
+        foreach iterm [$tail_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $head_net
+            }
+        }
+        # The feeding net's old wire no longer reaches its loads.
+        if {[$head_net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$head_net getWire]
+        }
+        set nets {}
+        foreach link $chain {
+            lappend nets [[$link getFirstOutput] getNet]
+        }
+        foreach link $chain {
+            odb::dbInst_destroy $link
+            incr removed
+        }
+        foreach net $nets {
+            odb::dbNet_destroy $net
+        }
+        incr bypassed
+    }
+    puts "rebuffer chains of $shortest or more: [llength $chains], bypassed: $bypassed, cells removed: $removed"
+}
+
+bypass_series_chains $cells_before_setup 3
+repair_timing -setup -repair_tns $fix_setup_share -max_passes 10 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+stamp chains
 
 # Shift mode's reset bound, as in the ECO stage. Sized in func alone on
 # run 12, one reset path lost its recovery margin and missed by 0.33 ns.
