@@ -147,14 +147,7 @@ close $file
 # on the flat netlist its fanout buffering more than doubled the cell
 # count (178,000 buffers), and repair_design buffers to the kit's fanout
 # limit of 8 after placement instead.
-# The mapping is Yosys's own script for a Liberty with a delay target
-# (combinational fraiging, dc2 and the &nf mapper). On the RTL of d40c8b3
-# it gave 88,482 cells where the older script (strash, dch, map -B 0.9)
-# gave 103,654, with 2,601 inverters against 11,507: &nf maps both
-# phases of a node and needs fewer of them. dretime and scorr find no
-# registers, since ABC gets the combinational logic alone
-# (runs/route_run24.rst, section 5).
-set abc_script "+strash;&get,-n;&fraig,-x;&put;scorr;dc2;dretime;strash;&get,-n;&dch,-f;&nf,{D};&put;topo;stime,-c;upsize,-c;dnsize,-c"
+set abc_script "+strash;dch;map,-B,0.9;topo;stime,-c;upsize,-c;dnsize,-c"
 abc -script $abc_script -liberty $stdcell {*}$dont_use_args \
     -constr $constraints -D $core_period_ps
 
