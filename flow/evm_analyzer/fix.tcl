@@ -141,12 +141,18 @@ stamp slow_edges
 
 # Setup by sizing alone, on the worst endpoints
 set fix_setup_share [expr {[info exists ::env(FIX_SETUP_SHARE)] ? $::env(FIX_SETUP_SHARE) : 5}]
+# The func setup passes aim above zero. Their estimate (placement wires
+# for the nets they change, extracted wires for the rest) read +0.006 ns
+# at the end of the stage in run 22 and in trial 24b, and the stage's
+# extraction after the route read -0.178 and -0.090 ns; in trial 24a
+# -0.032 ns read -0.133 ns. The margin is twice that gap of 0.1 ns.
+set fix_setup_margin 0.2
 # The first pass may buffer too. Run 18's worst paths (solver gram_select
 # to cascade_data) ran through sg13g2_a22oi_1 gates driving 0.13 and
 # 0.16 pF of wire: the kit has no larger size of that cell, so sizing
 # alone left them at -0.645 ns.
 set cells_before_setup [cell_states]
-repair_timing -setup -repair_tns $fix_setup_share -max_passes 10 \
+repair_timing -setup -setup_margin $fix_setup_margin -repair_tns $fix_setup_share -max_passes 10 \
     -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 stamp setup
 
@@ -229,7 +235,7 @@ proc bypass_series_chains {cells_before shortest} {
 }
 
 bypass_series_chains $cells_before_setup 3
-repair_timing -setup -repair_tns $fix_setup_share -max_passes 10 \
+repair_timing -setup -setup_margin $fix_setup_margin -repair_tns $fix_setup_share -max_passes 10 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 stamp chains
 
@@ -245,7 +251,7 @@ repair_timing -hold -hold_margin $hold_margin
 stamp hold
 
 # Sizing again over the hold buffers
-repair_timing -setup -repair_tns $fix_setup_share -max_passes 10 \
+repair_timing -setup -setup_margin $fix_setup_margin -repair_tns $fix_setup_share -max_passes 10 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 stamp resize
 
