@@ -74,7 +74,7 @@ class Plan:
 
     def __init__(self, rate, short, imp, outcome="record", place="idle", gap=IDLE, psdu_bytes=None,
                  corrupt_crc=False, extension=None, unchecked=None, phase_step=False, outlier=None,
-                 frequency_step=None, codewords=None, lock=None, window_from=None):
+                 frequency_step=None, codewords=None, lock=None, window_from=None, silent_chips=0):
         self.rate = rate
         self.short = short
         self.imp = imp
@@ -91,6 +91,7 @@ class Plan:
         self.codewords = codewords
         self.lock = lock
         self.window_from = window_from
+        self.silent_chips = silent_chips
 
 
 class Case:
@@ -152,6 +153,10 @@ LOW_LEVEL_CODEWORDS = [(0, 0, 0, 0), (0, 0, 0, 0), (3, 2, 3, 1), (1, 1, 0, 1), (
                        (0, 2, 2, 0), (0, 0, 0, 0), (0, 2, 0, 2), (1, 3, 0, 2), (2, 2, 2, 0), (2, 0, 0, 0),
                        (0, 0, 0, 0), (2, 2, 1, 1)]
 LOW_LEVEL_FIRST = (36, 38)       # PSDU chips at which the model's window may start
+WRAP_SEED = 160
+WRAP_SNR = 30.0
+WRAP_SILENT = 10                 # SYNC chips sent as silence, so the power crossing ends symbol 0
+WRAP_PACKETS = 3
 
 def case_list():
     rng = np.random.default_rng(20240611)
@@ -323,6 +328,19 @@ def case_list():
     cases.append(Case("low_level", LOW_LEVEL_SEED, 1100, 64, plans,
                       "CCK windows of 64 chips at 56 LSB a part with bit 3 of I + Q set",
                       mask_blocks=MASK_BLOCKS_SHORT, detect_power=LOW_LEVEL_POWER))
+
+    # Packets whose first 10 chips are silent, so that the power crosses the
+    # threshold a few samples before the end of the first Barker symbol and
+    # the detector's peaks lie next to the end of its symbol grid. Their
+    # peaks then move across the grid's wrap between detection symbols. The
+    # seed was picked with the detector's grid rule for the play offset of
+    # the timing run.
+    local = np.random.default_rng(WRAP_SEED)
+    plans = [Plan(110, True, mild(local, WRAP_SNR), psdu_bytes=1, silent_chips=WRAP_SILENT)
+             for _ in range(WRAP_PACKETS)]
+    cases.append(Case("detect_wrap", WRAP_SEED, 256, 64, plans,
+                      "peaks across the end of the detector's symbol grid, windows of 64 chips in SYNC",
+                      mask_blocks=MASK_BLOCKS_END))
     return cases
 
 
@@ -450,7 +468,9 @@ def build(case):
             anchor = packets[-1]["packet"].last_sample if packets else cursor - plan.gap
         first_sample = math.ceil(anchor + plan.gap) + float(rng.uniform(0, 1))
         packet = Packet(ppdu, plan.imp, first_sample)
-        capture.add_packet(ppdu.chips, first_sample, plan.imp, floor)
+        sent = ppdu.chips.copy()
+        sent[:plan.silent_chips] = 0
+        capture.add_packet(sent, first_sample, plan.imp, floor)
 
         search_from = int(first_sample) - 300
         found = detect(capture.quantize(), search_from, case.detect_power, DETECT_PEAK)

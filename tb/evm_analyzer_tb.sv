@@ -123,7 +123,10 @@ module evm_analyzer_tb;
   // as 0, so the last packet has no mask result. The frequency_step case
   // follows after a core reset, with the carrier stepped by 2.5 kHz 50 chips
   // ahead of each window of 64 chips, before the carrier loop has followed.
+  // The detect_wrap case ends the run with detection peaks on both sides of
+  // the end of the detector's symbol grid.
   localparam string FREQUENCY_CASE = "frequency_step";
+  localparam string WRAP_CASE      = "detect_wrap";
 
   task automatic run_timing();
     real   value;
@@ -140,6 +143,8 @@ module evm_analyzer_tb;
 
     harness.load_case(FREQUENCY_CASE);
     later_ns = harness.case_time(harness.tc);
+    harness.load_case(WRAP_CASE);
+    later_ns += harness.case_time(harness.tc);
     harness.u_sink.ready_mode = READY_ALWAYS;
     harness.load_case("impairments");
     largest = 0.0;
@@ -201,6 +206,7 @@ module evm_analyzer_tb;
     harness.play_first = 0;
     harness.play_last  = -1;
     harness.run_next_case(FREQUENCY_CASE, READY_RANDOM);
+    harness.run_next_case(WRAP_CASE, READY_RANDOM);
   endtask
 
   // ==========================================================================

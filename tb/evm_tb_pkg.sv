@@ -718,7 +718,9 @@ package evm_tb_pkg;
     // SOLVE_CYCLES of packet A and up to 176 cycles of write latency on top.
     // The margin covers the chip by which the analyzer's chip 0 can differ
     // from the model's at both ends, and the drift of the lag with the chip
-    // clock over a packet.
+    // clock over a packet. D is held to its bound of 528 samples without a
+    // margin, because every case packet has four agreeing symbols after its
+    // crossing, and one more symbol would add 88 samples.
     function automatic void judge_lag(int start_index [$], int start_lag [$], int sums [$], int solves [$]);
       localparam int  DETECTION_MAX = 528;
       localparam int  WRITE_LATENCY = 176;
@@ -763,14 +765,14 @@ package evm_tb_pkg;
         end
         if (packet.gap_cycles < 0 || !record_of.exists(packet.index - 1) || !lag_of.exists(packet.index - 1)) begin
           low  = 0.0;
-          high = DETECTION_MAX + MARGIN;
+          high = DETECTION_MAX;
         end else begin
           r     = record_of[packet.index - 1];
           lag_a = lag_of[packet.index - 1];
           low   = lag_a + real'(sums[r] + solves[r] - packet.gap_cycles) * 8.0 / 11.0 - MARGIN;
           high  = lag_a + real'(sums[r] + solves[r] + WRITE_LATENCY - packet.gap_cycles) * 8.0 / 11.0 + MARGIN;
-          if (high < DETECTION_MAX + MARGIN)
-            high = DETECTION_MAX + MARGIN;
+          if (high < DETECTION_MAX)
+            high = DETECTION_MAX;
           if (low < 0.0)
             low = 0.0;
         end
