@@ -20,6 +20,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 from model.analysis import (MASK_BLOCK, Packet, basis, detect, first_chip, fit, packet_end,  # noqa: E402
                             preamble_axis, receive, window_chips)
 from model.channel import Capture, Impairments, hex_lines, render  # noqa: E402
+from model.detector_grid import grid  # noqa: E402
 from model.dsss import CHIPS_PER_BYTE, Ppdu, cck_psdu, psdu_chips  # noqa: E402
 from model.expected import (FIELDS, MASK_FIELDS, WINDOW_SHIFT, mask_expectation, mask_starts,  # noqa: E402
                             window_expectation)
@@ -96,7 +97,7 @@ class Plan:
 
 class Case:
     def __init__(self, name, seed, start, length, plans, note, mask_blocks=MASK_BLOCKS,
-                 detect_power=DETECT_POWER):
+                 detect_power=DETECT_POWER, play_offset=None):
         self.name = name
         self.seed = seed
         self.start = start
@@ -105,6 +106,7 @@ class Case:
         self.note = note
         self.mask_blocks = mask_blocks
         self.detect_power = detect_power
+        self.play_offset = play_offset
 
 
 # ----------------------------------------------------------------------
@@ -157,6 +159,7 @@ WRAP_SEED = 160
 WRAP_SNR = 30.0
 WRAP_SILENT = 10                 # SYNC chips sent as silence, so the power crossing ends symbol 0
 WRAP_PACKETS = 3
+WRAP_PLAY_OFFSET = 82            # analyzer's sample count at sample 0 when the timing run plays the case
 
 def case_list():
     rng = np.random.default_rng(20240611)
@@ -340,7 +343,7 @@ def case_list():
              for _ in range(WRAP_PACKETS)]
     cases.append(Case("detect_wrap", WRAP_SEED, 256, 64, plans,
                       "peaks across the end of the detector's symbol grid, windows of 64 chips in SYNC",
-                      mask_blocks=MASK_BLOCKS_END))
+                      mask_blocks=MASK_BLOCKS_END, play_offset=WRAP_PLAY_OFFSET))
     return cases
 
 
@@ -536,6 +539,17 @@ def write_case(case):
     for name, word in (("CTRL", CTRL), ("WINDOW", window_word), ("DETECT", (DETECT_PEAK << 16) | case.detect_power),
                        ("LOOPS", LOOPS), ("MASK", case.mask_blocks)):
         lines.append("config %s %08X" % (name, word))
+
+    # Every packet must be detected at its fourth symbol, and one of them
+    # only through the circular match from a newest peak at point 42 or 43
+    if case.play_offset is not None:
+        found = grid(samples, case.play_offset, case.detect_power, DETECT_PEAK)
+        assert len(found) == len(packets), "%s: %d crossings" % (case.name, len(found))
+        assert all(item["detected"] == 3 for item in found), "%s: a detection is late" % case.name
+        assert any(item["detected_one_way"] != 3 for item in found), "%s: no peak crosses the wrap" % case.name
+        for k, item in enumerate(found):
+            lines.append("# packet %d detection peaks at points %s with sample 0 at count %d"
+                         % (k, " ".join("%d" % p for p in item["peaks"][:4]), case.play_offset))
 
     fixed = {"PACKETS": 0, "SKIPPED": 0, "HEADER_ERRORS": 0}
     optional = 0

@@ -1,0 +1,109 @@
+# ======================================================================
+# detector_grid.py   detection symbol grid, peaks and peak match
+# ======================================================================
+
+import numpy as np
+
+POINTS = 44
+BLOCK = 8
+# Barker chips that are -1, newest tap first
+NEGATIVE = [1, 1, 1, 0, 0, 0, 1, 0, 0, 1, 0]
+SQUARED = {0: 121, 11: 121, 1: 81, 10: 81, 2: 49, 9: 49, 3: 25, 8: 25, 4: 9, 7: 9}
+
+
+def integer_parts(samples):
+    return np.real(samples).astype(np.int64), np.imag(samples).astype(np.int64)
+
+
+def crossings(i, q, live_offset, power_threshold):
+    """Last sample of each block in which the power rises above DETECT.POWER.
+
+    live_offset is the analyzer's sample count at sample 0 of the stream.
+    """
+    square = (i >> 4) ** 2 + (q >> 4) ** 2
+    first_end = (BLOCK - 1 - live_offset) % BLOCK
+    history = [0] * 11
+    high = False
+    low_run = 0
+    found = []
+    for end in range(first_end, len(i), BLOCK):
+        history = [int(square[max(0, end - BLOCK + 1):end + 1].sum())] + history[:10]
+        power = sum(history)
+        if not high:
+            low_run = 0
+            if power > 88 * power_threshold:
+                high = True
+                found.append(end)
+        elif 2 * power < 88 * power_threshold:
+            high = low_run < 10
+            low_run = 0 if not high else low_run + 1
+        else:
+            low_run = 0
+    return found
+
+
+def near(newer, older, circular_both_ways=True):
+    difference = newer - older
+    if -2 <= difference <= 2 or difference <= 2 - POINTS:
+        return True
+    return circular_both_ways and difference >= POINTS - 2
+
+
+def symbol_peaks(i, q, crossing, symbols):
+    """Peak point of each symbol after the crossing, the middle of its plateau.
+
+    Point 0 is the first even sample after the crossing block, as the
+    testbench's valid patterns give it. A plateau that runs across the end
+    of the grid counts from point 0 to point 43, so its middle is 21.
+    """
+    negative_i = (i >> 6) < 0
+    negative_q = (q >> 6) < 0
+    peaks = []
+    strong = []
+    for symbol in range(symbols):
+        magnitude = []
+        for point in range(POINTS):
+            newest = crossing + 1 + 2 * (POINTS * symbol + point)
+            if newest >= len(i):
+                return peaks, strong
+            taps = newest - BLOCK * np.arange(11)
+            wrong_i = int(np.sum(negative_i[taps] ^ np.array(NEGATIVE, dtype=bool)))
+            wrong_q = int(np.sum(negative_q[taps] ^ np.array(NEGATIVE, dtype=bool)))
+            magnitude.append(SQUARED.get(wrong_i, 1) + SQUARED.get(wrong_q, 1))
+        best = magnitude[0]
+        first = last = 0
+        for point in range(1, POINTS):
+            if magnitude[point] > best:
+                best = magnitude[point]
+                first = last = point
+            elif magnitude[point] == best:
+                last = point
+        peaks.append(first + (last - first) // 2)
+        strong.append(best)
+    return peaks, strong
+
+
+def detection_symbol(peaks, strong, peak_threshold, circular_both_ways=True):
+    """Symbol at which four consecutive peaks agree, counted from 0."""
+    for symbol in range(3, len(peaks)):
+        recent = range(symbol - 3, symbol)
+        if all(strong[k] > peak_threshold for k in range(symbol - 3, symbol + 1)) \
+                and all(near(peaks[symbol], peaks[k], circular_both_ways) for k in recent):
+            return symbol
+    return None
+
+
+def grid(samples, live_offset, power_threshold, peak_threshold, symbols=12):
+    """Peaks and detection symbol of every packet, with the circular match
+    and with the match lost from a newest peak at point 42 or 43."""
+    i, q = integer_parts(samples)
+    out = []
+    for crossing in crossings(i, q, live_offset, power_threshold):
+        peaks, strong = symbol_peaks(i, q, crossing, symbols)
+        out.append({
+            "crossing": crossing,
+            "peaks": peaks,
+            "detected": detection_symbol(peaks, strong, peak_threshold),
+            "detected_one_way": detection_symbol(peaks, strong, peak_threshold, circular_both_ways=False),
+        })
+    return out
