@@ -316,3 +316,43 @@ its own record.
      - none
      - 59% after the tree
      - route_run21.rst, section 4
+   * - 24
+     - d40c8b3 (RTL), 58050d6 (flow, tree change of f6c1198), fix stage of 1fecd76
+     - fix stage; stopped in the faults stage
+     - 0.00 placed, -0.83 after the tree, -2.06 at global route, -2.62 at the reroute, -0.188 after the fix stage (flow extraction)
+     - -333 at global route, -5.9 after the fix stage
+     - +0.040 fast after the fix stage
+     - 0
+     - 29 router violations left to the faults stage
+     - 59% after the tree
+     - route_run24.rst
+   * - 25
+     - 667b56a (ABC script with the &nf mapper), reverted in 685a481
+     - placement
+     - -3.30 placed
+     - -455.7 placed
+     - not timed
+     - not routed
+     - none
+     - 54% after placement
+     - route_run24.rst, section 6
+   * - 26
+     - d40c8b3 (RTL), 685a481 (flow); run 21's database to the reroute, fix stage of 1fecd76 (trial 24b)
+     - sign-off, whole run
+     - -0.090 routed (sign-off)
+     - -2.40 routed (sign-off)
+     - +0.116 slow, +0.045 fast
+     - 0
+     - sign-off: DRC and LVS clean, no antenna net, routing clean
+     - 59% after the fix stage
+     - route_run24.rst
+   * - 27
+     - d40c8b3 (RTL), ec86074 (flow, fix stage aims at +0.2 ns); run 21's database to the reroute
+     - GDS and views; whole sign-off running when this row was written
+     - -0.077 after the fix stage (flow extraction)
+     - -0.2 after the fix stage
+     - +0.040 fast after the fix stage
+     - 0
+     - router clean after the fix stage
+     - 59% after the fix stage
+     - route_run24.rst
