@@ -348,11 +348,11 @@ its own record.
      - route_run24.rst
    * - 27
      - d40c8b3 (RTL), ec86074 (flow, fix stage aims at +0.2 ns); run 21's database to the reroute
-     - GDS and views; whole sign-off running when this row was written
-     - -0.077 after the fix stage (flow extraction)
-     - -0.2 after the fix stage
-     - +0.040 fast after the fix stage
+     - sign-off, whole run
+     - -0.077 routed (sign-off)
+     - -0.224 routed (sign-off)
+     - +0.115 slow, +0.040 fast
      - 0
-     - router clean after the fix stage
+     - sign-off: DRC and LVS clean, no antenna net, routing clean
      - 59% after the fix stage
      - route_run24.rst

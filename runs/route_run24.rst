@@ -160,10 +160,34 @@ mutants, all / control          pass                      28 of 30 / 16 of 20
 size, buffers and ties aside    103,580                   103,580
 =============================== ========================= =========================
 
-The routed layout of run 26 is shown in the following picture (``make
-route-image``).
+Run 27's whole sign-off (``-j 9``, 90 minutes, beside a trial of the fix
+stage) also ended SIGNOFF OPEN, with the same 26 checks passing and the
+same three open. Its figures are listed in the following table.
 
-.. image:: routed_run26.png
+=============================== =========================
+Check                           Run 27
+=============================== =========================
+setup, func, slow               -0.077 ns, 5 ends
+setup TNS, func, slow           -0.224 ns
+setup, func, typ / fast         +1.80 / +2.67 ns
+setup, shift, slow / typ / fast +0.16 / +1.80 / +2.67 ns
+hold, slow / typ / fast         +0.115 / +0.086 / +0.040 ns
+slew, capacitance, fanout       none over
+clock pin slew, typ             2 pins, 172.5 ps
+routing, antenna, LVS, DRC      pass
+RTL comparison, equivalence     pass
+power                           185.7 mW
+IR drop, VDD / VSS              0.64% / 0.62%
+coverage                        pass
+mutants, all / control          pass
+size, buffers and ties aside    103,580
+=============================== =========================
+
+Its worst path runs from u_mask.input_sum[3] to sum_scaled[9] (section
+2). The routed layout of run 27 is shown in the following picture
+(``make route-image``).
+
+.. image:: routed_run27.png
    :width: 600
 
 The six survivors of the mutants check are those listed in the
@@ -175,7 +199,9 @@ and bit 15 of SKIPPED). The check passes its bars with them.
 5. Project checks
 =================
 
-The project's own checks ran on run 26's databases after its sign-off.
+The project's own checks ran on run 26's databases after its sign-off,
+and the clock report, floorplan check, scan flush and four-state run on
+run 27's with the same results.
 The scan flush passes on the final netlist (eight chains, 7,133 bits
 each, 0 mismatches), and the four-state run leaves no control output
 unknown after reset. The clock report puts every SRAM clock pin ahead of
