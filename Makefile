@@ -112,11 +112,12 @@ $(OUT)/inputs/eco.sha256:        $(OUT)/routed.odb $(SETUP) $(FLOW_LIB) flow/lib
 $(OUT)/inputs/reroute.sha256:    $(OUT)/eco.odb $(SETUP) $(FLOW_LIB) $(BLOCK)/reroute.tcl $(BLOCK)/drt.tcl $(SDC_FILES)
 $(OUT)/inputs/fix.sha256:        $(OUT)/rerouted.odb $(SETUP) $(FLOW_LIB) flow/lib/extract.tcl $(BLOCK)/fix.tcl $(BLOCK)/eco_lib.tcl $(SDC_FILES)
 $(OUT)/inputs/trim.sha256:       $(OUT)/fixed.odb $(SETUP) $(FLOW_LIB) flow/lib/extract.tcl $(BLOCK)/trim.tcl $(BLOCK)/eco_lib.tcl $(SDC_FILES)
-$(OUT)/inputs/faults.sha256:     $(OUT)/trimmed.odb $(OUT)/reports/trim_violations.rpt $(SETUP) $(FLOW_LIB) $(BLOCK)/faults.tcl
+$(OUT)/inputs/skew.sha256:       $(OUT)/trimmed.odb $(OUT)/reports/trim_violations.rpt $(SETUP) $(FLOW_LIB) flow/lib/extract.tcl $(BLOCK)/skew.tcl $(BLOCK)/eco_lib.tcl $(BLOCK)/eco_route.tcl $(SDC_FILES)
+$(OUT)/inputs/faults.sha256:     $(OUT)/skewed.odb $(OUT)/reports/skew_violations.rpt $(SETUP) $(FLOW_LIB) $(BLOCK)/faults.tcl
 $(OUT)/inputs/gds.sha256:        $(OUT)/final.odb flow/lib/stream.py flow/lib/def.tcl
 $(OUT)/inputs/views.sha256:      $(OUT)/final.odb $(SETUP) $(FLOW_LIB) flow/lib/views.tcl $(SDC_FILES)
 
-.PHONY: cts grt drt eco reroute fix trim faults route gds views clock-report test-clock-report route-image layer-rc
+.PHONY: cts grt drt eco reroute fix trim skew faults route gds views clock-report test-clock-report route-image layer-rc
 
 cts:         $(OUT)/cts.odb
 grt:         $(OUT)/grt.odb
@@ -125,6 +126,7 @@ eco:         $(OUT)/eco.odb
 reroute:     $(OUT)/rerouted.odb
 fix:         $(OUT)/fixed.odb
 trim:        $(OUT)/trimmed.odb
+skew:        $(OUT)/skewed.odb
 faults:      $(OUT)/final.odb
 route:       faults
 gds:         $(OUT)/final.gds
@@ -144,7 +146,8 @@ $(OUT)/routed.odb: $(OUT)/inputs/drt.sha256
 
 # Repair on the extracted routes, then the whole design routed again,
 # then a few last repairs with only their own nets routed again, sizing
-# alone on the last setup misses, and the nets of any route fault left
+# alone on the last setup misses, a later capture clock on the registers
+# still missing setup, and the nets of any route fault left
 # routed again alone. The GDS, views and
 # sign-off take the final database.
 $(OUT)/eco.odb: $(OUT)/inputs/eco.sha256
@@ -161,8 +164,13 @@ $(OUT)/trimmed.odb: $(OUT)/inputs/trim.sha256
 
 $(OUT)/reports/trim_violations.rpt: $(OUT)/trimmed.odb
 
+$(OUT)/skewed.odb: $(OUT)/inputs/skew.sha256
+	STEP=skew IN=$(OUT)/trimmed.odb DB=$@ $(OPENROAD) $(STAGE) 2>&1 | tee $(LOGS)/skew.log
+
+$(OUT)/reports/skew_violations.rpt: $(OUT)/skewed.odb
+
 $(OUT)/final.odb: $(OUT)/inputs/faults.sha256
-	STEP=faults IN=$(OUT)/trimmed.odb DB=$@ $(OPENROAD) $(STAGE) 2>&1 | tee $(LOGS)/faults.log
+	STEP=faults IN=$(OUT)/skewed.odb DB=$@ $(OPENROAD) $(STAGE) 2>&1 | tee $(LOGS)/faults.log
 
 clock-report: $(OUT)/cts.odb
 	scripts/clock_report.sh $< $(OUT)/reports
