@@ -30,9 +30,13 @@ set skew_window     0.030
 set skew_cell       sg13g2_buf_2
 # A register is delayed only if the paths that it launches keep this
 # much setup slack in both modes and every input keeps this much hold
-# slack at both corners, before the buffer's delay is taken off.
+# slack at both corners, before the buffer's delay is taken off. With a
+# hold reserve of 0.12 ns the divider's exponent[8] (hold +0.079 ns) was
+# left, and the stage ended at +0.001 ns on it (run 31, first try); the
+# buffer takes about 0.04 ns of hold at the fast corner, and the stage's
+# hold repair acts on any miss.
 set launch_reserve  0.300
-set hold_reserve    0.120
+set hold_reserve    0.070
 
 proc worst_path_slack {paths} {
     set worst ""
