@@ -386,3 +386,13 @@ its own record.
      - sign-off: DRC and LVS clean, no antenna net, routing clean
      - 59.5% after the trim stage
      - route_run28.rst, section 9
+   * - 31
+     - d40c8b3 (RTL); run 30's trimmed database, skew stage of 9a14d5b, sign-off at 9a14d5b and cb98d98
+     - sign-off, whole run (twice)
+     - +0.029 after the skew stage (flow extraction), +0.029 routed (sign-off)
+     - 0.000 routed (sign-off)
+     - +0.092 slow, +0.035 fast
+     - 0
+     - sign-off: DRC and LVS clean, no antenna net, routing clean
+     - 59.5% (17 buffers added to run 30)
+     - route_run31.rst

@@ -81,3 +81,70 @@ extraction). The stage took 19 minutes, 8 of them in the detailed
 route. The fast-corner hold of the trimmed row (+0.023 ns) is the
 stage's first reading in a new session, before any edit; the trim stage
 read +0.040 ns on the same database, and sign-off +0.040 ns.
+
+4. Sign-off of run 31
+=====================
+
+The first whole sign-off of run 31 (``signoff run
+signoff/evm_analyzer.toml -j 10 --record``, 91 minutes, at commit
+9a14d5b) passed 27 checks, left size open on its pending row, and failed
+slack only on its pending item: nothing failed under the row of slack
+any more, and sign-off asks for such a row to be removed. The row was
+removed (commit cb98d98), and a second whole sign-off of the same build
+ran at that commit. The figures of run 31 are listed in the
+following table with run 30's.
+
+=============================== ========================= =========================
+Check                           Run 30                    Run 31
+=============================== ========================= =========================
+setup, func, slow               -0.013 ns, 3 ends         +0.029 ns
+setup TNS, func, slow           -0.016 ns                 0
+setup, func, typ / fast         +1.68 / +2.61 ns          +1.68 / +2.61 ns
+setup, shift, slow / typ / fast +0.033 / +1.68 / +2.61 ns +0.033 / +1.68 / +2.61 ns
+hold, slow / typ / fast         +0.092 / +0.091 /         +0.092 / +0.091 /
+                                +0.040 ns                 +0.035 ns
+slew, capacitance, fanout       none over                 none over
+clock pin slew, typ             none over 150 ps          none over (123.4 ps worst)
+routing, antenna, LVS           pass                      pass
+DRC                             pass                      pass
+RTL comparison, equivalence     pass                      pass
+power                           186.1 mW                  186.1 mW
+IR drop, VDD / VSS              0.68% / 0.63%             0.68% / 0.63%
+coverage, lines / branches      99.19% / 98.43%           99.19% / 98.43%
+mutants, all / control          28 of 30 / 17 of 20       28 of 30 / 17 of 20
+size, buffers and ties aside    103,580                   103,580
+=============================== ========================= =========================
+
+Three items pass close to their limits in run 31's first sign-off, as
+they did in run 30: the slew at input_shift[1]'s D pin at slow_1p08V_125C
+(2.492 ns of 2.507), the capacitance on chip-buffer SRAM 7's A_DOUT[0]
+(63.8 fF of 64) and the port skew of core_clk at slow_1p08V_125C
+(0.418 ns of 0.5, at live_i[11]).
+
+The second whole sign-off of the same build (commit cb98d98, 92 minutes,
+``--record``, which wrote runs/signoff.csv) ended with the verdict
+SIGNOFF OPEN: 28 checks pass, and size is the only check open, on its
+pending row. Its timing figures equal the first run's to the
+picosecond (func setup +0.0287 ns at slow_1p08V_125C, shift +0.0331 ns,
+hold +0.0351 ns at fast_1p32V_m40C).
+
+The routed layout of run 31 is shown in the following picture (``make
+route-image``).
+
+.. image:: routed_run31.png
+   :width: 600
+
+The project's own checks ran on run 31's databases after its first
+sign-off (``make clock-report floorplan-check scan-flush four-state
+signoff-current-density``). The scan flush passes on the final netlist
+(eight chains, 7,133 bits each, 0 mismatches), and the four-state run
+leaves no control output unknown after reset. The clock report puts
+every SRAM clock pin ahead of its capture registers by 261 ps or more at
+slow_1p08V_125C and 109 ps or more at fast_1p32V_m40C, on the tree
+stage's database and, run by hand (``scripts/clock_report.sh`` with the
+make variables set), on the final database with the skew buffers; the
+spread of late register arrivals of core_clk is 755 ps at slow and 569
+ps at fast on both. The current-density script gives 25.0% of the LEF
+limit on a Metal1 rail (31.3% at 1.25 times) on the sign-off currents,
+and 24.3% on TopMetal2 beside a VDD tap. The floorplan check is open
+only on the cell count (103,642 against 31,000 +- 10%).
