@@ -121,7 +121,7 @@ they did in run 30: the slew at input_shift[1]'s D pin at slow_1p08V_125C
 (63.8 fF of 64) and the port skew of core_clk at slow_1p08V_125C
 (0.418 ns of 0.5, at live_i[11]).
 
-The second whole sign-off of the same build (commit cb98d98, 92 minutes,
+The second whole sign-off of the same build (commit cb98d98, 89 minutes,
 ``--record``, which wrote runs/signoff.csv) ended with the verdict
 SIGNOFF OPEN: 28 checks pass, and size is the only check open, on its
 pending row. Its timing figures equal the first run's to the
