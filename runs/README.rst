@@ -396,3 +396,13 @@ its own record.
      - sign-off: DRC and LVS clean, no antenna net, routing clean
      - 59.5% (17 buffers added to run 30)
      - route_run31.rst
+   * - 32
+     - d40c8b3 (RTL); flow of af058da (synthesis with inferred clock gates and folded inverters, 88,085 cells), from a clean build
+     - first detailed route, stopped
+     - -0.08 placed (ideal clocks), -0.52 after the tree, -1.39 at global route
+     - -0.09 placed, -5.6 after the tree, -260 at global route
+     - +0.02 at global route (flow estimate)
+     - 0
+     - 270 router violations after 16 passes, all over the delay-buffer macros (TopMetal1 spacing and shorts, Metal4 shorts); 616 after the first antenna round
+     - 52% placed, 59% after the tree
+     - route_run32.rst
