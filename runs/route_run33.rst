@@ -57,3 +57,35 @@ first route, after 16 passes    270 violations       6 violations
 
 The 6 violations left after the first route are Metal4 and Metal5
 spacing and shorts; none is on TopMetal1.
+
+The detailed-route stage ended with 10 violations after its antenna
+rounds (6 after the first route, 8 after the first round's route, 10
+after the second's; no antenna net left). The ECO stage's figures on the
+flow's extraction are listed in the following table with run 24's (ns;
+hold at slow_1p08V_125C and fast_1p32V_m40C).
+
+========================== ======== ======== ====== ======== ======== ====== ===== ====
+Stage                      Mode     Setup    TNS    Ends     Hold     Hold   Slew  Cap
+                                                             slow     fast
+========================== ======== ======== ====== ======== ======== ====== ===== ====
+run 24, routed             func     -1.931   -148.3 373      -0.001   -0.001 48    44
+run 24, after ECO repair   func     -0.034   -0.1   4        +0.159   +0.050 0     0
+run 24, after ECO repair   shift    -0.071   -1.3   33       +0.159   +0.050 0     0
+run 33, routed             func     -1.564   -53.9  188      -0.002   -0.026 31    33
+run 33, routed             shift    -1.495   -1,834 3,142    -0.002   -0.026 31    33
+run 33, after ECO repair   func     -0.612   -1.5   8        +0.066   +0.050 0     0
+run 33, after ECO repair   shift    -0.894   -1,733 5,202    +0.066   +0.050 0     0
+========================== ======== ======== ====== ======== ======== ====== ===== ====
+
+The shift-mode misses are the asynchronous reset. In scan mode
+core_rst_n reaches every register's RESET_B through the reset
+synchronizer's bypass, and set_max_delay of 8.0 ns with
+-ignore_clock_latency bounds that path; the worst runs from the port
+through the bypass and the repair's buffer tree to
+u_solver.slope_busy/RESET_B, arriving at 8.62 ns against 7.73 ns (the
+flop's recovery time taken off). The flow's timer starts the port at
+5.23 ns, which this record does not explain, since the SDC gives
+core_rst_n an input delay of 0; sign-off timed the same path without a
+miss in runs 28 to 31. Run 24 had the same path at -0.670 ns on 766
+endpoints before its ECO repair and -0.071 ns after it. In run 33 the
+repair did not shorten it; the later stages repair both modes again.
