@@ -406,3 +406,13 @@ its own record.
      - 270 router violations after 16 passes, all over the delay-buffer macros (TopMetal1 spacing and shorts, Metal4 shorts); 616 after the first antenna round
      - 52% placed, 59% after the tree
      - route_run32.rst
+   * - 33
+     - d40c8b3 (RTL); branch size at d27b246 (TopMetal1 tracks at 3.28 um from global routing); run 32's databases to the tree
+     - fix stage, ended by the stop
+     - -1.55 at global route, -0.612 after the ECO repair, -4.043 rerouted (flow extraction)
+     - -283 at global route, -1.5 after the ECO repair, -103.4 rerouted
+     - -0.115 rerouted (fast), +0.050 after the ECO repair
+     - 0
+     - 6 router violations after the first route (10 after its antenna rounds), 0 after the reroute and its antenna rounds
+     - 59% after the tree and after the reroute
+     - route_run33.rst

@@ -10,7 +10,8 @@ Run 32: synthesis for size, and the whole flow again
 ======
 
 Run 32 uses the RTL of commit d40c8b3, the RTL of run 31, and the flow of
-commit af058da, whose synthesis gains two steps for size (section 2).
+commit af058da on branch size, whose synthesis gains two steps for size
+(section 2). Main does not hold that flow yet.
 Every stage ran again from a clean build folder in a clone of that
 commit (``make route gds views THREADS=8``). The run was stopped in its
 first detailed-route stage, whose route did not converge over the

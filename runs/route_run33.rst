@@ -89,3 +89,25 @@ core_rst_n an input delay of 0; sign-off timed the same path without a
 miss in runs 28 to 31. Run 24 had the same path at -0.670 ns on 766
 endpoints before its ECO repair and -0.071 ns after it. In run 33 the
 repair did not shorten it; the later stages repair both modes again.
+
+The full reroute (commit d27b246's reroute stage, 8 threads) ended its
+detailed route with 0 violations after 9 passes, and with 0 after each
+of its three antenna rounds (34, 2 and 1 nets), no antenna net left and
+59% of the core used. The fix stage's extraction of the rerouted
+database gave the figures in the following table (ns).
+
+========================== ======== ======== ====== ======== ======== ====== ===== ====
+Stage                      Mode     Setup    TNS    Ends     Hold     Hold   Slew  Cap
+                                                             slow     fast
+========================== ======== ======== ====== ======== ======== ====== ===== ====
+run 33, rerouted           func     -4.043   -103.4 182      -0.071   -0.115 14    29
+run 33, rerouted           shift    -0.656   -296.3 1,507    -0.071   -0.115 14    29
+========================== ======== ======== ====== ======== ======== ====== ===== ====
+
+Run 24's reroute read -2.62 ns in func on 456 endpoints. The worst
+slews of run 33 are 5.26 ns against the 2.51 ns limit on single nets,
+weak drivers on long routes, which the fix stage's first pass buffers.
+Run 33 was in its fix stage when this stop landed and was ended with
+it. Its databases up to the reroute are not committed; make can start
+again at the fix stage where its build folder is kept, and rebuilds the
+run from commit d27b246 where it is not.
