@@ -408,11 +408,31 @@ its own record.
      - route_run32.rst
    * - 33
      - d40c8b3 (RTL); branch size at d27b246 (TopMetal1 tracks at 3.28 um from global routing); run 32's databases to the tree
-     - fix stage, ended by the stop
-     - -1.55 at global route, -0.612 after the ECO repair, -4.043 rerouted (flow extraction)
-     - -283 at global route, -1.5 after the ECO repair, -103.4 rerouted
-     - -0.115 rerouted (fast), +0.050 after the ECO repair
+     - GDS and views; sign-off's logic and layout checks only
+     - -1.55 at global route, -0.612 after the ECO repair, -4.043 rerouted, -0.464 after the skew stage (flow extraction); shift -0.329 (reset)
+     - -283 at global route, -1.5 after the ECO repair, -103.4 rerouted, -1.3 after the skew stage
+     - +0.009 after the skew stage (fast)
      - 0
-     - 6 router violations after the first route (10 after its antenna rounds), 0 after the reroute and its antenna rounds
+     - 0 router violations after the reroute, 15 after the faults stage; sign-off: equiv, rtl, structure, crossings and antenna pass; routing, LVS and DRC fail on 3 shorts and 3 TopMetal1 spacing faults over delay-buffer SRAM 2
      - 59% after the tree and after the reroute
      - route_run33.rst
+   * - 34
+     - d40c8b3 (RTL); branch size: synthesis of c6a7e1e (89,129 cells), tree of f3ee15e (buffers every 200 um), clean build, 6 threads
+     - full reroute, ended by the stop
+     - 0.00 placed (ideal clocks), -0.65 after the tree, -2.29 at global route, -0.289 after the ECO repair (flow extraction); shift +0.057 after the ECO repair
+     - 0.00 placed, -5.3 after the tree, -200 at global route, -1.1 after the ECO repair
+     - +0.050 after the ECO repair (fast)
+     - 0
+     - 66 router violations after the first route, 188 after its antenna rounds, all over the delay-buffer SRAMs
+     - 53% placed, 58% after the tree
+     - route_run34.rst
+   * - 35
+     - d40c8b3 (RTL); branch size35 at 4640c93 (run 34's flow with a shift-mode setup repair in the tree stage); run 34's databases to the tree's func step
+     - detailed route (second antenna round), ended by the stop
+     - -0.65 after the tree, -2.25 at global route; shift +0.22 after the tree
+     - -195 at global route
+     - +0.05 at global route (flow estimate)
+     - 0
+     - 26 router violations after the first route, 43 after the first antenna round
+     - as run 34
+     - route_run34.rst, section 7

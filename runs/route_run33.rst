@@ -84,9 +84,10 @@ synchronizer's bypass, and set_max_delay of 8.0 ns with
 through the bypass and the repair's buffer tree to
 u_solver.slope_busy/RESET_B, arriving at 8.62 ns against 7.73 ns (the
 flop's recovery time taken off). The flow's timer starts the port at
-5.23 ns, which this record does not explain, since the SDC gives
-core_rst_n an input delay of 0; sign-off timed the same path without a
-miss in runs 28 to 31. Run 24 had the same path at -0.670 ns on 766
+5.23 ns: the input delay of 0 counts from the register whose clock
+arrives nearest the mean, and that clock arrived at 5.20 ns
+(runs/route_run34.rst, section 2). Sign-off timed the same path without
+a miss in runs 28 to 31, whose mean latency was about 1 ns less. Run 24 had the same path at -0.670 ns on 766
 endpoints before its ECO repair and -0.071 ns after it. In run 33 the
 repair did not shorten it; the later stages repair both modes again.
 
@@ -107,7 +108,66 @@ run 33, rerouted           shift    -0.656   -296.3 1,507    -0.071   -0.115 14 
 Run 24's reroute read -2.62 ns in func on 456 endpoints. The worst
 slews of run 33 are 5.26 ns against the 2.51 ns limit on single nets,
 weak drivers on long routes, which the fix stage's first pass buffers.
-Run 33 was in its fix stage when this stop landed and was ended with
-it. Its databases up to the reroute are not committed; make can start
-again at the fix stage where its build folder is kept, and rebuilds the
-run from commit d27b246 where it is not.
+Run 33 was in its fix stage when stop 18 landed and was ended with it.
+In the next stop make started again at the fix stage in the kept build
+folder (``make route gds views THREADS=8``, commit d27b246) and ran the
+later stages. Their figures on the flow's extraction are listed in the
+following table (ns).
+
+========================== ======== ======== ====== ======== ======== ====== ===== ====
+Stage                      Mode     Setup    TNS    Ends     Hold     Hold   Slew  Cap
+                                                             slow     fast
+========================== ======== ======== ====== ======== ======== ====== ===== ====
+run 33, fixed              func     -0.464   -2.9   20       +0.041   +0.009 0     0
+run 33, fixed              shift    -0.335   -86.0  492      +0.041   +0.009 0     0
+run 33, trimmed            func     -0.464   -2.1   15       +0.041   +0.009 0     0
+run 33, trimmed            shift    -0.335   -85.7  490      +0.041   +0.009 0     0
+run 33, skewed             func     -0.464   -1.3   11       +0.041   +0.009 0     0
+run 33, skewed             shift    -0.329   -79.8  459      +0.041   +0.009 0     0
+========================== ======== ======== ====== ======== ======== ====== ===== ====
+
+The worst func path ends at the enable of the delay buffer's inferred
+clock gate (u_delay_buffer.clock_gate_1/GATE): launched at 5.49 ns of
+clock latency and closed against the gate's own clock pin at 4.02 ns, it
+lost 1.47 ns to the tree. The shift misses are the reset, as above. Why
+the tree was that deep, and the changes that followed, are in
+runs/route_run34.rst.
+
+The faults stage's route ended with 15 violations, all over the
+delay-buffer macros (TopMetal1 spacing and shorts with the mask unit's
+sample nets and a delay-buffer write-data net). GDS and views followed.
+
+4. Logic and layout checks of sign-off
+======================================
+
+With timing known to miss, sign-off ran only its logic and layout
+checks on run 33's final database and netlist (``signoff run
+signoff/evm_analyzer.toml -j 8 --only
+equiv,rtl,structure,crossings,routing,antenna,drc,lvs``, commit
+d27b246). This is the first routed netlist of branch size, with clock
+gates from synthesis and folded inverters, that sign-off compared with
+the synthesized netlist and the RTL. The run took 99 minutes, most of
+it the DRC deck (5,963 s) beside runs 34 and 35; its verdict was SIGNOFF
+FAIL on routing, DRC and LVS.
+
+=========== ======= ====================================================
+Check       Verdict Items and notes
+=========== ======= ====================================================
+equiv       PASS    6 of 6; compared with scan_en = 0
+rtl         PASS    7 of 7; 27 of 52,939 compare points rest on 20,000
+                    random cycles (carrier loop product_low bits), the
+                    rest proved
+structure   PASS    7 of 7
+crossings   PASS    7 of 7
+antenna     PASS    1 of 1
+routing     FAIL    4 of 8: 5 TopMetal1 spacing, 4 Metal4 shorts and 1
+                    TopMetal1 short, all over delay-buffer SRAM 2
+                    (x 277 to 316 um, y 318 to 430 um)
+lvs         FAIL    10 of 11: the same 3 shorts (VSS with net40913, VDD
+                    with u_mask.sample_q[6], _011132_ with
+                    u_mask.sample_i[6])
+drc         FAIL    3 of 4: 3 TopMetal1 spacing faults (TM1.b, 1.64 um)
+                    at x = 308.6 um, y = 313 to 400 um, where routing
+                    finds the same net beside VDD; nothing else
+=========== ======= ====================================================
+
