@@ -99,6 +99,7 @@ $(OUT)/placed.png: $(OUT)/placed.odb flow/lib/image.tcl
 
 VIEWS        := $(OUT)/views
 VIEW_CORNERS := slow typ fast
+VIEW_MODES   := func shift
 KLAYOUT      := klayout -b -r flow/lib/stream.py
 PLATFORM     := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_REF      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -117,7 +118,7 @@ $(OUT)/inputs/faults.sha256:     $(OUT)/skewed.odb $(OUT)/reports/skew_violation
 $(OUT)/inputs/gds.sha256:        $(OUT)/final.odb flow/lib/stream.py flow/lib/def.tcl
 $(OUT)/inputs/views.sha256:      $(OUT)/final.odb $(SETUP) $(FLOW_LIB) flow/lib/views.tcl $(SDC_FILES)
 
-.PHONY: cts grt drt eco reroute fix trim skew faults route gds views clock-report test-clock-report route-image layer-rc
+.PHONY: cts grt drt eco reroute fix trim skew faults route gds views test-views clock-report test-clock-report route-image layer-rc
 
 cts:         $(OUT)/cts.odb
 grt:         $(OUT)/grt.odb
@@ -185,16 +186,24 @@ $(OUT)/final.gds: $(OUT)/inputs/gds.sha256
 	    -rd gds="$(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(KIT_REF)/sg13g2_sram/gds/$(m).gds)" \
 	    2>&1 | tee $(LOGS)/gds.log
 
-# Netlist, abstract and SDC in one session, then timing views and SPEF
-# in one session a corner: with several corners loaded, a fast view gets
-# the slow corner's clock-to-output.
+# Netlist, abstract, SPEF of every corner, then a timing model in one
+# session for each corner and mode: with several corners loaded, a fast
+# view gets the slow corner's clock-to-output.
 $(VIEWS)/$(DESIGN).v: $(OUT)/inputs/views.sha256
 	@mkdir -p $(VIEWS)
 	VIEW=physical IN=$(OUT)/final.odb VIEWS=$(VIEWS) $(OPENROAD) flow/lib/views.tcl 2>&1 | tee $(LOGS)/views.log
-	for corner in $(VIEW_CORNERS); do \
-	    VIEW=$$corner IN=$(OUT)/final.odb VIEWS=$(VIEWS) $(OPENROAD) flow/lib/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log; \
-	done
+	VIEW=parasitics IN=$(OUT)/final.odb VIEWS=$(VIEWS) $(OPENROAD) flow/lib/views.tcl 2>&1 | tee $(LOGS)/views_parasitics.log
+	for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
+	    VIEW=$$corner MODE=$$mode IN=$(OUT)/final.odb VIEWS=$(VIEWS) $(OPENROAD) flow/lib/views.tcl 2>&1 | tee $(LOGS)/views_$${mode}_$$corner.log || exit 1; \
+	done; done
 	cp constraints/*.sdc $(VIEWS)/
+	python3 scripts/check_views.py $(VIEWS)
+
+test-views:
+	python3 tests/cases/views/small_views.py $(TESTS)/views_good
+	python3 scripts/check_views.py $(TESTS)/views_good
+	$(call expect_failure,python3 tests/cases/views/small_views.py $(TESTS)/views_unscaled --unit fast=1 && python3 scripts/check_views.py $(TESTS)/views_unscaled,unscaled_spef,capacitance unit 1 PF)
+	$(call expect_failure,python3 tests/cases/views/small_views.py $(TESTS)/views_func_only --drop shift=scan_in && python3 scripts/check_views.py $(TESTS)/views_func_only,no_scan_arcs,no timing arc on scan_in)
 
 test-clock-report: $(OUT)/cts.odb
 	$(call expect_failure,IN=$< DB=$(TESTS)/late_sram_clock.odb $(OPENROAD) $(CASES)/late_sram_clock.tcl && scripts/clock_report.sh $(TESTS)/late_sram_clock.odb $(TESTS)/late_sram_clock,late_sram_clock,arrive after their capture registers)
@@ -250,7 +259,7 @@ mode_sdc    = $(subst $(comma), ,$(patsubst $(1)=%,%,$(filter $(1)=%,$(MODES))))
 
 .PHONY: ci ci-flow ci-bench ci-early floorplan-check
 
-ci: ci-bench ci-flow ci-early floorplan-check power-sources-check
+ci: ci-bench ci-flow ci-early floorplan-check power-sources-check test-views
 
 ci-bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF)/bench
