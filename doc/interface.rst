@@ -89,10 +89,11 @@ new record.
 The APB interface follows the APB protocol with PREADY and PSLVERR. Every
 register is 32 bits wide at a word-aligned address. apb_paddr bits 1:0 are
 ignored. An access is passed to the core_clk domain and back. The request is raised
-in the setup phase, and PREADY comes 4 to 7 apb_clk cycles after the access
-phase starts, back-to-back accesses included, while both clocks run at their
-func periods. PRDATA, PREADY and PSLVERR are registered, and PRDATA is 0 on
-writes.
+in the setup phase, and an access takes 4 to 7 apb_clk cycles, back-to-back
+accesses included, while both clocks run at their func periods. Cycles of
+an access are counted from the first access-phase cycle up to and including
+the one in which PREADY is 1 (3 to 6 wait states). PRDATA, PREADY and
+PSLVERR are registered, and PRDATA is 0 on writes.
 
 Because the request is raised in the setup phase, apb_penable is not
 decoded. Writes honour apb_pstrb byte by byte. Register bits that the table
@@ -140,6 +141,8 @@ The fields have the following meaning.
   packet in progress finish.
 * CTRL.MASK_EN: 1 runs the mask unit. Clearing it during a packet abandons
   that packet's mask results (word 0, bit 17 clear, words 10 to 13 zero).
+  The bit is taken at detection, so setting it after a packet's detection
+  leaves that packet's mask unmeasured.
 * WINDOW.LENGTH: chips in the window. Values below 64 act as 64 and values
   above 4,096 as 4,096.
 * WINDOW.START: the first window chip, counted from chip 0 of the packet.
@@ -164,7 +167,8 @@ apb_irq is 1 while any STATUS bit of 0 to 3 and its IRQ_ENABLE bit are both
 -------------------------------
 
 WINDOW and LOOPS are sampled when a packet's measurement starts, and a write
-takes effect from the next packet. DETECT is used by the detector at once.
+takes effect from the next packet. DETECT is used by the detector at once
+and does not end a window in progress.
 MASK.BLOCKS is sampled at detection. A write to CTRL takes effect in the
 cycle after it is executed.
 

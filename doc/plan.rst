@@ -552,8 +552,10 @@ at most 16 chips (176 cycles).
 Chip 0 of a packet is the first chip that the timing loop processes. The
 window starts at chip WINDOW.START, which is at least 128 so that the first
 decided symbol lies before it, and holds WINDOW.LENGTH chips. It ends at the
-first of three events: WINDOW.LENGTH chips written, the packet's last chip,
-or the end of the measurement. A window of fewer than 64 chips is not
+first of two events: WINDOW.LENGTH chips written or the packet's last chip,
+as its header gives it. The detector's packet end does not end it, so a
+frame that stops before its header's length is measured on what follows
+it. A window of fewer than 64 chips is not
 fitted and the packet is counted as skipped. Window index n counts from 0 at
 the first chip of the window. The window can end before the header is
 decoded, and the fit starts only when both are known.
@@ -591,7 +593,9 @@ writer stores one chip per 11 cycles, so it never overtakes the pass.
 Until the chip buffer is free, the next packet waits in the delay buffer.
 Its measurement starts at its first sample when the chip buffer is free, and
 its lag is the larger of the detection latency and this wait. One packet
-can wait. A newer detection replaces it, and the replaced packet is counted
+can wait. The fit starts only once its packet's mask result is known, so
+the chip buffer stays held until then. A newer detection replaces a waiting
+packet, and the replaced packet is counted
 as skipped, as is a waiting packet whose lag reaches 2,040 samples. A packet
 whose header has not come 4,095 cycles after it left the pins is ended and
 counted as skipped, because a missed SFD would otherwise hold the path. A
@@ -604,7 +608,8 @@ The wait of the next packet includes the previous packet's lag, because the
 previous window ends one lag after its last chip reached the pins. Let T be
 the time from the timing loop's last window chip to the start of the
 residual pass, which is the receiver's write latency (at most 16 chips, 176
-cycles), the sums pass and the solve. At their bounds T is 2,752 cycles at
+cycles), any wait for the packet's mask result (section 9.3), the sums pass
+and the solve. At their bounds T is 2,752 cycles at
 4 lanes. Let G be the gap from the last window chip of packet A at the pins
 to the first sample of packet B, and L(A) the lag of A in samples. Then
 
@@ -743,7 +748,9 @@ The results are formed from the solution and the loops' applied sums.
 * IQ imbalance: with R = j b / a when the preamble's axis is 0 and
   R = -j b / a when it is 1, R is the transmitter's image ratio K2 / K1,
   whatever phase the carrier loop locks to, because a and b turn together
-  with the loop's phase. The loop locks where a is real, which is not the
+  with the loop's phase. A carrier phase step after SYNC symbol 11 leaves
+  the axis and the loop's main diagonal stale, and the result does not
+  hold then. The loop locks where a is real, which is not the
   transmitter's frame when the quadrature error is not 0, so the ratio
   b / conj(a) would turn by twice the phase of K1. With K1 = (1 + conj(G)) / 2
   and K2 = (1 - G) / 2, the transmitter's Q branch has
@@ -754,7 +761,9 @@ The results are formed from the solution and the loops' applied sums.
   phi to within 10^-6 rad, well below the result's LSB of 2^-16 rad.
 * Carrier leakage: abs(d) squared over 2 abs(a) squared.
 * Frequency error: the carrier loop's applied slope plus Im(f / a), in
-  radians per chip, times 11 MHz / (2 pi), in Hz.
+  radians per chip, times 11 MHz / (2 pi), in Hz. It is positive when the
+  received carrier lies above its nominal frequency, so that the baseband
+  turns as e^(+j 2 pi f t).
 * Chip-clock error: the transmitter's chip rate over 11 MHz, less 1.
   It equals -(slope of theta / 8 + tau1), with
   tau1 = -(2 / pi) Re(h / a) chips per chip.
@@ -835,8 +844,8 @@ A packet with no complete block, MASK.BLOCKS of 0 or no power at 0 Hz has
 no mask result, and its record says so. The Fs/8 mixers use 46341/65536 for
 1/sqrt(2), Y is kept to 17 bits, and the power sums have 48 bits. The ratios
 come about 310 cycles after the last block and are held until the next
-measurement's ratios. A new detection or clearing
-CTRL.MASK_EN abandons a measurement in progress.
+measurement's ratios. The packet's fit waits for them (section 9.3). A new
+detection or clearing CTRL.MASK_EN abandons a measurement in progress.
 
 The datapath adds rounding noise to every Y, listed in the following table
 in LSB squared of abs(Y) squared.
