@@ -104,29 +104,34 @@ module analyzer_control (
     logic        window_held;
     logic        start;
 
-    // The age is compared a cycle ahead, so that start, which loads the mask
-    // slot and the measurement settings, does not wait for the subtraction.
-    // The age steps by at most one a cycle and starts far below the limit,
-    // so a packet expires in the cycle after its age stood one below the
-    // limit, if live_count moved. A packet loaded in the cycle before cannot.
-    logic pending_age_last;
-    logic pending_loaded;
-    logic live_count_low;
+    // The age is compared a cycle ahead on the first sample that the pending
+    // register takes next, so that start, which loads the mask slot and the
+    // measurement settings, does not wait for the subtraction. live_count
+    // steps by at most one a cycle, so an age one below the limit reaches it
+    // exactly when live_count moves. A packet detected with a larger age
+    // expires in the cycle after its load.
+    logic [15:0] first_sample_next;
+    logic [15:0] age_ahead;
+    logic        age_over;
+    logic        age_last;
+    logic        live_count_low;
 
-    assign pending_age     = live_count - pending_first_sample;
-    assign pending_expired = pending_valid && !pending_loaded && pending_age_last
-                             && (live_count[0] != live_count_low);
-    assign start           = pending_valid && !pending_expired && !path_active && !window_held;
+    assign first_sample_next = detect_valid ? detect_first_sample : pending_first_sample;
+    assign age_ahead         = live_count - first_sample_next;
+    assign pending_age       = live_count - pending_first_sample;
+    assign pending_expired   = pending_valid
+                               && (age_over || (age_last && (live_count[0] != live_count_low)));
+    assign start             = pending_valid && !pending_expired && !path_active && !window_held;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pending_age_last <= 1'b0;
-            pending_loaded   <= 1'b0;
-            live_count_low   <= 1'b0;
+            age_over       <= 1'b0;
+            age_last       <= 1'b0;
+            live_count_low <= 1'b0;
         end else begin
-            pending_age_last <= (pending_age == LAG_LIMIT - 16'd1);
-            pending_loaded   <= detect_valid;
-            live_count_low   <= live_count[0];
+            age_over       <= (age_ahead >= LAG_LIMIT);
+            age_last       <= (age_ahead == LAG_LIMIT - 16'd1);
+            live_count_low <= live_count[0];
         end
     end
 
@@ -442,7 +447,10 @@ module analyzer_control (
     one_writer: assert property (@(posedge clk) disable iff (!rst_n)
         meas_start |-> !window_held);
 
+    // A pending packet at or past the lag limit expires in that cycle and
+    // never starts, whatever age it was loaded with
     pending_expiry: assert property (@(posedge clk) disable iff (!rst_n)
-        pending_expired == (pending_valid && (pending_age >= LAG_LIMIT)));
+        (pending_expired == (pending_valid && (pending_age >= LAG_LIMIT)))
+        && !(start && (pending_age >= LAG_LIMIT)));
 
 endmodule
