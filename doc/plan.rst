@@ -592,7 +592,10 @@ Until the chip buffer is free, the next packet waits in the delay buffer.
 Its measurement starts at its first sample when the chip buffer is free, and
 its lag is the larger of the detection latency and this wait. One packet
 can wait. A newer detection replaces it, and the replaced packet is counted
-as skipped, as is a waiting packet whose lag reaches 2,040 samples. A packet
+as skipped, as is a waiting packet whose lag reaches 2,040 samples. A
+packet whose detection latency is already 2,040 samples or more, as after a
+core reset in mid-packet, never starts and is counted as skipped at
+detection. A packet
 whose header has not come 4,095 cycles after it left the pins is ended and
 counted as skipped, because a missed SFD would otherwise hold the path. A
 header error counts only in HEADER_ERRORS.
