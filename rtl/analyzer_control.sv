@@ -108,7 +108,7 @@ module analyzer_control (
     // register takes next, so that start, which loads the mask slot and the
     // measurement settings, does not wait for the subtraction. live_count
     // steps by at most one a cycle, so an age one below the limit reaches it
-    // exactly when live_count moves. A packet detected with a larger age
+    // exactly when live_count moves. A packet loaded at or past the limit
     // expires in the cycle after its load.
     logic [15:0] first_sample_next;
     logic [15:0] age_ahead;
