@@ -595,8 +595,10 @@ Its measurement starts at its first sample when the chip buffer is free, and
 its lag is the larger of the detection latency and this wait. One packet
 can wait. The fit starts only once its packet's mask result is known, so
 the chip buffer stays held until then. A newer detection replaces a waiting
-packet, and the replaced packet is counted
-as skipped, as is a waiting packet whose lag reaches 2,040 samples. A packet
+packet, and the replaced packet is counted as skipped, as is a waiting
+packet whose lag reaches 2,040 samples. A packet whose detection latency is
+already 2,040 samples or more, as after a core reset in mid-packet, never
+starts and is counted as skipped at detection. A packet
 whose header has not come 4,095 cycles after it left the pins is ended and
 counted as skipped, because a missed SFD would otherwise hold the path. A
 header error counts only in HEADER_ERRORS.
