@@ -52,13 +52,14 @@ def jitter_sigma(snr_db):
     return float(np.sqrt(JITTER_FLOOR ** 2 + LOOP_BANDWIDTH / 10 ** (snr_db / 10)))
 
 
-def window_expectation(samples, packet, first, count, axis, seed):
+def window_expectation(samples, packet, first, count, axis, seed, ended=False):
     nominal = measure(samples, packet, first, count, axis)
 
-    # window start and mean sampling offset
+    # Window start and mean sampling offset. A window that the packet's last
+    # chip ends keeps its end when the start moves.
     bounded = []
     for shift in (-WINDOW_SHIFT, WINDOW_SHIFT):
-        bounded.append(measure(samples, packet, first + shift, count, axis))
+        bounded.append(measure(samples, packet, first + shift, count - shift if ended else count, axis))
     for sign in (-1, 1):
         bounded.append(measure(samples, packet, first, count, axis,
                                timing=np.full(count, sign * STATIC_TIMING)))
