@@ -145,6 +145,9 @@ class Capture:
         scale = np.sqrt(power / 2)
         return scale * (self.rng.standard_normal(count) + 1j * self.rng.standard_normal(count))
 
+    def random_noise(self, count, power):
+        return self._noise(count, power)
+
     def add_packet(self, chips, first_sample, imp, floor_noise_power):
         wave, (begin, end) = render(chips, first_sample, imp, self.length, self.rng)
         self.clean += wave

@@ -76,7 +76,7 @@ class Plan:
     def __init__(self, rate, short, imp, outcome="record", place="idle", gap=IDLE, psdu_bytes=None,
                  corrupt_crc=False, extension=None, unchecked=None, phase_step=False, outlier=None,
                  frequency_step=None, codewords=None, lock=None, window_from=None, delay=None,
-                 start_phase=None):
+                 start_phase=None, lead_noise=0):
         self.rate = rate
         self.short = short
         self.imp = imp
@@ -95,6 +95,7 @@ class Plan:
         self.window_from = window_from
         self.delay = delay
         self.start_phase = start_phase
+        self.lead_noise = lead_noise
 
 
 class Case:
@@ -176,6 +177,21 @@ WRAP_PACKETS = [(7.25, -0.1, (1, "behind")),
                 (4.5, 0.0, (0, "ahead")),
                 (1.375, 1.37, (2, "ahead"))]
 WRAP_PLAY_OFFSET = 82            # analyzer's sample count at sample 0 when the timing run plays the case
+
+# Carrier-loop wander: windows of 1,024 to 4,096 chips from chip 128 to 900,
+# leakage up to -15 dBc and offsets up to 62 kHz and 25 ppm
+CARRIER_SEED = 190
+CARRIER_MASK_BLOCKS = 128
+LATE_NOISE = 2200                # samples of noise ahead of a packet detected past the lag limit
+
+
+def carrier_impairments(amplitude, epsilon=0.0, phi=0.0, leakage_dbc=None, frequency_hz=0.0, clock_ppm=0.0,
+                        snr_db=60.0):
+    """Impairments given as the Q branch's epsilon and phi, in radians."""
+    return Impairments(amplitude=amplitude, gain_imbalance_db=float(20 * np.log10(1 + epsilon)),
+                       quadrature_deg=float(np.rad2deg(phi)), leakage_dbc=leakage_dbc,
+                       frequency_hz=frequency_hz, clock_ppm=clock_ppm, snr_db=snr_db)
+
 
 def case_list():
     rng = np.random.default_rng(20240611)
@@ -364,6 +380,83 @@ def case_list():
                       "peaks across the end of the detector's symbol grid, windows of 64 chips in SYNC",
                       mask_blocks=MASK_BLOCKS_END, detect_power=WRAP_POWER, play_offset=WRAP_PLAY_OFFSET,
                       circular_terms=[term for _, _, term in WRAP_PACKETS]))
+
+    # Carrier-loop cases. Each keeps the WINDOW of its packets, so the
+    # windows come as several cases that one run plays in turn.
+    cases.extend(carrier_cases())
+
+    # 1 Mb/s packets whose first one a core reset cuts in its PSDU, after
+    # its window. What the detector finds of it after the release must be
+    # skipped, and the next packets measured.
+    plans = [Plan(10, False, carrier_impairments(840.0, frequency_hz=52.7e3, snr_db=30.5), psdu_bytes=50,
+                  outcome="reset" if k == 0 else "record") for k in range(2)]
+    cases.append(Case("reset_pending", CARRIER_SEED + 7, 256, 2000, plans,
+                      "core reset in the PSDU of the first packet, after its window"))
+
+    # A noise burst at the chip power ahead of the first packet raises the
+    # power long before its first Barker symbol, so the packet is detected
+    # with a latency past the lag limit and must be skipped.
+    plans = [Plan(10, False, carrier_impairments(840.0, frequency_hz=52.7e3, snr_db=30.5), psdu_bytes=4,
+                  outcome="late", lead_noise=LATE_NOISE),
+             Plan(10, False, carrier_impairments(840.0, frequency_hz=52.7e3, snr_db=30.5), psdu_bytes=50)]
+    cases.append(Case("late_detection", CARRIER_SEED + 8, 256, 2000, plans,
+                      "first packet detected past the lag limit behind a noise burst"))
+    return cases
+
+
+def carrier_cases():
+    cases = []
+
+    # -15 dBc leakage alone on 11 Mb/s packets of 200 octets, whose window
+    # from chip 640 is ended by the packet's last chip
+    plans = [Plan(110, True, carrier_impairments(900.0, leakage_dbc=-15.0), psdu_bytes=200) for _ in range(3)]
+    cases.append(Case("carrier_leakage", CARRIER_SEED, 640, 2048, plans,
+                      "-15 dBc leakage alone, 11 Mb/s windows from chip 640 to the packet's end",
+                      mask_blocks=CARRIER_MASK_BLOCKS))
+
+    # the same leakage with IQ imbalance and a carrier offset at 5.5 Mb/s
+    plans = [Plan(55, True, carrier_impairments(800.0, 0.1, 0.1, -15.0, frequency, 0.0, 43.0))
+             for frequency in (60e3, -60e3)]
+    cases.append(Case("carrier_leakage_iq", CARRIER_SEED + 1, 640, 3450, plans,
+                      "-15 dBc leakage, 10% and 0.1 rad IQ imbalance, 60 kHz, 5.5 Mb/s windows of 3,450 chips",
+                      mask_blocks=CARRIER_MASK_BLOCKS))
+
+    # 1 Mb/s windows that start while the loop still pulls in a large
+    # offset. They end before the PSDU, so a short one is sent.
+    pull_in = [(964.0, -33.0, -60356.0, 5.9, 30.3), (964.0, -33.0, -60356.0, 5.9, 30.3),
+               (900.0, -20.0, 61.5e3, -25.0, 32.0), (900.0, -15.0, -62e3, 25.0, 30.0)]
+    plans = [Plan(10, False, carrier_impairments(amplitude, 0.0, 0.0, leakage, frequency, clock, snr), psdu_bytes=4)
+             for amplitude, leakage, frequency, clock, snr in pull_in]
+    cases.append(Case("carrier_pull_in", CARRIER_SEED + 2, 682, 1393, plans,
+                      "1 Mb/s windows from chip 682 at offsets near 60 kHz and 30 dB",
+                      mask_blocks=CARRIER_MASK_BLOCKS))
+
+    # clean 2 Mb/s packets measured from the lowest WINDOW.START
+    plans = [Plan(20, False, carrier_impairments(900.0, frequency_hz=frequency, snr_db=50.0), psdu_bytes=20)
+             for frequency in (20e3, -20e3, 8e3)]
+    cases.append(Case("carrier_start", CARRIER_SEED + 3, 128, 1024, plans,
+                      "clean 2 Mb/s long-preamble packets, windows of 1,024 chips from chip 128",
+                      mask_blocks=CARRIER_MASK_BLOCKS))
+
+    # windows across the DBPSK header and a few CCK chips, where the image
+    # term rests on the CCK part
+    plans = [Plan(110, False, carrier_impairments(800.0, 0.02, -0.04, -25.0, 14.8e3, 0.0, 40.0), psdu_bytes=40)
+             for _ in range(3)]
+    cases.append(Case("carrier_mixed", CARRIER_SEED + 4, 640, 4096, plans,
+                      "11 Mb/s long preamble, windows from chip 640 across the header and 320 CCK chips",
+                      mask_blocks=CARRIER_MASK_BLOCKS))
+
+    # the ends of the ranges: full windows from chip 900 and from chip 128
+    plans = [Plan(110, False, carrier_impairments(850.0, 0.03, 0.05, -15.0, 62e3, 25.0, 35.0)),
+             Plan(110, False, carrier_impairments(850.0, -0.03, -0.05, -15.0, -62e3, -25.0, 40.0))]
+    cases.append(Case("carrier_range", CARRIER_SEED + 5, 900, 4096, plans,
+                      "full windows from chip 900 at 62 kHz, 25 ppm and -15 dBc",
+                      mask_blocks=CARRIER_MASK_BLOCKS))
+    plans = [Plan(110, True, carrier_impairments(850.0, 0.03, -0.05, -15.0, -62e3, 25.0, 35.0)),
+             Plan(110, True, carrier_impairments(850.0, -0.03, 0.05, -15.0, 62e3, -25.0, 40.0))]
+    cases.append(Case("carrier_early", CARRIER_SEED + 6, 128, 4096, plans,
+                      "full windows from chip 128 at 62 kHz, 25 ppm and -15 dBc",
+                      mask_blocks=CARRIER_MASK_BLOCKS))
     return cases
 
 
@@ -474,7 +567,7 @@ def set_lock(imp, quarter, leakage_sum):
 def build(case):
     rng = np.random.default_rng(case.seed)
     ppdus = [Ppdu(p.rate, p.short, psdu_bytes(p, case, rng), p.corrupt_crc, p.extension) for p in case.plans]
-    upper = LEAD + sum(8 * len(x.chips) + p.gap + 400 for x, p in zip(ppdus, case.plans)) + LEAD
+    upper = LEAD + sum(8 * len(x.chips) + p.gap + p.lead_noise + 400 for x, p in zip(ppdus, case.plans)) + LEAD
     floor = min(p.imp.noise_power for p in case.plans)
     capture = Capture(upper, floor, rng)
 
@@ -491,14 +584,19 @@ def build(case):
             anchor = packets[-1]["window_end_sample"]
         else:
             anchor = packets[-1]["packet"].last_sample if packets else cursor - plan.gap
+            anchor += plan.lead_noise
         delay = float(rng.uniform(0, 1))
         if plan.delay is not None:
             delay = plan.delay
         first_sample = math.ceil(anchor + plan.gap) + delay
         packet = Packet(ppdu, plan.imp, first_sample)
         capture.add_packet(ppdu.chips, first_sample, plan.imp, floor)
+        if plan.lead_noise:
+            lead_end = int(first_sample) - 8 * 16
+            capture.noise[lead_end - plan.lead_noise:lead_end] += capture.random_noise(plan.lead_noise,
+                                                                                       plan.imp.amplitude ** 2)
 
-        search_from = int(first_sample) - 300
+        search_from = int(first_sample) - 300 - (plan.lead_noise + 8 * 16 if plan.lead_noise else 0)
         found = detect(capture.quantize(), search_from, case.detect_power, DETECT_PEAK)
         if plan.phase_step:
             found = step_phase(capture, ppdu, plan.imp, packet, found, search_from, case.detect_power)
@@ -619,6 +717,22 @@ def write_case(case):
             fixed["HEADER_ERRORS"] += 1
             summary.append((k, first, last, plan, gap, None, "header error"))
             continue
+        if plan.outcome == "late":
+            latency = found["detection"] - (found["crossing"] - 88)
+            assert latency >= LAG_LIMIT + 4 * 88, "%s: detection latency %d samples" % (case.name, latency)
+            lines.append("# %d samples of noise at the chip power end 16 chips ahead of the first chip, "
+                         "detection %d samples after the look-back point, skipped on its lag"
+                         % (plan.lead_noise, latency))
+            lines.append("skipped %d" % k)
+            fixed["SKIPPED"] += 1
+            summary.append((k, first, last, plan, gap, None, "skipped, detected %d samples late" % latency))
+            continue
+        if plan.outcome == "reset":
+            lines.append("# cut by a core reset in its PSDU, what follows the reset detected again and skipped")
+            lines.append("skipped %d" % k)
+            fixed["SKIPPED"] += 1
+            summary.append((k, first, last, plan, gap, None, "skipped, cut by a core reset"))
+            continue
         if plan.outcome == "short_window":
             assert WINDOW_SHIFT < item["window_chips"] < SHORT_WINDOW - WINDOW_SHIFT, case.name
             lines.append("# window of %d chips, not fitted" % item["window_chips"])
@@ -706,7 +820,11 @@ def write_case(case):
 
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
+    # Names on the command line write those cases alone, with the same content.
+    wanted = set(sys.argv[1:])
     for case in case_list():
+        if wanted and case.name not in wanted:
+            continue
         count, summary = write_case(case)
         print("%-14s %7d samples" % (case.name, count))
         for k, first, last, plan, gap, bound, outcome in summary:
