@@ -80,8 +80,8 @@
       "+test=rates +seed=1 +level=0.5",
       "+test=rates_short +seed=2 +level=0.25",
       "+test=workload +seed=3",
-      "+test=reset_core +seed=4",
-      "+test=reset_apb +seed=5",
+      "+test=reset_core +then=reset_pending +seed=4",
+      "+test=reset_apb +then=carrier_loop +seed=5",
       "+test=reset_both +seed=6",
       "+test=apb_only +seed=7",
       "+test=sifs +seed=8",

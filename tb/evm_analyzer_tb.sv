@@ -1118,21 +1118,151 @@ module evm_analyzer_tb;
   endtask
 
   // ==========================================================================
+  // Carrier loop over the whole window
+  // ==========================================================================
+
+  // Each case holds packets of one WINDOW setting, so the cases are played
+  // one after another, each from a core reset. Leakage up to -15 dBc,
+  // offsets up to 62 kHz and 25 ppm and windows of 1,024 to 4,096 chips
+  // from chip 128 to 900 must all leave the carrier loop's residual phase
+  // small enough for the model's tolerances.
+  localparam string CARRIER_CASES [7] = '{"carrier_leakage", "carrier_leakage_iq", "carrier_pull_in",
+                                          "carrier_start", "carrier_mixed", "carrier_range", "carrier_early"};
+
+  task automatic run_carrier_loop();
+    realtime total_ns;
+    total_ns = 0.0;
+    foreach (CARRIER_CASES[i]) begin
+      harness.load_case(CARRIER_CASES[i]);
+      total_ns += harness.case_time(harness.tc);
+    end
+    harness.arm_watchdog(total_ns + real'($size(CARRIER_CASES)) * 1000.0);
+    harness.power_on();
+    foreach (CARRIER_CASES[i]) begin
+      if (i > 0)
+        harness.restart_core();
+      harness.u_sink.ready_mode = READY_RANDOM;
+      harness.load_case(CARRIER_CASES[i]);
+      $display("case %s from %0.0f ns", CARRIER_CASES[i], $realtime);
+      harness.check_id();
+      harness.configure_case();
+      harness.begin_model_check();
+      harness.play_case();
+      harness.wait_records(0, TAIL_CYCLES);
+      harness.core_cycles(SETTLE_CYCLES);
+      harness.check_case_end(1);
+    end
+  endtask
+
+  // ==========================================================================
+  // Core reset in the PSDU after a window
+  // ==========================================================================
+
+  // Packet 0's window ends at chip START + LENGTH - 1. The core is reset for
+  // its minimum length when the chip RESET_AFTER_CHIPS later reaches the
+  // timing loop, while the PSDU is still on the pins and the fit holds the
+  // window. Chip k of a packet reaches the loop k chips after its
+  // measurement starts, so the reset is timed from the STATUS read that saw
+  // MEASURING rise, which can be up to two chips late. After the release
+  // the case's settings are written again. Packet 0 must give no record,
+  // what the detector finds of its rest must be skipped, and the next
+  // packet must be measured as the model gives it. The late_detection case
+  // follows after a core reset. Its first packet is detected past the lag
+  // limit behind a noise burst, without a reset, and must be skipped too.
+  localparam string PENDING_CASE      = "reset_pending";
+  localparam string LATE_CASE         = "late_detection";
+  localparam int    RESET_AFTER_CHIPS = 27;
+
+  task automatic run_reset_pending();
+    packet_info cut;
+    bit [31:0]  status;
+    bit [31:0]  value;
+    bit [31:0]  window;
+    int         start_index;
+    int         reset_index;
+    int         reset_chip;
+    int         psdu_index;
+    realtime    later_ns;
+
+    harness.load_case(LATE_CASE);
+    later_ns = harness.case_time(harness.tc);
+    harness.u_sink.ready_mode = READY_RANDOM;
+    harness.load_case(PENDING_CASE);
+    cut = harness.tc.find_packet(0);
+    if (cut == null) begin
+      fail("reset_pending case has no packet 0");
+      return;
+    end
+    window = 0;
+    foreach (harness.tc.config_names[i])
+      if (harness.tc.config_names[i] == "WINDOW")
+        window = harness.tc.config_values[i];
+    reset_chip = int'(window[27:16]) + int'(window[12:0]) - 1 + RESET_AFTER_CHIPS;
+    harness.arm_watchdog(harness.case_time(harness.tc) + later_ns);
+    harness.power_on();
+    harness.check_id();
+    harness.configure_case();
+    fork
+      harness.play_case();
+    join_none
+    #0;
+
+    // measurement start of packet 0
+    do
+      harness.read_register(REG_STATUS, status);
+    while (!status[9] && harness.u_samples.index < cut.last_sample);
+    start_index = harness.u_samples.index;
+    expect_true(status[9], "packet 0 of the reset_pending case was not measured");
+    harness.read_register(REG_LAG, value);
+    reset_index = start_index + 8 * reset_chip;
+    // The long preamble and header hold 2,112 chips, and the analyzer's chip 0
+    // lies about 11 chips ahead of the first transmitted one.
+    psdu_index = start_index - int'(value) + 8 * (2112 + 11);
+    $display("packet 0 measured from sample %0d with LAG %0d, core reset at sample %0d (chip %0d at the loop)",
+             start_index - int'(value), value, reset_index, reset_chip);
+    expect_true(reset_index > psdu_index && reset_index < cut.last_sample,
+                $sformatf("core reset at sample %0d lies outside packet 0's PSDU (%0d to %0d)", reset_index,
+                          psdu_index, cut.last_sample));
+
+    // fit holds the window at the reset
+    while (harness.u_samples.index < reset_index - 40)
+      @(posedge core_clk);
+    harness.read_register(REG_STATUS, status);
+    expect_true(status[8] && !status[0], $sformatf("STATUS is %08h, the fit does not hold packet 0's window", status));
+    while (harness.u_samples.index < reset_index)
+      @(posedge core_clk);
+    harness.assert_core_reset();
+    #(CORE_RESET_MIN);
+    harness.release_core_reset();
+    $display("core reset of 160 ns released at %0.0f ns, sample %0d", $realtime, harness.u_samples.index);
+
+    harness.apb_cycles(6);
+    harness.shadow.reset();
+    harness.configure_case();
+    harness.begin_model_check();
+    harness.u_samples.wait_done();
+    harness.wait_records(0, TAIL_CYCLES);
+    harness.core_cycles(SETTLE_CYCLES);
+    harness.check_case_end(1);
+
+    harness.run_next_case(LATE_CASE, READY_RANDOM);
+  endtask
+
+  // ==========================================================================
   // Test selection
   // ==========================================================================
 
-  initial begin
-    #0.002;
-    case (harness.test_name)
+  task automatic run_test(string name);
+    case (name)
       "rates":       harness.run_model_case("rates", READY_ALWAYS);
       "rates_short": harness.run_model_case("rates_short", READY_RANDOM);
       "sifs":        run_sifs();
       "one_axis":    run_one_axis();
       "impairments": run_impairments();
       "case": begin
-        string name;
-        void'($value$plusargs("case=%s", name));
-        harness.run_model_case(name, READY_ALWAYS);
+        string case_name;
+        void'($value$plusargs("case=%s", case_name));
+        harness.run_model_case(case_name, READY_ALWAYS);
       end
       "timing":      run_timing();
       "workload":    run_workload();
@@ -1141,8 +1271,31 @@ module evm_analyzer_tb;
       "reset_core":  run_resets(RESET_CORE);
       "reset_apb":   run_resets(RESET_APB);
       "reset_both":  run_resets(RESET_BOTH);
-      default:       fail({"unknown test ", harness.test_name});
+      "carrier_loop":  run_carrier_loop();
+      "reset_pending": run_reset_pending();
+      default:       fail({"unknown test ", name});
     endcase
+  endtask
+
+  // +then names more tests, separated by commas, that follow in the same
+  // run, each after a core reset of minimum length.
+  initial begin
+    string chained;
+    string name;
+    #0.002;
+    run_test(harness.test_name);
+    if ($value$plusargs("then=%s", chained)) begin
+      name = "";
+      for (int i = 0; i <= chained.len(); i++)
+        if (i == chained.len() || chained[i] == ",") begin
+          $display("test %s from %0.0f ns", name, $realtime);
+          harness.restart_core();
+          run_test(name);
+          name = "";
+        end else begin
+          name = {name, chained.substr(i, i)};
+        end
+    end
     harness.finish_run();
   end
 

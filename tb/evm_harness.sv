@@ -343,6 +343,8 @@ module evm_harness
         read_register(REG_LAG, value);
         start_index.push_back(u_samples.index);
         start_lag.push_back(int'(value));
+        if ($test$plusargs("print_starts"))
+          $display("measurement start seen at sample %0d, %0.0f ns, LAG %0d", u_samples.index, $realtime, value);
       end
       measuring = status[9];
       count = (port_record_count() > apb_records.size()) ? port_record_count() : apb_records.size();
@@ -525,13 +527,18 @@ module evm_harness
     return (real'(other.sample_count) * 11.0 / 8.0 + 2.0 * TAIL_CYCLES + SETTLE_CYCLES) * core_period + 20000.0;
   endfunction
 
-  // Another case in the same run, from a core reset of minimum length
-  task automatic run_next_case(string name, ready_mode_t mode);
+  // Core reset of minimum length between the parts of a run
+  task automatic restart_core();
     assert_core_reset();
     #(CORE_RESET_MIN);
     release_core_reset();
     apb_cycles(6);
     shadow.reset();
+  endtask
+
+  // Another case in the same run, from a core reset of minimum length
+  task automatic run_next_case(string name, ready_mode_t mode);
+    restart_core();
     u_sink.ready_mode = mode;
     load_case(name);
     check_id();
@@ -547,12 +554,21 @@ module evm_harness
   // Watchdog and verdict
   // ==========================================================================
 
+  // A test that follows another in the same run arms its own limit, which
+  // replaces the one before.
+  int watchdog_armed = 0;
+
   task automatic arm_watchdog(realtime limit_ns);
+    int armed;
+    watchdog_armed++;
+    armed = watchdog_armed;
     fork
       begin
         #(limit_ns);
-        fail($sformatf("watchdog: run not finished after %0.0f ns", limit_ns));
-        $fatal(1, "watchdog");
+        if (armed == watchdog_armed) begin
+          fail($sformatf("watchdog: run not finished after %0.0f ns", limit_ns));
+          $fatal(1, "watchdog");
+        end
       end
     join_none
   endtask
