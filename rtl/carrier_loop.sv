@@ -33,11 +33,10 @@ module carrier_loop (
     localparam int         PHASE_SHIFT      = 9;
     // Level at which the error needs no normalization shift
     localparam logic [4:0] FULL_LEVEL       = 5'd21;
-    // First chip at the settled gains and on the main diagonal only
-    localparam int         SETTLED_CHIP     = 256;
-    // Gain drops at SETTLED_CHIP, as extra right shifts
-    localparam logic [4:0] SETTLED_KP_SHIFT = 5'd2;
-    localparam logic [4:0] SETTLED_KI_SHIFT = 5'd4;
+    // Gear from chip 256 on, with the lowest gains and the main diagonal only
+    localparam logic [2:0] LAST_GEAR        = 3'd4;
+    // Fraction bits of the leakage estimate
+    localparam int         LEAKAGE_FRACTION = 9;
 
     // ------------------------------------------------------------------------
     // Sine table
@@ -362,6 +361,11 @@ module carrier_loop (
     logic [9:0]         table_phase;
     logic signed [12:0] table_value;
 
+    logic signed [23:0] offset_i;
+    logic signed [23:0] offset_q;
+    logic signed [15:0] offset_i_whole;
+    logic signed [15:0] offset_q_whole;
+
     // One table serves both lookups, in consecutive cycles
     assign table_phase = lookup[1] ? phase[23:14] + 10'd256 : phase[23:14];
     assign table_value = sine(table_phase);
@@ -438,9 +442,15 @@ module carrier_loop (
     assign product = 29'(product_low) + (29'(product_high) <<< 7);
     assign rotated = rotate_first ? partial + 30'(product) : partial - 30'(product);
 
+    // The rounding constant of each part also carries that part's leakage
+    // offset, so the rotated point, the decision and the error are free of
+    // leakage at no cost in the error's cycle.
+    assign offset_i_whole = 16'(offset_i >>> LEAKAGE_FRACTION);
+    assign offset_q_whole = 16'(offset_q >>> LEAKAGE_FRACTION);
+
     always_ff @(posedge clk) begin
         if (stage[2] | stage[4]) begin
-            partial <= 30'(product) + 30'sd8192;
+            partial <= 30'(product) + {stage[2] ? offset_i_whole : offset_q_whole, 14'd8192};
         end
         if (stage[3]) begin
             rotated_i <= 16'(rotated >>> 14);
@@ -453,10 +463,10 @@ module carrier_loop (
     // ------------------------------------------------------------------------
     // Decision, phase error and chip output
     // ------------------------------------------------------------------------
-    function automatic logic [11:0] saturate12(input logic signed [15:0] value);
-        if (value > 16'sd2047) begin
+    function automatic logic [11:0] saturate12(input logic signed [16:0] value);
+        if (value > 17'sd2047) begin
             return 12'h7FF;
-        end else if (value < -16'sd2048) begin
+        end else if (value < -17'sd2048) begin
             return 12'h800;
         end else begin
             return value[11:0];
@@ -466,6 +476,7 @@ module carrier_loop (
     logic signed [16:0] error_wide;
     logic               error_fits;
     logic signed [13:0] error;
+    logic [2:0]         gear;
     logic               settled;
     logic               same_signs;
     logic signed [9:0]  diagonal_votes;
@@ -482,11 +493,12 @@ module carrier_loop (
 
     // Main diagonal
     // IQ imbalance gives the chips of the two diagonals phases about
-    // 2 Re(b / a) apart. Once settled, the loop takes its error only from
-    // chips on the diagonal that most of chips 128 to 255 were on (the
+    // 2 Re(b / a) apart. In the last gear the loop takes its error only
+    // from chips on the diagonal that most of chips 128 to 255 were on (the
     // preamble's), so that its phase does not step where the modulation
     // changes within a window. The vote leaves out chips 0 to 127, in
     // which the loop may still be turning onto its diagonal.
+    assign settled    = gear == LAST_GEAR;
     assign same_signs = rotated_i[15] == rotated_q[15];
     assign error_used = !settled || (same_signs == main_diagonal);
 
@@ -500,9 +512,9 @@ module carrier_loop (
         end
     end
 
-    // The chip is taken with chip_valid. The rotated point holds until the
-    // next chip's products and the index until its on-time point, so the
-    // outputs need no registers of their own.
+    // The chip is taken with chip_valid. The stored chip keeps its leakage,
+    // which the fit measures, so the offset is taken out again. The index
+    // holds until the next chip's on-time point.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             chip_valid <= 1'b0;
@@ -511,9 +523,49 @@ module carrier_loop (
         end
     end
 
-    assign chip_i     = saturate12(rotated_i);
-    assign chip_q     = saturate12(rotated_q);
+    always_ff @(posedge clk) begin
+        if (stage[4]) begin
+            chip_i <= saturate12(17'(rotated_i) - 17'(offset_i_whole));
+        end
+        if (stage[6]) begin
+            chip_q <= saturate12(17'(rotated_q) - 17'(offset_q_whole));
+        end
+    end
+
     assign chip_index = ontime_index;
+
+    // Leakage estimate
+    // Each offset follows the mean of its part, as the negated mean times
+    // 2^LEAKAGE_FRACTION. The chips average to 0, so the estimate needs no
+    // decision and cannot lock with a wrong one. Its step is 1/16 of the
+    // remainder in gear 0, 1/64 in gears 1 and 2 and 1/512 after.
+    function automatic logic signed [23:0] leakage_step(input logic signed [15:0] value,
+                                                         input logic [2:0] gear_now);
+        if (gear_now == 3'd0) begin
+            return 24'(value) <<< 5;
+        end else if (gear_now <= 3'd2) begin
+            return 24'(value) <<< 3;
+        end else begin
+            return 24'(value);
+        end
+    endfunction
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            offset_i <= '0;
+            offset_q <= '0;
+        end else if (meas_start) begin
+            offset_i <= '0;
+            offset_q <= '0;
+        end else begin
+            if (stage[4]) begin
+                offset_i <= offset_i - leakage_step(rotated_i, gear);
+            end
+            if (stage[6]) begin
+                offset_q <= offset_q - leakage_step(rotated_q, gear);
+            end
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (stage[6]) begin
@@ -540,37 +592,53 @@ module carrier_loop (
     logic               frequency_carry;
     logic [5:0]         step_shift;
     logic [5:0]         start_phase_shift;
+    logic [5:0]         start_frequency_wide;
+    logic [4:0]         start_frequency_shift;
+    logic               gear_end;
+    logic               integrating;
     logic signed [39:0] step;
     logic signed [31:0] frequency;
 
     assign level_deficit   = (detect_level >= FULL_LEVEL) ? 5'd0 : FULL_LEVEL - detect_level;
     assign normalize_shift = (level_deficit > 5'd15) ? 3'd7 : level_deficit[3:1];
-    assign start_phase_shift = 6'(24 - PHASE_SHIFT) + {2'd0, carrier_kp} - {3'd0, normalize_shift};
 
     // Each step is the error times 2^(normalize + PHASE_SHIFT - gain), taken
     // as one right shift of the error placed at the frequency word's scale.
     // The shifter forms the phase step in the chip's update cycle and the
     // frequency step in the cycle after it, so the phase shift carries the
     // 8 bits by which the phase word is coarser.
-    // After chip 255's update both gains drop, the proportional one by 4 and
-    // the integral one by 16, which keeps the damping. The full gains pull
-    // the loop in. At those gains the loop follows the phase that leakage
-    // gives each chip value, which the fit cannot model.
+    // Gears
+    // Gear 0 (chips 0 to 31) turns the phase onto a diagonal at four times
+    // the proportional gain and holds the frequency word. Gear 1 (to chip
+    // 63) runs at twice the proportional and four times the integral gain,
+    // gear 2 (to chip 127) at the LOOPS gains, gear 3 (to chip 255) at a
+    // half and a quarter of them and gear 4 at a quarter and a sixteenth.
+    // Each step keeps the damping and halves the bandwidth, so that the
+    // pull-in is finished before chip 128. An integral shift that gear 1
+    // would take below 0 is held at 0.
+    assign start_phase_shift     = 6'(24 - PHASE_SHIFT - 2) + {2'd0, carrier_kp} - {3'd0, normalize_shift};
+    assign start_frequency_wide  = 6'(16 - PHASE_SHIFT - 2) + {2'd0, carrier_ki} - {3'd0, normalize_shift};
+    assign start_frequency_shift = start_frequency_wide[5] ? 5'd0 : start_frequency_wide[4:0];
+    assign gear_end              = ontime_index == (16'd32 << gear) - 16'd1;
+    assign integrating           = gear != 3'd0;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phase_shift     <= '0;
             frequency_shift <= '0;
-            settled         <= 1'b0;
+            gear            <= '0;
             main_diagonal   <= 1'b0;
         end else if (meas_start) begin
             phase_shift     <= start_phase_shift;
-            frequency_shift <= 5'(16 - PHASE_SHIFT) + {1'b0, carrier_ki} - {2'd0, normalize_shift};
-            settled         <= 1'b0;
-        end else if (frequency_due && !settled && ontime_index == 16'(SETTLED_CHIP - 1)) begin
-            phase_shift     <= phase_shift + 6'(SETTLED_KP_SHIFT);
-            frequency_shift <= frequency_shift + SETTLED_KI_SHIFT;
-            settled         <= 1'b1;
-            main_diagonal   <= !diagonal_votes[9];
+            frequency_shift <= start_frequency_shift;
+            gear            <= '0;
+        end else if (frequency_due && !settled && gear_end) begin
+            phase_shift     <= phase_shift + 6'd1;
+            frequency_shift <= integrating ? frequency_shift + 5'd2 : frequency_shift;
+            gear            <= gear + 3'd1;
+            if (gear == LAST_GEAR - 3'd1) begin
+                main_diagonal <= !diagonal_votes[9];
+            end
         end
     end
 
@@ -593,7 +661,7 @@ module carrier_loop (
     // either cycle cancels both, as in a joint update. The word is added in
     // two halves with the carry registered between them. The step holds
     // for both cycles, and the next phase update reads the word ten cycles
-    // later.
+    // later. Gear 0 updates neither half.
     assign frequency_low = {1'b0, frequency[15:0]} + {1'b0, step[15:0]};
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -610,11 +678,11 @@ module carrier_loop (
             frequency_high_due <= 1'b0;
         end else begin
             frequency_due      <= stage[7];
-            frequency_high_due <= frequency_due;
+            frequency_high_due <= frequency_due & integrating;
             if (stage[7]) begin
                 phase <= phase + (frequency >>> 8) + 32'(step);
             end
-            if (frequency_due) begin
+            if (frequency_due && integrating) begin
                 frequency[15:0] <= frequency_low[15:0];
                 frequency_carry <= frequency_low[16];
             end
