@@ -424,42 +424,74 @@ they are already removed from the stored chips.
 7. Carrier loop
 ===============
 
-The carrier loop derotates the on-time point by its phase phi(k), decides the
-chip as the nearest diagonal point and forms the phase error
-e(k) = Im[z(k) conj(d(k))] / 2, where z(k) is the derotated point and d(k) the
-decision. A proportional-integral filter sets the frequency word
-f(k+1) = f(k) + Ki e(k) and the phase phi(k+1) = phi(k) + f(k) + Kp e(k). The
-phase word has 24 bits per turn and an unwrapped extension of 8 turn bits.
-The error is normalized by the power level of section 5. The sine table is
-a generated quarter wave of 256 entries (scripts/sine_table.py). A chip
-leaves the loop 7 cycles after its on-time point.
-The frequency word starts at the detector's coarse frequency and the phase
-at 0. Kp and Ki are the LOOPS gains for the errors of chips 0 to 255. From
-chip 256 on Kp is a quarter and Ki a sixteenth of them, which keeps the
-damping and cuts the bandwidth by 4.
+The carrier loop derotates the on-time point by its phase phi(k) and takes
+out its leakage estimate L(k), which gives the point z(k). It decides the
+chip as the diagonal point d(k) nearest z(k) and forms the phase error
+e(k) = Im[z(k) conj(d(k))] / 2. A proportional-integral filter sets the
+frequency word f(k+1) = f(k) + Ki e(k) and the phase
+phi(k+1) = phi(k) + f(k) + Kp e(k). The phase word has 24 bits per turn and
+an unwrapped extension of 8 turn bits. The error is normalized by the power
+level of section 5. The sine table is a generated quarter wave of 256
+entries (scripts/sine_table.py). The frequency word starts at the
+detector's coarse frequency, and the phase and the leakage estimate at 0.
 
-From chip 256 on the loop also takes its error only from chips whose
-decision lies on the main diagonal, the one on which most of chips 128 to
-255 were decided (the preamble's). The other chips give an error of 0.
-Chips 0 to 127 do not vote, because the loop may still be turning onto its
-diagonal then.
+The chip that leaves the loop is the derotated point with its leakage,
+z(k) + L(k), because the fit measures the leakage. A chip leaves the loop
+7 cycles after its on-time point.
 
-Both rules keep the loop from following the transmitter's impairments,
-which the fit measures. With the image term b, a chip on the 1+j diagonal is
-received as (a - j b) c and one on the 1-j diagonal as (a + j b) c, so the two
-diagonals show phases about 2 Re(b / a) apart. A decision-directed loop
-that takes both locks between them in CCK and DQPSK but onto one of them in
-the DBPSK preamble, so its phase steps where a window crosses from one
-modulation to the other, and it moves with every Barker symbol of DQPSK.
-The fit then sees part of b as phase and reports a quadrature error 12 to
-30% too small. Locked to one diagonal, the loop keeps a constant offset
-from the phase of a, which no result depends on (section 10.4). Carrier
-leakage d gives each chip value c its own phase error Im(d conj(c)), and at
-the full gains the loop follows it from chip to chip. This raised the RMS
-EVM of a packet with -15 dBc leakage from 2.7 to 3.8% and the measured
-leakage of others by 1.5 to 4%. With both rules, and the timing loop of
-section 6.3, every quadrature error, leakage and RMS EVM of the testbench
-runs lies within 0.61 of its tolerance.
+Carrier leakage gives each chip value c its own phase error Im(L conj(c)),
+which the fit cannot model. A loop that took its error from the derotated
+point with the leakage in it would follow that error from chip to chip,
+and in the DBPSK preamble leakage can also hold it 45 degrees off the
+diagonals, with the two chip values decided on different diagonals. Each
+part of the estimate therefore follows the mean of the derotated point,
+
+    L(k+1) = L(k) + 2^-m z(k)
+
+which needs no decision, because the chips average to 0. The estimate
+keeps 9 fraction bits and is taken out rounded up to a whole LSB, in the
+rounding constant of the derotation, so the error's cycle holds no extra
+add.
+
+The loop runs in the five gears listed in the following table, where Kp
+and Ki are the LOOPS gains and m is the step of the leakage estimate.
+The gear changes after the update of chips 31, 63, 127 and 255.
+
+===== ============== ========= ========= ====
+Gear  Chips          Kp        Ki        m
+===== ============== ========= ========= ====
+0     0 to 31        4 Kp      0         4
+1     32 to 63       2 Kp      4 Ki      6
+2     64 to 127      Kp        Ki        6
+3     128 to 255     Kp / 2    Ki / 4    9
+4     256 on         Kp / 4    Ki / 16   9
+===== ============== ========= ========= ====
+
+Gear 0 turns the loop onto a diagonal while the frequency word holds, so
+that a start phase of up to 45 degrees does not drive the frequency word
+away. Each later step halves the bandwidth at the same damping, and the
+pull-in ends before chip 128, the lowest WINDOW.START. Where a small
+CARRIER_KI and a low level would take the integral gain of gear 1 beyond
+the range of the step shifter, it is held at the largest gain of that
+range.
+
+In gear 4 the loop also takes its error only from chips whose decision
+lies on the main diagonal, the one on which most of chips 128 to 255 were
+decided (the preamble's). The other chips give an error of 0. Chips 0 to
+127 do not vote, because the loop may still be turning onto its diagonal
+then.
+
+The leakage estimate and the main-diagonal rule keep the loop from
+following the transmitter's impairments, which the fit measures. With the
+image term b, a chip on the 1+j diagonal is received as (a - j b) c and one
+on the 1-j diagonal as (a + j b) c, so the two diagonals show phases about
+2 Re(b / a) apart. A decision-directed loop that takes both locks between
+them in CCK and DQPSK but onto one of them in the DBPSK preamble, so its
+phase steps where a window crosses from one modulation to the other, and
+it moves with every Barker symbol of DQPSK. The fit then sees part of b as
+phase and reports a quadrature error 12 to 30% too small. Locked to one
+diagonal, the loop keeps a constant offset from the phase of a, which no
+result depends on (section 10.4).
 
 The loop leaves a residual phase over a window that the fit models as
 linear. Section 10.6 bounds it and the EVM error that it causes.
