@@ -455,14 +455,14 @@ add.
 
 The loop runs in the five gears listed in the following table, where Kp
 and Ki are the LOOPS gains and m is the step of the leakage estimate.
-The gear changes after the update of chips 31, 63, 127 and 255.
+The gear changes after the update of chips 31, 95, 127 and 255.
 
 ===== ============== ========= ========= ====
 Gear  Chips          Kp        Ki        m
 ===== ============== ========= ========= ====
 0     0 to 31        4 Kp      0         4
-1     32 to 63       2 Kp      4 Ki      6
-2     64 to 127      Kp        Ki        6
+1     32 to 95       2 Kp      4 Ki      6
+2     96 to 127      Kp        Ki        6
 3     128 to 255     Kp / 2    Ki / 4    9
 4     256 on         Kp / 4    Ki / 16   9
 ===== ============== ========= ========= ====

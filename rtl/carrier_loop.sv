@@ -594,6 +594,7 @@ module carrier_loop (
     logic [5:0]         start_phase_shift;
     logic [5:0]         start_frequency_wide;
     logic [4:0]         start_frequency_shift;
+    logic [15:0]        gear_last;
     logic               gear_end;
     logic               integrating;
     logic signed [39:0] step;
@@ -610,7 +611,7 @@ module carrier_loop (
     // Gears
     // Gear 0 (chips 0 to 31) turns the phase onto a diagonal at four times
     // the proportional gain and holds the frequency word. Gear 1 (to chip
-    // 63) runs at twice the proportional and four times the integral gain,
+    // 95) runs at twice the proportional and four times the integral gain,
     // gear 2 (to chip 127) at the LOOPS gains, gear 3 (to chip 255) at a
     // half and a quarter of them and gear 4 at a quarter and a sixteenth.
     // Each step keeps the damping and halves the bandwidth, so that the
@@ -619,8 +620,18 @@ module carrier_loop (
     assign start_phase_shift     = 6'(24 - PHASE_SHIFT - 2) + {2'd0, carrier_kp} - {3'd0, normalize_shift};
     assign start_frequency_wide  = 6'(16 - PHASE_SHIFT - 2) + {2'd0, carrier_ki} - {3'd0, normalize_shift};
     assign start_frequency_shift = start_frequency_wide[5] ? 5'd0 : start_frequency_wide[4:0];
-    assign gear_end              = ontime_index == (16'd32 << gear) - 16'd1;
     assign integrating           = gear != 3'd0;
+
+    always_comb begin
+        case (gear)
+            3'd0:    gear_last = 16'd31;
+            3'd1:    gear_last = 16'd95;
+            3'd2:    gear_last = 16'd127;
+            default: gear_last = 16'd255;
+        endcase
+    end
+
+    assign gear_end = ontime_index == gear_last;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
