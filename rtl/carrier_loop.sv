@@ -477,6 +477,8 @@ module carrier_loop (
     logic               error_fits;
     logic signed [13:0] error;
     logic [2:0]         gear;
+    logic               leakage_fast;
+    logic               leakage_medium;
     logic               settled;
     logic               same_signs;
     logic signed [9:0]  diagonal_votes;
@@ -538,12 +540,14 @@ module carrier_loop (
     // Each offset follows the mean of its part, as the negated mean times
     // 2^LEAKAGE_FRACTION. The chips average to 0, so the estimate needs no
     // decision and cannot lock with a wrong one. Its step is 1/16 of the
-    // remainder in gear 0, 1/64 in gears 1 and 2 and 1/512 after.
+    // remainder in gear 0 (leakage_fast), 1/64 in gears 1 and 2
+    // (leakage_medium) and 1/512 after. The two flags change with the gear.
     function automatic logic signed [23:0] leakage_step(input logic signed [15:0] value,
-                                                         input logic [2:0] gear_now);
-        if (gear_now == 3'd0) begin
+                                                         input logic coarse,
+                                                         input logic middle);
+        if (coarse) begin
             return 24'(value) <<< 5;
-        end else if (gear_now <= 3'd2) begin
+        end else if (middle) begin
             return 24'(value) <<< 3;
         end else begin
             return 24'(value);
@@ -559,10 +563,10 @@ module carrier_loop (
             offset_q <= '0;
         end else begin
             if (stage[4]) begin
-                offset_i <= offset_i - leakage_step(rotated_i, gear);
+                offset_i <= offset_i - leakage_step(rotated_i, leakage_fast, leakage_medium);
             end
             if (stage[6]) begin
-                offset_q <= offset_q - leakage_step(rotated_q, gear);
+                offset_q <= offset_q - leakage_step(rotated_q, leakage_fast, leakage_medium);
             end
         end
     end
@@ -638,15 +642,21 @@ module carrier_loop (
             phase_shift     <= '0;
             frequency_shift <= '0;
             gear            <= '0;
+            leakage_fast    <= 1'b0;
+            leakage_medium  <= 1'b0;
             main_diagonal   <= 1'b0;
         end else if (meas_start) begin
             phase_shift     <= start_phase_shift;
             frequency_shift <= start_frequency_shift;
             gear            <= '0;
+            leakage_fast    <= 1'b1;
+            leakage_medium  <= 1'b0;
         end else if (frequency_due && !settled && gear_end) begin
             phase_shift     <= phase_shift + 6'd1;
             frequency_shift <= integrating ? frequency_shift + 5'd2 : frequency_shift;
             gear            <= gear + 3'd1;
+            leakage_fast    <= 1'b0;
+            leakage_medium  <= gear < 3'd2;
             if (gear == LAST_GEAR - 3'd1) begin
                 main_diagonal <= !diagonal_votes[9];
             end
