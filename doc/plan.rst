@@ -354,9 +354,29 @@ no previous point, so its error is 0, and it sits at the packet's first
 sample with mu = 0. A proportional-integral filter
 gives the step v(k) = I(k) + Kp e(k-1) with I(k) = I(k-1) + Ki e(k), and the
 NCO moves to t(k+1) = t(k) + 8 + v(k). The gains are powers of two set in
-the LOOPS register. Kp is the LOOPS gain for the errors of chips 0 to 255 and a
-quarter of it from chip 256 on. The full gain pulls the loop in, and the
-lower gain reduces the Gardner self-noise of the proportional path.
+the LOOPS register.
+
+The loop runs in the four gears listed in the following table, where Kp
+and Ki are the LOOPS gains. The gear changes after the update of chips 63,
+95 and 127.
+
+===== ============== ========= =========
+Gear  Chips          Kp        Ki
+===== ============== ========= =========
+0     0 to 63        2 Kp      0
+1     64 to 95       Kp        Ki
+2     96 to 127      Kp / 2    Ki / 4
+3     128 on         Kp / 4    Ki / 4
+===== ============== ========= =========
+
+Gear 0 takes up the start offset of up to half a chip with the integrator
+held at 0. An integrator that took part in it would swing by some hundred
+ppm and then ring for several hundred chips in the settled loop, so the
+applied timing over a window from chip 128 would not be linear. Gears 1
+and 2 then bring the integrator to the chip-clock offset, and the loop is
+settled before chip 128, the lowest WINDOW.START. The settled gains reduce
+the Gardner self-noise of the preamble, which at Kp moves single chips by
+up to 0.1 sample.
 
 The proportional term of chip k moves chip k+2, one chip after the integral
 term. The mid-chip point y_mid(k) holds about -0.12 times chip k+1 as

@@ -44,8 +44,10 @@ module timing_loop (
     localparam int          GAIN_SHIFT       = 4;
     // Level at which the error inputs need no normalization shift
     localparam logic [4:0]  FULL_LEVEL       = 5'd21;
-    // First chip at the lower proportional gain
-    localparam int          SETTLED_CHIP     = 256;
+    // Last chip of gears 0, 1 and 2
+    localparam logic [15:0] GEAR0_LAST_CHIP  = 16'd63;
+    localparam logic [15:0] GEAR1_LAST_CHIP  = 16'd95;
+    localparam logic [15:0] GEAR2_LAST_CHIP  = 16'd127;
 
     // ------------------------------------------------------------------------
     // Slot sequencing
@@ -123,28 +125,46 @@ module timing_loop (
     logic [4:0] proportional_shift;
     logic [4:0] integral_shift;
     logic [4:0] level_deficit;
-    logic       settled;
+    logic [1:0] gear;
+    logic       integrating;
+    logic       gear_end;
 
     assign level_deficit = (detect_level >= FULL_LEVEL) ? 5'd0 : FULL_LEVEL - detect_level;
 
-    // The proportional gain drops to a quarter after chip 255's update. The
-    // full gain pulls the loop in, and the quarter gain then cuts the
-    // Gardner self-noise, which follows the chip slope and so lowers the
-    // measured amplitude.
+    // Gear 0 (2 Kp, no integral term) takes up the start offset without
+    // charging the integrator, which would otherwise swing by hundreds of ppm
+    // and ring in the settled loop. The loop is settled at Kp / 4 and Ki / 4
+    // from chip 128, because at Kp the Gardner self-noise of the preamble
+    // moves single chips by up to 0.1 sample.
+    always_comb begin
+        case (gear)
+            2'd0:    gear_end = chip_count == GEAR0_LAST_CHIP;
+            2'd1:    gear_end = chip_count == GEAR1_LAST_CHIP;
+            2'd2:    gear_end = chip_count == GEAR2_LAST_CHIP;
+            default: gear_end = 1'b0;
+        endcase
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             input_shift        <= '0;
             proportional_shift <= '0;
             integral_shift     <= '0;
-            settled            <= 1'b0;
+            gear               <= '0;
+            integrating        <= 1'b0;
         end else if (meas_start_late) begin
             input_shift        <= (level_deficit > 5'd15) ? 3'd7 : level_deficit[3:1];
-            proportional_shift <= 5'(timing_kp) + 5'(GAIN_SHIFT) + {4'd0, ~level_deficit[0]};
-            integral_shift     <= 5'(timing_ki) + 5'(GAIN_SHIFT) + 5'd1 + {4'd0, ~level_deficit[0]};
-            settled            <= 1'b0;
-        end else if (nco_update && !settled && chip_count == 16'(SETTLED_CHIP - 1)) begin
-            proportional_shift <= proportional_shift + 5'd2;
-            settled            <= 1'b1;
+            proportional_shift <= 5'(timing_kp) + 5'(GAIN_SHIFT - 1) + {4'd0, ~level_deficit[0]};
+            integral_shift     <= 5'(timing_ki) + 5'(GAIN_SHIFT + 1) + {4'd0, ~level_deficit[0]};
+            gear               <= '0;
+            integrating        <= 1'b0;
+        end else if (nco_update && gear_end) begin
+            gear               <= gear + 2'd1;
+            proportional_shift <= proportional_shift + 5'd1;
+            integrating        <= 1'b1;
+            if (gear == 2'd1) begin
+                integral_shift <= integral_shift + 5'd2;
+            end
         end
     end
 
@@ -155,9 +175,11 @@ module timing_loop (
     // which has no previous point, gets an error of 0.
     logic               have_previous;
     logic signed [19:0] error;
+    logic signed [19:0] error_integral;
 
-    assign error      = have_previous ? signed'(point_error) : 20'sd0;
-    assign nco_update = point_owned;
+    assign error          = have_previous ? signed'(point_error) : 20'sd0;
+    assign error_integral = (have_previous & integrating) ? signed'(point_error) : 20'sd0;
+    assign nco_update     = point_owned;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -182,6 +204,7 @@ module timing_loop (
     logic [39:0]        position;
     logic signed [31:0] integrator;
     logic signed [35:0] error_scaled;
+    logic signed [35:0] error_integral_scaled;
     logic signed [31:0] integral_term;
     logic signed [31:0] integral_applied;
     logic signed [31:0] proportional_term;
@@ -191,10 +214,11 @@ module timing_loop (
     logic [21:0]        base_low;
     logic [1:0]         base_carry;
 
-    assign error_scaled      = 36'(error) <<< 16;
-    assign integral_term     = 32'(error_scaled >>> integral_shift);
-    assign proportional_term = 32'(error_scaled >>> proportional_shift);
-    assign base_low          = {2'b00, position[19:0]} + {2'b00, integrator[19:0]} + {2'b00, proportional_previous[19:0]};
+    assign error_scaled          = 36'(error) <<< 16;
+    assign error_integral_scaled = 36'(error_integral) <<< 16;
+    assign integral_term         = 32'(error_integral_scaled >>> integral_shift);
+    assign proportional_term     = 32'(error_scaled >>> proportional_shift);
+    assign base_low              = {2'b00, position[19:0]} + {2'b00, integrator[19:0]} + {2'b00, proportional_previous[19:0]};
 
     always_ff @(posedge clk) begin
         position_base[19:0]  <= base_low[19:0];
