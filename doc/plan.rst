@@ -373,10 +373,10 @@ Gear 0 takes up the start offset of up to half a chip with the integrator
 held at 0. An integrator that took part in it would swing by some hundred
 ppm and then ring for several hundred chips in the settled loop, so the
 applied timing over a window from chip 128 would not be linear. Gears 1
-and 2 then bring the integrator to the chip-clock offset, and the loop is
-settled before chip 128, the lowest WINDOW.START. The settled gains reduce
-the Gardner self-noise of the preamble, which at Kp moves single chips by
-up to 0.1 sample.
+and 2 let the integrator take up the chip-clock offset at a falling
+bandwidth, and the gains are settled before chip 128, the lowest
+WINDOW.START. The settled gains reduce the Gardner self-noise of the
+preamble, which at Kp moves single chips by up to 0.1 sample.
 
 The proportional term of chip k moves chip k+2, one chip after the integral
 term. The mid-chip point y_mid(k) holds about -0.12 times chip k+1 as
