@@ -386,8 +386,8 @@ sampling point in step with its slope s(k+1), and the stored chips would
 lose amplitude in the direction of the ideal chip. At the quarter gain this
 lowered the measured amplitude by 0.06 to 0.1% in the testbench runs, as
 much as the amplitude tolerance. One chip later the step no longer depends
-on the chip that it moves, and the loss is gone (amplitude within 0.32 of
-its tolerance in every run).
+on the chip that it moves, and the measured amplitude is within its
+tolerance in every testbench run.
 
 The slot of chip k runs as listed below, counted from the grant G of its
 read.
