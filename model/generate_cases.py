@@ -183,6 +183,8 @@ WRAP_PLAY_OFFSET = 82            # analyzer's sample count at sample 0 when the 
 CARRIER_SEED = 190
 CARRIER_MASK_BLOCKS = 128
 LATE_NOISE = 2200                # samples of noise ahead of a packet detected past the lag limit
+START_LEAKAGE_SEED = 900
+START_LEAKAGE_HZ = (26646.37, -58573.25, 53301.41)
 
 
 def carrier_impairments(amplitude, epsilon=0.0, phi=0.0, leakage_dbc=None, frequency_hz=0.0, clock_ppm=0.0,
@@ -384,6 +386,15 @@ def case_list():
     # Carrier-loop cases. Each keeps the WINDOW of its packets, so the
     # windows come as several cases that one run plays in turn.
     cases.extend(carrier_cases())
+
+    # Clean 2 Mb/s windows from chip 128, in which the carrier leakage of
+    # packet 2 depends on the detector's coarse frequency beyond its
+    # tolerance. None of the twelve runs plays it, because the design fails it.
+    plans = [Plan(20, True, carrier_impairments(900.0, frequency_hz=frequency, snr_db=50.0), psdu_bytes=20)
+             for frequency in START_LEAKAGE_HZ]
+    cases.append(Case("start_leakage", START_LEAKAGE_SEED, 128, 1024, plans,
+                      "clean 2 Mb/s short-preamble windows of 1,024 chips from chip 128",
+                      mask_blocks=CARRIER_MASK_BLOCKS))
 
     # 1 Mb/s packets whose first one a core reset cuts in its PSDU, after
     # its window. What the detector finds of it after the release must be
