@@ -468,7 +468,11 @@ part of the estimate therefore follows the mean of the derotated point,
 
     L(k+1) = L(k) + 2^-m z(k)
 
-which needs no decision, because the chips average to 0. The estimate
+which needs no decision. Over random chips the mean is the leakage. In the
+DBPSK preamble the 11 Barker chips of a symbol sum to one chip, so there
+the estimate also holds part of the preamble's chip value (up to about 35
+LSB at 900 LSB), which lies on the decision diagonal and moves no phase
+error. After the preamble it decays at the step of gear 4. The estimate
 keeps 9 fraction bits and is taken out rounded up to a whole LSB, in the
 rounding constant of the derotation, so the error's cycle holds no extra
 add.
