@@ -436,3 +436,43 @@ its own record.
      - 26 router violations after the first route, 43 after the first antenna round
      - as run 34
      - route_run34.rst, section 7
+   * - 36
+     - c486b2a (main's RTL and flow), clean build, 8 threads, on a new machine
+     - full reroute, stopped
+     - 0.00 placed, -0.83 after the tree (as run 24)
+     - 0.00 placed, -5.7 after the tree
+     - not read
+     - 0
+     - not read
+     - as run 24
+     - route_run38.rst, section 1
+   * - 37
+     - fabcbc8 (branch i24: carrier-loop gears and leakage estimate, control fix; timing loop of run 31), clean build, 8 threads
+     - first detailed route, stopped for run 38
+     - 0.00 placed, -0.47 after the tree, -2.63 at global route
+     - 0.00 placed, -4.0 after the tree, -499 at global route
+     - +0.05 at global route (flow estimate)
+     - 0
+     - not reached
+     - 104,742 cells (Yosys stat)
+     - route_run38.rst, section 1
+   * - 38
+     - 4a1b450 (main: loops' gears, leakage estimate, expiry fix; views of 3768179), clean build, 10 threads
+     - fix stage at this landing
+     - 0.00 placed, -0.22 after the tree, -1.99 at global route, -0.022 after the ECO repair (flow extraction); shift +0.012
+     - 0.00 placed, -0.95 after the tree, -601 at global route, -0.0 after the ECO repair
+     - +0.050 after the ECO repair (fast)
+     - 0
+     - 6 router violations after the first route and its antenna rounds, 7 after the full reroute
+     - 55% placed, 59% after the tree
+     - route_run38.rst
+   * - 39
+     - 44e3b85 (branch size3: size2's flow with main's RTL of run 38), clean build, 5 threads
+     - ECO stage, then stopped
+     - -0.84 after the tree, -3.67 at global route, -0.049 after the ECO repair; shift -0.127
+     - -9.1 after the tree, -311 at global route
+     - +0.05 at global route (flow estimate)
+     - 0
+     - 15 router violations after the first route, 49 after its antenna rounds, all on one net at chip-buffer SRAM 3
+     - 90,045 cells (Yosys stat)
+     - route_run39.rst
