@@ -458,12 +458,12 @@ its own record.
      - route_run38.rst, section 1
    * - 38
      - 4a1b450 (main: loops' gears, leakage estimate, expiry fix; views of 3768179), clean build, 10 threads
-     - fix stage at this landing
-     - 0.00 placed, -0.22 after the tree, -1.99 at global route, -0.022 after the ECO repair (flow extraction); shift +0.012
-     - 0.00 placed, -0.95 after the tree, -601 at global route, -0.0 after the ECO repair
-     - +0.050 after the ECO repair (fast)
+     - GDS, views and whole sign-off: SIGNOFF FAIL on clocks (port skew of core_clk 0.757 ns against 0.5)
+     - 0.00 placed, -0.22 after the tree, -1.99 at global route, -0.022 after the ECO repair, +0.053 after the trim stage; sign-off func +0.053, shift +0.337
+     - 0.00 placed, -0.95 after the tree, -601 at global route, 0 from the trim stage on
+     - +0.025 at sign-off (fast)
      - 0
-     - 6 router violations after the first route and its antenna rounds, 7 after the full reroute
+     - sign-off routing, antenna and LVS pass; DRC still running at this landing
      - 55% placed, 59% after the tree
      - route_run38.rst
    * - 39

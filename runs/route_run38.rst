@@ -71,11 +71,84 @@ after ECO repair           func     -0.022   -0.0   2        +0.184   +0.050 0  
 after ECO repair           shift    +0.012   0.0    0        +0.184   +0.050 0     0
 ========================== ======== ======== ====== ======== ======== ====== ===== ====
 
-3. State at this landing
-========================
+3. Later stages
+===============
 
-At this landing run 38 was in its fix stage (the full reroute had ended
-with 7 violations after its antenna rounds, and the fix stage's route was
-at 6). The trim, skew and faults stages, the GDS, the views and the whole
-sign-off were still to run, so no result of run 38 is signed off here.
-The databases are in its build folder and are not committed.
+The later stages' figures on the flow's extraction are listed in the
+following table (ns; setup at slow_1p08V_125C, hold at slow_1p08V_125C
+and fast_1p32V_m40C).
+
+========================== ======== ======== ====== ======== ======== ====== ===== ====
+Stage                      Mode     Setup    TNS    Ends     Hold     Hold   Slew  Cap
+                                                             slow     fast
+========================== ======== ======== ====== ======== ======== ====== ===== ====
+full reroute               func     -0.773   -52.1  207      +0.038   -0.059 1     8
+full reroute               shift    +0.474   0.0    0        +0.038   -0.059 1     8
+fix stage                  func     -0.074   -0.1   3        +0.102   +0.025 0     0
+fix stage                  shift    +0.337   0.0    0        +0.102   +0.025 0     0
+trim stage                 func     +0.053   0.0    0        +0.102   +0.025 0     0
+trim stage                 shift    +0.337   0.0    0        +0.102   +0.025 0     0
+========================== ======== ======== ====== ======== ======== ====== ===== ====
+
+The full reroute ended with 7 router violations after its antenna rounds,
+and the fix stage's own route with none left for the faults stage. The
+skew stage found no register under its 0.03 ns bound and changed
+nothing. The faults stage found no signal net with a route fault. The
+whole make (``make route gds views THREADS=10``) took 4 hours 10 minutes,
+beside run 39 and the helpers' simulations.
+``make views`` wrote the SPEF of every corner with C_UNIT 1.12, 1 and
+0.88 PF (138,273 nets each) and the six timing models, and
+scripts/check_views.py passed on them: each model has 626 arcs on 25
+ports, scan_in and scan_out included, and scan_en and scan_mode have no
+arc, since both modes hold them by case analysis.
+
+The routed layout of run 38 is shown in the following picture (``make
+route-image``).
+
+.. image:: routed_run38.png
+   :width: 600
+
+4. Sign-off
+===========
+
+The whole sign-off of run 38 (``signoff run signoff/evm_analyzer.toml
+-j 12 --record``, at commit be4b6af, started once the GDS was written)
+had failed one check, clocks, when this landing was made, with its DRC
+deck still running. Every other check that had ended passed or was open
+on its pending row (size), as listed in the
+following table with run 31's figures.
+
+=============================== ========================= =========================
+Check                           Run 31                    Run 38
+=============================== ========================= =========================
+slack (setup, hold, recovery)   pass                      pass, 39 of 39 items
+clocks                          pass (port skew 0.418 ns) FAIL: port skew of core_clk
+                                                          0.757 ns at slow, 0.545 ns
+                                                          at typ (at most 0.5)
+electrical, corners, sdc        pass                      pass
+constrained, exceptions         pass                      pass
+routing, antenna, LVS           pass                      pass
+DRC                             pass                      still running at this
+                                                          landing
+RTL comparison, equivalence     pass                      pass
+gate-level simulation           pass                      pass
+power, IR                       pass                      pass
+bench, coverage, mutants        pass                      pass
+size                            open (103,580)            open (pending row)
+=============================== ========================= =========================
+
+The clocks failure is 10 of the 782 port registers, the crossing's
+output registers xout_data among them, whose clocks arrive more than 0.5
+ns after the mean at slow_1p08V_125C (xout_data[3] at 4.815 ns against a
+mean of 4.058 ns). Its cause was read on the final database with
+sign-off's SPEF: the net from clkbuf_8_63_0_core_clk_regs to that corner's
+leaf buffers carries a long-wire buffer of repair_design (wire24767,
+sg13g2_buf_16), with 0.19 ns of its own delay and slews of 0.15 to 0.25
+ns at its input and at the leaf buffer's input. It is the only such
+buffer on the tree, and it was added in the tree stage's func step
+(present in cts_func.odb, absent in placed.odb). In run 31 no repair
+buffer lay on the tree and the port skew was 0.418 ns. The flow's own
+checks do not measure port skew before sign-off. The mend, a tree stage
+that keeps repair_design off the clock nets (or rebuffers that net as a
+tree net) and a check of the port registers' spread before routing,
+needs another whole run and was not made in this session.
