@@ -45,9 +45,11 @@ module timing_loop (
     // Level at which the error inputs need no normalization shift
     localparam logic [4:0]  FULL_LEVEL       = 5'd21;
     // Last chip of gears 0, 1 and 2
-    localparam logic [15:0] GEAR0_LAST_CHIP  = 16'd63;
+    localparam logic [15:0] GEAR0_LAST_CHIP  = 16'd47;
     localparam logic [15:0] GEAR1_LAST_CHIP  = 16'd95;
     localparam logic [15:0] GEAR2_LAST_CHIP  = 16'd127;
+    // Proportional shift of gears 0 and 2 at full level, independent of LOOPS
+    localparam logic [4:0]  PULL_IN_SHIFT    = 5'd7;
 
     // ------------------------------------------------------------------------
     // Slot sequencing
@@ -124,18 +126,25 @@ module timing_loop (
     // ------------------------------------------------------------------------
     logic [4:0] proportional_shift;
     logic [4:0] integral_shift;
+    logic [4:0] settled_shift;
     logic [4:0] level_deficit;
+    logic       level_even;
     logic [1:0] gear;
     logic       integrating;
     logic       gear_end;
 
     assign level_deficit = (detect_level >= FULL_LEVEL) ? 5'd0 : FULL_LEVEL - detect_level;
+    assign level_even    = ~level_deficit[0];
 
-    // Gear 0 (2 Kp, no integral term) takes up the start offset without
-    // charging the integrator, which would otherwise swing by hundreds of ppm
-    // and ring in the settled loop. The loop is settled at Kp / 4 and Ki / 4
-    // from chip 128, because at Kp the Gardner self-noise of the preamble
-    // moves single chips by up to 0.1 sample.
+    // Gears 0 to 2 take up the start offset at fixed gains with the
+    // integrator held at 0, so the pull-in ends by chip 128 for every LOOPS
+    // value. A chip-clock offset of 25 ppm leaves them a lag of a few
+    // thousandths of a sample, whereas an integrator charged during the
+    // pull-in would ring in the settled gear. Gear 0 runs at half the gain
+    // of gear 1, because near half a chip the self-noise of the preamble
+    // at the higher gain can throw an early start onto the previous chip.
+    // The settled gear runs at Kp / 4 and Ki / 4 of LOOPS, because at Kp
+    // the same self-noise moves single chips by up to 0.1 sample.
     always_comb begin
         case (gear)
             2'd0:    gear_end = chip_count == GEAR0_LAST_CHIP;
@@ -150,21 +159,26 @@ module timing_loop (
             input_shift        <= '0;
             proportional_shift <= '0;
             integral_shift     <= '0;
+            settled_shift      <= '0;
             gear               <= '0;
             integrating        <= 1'b0;
         end else if (meas_start_late) begin
             input_shift        <= (level_deficit > 5'd15) ? 3'd7 : level_deficit[3:1];
-            proportional_shift <= 5'(timing_kp) + 5'(GAIN_SHIFT - 1) + {4'd0, ~level_deficit[0]};
-            integral_shift     <= 5'(timing_ki) + 5'(GAIN_SHIFT + 1) + {4'd0, ~level_deficit[0]};
+            proportional_shift <= PULL_IN_SHIFT + {4'd0, level_even};
+            settled_shift      <= 5'(timing_kp) + 5'(GAIN_SHIFT + 2) + {4'd0, level_even};
+            integral_shift     <= 5'(timing_ki) + 5'(GAIN_SHIFT + 3) + {4'd0, level_even};
             gear               <= '0;
             integrating        <= 1'b0;
         end else if (nco_update && gear_end) begin
-            gear               <= gear + 2'd1;
-            proportional_shift <= proportional_shift + 5'd1;
-            integrating        <= 1'b1;
-            if (gear == 2'd1) begin
-                integral_shift <= integral_shift + 5'd2;
-            end
+            gear <= gear + 2'd1;
+            case (gear)
+                2'd0:    proportional_shift <= proportional_shift - 5'd1;
+                2'd1:    proportional_shift <= proportional_shift + 5'd1;
+                default: begin
+                    proportional_shift <= settled_shift;
+                    integrating        <= 1'b1;
+                end
+            endcase
         end
     end
 
