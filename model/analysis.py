@@ -194,7 +194,7 @@ def running_power(samples):
     return np.convolve(power, np.ones(88), mode="full")[:len(samples)] / 88
 
 
-def detect(samples, search_from, power_threshold, peak_threshold):
+def detect(samples, search_from, power_threshold, peak_threshold, symbols=64):
     """Power crossing, nominal detection point and chip phase.
 
     The detector's own symbol alignment may differ, which the mask tolerance
@@ -207,7 +207,7 @@ def detect(samples, search_from, power_threshold, peak_threshold):
     signs = np.where(samples.real >= 0, 1, -1) + 1j * np.where(samples.imag >= 0, 1, -1)
     run = 0
     previous = None
-    for symbol in range(64):
+    for symbol in range(symbols):
         points = crossing + 2 * (44 * symbol + 1 + np.arange(44))
         taps = points[:, None] - SAMPLES_PER_CHIP * (10 - np.arange(11))[None, :]
         energy = np.abs(signs[taps] @ BARKER) ** 2

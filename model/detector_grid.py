@@ -121,3 +121,29 @@ def grid(samples, live_offset, power_threshold, peak_threshold, symbols=12):
                   if detection_symbol(peaks, strong, peak_threshold, (slot, term)) != detected]
         out.append({"crossing": crossing, "peaks": peaks, "detected": detected, "needed": needed})
     return out
+
+
+def first_samples(samples, around, power_threshold, peak_threshold, symbols=12, base=0, counts=range(BLOCK)):
+    """The analyzer's first sample of the packet that starts near sample
+    around, for each given sample count at sample 0 of the stream.
+
+    samples holds the stream from sample base on, and around counts from
+    there. The chip phase is the peak point of the detection symbol, and the
+    first sample is the first one at or after the crossing less 88 samples
+    that lies on it. The stream must be idle for 1,600 samples ahead of
+    around.
+    """
+    begin = max(0, around - 1600)
+    i, q = integer_parts(samples[begin:around + 2400])
+    out = []
+    for live in counts:
+        crossing = crossings(i, q, (live + base + begin) % BLOCK, power_threshold)[0]
+        peaks, strong = symbol_peaks(i, q, crossing, symbols)
+        detected = detection_symbol(peaks, strong, peak_threshold)
+        if detected is None:
+            out.append(None)
+            continue
+        newest = crossing + 1 + 2 * (POINTS * detected + peaks[detected])
+        look_back = crossing - 88
+        out.append(base + begin + look_back + (newest - look_back) % BLOCK)
+    return out

@@ -20,7 +20,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 from model.analysis import (MASK_BLOCK, Packet, basis, detect, first_chip, fit, packet_end,  # noqa: E402
                             preamble_axis, receive, window_chips)
 from model.channel import Capture, Impairments, hex_lines, render  # noqa: E402
-from model.detector_grid import grid  # noqa: E402
+from model.detector_grid import first_samples, grid  # noqa: E402
 from model.dsss import CHIPS_PER_BYTE, Ppdu, cck_psdu, psdu_chips  # noqa: E402
 from model.expected import (FIELDS, MASK_FIELDS, WINDOW_SHIFT, mask_expectation, mask_starts,  # noqa: E402
                             window_expectation)
@@ -76,7 +76,7 @@ class Plan:
     def __init__(self, rate, short, imp, outcome="record", place="idle", gap=IDLE, psdu_bytes=None,
                  corrupt_crc=False, extension=None, unchecked=None, phase_step=False, outlier=None,
                  frequency_step=None, codewords=None, lock=None, window_from=None, delay=None,
-                 start_phase=None, lead_noise=0):
+                 start_phase=None, lead_noise=0, chip0_offset=None):
         self.rate = rate
         self.short = short
         self.imp = imp
@@ -96,11 +96,12 @@ class Plan:
         self.delay = delay
         self.start_phase = start_phase
         self.lead_noise = lead_noise
+        self.chip0_offset = chip0_offset
 
 
 class Case:
     def __init__(self, name, seed, start, length, plans, note, mask_blocks=MASK_BLOCKS,
-                 detect_power=DETECT_POWER, play_offset=None, circular_terms=None):
+                 detect_power=DETECT_POWER, play_offset=None, circular_terms=None, loops=LOOPS):
         self.name = name
         self.seed = seed
         self.start = start
@@ -111,6 +112,7 @@ class Case:
         self.detect_power = detect_power
         self.play_offset = play_offset
         self.circular_terms = circular_terms
+        self.loops = loops
 
 
 # ----------------------------------------------------------------------
@@ -412,6 +414,9 @@ def case_list():
              Plan(10, False, carrier_impairments(840.0, frequency_hz=52.7e3, snr_db=30.5), psdu_bytes=50)]
     cases.append(Case("late_detection", CARRIER_SEED + 8, 256, 2000, plans,
                       "first packet detected past the lag limit behind a noise burst"))
+
+    cases.extend(loop_cases())
+    cases.append(late_wrap_case())
     return cases
 
 
@@ -469,6 +474,100 @@ def carrier_cases():
                       "full windows from chip 128 at 62 kHz, 25 ppm and -15 dBc",
                       mask_blocks=CARRIER_MASK_BLOCKS))
     return cases
+
+
+# Loop settling: chip 0 about a third of a chip off the chip centre, at the
+# reset gains and with each LOOPS field one step lower, windows from chip 128
+LOOP_SEED = 300
+THIRD = (2.5, 3.0)               # samples from the chip centre, from every count of one parity
+LOOPS_TIMING_KP = 0x93A5
+LOOPS_TIMING_KI = 0x93B4
+LOOPS_CARRIER_KP = 0x94A4
+LOOPS_CARRIER_KI = 0xA3A4
+LOOPS_TIMING = 0x93B5
+LOOPS_TIMING_CARRIER_KP = 0x94A5
+LOOPS_LOWER = 0xA4B5
+
+
+def loop_cases():
+    cases = []
+
+    def plan(rate, short, amplitude, epsilon, phi, leakage, frequency, clock, snr, octets=None):
+        return Plan(rate, short, carrier_impairments(amplitude, epsilon, phi, leakage, frequency, clock, snr),
+                    psdu_bytes=octets, chip0_offset=THIRD)
+
+    # reset registers, 5.5 Mb/s from chip 256
+    plans = [plan(55, False, 670.0, 0.031, -0.018, -24.3, 51848.0, 6.74, 35.3, 263),
+             plan(110, True, 800.0, -0.02, 0.03, -20.0, -61.5e3, -24.0, 38.0)]
+    cases.append(Case("loops_reset", LOOP_SEED, 256, 4096, plans,
+                      "registers at reset, chip 0 a third of a chip off",
+                      mask_blocks=CARRIER_MASK_BLOCKS))
+
+    # reset gains, windows from the lowest WINDOW.START
+    plans = [plan(110, True, 850.0, 0.03, -0.02, -22.0, 62e3, 25.0, 36.0),
+             plan(20, False, 700.0, -0.025, 0.02, -25.0, -62e3, -25.0, 35.0),
+             plan(55, True, 1000.0, 0.02, 0.015, -30.0, 44e3, -12.0, 40.0)]
+    cases.append(Case("loops_start", LOOP_SEED + 1, 128, 2048, plans,
+                      "reset gains, chip 0 a third of a chip off, windows from chip 128",
+                      mask_blocks=CARRIER_MASK_BLOCKS))
+
+    # timing gains one step lower
+    plans = [plan(10, False, 881.0, -0.027, 0.0, -21.8, -45041.0, -11.1, 35.5, 40),
+             plan(110, False, 760.0, 0.02, -0.03, -24.0, 58e3, 20.0, 37.0)]
+    cases.append(Case("loops_timing", LOOP_SEED + 2, 391, 3857, plans,
+                      "timing gains one step lower, windows from chip 391",
+                      mask_blocks=CARRIER_MASK_BLOCKS, loops=LOOPS_TIMING))
+
+    # timing and carrier Kp one step lower, ended by the packet's last chip
+    plans = [plan(55, True, 1023.0, 0.0, 0.0, None, 49953.0, 16.9, 44.7, 23),
+             plan(55, True, 900.0, 0.025, 0.02, -26.0, -60e3, -20.0, 40.0, 23)]
+    cases.append(Case("loops_carrier", LOOP_SEED + 3, 407, 4096, plans,
+                      "timing and carrier Kp one step lower, windows from chip 407 to the packet's end",
+                      mask_blocks=CARRIER_MASK_BLOCKS, loops=LOOPS_TIMING_CARRIER_KP))
+
+    # every gain one step lower
+    plans = [plan(110, True, 784.0, -0.023, 0.012, -27.9, 56888.0, 22.0, 42.7, 184),
+             plan(110, False, 820.0, 0.02, -0.02, -22.0, -62e3, -25.0, 38.0)]
+    cases.append(Case("loops_lower", LOOP_SEED + 4, 134, 3236, plans,
+                      "every gain one step lower, windows from chip 134",
+                      mask_blocks=CARRIER_MASK_BLOCKS, loops=LOOPS_LOWER))
+
+    # one field one step lower, windows from chip 128
+    single = [("loops_timing_kp", LOOPS_TIMING_KP,
+               [plan(110, True, 800.0, 0.02, 0.02, -24.0, 60e3, 25.0, 36.0),
+                plan(55, False, 720.0, -0.02, -0.02, -22.0, -50e3, -18.0, 38.0)]),
+              ("loops_timing_ki", LOOPS_TIMING_KI,
+               [plan(55, False, 850.0, -0.02, 0.02, -24.0, -55e3, -25.0, 36.0),
+                plan(110, True, 760.0, 0.02, 0.01, -26.0, 61e3, 23.0, 40.0)]),
+              ("loops_carrier_kp", LOOPS_CARRIER_KP,
+               [plan(110, False, 780.0, 0.025, -0.015, -22.0, 62e3, -20.0, 38.0),
+                plan(20, True, 880.0, -0.015, 0.02, -24.0, -58e3, 15.0, 36.0)]),
+              ("loops_carrier_ki", LOOPS_CARRIER_KI,
+               [plan(20, True, 900.0, -0.02, -0.02, -26.0, -62e3, 25.0, 38.0),
+                plan(110, True, 820.0, 0.02, 0.025, -23.0, 57e3, -22.0, 37.0)])]
+    for k, (name, loops, items) in enumerate(single):
+        cases.append(Case(name, LOOP_SEED + 5 + k, 128, 1024, items,
+                          "LOOPS %04Xh, one field one step below its reset value, windows from chip 128" % loops,
+                          mask_blocks=CARRIER_MASK_BLOCKS, loops=loops))
+    return cases
+
+
+# A detection 65,536 samples or more after the power crossing, with the
+# registers at reset: noise at the chip power, then 16 chips of idle and
+# the packet. Its latency less 65,536 lies below the lag limit.
+LATE_WRAP_SEED = 320
+LATE_WRAP_NOISE = 65647
+COUNTER_RANGE = 1 << 16
+
+
+def late_wrap_case():
+    plans = [Plan(20, False, carrier_impairments(911.0, frequency_hz=34.4e3, snr_db=37.5), psdu_bytes=20,
+                  outcome="late", lead_noise=LATE_WRAP_NOISE),
+             Plan(20, False, carrier_impairments(911.0, frequency_hz=34.4e3, snr_db=37.5), psdu_bytes=20,
+                  gap=30000)]
+    return Case("late_wrap", LATE_WRAP_SEED, 256, 4096, plans,
+                "first packet detected more than 65,535 samples after its power crossing, registers at reset",
+                mask_blocks=MASK_BLOCKS)
 
 
 # ----------------------------------------------------------------------
@@ -575,6 +674,62 @@ def set_lock(imp, quarter, leakage_sum):
     imp.leakage_dbc = 20 * np.log10(leakage_sum / np.sqrt(2) / abs(imp.k1))
 
 
+# Chip 0 sits at the analyzer's first sample, which lies on the chip phase
+# of the detection symbol's peak, so it is off the chip centre by up to a
+# sample for the phase's resolution and by two more where a weak part moves
+# the peak by a point. Which samples the correlation takes follows the
+# parity of the analyzer's sample count at sample 0 of a case, which the
+# testbench does not know. A packet that must start off the centre is
+# therefore shifted by whole and part samples and given other carrier
+# phases until chip 0 lies within the wanted range from every count of one
+# parity, the even counts for even packets of a case and the odd counts for
+# odd ones, so that each case holds such packets whatever the parity.
+PLACE_TRIALS = 400
+
+
+def chip0_offsets(samples, packet, power, base=0, counts=range(8)):
+    """Distance of the analyzer's chip 0 from the nearest transmitted chip
+    instant, in samples, for each sample count at sample 0. samples holds
+    the stream from sample base on."""
+    out = []
+    for first in first_samples(samples, int(packet.first_sample) - base, power, DETECT_PEAK, base=base,
+                               counts=counts):
+        if first is None:
+            out.append(None)
+            continue
+        k = round((first - packet.first_sample) * (1 + packet.imp.delta) / 8)
+        out.append(float(first - packet.positions(k)))
+    return out
+
+
+def place_chip0(capture, ppdu, plan, first_sample, floor, case, index):
+    lowest, highest = plan.chip0_offset
+    search = np.random.default_rng(case.seed * 1000 + index)
+    base = math.floor(first_sample)
+    for _ in range(PLACE_TRIALS):
+        state = capture.rng.bit_generator.state
+        clean, noise = capture.clean.copy(), capture.noise.copy()
+        start = base + int(search.integers(0, 8)) + float(search.uniform(0, 1))
+        plan.imp.start_phase = float(search.uniform(0, 2 * np.pi))
+        packet = Packet(ppdu, plan.imp, start)
+        capture.add_packet(ppdu.chips, start, plan.imp, floor)
+
+        # both parities first, then every count
+        begin = max(0, base - 2000)
+        total = capture.clean[begin:base + 3000] + capture.noise[begin:base + 3000]
+        local = np.clip(np.round(total.real), -2048, 2047) + 1j * np.clip(np.round(total.imag), -2048, 2047)
+        parity = index % 2
+        offsets = chip0_offsets(local, packet, case.detect_power, begin, [parity])
+        if all(x is not None and lowest <= abs(x) <= highest for x in offsets):
+            offsets = chip0_offsets(local, packet, case.detect_power, begin)
+            if all(x is not None and lowest <= abs(x) <= highest for x in offsets[parity::2]):
+                return packet, offsets
+        capture.rng.bit_generator.state = state
+        capture.clean, capture.noise = clean, noise
+    raise RuntimeError("%s: no start of packet %d puts chip 0 %.2f to %.2f samples off from counts of parity %d"
+                       % (case.name, index, lowest, highest, index % 2))
+
+
 def build(case):
     rng = np.random.default_rng(case.seed)
     ppdus = [Ppdu(p.rate, p.short, psdu_bytes(p, case, rng), p.corrupt_crc, p.extension) for p in case.plans]
@@ -601,14 +756,19 @@ def build(case):
             delay = plan.delay
         first_sample = math.ceil(anchor + plan.gap) + delay
         packet = Packet(ppdu, plan.imp, first_sample)
-        capture.add_packet(ppdu.chips, first_sample, plan.imp, floor)
+        offsets = None
+        if plan.chip0_offset is None:
+            capture.add_packet(ppdu.chips, first_sample, plan.imp, floor)
+        else:
+            packet, offsets = place_chip0(capture, ppdu, plan, first_sample, floor, case, len(packets))
         if plan.lead_noise:
             lead_end = int(first_sample) - 8 * 16
             capture.noise[lead_end - plan.lead_noise:lead_end] += capture.random_noise(plan.lead_noise,
                                                                                        plan.imp.amplitude ** 2)
 
         search_from = int(first_sample) - 300 - (plan.lead_noise + 8 * 16 if plan.lead_noise else 0)
-        found = detect(capture.quantize(), search_from, case.detect_power, DETECT_PEAK)
+        found = detect(capture.quantize(), search_from, case.detect_power, DETECT_PEAK,
+                       64 + plan.lead_noise // 88)
         if plan.phase_step:
             found = step_phase(capture, ppdu, plan.imp, packet, found, search_from, case.detect_power)
         chip0, margin = first_chip(packet, found["crossing"])
@@ -629,7 +789,7 @@ def build(case):
         packets.append({
             "plan": plan, "packet": packet, "found": found, "chip0": chip0, "margin": margin,
             "window_first": window_first, "window_chips": window_last - window_first + 1,
-            "first_position": float(packet.positions(chip0)),
+            "first_position": float(packet.positions(chip0)), "offsets": offsets,
             "window_end_sample": float(packet.positions(window_last)),
         })
 
@@ -669,7 +829,7 @@ def write_case(case):
     lines = ["# %s" % banner, "# %s" % case.note, "samples %d" % len(samples)]
     window_word = (case.start << 16) | case.length
     for name, word in (("CTRL", CTRL), ("WINDOW", window_word), ("DETECT", (DETECT_PEAK << 16) | case.detect_power),
-                       ("LOOPS", LOOPS), ("MASK", case.mask_blocks)):
+                       ("LOOPS", case.loops), ("MASK", case.mask_blocks)):
         lines.append("config %s %08X" % (name, word))
 
     # Every packet must be detected at its fourth symbol, and only through
@@ -719,6 +879,10 @@ def write_case(case):
         if imp.phase_step is not None:
             lines.append("# carrier turned by a quarter at sample %.1f, ahead of SYNC symbol %d, the last "
                          "detection symbol" % (imp.phase_step[0], found["step_symbol"]))
+        if item["offsets"] is not None:
+            lines.append("# analyzer's chip 0 %s samples from the chip centre for sample counts 0 to 7 at sample 0, "
+                         "placed for the %s counts" % (", ".join("%+.2f" % x for x in item["offsets"]),
+                                                      ("even", "odd")[k % 2]))
         lines.append("# crossing %d, nominal detection %d, chip 0 is transmitted chip %d at sample %.1f (%.2f "
                      "samples after the look-back point), %s"
                      % (found["crossing"], found["detection"], item["chip0"], item["first_position"],
@@ -731,9 +895,17 @@ def write_case(case):
         if plan.outcome == "late":
             latency = found["detection"] - (found["crossing"] - 88)
             assert latency >= LAG_LIMIT + 4 * 88, "%s: detection latency %d samples" % (case.name, latency)
+            assert found["detection"] > packet.first_sample, "%s: detected in the noise" % case.name
             lines.append("# %d samples of noise at the chip power end 16 chips ahead of the first chip, "
                          "detection %d samples after the look-back point, skipped on its lag"
                          % (plan.lead_noise, latency))
+            if latency >= COUNTER_RANGE:
+                assert latency % COUNTER_RANGE < LAG_LIMIT - 4 * 88, \
+                    "%s: latency %d samples, %d past the counters' range" % (case.name, latency,
+                                                                         latency % COUNTER_RANGE)
+                lines.append("# the latency less 65,536 samples is %d samples, below the lag limit, and the packet "
+                             "never starts" % (latency % COUNTER_RANGE))
+                lines.append("no_start %d" % k)
             lines.append("skipped %d" % k)
             fixed["SKIPPED"] += 1
             summary.append((k, first, last, plan, gap, None, "skipped, detected %d samples late" % latency))
