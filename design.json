@@ -82,7 +82,7 @@
       "+test=workload +seed=3",
       "+test=reset_core +then=reset_pending +seed=4",
       "+test=reset_apb +then=carrier_loop +seed=5",
-      "+test=reset_both +seed=6",
+      "+test=reset_both +then=loop_settling +seed=6",
       "+test=apb_only +seed=7",
       "+test=sifs +seed=8",
       "+test=one_axis +seed=9",

@@ -1130,20 +1130,27 @@ module evm_analyzer_tb;
                                           "carrier_start", "carrier_mixed", "carrier_range", "carrier_early"};
 
   task automatic run_carrier_loop();
+    string names [$];
+    foreach (CARRIER_CASES[i])
+      names.push_back(CARRIER_CASES[i]);
+    run_case_list(names);
+  endtask
+
+  task automatic run_case_list(string names [$]);
     realtime total_ns;
     total_ns = 0.0;
-    foreach (CARRIER_CASES[i]) begin
-      harness.load_case(CARRIER_CASES[i]);
+    foreach (names[i]) begin
+      harness.load_case(names[i]);
       total_ns += harness.case_time(harness.tc);
     end
-    harness.arm_watchdog(total_ns + real'($size(CARRIER_CASES)) * 1000.0);
+    harness.arm_watchdog(total_ns + real'(names.size()) * 1000.0);
     harness.power_on();
-    foreach (CARRIER_CASES[i]) begin
+    foreach (names[i]) begin
       if (i > 0)
         harness.restart_core();
       harness.u_sink.ready_mode = READY_RANDOM;
-      harness.load_case(CARRIER_CASES[i]);
-      $display("case %s from %0.0f ns", CARRIER_CASES[i], $realtime);
+      harness.load_case(names[i]);
+      $display("case %s from %0.0f ns", names[i], $realtime);
       harness.check_id();
       harness.configure_case();
       harness.begin_model_check();
@@ -1152,6 +1159,25 @@ module evm_analyzer_tb;
       harness.core_cycles(SETTLE_CYCLES);
       harness.check_case_end(1);
     end
+  endtask
+
+  // ==========================================================================
+  // Loop settling
+  // ==========================================================================
+
+  // Both loops must have settled by chip 128 when chip 0 lies about a third
+  // of a chip off the chip centre, at the reset gains and with each LOOPS
+  // field one step lower. Each case holds the packets of one WINDOW and
+  // LOOPS setting.
+  localparam string LOOP_CASES [9] = '{"loops_reset", "loops_start", "loops_timing", "loops_carrier",
+                                       "loops_lower", "loops_timing_kp", "loops_timing_ki", "loops_carrier_kp",
+                                       "loops_carrier_ki"};
+
+  task automatic run_loop_settling();
+    string names [$];
+    foreach (LOOP_CASES[i])
+      names.push_back(LOOP_CASES[i]);
+    run_case_list(names);
   endtask
 
   // ==========================================================================
@@ -1169,8 +1195,12 @@ module evm_analyzer_tb;
   // packet must be measured as the model gives it. The late_detection case
   // follows after a core reset. Its first packet is detected past the lag
   // limit behind a noise burst, without a reset, and must be skipped too.
+  // The late_wrap case ends the test. Its first packet is detected more
+  // than 65,535 samples after its power crossing and must never start, so
+  // no rise of MEASURING and no LAG of it may be seen.
   localparam string PENDING_CASE      = "reset_pending";
   localparam string LATE_CASE         = "late_detection";
+  localparam string COUNT_WRAP_CASE   = "late_wrap";
   localparam int    RESET_AFTER_CHIPS = 27;
 
   task automatic run_reset_pending();
@@ -1186,6 +1216,8 @@ module evm_analyzer_tb;
 
     harness.load_case(LATE_CASE);
     later_ns = harness.case_time(harness.tc);
+    harness.load_case(COUNT_WRAP_CASE);
+    later_ns += harness.case_time(harness.tc);
     harness.u_sink.ready_mode = READY_RANDOM;
     harness.load_case(PENDING_CASE);
     cut = harness.tc.find_packet(0);
@@ -1246,6 +1278,7 @@ module evm_analyzer_tb;
     harness.check_case_end(1);
 
     harness.run_next_case(LATE_CASE, READY_RANDOM);
+    harness.run_next_case(COUNT_WRAP_CASE, READY_RANDOM);
   endtask
 
   // ==========================================================================
@@ -1272,6 +1305,7 @@ module evm_analyzer_tb;
       "reset_apb":   run_resets(RESET_APB);
       "reset_both":  run_resets(RESET_BOTH);
       "carrier_loop":  run_carrier_loop();
+      "loop_settling": run_loop_settling();
       "reset_pending": run_reset_pending();
       default:       fail({"unknown test ", name});
     endcase

@@ -431,6 +431,7 @@ package evm_tb_pkg;
     int             counters[string];
     int             counter_minimums[string];
     bit             if_measured[int];
+    bit             no_start[int];
 
     function new(string case_name);
       name   = case_name;
@@ -577,6 +578,10 @@ package evm_tb_pkg;
           "if_measured": begin
             ok = $sscanf(line, "%s %d", keyword, value) == 2;
             if_measured[value] = 1;
+          end
+          "no_start": begin
+            ok = $sscanf(line, "%s %d", keyword, value) == 2 && find_packet(value) != null;
+            no_start[value] = 1;
           end
           default: ok = 0;
         endcase
@@ -737,6 +742,22 @@ package evm_tb_pkg;
       real        high;
       string      outcome;
       packet_info packet;
+
+      // A started packet's lag lies below the limit
+      foreach (start_lag[s])
+        expect_true(start_lag[s] < LAG_LIMIT, $sformatf("measurement start at sample %0d with LAG %0d",
+                                                        start_index[s], start_lag[s]));
+
+      // A packet detected past the lag limit never starts, so no start is
+      // seen from its first sample to the next packet's
+      foreach (no_start[p]) begin
+        packet = find_packet(p);
+        foreach (start_index[s])
+          if (start_index[s] >= packet.first_sample
+              && (find_packet(p + 1) == null || start_index[s] < find_packet(p + 1).first_sample))
+            fail($sformatf("packet %0d started a measurement, seen at sample %0d with LAG %0d", p,
+                           start_index[s], start_lag[s]));
+      end
 
       foreach (start_index[s]) begin
         target = start_index[s] - start_lag[s];
