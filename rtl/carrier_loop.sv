@@ -34,7 +34,12 @@ module carrier_loop (
     // Level at which the error needs no normalization shift
     localparam logic [4:0] FULL_LEVEL       = 5'd21;
     // Gear from chip 256 on, with the lowest gains and the main diagonal only
-    localparam logic [2:0] LAST_GEAR        = 3'd4;
+    localparam logic [2:0] LAST_GEAR        = 3'd5;
+    // First gear at the LOOPS gains, from chip 128
+    localparam logic [2:0] TRACK_GEAR       = 3'd4;
+    // Gains of gears 0 and 1 as LOOPS field values
+    localparam int         START_KP         = 0;
+    localparam int         START_KI         = 5;
     // Fraction bits of the leakage estimate
     localparam int         LEAKAGE_FRACTION = 9;
 
@@ -538,9 +543,12 @@ module carrier_loop (
 
     // Leakage estimate
     // Each offset follows the mean of its part, as the negated mean times
-    // 2^LEAKAGE_FRACTION. The chips average to 0, so the estimate needs no
-    // decision and cannot lock with a wrong one. Its step is 1/16 of the
-    // remainder in gear 0 (leakage_fast), 1/64 in gears 1 and 2
+    // 2^LEAKAGE_FRACTION, so it needs no decision and cannot lock with a
+    // wrong one. Random chips average to 0, but the 11 Barker chips of a
+    // DBPSK symbol sum to one chip, so in the preamble the offset also holds
+    // part of that chip. It lies on the decision diagonal, moves no phase
+    // error and decays after the preamble. The step is 1/16 of the
+    // remainder in gear 0 (leakage_fast), 1/64 in gears 1 to 3
     // (leakage_medium) and 1/512 after. The two flags change with the gear.
     function automatic logic signed [23:0] leakage_step(input logic signed [15:0] value,
                                                          input logic coarse,
@@ -596,8 +604,9 @@ module carrier_loop (
     logic               frequency_carry;
     logic [5:0]         step_shift;
     logic [5:0]         start_phase_shift;
-    logic [5:0]         start_frequency_wide;
     logic [4:0]         start_frequency_shift;
+    logic [5:0]         track_phase_shift;
+    logic [4:0]         track_frequency_shift;
     logic [15:0]        gear_last;
     logic               gear_end;
     logic               integrating;
@@ -613,24 +622,25 @@ module carrier_loop (
     // frequency step in the cycle after it, so the phase shift carries the
     // 8 bits by which the phase word is coarser.
     // Gears
-    // Gear 0 (chips 0 to 31) turns the phase onto a diagonal at four times
-    // the proportional gain and holds the frequency word. Gear 1 (to chip
-    // 95) runs at twice the proportional and four times the integral gain,
-    // gear 2 (to chip 127) at the LOOPS gains, gear 3 (to chip 255) at a
-    // half and a quarter of them and gear 4 at a quarter and a sixteenth.
-    // Each step keeps the damping and halves the bandwidth, so that the
-    // pull-in is finished before chip 128. An integral shift that gear 1
-    // would take below 0 is held at 0.
-    assign start_phase_shift     = 6'(24 - PHASE_SHIFT - 2) + {2'd0, carrier_kp} - {3'd0, normalize_shift};
-    assign start_frequency_wide  = 6'(16 - PHASE_SHIFT - 2) + {2'd0, carrier_ki} - {3'd0, normalize_shift};
-    assign start_frequency_shift = start_frequency_wide[5] ? 5'd0 : start_frequency_wide[4:0];
+    // The pull-in gears 0 to 3 run at fixed gains, so the pull-in ends
+    // before chip 128 whatever LOOPS holds. Gear 0 (chips 0 to 23) turns the
+    // phase onto a diagonal and holds the frequency word. Gears 1 to 3 (to
+    // chips 63, 95 and 127) halve the proportional and quarter the integral
+    // gain at each step, ending at the reset LOOPS gains. Gear 4 (to chip
+    // 255) takes a half and a quarter of the LOOPS gains, and gear 5 a
+    // quarter and a sixteenth.
+    assign start_phase_shift     = 6'(24 - PHASE_SHIFT + START_KP) - {3'd0, normalize_shift};
+    assign start_frequency_shift = 5'(16 - PHASE_SHIFT + START_KI) - {2'd0, normalize_shift};
+    assign track_phase_shift     = 6'(24 - PHASE_SHIFT + 1) + {2'd0, carrier_kp} - {3'd0, normalize_shift};
+    assign track_frequency_shift = 5'(16 - PHASE_SHIFT + 2) + {1'b0, carrier_ki} - {2'd0, normalize_shift};
     assign integrating           = gear != 3'd0;
 
     always_comb begin
         case (gear)
-            3'd0:    gear_last = 16'd31;
-            3'd1:    gear_last = 16'd95;
-            3'd2:    gear_last = 16'd127;
+            3'd0:    gear_last = 16'd23;
+            3'd1:    gear_last = 16'd63;
+            3'd2:    gear_last = 16'd95;
+            3'd3:    gear_last = 16'd127;
             default: gear_last = 16'd255;
         endcase
     end
@@ -652,11 +662,16 @@ module carrier_loop (
             leakage_fast    <= 1'b1;
             leakage_medium  <= 1'b0;
         end else if (frequency_due && !settled && gear_end) begin
-            phase_shift     <= phase_shift + 6'd1;
-            frequency_shift <= integrating ? frequency_shift + 5'd2 : frequency_shift;
+            if (gear == TRACK_GEAR - 3'd1) begin
+                phase_shift     <= track_phase_shift;
+                frequency_shift <= track_frequency_shift;
+            end else begin
+                phase_shift     <= phase_shift + 6'd1;
+                frequency_shift <= integrating ? frequency_shift + 5'd2 : frequency_shift;
+            end
             gear            <= gear + 3'd1;
             leakage_fast    <= 1'b0;
-            leakage_medium  <= gear < 3'd2;
+            leakage_medium  <= gear < 3'd3;
             if (gear == LAST_GEAR - 3'd1) begin
                 main_diagonal <= !diagonal_votes[9];
             end
