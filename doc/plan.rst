@@ -472,34 +472,41 @@ which needs no decision. Over random chips the mean is the leakage. In the
 DBPSK preamble the 11 Barker chips of a symbol sum to one chip, so there
 the estimate also holds part of the preamble's chip value (up to about 35
 LSB at 900 LSB), which lies on the decision diagonal and moves no phase
-error. After the preamble it decays at the step of gear 4. The estimate
+error. After the preamble it decays at the step of gears 4 and 5. The estimate
 keeps 9 fraction bits and is taken out rounded up to a whole LSB, in the
 rounding constant of the derotation, so the error's cycle holds no extra
 add.
 
-The loop runs in the five gears listed in the following table, where Kp
-and Ki are the LOOPS gains and m is the step of the leakage estimate.
-The gear changes after the update of chips 31, 95, 127 and 255.
+The loop runs in the six gears listed in the following table, where m is
+the step of the leakage estimate. Gears 0 to 3 pull in at fixed gains,
+and gears 4 and 5 track at gains set by LOOPS. Kp and Ki are the LOOPS
+gains, 2 to the power of minus CARRIER_KP and CARRIER_KI, and the fixed
+gains are given on the same scale, so gear 3 runs at the reset gains
+(CARRIER_KP 3, CARRIER_KI 9). The gear changes after the update of chips
+23, 55, 87, 127 and 255.
 
 ===== ============== ========= ========= ====
 Gear  Chips          Kp        Ki        m
 ===== ============== ========= ========= ====
-0     0 to 31        4 Kp      0         4
-1     32 to 95       2 Kp      4 Ki      6
-2     96 to 127      Kp        Ki        6
-3     128 to 255     Kp / 2    Ki / 4    9
-4     256 on         Kp / 4    Ki / 16   9
+0     0 to 23        1         0         4
+1     24 to 55       1/2       1/32      6
+2     56 to 87       1/4       1/128     6
+3     88 to 127      1/8       1/512     6
+4     128 to 255     Kp / 2    Ki / 4    9
+5     256 on         Kp / 4    Ki / 16   9
 ===== ============== ========= ========= ====
 
 Gear 0 turns the loop onto a diagonal while the frequency word holds, so
 that a start phase of up to 45 degrees does not drive the frequency word
-away. Each later step halves the bandwidth at the same damping, and the
-pull-in ends before chip 128, the lowest WINDOW.START. Where a small
-CARRIER_KI and a low level would take the integral gain of gear 1 beyond
-the range of the step shifter, it is held at the largest gain of that
-range.
+away. Each later pull-in step halves the bandwidth at the same damping.
+Because the pull-in gains do not depend on LOOPS, the pull-in ends before
+chip 128, the lowest WINDOW.START, for every LOOPS value, and LOOPS only
+sets how closely the settled loop tracks. The IQ results of section 10.4
+hold within the reference model's tolerances for CARRIER_KP 2 to 4 and
+CARRIER_KI 8 to 10. Higher gains pass more noise into the chips, and
+lower ones follow a residual frequency of the pull-in too slowly.
 
-In gear 4 the loop also takes its error only from chips whose decision
+In gear 5 the loop also takes its error only from chips whose decision
 lies on the main diagonal, the one on which most of chips 128 to 255 were
 decided (the preamble's). The other chips give an error of 0. Chips 0 to
 127 do not vote, because the loop may still be turning onto its diagonal

@@ -625,7 +625,7 @@ module carrier_loop (
     // The pull-in gears 0 to 3 run at fixed gains, so the pull-in ends
     // before chip 128 whatever LOOPS holds. Gear 0 (chips 0 to 23) turns the
     // phase onto a diagonal and holds the frequency word. Gears 1 to 3 (to
-    // chips 63, 95 and 127) halve the proportional and quarter the integral
+    // chips 55, 87 and 127) halve the proportional and quarter the integral
     // gain at each step, ending at the reset LOOPS gains. Gear 4 (to chip
     // 255) takes a half and a quarter of the LOOPS gains, and gear 5 a
     // quarter and a sixteenth.
@@ -638,8 +638,8 @@ module carrier_loop (
     always_comb begin
         case (gear)
             3'd0:    gear_last = 16'd23;
-            3'd1:    gear_last = 16'd63;
-            3'd2:    gear_last = 16'd95;
+            3'd1:    gear_last = 16'd55;
+            3'd2:    gear_last = 16'd87;
             3'd3:    gear_last = 16'd127;
             default: gear_last = 16'd255;
         endcase
