@@ -207,6 +207,7 @@ test-views:
 
 test-clock-report: $(OUT)/cts.odb
 	$(call expect_failure,IN=$< DB=$(TESTS)/late_sram_clock.odb $(OPENROAD) $(CASES)/late_sram_clock.tcl && scripts/clock_report.sh $(TESTS)/late_sram_clock.odb $(TESTS)/late_sram_clock,late_sram_clock,arrive after their capture registers)
+	$(call expect_failure,IN=$< DB=$(TESTS)/late_port_register.odb $(OPENROAD) $(CASES)/late_port_register.tcl && scripts/clock_report.sh $(TESTS)/late_port_register.odb $(TESTS)/late_port_register,late_port_register,port registers over)
 
 # Layer RC of the flow's estimates, fitted to the extraction of a routed
 # run's first detailed route (RC_RUN names it in the generated file)

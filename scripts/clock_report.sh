@@ -9,7 +9,7 @@ database=$1
 reports=$2
 mkdir -p "$reports"
 
-sections=("corner" "skew" "registers core_clk" "registers apb_clk" "sram clock pins" "end")
+sections=("corner" "skew" "registers core_clk" "registers apb_clk" "sram clock pins" "port registers" "end")
 status=0
 
 for corner in slow fast; do

@@ -102,8 +102,22 @@ if {$macros != 12} {
     utl::error FLW 62 "$macros SRAMs found, 12 planned"
 }
 puts "SRAM clock pins later than their capture registers: $late_pins"
+
+# ----------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------
+
+puts "== port registers"
+set port_faults [port_skew_faults {core_clk apb_clk} $port_skew_limit]
+foreach fault $port_faults {
+    puts "port skew: $fault"
+}
+puts "port registers over $port_skew_limit ns from the mean: [llength $port_faults]"
 puts "== end"
 
 if {$late_pins} {
     utl::error FLW 63 "$late_pins SRAM clock pins arrive after their capture registers"
+}
+if {[llength $port_faults]} {
+    utl::error FLW 64 "[llength $port_faults] port registers over $port_skew_limit ns from the mean clock arrival"
 }

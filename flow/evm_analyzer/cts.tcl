@@ -49,8 +49,167 @@ clock_tree_synthesis \
     -sink_clustering_size $cluster_size \
     -sink_clustering_max_diameter $cluster_diameter \
     -distance_between_buffers $buffer_distance \
-    -apply_ndr none \
-    -repair_clock_nets
+    -apply_ndr none
+
+# ----------------------------------------------------------------------
+# Long branches
+# ----------------------------------------------------------------------
+
+# The builder can hang a tree buffer far from the buffer that drives it.
+# In run 38 twenty leaf buffers of core_clk_regs lay 1.26 to 1.49 mm
+# from their level-8 drivers, and the long-wire buffer that repair put on
+# one of those nets clocked ten crossing output registers 0.76 ns after
+# the mean at the slow corner, against the port skew limit of 0.5 ns.
+# Every tree buffer over 300 um from its driver joins the nearest net of
+# the same level and tree that has room under the fanout limit and lies
+# at most half as far. Nets of one level are balanced against each
+# other, so the arrival changes only by the wire saved. A driver left
+# without loads is removed.
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+set long_branch 300
+set fanout_limit 8
+set level_nets [dict create]
+foreach inst [[block] getInsts] {
+    if {![regexp {^clkbuf_(\d+)_\d+_\d+_(.+)$} [$inst getName] -> level clock]} continue
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    dict lappend level_nets "$level $clock" [$output getNet]
+}
+
+proc real_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} continue
+        lappend loads $iterm
+    }
+    return $loads
+}
+
+set moved_branches 0
+foreach key [dict keys $level_nets] {
+    set nets [dict get $level_nets $key]
+    foreach net $nets {
+        lassign [[$net getFirstOutput] getAvgXY] ok driver_x driver_y
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load [$iterm getInst]
+            if {![string match clkbuf_* [$load getName]]} continue
+            lassign [$iterm getAvgXY] ok x y
+            set d [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {[dbu $d] <= $long_branch} continue
+            set chosen ""
+            set chosen_d [expr {$d / 2}]
+            foreach other $nets {
+                if {$other eq $net || [load_count $other] >= $fanout_limit} continue
+                lassign [[$other getFirstOutput] getAvgXY] ok other_x other_y
+                set other_d [expr {abs($x - $other_x) + abs($y - $other_y)}]
+                if {$other_d < $chosen_d} {
+                    set chosen $other
+                    set chosen_d $other_d
+                }
+            }
+            if {$chosen eq ""} {
+                puts [format "%s stays %.1f um from its driver on %s" \
+                    [$load getName] [dbu $d] [$net getName]]
+                continue
+            }
+            $iterm disconnect
+            $iterm connect $chosen
+            incr moved_branches
+            puts [format "%s moved from %s (%.1f um) to %s (%.1f um)" \
+                [$load getName] [$net getName] [dbu $d] [$chosen getName] [dbu $chosen_d]]
+        }
+    }
+}
+
+# Tree buffers that stay over 800 um from their driver (the east edge's
+# crossing registers lie beyond the chip-buffer SRAMs, far from any
+# branch of the tree) switch late, because the wire's slew slows their
+# own delay: in run 38 the leaf behind xout_data[66] took 0.55 ns, against
+# about 0.12 ns for a leaf beside its driver. Those loads are moved to a
+# copy of their driver that is fed from one level further up, so that
+# they skip one buffer delay.
+set far_branch 800
+set far_copies 0
+foreach key [dict keys $level_nets] {
+    foreach net [dict get $level_nets $key] {
+        if {![llength [real_loads $net]]} continue
+        set driver [[$net getFirstOutput] getInst]
+        lassign [[$net getFirstOutput] getAvgXY] ok driver_x driver_y
+        set far {}
+        foreach iterm [real_loads $net] {
+            if {![string match clkbuf_* [[$iterm getInst] getName]]} continue
+            lassign [$iterm getAvgXY] ok x y
+            if {[dbu [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > $far_branch} {
+                lappend far $iterm
+            }
+        }
+        if {![llength $far]} continue
+        set parent [[$driver getFirstInput] getNet]
+        set parent_driver [$parent getFirstOutput]
+        if {$parent_driver eq "NULL" || ![is_buffer [$parent_driver getInst]]} continue
+        set upper [[[$parent_driver getInst] getFirstInput] getNet]
+        if {[load_count $upper] >= $fanout_limit} {
+            puts "[$driver getName]: [llength $far] far loads stay, [$upper getName] is full"
+            continue
+        }
+        set master [$driver getMaster]
+        set copy [odb::dbInst_create [block] $master clkbuf_far_$far_copies]
+        set copy_net [odb::dbNet_create [block] clknet_far_$far_copies]
+        $copy_net setSigType CLOCK
+        $copy setLocation {*}[$driver getLocation]
+        $copy setPlacementStatus PLACED
+        foreach copy_iterm [$copy getITerms] {
+            set mterm [$copy_iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            if {[$mterm getIoType] eq "INPUT"} {
+                $copy_iterm connect $upper
+            } elseif {[$mterm getIoType] eq "OUTPUT"} {
+                $copy_iterm connect $copy_net
+            }
+        }
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        puts [format "%s: %d loads over %d um on %s, fed from %s" [$driver getName] \
+            [llength $far] $far_branch [$copy getName] [$upper getName]]
+        incr far_copies
+    }
+}
+puts "far branches on copies fed one level up: $far_copies"
+
+set removed_drivers 0
+foreach key [dict keys $level_nets] {
+    foreach net [dict get $level_nets $key] {
+        if {[llength [real_loads $net]]} continue
+        foreach iterm [$net getITerms] {
+            if {[string match clkload* [[$iterm getInst] getName]]} {
+                odb::dbInst_destroy [$iterm getInst]
+            }
+        }
+        set driver [[$net getFirstOutput] getInst]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed_drivers
+    }
+}
+puts "long branches moved: $moved_branches, drivers removed: $removed_drivers"
+
+# Wires still too long for the slew limit get buffers of their own. Each
+# one is listed, because it adds delay to one branch alone.
+set buffers_before [llength [[block] getInsts]]
+repair_clock_nets
+puts "clock net repair buffers: [expr {[llength [[block] getInsts]] - $buffers_before}]"
 
 # ----------------------------------------------------------------------
 # SRAM clock pins back on the register tree
@@ -77,16 +236,6 @@ proc ungated_tree {port} {
         }
     }
     return $tree
-}
-
-proc load_count {net} {
-    set count 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            incr count
-        }
-    }
-    return $count
 }
 
 proc distance_to {net x y} {
@@ -464,3 +613,9 @@ report_worst_slack -min
 report_tns -max
 report_tns -min
 report_design_area
+
+# ----------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------
+
+fail_on port_skew [port_skew_faults {core_clk apb_clk} $port_skew_limit]

@@ -112,3 +112,9 @@ set shift_sdc [list \
 # Hold margin after the tree. A margin of 0.03 ns left nothing at
 # sign-off on this kit.
 set hold_margin     0.05
+
+# Largest offset of a port register's clock from the mean arrival, on
+# the placement's parasitics at the slow corner. Sign-off allows 0.5 ns
+# at every corner, and the placement's estimate read 0.18 ns low on run
+# 38's long branch, so the tree stage stops above 0.35 ns.
+set port_skew_limit 0.35

@@ -266,6 +266,103 @@ proc gated_clock_faults {gate_cell} {
     return $faults
 }
 
+# Registers on port paths: those whose data an input port reaches and
+# those that start a path to an output port, found through at most 12
+# levels of logic. Clock, reset and scan control ports have no port
+# budget and are left out, and so are clock gates.
+proc is_register {inst} {
+    set master [$inst getMaster]
+    return [expr {![$master isBlock] && [$master findMTerm CLK] ne "NULL"
+                  && ![string match *lgcp* [$master getName]]}]
+}
+
+proc port_registers {} {
+    set skip {core_clk apb_clk core_rst_n apb_rst_n scan_en scan_mode}
+    set registers [dict create]
+    foreach bterm [[block] getBTerms] {
+        if {[$bterm getName] in $skip || [$bterm getNet] eq "NULL"} continue
+        set nets [list [$bterm getNet]]
+        set seen [dict create]
+        for {set level 0} {$level < 12 && [llength $nets]} {incr level} {
+            set next {}
+            foreach net $nets {
+                if {[dict exists $seen $net]} continue
+                dict set seen $net 1
+                if {[$bterm getIoType] eq "INPUT"} {
+                    foreach iterm [$net getITerms] {
+                        if {![$iterm isInputSignal]} continue
+                        set inst [$iterm getInst]
+                        if {[is_register $inst]} {
+                            dict set registers [$inst getName] 1
+                        } elseif {![[$inst getMaster] isBlock] && [$inst getFirstOutput] ne "NULL"} {
+                            lappend next [[$inst getFirstOutput] getNet]
+                        }
+                    }
+                } else {
+                    set driver [$net getFirstOutput]
+                    if {$driver eq "NULL"} continue
+                    set inst [$driver getInst]
+                    if {[is_register $inst]} {
+                        dict set registers [$inst getName] 1
+                    } elseif {![[$inst getMaster] isBlock]} {
+                        foreach iterm [$inst getITerms] {
+                            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                                lappend next [$iterm getNet]
+                            }
+                        }
+                    }
+                }
+            }
+            set nets [lsearch -all -inline -not -exact $next NULL]
+        }
+    }
+    return [dict keys $registers]
+}
+
+# Port registers whose late clock arrival lies more than limit ns from
+# the mean arrival at every register of their clock, SRAMs aside. The
+# port budgets count from that mean.
+proc port_skew_faults {clocks limit} {
+    global sram_masters
+    set faults {}
+    set port_pins [dict create]
+    foreach register [port_registers] {
+        dict set port_pins [get_full_name [get_pins $register/CLK]] 1
+    }
+    foreach clock $clocks {
+        set arrivals {}
+        foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+            if {[get_property [$pin instance] ref_name] in $sram_masters} continue
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+        if {![llength $arrivals]} {
+            lappend faults "no registers on $clock"
+            continue
+        }
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set count 0
+        set worst 0.0
+        foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+            if {![dict exists $port_pins [get_full_name $pin]]} continue
+            incr count
+            set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+            if {abs($offset) > abs($worst)} {
+                set worst $offset
+            }
+            if {abs($offset) > $limit} {
+                lappend faults [format "%s on %s at %+.3f ns from the mean %.3f ns" \
+                    [get_full_name $pin] $clock $offset $mean]
+            }
+        }
+        if {!$count} {
+            lappend faults "no port registers on $clock"
+        }
+        puts [format "port registers on %s: %d, mean arrival %.3f ns, worst offset %+.3f ns" \
+            $clock $count $mean $worst]
+    }
+    return $faults
+}
+
 proc fail_on {check faults} {
     foreach fault $faults {
         puts "$check: $fault"
