@@ -14,6 +14,7 @@ module analyzer_control (
     input  logic [15:0]       live_count,
     input  logic              detect_valid,
     input  logic [15:0]       detect_first_sample,
+    input  logic              detect_late,
     input  logic [20:0]       detect_frequency,
     input  logic              packet_end,
 
@@ -93,6 +94,7 @@ module analyzer_control (
 
     logic        pending_valid;
     logic [15:0] pending_first_sample;
+    logic        pending_late;
     logic [20:0] pending_frequency;
     logic [7:0]  pending_tag;
     logic        pending_mask_kept;
@@ -109,14 +111,17 @@ module analyzer_control (
     // measurement settings, does not wait for the subtraction. live_count
     // steps by at most one a cycle, so an age one below the limit reaches it
     // exactly when live_count moves. A packet loaded at or past the limit
-    // expires in the cycle after its load.
+    // expires in the cycle after its load. A late packet counts as past the
+    // limit whatever its 16-bit age reads.
     logic [15:0] first_sample_next;
+    logic        late_next;
     logic [15:0] age_ahead;
     logic        age_over;
     logic        age_last;
     logic        live_count_low;
 
     assign first_sample_next = detect_valid ? detect_first_sample : pending_first_sample;
+    assign late_next         = detect_valid ? detect_late : pending_late;
     assign age_ahead         = live_count - first_sample_next;
     assign pending_age       = live_count - pending_first_sample;
     assign pending_expired   = pending_valid
@@ -129,7 +134,7 @@ module analyzer_control (
             age_last       <= 1'b0;
             live_count_low <= 1'b0;
         end else begin
-            age_over       <= (age_ahead >= LAG_LIMIT);
+            age_over       <= late_next || (age_ahead >= LAG_LIMIT);
             age_last       <= (age_ahead == LAG_LIMIT - 16'd1);
             live_count_low <= live_count[0];
         end
@@ -139,6 +144,7 @@ module analyzer_control (
         if (!rst_n) begin
             pending_valid        <= 1'b0;
             pending_first_sample <= 16'd0;
+            pending_late         <= 1'b0;
             pending_frequency    <= 21'd0;
             pending_tag          <= 8'd0;
             pending_mask_kept    <= 1'b0;
@@ -147,6 +153,7 @@ module analyzer_control (
             if (detect_valid) begin
                 pending_valid        <= 1'b1;
                 pending_first_sample <= detect_first_sample;
+                pending_late         <= detect_late;
                 pending_frequency    <= detect_frequency;
                 pending_tag          <= detection_count;
                 pending_mask_kept    <= mask_enable;
@@ -450,7 +457,7 @@ module analyzer_control (
     // A pending packet at or past the lag limit expires in that cycle and
     // never starts, whatever age it was loaded with
     pending_expiry: assert property (@(posedge clk) disable iff (!rst_n)
-        (pending_expired == (pending_valid && (pending_age >= LAG_LIMIT)))
-        && !(start && (pending_age >= LAG_LIMIT)));
+        (pending_expired == (pending_valid && (pending_late || (pending_age >= LAG_LIMIT))))
+        && !(start && (pending_late || (pending_age >= LAG_LIMIT))));
 
 endmodule

@@ -199,6 +199,7 @@ module evm_analyzer #(
 
     logic        detect_valid;
     logic [15:0] detect_first_sample;
+    logic        detect_late;
     logic [20:0] detect_frequency;
     logic [4:0]  detect_level;
     logic        packet_end;
@@ -234,6 +235,7 @@ module evm_analyzer #(
         .detect_peak         (detect_peak),
         .detect_valid        (detect_valid),
         .detect_first_sample (detect_first_sample),
+        .detect_late         (detect_late),
         .detect_frequency    (detect_frequency),
         .detect_level        (detect_level),
         .packet_end          (packet_end)
@@ -294,6 +296,7 @@ module evm_analyzer #(
         .live_count            (live_count),
         .detect_valid          (detect_valid),
         .detect_first_sample   (detect_first_sample),
+        .detect_late           (detect_late),
         .detect_frequency      (detect_frequency),
         .packet_end            (packet_end),
         .meas_start            (meas_start),

@@ -19,6 +19,7 @@ module packet_detector (
 
     output logic        detect_valid,
     output logic [15:0] detect_first_sample,
+    output logic        detect_late,
     output logic [20:0] detect_frequency,
     output logic [4:0]  detect_level,
     output logic        packet_end
@@ -171,20 +172,30 @@ module packet_detector (
     logic        power_rise;
     logic [3:0]  low_run;
     logic [12:0] crossing_block;
+    logic [12:0] crossing_age;
     logic        above;
     logic        below_half;
 
-    assign above      = window_power > threshold;
-    assign below_half = {window_power, 1'b0} < {1'b0, threshold};
+    assign above        = window_power > threshold;
+    assign below_half   = {window_power, 1'b0} < {1'b0, threshold};
+    assign crossing_age = live_count[15:3] - crossing_block;
 
+    // The search has no time limit, so the 16-bit first sample can wrap
+    // before detection. A crossing 4,096 blocks old sets detect_late, which
+    // holds until the next crossing and marks the packet as past the lag
+    // limit at any latency.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             power_high     <= 1'b0;
             power_rise     <= 1'b0;
             low_run        <= '0;
             crossing_block <= '0;
+            detect_late    <= 1'b0;
         end else begin
             power_rise <= 1'b0;
+            if (crossing_age[12]) begin
+                detect_late <= 1'b1;
+            end
             if (power_valid) begin
                 if (!power_high) begin
                     low_run <= '0;
@@ -192,6 +203,7 @@ module packet_detector (
                         power_high     <= 1'b1;
                         power_rise     <= 1'b1;
                         crossing_block <= block_index;
+                        detect_late    <= 1'b0;
                     end
                 end else if (below_half) begin
                     if (low_run == 4'd10) begin
