@@ -654,7 +654,10 @@ the chip buffer stays held until then. A newer detection replaces a waiting
 packet, and the replaced packet is counted as skipped, as is a waiting
 packet whose lag reaches 2,040 samples. A packet whose detection latency is
 already 2,040 samples or more, as after a core reset in mid-packet, never
-starts and is counted as skipped at detection. A packet
+starts and is counted as skipped at detection. Sample positions are counted
+in 16 bits, so the detector also marks a packet whose power crossing lies
+4,096 or more blocks of 8 samples back, and that packet is skipped at
+detection at any latency. A packet
 whose header has not come 4,095 cycles after it left the pins is ended and
 counted as skipped, because a missed SFD would otherwise hold the path. A
 header error counts only in HEADER_ERRORS.
