@@ -1206,6 +1206,14 @@ register and to the 12 SRAM clock pins. The SRAM clock pins stay on the
 register tree and must not arrive later than their capture registers.
 apb_clk enters on the north edge and drives the APB domain in the north band.
 
+The port budgets count from the mean clock arrival at the registers, so
+every register on a port path must be clocked within 0.5 ns of that mean.
+The crossing's output registers at the east edge lie beyond the chip-buffer
+SRAMs, about 1.3 mm from the nearest branch of the register tree, and that
+wire slows their leaf buffers. Their tree buffers are therefore fed from one
+level further up the tree. The tree stage stops when a port register lies
+more than 0.35 ns from the mean on the placement's parasitics.
+
 Clock gates sit at the lanes (17 each, one for the lane and one for each
 group of registers that loads together, which are the 14 sum registers, the
 EVM accumulator and the peak), the solver (80, one for the unit and one for
