@@ -87,6 +87,17 @@ foreach mode {func shift} {
 }
 puts "skew: [dict size $registers] candidate registers"
 
+# Port registers keep their clock, because sign-off holds them within
+# 0.5 ns of the mean arrival and the tree stage leaves them up to 0.35 ns
+# from it.
+foreach register [port_registers] {
+    set name [get_full_name [get_cells $register]]
+    if {[dict exists $registers $name]} {
+        puts "skew: $name is a port register, left"
+        dict unset registers $name
+    }
+}
+
 # Worst setup slack launched from each register and worst hold slack at
 # its inputs, over both modes (each mode's files read once)
 set launch [dict create]
