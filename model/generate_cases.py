@@ -136,6 +136,9 @@ MASK_TONES = {-22: -42.0, -11: -36.0, 11: -38.0, 22: -44.0}
 LOW_SNR = 6.0
 LOW_SNR_POWER = 0x500
 SHORT_AXIS = 82
+NOISY_STEP_SEED = 202
+NOISY_STEP_SNR = 10.0
+NOISY_STEP_HZ = 3e3
 LEAKAGE_SEED = 133
 LEAKAGE_SNR = 45.0
 LEAKAGE_DBC = -15.0
@@ -301,6 +304,21 @@ def case_list():
     cases.append(Case("phase_step", 123, 256, 1024, plans,
                       "carrier phase step of a quarter turn between the last two detection symbols",
                       mask_blocks=MASK_BLOCKS_END))
+
+    # Phase steps again, in 2 Mb/s packets at a chip SNR of 10 dB and
+    # offsets within 3 kHz. A coarse frequency that leaves out part of one
+    # product is then up to 250 kHz off, which the loop pulls in from a
+    # clean signal but not at this SNR. The case has its own generator, so
+    # the cases after it keep their impairments.
+    local = np.random.default_rng(NOISY_STEP_SEED)
+    plans = [Plan(20, True, mild(local))]
+    for short in (True, False, True, True):
+        imp = mild(local, NOISY_STEP_SNR)
+        imp.frequency_hz = float(local.uniform(-NOISY_STEP_HZ, NOISY_STEP_HZ))
+        plans.append(Plan(20, short, imp, phase_step=True))
+    cases.append(Case("noisy_step", 125, 256, 1024, plans,
+                      "2 Mb/s packets at a chip SNR of 10 dB with phase steps in detection",
+                      detect_power=LOW_SNR_POWER, mask_blocks=MASK_BLOCKS_END))
 
     # The b pivot of a one-axis window is 0 in exact arithmetic. With 82
     # chips the solver's rounded 1/164 leaves 2^-16, below 2^-20 of the

@@ -885,6 +885,7 @@ module evm_analyzer_tb;
   // Cases played after the one_axis case, each from a core reset
   localparam string NOISY_CASE      = "low_snr";
   localparam string STEP_CASE       = "phase_step";
+  localparam string NOISY_STEP_CASE = "noisy_step";
   localparam string SHORT_AXIS_CASE = "one_axis_short";
 
   // Packet 0 is first cut in its SYNC field, after its measurement has
@@ -896,7 +897,9 @@ module evm_analyzer_tb;
   // the phase_step case that follows, the carrier turns by a quarter between
   // the last two detection symbols. That turns one of the three squared
   // peak products by half a turn, so the coarse frequency holds only if the
-  // detector sums all three. The one_axis_short case ends the run with two
+  // detector sums all three. The noisy_step case repeats the step at a chip
+  // SNR of 10 dB, where the carrier loop cannot pull in a coarse frequency
+  // that far off. The one_axis_short case ends the run with two
   // 1 Mb/s windows of 82 chips, whose IQ terms must read as not measured.
   task automatic run_one_axis();
     packet_info packet;
@@ -910,6 +913,8 @@ module evm_analyzer_tb;
     harness.load_case(NOISY_CASE);
     later_ns = harness.case_time(harness.tc);
     harness.load_case(STEP_CASE);
+    later_ns += harness.case_time(harness.tc);
+    harness.load_case(NOISY_STEP_CASE);
     later_ns += harness.case_time(harness.tc);
     harness.load_case(SHORT_AXIS_CASE);
     later_ns += harness.case_time(harness.tc);
@@ -964,6 +969,7 @@ module evm_analyzer_tb;
 
     harness.run_next_case(NOISY_CASE, READY_RANDOM);
     harness.run_next_case(STEP_CASE, READY_RANDOM);
+    harness.run_next_case(NOISY_STEP_CASE, READY_RANDOM);
     harness.run_next_case(SHORT_AXIS_CASE, READY_ALWAYS);
   endtask
 
