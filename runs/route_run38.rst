@@ -128,14 +128,18 @@ clocks                          pass (port skew 0.418 ns) FAIL: port skew of cor
 electrical, corners, sdc        pass                      pass
 constrained, exceptions         pass                      pass
 routing, antenna, LVS           pass                      pass
-DRC                             pass                      still running at this
-                                                          landing
+DRC                             pass                      pass (separate run)
 RTL comparison, equivalence     pass                      pass
 gate-level simulation           pass                      pass
 power, IR                       pass                      pass
 bench, coverage, mutants        pass                      pass
 size                            open (103,580)            open (pending row)
 =============================== ========================= =========================
+
+The DRC deck was stopped with that sign-off. It was run again alone in
+the next session (``signoff run signoff/evm_analyzer.toml --only drc``,
+at commit 0492dfc, on run 38's GDS) and passed with no violation in
+6,569 s, the SRAMs read as black boxes and density not checked.
 
 The clocks failure is 10 of the 782 port registers, the crossing's
 output registers xout_data among them, whose clocks arrive more than 0.5
