@@ -435,6 +435,7 @@ def case_list():
 
     cases.extend(loop_cases())
     cases.append(late_wrap_case())
+    cases.extend(start_cases())
     return cases
 
 
@@ -586,6 +587,60 @@ def late_wrap_case():
     return Case("late_wrap", LATE_WRAP_SEED, 256, 4096, plans,
                 "first packet detected more than 65,535 samples after its power crossing, registers at reset",
                 mask_blocks=MASK_BLOCKS)
+
+
+# Windows from chip 128 that the design fails by one field each. None of
+# the twelve runs plays them. Each case is rebuilt draw for draw, so its
+# samples are those on which the miss was seen.
+START_PEAK_DRAWS = 13            # generator of the impairments
+START_PEAK_HZ = (200.0, -500.0, 900.0, -1500.0, 2500.0)
+START_STEP_DRAWS = 7
+START_STEP_HZ = (100.0, -300.0, 700.0, -1000.0)
+START_NEAR_SEED = 310
+
+
+def start_cases():
+    cases = []
+
+    # An 11 Mb/s window at 35 dB whose peak EVM lies at window chip 0,
+    # followed by 2 Mb/s and 1 Mb/s packets at 10 dB with phase steps
+    local = np.random.default_rng(START_PEAK_DRAWS)
+    peak = mild(local)
+    plans = [Plan(110, True, peak)]
+    for (rate, short), frequency in zip(((10, False), (20, False), (20, True), (10, True), (20, True)),
+                                        START_PEAK_HZ):
+        imp = mild(local, NOISY_STEP_SNR)
+        imp.frequency_hz = frequency
+        plans.append(Plan(rate, short, imp, phase_step=True))
+    cases.append(Case("start_peak", 307, 128, 1024, plans,
+                      "packet 0: 11 Mb/s window of 1,024 chips from chip 128, peak EVM at window chip 0",
+                      detect_power=LOW_SNR_POWER, mask_blocks=MASK_BLOCKS_END))
+
+    # packet 0's impairments again, with other start phases, delays and noise
+    plans = [Plan(110, True, Impairments(**{**vars(peak), "tones_dbc": {}})) for _ in range(6)]
+    cases.append(Case("start_peak_near", START_NEAR_SEED, 128, 1024, plans,
+                      "the impairments of start_peak packet 0 in six 11 Mb/s windows from chip 128",
+                      mask_blocks=MASK_BLOCKS_END))
+
+    # quarter-turn phase steps in detection, leakage read from windows of
+    # 64 and 128 chips
+    local = np.random.default_rng(START_STEP_DRAWS)
+
+    def stepped(frequency, snr=60.0, leakage=None, epsilon=0.0, phi=0.0):
+        return carrier_impairments(800.0, epsilon, phi, leakage, frequency, float(local.uniform(-10, 10)), snr)
+
+    rates = ((110, True), (110, False), (20, True), (55, True))
+    plans = [Plan(rate, short, stepped(frequency), phase_step=True)
+             for (rate, short), frequency in zip(rates, START_STEP_HZ)]
+    cases.append(Case("start_step_64", 304, 128, 64, plans,
+                      "packet 1: clean 11 Mb/s window of 64 chips from chip 128 after a phase step",
+                      mask_blocks=MASK_BLOCKS_END))
+    plans = [Plan(rate, short, stepped(frequency, 45.0, -15.0, 0.02, -0.03), phase_step=True)
+             for (rate, short), frequency in zip(rates, START_STEP_HZ)]
+    cases.append(Case("start_step_128", 305, 128, 128, plans,
+                      "packet 3: 5.5 Mb/s window of 128 chips from chip 128 at -15 dBc after a phase step",
+                      mask_blocks=MASK_BLOCKS_END))
+    return cases
 
 
 # ----------------------------------------------------------------------
