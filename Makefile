@@ -114,11 +114,12 @@ $(OUT)/inputs/reroute.sha256:    $(OUT)/eco.odb $(SETUP) $(FLOW_LIB) $(BLOCK)/re
 $(OUT)/inputs/fix.sha256:        $(OUT)/rerouted.odb $(SETUP) $(FLOW_LIB) flow/lib/extract.tcl $(BLOCK)/fix.tcl $(BLOCK)/eco_lib.tcl $(SDC_FILES)
 $(OUT)/inputs/trim.sha256:       $(OUT)/fixed.odb $(SETUP) $(FLOW_LIB) flow/lib/extract.tcl $(BLOCK)/trim.tcl $(BLOCK)/eco_lib.tcl $(SDC_FILES)
 $(OUT)/inputs/skew.sha256:       $(OUT)/trimmed.odb $(OUT)/reports/trim_violations.rpt $(SETUP) $(FLOW_LIB) flow/lib/extract.tcl $(BLOCK)/skew.tcl $(BLOCK)/eco_lib.tcl $(BLOCK)/eco_route.tcl $(SDC_FILES)
-$(OUT)/inputs/faults.sha256:     $(OUT)/skewed.odb $(OUT)/reports/skew_violations.rpt $(SETUP) $(FLOW_LIB) $(BLOCK)/faults.tcl
+$(OUT)/inputs/limits.sha256:     $(OUT)/skewed.odb $(SETUP) $(FLOW_LIB) flow/lib/extract.tcl $(BLOCK)/limits.tcl $(BLOCK)/eco_lib.tcl $(BLOCK)/eco_route.tcl $(SDC_FILES)
+$(OUT)/inputs/faults.sha256:     $(OUT)/limited.odb $(OUT)/reports/limits_violations.rpt $(SETUP) $(FLOW_LIB) $(BLOCK)/faults.tcl
 $(OUT)/inputs/gds.sha256:        $(OUT)/final.odb flow/lib/stream.py flow/lib/def.tcl
 $(OUT)/inputs/views.sha256:      $(OUT)/final.odb $(SETUP) $(FLOW_LIB) flow/lib/views.tcl $(SDC_FILES)
 
-.PHONY: cts grt drt eco reroute fix trim skew faults route gds views test-views clock-report test-clock-report route-image layer-rc
+.PHONY: cts grt drt eco reroute fix trim skew limits faults route gds views test-views clock-report test-clock-report route-image layer-rc
 
 cts:         $(OUT)/cts.odb
 grt:         $(OUT)/grt.odb
@@ -128,6 +129,7 @@ reroute:     $(OUT)/rerouted.odb
 fix:         $(OUT)/fixed.odb
 trim:        $(OUT)/trimmed.odb
 skew:        $(OUT)/skewed.odb
+limits:      $(OUT)/limited.odb
 faults:      $(OUT)/final.odb
 route:       faults
 gds:         $(OUT)/final.gds
@@ -170,8 +172,13 @@ $(OUT)/skewed.odb: $(OUT)/inputs/skew.sha256
 
 $(OUT)/reports/skew_violations.rpt: $(OUT)/skewed.odb
 
+$(OUT)/limited.odb: $(OUT)/inputs/limits.sha256
+	STEP=limits IN=$(OUT)/skewed.odb DB=$@ $(OPENROAD) $(STAGE) 2>&1 | tee $(LOGS)/limits.log
+
+$(OUT)/reports/limits_violations.rpt: $(OUT)/limited.odb
+
 $(OUT)/final.odb: $(OUT)/inputs/faults.sha256
-	STEP=faults IN=$(OUT)/skewed.odb DB=$@ $(OPENROAD) $(STAGE) 2>&1 | tee $(LOGS)/faults.log
+	STEP=faults IN=$(OUT)/limited.odb DB=$@ $(OPENROAD) $(STAGE) 2>&1 | tee $(LOGS)/faults.log
 
 clock-report: $(OUT)/cts.odb
 	scripts/clock_report.sh $< $(OUT)/reports

@@ -40,7 +40,7 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-[lindex $signal_layers end] 0.15
 
-set route_report $::env(OUT)/reports/skew_violations.rpt
+set route_report $::env(OUT)/reports/limits_violations.rpt
 set last_iteration 16
 set faults_report $::env(OUT)/reports/faults_violations.rpt
 

@@ -1,0 +1,126 @@
+# ======================================================================
+# limits.tcl   evm_analyzer SRAM outputs buffered short of their limit
+# ======================================================================
+
+# The SRAMs' A_DOUT pins allow 64 fF, against 300 fF and more on the
+# cells, and the flow's extraction reads those nets lower than
+# sign-off's. Run 40's delay-buffer SRAM 1 A_DOUT[31] read under 64 fF
+# in the trim stage and 64.83 fF at sign-off (slow_1p08V_125C). Every
+# A_DOUT net over 95% of the limit on the extracted wires gets an
+# sg13g2_buf_4 beside the SRAM pin, and only the changed nets are routed
+# again.
+
+set ::clock_tree_built 1
+
+set eco_dir $::env(OUT)/limits
+file mkdir $eco_dir
+
+source $block_dir/eco_lib.tcl
+source $block_dir/eco_route.tcl
+
+set dout_limit  0.064
+set dout_margin 0.95
+
+# ----------------------------------------------------------------------
+# Figures before
+# ----------------------------------------------------------------------
+
+stamp start
+use_mode func
+remove_fillers
+estimate_parasitics -placement
+read_extracted_parasitics $::env(IN)
+stamp extracted
+
+record_figures skewed func
+use_mode shift
+record_figures skewed shift
+
+# ----------------------------------------------------------------------
+# SRAM outputs near their limit
+# ----------------------------------------------------------------------
+
+use_mode func
+set near {}
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} continue
+    foreach iterm [$inst getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set net [get_nets [[$iterm getNet] getName]]
+        with_output_to_variable net_text {
+            report_net -scene slow -digits 5 [get_full_name $net]
+        }
+        if {![regexp {Total capacitance:\s+([0-9.]+)-?([0-9.]+)?} $net_text -> low high]} {
+            utl::error FLW 110 "[$inst getName]/[[$iterm getMTerm] getName]: no total capacitance in report_net"
+        }
+        set load [expr {$high eq "" ? $low : max($low, $high)}]
+        if {$load > $dout_limit * $dout_margin} {
+            lappend near [list $iterm $net $load]
+        }
+    }
+}
+puts "SRAM outputs over [expr {$dout_margin * 100}]% of [expr {$dout_limit * 1000}] fF: [llength $near]"
+
+set cells_before [cell_states]
+set area_before  [sta::format_area [rsz::design_area] 0]
+
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-[lindex $signal_layers end] 0.15
+global_route -start_incremental -allow_congestion
+
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set index 0
+foreach entry $near {
+    lassign $entry iterm net load
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name limit_buffer_$index -net_name limit_net_$index
+    puts [format "limit_buffer_%d on %s/%s, %.2f fF" $index [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [expr {$load * 1000}]]
+    incr index
+}
+puts "limit buffers inserted: $index"
+
+# Hold is repaired only where it fails, as in the trim stage.
+set delay_cells {}
+foreach inst [[block] getInsts] {
+    if {[string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+        lappend delay_cells [$inst getName]
+    }
+}
+set_dont_touch [get_cells $delay_cells]
+use_mode shift
+repair_timing -hold -hold_margin 0.0
+use_mode func
+repair_timing -hold -hold_margin 0.0
+unset_dont_touch [get_cells $delay_cells]
+stamp buffers
+
+legalize_changed $cells_before
+stamp legalize
+
+# ----------------------------------------------------------------------
+# Route of the changed nets, fill and figures after
+# ----------------------------------------------------------------------
+
+route_changed $cells_before $::env(OUT)/reports/limits_violations.rpt
+
+set written $eco_dir/limited.odb
+write_db $written
+use_mode func
+read_extracted_parasitics $written
+file delete $written
+record_figures limited func
+report_check_types -max_slew -max_capacitance -violators
+use_mode shift
+record_figures limited shift
+stamp extracted_after
+
+report_summary $area_before
