@@ -47,11 +47,13 @@ foreach inst [[block] getInsts] {
     foreach iterm [$inst getITerms] {
         if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
         set net [get_nets [[$iterm getNet] getName]]
-        with_output_to_variable net_text {
-            report_net -scene slow -digits 5 [get_full_name $net]
-        }
-        if {![regexp {Total capacitance:\s+([0-9.]+)-?([0-9.]+)?} $net_text -> low high]} {
-            utl::error FLW 110 "[$inst getName]/[[$iterm getMTerm] getName]: no total capacitance in report_net"
+        set net_file $eco_dir/net.txt
+        report_net -scene slow -digits 5 [get_full_name $net] > $net_file
+        set file [open $net_file]
+        set net_text [read $file]
+        close $file
+        if {![regexp {Total capacitance:\s+([0-9.]+(?:[eE][-+]?[0-9]+)?)(?:-([0-9.]+(?:[eE][-+]?[0-9]+)?))?\s*\n} $net_text -> low high]} {
+            utl::error FLW 110 "[$inst getName]/[[$iterm getMTerm] getName]: no total capacitance in report_net: $net_text"
         }
         set load [expr {$high eq "" ? $low : max($low, $high)}]
         if {$load > $dout_limit * $dout_margin} {
