@@ -463,7 +463,7 @@ its own record.
      - 0.00 placed, -0.95 after the tree, -601 at global route, 0 from the trim stage on
      - +0.025 at sign-off (fast)
      - 0
-     - sign-off routing, antenna and LVS pass; DRC still running at this landing
+     - sign-off routing, antenna and LVS pass; DRC passes in a separate run
      - 55% placed, 59% after the tree
      - route_run38.rst
    * - 39
@@ -476,3 +476,13 @@ its own record.
      - 15 router violations after the first route, 49 after its antenna rounds, all on one net at chip-buffer SRAM 3
      - 90,045 cells (Yosys stat)
      - route_run39.rst
+   * - 40
+     - a6e1438 (issue 28: loops' fixed pull-in gains, late-detection flag, tree stage with port-register check), skew stage of 0747248, limits stage of 3bb5f61; clean build, 12 threads
+     - GDS, views and whole sign-off (see route_run40.rst)
+     - -0.02 placed, -1.03 after the tree, -1.59 at global route, -0.144 after the ECO repair, +0.073 after the trim stage, +0.071 after the limits stage
+     - -0.03 placed, -7.46 after the tree, -466 at global route, 0 from the trim stage on
+     - +0.009 fast at the limits stage (flow estimate)
+     - 0
+     - 4 router violations after the first route, 0 after the full reroute
+     - 55% placed, 60% after the tree
+     - route_run40.rst

@@ -60,7 +60,83 @@ off those leaves.
 3. Figures
 ==========
 
-FIGURES
+The stage figures of run 40 are listed in the following table with run
+38's (func, slow_1p08V_125C, the flow's estimates; hold is the worst of
+the slow and fast corners).
+
+========================== ================== ==================
+Stage                      Run 38             Run 40
+========================== ================== ==================
+synthesized cells          104,805            105,057
+placed (ideal clocks)      0.00               -0.02, TNS -0.03
+tree                       -0.22, TNS -0.95   -1.03, TNS -7.46
+hold buffers of the tree   1,568              1,663
+worst port register        +0.578 ns          +0.210 ns
+global route               -1.99, TNS -601    -1.59, TNS -466
+global-route overflow      0                  0
+first detailed route       6 violations       4 violations
+after the antenna rounds   6 violations       13 violations
+========================== ================== ==================
+
+The tree stage's worst paths are the solver's clock-gate enables (for
+example u_solver.phase[1] to the gate of g_word[14], -1.03 ns through a
+nor3_1 with a 1.85 ns slew), which the tree stage's repair of the worst
+tenth leaves to the later repairs. The clock report on the tree stage's
+database puts every SRAM clock pin at least 270 ps ahead of its capture
+registers at slow_1p08V_125C and 101 ps at fast_1p32V_m40C, and every
+port register within 0.210 ns (slow) and 0.172 ns (fast) of the mean.
+The port register moved behind four buffers (make test-clock-report's
+case) fails the report at +0.554 ns.
+
+The figures of the repair stages on the flow's extraction are listed in
+the following table (ns; setup at slow_1p08V_125C, hold at
+slow_1p08V_125C and fast_1p32V_m40C).
+
+========================== ======== ======== ====== ======== ======== ===== ====
+Stage                      Mode     Setup    TNS    Ends     Hold     Hold  Slew Cap
+                                                             slow     fast
+========================== ======== ======== ====== ======== ======== ===== ====
+routed                     func     -1.420   -258.3 714      +0.141   -0.021 34  31
+routed                     shift    -0.860   -245.2 1,577    +0.141   -0.021 34  31
+after ECO repair           func     -0.144   -0.5   6        +0.201   +0.050 0    0
+after ECO repair           shift    +0.047   0.0    0        +0.201   +0.050 0    0
+full reroute               func     -1.207   -67.5  374      +0.012   -0.061 18   8
+full reroute               shift    +0.389   0.0    0        +0.011   -0.061 18   8
+fix stage                  func     -0.269   -0.4   2        +0.141   +0.009 3    0
+fix stage                  shift    +0.385   0.0    0        +0.141   +0.009 3    0
+trim stage                 func     +0.073   0.0    0        +0.141   +0.009 0    0
+trim stage                 shift    +0.385   0.0    0        +0.141   +0.009 0    0
+limits stage               func     +0.071   0.0    0        +0.141   +0.009 0    0
+limits stage               shift    +0.385   0.0    0        +0.141   +0.009 0    0
+========================== ======== ======== ====== ======== ======== ===== ====
+
+The full reroute ended with no router violation and no antenna net
+after its rounds. The skew stage found no register under its bound and
+changed nothing, and the faults stage found no net. ``make route gds
+views THREADS=12`` took 3 hours 17 minutes.
+
+The first whole sign-off of this database failed one check, electrical:
+delay-buffer SRAM 1's A_DOUT[31] at 64.83 fF against its 64 fF limit at
+slow_1p08V_125C. The trim stage's limit check (the timer's count of
+capacitance violators) reported none, although the flow's own extraction
+reads the same 64.83 fF on that net; why the timer's count missed it was
+not traced. The
+limits stage (commit 3bb5f61, between the skew and faults stages) now
+buffers every SRAM output over 95% of its limit on the extracted wires.
+On run 40 it put sg13g2_buf_4 cells on five of them (chip-buffer SRAM 1
+A_DOUT[21] at 61.65 fF and A_DOUT[2] at 63.49 fF, chip-buffer SRAM 7
+A_DOUT[18] at 64.04 fF, delay-buffer SRAM 1 A_DOUT[31] at 64.83 fF and
+delay-buffer SRAM 2 A_DOUT[37] at 61.99 fF), and the route of the changed
+nets left no violation. The limits, faults, GDS and views stages took 24
+minutes. That first sign-off was stopped once the new GDS was written;
+the checks that had ended by then passed (lock, design, structure,
+equivalence, placement, bench, grid, antenna, crossings, coverage,
+parasitics, slack, corners, power, exceptions, constrained, clocks, SDC,
+LVS, IR, gate-level simulation and mutants), with size open.
+
+``make views`` on the final database wrote SPEF with C_UNIT 1.12, 1 and
+0.88 PF (138,123 nets each) and six timing models of 626 arcs on 25
+ports, and scripts/check_views.py passed on them.
 
 4. Sign-off
 ===========
