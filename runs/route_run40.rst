@@ -138,6 +138,17 @@ LVS, IR, gate-level simulation and mutants), with size open.
 0.88 PF (138,123 nets each) and six timing models of 626 arcs on 25
 ports, and scripts/check_views.py passed on them.
 
+The clock report on the final database (scripts/clock_report.sh) puts
+every SRAM clock pin ahead of its capture registers at both corners and
+the 748 port registers of core_clk within +0.209 ns (slow_1p08V_125C)
+and +0.171 ns (fast_1p32V_m40C) of the mean.
+
+The routed layout of run 40 is shown in the following picture (``make
+route-image``).
+
+.. image:: routed_run40.png
+   :width: 600
+
 4. Sign-off
 ===========
 
