@@ -509,10 +509,13 @@ that a start phase of up to 45 degrees does not drive the frequency word
 away. Each later pull-in step halves the bandwidth at the same damping.
 Because the pull-in gains do not depend on LOOPS, the pull-in ends before
 chip 128, the lowest WINDOW.START, for every LOOPS value, and LOOPS only
-sets how closely the settled loop tracks. The IQ results of section 10.4
-hold within the reference model's tolerances for CARRIER_KP 2 to 4 and
-CARRIER_KI 8 to 10. Higher gains pass more noise into the chips, and
-lower ones follow a residual frequency of the pull-in too slowly.
+sets how closely the settled loop tracks. CARRIER_KP 2 to 4 and
+CARRIER_KI 8 to 10 are covered: over random packets the IQ results of
+section 10.4 stay within the reference model's tolerances there, except
+that with both gains one step below their reset values about one packet
+in a hundred reads its quadrature error slightly over its tolerance.
+Higher gains pass more noise into the chips, and lower ones follow a
+residual frequency of the pull-in too slowly.
 
 In gear 5 the loop also takes its error only from chips whose decision
 lies on the main diagonal, the one on which most of chips 128 to 255 were
