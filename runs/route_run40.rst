@@ -143,6 +143,12 @@ every SRAM clock pin ahead of its capture registers at both corners and
 the 748 port registers of core_clk within +0.209 ns (slow_1p08V_125C)
 and +0.171 ns (fast_1p32V_m40C) of the mean.
 
+On the final netlist the scan flush passes every chain (7,172 bits
+each, no mismatch) and the four-state run leaves no control output at X
+after reset (make scan-flush four-state). make signoff-current-density
+on the sign-off's currents gives 24.0% of the LEF limit at worst
+(TopMetal2), 30.0% at 1.25 times the load.
+
 The routed layout of run 40 is shown in the following picture (``make
 route-image``).
 
