@@ -478,7 +478,7 @@ its own record.
      - route_run39.rst
    * - 40
      - a6e1438 (issue 28: loops' fixed pull-in gains, late-detection flag, tree stage with port-register check), skew stage of 0747248, limits stage of 3bb5f61; clean build, 12 threads
-     - GDS, views and whole sign-off (see route_run40.rst)
+     - GDS, views and whole sign-off: SIGNOFF OPEN (size on its pending row), DRC clean, port skew 0.300 ns
      - -0.02 placed, -1.03 after the tree, -1.59 at global route, -0.144 after the ECO repair, +0.073 after the trim stage, +0.071 after the limits stage
      - -0.03 placed, -7.46 after the tree, -466 at global route, 0 from the trim stage on
      - +0.009 fast at the limits stage (flow estimate)

@@ -158,4 +158,34 @@ route-image``).
 4. Sign-off
 ===========
 
-SIGNOFF
+The whole sign-off of run 40 (``signoff run signoff/evm_analyzer.toml
+-j 12 --record``, at commit 3bb5f61, started once the limits stage's GDS
+was written) took 114 minutes, 6,841 s of it in the DRC deck, and gave
+SIGNOFF OPEN: 28 checks passed, size failed on its pending row, and
+frozen, rebuilt, levels and faults had nothing to judge. Its figures,
+written to runs/signoff.csv, are listed in the following table with run
+38's.
+
+=============================== ========================= =========================
+Check                           Run 38                    Run 40
+=============================== ========================= =========================
+setup, func, slow/typ/fast      +0.053, +2.00, +2.78 ns   +0.071, +2.00, +2.78 ns
+setup, shift, slow              +0.337 ns                 +0.391 ns
+hold, slow/typ/fast             +0.102, +0.078, +0.025 ns +0.141, +0.079, +0.009 ns
+clocks                          FAIL: port skew 0.757 ns  pass: port skew 0.300 ns,
+                                                          clock pin slew 110.7 ps
+electrical                      pass                      pass (19 of 19)
+routing, antenna, LVS           pass                      pass
+DRC                             pass (separate run)       pass, no violation
+RTL comparison, equivalence     pass                      pass
+gate-level simulation           pass                      pass (24 of 24)
+power, IR                       pass                      pass: 187.2 mW, drop 0.60%
+                                                          VDD and 0.61% VSS
+bench, coverage, mutants        pass                      pass
+size                            open (pending row)        open (pending row)
+=============================== ========================= =========================
+
+Hold at fast_1p32V_m40C is +0.009 ns, as the flow's own estimate read
+it, and is the thinnest margin of the run. Not checked in this run:
+density (the deck's note) and the insides of the SRAM macros, which the
+DRC reads as the kit's black boxes.
