@@ -44,10 +44,13 @@ module timing_loop (
     localparam int          GAIN_SHIFT       = 4;
     // Level at which the error inputs need no normalization shift
     localparam logic [4:0]  FULL_LEVEL       = 5'd21;
-    // Last chip of gears 0, 1 and 2
-    localparam logic [15:0] GEAR0_LAST_CHIP  = 16'd47;
-    localparam logic [15:0] GEAR1_LAST_CHIP  = 16'd95;
-    localparam logic [15:0] GEAR2_LAST_CHIP  = 16'd127;
+    // Last chip of pull-in gears 0 to 5
+    localparam logic [15:0] GEAR0_LAST_CHIP  = 16'd31;
+    localparam logic [15:0] GEAR1_LAST_CHIP  = 16'd63;
+    localparam logic [15:0] GEAR2_LAST_CHIP  = 16'd79;
+    localparam logic [15:0] GEAR3_LAST_CHIP  = 16'd95;
+    localparam logic [15:0] GEAR4_LAST_CHIP  = 16'd111;
+    localparam logic [15:0] GEAR5_LAST_CHIP  = 16'd127;
     // Proportional shift of gears 0 and 2 at full level, independent of LOOPS
     localparam logic [4:0]  PULL_IN_SHIFT    = 5'd7;
 
@@ -129,27 +132,33 @@ module timing_loop (
     logic [4:0] settled_shift;
     logic [4:0] level_deficit;
     logic       level_even;
-    logic [1:0] gear;
+    logic [2:0] gear;
     logic       integrating;
     logic       gear_end;
 
     assign level_deficit = (detect_level >= FULL_LEVEL) ? 5'd0 : FULL_LEVEL - detect_level;
     assign level_even    = ~level_deficit[0];
 
-    // Gears 0 to 2 take up the start offset at fixed gains with the
+    // Gears 0 to 5 take up the start offset at fixed gains with the
     // integrator held at 0, so the pull-in ends by chip 128 for every LOOPS
     // value. A chip-clock offset of 25 ppm leaves them a lag of a few
     // thousandths of a sample, whereas an integrator charged during the
     // pull-in would ring in the settled gear. Gear 0 runs at half the gain
     // of gear 1, because near half a chip the self-noise of the preamble
     // at the higher gain can throw an early start onto the previous chip.
+    // Gears 2 to 5 halve the gain every 16 chips. The self-noise of the
+    // preamble offsets the mean sampling point by about 0.7 times the gain,
+    // so the pull-in must end at a gain near the settled one.
     // The settled gear runs at Kp / 4 and Ki / 4 of LOOPS, because at Kp
     // the same self-noise moves single chips by up to 0.1 sample.
     always_comb begin
         case (gear)
-            2'd0:    gear_end = chip_count == GEAR0_LAST_CHIP;
-            2'd1:    gear_end = chip_count == GEAR1_LAST_CHIP;
-            2'd2:    gear_end = chip_count == GEAR2_LAST_CHIP;
+            3'd0:    gear_end = chip_count == GEAR0_LAST_CHIP;
+            3'd1:    gear_end = chip_count == GEAR1_LAST_CHIP;
+            3'd2:    gear_end = chip_count == GEAR2_LAST_CHIP;
+            3'd3:    gear_end = chip_count == GEAR3_LAST_CHIP;
+            3'd4:    gear_end = chip_count == GEAR4_LAST_CHIP;
+            3'd5:    gear_end = chip_count == GEAR5_LAST_CHIP;
             default: gear_end = 1'b0;
         endcase
     end
@@ -170,14 +179,14 @@ module timing_loop (
             gear               <= '0;
             integrating        <= 1'b0;
         end else if (nco_update && gear_end) begin
-            gear <= gear + 2'd1;
+            gear <= gear + 3'd1;
             case (gear)
-                2'd0:    proportional_shift <= proportional_shift - 5'd1;
-                2'd1:    proportional_shift <= proportional_shift + 5'd1;
-                default: begin
+                3'd0:    proportional_shift <= proportional_shift - 5'd1;
+                3'd5:    begin
                     proportional_shift <= settled_shift;
                     integrating        <= 1'b1;
                 end
+                default: proportional_shift <= proportional_shift + 5'd1;
             endcase
         end
     end
