@@ -356,35 +356,47 @@ gives the step v(k) = I(k) + Kp e(k-1) with I(k) = I(k-1) + Ki e(k), and the
 NCO moves to t(k+1) = t(k) + 8 + v(k). The gains are powers of two set in
 the LOOPS register.
 
-The loop runs in the four gears listed in the following table. Kp and Ki
+The loop runs in the seven gears listed in the following table. Kp and Ki
 are the LOOPS gains, and a gain given as 2^-n is the one that a TIMING_KP
-of n sets. The gear changes after the update of chips 47, 95 and 127.
+of n sets. The gear changes after the update of chips 31, 63, 79, 95, 111
+and 127.
 
 ===== ============== ========= =========
 Gear  Chips          Kp        Ki
 ===== ============== ========= =========
-0     0 to 47        2^-3      0
-1     48 to 95       2^-2      0
-2     96 to 127      2^-3      0
-3     128 on         Kp / 4    Ki / 4
+0     0 to 31        2^-3      0
+1     32 to 63       2^-2      0
+2     64 to 79       2^-3      0
+3     80 to 95       2^-4      0
+4     96 to 111      2^-5      0
+5     112 to 127     2^-6      0
+6     128 on         Kp / 4    Ki / 4
 ===== ============== ========= =========
 
-Gears 0 to 2 take up the start offset with fixed gains and the integrator
+Gears 0 to 5 take up the start offset with fixed gains and the integrator
 held at 0, so the pull-in ends before chip 128, the lowest WINDOW.START,
 for every LOOPS value. An integrator that took part in the pull-in would
 swing by some hundred ppm and then ring for several hundred chips in the
 settled gear, so the applied timing over a window from chip 128 would not
 be linear. A chip-clock offset of 25 ppm leaves the proportional gears a
 lag of a few thousandths of a sample, which the integrator takes up in
-gear 3. Gear 3 reduces the Gardner self-noise of the preamble, which at
+gear 6. Gear 6 reduces the Gardner self-noise of the preamble, which at
 Kp moves single chips by up to 0.1 sample.
 
-Chip 0 up to 3.5 samples before or 3.9 samples after the chip centre is
-taken up to within 0.1 sample by chip 128. Gear 0 has half the gain of
-gear 1, because near half a chip the self-noise of the preamble at the
-higher gain can move an early start onto the previous chip. At half a chip
-the Gardner error is 0 on average, so the loop can settle on either
-neighbouring chip.
+The self-noise of the preamble also moves the mean sampling point early by
+about 0.7 times the proportional gain (0.09 samples at 2^-3 and 0.01 to
+0.02 samples at 2^-6). Gears 2 to 5 therefore halve the gain every 16 chips, so that
+the last pull-in gear runs at the reset value of gear 6 and leaves chip 128
+near the settled sampling point. Because the proportional term of chip k
+moves chip k+2, chips 128 and 129 are still placed at the gain of gear 5.
+
+Chip 0 from 3.0 samples before to 3.9 samples after the chip centre is
+taken up to within 0.11 sample by chip 128. From 3.5 samples before the
+chip centre, chip 128 can still lie up to 0.27 samples off. A chip 0 at
+half a chip can settle on either neighbouring chip, because there the
+Gardner error is 0 on average. Gear 0 has half the gain of gear 1, because
+near half a chip the self-noise of the preamble at the higher gain can
+move an early start onto the previous chip.
 
 The proportional term of chip k moves chip k+2, one chip after the integral
 term. The mid-chip point y_mid(k) holds about -0.12 times chip k+1 as
