@@ -76,7 +76,7 @@ class Plan:
     def __init__(self, rate, short, imp, outcome="record", place="idle", gap=IDLE, psdu_bytes=None,
                  corrupt_crc=False, extension=None, unchecked=None, phase_step=False, outlier=None,
                  frequency_step=None, codewords=None, lock=None, window_from=None, delay=None,
-                 start_phase=None, lead_noise=0, chip0_offset=None):
+                 start_phase=None, lead_noise=0, chip0_offset=None, turn_chip=None):
         self.rate = rate
         self.short = short
         self.imp = imp
@@ -97,6 +97,7 @@ class Plan:
         self.start_phase = start_phase
         self.lead_noise = lead_noise
         self.chip0_offset = chip0_offset
+        self.turn_chip = turn_chip
 
 
 class Case:
@@ -640,6 +641,70 @@ def start_cases():
     cases.append(Case("start_step_128", 305, 128, 128, plans,
                       "packet 3: 5.5 Mb/s window of 128 chips from chip 128 at -15 dBc after a phase step",
                       mask_blocks=MASK_BLOCKS_END))
+    cases.extend(pull_in_cases())
+    return cases
+
+
+# Windows from chip 128 that start while a loop still pulls in
+GEAR_SEED = 330
+GEAR_DRAWS = 17
+GEAR_POWER = 0x448               # about a sixth of the 905 LSB packet's power
+GEAR_POWER_HIGH = 0x815
+GEAR_HIGH_LOWEST = 850.0         # LSB
+GEAR_OCTETS = 80
+PULL_IN_SEED = 337
+PULL_IN_START = 140
+PULL_IN_LENGTH = 3697
+TURN_SEED = 348
+TURN_START = 130
+TURN_LENGTH = 131
+
+
+def pull_in_cases():
+    cases = []
+
+    # 11 Mb/s windows of 1,024 chips from chip 128 with DETECT.POWER
+    # raised, so that chip 0 moves along the preamble and other chips fall
+    # into the timing loop's last pull-in gear
+    local = np.random.default_rng(GEAR_DRAWS)
+
+    def gear(amplitude, frequency, clock, snr):
+        return Plan(110, True, carrier_impairments(amplitude, frequency_hz=frequency, clock_ppm=clock, snr_db=snr),
+                    psdu_bytes=GEAR_OCTETS)
+
+    def drawn(lowest=700.0):
+        return gear(float(local.uniform(lowest, 950)), float(local.uniform(-25e3, 25e3)),
+                    float(local.uniform(-12, 12)), float(local.uniform(33, 38)))
+
+    plans = [gear(905.0, -18822.0, 1.55, 36.5), drawn(), drawn()]
+    cases.append(Case("start_gear", GEAR_SEED, 128, 1024, plans,
+                      "11 Mb/s windows of 1,024 chips from chip 128, DETECT.POWER %03Xh" % GEAR_POWER,
+                      detect_power=GEAR_POWER, mask_blocks=MASK_BLOCKS_END))
+    # 0815h lies at about three quarters of an 850 LSB packet's power
+    plans = [drawn(GEAR_HIGH_LOWEST) for _ in range(3)]
+    cases.append(Case("start_gear_high", GEAR_SEED + 1, 128, 1024, plans,
+                      "11 Mb/s windows of 1,024 chips from chip 128, DETECT.POWER %03Xh" % GEAR_POWER_HIGH,
+                      detect_power=GEAR_POWER_HIGH, mask_blocks=MASK_BLOCKS_END))
+
+    # every LOOPS field one step lower, IQ results of long windows from
+    # chip 140 after a frequency pull-in at about 50 and 60 kHz
+    plans = [Plan(55, True, carrier_impairments(937.0, 0.049, -0.036, -36.5, -59811.0, 0.4, 37.8), psdu_bytes=136),
+             Plan(20, False, carrier_impairments(900.0, 0.03, 0.02, -30.0, -48740.0, 8.0, 25.2), psdu_bytes=20)]
+    cases.append(Case("start_pull_in", PULL_IN_SEED, PULL_IN_START, PULL_IN_LENGTH, plans,
+                      "LOOPS A4B5h, windows from chip 140 to the packet's end at 49 to 60 kHz",
+                      mask_blocks=CARRIER_MASK_BLOCKS, loops=LOOPS_LOWER))
+
+    # a quarter turn of the carrier ahead of chip 110, 77 or 99 of the SYNC
+    # field at -15 dBc, windows of 131 chips from chip 130
+    plans = [Plan(110, True, carrier_impairments(561.0, -0.022, -0.021, -15.0, 17305.0, -13.9, 42.2),
+                  psdu_bytes=20, turn_chip=110),
+             Plan(55, True, carrier_impairments(720.0, 0.02, -0.03, -15.0, -23400.0, 9.2, 45.0),
+                  psdu_bytes=20, turn_chip=77),
+             Plan(20, True, carrier_impairments(850.0, -0.015, 0.025, -15.0, 31000.0, -6.0, 48.0),
+                  psdu_bytes=20, turn_chip=99)]
+    cases.append(Case("start_turn", TURN_SEED, TURN_START, TURN_LENGTH, plans,
+                      "-15 dBc windows of 131 chips from chip 130 after a quarter turn at SYNC chip 77 to 110",
+                      mask_blocks=MASK_BLOCKS_END))
     return cases
 
 
@@ -727,6 +792,17 @@ def step_frequency(capture, ppdu, imp, packet, chip, step_hz, found, search_from
     stepped = detect(capture.quantize(), search_from, power, DETECT_PEAK)
     assert stepped["detection"] == found["detection"], "frequency step moved the detection"
     return stepped
+
+
+def turn_carrier(capture, ppdu, imp, packet, chip, found, search_from, power):
+    imp.phase_step = (float(packet.positions(chip - 0.5)), np.pi / 2)
+    capture.clean -= capture.last_wave
+    wave, _ = render(ppdu.chips, packet.first_sample, imp, capture.length, capture.rng)
+    capture.clean += wave
+    capture.last_wave = wave
+    turned = detect(capture.quantize(), search_from, power, DETECT_PEAK)
+    assert turned["detection"] == found["detection"], "carrier turn moved the detection"
+    return turned
 
 
 def psdu_bytes(plan, case, rng):
@@ -844,6 +920,9 @@ def build(case):
                        64 + plan.lead_noise // 88)
         if plan.phase_step:
             found = step_phase(capture, ppdu, plan.imp, packet, found, search_from, case.detect_power)
+        if plan.turn_chip is not None:
+            found = turn_carrier(capture, ppdu, plan.imp, packet, plan.turn_chip, found, search_from,
+                                 case.detect_power)
         chip0, margin = first_chip(packet, found["crossing"])
         window_first = chip0 + case.start
         packet_last = ppdu.psdu_first_chip + psdu_chips(ppdu.rate, ppdu.length, ppdu.extension) - 1
@@ -949,7 +1028,10 @@ def write_case(case):
         if plan.lock is not None:
             lines.append("# start phase %.4f rad, so the carrier loop starts locked at quarter %d, leakage I + Q of "
                          "%.0f LSB in that frame, PSDU of set codewords" % (imp.start_phase, plan.lock[0], plan.lock[1]))
-        if imp.phase_step is not None:
+        if plan.turn_chip is not None:
+            lines.append("# carrier turned by a quarter at sample %.1f, ahead of chip %d"
+                         % (imp.phase_step[0], plan.turn_chip))
+        elif imp.phase_step is not None:
             lines.append("# carrier turned by a quarter at sample %.1f, ahead of SYNC symbol %d, the last "
                          "detection symbol" % (imp.phase_step[0], found["step_symbol"]))
         if item["offsets"] is not None:
