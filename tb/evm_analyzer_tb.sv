@@ -1131,9 +1131,14 @@ module evm_analyzer_tb;
   // one after another, each from a core reset. Leakage up to -15 dBc,
   // offsets up to 62 kHz and 25 ppm and windows of 1,024 to 4,096 chips
   // from chip 128 to 900 must all leave the carrier loop's residual phase
-  // small enough for the model's tolerances.
-  localparam string CARRIER_CASES [7] = '{"carrier_leakage", "carrier_leakage_iq", "carrier_pull_in",
-                                          "carrier_start", "carrier_mixed", "carrier_range", "carrier_early"};
+  // small enough for the model's tolerances. Two start cases add a quarter
+  // turn of the carrier in SYNC at -15 dBc, after which the leakage
+  // estimate must have settled by chip 128, and start_pull_in needs the
+  // frequency pull-in of 49 to 60 kHz ended by chip 128 at every LOOPS
+  // field one step lower.
+  localparam string CARRIER_CASES [10] = '{"carrier_leakage", "carrier_leakage_iq", "carrier_pull_in",
+                                           "carrier_start", "carrier_mixed", "carrier_range", "carrier_early",
+                                           "start_step_128", "start_turn", "start_pull_in"};
 
   task automatic run_carrier_loop();
     string names [$];
@@ -1174,10 +1179,11 @@ module evm_analyzer_tb;
   // Both loops must have settled by chip 128 when chip 0 lies about a third
   // of a chip off the chip centre, at the reset gains and with each LOOPS
   // field one step lower. Each case holds the packets of one WINDOW and
-  // LOOPS setting.
-  localparam string LOOP_CASES [9] = '{"loops_reset", "loops_start", "loops_timing", "loops_carrier",
-                                       "loops_lower", "loops_timing_kp", "loops_timing_ki", "loops_carrier_kp",
-                                       "loops_carrier_ki"};
+  // LOOPS setting. The start cases move chip 0 along the preamble with a
+  // raised DETECT.POWER.
+  localparam string LOOP_CASES [12] = '{"loops_reset", "loops_start", "loops_timing", "loops_carrier",
+                                        "loops_lower", "loops_timing_kp", "loops_timing_ki", "loops_carrier_kp",
+                                        "loops_carrier_ki", "start_peak", "start_gear", "start_gear_high"};
 
   task automatic run_loop_settling();
     string names [$];
