@@ -590,9 +590,9 @@ def late_wrap_case():
                 mask_blocks=MASK_BLOCKS)
 
 
-# Windows from chip 128 that the design fails by one field each. None of
-# the twelve runs plays them. Each case is rebuilt draw for draw, so its
-# samples are those on which the miss was seen.
+# Windows from chip 128 that the design fails by one field each. Each
+# case is rebuilt draw for draw, so its samples are those on which the miss
+# was seen.
 START_PEAK_DRAWS = 13            # generator of the impairments
 START_PEAK_HZ = (200.0, -500.0, 900.0, -1500.0, 2500.0)
 START_STEP_DRAWS = 7
@@ -648,7 +648,7 @@ def start_cases():
 # Windows from chip 128 that start while a loop still pulls in
 GEAR_SEED = 330
 GEAR_DRAWS = 17
-GEAR_POWER = 0x448               # about a sixth of the 905 LSB packet's power
+GEAR_POWER = 0x448
 GEAR_POWER_HIGH = 0x815
 GEAR_HIGH_LOWEST = 850.0         # LSB
 GEAR_OCTETS = 80
@@ -680,7 +680,7 @@ def pull_in_cases():
     cases.append(Case("start_gear", GEAR_SEED, 128, 1024, plans,
                       "11 Mb/s windows of 1,024 chips from chip 128, DETECT.POWER %03Xh" % GEAR_POWER,
                       detect_power=GEAR_POWER, mask_blocks=MASK_BLOCKS_END))
-    # 0815h lies at about three quarters of an 850 LSB packet's power
+    # A packet of 721 LSB does not cross 0815h, so these start at 850 LSB.
     plans = [drawn(GEAR_HIGH_LOWEST) for _ in range(3)]
     cases.append(Case("start_gear_high", GEAR_SEED + 1, 128, 1024, plans,
                       "11 Mb/s windows of 1,024 chips from chip 128, DETECT.POWER %03Xh" % GEAR_POWER_HIGH,
