@@ -42,6 +42,8 @@ module carrier_loop (
     localparam int         START_KI         = 5;
     // Fraction bits of the leakage estimate
     localparam int         LEAKAGE_FRACTION = 9;
+    // Fraction bits of the chip amplitude
+    localparam int         AMPLITUDE_FRACTION = 4;
 
     // ------------------------------------------------------------------------
     // Sine table
@@ -482,8 +484,6 @@ module carrier_loop (
     logic               error_fits;
     logic signed [13:0] error;
     logic [2:0]         gear;
-    logic               leakage_fast;
-    logic               leakage_medium;
     logic               settled;
     logic               same_signs;
     logic signed [9:0]  diagonal_votes;
@@ -541,19 +541,73 @@ module carrier_loop (
 
     assign chip_index = ontime_index;
 
+    // ------------------------------------------------------------------------
     // Leakage estimate
+    // ------------------------------------------------------------------------
     // Each offset follows the mean of its part, as the negated mean times
     // 2^LEAKAGE_FRACTION, so it needs no decision and cannot lock with a
     // wrong one. Random chips average to 0, but the 11 Barker chips of a
     // DBPSK symbol sum to one chip, so in the preamble the offset also holds
     // part of that chip. It lies on the decision diagonal, moves no phase
     // error and decays after the preamble. The step is 1/16 of the
-    // remainder in gear 0 (leakage_fast), 1/64 in gears 1 to 3
-    // (leakage_medium) and 1/512 after. The two flags change with the gear.
-    function automatic logic signed [23:0] leakage_step(input logic signed [15:0] value,
+    // remainder to chip 23, 1/64 to chip 127 and 1/512 after.
+    //
+    // A quarter turn of the carrier in the preamble turns the leakage too,
+    // and at 1/64 the offset would still hold most of the old leakage at
+    // chip 128. The turn moves the preamble's chips onto the other diagonal,
+    // so three chips in a row on it from chip 16 to 127 mark a turn. From
+    // then to chip 127 each part steps by 1/2 of its residual, the point less
+    // the decided chip at that part's mean amplitude, which holds only noise
+    // and the leakage remainder. The residual is that small only at a good
+    // SNR, so a turn is taken only while the chip-to-chip change of the
+    // residuals (spread) stays below a quarter of the amplitude.
+    logic               leakage_fast;
+    logic               leakage_medium;
+    logic               turn_watch;
+    logic [19:0]        amplitude_i;
+    logic [19:0]        amplitude_q;
+    logic signed [17:0] residual_i;
+    logic signed [17:0] residual_q;
+    logic signed [17:0] last_residual_i;
+    logic signed [17:0] last_residual_q;
+    logic [18:0]        change_i;
+    logic [18:0]        change_q;
+    logic [23:0]        spread;
+    logic               spread_low;
+    logic               turn_diagonal;
+    logic [1:0]         turn_run;
+    logic               turn;
+    logic               leakage_aided;
+    logic               aided;
+
+    assign leakage_fast   = ontime_index < 16'd24;
+    assign leakage_medium = ontime_index < 16'd128;
+    assign turn_watch     = leakage_medium && (ontime_index >= 16'd16);
+
+    function automatic logic signed [17:0] chip_residual(input logic signed [15:0] value,
+                                                          input logic [19:0] amplitude);
+        logic signed [17:0] whole;
+        whole = 18'({2'd0, amplitude[19:AMPLITUDE_FRACTION]});
+        return value[15] ? 18'(value) + whole : 18'(value) - whole;
+    endfunction
+
+    // Part of the mean amplitude, |point| less the amplitude
+    function automatic logic signed [17:0] amplitude_error(input logic signed [17:0] residual,
+                                                            input logic negative);
+        return negative ? -residual : residual;
+    endfunction
+
+    function automatic logic [18:0] magnitude(input logic signed [18:0] value);
+        return value[18] ? 19'(-value) : 19'(value);
+    endfunction
+
+    function automatic logic signed [23:0] leakage_step(input logic signed [17:0] value,
+                                                         input logic aided_step,
                                                          input logic coarse,
                                                          input logic middle);
-        if (coarse) begin
+        if (aided_step) begin
+            return 24'(value) <<< 8;
+        end else if (coarse) begin
             return 24'(value) <<< 5;
         end else if (middle) begin
             return 24'(value) <<< 3;
@@ -562,19 +616,77 @@ module carrier_loop (
         end
     endfunction
 
+    // Residuals and their changes
+    always_ff @(posedge clk) begin
+        if (stage[4]) begin
+            residual_i <= chip_residual(rotated_i, amplitude_i);
+            spread_low <= {spread, 2'd0} < 26'(amplitude_i) + 26'(amplitude_q);
+        end
+        if (stage[5]) begin
+            change_i <= magnitude(19'(residual_i) - 19'(last_residual_i));
+        end
+        if (stage[6]) begin
+            residual_q <= chip_residual(rotated_q, amplitude_q);
+        end
+        if (stage[7]) begin
+            change_q <= magnitude(19'(residual_q) - 19'(last_residual_q));
+        end
+    end
+
+    // Turn detection
+    assign turn  = turn_watch && (same_signs != turn_diagonal) && (turn_run == 2'd2);
+    assign aided = leakage_medium && (leakage_aided || (turn && spread_low));
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            offset_i <= '0;
-            offset_q <= '0;
+            offset_i        <= '0;
+            offset_q        <= '0;
+            amplitude_i     <= '0;
+            amplitude_q     <= '0;
+            last_residual_i <= '0;
+            last_residual_q <= '0;
+            spread          <= '0;
+            turn_diagonal   <= 1'b0;
+            turn_run        <= '0;
+            leakage_aided   <= 1'b0;
         end else if (meas_start) begin
-            offset_i <= '0;
-            offset_q <= '0;
+            offset_i        <= '0;
+            offset_q        <= '0;
+            amplitude_i     <= '0;
+            amplitude_q     <= '0;
+            last_residual_i <= '0;
+            last_residual_q <= '0;
+            spread          <= '0;
+            turn_diagonal   <= 1'b0;
+            turn_run        <= '0;
+            leakage_aided   <= 1'b0;
         end else begin
-            if (stage[4]) begin
-                offset_i <= offset_i - leakage_step(rotated_i, leakage_fast, leakage_medium);
+            if (stage[7]) begin
+                offset_i <= offset_i - leakage_step(aided ? residual_i : 18'(rotated_i), aided, leakage_fast, leakage_medium);
+                offset_q <= offset_q - leakage_step(aided ? residual_q : 18'(rotated_q), aided, leakage_fast, leakage_medium);
+                if (leakage_medium) begin
+                    amplitude_i <= amplitude_i + 20'(amplitude_error(residual_i, rotated_i[15]));
+                    amplitude_q <= amplitude_q + 20'(amplitude_error(residual_q, rotated_q[15]));
+                end
+                if (!turn_watch) begin
+                    turn_diagonal <= same_signs;
+                    turn_run      <= '0;
+                end else if (same_signs == turn_diagonal) begin
+                    turn_run      <= '0;
+                end else if (turn) begin
+                    turn_diagonal <= same_signs;
+                    turn_run      <= '0;
+                    leakage_aided <= leakage_aided | spread_low;
+                end else begin
+                    turn_run      <= turn_run + 2'd1;
+                end
             end
-            if (stage[6]) begin
-                offset_q <= offset_q - leakage_step(rotated_q, leakage_fast, leakage_medium);
+            if (stage[8] && leakage_medium) begin
+                last_residual_i <= residual_i;
+                last_residual_q <= residual_q;
+                if (turn_watch) begin
+                    spread <= spread - (spread >> 4) + 24'(change_i) + 24'(change_q);
+                end
             end
         end
     end
@@ -652,15 +764,11 @@ module carrier_loop (
             phase_shift     <= '0;
             frequency_shift <= '0;
             gear            <= '0;
-            leakage_fast    <= 1'b0;
-            leakage_medium  <= 1'b0;
             main_diagonal   <= 1'b0;
         end else if (meas_start) begin
             phase_shift     <= start_phase_shift;
             frequency_shift <= start_frequency_shift;
             gear            <= '0;
-            leakage_fast    <= 1'b1;
-            leakage_medium  <= 1'b0;
         end else if (frequency_due && !settled && gear_end) begin
             if (gear == TRACK_GEAR - 3'd1) begin
                 phase_shift     <= track_phase_shift;
@@ -670,8 +778,6 @@ module carrier_loop (
                 frequency_shift <= integrating ? frequency_shift + 5'd2 : frequency_shift;
             end
             gear            <= gear + 3'd1;
-            leakage_fast    <= 1'b0;
-            leakage_medium  <= gear < 3'd3;
             if (gear == LAST_GEAR - 3'd1) begin
                 main_diagonal <= !diagonal_votes[9];
             end
