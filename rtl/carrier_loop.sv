@@ -560,7 +560,9 @@ module carrier_loop (
     // the decided chip at that part's mean amplitude, which holds only noise
     // and the leakage remainder. The residual is that small only at a good
     // SNR, so a turn is taken only while the chip-to-chip change of the
-    // residuals (spread) stays below a quarter of the amplitude.
+    // residuals (spread) stays below a quarter of the amplitude. The spread
+    // starts at chip 16 from 3/8 of the amplitudes, above that bound, so
+    // that a few chips of a noisy packet cannot open it.
     logic               leakage_fast;
     logic               leakage_medium;
     logic               turn_watch;
@@ -574,6 +576,7 @@ module carrier_loop (
     logic [18:0]        change_q;
     logic [23:0]        spread;
     logic               spread_low;
+    logic [20:0]        amplitude_sum;
     logic               turn_diagonal;
     logic [1:0]         turn_run;
     logic               turn;
@@ -591,10 +594,13 @@ module carrier_loop (
         return value[15] ? 18'(value) + whole : 18'(value) - whole;
     endfunction
 
-    // Part of the mean amplitude, |point| less the amplitude
-    function automatic logic signed [17:0] amplitude_error(input logic signed [17:0] residual,
-                                                            input logic negative);
-        return negative ? -residual : residual;
+    // |point| less the amplitude, at 1/4 before chip 16 and 1/16 after
+    function automatic logic [19:0] amplitude_step(input logic signed [17:0] residual,
+                                                   input logic negative,
+                                                   input logic slow);
+        logic signed [17:0] excess;
+        excess = negative ? -residual : residual;
+        return slow ? 20'(excess) : 20'(excess) <<< 2;
     endfunction
 
     function automatic logic [18:0] magnitude(input logic signed [18:0] value);
@@ -616,11 +622,13 @@ module carrier_loop (
         end
     endfunction
 
+    assign amplitude_sum = 21'(amplitude_i) + 21'(amplitude_q);
+
     // Residuals and their changes
     always_ff @(posedge clk) begin
         if (stage[4]) begin
             residual_i <= chip_residual(rotated_i, amplitude_i);
-            spread_low <= {spread, 2'd0} < 26'(amplitude_i) + 26'(amplitude_q);
+            spread_low <= {spread, 2'd0} < 26'(amplitude_sum);
         end
         if (stage[5]) begin
             change_i <= magnitude(19'(residual_i) - 19'(last_residual_i));
@@ -665,8 +673,8 @@ module carrier_loop (
                 offset_i <= offset_i - leakage_step(aided ? residual_i : 18'(rotated_i), aided, leakage_fast, leakage_medium);
                 offset_q <= offset_q - leakage_step(aided ? residual_q : 18'(rotated_q), aided, leakage_fast, leakage_medium);
                 if (leakage_medium) begin
-                    amplitude_i <= amplitude_i + 20'(amplitude_error(residual_i, rotated_i[15]));
-                    amplitude_q <= amplitude_q + 20'(amplitude_error(residual_q, rotated_q[15]));
+                    amplitude_i <= amplitude_i + amplitude_step(residual_i, rotated_i[15], turn_watch);
+                    amplitude_q <= amplitude_q + amplitude_step(residual_q, rotated_q[15], turn_watch);
                 end
                 if (!turn_watch) begin
                     turn_diagonal <= same_signs;
@@ -686,6 +694,8 @@ module carrier_loop (
                 last_residual_q <= residual_q;
                 if (turn_watch) begin
                     spread <= spread - (spread >> 4) + 24'(change_i) + 24'(change_q);
+                end else begin
+                    spread <= 24'(amplitude_sum[20:2]) + 24'(amplitude_sum[20:3]);
                 end
             end
         end
