@@ -485,6 +485,28 @@ keeps 9 fraction bits and is taken out rounded up to a whole LSB, in the
 rounding constant of the derotation, so the error's cycle holds no extra
 add.
 
+A quarter turn of the carrier ahead of a SYNC symbol (reference model
+description, section 3) turns the leakage in the loop's frame, while the
+loop stays on a diagonal. At m = 6 most of the old leakage would still be
+in the estimate at chip 128. The turn moves the preamble's chips onto the
+other diagonal, so three chips in a row decided on the other diagonal
+between chips 16 and 127 mark a turn. From that chip to chip 127 each part
+of the estimate follows the residual of the decision instead,
+
+    L(k+1) = L(k) + 2^-1 (z(k) - A d(k))
+
+where A is that part's mean chip amplitude, followed at a step of 1/4
+over chips 0 to 15 and 1/16 over chips 16 to 127. The residual holds only
+noise and the remainder of the estimate, so the large step settles a turn
+ahead of SYNC symbol 11 before chip 128. Its noise grows as the SNR falls,
+so a turn is taken only while the spread, the mean change of the residuals
+from chip to chip summed over both parts, is less than a quarter of the
+two amplitudes' sum. The spread is followed at 1/16 from chip 16, where it
+starts at 3/8 of that sum, so that the first chips of a noisy packet
+cannot open the bound. Below a chip SNR of about 13 dB the estimate keeps
+its mean step. The estimate updates in the cycle after the chip's
+decision.
+
 The loop runs in the six gears listed in the following table, where m is
 the step of the leakage estimate. Gears 0 to 3 pull in at fixed gains,
 and gears 4 and 5 track at gains set by LOOPS. Kp and Ki are the LOOPS
