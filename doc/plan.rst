@@ -503,9 +503,9 @@ so a turn is taken only while the spread, the mean change of the residuals
 from chip to chip summed over both parts, is less than a quarter of the
 two amplitudes' sum. The spread is followed at 1/16 from chip 16, where it
 starts at 3/8 of that sum, so that the first chips of a noisy packet
-cannot open the bound. Below a chip SNR of about 13 dB the estimate keeps
-its mean step. The estimate updates in the cycle after the chip's
-decision.
+cannot open the bound. The bound closes near a chip SNR of 15 dB, and
+below that the estimate keeps its mean step. The estimate updates in the
+cycle after the chip's decision.
 
 The loop runs in the six gears listed in the following table, where m is
 the step of the leakage estimate. Gears 0 to 3 pull in at fixed gains,
