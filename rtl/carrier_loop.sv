@@ -583,9 +583,14 @@ module carrier_loop (
     logic               leakage_aided;
     logic               aided;
 
-    assign leakage_fast   = ontime_index < 16'd24;
-    assign leakage_medium = ontime_index < 16'd128;
-    assign turn_watch     = leakage_medium && (ontime_index >= 16'd16);
+    // Chip ranges, registered from the held index
+    always_ff @(posedge clk) begin
+        if (stage[0]) begin
+            leakage_fast   <= ontime_index < 16'd24;
+            leakage_medium <= ontime_index < 16'd128;
+            turn_watch     <= (ontime_index < 16'd128) && (ontime_index >= 16'd16);
+        end
+    end
 
     function automatic logic signed [17:0] chip_residual(input logic signed [15:0] value,
                                                           input logic [19:0] amplitude);
@@ -643,7 +648,13 @@ module carrier_loop (
 
     // Turn detection
     assign turn  = turn_watch && (same_signs != turn_diagonal) && (turn_run == 2'd2);
-    assign aided = leakage_medium && (leakage_aided || (turn && spread_low));
+
+    // The step is chosen a cycle ahead, from the same decision
+    always_ff @(posedge clk) begin
+        if (stage[6]) begin
+            aided <= leakage_medium && (leakage_aided || (turn && spread_low));
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
