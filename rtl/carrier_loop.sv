@@ -40,6 +40,9 @@ module carrier_loop (
     // Gains of gears 0 and 1 as LOOPS field values
     localparam int         START_KP         = 0;
     localparam int         START_KI         = 5;
+    // Largest LOOPS fields that gear 4 follows (the reset values)
+    localparam logic [3:0] TRACK_KP_LIMIT   = 4'd3;
+    localparam logic [3:0] TRACK_KI_LIMIT   = 4'd9;
     // Fraction bits of the leakage estimate
     localparam int         LEAKAGE_FRACTION = 9;
 
@@ -605,8 +608,12 @@ module carrier_loop (
     logic [5:0]         step_shift;
     logic [5:0]         start_phase_shift;
     logic [4:0]         start_frequency_shift;
+    logic [3:0]         track_kp;
+    logic [3:0]         track_ki;
     logic [5:0]         track_phase_shift;
     logic [4:0]         track_frequency_shift;
+    logic [5:0]         settled_phase_shift;
+    logic [4:0]         settled_frequency_shift;
     logic [15:0]        gear_last;
     logic               gear_end;
     logic               integrating;
@@ -629,11 +636,20 @@ module carrier_loop (
     // gain at each step, ending at the reset LOOPS gains. Gear 4 (to chip
     // 255) takes a half and a quarter of the LOOPS gains, and gear 5 a
     // quarter and a sixteenth.
-    assign start_phase_shift     = 6'(24 - PHASE_SHIFT + START_KP) - {3'd0, normalize_shift};
-    assign start_frequency_shift = 5'(16 - PHASE_SHIFT + START_KI) - {2'd0, normalize_shift};
-    assign track_phase_shift     = 6'(24 - PHASE_SHIFT + 1) + {2'd0, carrier_kp} - {3'd0, normalize_shift};
-    assign track_frequency_shift = 5'(16 - PHASE_SHIFT + 2) + {1'b0, carrier_ki} - {2'd0, normalize_shift};
-    assign integrating           = gear != 3'd0;
+    // Gear 4 takes a LOOPS field above its reset value as the reset value.
+    // The pull-in leaves a frequency error set by the noise of about 100
+    // chips, which gear 4 at CARRIER_KI 10 would take up only over some 600
+    // chips.
+    assign track_kp = (carrier_kp > TRACK_KP_LIMIT) ? TRACK_KP_LIMIT : carrier_kp;
+    assign track_ki = (carrier_ki > TRACK_KI_LIMIT) ? TRACK_KI_LIMIT : carrier_ki;
+
+    assign start_phase_shift       = 6'(24 - PHASE_SHIFT + START_KP) - {3'd0, normalize_shift};
+    assign start_frequency_shift   = 5'(16 - PHASE_SHIFT + START_KI) - {2'd0, normalize_shift};
+    assign track_phase_shift       = 6'(24 - PHASE_SHIFT + 1) + {2'd0, track_kp} - {3'd0, normalize_shift};
+    assign track_frequency_shift   = 5'(16 - PHASE_SHIFT + 2) + {1'b0, track_ki} - {2'd0, normalize_shift};
+    assign settled_phase_shift     = 6'(24 - PHASE_SHIFT + 2) + {2'd0, carrier_kp} - {3'd0, normalize_shift};
+    assign settled_frequency_shift = 5'(16 - PHASE_SHIFT + 4) + {1'b0, carrier_ki} - {2'd0, normalize_shift};
+    assign integrating             = gear != 3'd0;
 
     always_comb begin
         case (gear)
@@ -665,6 +681,9 @@ module carrier_loop (
             if (gear == TRACK_GEAR - 3'd1) begin
                 phase_shift     <= track_phase_shift;
                 frequency_shift <= track_frequency_shift;
+            end else if (gear == TRACK_GEAR) begin
+                phase_shift     <= settled_phase_shift;
+                frequency_shift <= settled_frequency_shift;
             end else begin
                 phase_shift     <= phase_shift + 6'd1;
                 frequency_shift <= integrating ? frequency_shift + 5'd2 : frequency_shift;
