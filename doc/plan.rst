@@ -490,8 +490,9 @@ the step of the leakage estimate. Gears 0 to 3 pull in at fixed gains,
 and gears 4 and 5 track at gains set by LOOPS. Kp and Ki are the LOOPS
 gains, 2 to the power of minus CARRIER_KP and CARRIER_KI, and the fixed
 gains are given on the same scale, so gear 3 runs at the reset gains
-(CARRIER_KP 3, CARRIER_KI 9). The gear changes after the update of chips
-23, 55, 87, 127 and 255.
+(CARRIER_KP 3, CARRIER_KI 9). Kp4 and Ki4 are the LOOPS gains, but at
+least the reset gains of 1/8 and 1/512. The gear changes after the update
+of chips 23, 55, 87, 127 and 255.
 
 ===== ============== ========= ========= ====
 Gear  Chips          Kp        Ki        m
@@ -500,7 +501,7 @@ Gear  Chips          Kp        Ki        m
 1     24 to 55       1/2       1/32      6
 2     56 to 87       1/4       1/128     6
 3     88 to 127      1/8       1/512     6
-4     128 to 255     Kp / 2    Ki / 4    9
+4     128 to 255     Kp4 / 2   Ki4 / 4   9
 5     256 on         Kp / 4    Ki / 16   9
 ===== ============== ========= ========= ====
 
@@ -509,13 +510,17 @@ that a start phase of up to 45 degrees does not drive the frequency word
 away. Each later pull-in step halves the bandwidth at the same damping.
 Because the pull-in gains do not depend on LOOPS, the pull-in ends before
 chip 128, the lowest WINDOW.START, for every LOOPS value, and LOOPS only
-sets how closely the settled loop tracks. CARRIER_KP 2 to 4 and
+sets how closely the settled loop tracks. The frequency error that the
+pull-in leaves at chip 128 does not depend on the coarse frequency. It is
+set by the noise of the preamble chips (about 60 Hz RMS at an SNR of
+38 dB and 230 Hz at 25 dB), and gear 4 takes it up. The gains of gear 4
+are never below the reset gains, because at lower gains the remainder
+would stay in the window for some 600 chips. CARRIER_KP 2 to 4 and
 CARRIER_KI 8 to 10 are covered: over random packets the IQ results of
 section 10.4 stay within the reference model's tolerances there, except
 that with both gains one step below their reset values about one packet
 in a hundred reads its quadrature error slightly over its tolerance.
-Higher gains pass more noise into the chips, and lower ones follow a
-residual frequency of the pull-in too slowly.
+Higher gains pass more noise into the chips.
 
 In gear 5 the loop also takes its error only from chips whose decision
 lies on the main diagonal, the one on which most of chips 128 to 255 were
