@@ -18,9 +18,8 @@ file mkdir $eco_dir
 source $block_dir/eco_lib.tcl
 source $block_dir/eco_route.tcl
 
-set dout_limit        0.064
-set dout_margin       0.95
-set final_hold_margin 0.03
+set dout_limit  0.064
+set dout_margin 0.95
 
 # ----------------------------------------------------------------------
 # Figures before
@@ -91,9 +90,7 @@ foreach entry $near {
 }
 puts "limit buffers inserted: $index"
 
-# Hold is repaired up to a small margin. Run 40's earlier stages left
-# +0.009 ns at fast_1p32V_m40C, which sign-off read the same, and the
-# flow's own margin of 0.05 ns is not met there after the trim stage.
+# Hold is repaired only where it fails, as in the trim stage.
 set delay_cells {}
 foreach inst [[block] getInsts] {
     if {[string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
@@ -102,9 +99,9 @@ foreach inst [[block] getInsts] {
 }
 set_dont_touch [get_cells $delay_cells]
 use_mode shift
-repair_timing -hold -hold_margin $final_hold_margin
+repair_timing -hold -hold_margin 0.0
 use_mode func
-repair_timing -hold -hold_margin $final_hold_margin
+repair_timing -hold -hold_margin 0.0
 unset_dont_touch [get_cells $delay_cells]
 stamp buffers
 
