@@ -4,15 +4,25 @@
 
 import numpy as np
 
-from model.analysis import MASK_BLOCK, MASK_OFFSETS, mask_powers, mask_ratios, measure
+from model.analysis import FRAME, MASK_BLOCK, MASK_OFFSETS, mask_powers, mask_ratios, measure
+from model.channel import carrier_phase
 
 # loop allowance: what the analyzer's loops may leave that the model does not
 STATIC_TIMING = 1 / 64          # chips, mean sampling offset
-JITTER_FLOOR = 0.003            # chips and radians, RMS, without noise
-LOOP_BANDWIDTH = 1 / 32         # noise bandwidth times chip period
-JITTER_POLE = 1 - 1 / 16
+DETECTOR_FLOOR = 0.023          # chips and radians, RMS per chip, detector error without noise
 JITTER_SEEDS = 8
 WINDOW_SHIFT = 1                # chips, uncertainty of the analyzer's chip 0
+LOOPS = 0x93A4                  # reset value of the LOOPS register
+
+# loop gears: last chip, Kp, Ki (specification, sections 6.3 and 7)
+TIMING_PULL_IN = ((47, 2.0 ** -3, 0.0), (95, 2.0 ** -2, 0.0), (127, 2.0 ** -3, 0.0))
+CARRIER_PULL_IN = ((23, 1.0, 0.0), (55, 1 / 2, 1 / 32), (87, 1 / 4, 1 / 128), (127, 1 / 8, 1 / 512))
+LAST_CARRIER_GEAR_FROM = 256
+VOTE_CHIPS = range(128, 256)
+
+# sine table: a quarter wave of 256 entries, evaluated at the middle of each step
+TABLE_STEP = 2 * np.pi / 1024
+TABLE_OFFSETS = 16              # positions of the table's grid against the model's phase
 
 # mask start: first live sample after detection, in samples from the packet's first sample
 EARLIEST_DETECTION = 80 + 3 * 88    # first full Barker correlation, then three more symbols
@@ -39,20 +49,100 @@ FIELDS = tuple(RESOLUTION)
 MASK_FIELDS = ("mask_m22", "mask_m11", "mask_p11", "mask_p22")
 
 
-def jitter(rng, count, sigma):
-    drive = rng.standard_normal(count) * sigma * np.sqrt(1 - JITTER_POLE ** 2)
-    out = np.empty(count)
-    out[0] = rng.standard_normal() * sigma
-    for n in range(1, count):
-        out[n] = JITTER_POLE * out[n - 1] + drive[n]
+def loop_gains(loops):
+    timing_kp, timing_ki, carrier_kp, carrier_ki = ((loops >> shift) & 0xF for shift in (0, 4, 8, 12))
+    timing = TIMING_PULL_IN + ((np.inf, 2.0 ** -timing_kp / 4, 2.0 ** -timing_ki / 4),)
+    carrier = CARRIER_PULL_IN + ((LAST_CARRIER_GEAR_FROM - 1, 2.0 ** -carrier_kp / 2, 2.0 ** -carrier_ki / 4),
+                                 (np.inf, 2.0 ** -carrier_kp / 4, 2.0 ** -carrier_ki / 16))
+    return timing, carrier
+
+
+def gear_table(gears, count):
+    kp = np.empty(count)
+    ki = np.empty(count)
+    first = 0
+    for last, proportional, integral in gears:
+        end = int(min(last + 1, count))
+        kp[first:end] = proportional
+        ki[first:end] = integral
+        first = end
+    return kp, ki
+
+
+def detector_sigma(snr_db):
+    return float(np.sqrt(DETECTOR_FLOOR ** 2 + 1 / (2 * 10 ** (snr_db / 10))))
+
+
+def timing_wander(noise, gears):
+    """Sampling offset of each chip from a timing loop driven by detector noise.
+
+    The proportional term of chip k moves chip k+2 and the integral term chip k+1.
+    """
+    seeds, count = noise.shape
+    kp, ki = gear_table(gears, count)
+    offset = np.zeros(seeds)
+    integral = np.zeros(seeds)
+    previous = np.zeros(seeds)
+    out = np.empty((seeds, count))
+    for k in range(count):
+        out[:, k] = offset
+        error = noise[:, k] - offset
+        integral = integral + ki[k] * error
+        offset = offset + integral + kp[k] * previous
+        previous = error
     return out
 
 
-def jitter_sigma(snr_db):
-    return float(np.sqrt(JITTER_FLOOR ** 2 + LOOP_BANDWIDTH / 10 ** (snr_db / 10)))
+def carrier_wander(noise, gears, used):
+    """Phase error of each chip from a carrier loop driven by detector noise.
+
+    Chips whose error the loop does not take (off the main diagonal in the
+    last gear) give an error of 0.
+    """
+    seeds, count = noise.shape
+    kp, ki = gear_table(gears, count)
+    phase = np.zeros(seeds)
+    frequency = np.zeros(seeds)
+    out = np.empty((seeds, count))
+    for k in range(count):
+        out[:, k] = phase
+        error = (noise[:, k] - phase) * used[k]
+        phase = phase + frequency + kp[k] * error
+        frequency = frequency + ki[k] * error
+    return out
 
 
-def window_expectation(samples, packet, first, count, axis, seed, ended=False):
+def error_taken(packet, count):
+    """Chips whose phase error the carrier loop takes, by the main-diagonal rule."""
+    chips = FRAME * packet.chip(np.arange(count))
+    same_signs = np.sign(chips.real) == np.sign(chips.imag)
+    votes = same_signs[VOTE_CHIPS.start:min(VOTE_CHIPS.stop, count)]
+    main = np.sum(votes) > len(votes) / 2
+    used = np.ones(count, dtype=bool)
+    used[LAST_CARRIER_GEAR_FROM:] = same_signs[LAST_CARRIER_GEAR_FROM:] == main
+    return used
+
+
+def loop_realizations(packet, first, count, seed, loops):
+    """Timing and carrier errors of the window's chips, one row per realization."""
+    last = first + count
+    timing_gears, carrier_gears = loop_gains(loops)
+    sigma = detector_sigma(packet.imp.snr_db)
+    rng = np.random.default_rng(seed)
+    timing = timing_wander(rng.standard_normal((JITTER_SEEDS, last)) * sigma, timing_gears)
+    phase = carrier_wander(rng.standard_normal((JITTER_SEEDS, last)) * sigma, carrier_gears,
+                           error_taken(packet, last))
+    return timing[:, first:], phase[:, first:]
+
+
+def table_phase(packet, first, count, offset):
+    """Applied phase of the sine table, less the model's phase, at one grid position."""
+    position = packet.positions(first + np.arange(count))
+    applied = carrier_phase(position, packet.first_sample, packet.imp) - offset
+    return (np.floor(applied / TABLE_STEP) + 0.5) * TABLE_STEP - applied
+
+
+def window_expectation(samples, packet, first, count, axis, seed, ended=False, loops=LOOPS, table=True):
     nominal = measure(samples, packet, first, count, axis)
 
     # Window start and mean sampling offset. A window that the packet's last
@@ -65,13 +155,16 @@ def window_expectation(samples, packet, first, count, axis, seed, ended=False):
                                timing=np.full(count, sign * STATIC_TIMING)))
 
     # loop jitter, timing and carrier
-    sigma = jitter_sigma(packet.imp.snr_db)
-    rng = np.random.default_rng(seed)
     jittered = []
-    for _ in range(JITTER_SEEDS):
-        timing = jitter(rng, count, sigma)
-        phase = jitter(rng, count, sigma)
+    for timing, phase in zip(*loop_realizations(packet, max(first, 0), count, seed, loops)):
         jittered.append(measure(samples, packet, first, count, axis, timing=timing, phase=phase))
+
+    # sine table truncation
+    truncated = []
+    if table:
+        for k in range(TABLE_OFFSETS):
+            phase = table_phase(packet, first, count, k * TABLE_STEP / TABLE_OFFSETS)
+            truncated.append(measure(samples, packet, first, count, axis, phase=phase))
 
     tolerance = {}
     parts = {}
@@ -82,10 +175,14 @@ def window_expectation(samples, packet, first, count, axis, seed, ended=False):
         bound = max(abs(m[name] - nominal[name]) for m in bounded)
         spread = np.array([m[name] - nominal[name] for m in jittered])
         loop = float(np.max(np.abs(spread)) + 2 * np.std(spread))
+        truncation = 0.0
+        if truncated:
+            moved = np.array([m[name] - nominal[name] for m in truncated])
+            truncation = float(np.max(np.abs(moved)) + 2 * np.std(moved))
         absolute, relative = RESOLUTION[name]
         resolution = absolute + relative * abs(nominal[name])
-        tolerance[name] = bound + loop + resolution
-        parts[name] = (bound, loop, resolution)
+        tolerance[name] = bound + loop + truncation + resolution
+        parts[name] = (bound, loop, truncation, resolution)
     return nominal, tolerance, parts
 
 

@@ -314,15 +314,75 @@ def test_packet_end():
     assert packet.last_sample + 80 < end < packet.last_sample + 88 + 80 + 8, (packet.last_sample, end)
 
 
+# ----------------------------------------------------------------------
+# Loop and sine-table parts of the tolerance
+# ----------------------------------------------------------------------
+
+TABLE_WINDOWS = ((20, True, 26.6e3, 1024), (55, True, -300.0, 512), (110, True, 100.0, 256))
+TABLE_POSITIONS = 64
+
+
+def table_excess(table=True):
+    """Largest change under the sine table over the tolerance without its loop part.
+
+    The table is tried at positions of its grid between those that the
+    tolerance evaluates, because the analyzer's phase word may lie anywhere
+    on that grid.
+    """
+    excess = 0.0
+    for rate, short, frequency, count in TABLE_WINDOWS:
+        imp = Impairments(amplitude=900, frequency_hz=frequency, snr_db=60, start_phase=0.3)
+        samples, packet = transmit(rate, short, imp, psdu_bytes=200, seed=3)
+        axis = preamble_axis(samples, packet)
+        nominal, tolerance, parts = expected.window_expectation(samples, packet, 128, count, axis, 7, table=table)
+        for k in range(TABLE_POSITIONS):
+            offset = (k + 0.5) * expected.TABLE_STEP / TABLE_POSITIONS
+            result = measure(samples, packet, 128, count, axis,
+                             phase=expected.table_phase(packet, 128, count, offset))
+            for name, (bound, _, truncation, resolution) in parts.items():
+                excess = max(excess, abs(result[name] - nominal[name]) / (bound + truncation + resolution))
+    return excess
+
+
+def test_table_truncation():
+    excess = table_excess()
+    assert excess <= 1, "sine table moves a result by %.2f of its tolerance" % excess
+
+
+def test_loop_pull_in():
+    # a start offset is taken up by chip 128 at every covered LOOPS value
+    for loops in (0x93A4, 0x82A3, 0xA4B5):
+        timing_gears, carrier_gears = expected.loop_gains(loops)
+        offset = np.full((1, 4096), 0.2)
+        phase = expected.carrier_wander(offset, carrier_gears, np.ones(4096, dtype=bool))[0]
+        timing = expected.timing_wander(offset, timing_gears)[0]
+        for wander in (phase, timing):
+            assert abs(wander[128] / 0.2 - 1) < 0.05, (hex(loops), wander[128])
+            assert np.max(np.abs(wander[256:] / 0.2 - 1)) < 0.05, (hex(loops), np.max(np.abs(wander[256:])))
+
+
+def test_settled_loop_wander():
+    # the settled carrier gear wanders over hundreds of chips, so 128-chip
+    # means keep much of the phase's spread
+    _, carrier_gears = expected.loop_gains(0xA4B5)
+    rng = np.random.default_rng(2)
+    phase = expected.carrier_wander(rng.standard_normal((16, 4096)), carrier_gears, np.ones(4096, dtype=bool))
+    settled = phase[:, 1024:]
+    means = settled.reshape(16, -1, 128).mean(axis=2)
+    assert np.std(means) > 0.5 * np.std(settled), (np.std(means), np.std(settled))
+
+
 TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--inject-fault", nargs="?", const="crc", choices=("crc", "mask", "datapath", "psdu"),
+    parser.add_argument("--inject-fault", nargs="?", const="crc",
+                        choices=("crc", "mask", "datapath", "psdu", "table"),
                         help="crc: flip a CRC bit in the header check's input, mask: move the mask "
                              "check's burst half a block off the grid, datapath: drop the random part "
-                             "of the mask datapath allowance, psdu: flip one bit of the codeword PSDU. "
+                             "of the mask datapath allowance, psdu: flip one bit of the codeword PSDU, "
+                             "table: leave the sine table's part out of the tolerance. "
                              "The check must then fail.")
     options = parser.parse_args()
 
@@ -347,6 +407,12 @@ def main():
         wrong = codeword_error(True, flipped_bit=37)
         print("codeword PSDU with bit 37 flipped: %d chips differ" % wrong)
         assert wrong == 0, "codeword PSDU check failed on the flipped bit"
+        return 0
+
+    if options.inject_fault == "table":
+        excess = table_excess(table=False)
+        print("tolerance without the sine table's part: the table moves a result by %.2f of it" % excess)
+        assert excess <= 1, "sine table check failed without the table's part"
         return 0
 
     passed = failed = 0
