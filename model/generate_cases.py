@@ -1020,7 +1020,7 @@ def write_case(case):
 
         axis = preamble_axis(samples, packet)
         nominal, tolerance, _ = window_expectation(samples, packet, item["window_first"], count, axis,
-                                                   case.seed * 100 + k, ended)
+                                                   case.seed * 100 + k, ended, case.loops)
         if plan.outlier is not None:
             chip = item["window_first"] + plan.outlier
             error = outlier_error(samples, packet, item["window_first"], count, chip)
