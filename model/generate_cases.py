@@ -436,6 +436,7 @@ def case_list():
     cases.extend(loop_cases())
     cases.append(late_wrap_case())
     cases.extend(start_cases())
+    cases.append(wander_case())
     return cases
 
 
@@ -1088,6 +1089,20 @@ def main():
                   % (k, first, last, plan.rate / 10, "short" if plan.short else "long",
                      "-" if gap is None else "%d" % round(gap), "-" if bound is None else "%d" % math.ceil(bound),
                      outcome))
+
+
+# A 5.5 Mb/s window across the DBPSK preamble and header and the CCK
+# PSDU, registers at reset apart from WINDOW, in which the settled carrier
+# loop's slow phase wander moves the quadrature error.
+WANDER_SEED = 330
+
+
+def wander_case():
+    plans = [Plan(55, False, carrier_impairments(976.0, -0.040, 0.025, -26.2, 49872.0, -11.6, 31.7),
+                  psdu_bytes=195)]
+    return Case("carrier_wander", WANDER_SEED, 523, 3013, plans,
+                "5.5 Mb/s long preamble, window from chip 523 across the header and the CCK PSDU",
+                mask_blocks=MASK_BLOCKS)
 
 
 if __name__ == "__main__":
