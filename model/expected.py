@@ -9,7 +9,10 @@ from model.channel import carrier_phase
 
 # loop allowance: what the analyzer's loops may leave that the model does not
 STATIC_TIMING = 1 / 64          # chips, mean sampling offset
-DETECTOR_FLOOR = 0.023          # chips and radians, RMS per chip, detector error without noise
+# detector error without noise and leakage estimate, RMS per chip: Gardner self-noise, and
+# the sine table's step and chip rounding
+TIMING_FLOOR = 0.023            # chips
+CARRIER_FLOOR = 0.002           # radians
 JITTER_SEEDS = 8
 WINDOW_SHIFT = 1                # chips, uncertainty of the analyzer's chip 0
 LOOPS = 0x93A4                  # reset value of the LOOPS register
@@ -18,6 +21,7 @@ LOOPS = 0x93A4                  # reset value of the LOOPS register
 TIMING_PULL_IN = ((47, 2.0 ** -3, 0.0), (95, 2.0 ** -2, 0.0), (127, 2.0 ** -3, 0.0))
 CARRIER_PULL_IN = ((23, 1.0, 0.0), (55, 1 / 2, 1 / 32), (87, 1 / 4, 1 / 128), (127, 1 / 8, 1 / 512))
 LAST_CARRIER_GEAR_FROM = 256
+LEAKAGE_STEPS = ((23, 2.0 ** -4), (127, 2.0 ** -6), (np.inf, 2.0 ** -9))
 VOTE_CHIPS = range(128, 256)
 
 # sine table: a quarter wave of 256 entries, evaluated at the middle of each step
@@ -69,8 +73,8 @@ def gear_table(gears, count):
     return kp, ki
 
 
-def detector_sigma(snr_db):
-    return float(np.sqrt(DETECTOR_FLOOR ** 2 + 1 / (2 * 10 ** (snr_db / 10))))
+def detector_sigma(snr_db, floor):
+    return float(np.sqrt(floor ** 2 + 1 / (2 * 10 ** (snr_db / 10))))
 
 
 def timing_wander(noise, gears):
@@ -112,6 +116,25 @@ def carrier_wander(noise, gears, used):
     return out
 
 
+def leakage_error(packet, count):
+    """Phase error that the leakage estimate's own fluctuation gives each chip.
+
+    The estimate follows the mean of the derotated chips, so random chips
+    leave it off the leakage by about 2^(-m/2) of a chip, and each chip
+    reads that remainder as a phase error with its own sign.
+    """
+    chips = FRAME * packet.chip(np.arange(count))
+    steps = np.concatenate([np.full(int(min(last + 1, count)) - first, step) for first, (last, step) in
+                            zip([0] + [int(last) + 1 for last, _ in LEAKAGE_STEPS[:-1]], LEAKAGE_STEPS)
+                            if first < count])
+    remainder = 0j
+    error = np.empty(count)
+    for k in range(count):
+        error[k] = -(remainder * np.conj(chips[k])).imag
+        remainder += steps[k] * (chips[k] - remainder)
+    return error
+
+
 def error_taken(packet, count):
     """Chips whose phase error the carrier loop takes, by the main-diagonal rule."""
     chips = FRAME * packet.chip(np.arange(count))
@@ -127,11 +150,11 @@ def loop_realizations(packet, first, count, seed, loops):
     """Timing and carrier errors of the window's chips, one row per realization."""
     last = first + count
     timing_gears, carrier_gears = loop_gains(loops)
-    sigma = detector_sigma(packet.imp.snr_db)
     rng = np.random.default_rng(seed)
-    timing = timing_wander(rng.standard_normal((JITTER_SEEDS, last)) * sigma, timing_gears)
-    phase = carrier_wander(rng.standard_normal((JITTER_SEEDS, last)) * sigma, carrier_gears,
-                           error_taken(packet, last))
+    noise = rng.standard_normal((JITTER_SEEDS, last)) * detector_sigma(packet.imp.snr_db, TIMING_FLOOR)
+    timing = timing_wander(noise, timing_gears)
+    noise = rng.standard_normal((JITTER_SEEDS, last)) * detector_sigma(packet.imp.snr_db, CARRIER_FLOOR)
+    phase = carrier_wander(noise + leakage_error(packet, last), carrier_gears, error_taken(packet, last))
     return timing[:, first:], phase[:, first:]
 
 
