@@ -9,18 +9,16 @@ from model.channel import carrier_phase
 
 # loop allowance: what the analyzer's loops may leave that the model does not
 STATIC_TIMING = 1 / 64          # chips, mean sampling offset
-# detector error without noise and leakage estimate, RMS per chip: Gardner self-noise, and
-# the sine table's step and chip rounding
-TIMING_FLOOR = 0.023            # chips
-CARRIER_FLOOR = 0.002           # radians
+# detector error without noise, RMS per chip, which keeps the settled loops at about
+# 0.003 RMS at the reset gains
+DETECTOR_FLOOR = 0.023          # chips and radians
 JITTER_SEEDS = 8
 WINDOW_SHIFT = 1                # chips, uncertainty of the analyzer's chip 0
 LOOPS = 0x93A4                  # reset value of the LOOPS register
 
-# loop gears: last chip, Kp, Ki (specification, sections 6.3 and 7)
-TIMING_PULL_IN = ((47, 2.0 ** -3, 0.0), (95, 2.0 ** -2, 0.0), (127, 2.0 ** -3, 0.0))
-CARRIER_PULL_IN = ((23, 1.0, 0.0), (55, 1 / 2, 1 / 32), (87, 1 / 4, 1 / 128), (127, 1 / 8, 1 / 512))
+# tracking gears (specification, sections 6.3 and 7)
 LAST_CARRIER_GEAR_FROM = 256
+WARM_UP = 2048                  # chips run in the first tracking gear ahead of chip 0
 LEAKAGE_STEPS = ((23, 2.0 ** -4), (127, 2.0 ** -6), (np.inf, 2.0 ** -9))
 VOTE_CHIPS = range(128, 256)
 
@@ -54,36 +52,35 @@ MASK_FIELDS = ("mask_m22", "mask_m11", "mask_p11", "mask_p22")
 
 
 def loop_gains(loops):
+    """Tracking gears of both loops as (last chip, Kp, Ki)."""
     timing_kp, timing_ki, carrier_kp, carrier_ki = ((loops >> shift) & 0xF for shift in (0, 4, 8, 12))
-    timing = TIMING_PULL_IN + ((np.inf, 2.0 ** -timing_kp / 4, 2.0 ** -timing_ki / 4),)
-    carrier = CARRIER_PULL_IN + ((LAST_CARRIER_GEAR_FROM - 1, 2.0 ** -carrier_kp / 2, 2.0 ** -carrier_ki / 4),
-                                 (np.inf, 2.0 ** -carrier_kp / 4, 2.0 ** -carrier_ki / 16))
+    timing = ((np.inf, 2.0 ** -timing_kp / 4, 2.0 ** -timing_ki / 4),)
+    carrier = ((LAST_CARRIER_GEAR_FROM - 1, 2.0 ** -carrier_kp / 2, 2.0 ** -carrier_ki / 4),
+               (np.inf, 2.0 ** -carrier_kp / 4, 2.0 ** -carrier_ki / 16))
     return timing, carrier
 
 
-def gear_table(gears, count):
-    kp = np.empty(count)
-    ki = np.empty(count)
-    first = 0
-    for last, proportional, integral in gears:
-        end = int(min(last + 1, count))
-        kp[first:end] = proportional
-        ki[first:end] = integral
-        first = end
+def gear_table(gears, chips):
+    """Gains of each chip. Chips ahead of the first tracking gear take its gains."""
+    kp = np.empty(len(chips))
+    ki = np.empty(len(chips))
+    for last, proportional, integral in reversed(gears):
+        kp[chips <= last] = proportional
+        ki[chips <= last] = integral
     return kp, ki
 
 
-def detector_sigma(snr_db, floor):
-    return float(np.sqrt(floor ** 2 + 1 / (2 * 10 ** (snr_db / 10))))
+def detector_sigma(snr_db):
+    return float(np.sqrt(DETECTOR_FLOOR ** 2 + 1 / (2 * 10 ** (snr_db / 10))))
 
 
-def timing_wander(noise, gears):
+def timing_wander(noise, gears, chips):
     """Sampling offset of each chip from a timing loop driven by detector noise.
 
     The proportional term of chip k moves chip k+2 and the integral term chip k+1.
     """
     seeds, count = noise.shape
-    kp, ki = gear_table(gears, count)
+    kp, ki = gear_table(gears, chips)
     offset = np.zeros(seeds)
     integral = np.zeros(seeds)
     previous = np.zeros(seeds)
@@ -97,14 +94,14 @@ def timing_wander(noise, gears):
     return out
 
 
-def carrier_wander(noise, gears, used):
+def carrier_wander(noise, gears, used, chips):
     """Phase error of each chip from a carrier loop driven by detector noise.
 
     Chips whose error the loop does not take (off the main diagonal in the
     last gear) give an error of 0.
     """
     seeds, count = noise.shape
-    kp, ki = gear_table(gears, count)
+    kp, ki = gear_table(gears, chips)
     phase = np.zeros(seeds)
     frequency = np.zeros(seeds)
     out = np.empty((seeds, count))
@@ -149,13 +146,18 @@ def error_taken(packet, count):
 def loop_realizations(packet, first, count, seed, loops):
     """Timing and carrier errors of the window's chips, one row per realization."""
     last = first + count
+    chips = np.arange(-WARM_UP, last)
     timing_gears, carrier_gears = loop_gains(loops)
+    sigma = detector_sigma(packet.imp.snr_db)
     rng = np.random.default_rng(seed)
-    noise = rng.standard_normal((JITTER_SEEDS, last)) * detector_sigma(packet.imp.snr_db, TIMING_FLOOR)
-    timing = timing_wander(noise, timing_gears)
-    noise = rng.standard_normal((JITTER_SEEDS, last)) * detector_sigma(packet.imp.snr_db, CARRIER_FLOOR)
-    phase = carrier_wander(noise + leakage_error(packet, last), carrier_gears, error_taken(packet, last))
-    return timing[:, first:], phase[:, first:]
+    noise = rng.standard_normal((JITTER_SEEDS, len(chips))) * sigma
+    timing = timing_wander(noise, timing_gears, chips)
+
+    noise = rng.standard_normal((JITTER_SEEDS, len(chips))) * sigma
+    noise[:, WARM_UP:] += leakage_error(packet, last)
+    used = np.concatenate([np.ones(WARM_UP, dtype=bool), error_taken(packet, last)])
+    phase = carrier_wander(noise, carrier_gears, used, chips)
+    return timing[:, WARM_UP + first:], phase[:, WARM_UP + first:]
 
 
 def table_phase(packet, first, count, offset):

@@ -349,16 +349,16 @@ def test_table_truncation():
     assert excess <= 1, "sine table moves a result by %.2f of its tolerance" % excess
 
 
-def test_loop_pull_in():
-    # a start offset is taken up by chip 128 at every covered LOOPS value
+def test_tracking_loops():
+    # an offset is taken up and held at every covered LOOPS value
+    chips = np.arange(-expected.WARM_UP, 4096)
     for loops in (0x93A4, 0x82A3, 0xA4B5):
         timing_gears, carrier_gears = expected.loop_gains(loops)
-        offset = np.full((1, 4096), 0.2)
-        phase = expected.carrier_wander(offset, carrier_gears, np.ones(4096, dtype=bool))[0]
-        timing = expected.timing_wander(offset, timing_gears)[0]
+        offset = np.full((1, len(chips)), 0.2)
+        phase = expected.carrier_wander(offset, carrier_gears, np.ones(len(chips), dtype=bool), chips)[0]
+        timing = expected.timing_wander(offset, timing_gears, chips)[0]
         for wander in (phase, timing):
-            assert abs(wander[128] / 0.2 - 1) < 0.05, (hex(loops), wander[128])
-            assert np.max(np.abs(wander[256:] / 0.2 - 1)) < 0.05, (hex(loops), np.max(np.abs(wander[256:])))
+            assert np.max(np.abs(wander[expected.WARM_UP:] / 0.2 - 1)) < 0.01, (hex(loops), wander[expected.WARM_UP])
 
 
 def test_settled_loop_wander():
@@ -366,7 +366,8 @@ def test_settled_loop_wander():
     # means keep much of the phase's spread
     _, carrier_gears = expected.loop_gains(0xA4B5)
     rng = np.random.default_rng(2)
-    phase = expected.carrier_wander(rng.standard_normal((16, 4096)), carrier_gears, np.ones(4096, dtype=bool))
+    chips = np.arange(4096)
+    phase = expected.carrier_wander(rng.standard_normal((16, 4096)), carrier_gears, np.ones(4096, dtype=bool), chips)
     settled = phase[:, 1024:]
     means = settled.reshape(16, -1, 128).mean(axis=2)
     assert np.std(means) > 0.5 * np.std(settled), (np.std(means), np.std(settled))
