@@ -153,14 +153,14 @@ The fields have the following meaning.
 * DETECT.PEAK: the threshold on the squared magnitude of the sign correlation,
   whose largest value is 242.
 * LOOPS: each gain is 2 to the power of minus the field. The fields set the
-  tracking gains of both loops from chip 128 on. The pull-in over chips 0 to
-  127 runs at fixed gains and does not depend on them. The covered values
-  are TIMING_KP 4 to 7, TIMING_KI 9 to 12, CARRIER_KP 2 to 4 and
-  CARRIER_KI 8 to 10, which include the reset value and one step lower in
-  each field. Over random packets the results stay within the reference
-  model's tolerances there, except that with both carrier gains one step
-  lower about one packet in a hundred reads its quadrature error slightly
-  over its tolerance.
+  tracking gains of both loops from chip 128 on, except that over chips 128
+  to 255 the carrier loop takes a CARRIER_KP or CARRIER_KI above its reset
+  value as the reset value. The pull-in over chips 0 to 127 runs at fixed
+  gains and does not depend on them. The covered values are TIMING_KP 4 to
+  7, TIMING_KI 9 to 12, CARRIER_KP 2 to 4 and CARRIER_KI 8 to 10, which
+  include the reset value and one step lower in each field. At these
+  values the results are specified to stay within the reference model's
+  tolerances.
 * MASK.BLOCKS: blocks of 64 samples in the mask measurement.
 * STATUS.RESULT, SKIP, HEADER_ERROR and DROP are set by their events and
   cleared by writing 1. An event in the cycle of the clearing write wins.

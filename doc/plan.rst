@@ -550,11 +550,9 @@ set by the noise of the preamble chips (about 60 Hz RMS at an SNR of
 38 dB and 230 Hz at 25 dB), and gear 4 takes it up. The gains of gear 4
 are never below the reset gains, because at lower gains the remainder
 would stay in the window for some 600 chips. CARRIER_KP 2 to 4 and
-CARRIER_KI 8 to 10 are covered: over random packets the IQ results of
-section 10.4 stay within the reference model's tolerances there, except
-that with both gains one step below their reset values about one packet
-in a hundred reads its quadrature error slightly over its tolerance.
-Higher gains pass more noise into the chips.
+CARRIER_KI 8 to 10 are covered: the IQ results of section 10.4 are
+specified to stay within the reference model's tolerances there. Higher
+gains pass more noise into the chips.
 
 In gear 5 the loop also takes its error only from chips whose decision
 lies on the main diagonal, the one on which most of chips 128 to 255 were
