@@ -102,7 +102,7 @@ class Plan:
 
 class Case:
     def __init__(self, name, seed, start, length, plans, note, mask_blocks=MASK_BLOCKS,
-                 detect_power=DETECT_POWER, play_offset=None, circular_terms=None, loops=LOOPS):
+                 detect_power=DETECT_POWER, play_offset=None, circular_terms=None, loops=LOOPS, keep=None):
         self.name = name
         self.seed = seed
         self.start = start
@@ -114,6 +114,7 @@ class Case:
         self.play_offset = play_offset
         self.circular_terms = circular_terms
         self.loops = loops
+        self.keep = keep
 
 
 # ----------------------------------------------------------------------
@@ -438,6 +439,7 @@ def case_list():
     cases.append(late_wrap_case())
     cases.extend(start_cases())
     cases.append(wander_case())
+    cases.extend(sweep_cases())
     return cases
 
 
@@ -709,6 +711,71 @@ def pull_in_cases():
     return cases
 
 
+# Packets of the random sweep of windows from chip 128 that fail on the
+# RTL, rebuilt draw for draw from the sweep's seeds. Each case is cut after
+# its failing packet, and the packets ahead of it stay in because they set
+# the noise, phases and lag that the failing packet saw.
+SWEEP_RATES = (10, 20, 55, 110)
+SWEEP_PACKETS = 4
+SWEEP_SHORTEST = 700             # chips past chip 128 in a window that the packet ends
+
+
+def sweep_draws(seed, number, stress):
+    """Window length and plans of case number of one sweep seed."""
+    rng = np.random.default_rng(seed)
+    for _ in range(number + 1):
+        length = int(rng.integers(2048 if stress else 512, 4097))
+        ended = bool(rng.uniform() < 0.3)
+        plans = []
+        for _ in range(SWEEP_PACKETS):
+            rate = int(SWEEP_RATES[rng.integers(0, 4)])
+            short = bool(rng.uniform() < 0.5) and rate != 10
+
+            # stress draws take large IQ terms and offsets near the range ends
+            if stress:
+                sign = rng.choice([-1.0, 1.0], 3)
+                imp = carrier_impairments(float(rng.uniform(700, 1000)), float(sign[0] * rng.uniform(0.03, 0.05)),
+                                          float(sign[1] * rng.uniform(0.03, 0.05)), float(rng.uniform(-40, -15)),
+                                          float(sign[2] * rng.uniform(45e3, 62e3)), float(rng.uniform(-25, 25)),
+                                          float(rng.uniform(25, 45)))
+            else:
+                imp = carrier_impairments(float(rng.uniform(700, 1000)), float(rng.uniform(-0.05, 0.05)),
+                                          float(rng.uniform(-0.05, 0.05)), float(rng.uniform(-40, -15)),
+                                          float(rng.uniform(-62e3, 62e3)), float(rng.uniform(-25, 25)),
+                                          float(rng.uniform(25, 45)))
+
+            octets = None
+            if ended:
+                header = 1056 if short else 2112
+                full = psdu_size(Plan(rate, short, imp), Case("draw", 0, 128, length, [], ""))
+                lowest = max(1, int(np.ceil((128 + SWEEP_SHORTEST - header) / CHIPS_PER_BYTE[rate])))
+                octets = int(rng.integers(lowest, max(lowest, full - 1) + 1))
+            plans.append(Plan(rate, short, imp, psdu_bytes=octets))
+    return length, plans
+
+
+def sweep_cases():
+    table = [
+        # name, sweep seed, case, stress, LOOPS, failing packet, what fails
+        ("sweep_peak_4083_a4b5", 402, 2, True, LOOPS_LOWER, 0, "peak EVM"),
+        ("sweep_peak_4083_93a4", 402, 2, True, LOOPS, 0, "peak EVM"),
+        ("sweep_peak_2494_a4b5", 502, 7, True, LOOPS_LOWER, 3, "peak EVM"),
+        ("sweep_peak_2494_93a4", 502, 7, True, LOOPS, 3, "peak EVM"),
+        ("sweep_clock_93b4", 205, 15, False, LOOPS_TIMING_KI, 3, "chip-clock error"),
+        ("sweep_clock_8294", 107, 3, False, 0x8294, 1, "chip-clock error"),
+        ("sweep_lag_a4b5", 302, 14, False, LOOPS_LOWER, 1, "LAG"),
+        ("sweep_lag_a3a4", 503, 22, True, LOOPS_CARRIER_KI, 1, "LAG"),
+    ]
+    cases = []
+    for name, seed, number, stress, loops, failing, field in table:
+        length, plans = sweep_draws(seed, number, stress)
+        cases.append(Case(name, seed * 1000 + number, 128, length, plans,
+                          "sweep %d case %d, LOOPS %04Xh, window 128 + %d, packet %d fails on %s"
+                          % (seed, number, loops, length, failing, field),
+                          mask_blocks=MASK_BLOCKS_END, loops=loops, keep=failing + 1))
+    return cases
+
+
 # ----------------------------------------------------------------------
 # Building a case
 # ----------------------------------------------------------------------
@@ -946,6 +1013,9 @@ def build(case):
             "window_end_sample": float(packet.positions(window_last)),
         })
 
+    # A kept head of the packets is cut after its last packet. The others
+    # are still drawn and placed, so that the kept samples stay the same.
+    packets = packets[:case.keep]
     end = int(math.ceil(packets[-1]["packet"].last_sample)) + LEAD
     samples = capture.quantize()[:end]
     return samples, packets, capture.overload[:, :end]
