@@ -1,5 +1,5 @@
 # ======================================================================
-# limits.tcl   evm_analyzer SRAM outputs buffered short of their limit
+# limits.tcl   evm_analyzer SRAM and cell outputs buffered short of their limit
 # ======================================================================
 
 # The SRAMs' A_DOUT pins allow 64 fF, against 300 fF and more on the
@@ -7,8 +7,8 @@
 # sign-off's. Run 40's delay-buffer SRAM 1 A_DOUT[31] read under 64 fF
 # in the trim stage and 64.83 fF at sign-off (slow_1p08V_125C). Every
 # A_DOUT net over 95% of the limit on the extracted wires gets an
-# sg13g2_buf_4 beside the SRAM pin, and only the changed nets are routed
-# again.
+# sg13g2_buf_4 beside the SRAM pin, cell outputs near their own limit
+# get the same, and only the changed nets are routed again.
 
 set ::clock_tree_built 1
 
@@ -62,6 +62,43 @@ foreach inst [[block] getInsts] {
     }
 }
 puts "SRAM outputs over [expr {$dout_margin * 100}]% of [expr {$dout_limit * 1000}] fF: [llength $near]"
+
+# ----------------------------------------------------------------------
+# Cell outputs near their limit
+# ----------------------------------------------------------------------
+
+# Run 41's live_i[8] flop drove 300.3 fF at sign-off against its 300 fF,
+# where the flow's extraction read it under the limit. A design limit at
+# 95% of the cells' 300 fF lists every cell output near its own limit,
+# since the timer takes the tighter of the design's and the cell's.
+set cell_limit 0.300
+set cap_file $eco_dir/capacitance.txt
+set_max_capacitance [expr {$cell_limit * $dout_margin}] [current_design]
+report_check_types -max_capacitance -violators -digits 5 > $cap_file
+set_max_capacitance 100.0 [current_design]
+set file [open $cap_file]
+set cap_text [read $file]
+close $file
+set cells_near 0
+foreach line [split $cap_text \n] {
+    if {![regexp {^\s*(\S+)\s+([0-9.eE+-]+)\s+([0-9.eE+-]+)\s+([0-9.eE+-]+)\s+\(VIOLATED\)} $line -> name limit load slack]} continue
+    set slash     [string last / $name]
+    set inst_name [string range $name 0 [expr {$slash - 1}]]
+    set inst      [[block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [[block] findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+        utl::error FLW 111 "$cap_file: instance of $name not found"
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    if {[[$inst getMaster] getName] in $sram_masters} continue
+    if {![$iterm isOutputSignal]} continue
+    lappend near [list $iterm [get_nets [[$iterm getNet] getName]] $load]
+    incr cells_near
+}
+puts "cell outputs over [expr {$dout_margin * 100}]% of [expr {$cell_limit * 1000}] fF: $cells_near"
 
 set cells_before [cell_states]
 set area_before  [sta::format_area [rsz::design_area] 0]
