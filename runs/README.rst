@@ -486,3 +486,13 @@ its own record.
      - 4 router violations after the first route, 0 after the full reroute
      - 55% placed, 60% after the tree
      - route_run40.rst
+   * - 41
+     - d6468cd (issue 31: timing loop's six pull-in gears, carrier loop's turn detection and gear 4 floor); clean build, 12 threads
+     - GDS and views; whole sign-off in progress, electrical fails on one flop output (300.3 fF against 300)
+     - -0.01 placed, -1.51 at global route, -0.134 after the ECO repair, -0.796 after the full reroute, +0.041 from the fix stage on
+     - -0.01 placed, -679 at global route, 0 from the fix stage on
+     - +0.022 fast from the fix stage on (flow estimate)
+     - 0
+     - 2 router violations after the first route, 17 after the full reroute, 0 after the skew stage
+     - 55% placed, 60% after the tree
+     - route_run41.rst
