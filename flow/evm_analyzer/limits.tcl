@@ -69,8 +69,25 @@ puts "SRAM outputs over [expr {$dout_margin * 100}]% of [expr {$dout_limit * 100
 
 # Run 41's live_i[8] flop drove 300.3 fF at sign-off against its 300 fF,
 # where the flow's extraction read it under the limit. A design limit at
-# 95% of the cells' 300 fF lists every cell output near its own limit,
-# since the timer takes the tighter of the design's and the cell's.
+# 95% of 300 fF lists every cell output over it, since the timer takes
+# the tighter of the design's and the cell's limit, and each is kept if
+# it lies over 95% of its own cell's limit in the slow Liberty.
+set cell_limits [dict create]
+set file [open [lindex [corner_libs slow] 0]]
+set cell_name ""
+foreach line [split [read $file] \n] {
+    if {[regexp {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> cell_name]} continue
+    if {$cell_name ne "" && [regexp {max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+        if {![dict exists $cell_limits $cell_name] || $value < [dict get $cell_limits $cell_name]} {
+            dict set cell_limits $cell_name $value
+        }
+    }
+}
+close $file
+if {![dict size $cell_limits]} {
+    utl::error FLW 112 "no max_capacitance read from the slow Liberty"
+}
+
 set cell_limit 0.300
 set cap_file $eco_dir/capacitance.txt
 set_max_capacitance [expr {$cell_limit * $dout_margin}] [current_design]
@@ -91,10 +108,11 @@ foreach line [split $cap_text \n] {
     if {$inst eq "NULL"} {
         utl::error FLW 111 "$cap_file: instance of $name not found"
     }
+    set master [[$inst getMaster] getName]
+    if {$master in $sram_masters || ![dict exists $cell_limits $master]} continue
+    if {$load <= [dict get $cell_limits $master] * $dout_margin} continue
     set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    if {[[$inst getMaster] getName] in $sram_masters} continue
-    if {![$iterm isOutputSignal]} continue
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![$iterm isOutputSignal]} continue
     lappend near [list $iterm [get_nets [[$iterm getNet] getName]] $load]
     incr cells_near
 }
@@ -118,10 +136,22 @@ foreach entry $near {
         set x [$box xMin]
         set y [$box yMin]
     }
-    insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name limit_buffer_$index -net_name limit_net_$index
-    puts [format "limit_buffer_%d on %s/%s, %.2f fF" $index [[$iterm getInst] getName] \
+    # insert_buffer refuses some flop outputs (RSZ-3009 on u_mask's
+    # running[76] in run 41), and those take the next drive strength.
+    set inst [$iterm getInst]
+    if {[catch {insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name limit_buffer_$index -net_name limit_net_$index} message]} {
+        set master   [[$inst getMaster] getName]
+        set stronger [regsub {_1$} $master _2]
+        if {$stronger eq $master || [[ord::get_db] findMaster $stronger] eq "NULL"} {
+            utl::error FLW 113 "[$inst getName]/[[$iterm getMTerm] getName]: no buffer ($message) and no stronger cell than $master"
+        }
+        replace_cell [get_cells [$inst getName]] $stronger
+        puts [format "%s from %s to %s, %.2f fF" [$inst getName] $master $stronger [expr {$load * 1000}]]
+        continue
+    }
+    puts [format "limit_buffer_%d on %s/%s, %.2f fF" $index [$inst getName] \
         [[$iterm getMTerm] getName] [expr {$load * 1000}]]
     incr index
 }
