@@ -488,7 +488,7 @@ its own record.
      - route_run40.rst
    * - 41
      - d6468cd (issue 31: timing loop's six pull-in gears, carrier loop's turn detection and gear 4 floor); clean build, 12 threads
-     - GDS and views; whole sign-off in progress, electrical fails on one flop output (300.3 fF against 300)
+     - GDS, views and whole sign-off: SIGNOFF FAIL, electrical on one flop output (300.3 fF against 300), DRC clean, port skew 0.288 ns
      - -0.01 placed, -1.51 at global route, -0.134 after the ECO repair, -0.796 after the full reroute, +0.041 from the fix stage on
      - -0.01 placed, -679 at global route, 0 from the fix stage on
      - +0.022 fast from the fix stage on (flow estimate)

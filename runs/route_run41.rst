@@ -89,15 +89,22 @@ A_DOUT[6], delay-buffer SRAM 2 A_DOUT[44] and SRAM 3 A_DOUT[14]).
 ===========
 
 The whole sign-off of run 41 (``signoff run signoff/evm_analyzer.toml
--j 12 --record``, from commit 61c7fd2) was started once the GDS was
-written. Of the checks ended by the time of this record, lock, design,
-structure, antenna, placement, equivalence, bench, coverage,
-parasitics, grid, corners, slack and crossings pass and size is open on
-its pending row. Electrical fails on one pin, in both modes:
+-j 12 --record``, from commit 61c7fd2, 6,584 s of DRC) gave SIGNOFF FAIL:
+27 checks passed, size is open on its pending row, and electrical fails
+on one pin in both modes:
 
 ::
 
     fail capacitance/func/slow_1p08V_125C: 1 pins over; worst live_i[8]$_DFFE_PN0P_/Q 300.3 fF (at most 300)
+
+Every other check passes: setup and hold at every corner in both modes,
+clocks (port skew of core_clk 0.288 ns against 0.5, clock pin slew
+138.5 ps against 150), DRC (862 rules, no marker), LVS, antenna,
+routing, equivalence, the RTL comparison, gate-level simulation, power
+(190.5 mW), IR drop (0.64% VDD, 0.63% VSS), bench, coverage, mutants (27
+of 30 and 17 of 20), crossings, parasitics, corners, SDC, constraints,
+exceptions, structure, placement, macros and grid. runs/signoff.csv
+holds its figures.
 
 The slack figures are listed in the following table with run 40's.
 
@@ -109,10 +116,16 @@ setup, shift, slow              +0.391 ns                 +0.500 ns
 hold, slow/typ/fast             +0.141, +0.079, +0.009 ns +0.085, +0.067, +0.022 ns
 =============================== ========================= =========================
 
-The flow's extraction read that net under 300 fF, so no stage acted on
-it. The limits stage now also buffers every cell output over 95% of its
-limit (commit 89aadb3), and the limits, faults and GDS stages are run
-again on run 41's skewed database, which needs a new whole sign-off.
+The trim stage's count of capacitance violators reported none, though
+the limits stage's own report on the same extraction later read that
+net at 300.26 fF. The limits stage now also buffers every cell output
+over 95% of its own Liberty limit (commits 89aadb3 and 96f73c1). Run
+again on a copy of run 41's skewed database (build folder outside the
+repository), it put sg13g2_buf_4 cells on the six SRAM outputs and on
+four flop outputs at 287.0 to 300.3 fF (live_i[8], chip-buffer
+write_data[6], meas_frequency[17] and u_barker.input_i[6]), and the
+faults stage and the GDS were written again. No sign-off has been run
+on that database, so its timing, DRC and LVS are not known.
 
 The clock report on the final database puts every SRAM clock pin ahead
 of its capture registers by 249 ps or more at slow_1p08V_125C and 91 ps
