@@ -244,7 +244,16 @@ their bandwidths do not change with the signal level.
 The correlation runs at four samples per chip on the signs of i and q, with
 the 11-chip Barker sequence +1 -1 +1 +1 -1 +1 +1 +1 -1 -1 -1. In each symbol
 of 44 correlation points the point with the largest squared magnitude is the
-peak. The peak is the middle of a plateau of equal maxima. Symbols are
+peak. The sign correlations take few values, so the maximum is usually
+reached at several points. Each run of adjacent points at the maximum is a
+plateau, and the peak is the middle of the widest plateau of the symbol, or
+the earlier of its two middle points. Of equally wide plateaus the one that
+starts first is kept, so a narrower plateau elsewhere in the symbol, such as
+a single point that reaches the same value, does not move the peak. The
+correlation repeats every symbol, so a plateau that ends at point 43
+continues with the plateau that starts at point 0. Such a plateau starts at
+its first point at the end of the symbol, and a middle beyond point 43 is
+counted on from point 0. Symbols are
 counted from the power crossing, so that the first symbol after it holds
 the first full correlation of the packet. A symbol that ran before the
 crossing would hold only part of it and, with a grid that runs freely,

@@ -56,12 +56,32 @@ def near(newer, older, lost=None):
     return False
 
 
+def plateau_peak(magnitude):
+    """Middle of the widest run of equal maxima, the earliest of equally
+    wide ones. A run that reaches the last point continues with the run
+    from point 0, since the correlation repeats every symbol, and starts
+    where its part at the end starts."""
+    best = max(magnitude)
+    runs = []
+    for point, value in enumerate(magnitude):
+        if value != best:
+            continue
+        if runs and runs[-1][0] + runs[-1][1] == point:
+            runs[-1][1] += 1
+        else:
+            runs.append([point, 1])
+    if len(runs) > 1 and runs[0][0] == 0 and runs[-1][0] + runs[-1][1] == POINTS:
+        runs[-1][1] += runs[0][1]
+        runs = runs[1:]
+    first, width = max(runs, key=lambda run: (run[1], -run[0]))
+    return (first + (width - 1) // 2) % POINTS
+
+
 def symbol_peaks(i, q, crossing, symbols):
     """Peak point of each symbol after the crossing, the middle of its plateau.
 
     Point 0 is the first even sample after the crossing block, as the
-    testbench's valid patterns give it. A plateau that runs across the end
-    of the grid counts from point 0 to point 43, so its middle is 21.
+    testbench's valid patterns give it.
     """
     negative_i = (i >> 6) < 0
     negative_q = (q >> 6) < 0
@@ -77,16 +97,8 @@ def symbol_peaks(i, q, crossing, symbols):
             wrong_i = int(np.sum(negative_i[taps] ^ np.array(NEGATIVE, dtype=bool)))
             wrong_q = int(np.sum(negative_q[taps] ^ np.array(NEGATIVE, dtype=bool)))
             magnitude.append(SQUARED.get(wrong_i, 1) + SQUARED.get(wrong_q, 1))
-        best = magnitude[0]
-        first = last = 0
-        for point in range(1, POINTS):
-            if magnitude[point] > best:
-                best = magnitude[point]
-                first = last = point
-            elif magnitude[point] == best:
-                last = point
-        peaks.append(first + (last - first) // 2)
-        strong.append(best)
+        peaks.append(plateau_peak(magnitude))
+        strong.append(max(magnitude))
     return peaks, strong
 
 

@@ -21,6 +21,7 @@ from model.analysis import (FRAME, MASK_BLOCK, MASK_OFFSETS, PIVOT_LIMIT, Packet
                             iq_from_terms, mask_ratios, mask_window, measure, packet_end, preamble_axis,
                             receive)
 from model.channel import Capture, Impairments, SAMPLE_RATE  # noqa: E402
+from model.detector_grid import POINTS, plateau_peak  # noqa: E402
 from model.dsss import (CHIPS_PER_BYTE, LONG_SFD, SHORT_SFD, SIGNAL, Ppdu, cck_chips, cck_psdu,  # noqa: E402
                         crc16, decode_header, length_field, lsb_first)
 
@@ -371,6 +372,30 @@ def test_settled_loop_wander():
     settled = phase[:, 1024:]
     means = settled.reshape(16, -1, 128).mean(axis=2)
     assert np.std(means) > 0.5 * np.std(settled), (np.std(means), np.std(settled))
+
+
+def test_plateau_peak():
+    def peak(runs, low=50):
+        magnitude = [low] * POINTS
+        for first, width, value in runs:
+            for point in range(first, first + width):
+                magnitude[point % POINTS] = value
+        return plateau_peak(magnitude)
+
+    # an earlier point of the same magnitude, as in the first symbol of
+    # sweep_lag_a4b5 packet 1, and a later one
+    assert peak([(28, 1, 130), (29, 1, 82), (39, 3, 130)]) == 40
+    assert peak([(10, 3, 242), (30, 1, 242)]) == 11
+    assert peak([(12, 1, 242), (20, 4, 242), (30, 2, 242)]) == 21
+    # equally wide runs keep the first, a higher point starts afresh
+    assert peak([(5, 2, 170), (20, 2, 170)]) == 5
+    assert peak([(5, 3, 170), (20, 1, 242)]) == 20
+    # runs across the end of the symbol
+    assert peak([(42, 4, 242)]) == 43
+    assert peak([(43, 3, 242)]) == 0
+    assert peak([(42, 3, 242), (10, 2, 242)]) == 43
+    assert peak([(42, 3, 242), (10, 3, 242)]) == 11
+    assert peak([(0, POINTS, 242)]) == 21
 
 
 TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]

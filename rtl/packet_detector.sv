@@ -394,27 +394,47 @@ module packet_detector (
     // Peak of each symbol
     // ------------------------------------------------------------------------
     // Equal maxima form a plateau of about three points around the chip
-    // centre, so the peak is taken at the middle of the first and last. The
-    // fine correlation follows the middle for plateaus of up to four points
-    // and stays at the second point of wider ones.
+    // centre, so the peak is taken at the middle of the plateau. A point
+    // elsewhere in the symbol can reach the same quantized magnitude, so
+    // each run of contiguous equal maxima is a plateau of its own, and the
+    // widest is kept (the earliest of equally wide ones). A run at the end
+    // of the symbol continues with the run at its start, because the
+    // correlation repeats every symbol. The fine correlation follows the
+    // middle for plateaus of up to four points and stays at the second
+    // point of wider ones.
     logic [5:0] point;
     logic [7:0] best_magnitude;
     logic [5:0] first_point;
-    logic [5:0] last_point;
+    logic [5:0] plateau_span;
     logic [1:0] first_phase;
     logic signed [9:0] best_i;
     logic signed [9:0] best_q;
     logic signed [9:0] before_i;
     logic signed [9:0] before_q;
     logic       new_symbol;
-    logic [5:0] plateau_width;
     logic [2:0] plateau_end;
+    logic [6:0] plateau_middle;
     logic       symbol_valid;
     logic [7:0] peak_magnitude;
     logic [5:0] peak_point;
     logic [1:0] peak_phase;
     logic signed [9:0] peak_i;
     logic signed [9:0] peak_q;
+
+    // Run of equal maxima that the last point belongs to
+    logic       run_open;
+    logic [5:0] run_point;
+    logic [5:0] run_span;
+    logic [1:0] run_phase;
+    logic signed [9:0] run_i;
+    logic signed [9:0] run_q;
+
+    // Run of equal magnitudes from point 0
+    logic       head_open;
+    logic [7:0] head_magnitude;
+    logic [5:0] head_length;
+    logic signed [9:0] head_i;
+    logic signed [9:0] head_q;
 
     // Symbols are counted from the power crossing. The first point after a
     // rise starts a symbol without reporting the one that it cuts short,
@@ -423,11 +443,11 @@ module packet_detector (
     logic       symbol_end;
     logic [5:0] point_now;
 
-    assign point_now     = grid_restart ? 6'd0 : point;
-    assign symbol_end    = (point == 6'd0) & ~grid_restart;
-    assign new_symbol    = (point_now == 6'd0);
-    assign plateau_width = last_point - first_point;
-    assign plateau_end   = {first_phase, 1'b0} + plateau_width[2:0];
+    assign point_now      = grid_restart ? 6'd0 : point;
+    assign symbol_end     = (point == 6'd0) & ~grid_restart;
+    assign new_symbol     = (point_now == 6'd0);
+    assign plateau_end    = {first_phase, 1'b0} + plateau_span[2:0];
+    assign plateau_middle = {1'b0, first_point} + {2'b0, plateau_span[5:1]};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -439,33 +459,122 @@ module packet_detector (
         end
     end
 
+    // Plateau candidate of this point
+    logic       point_higher;
+    logic       point_equal;
+    logic       run_continues;
+    logic [5:0] run_point_next;
+    logic [5:0] run_span_next;
+    logic [1:0] run_phase_next;
+    logic signed [9:0] run_i_next;
+    logic signed [9:0] run_q_next;
+    logic       run_joins_head;
+    logic [5:0] joined_span;
+    logic [5:0] candidate_span;
+    logic signed [9:0] candidate_i;
+    logic signed [9:0] candidate_q;
+
+    assign point_higher   = new_symbol || (magnitude > best_magnitude);
+    assign point_equal    = !new_symbol && (magnitude == best_magnitude);
+    assign run_continues  = point_equal && run_open;
+    assign run_point_next = run_continues ? run_point : point_now;
+    assign run_span_next  = run_continues ? run_span + 6'd1 : 6'd0;
+    assign run_phase_next = run_continues ? run_phase : magnitude_phase;
+    assign joined_span    = run_span_next + head_length;
+
+    // A head of the same magnitude that is not this run itself joins it at
+    // the last point. A higher point there cannot, because the head is
+    // below it.
+    assign run_joins_head = (point_now == 6'(POINTS - 1)) && point_equal && (run_point_next != 6'd0)
+                          && (head_magnitude == best_magnitude);
+    assign candidate_span = run_joins_head ? joined_span : run_span_next;
+
+    always_comb begin
+        if (!run_continues) begin
+            run_i_next = fine_i;
+            run_q_next = fine_q;
+        end else if (run_span_next == 6'd2) begin
+            run_i_next = before_i;
+            run_q_next = before_q;
+        end else begin
+            run_i_next = run_i;
+            run_q_next = run_q;
+        end
+
+        // Second point of a joined plateau: the head's first point after a
+        // single tail point, and this point after two
+        if (run_joins_head && (run_span_next == 6'd0) && (joined_span != 6'd1)) begin
+            candidate_i = head_i;
+            candidate_q = head_q;
+        end else if (run_joins_head && (run_span_next == 6'd1)) begin
+            candidate_i = fine_i;
+            candidate_q = fine_q;
+        end else begin
+            candidate_i = run_i_next;
+            candidate_q = run_q_next;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             point          <= '0;
             best_magnitude <= '0;
             first_point    <= '0;
-            last_point     <= '0;
+            plateau_span   <= '0;
             first_phase    <= '0;
             best_i         <= '0;
             best_q         <= '0;
+            run_open       <= 1'b0;
+            run_point      <= '0;
+            run_span       <= '0;
+            run_phase      <= '0;
+            run_i          <= '0;
+            run_q          <= '0;
+            head_open      <= 1'b0;
+            head_magnitude <= '0;
+            head_length    <= '0;
+            head_i         <= '0;
+            head_q         <= '0;
             symbol_valid   <= 1'b0;
         end else begin
             symbol_valid <= magnitude_valid & symbol_end;
             if (magnitude_valid) begin
                 point <= (point_now == 6'(POINTS - 1)) ? 6'd0 : point_now + 6'd1;
-                if (new_symbol || magnitude > best_magnitude) begin
+
+                if (point_higher) begin
                     best_magnitude <= magnitude;
-                    first_point    <= point_now;
-                    last_point     <= point_now;
-                    first_phase    <= magnitude_phase;
-                    best_i         <= fine_i;
-                    best_q         <= fine_q;
-                end else if (magnitude == best_magnitude) begin
-                    last_point <= point_now;
-                    if (point_now - first_point == 6'd2) begin
-                        best_i <= before_i;
-                        best_q <= before_q;
-                    end
+                end
+
+                // Run in progress
+                run_open <= point_higher | point_equal;
+                if (point_higher | point_equal) begin
+                    run_point <= run_point_next;
+                    run_span  <= run_span_next;
+                    run_phase <= run_phase_next;
+                    run_i     <= run_i_next;
+                    run_q     <= run_q_next;
+                end
+
+                // Widest plateau
+                if (point_higher || (point_equal && (candidate_span > plateau_span))) begin
+                    first_point  <= run_point_next;
+                    plateau_span <= candidate_span;
+                    first_phase  <= run_phase_next;
+                    best_i       <= candidate_i;
+                    best_q       <= candidate_q;
+                end
+
+                // Head run
+                if (new_symbol) begin
+                    head_open      <= 1'b1;
+                    head_magnitude <= magnitude;
+                    head_length    <= 6'd1;
+                    head_i         <= fine_i;
+                    head_q         <= fine_q;
+                end else if (head_open && (magnitude == head_magnitude)) begin
+                    head_length <= head_length + 6'd1;
+                end else begin
+                    head_open <= 1'b0;
                 end
             end
         end
@@ -481,7 +590,7 @@ module packet_detector (
     // Read only in the cycle of symbol_valid
     always_ff @(posedge clk) begin
         peak_magnitude <= best_magnitude;
-        peak_point     <= first_point + {1'b0, plateau_width[5:1]};
+        peak_point     <= (plateau_middle >= 7'(POINTS)) ? 6'(plateau_middle - 7'(POINTS)) : plateau_middle[5:0];
         peak_phase     <= plateau_end[2:1];
         peak_i         <= best_i;
         peak_q         <= best_q;
