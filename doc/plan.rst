@@ -409,6 +409,19 @@ much as the amplitude tolerance. One chip later the step no longer depends
 on the chip that it moves, and the measured amplitude is within its
 tolerance in every testbench run.
 
+In gear 6 the proportional term takes 3/32 of the sum of the last 11
+errors, 1.03 times their mean, in place of e(k-1) in v(k) and in the slot
+table below. The Gardner self-noise of the DBPSK preamble and header
+repeats with the 11-chip Barker code. Taken chip by chip it would move the
+chips by a fixed pattern of up to 0.02 sample at a gain of 2^-6, and
+because the pattern follows the chips' own values, the fit would take it
+as a timing offset that differs from its plain mean in theta (section
+6.4). In a window that runs from the preamble or header into the CCK PSDU
+that difference steps at the first PSDU chip, which adds about 0.1 ppm to
+the chip-clock error of a window of 3,000 chips. Over 11 chips the pattern
+sums to a constant and moves no chip. Within the loop's bandwidth the mean
+passes detector noise as the single error does.
+
 The slot of chip k runs as listed below, counted from the grant G of its
 read.
 
@@ -460,6 +473,12 @@ Over the window the least-squares slope of theta against k is accumulated
 from the sums of theta and of k theta. This slope holds all corrections that
 the loop made, proportional ones included, which the fit cannot see because
 they are already removed from the stored chips.
+
+The fit sees a sampling offset only through the chips that it moves,
+weighted by their slopes and their neighbours, while these sums weight
+every chip alike. The two agree for an offset that changes slowly over the
+window, but not for one that follows the chips' values from chip to chip,
+so the settled gear places no such pattern (section 6.3).
 
 7. Carrier loop
 ===============

@@ -215,6 +215,34 @@ module timing_loop (
     end
 
     // ------------------------------------------------------------------------
+    // Error window of the settled gear
+    // ------------------------------------------------------------------------
+    // In gear 6 the proportional term takes 3/32 of the sum of the last 11
+    // errors, about their mean. The Gardner self-noise repeats with the
+    // 11-chip Barker code of the preamble and header, and taken chip by chip
+    // it would move each chip by a pattern that follows the chips' own
+    // values. The fit reads such a pattern as a timing offset that theta
+    // does not hold, so a window that crosses into the PSDU would take a
+    // false chip-clock slope. Over 11 chips the pattern sums to a constant.
+    logic [9:0][19:0]   error_history;
+    logic signed [23:0] history_sum;
+    logic signed [23:0] window_sum;
+
+    assign window_sum = history_sum + 24'(error);
+
+    // The history needs no clear at a start, because by chip 128 it holds
+    // only the packet's own errors. The reset makes the sum match it.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            error_history <= '0;
+            history_sum   <= '0;
+        end else if (nco_update) begin
+            error_history <= {error_history[8:0], error};
+            history_sum   <= window_sum - 24'(signed'(error_history[9]));
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // PI filter and NCO
     // ------------------------------------------------------------------------
     // Position and integrator carry 24 fraction bits of a sample. With fewer,
@@ -226,7 +254,8 @@ module timing_loop (
     // after an update.
     logic [39:0]        position;
     logic signed [31:0] integrator;
-    logic signed [35:0] error_scaled;
+    logic signed [25:0] proportional_input;
+    logic signed [41:0] proportional_scaled;
     logic signed [35:0] error_integral_scaled;
     logic signed [31:0] integral_term;
     logic signed [31:0] integral_applied;
@@ -237,10 +266,14 @@ module timing_loop (
     logic [21:0]        base_low;
     logic [1:0]         base_carry;
 
-    assign error_scaled          = 36'(error) <<< 16;
     assign error_integral_scaled = 36'(error_integral) <<< 16;
     assign integral_term         = 32'(error_integral_scaled >>> integral_shift);
-    assign proportional_term     = 32'(error_scaled >>> proportional_shift);
+
+    // The pull-in gears scale the newest error by 32, so that one shift
+    // serves them and the 3/32 of the settled gear.
+    assign proportional_input    = integrating ? (26'(window_sum) <<< 1) + 26'(window_sum) : 26'(error) <<< 5;
+    assign proportional_scaled   = 42'(proportional_input) <<< 16;
+    assign proportional_term     = 32'(proportional_scaled >>> (proportional_shift + 6'd5));
     assign base_low              = {2'b00, position[19:0]} + {2'b00, integrator[19:0]} + {2'b00, proportional_previous[19:0]};
 
     always_ff @(posedge clk) begin
@@ -526,6 +559,21 @@ module timing_loop (
     position_held : assert property (
         @(posedge clk) disable iff (!rst_n)
         $past(nco_update || meas_start_late) || (position == $past(position))
+    );
+
+    function automatic logic signed [23:0] history_total(input logic [9:0][19:0] history);
+        logic signed [23:0] total;
+        total = '0;
+        for (int i = 0; i < 10; i++) begin
+            total = total + 24'(signed'(history[i]));
+        end
+        return total;
+    endfunction
+
+    // The running sum of the error window holds exactly its ten older errors
+    window_sum_held : assert property (
+        @(posedge clk) disable iff (!rst_n)
+        history_sum == history_total(error_history)
     );
 
     // The window's last chip never moves back past a chip already summed.
