@@ -224,21 +224,30 @@ module timing_loop (
     // values. The fit reads such a pattern as a timing offset that theta
     // does not hold, so a window that crosses into the PSDU would take a
     // false chip-clock slope. Over 11 chips the pattern sums to a constant.
+    //
+    // The sum is scaled and shifted in the cycle after the update, from a
+    // register, because its two carry chains and the shift would not fit in
+    // the update cycle. The history needs no clear at a start, since by chip
+    // 128 it holds only the packet's own errors, and the reset makes the
+    // running sum match it.
     logic [9:0][19:0]   error_history;
     logic signed [23:0] history_sum;
     logic signed [23:0] window_sum;
+    logic               settled_update;
 
-    assign window_sum = history_sum + 24'(error);
-
-    // The history needs no clear at a start, because by chip 128 it holds
-    // only the packet's own errors. The reset makes the sum match it.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            error_history <= '0;
-            history_sum   <= '0;
-        end else if (nco_update) begin
-            error_history <= {error_history[8:0], error};
-            history_sum   <= window_sum - 24'(signed'(error_history[9]));
+            error_history  <= '0;
+            history_sum    <= '0;
+            window_sum     <= '0;
+            settled_update <= 1'b0;
+        end else begin
+            settled_update <= nco_update & integrating;
+            if (nco_update) begin
+                error_history <= {error_history[8:0], error};
+                history_sum   <= history_sum + 24'(error) - 24'(signed'(error_history[9]));
+                window_sum    <= history_sum + 24'(error);
+            end
         end
     end
 
@@ -271,7 +280,7 @@ module timing_loop (
 
     // The pull-in gears scale the newest error by 32, so that one shift
     // serves them and the 3/32 of the settled gear.
-    assign proportional_input    = integrating ? (26'(window_sum) <<< 1) + 26'(window_sum) : 26'(error) <<< 5;
+    assign proportional_input    = settled_update ? (26'(window_sum) <<< 1) + 26'(window_sum) : 26'(error) <<< 5;
     assign proportional_scaled   = 42'(proportional_input) <<< 16;
     assign proportional_term     = 32'(proportional_scaled >>> (proportional_shift + 6'd5));
     assign base_low              = {2'b00, position[19:0]} + {2'b00, integrator[19:0]} + {2'b00, proportional_previous[19:0]};
@@ -292,7 +301,7 @@ module timing_loop (
             proportional_previous <= '0;
         end else if (meas_start_late) begin
             proportional_previous <= '0;
-        end else if (nco_update) begin
+        end else if ((nco_update && !integrating) || settled_update) begin
             proportional_previous <= proportional_term;
         end
     end
