@@ -438,10 +438,12 @@ G+4..8   Horner steps, on-time and mid-chip in turn, mid-chip point
          normalized at G+8, Gardner difference at G+8
 G+9      Gardner products of both parts and their sum, previous on-time
          point replaced
-G+10     error shifted into both terms, NCO loaded,
+G+10     error shifted into both terms (in gear 6 into the window sum
+         instead of the proportional term), NCO loaded,
          t(k+1) = t(k) + 8 + I(k-1) + Ki e(k) + Kp e(k-1),
          on-time point out
-G+11     next grant, integrator loaded
+G+11     next grant, integrator loaded, and in gear 6 the proportional
+         term from the window sum
 ======== ==============================================================
 
 The loop processes one chip in each slot of 11 cycles, and a slot runs its
