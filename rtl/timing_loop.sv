@@ -44,13 +44,12 @@ module timing_loop (
     localparam int          GAIN_SHIFT       = 4;
     // Level at which the error inputs need no normalization shift
     localparam logic [4:0]  FULL_LEVEL       = 5'd21;
-    // Last chip of pull-in gears 0 to 5
+    // Last chip of pull-in gears 0 to 4
     localparam logic [15:0] GEAR0_LAST_CHIP  = 16'd31;
-    localparam logic [15:0] GEAR1_LAST_CHIP  = 16'd63;
-    localparam logic [15:0] GEAR2_LAST_CHIP  = 16'd79;
-    localparam logic [15:0] GEAR3_LAST_CHIP  = 16'd95;
-    localparam logic [15:0] GEAR4_LAST_CHIP  = 16'd111;
-    localparam logic [15:0] GEAR5_LAST_CHIP  = 16'd127;
+    localparam logic [15:0] GEAR1_LAST_CHIP  = 16'd79;
+    localparam logic [15:0] GEAR2_LAST_CHIP  = 16'd95;
+    localparam logic [15:0] GEAR3_LAST_CHIP  = 16'd119;
+    localparam logic [15:0] GEAR4_LAST_CHIP  = 16'd127;
     // Proportional shift of gears 0 and 2 at full level, independent of LOOPS
     localparam logic [4:0]  PULL_IN_SHIFT    = 5'd7;
 
@@ -139,18 +138,20 @@ module timing_loop (
     assign level_deficit = (detect_level >= FULL_LEVEL) ? 5'd0 : FULL_LEVEL - detect_level;
     assign level_even    = ~level_deficit[0];
 
-    // Gears 0 to 5 take up the start offset at fixed gains with the
+    // Gears 0 to 4 take up the start offset at fixed gains with the
     // integrator held at 0, so the pull-in ends by chip 128 for every LOOPS
     // value. A chip-clock offset of 25 ppm leaves them a lag of a few
     // thousandths of a sample, whereas an integrator charged during the
     // pull-in would ring in the settled gear. Gear 0 runs at half the gain
     // of gear 1, because near half a chip the self-noise of the preamble
     // at the higher gain can throw an early start onto the previous chip.
-    // Gears 2 to 5 halve the gain every 16 chips. The self-noise of the
-    // preamble offsets the mean sampling point by about 0.7 times the gain,
-    // so the pull-in must end at a gain near the settled one.
+    // Gear 1 runs for 48 chips, because the Gardner error is weak for a
+    // chip 0 three samples off. Each halving of the gain leaves part of
+    // the self-noise of the preamble as an offset, and a gain near the
+    // settled one does not take that up by chip 128, so gears 2 to 4 end
+    // at 2^-5.
     // The settled gear runs at Kp / 4 and Ki / 4 of LOOPS, because at Kp
-    // the same self-noise moves single chips by up to 0.1 sample.
+    // the self-noise of the preamble moves single chips by up to 0.1 sample.
     always_comb begin
         case (gear)
             3'd0:    gear_end = chip_count == GEAR0_LAST_CHIP;
@@ -158,7 +159,6 @@ module timing_loop (
             3'd2:    gear_end = chip_count == GEAR2_LAST_CHIP;
             3'd3:    gear_end = chip_count == GEAR3_LAST_CHIP;
             3'd4:    gear_end = chip_count == GEAR4_LAST_CHIP;
-            3'd5:    gear_end = chip_count == GEAR5_LAST_CHIP;
             default: gear_end = 1'b0;
         endcase
     end
@@ -182,7 +182,7 @@ module timing_loop (
             gear <= gear + 3'd1;
             case (gear)
                 3'd0:    proportional_shift <= proportional_shift - 5'd1;
-                3'd5:    begin
+                3'd4:    begin
                     proportional_shift <= settled_shift;
                     integrating        <= 1'b1;
                 end
