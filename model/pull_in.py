@@ -1,0 +1,223 @@
+#!/usr/bin/env python3
+# ======================================================================
+# pull_in.py   timing-loop pull-in from the detector's chip 0
+# ======================================================================
+
+import argparse
+import os
+import sys
+from pathlib import Path
+
+# one BLAS thread, so that every machine sums in the same order
+for variable in ("OPENBLAS_NUM_THREADS", "OMP_NUM_THREADS", "MKL_NUM_THREADS"):
+    os.environ.setdefault(variable, "1")
+
+import numpy as np  # noqa: E402
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
+
+from model.analysis import Packet, interpolate  # noqa: E402
+from model.channel import SAMPLES_PER_CHIP, Capture, Impairments  # noqa: E402
+from model.detector_grid import first_samples, integer_parts  # noqa: E402
+from model.dsss import Ppdu  # noqa: E402
+
+# pull-in gears as (last chip, n) with the gain 2^-n (specification, section 6.3)
+GEARS = ((31, 3), (79, 2), (95, 3), (119, 4), (127, 5))
+# gears that halve the gain every 16 chips down to 2^-6, which must fail
+HALVING_GEARS = ((31, 3), (63, 2), (79, 3), (95, 4), (111, 5), (127, 6))
+
+# loop arithmetic of the RTL
+GAIN_SHIFT = 4
+FULL_LEVEL = 21
+ERROR_LIMIT = 511
+POINT_SCALE = 6
+
+# covered LOOPS fields (interface description, section 5)
+TIMING_KP = (4, 5, 6, 7)
+TIMING_KI = (9, 10, 11, 12)
+
+DETECT_POWER = 0x40
+DETECT_PEAK = 0x64
+REMAINDER_CHIPS = range(128, 139)     # one Barker symbol from chip 128
+SETTLED_CHIPS = range(200, 600)       # SYNC field of both preambles
+CLEAN_SNR = 60.0
+LIMIT = 0.25                          # samples, remainder at chip 128
+# Earlier starts lie near half a chip, where the Gardner error is 0 on
+# average, and are listed but not judged.
+JUDGED_FROM = -3.25
+
+
+# ----------------------------------------------------------------------
+# Loop
+# ----------------------------------------------------------------------
+
+def power_level(samples, end):
+    """Level of the specification, section 5, from the 88 samples before end."""
+    i, q = integer_parts(samples[end - 88:end])
+    return int(np.sum((i >> 4) ** 2 + (q >> 4) ** 2)).bit_length() + 1
+
+
+def limited(value):
+    return (np.clip(value.real, -ERROR_LIMIT - 1, ERROR_LIMIT)
+            + 1j * np.clip(value.imag, -ERROR_LIMIT - 1, ERROR_LIMIT))
+
+
+def timing_loop(samples, first, level, timing_kp, timing_ki, chips, gears=GEARS, integral=0.0):
+    """Sampling point of each chip, one row per start in first.
+
+    The loop of the specification, section 6.3, in floating point: the
+    Gardner error from the normalized and limited points, the proportional
+    term two chips after its error, the integrator held in the pull-in gears
+    and the settled gear at Kp / 4 and Ki / 4. timing_kp and timing_ki are
+    the LOOPS fields, one per row or one for all, and integral is the
+    integrator's start value in samples per chip.
+    """
+    deficit = max(0, FULL_LEVEL - level)
+    scale = POINT_SCALE * 2.0 ** (7 if deficit > 15 else deficit >> 1) / 64
+    unit = 2.0 ** -(8 + GAIN_SHIFT + 1 - (deficit & 1))
+    settled_p = unit * 2.0 ** -(np.asarray(timing_kp) + 2)
+    settled_i = unit * 2.0 ** -(np.asarray(timing_ki) + 3)
+
+    t = np.array(first, dtype=float)
+    out = np.empty((len(t), chips))
+    previous = None
+    proportional = np.zeros(len(t))
+    integral = np.full(len(t), integral)
+    for k in range(chips):
+        out[:, k] = t
+        y = interpolate(samples, t)
+        error = np.zeros(len(t))
+        if previous is not None:
+            difference = limited((previous - y) * scale)
+            middle = limited(interpolate(samples, t - SAMPLES_PER_CHIP / 2) * scale)
+            error = difference.real * middle.real + difference.imag * middle.imag
+        previous = y
+
+        gear = next((n for last, n in gears if k <= last), None)
+        if gear is None:
+            step = error * settled_p
+            integral = integral + error * settled_i
+        else:
+            step = error * unit * 2.0 ** -gear
+        t = t + SAMPLES_PER_CHIP + integral + proportional
+        proportional = step
+    return out
+
+
+# ----------------------------------------------------------------------
+# Packets
+# ----------------------------------------------------------------------
+
+def draw(rng, snr_db=None):
+    rate = int(rng.choice([10, 20, 55, 110]))
+    short = bool(rng.uniform() < 0.5) and rate != 10
+    epsilon = float(rng.uniform(-0.05, 0.05))
+    imp = Impairments(amplitude=float(rng.uniform(300, 1100)), gain_imbalance_db=float(20 * np.log10(1 + epsilon)),
+                      quadrature_deg=float(np.rad2deg(rng.uniform(-0.05, 0.05))),
+                      leakage_dbc=float(rng.uniform(-40, -15)), frequency_hz=float(rng.uniform(-62e3, 62e3)),
+                      clock_ppm=float(rng.uniform(-25, 25)), snr_db=float(rng.uniform(20, 45)))
+    if snr_db is not None:
+        imp.snr_db = snr_db
+    imp.start_phase = float(rng.uniform(0, 2 * np.pi))
+    imp.leakage_angle = float(rng.uniform(0, 2 * np.pi))
+    ppdu = Ppdu(rate, short, rng.integers(0, 256, 4))
+    capture = Capture(2000 + SAMPLES_PER_CHIP * 1500, imp.noise_power, rng)
+    first = 2000 + float(rng.uniform(0, SAMPLES_PER_CHIP))
+    capture.add_packet(ppdu.chips, first, imp, imp.noise_power)
+    return capture.quantize(), Packet(ppdu, imp, first)
+
+
+def chip0_offsets(count, seed):
+    """Chip 0 less the nearest chip instant, in samples, for every packet and
+    every sample count at sample 0."""
+    rng = np.random.default_rng(seed)
+    out = []
+    for _ in range(count):
+        samples, packet = draw(rng)
+        for first in first_samples(samples, int(packet.first_sample), DETECT_POWER, DETECT_PEAK):
+            if first is not None:
+                k = round((first - packet.first_sample) * (1 + packet.imp.delta) / SAMPLES_PER_CHIP)
+                out.append(float(first - packet.positions(k)))
+    return np.array(out)
+
+
+def remainders(count, seed, starts, gears):
+    """Mean offset of chips 128 to 138 from the settled sampling point, in
+    samples, for every packet, start and covered LOOPS value.
+
+    Chip 0 is placed on each of the 12 chips ahead of the first transmitted
+    chip in turn, so that it meets every phase of the Barker symbol. A loop
+    that settles on a neighbouring chip counts from that chip.
+    """
+    rng = np.random.default_rng(seed)
+    loops = [(kp, ki) for kp in TIMING_KP for ki in TIMING_KI]
+    kp, ki = (np.array(field) for field in zip(*loops))
+    out = np.empty((count, len(starts), len(loops)))
+    for n in range(count):
+        samples, packet = draw(rng, CLEAN_SNR)
+        chip0 = -12 + n % 12
+        centre = packet.positions(np.arange(chip0, chip0 + SETTLED_CHIPS.stop))
+        level = power_level(samples, int(centre[0]) + 460)
+
+        # settled gear from the chip centre with the integrator at the chip-clock offset
+        drift = SAMPLES_PER_CHIP / (1 + packet.imp.delta) - SAMPLES_PER_CHIP
+        settled = timing_loop(samples, np.full(len(loops), centre[0]), level, kp, ki, SETTLED_CHIPS.stop, gears=(),
+                              integral=drift)
+        settled = np.mean(settled[:, SETTLED_CHIPS] - centre[SETTLED_CHIPS], axis=1)
+
+        # one row per start and LOOPS value, since chips 130 on take the settled gear
+        pulled = timing_loop(samples, np.repeat(centre[0] + starts, len(loops)), level, np.tile(kp, len(starts)),
+                             np.tile(ki, len(starts)), REMAINDER_CHIPS.stop, gears)
+        offset = np.mean(pulled[:, REMAINDER_CHIPS] - centre[REMAINDER_CHIPS], axis=1)
+        offset = (offset + SAMPLES_PER_CHIP / 2) % SAMPLES_PER_CHIP - SAMPLES_PER_CHIP / 2
+        out[n] = offset.reshape(len(starts), len(loops)) - settled[None, :]
+    return out, loops
+
+
+# ----------------------------------------------------------------------
+# Sweep
+# ----------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="timing-loop pull-in over the detector's range of chip 0")
+    parser.add_argument("--range-packets", type=int, default=1200)
+    parser.add_argument("--packets", type=int, default=96)
+    parser.add_argument("--inject-fault", action="store_true",
+                        help="gears that halve the gain every 16 chips down to 2^-6, which must fail")
+    parser.add_argument("--limit", type=float, default=LIMIT)
+    args = parser.parse_args()
+    gears = HALVING_GEARS if args.inject_fault else GEARS
+
+    offsets = chip0_offsets(args.range_packets, seed=3601)
+    lowest, highest = float(offsets.min()), float(offsets.max())
+    print("chip 0 from %.2f to %.2f samples off the chip centre (%d detections)" % (lowest, highest, len(offsets)))
+    print("beyond 2.5 samples: %.2f%%" % (100 * np.mean(np.abs(offsets) > 2.5)))
+
+    starts = np.union1d(np.arange(np.ceil(lowest * 4) / 4, highest, 0.25), [lowest, highest, JUDGED_FROM])
+    found, loops = remainders(args.packets, 3602, starts, gears)
+    worst = np.max(np.abs(found), axis=0)
+    judged = starts >= JUDGED_FROM
+
+    print()
+    print("remainder at chip 128 (mean of chips 128 to 138) less the settled point, worst of %d packets,"
+          % args.packets)
+    print("starts from %.2f samples" % JUDGED_FROM)
+    print("TIMING_KP  TIMING_KI  worst   start from -2.75")
+    inner = starts >= -2.75
+    for index, (kp, ki) in enumerate(loops):
+        print("%-9d  %-9d  %.3f   %.3f" % (kp, ki, worst[judged, index].max(), worst[inner, index].max()))
+    print()
+    print("start   worst over LOOPS   packets over the limit")
+    for start, row, packets in zip(starts, worst, np.max(np.abs(found), axis=2).T):
+        print("%6.2f  %6.3f             %d%s" % (start, row.max(), np.sum(packets > args.limit),
+                                              "" if start >= JUDGED_FROM else "   not judged"))
+
+    largest = float(worst[judged].max())
+    verdict = "PASS" if largest <= args.limit else "FAIL"
+    print()
+    print("largest remainder from %.2f samples %.3f, limit %.3f: %s" % (JUDGED_FROM, largest, args.limit, verdict))
+    return 0 if verdict == "PASS" else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
