@@ -250,9 +250,13 @@ the first full correlation of the packet. A symbol that ran before the
 crossing would hold only part of it and, with a grid that runs freely,
 costs the packet one symbol of latency. A packet is detected when four
 consecutive symbols have their peaks within two points (counted circularly)
-of the newest, and each peak exceeds DETECT.PEAK. Each peak lies within one
-point of the chip centre, but the plateau narrows and moves when one of i
-and q is weak, so two peaks of one packet can lie two points apart.
+of the newest, and each peak exceeds DETECT.PEAK. The plateau narrows and
+moves when one of i and q is weak, or is not centred on the chip, so two
+peaks of one packet can lie two points apart. The packet's first sample,
+which lies on the chip phase of the peak, is therefore from 3.4 samples
+before to 3.8 samples after the chip centre, and 1.6% of detections lie
+more than 2.5 samples off (reference model description, section 9). The
+timing loop takes that up (section 6.3).
 
 At detection the detector gives:
 
@@ -356,47 +360,68 @@ gives the step v(k) = I(k) + Kp e(k-1) with I(k) = I(k-1) + Ki e(k), and the
 NCO moves to t(k+1) = t(k) + 8 + v(k). The gains are powers of two set in
 the LOOPS register.
 
-The loop runs in the seven gears listed in the following table. Kp and Ki
+The loop runs in the six gears listed in the following table. Kp and Ki
 are the LOOPS gains, and a gain given as 2^-n is the one that a TIMING_KP
-of n sets. The gear changes after the update of chips 31, 63, 79, 95, 111
-and 127.
+of n sets. The gear changes after the update of chips 31, 79, 95, 119 and
+127.
 
 ===== ============== ========= =========
 Gear  Chips          Kp        Ki
 ===== ============== ========= =========
 0     0 to 31        2^-3      0
-1     32 to 63       2^-2      0
-2     64 to 79       2^-3      0
-3     80 to 95       2^-4      0
-4     96 to 111      2^-5      0
-5     112 to 127     2^-6      0
-6     128 on         Kp / 4    Ki / 4
+1     32 to 79       2^-2      0
+2     80 to 95       2^-3      0
+3     96 to 119      2^-4      0
+4     120 to 127     2^-5      0
+5     128 on         Kp / 4    Ki / 4
 ===== ============== ========= =========
 
-Gears 0 to 5 take up the start offset with fixed gains and the integrator
+Gears 0 to 4 take up the start offset with fixed gains and the integrator
 held at 0, so the pull-in ends before chip 128, the lowest WINDOW.START,
 for every LOOPS value. An integrator that took part in the pull-in would
 swing by some hundred ppm and then ring for several hundred chips in the
 settled gear, so the applied timing over a window from chip 128 would not
 be linear. A chip-clock offset of 25 ppm leaves the proportional gears a
 lag of a few thousandths of a sample, which the integrator takes up in
-gear 6. Gear 6 reduces the Gardner self-noise of the preamble, which at
+gear 5. Gear 5 reduces the Gardner self-noise of the preamble, which at
 Kp moves single chips by up to 0.1 sample.
 
-The self-noise of the preamble also moves the mean sampling point early by
-about 0.7 times the proportional gain (0.09 samples at 2^-3 and 0.01 to
-0.02 samples at 2^-6). Gears 2 to 5 therefore halve the gain every 16 chips, so that
-the last pull-in gear runs at the reset value of gear 6 and leaves chip 128
-near the settled sampling point. Because the proportional term of chip k
-moves chip k+2, chips 128 and 129 are still placed at the gain of gear 5.
+The Gardner error of the preamble carries that self-noise as pairs of
+opposite errors on consecutive chips, about 1.6 times the gain in samples
+each. A gain change between the two chips of a pair leaves half of the
+step as an offset (0.2 sample from 2^-2 to 2^-3), and a gain near the
+settled one takes it up only over several hundred chips. Gears 2 to 4
+therefore halve the gain from 2^-2 only to 2^-5, with gear 3 the longest.
+Gear 1 lasts 48 chips, because about three samples off the chip centre
+the mean Gardner error is only a third of what its slope at the centre
+gives. Because the proportional term of chip k moves chip k+2, chips 128
+and 129 are still placed at the gain of gear 4.
 
-Chip 0 from 3.0 samples before to 3.9 samples after the chip centre is
-taken up to within 0.11 sample by chip 128. From 3.5 samples before the
-chip centre, chip 128 can still lie up to 0.27 samples off. A chip 0 at
-half a chip can settle on either neighbouring chip, because there the
-Gardner error is 0 on average. Gear 0 has half the gain of gear 1, because
-near half a chip the self-noise of the preamble at the higher gain can
-move an early start onto the previous chip.
+The detector gives chip 0 from 3.4 samples before to 3.8 samples after the
+chip centre (section 5). The offsets that the pull-in leaves at chip 128,
+as the mean over chips 128 to 138 less the settled sampling point of gear
+5, are listed in the following table. They are the largest of 96 clean
+packets in the reference model's loop model (reference model description,
+section 9) and hold at every covered LOOPS value. Noise adds the jitter of
+the loops, which the model's tolerance covers.
+
+=============================== ==================
+Chip 0 from the chip centre     Chip 128
+=============================== ==================
+2.75 before to 3.8 after        0.16 sample
+3.25 before to 2.75 before      0.25 sample
+3.4 before                      up to 2.05 samples
+=============================== ==================
+
+Near half a chip the Gardner error is 0 on average, so a chip 0 there can
+settle on either neighbouring chip. From 3.3 samples before the chip centre
+some packets are still on their way at chip 128 (18 of the 96 from 3.4
+samples before), and their first window chips from chip 128 are sampled
+off-centre. The detector gave such a chip 0 in 8 of the 9,600 detections
+of that sweep.
+Gear 0 has half the gain of gear 1, because near half a chip the
+self-noise of the preamble at the higher gain can move an early start onto
+the previous chip.
 
 The proportional term of chip k moves chip k+2, one chip after the integral
 term. The mid-chip point y_mid(k) holds about -0.12 times chip k+1 as
