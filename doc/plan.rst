@@ -443,7 +443,7 @@ much as the amplitude tolerance. One chip later the step no longer depends
 on the chip that it moves, and the measured amplitude is within its
 tolerance in every testbench run.
 
-In gear 6 the proportional term takes 3/32 of the sum of the last 11
+In gear 5 the proportional term takes 3/32 of the sum of the last 11
 errors, 1.03 times their mean, in place of e(k-1) in v(k) and in the slot
 table below. The Gardner self-noise of the DBPSK preamble and header
 repeats with the 11-chip Barker code. Taken chip by chip it would move the
@@ -472,11 +472,11 @@ G+4..8   Horner steps, on-time and mid-chip in turn, mid-chip point
          normalized at G+8, Gardner difference at G+8
 G+9      Gardner products of both parts and their sum, previous on-time
          point replaced
-G+10     error shifted into both terms (in gear 6 into the window sum
+G+10     error shifted into both terms (in gear 5 into the window sum
          instead of the proportional term), NCO loaded,
          t(k+1) = t(k) + 8 + I(k-1) + Ki e(k) + Kp e(k-1),
          on-time point out
-G+11     next grant, integrator loaded, and in gear 6 the proportional
+G+11     next grant, integrator loaded, and in gear 5 the proportional
          term from the window sum
 ======== ==============================================================
 

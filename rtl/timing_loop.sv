@@ -217,7 +217,7 @@ module timing_loop (
     // ------------------------------------------------------------------------
     // Error window of the settled gear
     // ------------------------------------------------------------------------
-    // In gear 6 the proportional term takes 3/32 of the sum of the last 11
+    // In the settled gear the proportional term takes 3/32 of the sum of the last 11
     // errors, about their mean. The Gardner self-noise repeats with the
     // 11-chip Barker code of the preamble and header, and taken chip by chip
     // it would move each chip by a pattern that follows the chips' own
