@@ -102,7 +102,8 @@ class Plan:
 
 class Case:
     def __init__(self, name, seed, start, length, plans, note, mask_blocks=MASK_BLOCKS,
-                 detect_power=DETECT_POWER, play_offset=None, circular_terms=None, loops=LOOPS, keep=None):
+                 detect_power=DETECT_POWER, play_offset=None, circular_terms=None, loops=LOOPS, keep=None,
+                 first=None):
         self.name = name
         self.seed = seed
         self.start = start
@@ -115,6 +116,7 @@ class Case:
         self.circular_terms = circular_terms
         self.loops = loops
         self.keep = keep
+        self.first = first
 
 
 # ----------------------------------------------------------------------
@@ -713,8 +715,10 @@ def pull_in_cases():
 
 # Packets of the random sweep of windows from chip 128 that fail on the
 # RTL, rebuilt draw for draw from the sweep's seeds. Each case is cut after
-# its failing packet, and the packets ahead of it stay in because they set
-# the noise, phases and lag that the failing packet saw.
+# its failing packet. The packets ahead of it are still drawn and placed,
+# so the failing packet keeps the noise and phases of the sweep. A case
+# marked alone also drops the samples ahead of that packet's lead, which
+# shortens its run, and the LAG cases keep the packet ahead of it.
 SWEEP_RATES = (10, 20, 55, 110)
 SWEEP_PACKETS = 4
 SWEEP_SHORTEST = 700             # chips past chip 128 in a window that the packet ends
@@ -756,23 +760,25 @@ def sweep_draws(seed, number, stress):
 
 def sweep_cases():
     table = [
-        # name, sweep seed, case, stress, LOOPS, failing packet, what fails
-        ("sweep_peak_4083_a4b5", 402, 2, True, LOOPS_LOWER, 0, "peak EVM"),
-        ("sweep_peak_4083_93a4", 402, 2, True, LOOPS, 0, "peak EVM"),
-        ("sweep_peak_2494_a4b5", 502, 7, True, LOOPS_LOWER, 3, "peak EVM"),
-        ("sweep_peak_2494_93a4", 502, 7, True, LOOPS, 3, "peak EVM"),
-        ("sweep_clock_93b4", 205, 15, False, LOOPS_TIMING_KI, 3, "chip-clock error"),
-        ("sweep_clock_8294", 107, 3, False, 0x8294, 1, "chip-clock error"),
-        ("sweep_lag_a4b5", 302, 14, False, LOOPS_LOWER, 1, "LAG"),
-        ("sweep_lag_a3a4", 503, 22, True, LOOPS_CARRIER_KI, 1, "LAG"),
+        # name, sweep seed, case, stress, LOOPS, failing packet, alone, what fails
+        ("sweep_peak_4083_a4b5", 402, 2, True, LOOPS_LOWER, 0, False, "peak EVM"),
+        ("sweep_peak_4083_93a4", 402, 2, True, LOOPS, 0, False, "peak EVM"),
+        ("sweep_peak_2494_a4b5", 502, 7, True, LOOPS_LOWER, 3, True, "peak EVM"),
+        ("sweep_peak_2494_93a4", 502, 7, True, LOOPS, 3, True, "peak EVM"),
+        ("sweep_clock_93b4", 205, 15, False, LOOPS_TIMING_KI, 3, True, "chip-clock error"),
+        ("sweep_clock_8294", 107, 3, False, 0x8294, 1, True, "chip-clock error"),
+        ("sweep_lag_a4b5", 302, 14, False, LOOPS_LOWER, 1, False, "LAG"),
+        ("sweep_lag_a3a4", 503, 22, True, LOOPS_CARRIER_KI, 1, False, "LAG"),
     ]
     cases = []
-    for name, seed, number, stress, loops, failing, field in table:
+    for name, seed, number, stress, loops, failing, alone, field in table:
         length, plans = sweep_draws(seed, number, stress)
-        cases.append(Case(name, seed * 1000 + number, 128, length, plans,
-                          "sweep %d case %d, LOOPS %04Xh, window 128 + %d, packet %d fails on %s"
-                          % (seed, number, loops, length, failing, field),
-                          mask_blocks=MASK_BLOCKS_END, loops=loops, keep=failing + 1))
+        note = "sweep %d case %d, LOOPS %04Xh, window 128 + %d, packet %d fails on %s" % (seed, number, loops, length,
+                                                                                        failing, field)
+        if alone:
+            note += ", kept alone"
+        cases.append(Case(name, seed * 1000 + number, 128, length, plans, note, mask_blocks=MASK_BLOCKS_END,
+                          loops=loops, keep=failing + 1, first=failing if alone else None))
     return cases
 
 
@@ -1011,6 +1017,7 @@ def build(case):
             "window_first": window_first, "window_chips": window_last - window_first + 1,
             "first_position": float(packet.positions(chip0)), "offsets": offsets,
             "window_end_sample": float(packet.positions(window_last)),
+            "number": len(packets),
         })
 
     # A kept head of the packets is cut after its last packet. The others
@@ -1018,7 +1025,23 @@ def build(case):
     packets = packets[:case.keep]
     end = int(math.ceil(packets[-1]["packet"].last_sample)) + LEAD
     samples = capture.quantize()[:end]
-    return samples, packets, capture.overload[:, :end]
+    overload = capture.overload[:, :end]
+
+    # A case that starts at a later packet drops the samples ahead of that
+    # packet's lead in whole detector symbols of 88 samples, which keeps the
+    # block of 8 and the parity of every sample that is kept.
+    if case.first:
+        packets = packets[case.first:]
+        cut = int(packets[0]["packet"].first_sample - LEAD) // 88 * 88
+        for item in packets:
+            item["packet"].first_sample -= cut
+            item["found"] = dict(item["found"], crossing=item["found"]["crossing"] - cut,
+                                 detection=item["found"]["detection"] - cut, peak=item["found"]["peak"] - cut)
+            item["first_position"] -= cut
+            item["window_end_sample"] -= cut
+        samples = samples[cut:]
+        overload = overload[:, cut:]
+    return samples, packets, overload
 
 
 # ----------------------------------------------------------------------
@@ -1173,7 +1196,7 @@ def write_case(case):
 
         axis = preamble_axis(samples, packet)
         nominal, tolerance, _ = window_expectation(samples, packet, item["window_first"], count, axis,
-                                                   case.seed * 100 + k, ended, case.loops)
+                                                   case.seed * 100 + item["number"], ended, case.loops)
         if plan.outlier is not None:
             chip = item["window_first"] + plan.outlier
             error = outlier_error(samples, packet, item["window_first"], count, chip)
