@@ -123,10 +123,13 @@ module evm_analyzer_tb;
   // as 0, so the last packet has no mask result. The frequency_step case
   // follows after a core reset, with the carrier stepped by 2.5 kHz 50 chips
   // ahead of each window of 64 chips, before the carrier loop has followed.
-  // The detect_wrap case ends the run with detection peaks on both sides of
-  // the end of the detector's symbol grid.
+  // The detect_wrap case follows with detection peaks on both sides of the
+  // end of the detector's symbol grid. The sweep_lag cases end the run with
+  // packets whose first symbol after the crossing holds equal maxima that
+  // are not adjacent, which must not delay the detection by a symbol.
   localparam string FREQUENCY_CASE = "frequency_step";
   localparam string WRAP_CASE      = "detect_wrap";
+  localparam string LAG_CASES [2]  = '{"sweep_lag_a3a4", "sweep_lag_a4b5"};
 
   task automatic run_timing();
     real   value;
@@ -145,6 +148,10 @@ module evm_analyzer_tb;
     later_ns = harness.case_time(harness.tc);
     harness.load_case(WRAP_CASE);
     later_ns += harness.case_time(harness.tc);
+    foreach (LAG_CASES[i]) begin
+      harness.load_case(LAG_CASES[i]);
+      later_ns += harness.case_time(harness.tc);
+    end
     harness.u_sink.ready_mode = READY_ALWAYS;
     harness.load_case("impairments");
     largest = 0.0;
@@ -207,6 +214,8 @@ module evm_analyzer_tb;
     harness.play_last  = -1;
     harness.run_next_case(FREQUENCY_CASE, READY_RANDOM);
     harness.run_next_case(WRAP_CASE, READY_RANDOM);
+    foreach (LAG_CASES[i])
+      harness.run_next_case(LAG_CASES[i], READY_RANDOM);
   endtask
 
   // ==========================================================================
@@ -1135,10 +1144,13 @@ module evm_analyzer_tb;
   // turn of the carrier in SYNC at -15 dBc, after which the leakage
   // estimate must have settled by chip 128, and start_pull_in needs the
   // frequency pull-in of 49 to 60 kHz ended by chip 128 at every LOOPS
-  // field one step lower.
-  localparam string CARRIER_CASES [10] = '{"carrier_leakage", "carrier_leakage_iq", "carrier_pull_in",
+  // field one step lower. The sweep_clock cases hold settled 11 Mb/s
+  // windows of about 3,000 chips at LOOPS 93B4h and 8294h, whose chip-clock
+  // error must stay within its tolerance.
+  localparam string CARRIER_CASES [12] = '{"carrier_leakage", "carrier_leakage_iq", "carrier_pull_in",
                                            "carrier_start", "carrier_mixed", "carrier_range", "carrier_early",
-                                           "start_step_128", "start_turn", "start_pull_in"};
+                                           "start_step_128", "start_turn", "start_pull_in",
+                                           "sweep_clock_93b4", "sweep_clock_8294"};
 
   task automatic run_carrier_loop();
     string names [$];
@@ -1180,10 +1192,14 @@ module evm_analyzer_tb;
   // of a chip off the chip centre, at the reset gains and with each LOOPS
   // field one step lower. Each case holds the packets of one WINDOW and
   // LOOPS setting. The start cases move chip 0 along the preamble with a
-  // raised DETECT.POWER.
-  localparam string LOOP_CASES [12] = '{"loops_reset", "loops_start", "loops_timing", "loops_carrier",
+  // raised DETECT.POWER. The sweep_peak cases hold 2 Mb/s windows at LOOPS
+  // A4B5h and 93A4h whose detection plateau lies off the chip centre, so
+  // chip 0 lies up to 3.2 samples early at one parity of the sample count.
+  localparam string LOOP_CASES [16] = '{"loops_reset", "loops_start", "loops_timing", "loops_carrier",
                                         "loops_lower", "loops_timing_kp", "loops_timing_ki", "loops_carrier_kp",
-                                        "loops_carrier_ki", "start_peak", "start_gear", "start_gear_high"};
+                                        "loops_carrier_ki", "start_peak", "start_gear", "start_gear_high",
+                                        "sweep_peak_2494_a4b5", "sweep_peak_4083_a4b5", "sweep_peak_2494_93a4",
+                                        "sweep_peak_4083_93a4"};
 
   task automatic run_loop_settling();
     string names [$];
