@@ -44,12 +44,10 @@ module timing_loop (
     localparam int          GAIN_SHIFT       = 4;
     // Level at which the error inputs need no normalization shift
     localparam logic [4:0]  FULL_LEVEL       = 5'd21;
-    // Last chip of pull-in gears 0 to 4
-    localparam logic [15:0] GEAR0_LAST_CHIP  = 16'd31;
-    localparam logic [15:0] GEAR1_LAST_CHIP  = 16'd79;
-    localparam logic [15:0] GEAR2_LAST_CHIP  = 16'd95;
-    localparam logic [15:0] GEAR3_LAST_CHIP  = 16'd119;
-    localparam logic [15:0] GEAR4_LAST_CHIP  = 16'd127;
+    // Last chip of pull-in gears 0 to 2
+    localparam logic [15:0] GEAR0_LAST_CHIP  = 16'd15;
+    localparam logic [15:0] GEAR1_LAST_CHIP  = 16'd95;
+    localparam logic [15:0] GEAR2_LAST_CHIP  = 16'd127;
     // Proportional shift of gears 0 and 2 at full level, independent of LOOPS
     localparam logic [4:0]  PULL_IN_SHIFT    = 5'd7;
 
@@ -131,34 +129,27 @@ module timing_loop (
     logic [4:0] settled_shift;
     logic [4:0] level_deficit;
     logic       level_even;
-    logic [2:0] gear;
+    logic [1:0] gear;
+    logic       windowed;
     logic       integrating;
     logic       gear_end;
 
     assign level_deficit = (detect_level >= FULL_LEVEL) ? 5'd0 : FULL_LEVEL - detect_level;
     assign level_even    = ~level_deficit[0];
 
-    // Gears 0 to 4 take up the start offset at fixed gains with the
+    // Gears 0 to 2 take up the start offset at fixed gains with the
     // integrator held at 0, so the pull-in ends by chip 128 for every LOOPS
     // value. A chip-clock offset of 25 ppm leaves them a lag of a few
     // thousandths of a sample, whereas an integrator charged during the
-    // pull-in would ring in the settled gear. Gear 0 runs at half the gain
-    // of gear 1, because near half a chip the self-noise of the preamble
-    // at the higher gain can throw an early start onto the previous chip.
-    // Gear 1 runs for 48 chips, because the Gardner error is weak for a
-    // chip 0 three samples off. Each halving of the gain leaves part of
-    // the self-noise of the preamble as an offset, and a gain near the
-    // settled one does not take that up by chip 128, so gears 2 to 4 end
-    // at 2^-5.
+    // pull-in would ring in the settled gear. Gear 0 takes each chip's own
+    // error, until the error window holds only the packet's errors.
     // The settled gear runs at Kp / 4 and Ki / 4 of LOOPS, because at Kp
     // the self-noise of the preamble moves single chips by up to 0.1 sample.
     always_comb begin
         case (gear)
-            3'd0:    gear_end = chip_count == GEAR0_LAST_CHIP;
-            3'd1:    gear_end = chip_count == GEAR1_LAST_CHIP;
-            3'd2:    gear_end = chip_count == GEAR2_LAST_CHIP;
-            3'd3:    gear_end = chip_count == GEAR3_LAST_CHIP;
-            3'd4:    gear_end = chip_count == GEAR4_LAST_CHIP;
+            2'd0:    gear_end = chip_count == GEAR0_LAST_CHIP;
+            2'd1:    gear_end = chip_count == GEAR1_LAST_CHIP;
+            2'd2:    gear_end = chip_count == GEAR2_LAST_CHIP;
             default: gear_end = 1'b0;
         endcase
     end
@@ -170,6 +161,7 @@ module timing_loop (
             integral_shift     <= '0;
             settled_shift      <= '0;
             gear               <= '0;
+            windowed           <= 1'b0;
             integrating        <= 1'b0;
         end else if (meas_start_late) begin
             input_shift        <= (level_deficit > 5'd15) ? 3'd7 : level_deficit[3:1];
@@ -177,16 +169,20 @@ module timing_loop (
             settled_shift      <= 5'(timing_kp) + 5'(GAIN_SHIFT + 2) + {4'd0, level_even};
             integral_shift     <= 5'(timing_ki) + 5'(GAIN_SHIFT + 3) + {4'd0, level_even};
             gear               <= '0;
+            windowed           <= 1'b0;
             integrating        <= 1'b0;
         end else if (nco_update && gear_end) begin
-            gear <= gear + 3'd1;
+            gear <= gear + 2'd1;
             case (gear)
-                3'd0:    proportional_shift <= proportional_shift - 5'd1;
-                3'd4:    begin
+                2'd0:    begin
+                    proportional_shift <= proportional_shift - 5'd1;
+                    windowed           <= 1'b1;
+                end
+                2'd1:    proportional_shift <= proportional_shift + 5'd1;
+                default: begin
                     proportional_shift <= settled_shift;
                     integrating        <= 1'b1;
                 end
-                default: proportional_shift <= proportional_shift + 5'd1;
             endcase
         end
     end
@@ -215,34 +211,35 @@ module timing_loop (
     end
 
     // ------------------------------------------------------------------------
-    // Error window of the settled gear
+    // Error window
     // ------------------------------------------------------------------------
-    // In the settled gear the proportional term takes 3/32 of the sum of the last 11
-    // errors, about their mean. The Gardner self-noise repeats with the
+    // From gear 1 on the proportional term takes 3/32 of the sum of the last
+    // 11 errors, about their mean. The Gardner self-noise repeats with the
     // 11-chip Barker code of the preamble and header, and taken chip by chip
     // it would move each chip by a pattern that follows the chips' own
-    // values. The fit reads such a pattern as a timing offset that theta
-    // does not hold, so a window that crosses into the PSDU would take a
-    // false chip-clock slope. Over 11 chips the pattern sums to a constant.
+    // values. A gain change would freeze part of that pattern as an offset,
+    // and in the settled gear the fit would read it as a timing offset that
+    // theta does not hold, so a window that crosses into the PSDU would take
+    // a false chip-clock slope. Over 11 chips the pattern sums to a constant.
     //
     // The sum is scaled and shifted in the cycle after the update, from a
     // register, because its two carry chains and the shift would not fit in
     // the update cycle. The history needs no clear at a start, since by chip
-    // 128 it holds only the packet's own errors, and the reset makes the
+    // 16 it holds only the packet's own errors, and the reset makes the
     // running sum match it.
     logic [9:0][19:0]   error_history;
     logic signed [23:0] history_sum;
     logic signed [23:0] window_sum;
-    logic               settled_update;
+    logic               window_update;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             error_history  <= '0;
             history_sum    <= '0;
             window_sum     <= '0;
-            settled_update <= 1'b0;
+            window_update  <= 1'b0;
         end else begin
-            settled_update <= nco_update & integrating;
+            window_update  <= nco_update & windowed;
             if (nco_update) begin
                 error_history <= {error_history[8:0], error};
                 history_sum   <= history_sum + 24'(error) - 24'(signed'(error_history[9]));
@@ -278,9 +275,9 @@ module timing_loop (
     assign error_integral_scaled = 36'(error_integral) <<< 16;
     assign integral_term         = 32'(error_integral_scaled >>> integral_shift);
 
-    // The pull-in gears scale the newest error by 32, so that one shift
-    // serves them and the 3/32 of the settled gear.
-    assign proportional_input    = settled_update ? (26'(window_sum) <<< 1) + 26'(window_sum) : 26'(error) <<< 5;
+    // Gear 0 scales the newest error by 32, so that one shift serves it and
+    // the 3/32 of the window.
+    assign proportional_input    = window_update ? (26'(window_sum) <<< 1) + 26'(window_sum) : 26'(error) <<< 5;
     assign proportional_scaled   = 42'(proportional_input) <<< 16;
     assign proportional_term     = 32'(proportional_scaled >>> (proportional_shift + 6'd5));
     assign base_low              = {2'b00, position[19:0]} + {2'b00, integrator[19:0]} + {2'b00, proportional_previous[19:0]};
@@ -301,7 +298,7 @@ module timing_loop (
             proportional_previous <= '0;
         end else if (meas_start_late) begin
             proportional_previous <= '0;
-        end else if ((nco_update && !integrating) || settled_update) begin
+        end else if ((nco_update && !windowed) || window_update) begin
             proportional_previous <= proportional_term;
         end
     end
