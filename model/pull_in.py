@@ -21,10 +21,18 @@ from model.channel import SAMPLES_PER_CHIP, Capture, Impairments  # noqa: E402
 from model.detector_grid import first_samples, integer_parts  # noqa: E402
 from model.dsss import Ppdu  # noqa: E402
 
-# pull-in gears as (last chip, n) with the gain 2^-n (specification, section 6.3)
-GEARS = ((31, 3), (79, 2), (95, 3), (119, 4), (127, 5))
-# gears that halve the gain every 16 chips down to 2^-6, which must fail
-HALVING_GEARS = ((31, 3), (63, 2), (79, 3), (95, 4), (111, 5), (127, 6))
+# pull-in gears as (last chip, n, window) with the gain 2^-n on the newest
+# error or on the error window (specification, section 6.3)
+GEARS = ((15, 3, False), (95, 2, True), (127, 3, True))
+# earlier gears, which must fail: five gears and the settled gear on the
+# window, and gears that halve the gain every 16 chips down to 2^-6 with
+# the settled gear on the newest error
+FAULTS = {
+    "five": (((31, 3, False), (79, 2, False), (95, 3, False), (119, 4, False), (127, 5, False)), True),
+    "halving": (((31, 3, False), (63, 2, False), (79, 3, False), (95, 4, False), (111, 5, False),
+                 (127, 6, False)), False),
+}
+WINDOW = 11
 
 # loop arithmetic of the RTL
 GAIN_SHIFT = 4
@@ -41,10 +49,8 @@ DETECT_PEAK = 0x64
 REMAINDER_CHIPS = range(128, 139)     # one Barker symbol from chip 128
 SETTLED_CHIPS = range(200, 600)       # SYNC field of both preambles
 CLEAN_SNR = 60.0
-LIMIT = 0.25                          # samples, remainder at chip 128
-# Earlier starts lie near half a chip, where the Gardner error is 0 on
-# average, and are listed but not judged.
-JUDGED_FROM = -3.25
+# samples, about the largest excursion of the settled loop's 11-chip mean
+LIMIT = 0.05
 
 
 # ----------------------------------------------------------------------
@@ -62,14 +68,15 @@ def limited(value):
             + 1j * np.clip(value.imag, -ERROR_LIMIT - 1, ERROR_LIMIT))
 
 
-def timing_loop(samples, first, level, timing_kp, timing_ki, chips, gears=GEARS, integral=0.0):
+def timing_loop(samples, first, level, timing_kp, timing_ki, chips, gears=GEARS, integral=0.0, settled_window=True):
     """Sampling point of each chip, one row per start in first.
 
     The loop of the specification, section 6.3, in floating point: the
     Gardner error from the normalized and limited points, the proportional
-    term two chips after its error, the integrator held in the pull-in gears
-    and the settled gear at Kp / 4 and Ki / 4. timing_kp and timing_ki are
-    the LOOPS fields, one per row or one for all, and integral is the
+    term two chips after its error, from the newest error or from 3/32 of
+    the sum of the last 11, the integrator held in the pull-in gears and
+    the settled gear at Kp / 4 and Ki / 4. timing_kp and timing_ki are the
+    LOOPS fields, one per row or one for all, and integral is the
     integrator's start value in samples per chip.
     """
     deficit = max(0, FULL_LEVEL - level)
@@ -83,6 +90,7 @@ def timing_loop(samples, first, level, timing_kp, timing_ki, chips, gears=GEARS,
     previous = None
     proportional = np.zeros(len(t))
     integral = np.full(len(t), integral)
+    history = np.zeros((WINDOW, len(t)))
     for k in range(chips):
         out[:, k] = t
         y = interpolate(samples, t)
@@ -92,13 +100,15 @@ def timing_loop(samples, first, level, timing_kp, timing_ki, chips, gears=GEARS,
             middle = limited(interpolate(samples, t - SAMPLES_PER_CHIP / 2) * scale)
             error = difference.real * middle.real + difference.imag * middle.imag
         previous = y
+        history[k % WINDOW] = error
+        window = history.sum(axis=0) * 3 / 32
 
-        gear = next((n for last, n in gears if k <= last), None)
+        gear = next((gear for gear in gears if k <= gear[0]), None)
         if gear is None:
-            step = error * settled_p
+            step = (window if settled_window else error) * settled_p
             integral = integral + error * settled_i
         else:
-            step = error * unit * 2.0 ** -gear
+            step = (window if gear[2] else error) * unit * 2.0 ** -gear[1]
         t = t + SAMPLES_PER_CHIP + integral + proportional
         proportional = step
     return out
@@ -141,9 +151,11 @@ def chip0_offsets(count, seed):
     return np.array(out)
 
 
-def remainders(count, seed, starts, gears):
+def remainders(count, seed, starts, gears, settled_window=True, snr_db=CLEAN_SNR):
     """Mean offset of chips 128 to 138 from the settled sampling point, in
-    samples, for every packet, start and covered LOOPS value.
+    samples, for every packet, start and covered LOOPS value, and the
+    largest deviation of the settled loop's mean over 11 chips from its
+    settled point, for every packet and LOOPS value.
 
     Chip 0 is placed on each of the 12 chips ahead of the first transmitted
     chip in turn, so that it meets every phase of the Barker symbol. A loop
@@ -153,8 +165,9 @@ def remainders(count, seed, starts, gears):
     loops = [(kp, ki) for kp in TIMING_KP for ki in TIMING_KI]
     kp, ki = (np.array(field) for field in zip(*loops))
     out = np.empty((count, len(starts), len(loops)))
+    wander = np.empty((count, len(loops)))
     for n in range(count):
-        samples, packet = draw(rng, CLEAN_SNR)
+        samples, packet = draw(rng, snr_db)
         chip0 = -12 + n % 12
         centre = packet.positions(np.arange(chip0, chip0 + SETTLED_CHIPS.stop))
         level = power_level(samples, int(centre[0]) + 460)
@@ -162,16 +175,20 @@ def remainders(count, seed, starts, gears):
         # settled gear from the chip centre with the integrator at the chip-clock offset
         drift = SAMPLES_PER_CHIP / (1 + packet.imp.delta) - SAMPLES_PER_CHIP
         settled = timing_loop(samples, np.full(len(loops), centre[0]), level, kp, ki, SETTLED_CHIPS.stop, gears=(),
-                              integral=drift)
-        settled = np.mean(settled[:, SETTLED_CHIPS] - centre[SETTLED_CHIPS], axis=1)
+                              integral=drift, settled_window=settled_window)
+        settled = settled[:, SETTLED_CHIPS] - centre[SETTLED_CHIPS]
+        point = np.mean(settled, axis=1)
+        running = np.cumsum(np.pad(settled - point[:, None], ((0, 0), (1, 0))), axis=1)
+        wander[n] = np.max(np.abs(running[:, len(REMAINDER_CHIPS):] - running[:, :-len(REMAINDER_CHIPS)]), axis=1) \
+            / len(REMAINDER_CHIPS)
 
         # one row per start and LOOPS value, since chips 130 on take the settled gear
         pulled = timing_loop(samples, np.repeat(centre[0] + starts, len(loops)), level, np.tile(kp, len(starts)),
-                             np.tile(ki, len(starts)), REMAINDER_CHIPS.stop, gears)
+                             np.tile(ki, len(starts)), REMAINDER_CHIPS.stop, gears, settled_window=settled_window)
         offset = np.mean(pulled[:, REMAINDER_CHIPS] - centre[REMAINDER_CHIPS], axis=1)
         offset = (offset + SAMPLES_PER_CHIP / 2) % SAMPLES_PER_CHIP - SAMPLES_PER_CHIP / 2
-        out[n] = offset.reshape(len(starts), len(loops)) - settled[None, :]
-    return out, loops
+        out[n] = offset.reshape(len(starts), len(loops)) - point[None, :]
+    return out, wander, loops
 
 
 # ----------------------------------------------------------------------
@@ -182,40 +199,41 @@ def main():
     parser = argparse.ArgumentParser(description="timing-loop pull-in over the detector's range of chip 0")
     parser.add_argument("--range-packets", type=int, default=1200)
     parser.add_argument("--packets", type=int, default=96)
-    parser.add_argument("--inject-fault", action="store_true",
-                        help="gears that halve the gain every 16 chips down to 2^-6, which must fail")
+    parser.add_argument("--snr", type=float, default=CLEAN_SNR, help="SNR of the packets of the pull-in, dB")
+    parser.add_argument("--inject-fault", choices=sorted(FAULTS),
+                        help="earlier gears (five pull-in gears, or halvings down to 2^-6), which must fail")
     parser.add_argument("--limit", type=float, default=LIMIT)
     args = parser.parse_args()
-    gears = HALVING_GEARS if args.inject_fault else GEARS
+    gears, settled_window = FAULTS[args.inject_fault] if args.inject_fault else (GEARS, True)
 
     offsets = chip0_offsets(args.range_packets, seed=3601)
     lowest, highest = float(offsets.min()), float(offsets.max())
     print("chip 0 from %.2f to %.2f samples off the chip centre (%d detections)" % (lowest, highest, len(offsets)))
     print("beyond 2.5 samples: %.2f%%" % (100 * np.mean(np.abs(offsets) > 2.5)))
 
-    starts = np.union1d(np.arange(np.ceil(lowest * 4) / 4, highest, 0.25), [lowest, highest, JUDGED_FROM])
-    found, loops = remainders(args.packets, 3602, starts, gears)
+    starts = np.union1d(np.arange(np.ceil(lowest * 4) / 4, highest, 0.25), [lowest, highest])
+    found, wander, loops = remainders(args.packets, 3602, starts, gears, settled_window, args.snr)
     worst = np.max(np.abs(found), axis=0)
-    judged = starts >= JUDGED_FROM
+    inner = np.abs(starts) <= 2.75
 
     print()
-    print("remainder at chip 128 (mean of chips 128 to 138) less the settled point, worst of %d packets,"
-          % args.packets)
-    print("starts from %.2f samples" % JUDGED_FROM)
-    print("TIMING_KP  TIMING_KI  worst   start from -2.75")
-    inner = starts >= -2.75
+    print("remainder at chip 128 (mean of chips 128 to 138) less the settled point, worst of %d packets at %.0f dB,"
+          % (args.packets, args.snr))
+    print("against the largest deviation of the settled loop's 11-chip mean from its settled point")
+    print("TIMING_KP  TIMING_KI  worst   within 2.75   settled deviation")
     for index, (kp, ki) in enumerate(loops):
-        print("%-9d  %-9d  %.3f   %.3f" % (kp, ki, worst[judged, index].max(), worst[inner, index].max()))
+        print("%-9d  %-9d  %.3f   %.3f         %.3f" % (kp, ki, worst[:, index].max(), worst[inner, index].max(),
+                                                        wander[:, index].max()))
     print()
     print("start   worst over LOOPS   packets over the limit")
     for start, row, packets in zip(starts, worst, np.max(np.abs(found), axis=2).T):
-        print("%6.2f  %6.3f             %d%s" % (start, row.max(), np.sum(packets > args.limit),
-                                              "" if start >= JUDGED_FROM else "   not judged"))
+        print("%6.2f  %6.3f             %d" % (start, row.max(), np.sum(packets > args.limit)))
 
-    largest = float(worst[judged].max())
+    largest = float(worst.max())
     verdict = "PASS" if largest <= args.limit else "FAIL"
     print()
-    print("largest remainder from %.2f samples %.3f, limit %.3f: %s" % (JUDGED_FROM, largest, args.limit, verdict))
+    print("largest remainder from %.2f to %.2f samples %.3f, limit %.3f: %s"
+          % (lowest, highest, largest, args.limit, verdict))
     return 0 if verdict == "PASS" else 1
 
 
