@@ -262,10 +262,10 @@ consecutive symbols have their peaks within two points (counted circularly)
 of the newest, and each peak exceeds DETECT.PEAK. The plateau narrows and
 moves when one of i and q is weak, or is not centred on the chip, so two
 peaks of one packet can lie two points apart. The packet's first sample,
-which lies on the chip phase of the peak, is therefore from 3.4 samples
-before to 3.8 samples after the chip centre, and 1.6% of detections lie
+which lies on the chip phase of the peak, is therefore from 3.44 samples
+before to 3.78 samples after the chip centre, and 2.0% of detections lie
 more than 2.5 samples off (reference model description, section 9). The
-timing loop takes that up (section 6.3).
+timing loop takes that up by chip 128 (section 6.3).
 
 At detection the detector gives:
 
@@ -369,68 +369,70 @@ gives the step v(k) = I(k) + Kp e(k-1) with I(k) = I(k-1) + Ki e(k), and the
 NCO moves to t(k+1) = t(k) + 8 + v(k). The gains are powers of two set in
 the LOOPS register.
 
-The loop runs in the six gears listed in the following table. Kp and Ki
+The loop runs in the four gears listed in the following table. Kp and Ki
 are the LOOPS gains, and a gain given as 2^-n is the one that a TIMING_KP
-of n sets. The gear changes after the update of chips 31, 79, 95, 119 and
-127.
+of n sets. The gear changes after the update of chips 15, 95 and 127. In
+gear 0 the proportional term takes the newest error, e(k-1) in v(k). From
+gear 1 on it takes 3/32 of the sum of the last 11 errors, 1.03 times their
+mean, in its place.
 
-===== ============== ========= =========
-Gear  Chips          Kp        Ki
-===== ============== ========= =========
-0     0 to 31        2^-3      0
-1     32 to 79       2^-2      0
-2     80 to 95       2^-3      0
-3     96 to 119      2^-4      0
-4     120 to 127     2^-5      0
-5     128 on         Kp / 4    Ki / 4
-===== ============== ========= =========
+===== ============== =========== ========= =========
+Gear  Chips          Error       Kp        Ki
+===== ============== =========== ========= =========
+0     0 to 15        newest      2^-3      0
+1     16 to 95       mean of 11  2^-2      0
+2     96 to 127      mean of 11  2^-3      0
+3     128 on         mean of 11  Kp / 4    Ki / 4
+===== ============== =========== ========= =========
 
-Gears 0 to 4 take up the start offset with fixed gains and the integrator
+Gears 0 to 2 take up the start offset with fixed gains and the integrator
 held at 0, so the pull-in ends before chip 128, the lowest WINDOW.START,
 for every LOOPS value. An integrator that took part in the pull-in would
 swing by some hundred ppm and then ring for several hundred chips in the
 settled gear, so the applied timing over a window from chip 128 would not
 be linear. A chip-clock offset of 25 ppm leaves the proportional gears a
 lag of a few thousandths of a sample, which the integrator takes up in
-gear 5. Gear 5 reduces the Gardner self-noise of the preamble, which at
-Kp moves single chips by up to 0.1 sample.
+gear 3. Gear 3 runs at a quarter of the LOOPS gains, because at Kp the
+self-noise of the preamble moves single chips by up to 0.1 sample.
 
-The Gardner error of the preamble carries that self-noise as pairs of
-opposite errors on consecutive chips, about 1.6 times the gain in samples
-each. A gain change between the two chips of a pair leaves half of the
-step as an offset (0.2 sample from 2^-2 to 2^-3), and a gain near the
-settled one takes it up only over several hundred chips. Gears 2 to 4
-therefore halve the gain from 2^-2 only to 2^-5, with gear 3 the longest.
-Gear 1 lasts 48 chips, because about three samples off the chip centre
-the mean Gardner error is only a third of what its slope at the centre
-gives. Because the proportional term of chip k moves chip k+2, chips 128
-and 129 are still placed at the gain of gear 4.
+The Gardner self-noise of the DBPSK preamble and header repeats with the
+11-chip Barker code, as pairs of opposite errors on consecutive chips of
+about 1.6 times the gain in samples each. Taken chip by chip, a gain
+change between the two chips of a pair would leave half of the step as an
+offset, which a gain near the settled one takes up only over several
+hundred chips. In the settled gear the chips would be moved by a fixed
+pattern of up to 0.02 sample at a gain of 2^-6, and because the pattern
+follows the chips' own values, the fit would take it as a timing offset
+that differs from its plain mean in theta (section 6.4). In a window that
+runs from the preamble or header into the CCK PSDU that difference steps
+at the first PSDU chip, which adds about 0.1 ppm to the chip-clock error
+of a window of 3,000 chips. Over 11 chips the pattern sums to a constant
+and moves no chip, so a gear change leaves none of it behind. Within the
+loop's bandwidth the mean passes detector noise as the single error does.
+Gear 0 takes the newest error, so that the window holds only the packet's
+own errors when gear 1 starts.
 
-The detector gives chip 0 from 3.4 samples before to 3.8 samples after the
-chip centre (section 5). The offsets that the pull-in leaves at chip 128,
-as the mean over chips 128 to 138 less the settled sampling point of gear
-5, are listed in the following table. They are the largest of 96 clean
-packets in the reference model's loop model (reference model description,
-section 9) and hold at every covered LOOPS value. Noise adds the jitter of
+The mean of 11 errors delays the loop by about five chips. With that
+delay the loop rings once its gain per chip is about 1.75 times the
+largest that gear 1 reaches at 2^-2 after the power normalization, so no
+gear runs above 2^-2. About three samples off the chip centre the mean
+Gardner error is only a third of what its slope at the centre gives, so
+gear 1 lasts 80 chips. Gear 0 has half the gain of gear 1, because near
+half a chip the self-noise of the preamble at the higher gain can move an
+early start onto the previous chip. Because the proportional term of chip
+k moves chip k+2, chips 128 and 129 are still placed at the gain of gear 2.
+
+The detector gives chip 0 from 3.44 samples before to 3.78 samples after
+the chip centre (section 5). From every such chip 0 the pull-in leaves
+chip 128, as the mean over chips 128 to 138, within 0.032 sample of the
+settled sampling point of gear 3. That is the largest of 96 clean packets
+at every covered LOOPS value in the reference model's loop model
+(reference model description, section 9), and at a chip SNR of 35 dB it
+is 0.073 sample. The settled loop's own mean over 11 chips wanders from
+its settled point by up to 0.044 sample at TIMING_KP 7 and TIMING_KI 9,
+but by only 0.008 sample at TIMING_KI 12, so at the lower integral gains
+the remainder is up to four times that wander. Noise adds the jitter of
 the loops, which the model's tolerance covers.
-
-=============================== ==================
-Chip 0 from the chip centre     Chip 128
-=============================== ==================
-2.75 before to 3.8 after        0.16 sample
-3.25 before to 2.75 before      0.25 sample
-3.4 before                      up to 2.05 samples
-=============================== ==================
-
-Near half a chip the Gardner error is 0 on average, so a chip 0 there can
-settle on either neighbouring chip. From 3.3 samples before the chip centre
-some packets are still on their way at chip 128 (18 of the 96 from 3.4
-samples before), and their first window chips from chip 128 are sampled
-off-centre. The detector gave such a chip 0 in 8 of the 9,600 detections
-of that sweep.
-Gear 0 has half the gain of gear 1, because near half a chip the
-self-noise of the preamble at the higher gain can move an early start onto
-the previous chip.
 
 The proportional term of chip k moves chip k+2, one chip after the integral
 term. The mid-chip point y_mid(k) holds about -0.12 times chip k+1 as
@@ -442,19 +444,6 @@ lowered the measured amplitude by 0.06 to 0.1% in the testbench runs, as
 much as the amplitude tolerance. One chip later the step no longer depends
 on the chip that it moves, and the measured amplitude is within its
 tolerance in every testbench run.
-
-In gear 5 the proportional term takes 3/32 of the sum of the last 11
-errors, 1.03 times their mean, in place of e(k-1) in v(k) and in the slot
-table below. The Gardner self-noise of the DBPSK preamble and header
-repeats with the 11-chip Barker code. Taken chip by chip it would move the
-chips by a fixed pattern of up to 0.02 sample at a gain of 2^-6, and
-because the pattern follows the chips' own values, the fit would take it
-as a timing offset that differs from its plain mean in theta (section
-6.4). In a window that runs from the preamble or header into the CCK PSDU
-that difference steps at the first PSDU chip, which adds about 0.1 ppm to
-the chip-clock error of a window of 3,000 chips. Over 11 chips the pattern
-sums to a constant and moves no chip. Within the loop's bandwidth the mean
-passes detector noise as the single error does.
 
 The slot of chip k runs as listed below, counted from the grant G of its
 read.
@@ -472,12 +461,12 @@ G+4..8   Horner steps, on-time and mid-chip in turn, mid-chip point
          normalized at G+8, Gardner difference at G+8
 G+9      Gardner products of both parts and their sum, previous on-time
          point replaced
-G+10     error shifted into both terms (in gear 5 into the window sum
-         instead of the proportional term), NCO loaded,
+G+10     error shifted into the integral term, the window sum and in
+         gear 0 the proportional term, NCO loaded,
          t(k+1) = t(k) + 8 + I(k-1) + Ki e(k) + Kp e(k-1),
          on-time point out
-G+11     next grant, integrator loaded, and in gear 5 the proportional
-         term from the window sum
+G+11     next grant, integrator loaded, and from gear 1 on the
+         proportional term from the window sum
 ======== ==============================================================
 
 The loop processes one chip in each slot of 11 cycles, and a slot runs its
