@@ -661,6 +661,8 @@ PULL_IN_LENGTH = 3697
 TURN_SEED = 348
 TURN_START = 130
 TURN_LENGTH = 131
+EARLY_SEED = 363
+EARLY = (3.3, 3.6)               # samples from the chip centre, from every count of one parity
 
 
 def pull_in_cases():
@@ -707,6 +709,14 @@ def pull_in_cases():
                   psdu_bytes=20, turn_chip=99)]
     cases.append(Case("start_turn", TURN_SEED, TURN_START, TURN_LENGTH, plans,
                       "-15 dBc windows of 131 chips from chip 130 after a quarter turn at SYNC chip 77 to 110",
+                      mask_blocks=MASK_BLOCKS_END))
+
+    # a chip 0 3.3 samples before the chip centre, near the early end of
+    # the detector's range, where the Gardner error is weak
+    plans = [Plan(110, False, carrier_impairments(955.0, 0.021, -0.0442, -38.2, -61866.0, 4.7, 36.1),
+                  chip0_offset=EARLY)]
+    cases.append(Case("start_early", EARLY_SEED, 128, 1024, plans,
+                      "11 Mb/s window of 1,024 chips from chip 128 after a chip 0 3.3 samples early",
                       mask_blocks=MASK_BLOCKS_END))
     return cases
 
