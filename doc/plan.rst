@@ -371,7 +371,7 @@ the LOOPS register.
 
 The loop runs in the four gears listed in the following table. Kp and Ki
 are the LOOPS gains, and a gain given as 2^-n is the one that a TIMING_KP
-of n sets. The gear changes after the update of chips 15, 95 and 127. In
+of n sets. The gear changes after the update of chips 31, 95 and 127. In
 gear 0 the proportional term takes the newest error, e(k-1) in v(k). From
 gear 1 on it takes 3/32 of the sum of the last 11 errors, 1.03 times their
 mean, in its place.
@@ -379,8 +379,8 @@ mean, in its place.
 ===== ============== =========== ========= =========
 Gear  Chips          Error       Kp        Ki
 ===== ============== =========== ========= =========
-0     0 to 15        newest      2^-3      0
-1     16 to 95       mean of 11  2^-2      0
+0     0 to 31        newest      2^-3      0
+1     32 to 95       mean of 11  2^-2      0
 2     96 to 127      mean of 11  2^-3      0
 3     128 on         mean of 11  Kp / 4    Ki / 4
 ===== ============== =========== ========= =========
@@ -417,9 +417,10 @@ delay the loop rings once its gain per chip is about 1.75 times the
 largest that gear 1 reaches at 2^-2 after the power normalization, so no
 gear runs above 2^-2. About three samples off the chip centre the mean
 Gardner error is only a third of what its slope at the centre gives, so
-gear 1 lasts 80 chips. Gear 0 has half the gain of gear 1, because near
+gear 1 lasts 64 chips. Gear 0 has half the gain of gear 1, because near
 half a chip the self-noise of the preamble at the higher gain can move an
-early start onto the previous chip. Because the proportional term of chip
+early start onto the previous chip. A gear 0 of 16 chips leaves a chip 0
+3.78 samples late still on its way at chip 128 in some noisy packets. Because the proportional term of chip
 k moves chip k+2, chips 128 and 129 are still placed at the gain of gear 2.
 
 The detector gives chip 0 from 3.44 samples before to 3.78 samples after
@@ -427,11 +428,12 @@ the chip centre (section 5). From every such chip 0 the pull-in leaves
 chip 128, as the mean over chips 128 to 138, within 0.032 sample of the
 settled sampling point of gear 3. That is the largest of 96 clean packets
 at every covered LOOPS value in the reference model's loop model
-(reference model description, section 9), and at a chip SNR of 35 dB it
-is 0.073 sample. The settled loop's own mean over 11 chips wanders from
-its settled point by up to 0.044 sample at TIMING_KP 7 and TIMING_KI 9,
-but by only 0.008 sample at TIMING_KI 12, so at the lower integral gains
-the remainder is up to four times that wander. Noise adds the jitter of
+(reference model description, section 9). At a chip SNR of 35 dB it is
+0.076 sample and at 20 dB 0.333 sample. The settled loop's own mean over
+11 chips wanders from its settled point by up to 0.044 sample at
+TIMING_KP 7 and TIMING_KI 9 in clean packets, but by only 0.008 sample at
+TIMING_KI 12, so at the lower integral gains the remainder is up to four
+times that wander. Noise adds the jitter of
 the loops, which the model's tolerance covers.
 
 The proportional term of chip k moves chip k+2, one chip after the integral

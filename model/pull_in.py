@@ -23,7 +23,7 @@ from model.dsss import Ppdu  # noqa: E402
 
 # pull-in gears as (last chip, n, window) with the gain 2^-n on the newest
 # error or on the error window (specification, section 6.3)
-GEARS = ((15, 3, False), (95, 2, True), (127, 3, True))
+GEARS = ((31, 3, False), (95, 2, True), (127, 3, True))
 # earlier gears, which must fail: five gears and the settled gear on the
 # window, and gears that halve the gain every 16 chips down to 2^-6 with
 # the settled gear on the newest error

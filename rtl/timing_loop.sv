@@ -45,7 +45,7 @@ module timing_loop (
     // Level at which the error inputs need no normalization shift
     localparam logic [4:0]  FULL_LEVEL       = 5'd21;
     // Last chip of pull-in gears 0 to 2
-    localparam logic [15:0] GEAR0_LAST_CHIP  = 16'd15;
+    localparam logic [15:0] GEAR0_LAST_CHIP  = 16'd31;
     localparam logic [15:0] GEAR1_LAST_CHIP  = 16'd95;
     localparam logic [15:0] GEAR2_LAST_CHIP  = 16'd127;
     // Proportional shift of gears 0 and 2 at full level, independent of LOOPS
@@ -225,7 +225,7 @@ module timing_loop (
     // The sum is scaled and shifted in the cycle after the update, from a
     // register, because its two carry chains and the shift would not fit in
     // the update cycle. The history needs no clear at a start, since by chip
-    // 16 it holds only the packet's own errors, and the reset makes the
+    // 32 it holds only the packet's own errors, and the reset makes the
     // running sum match it.
     logic [9:0][19:0]   error_history;
     logic signed [23:0] history_sum;
