@@ -1195,11 +1195,14 @@ module evm_analyzer_tb;
   // raised DETECT.POWER. The sweep_peak cases hold 2 Mb/s windows at LOOPS
   // A4B5h and 93A4h whose detection plateau lies off the chip centre, so
   // chip 0 lies up to 3.2 samples early at one parity of the sample count.
-  localparam string LOOP_CASES [16] = '{"loops_reset", "loops_start", "loops_timing", "loops_carrier",
+  // start_early puts chip 0 of an 11 Mb/s window 3.3 samples early at even
+  // counts. It comes last, where its sample 0 meets an even count, so that
+  // the cases before it keep their counts.
+  localparam string LOOP_CASES [17] = '{"loops_reset", "loops_start", "loops_timing", "loops_carrier",
                                         "loops_lower", "loops_timing_kp", "loops_timing_ki", "loops_carrier_kp",
                                         "loops_carrier_ki", "start_peak", "start_gear", "start_gear_high",
                                         "sweep_peak_2494_a4b5", "sweep_peak_4083_a4b5", "sweep_peak_2494_93a4",
-                                        "sweep_peak_4083_93a4"};
+                                        "sweep_peak_4083_93a4", "start_early"};
 
   task automatic run_loop_settling();
     string names [$];
