@@ -496,3 +496,13 @@ its own record.
      - 2 router violations after the first route, 17 after the full reroute, 0 after the skew stage
      - 55% placed, 60% after the tree
      - route_run41.rst
+   * - 42
+     - 9ef9e80
+     - GDS, 30 router violations on one net (meas_frequency[17]) after the limits stage's buffer; no whole sign-off
+     - -0.01 placed, -1.51 at global route, -0.134 after the ECO repair, -0.796 after the full reroute, +0.040 from the limits stage
+     - -0.01 placed, -679 at global route, 0 from the fix stage on
+     - +0.022 fast from the fix stage on (flow estimate)
+     - 0
+     - 2 after the first route, 0 after the skew stage, 13 after the limits stage, 30 after the faults stage
+     - 55% placed, 60% after the tree
+     - route_run42.rst
