@@ -69,10 +69,32 @@ This is a weakness of the faults stage, listed in the README.
 4. Sign-off
 ===========
 
-A whole sign-off did not fit in the session after the run. A sign-off run
-without the DRC check was started from commit 9ef9e80 on the final
-database; its result is given in the README if it finished. With the 30
-shorts, routing and LVS cannot pass, so run 42 is not signed off.
+A whole sign-off did not fit in the session after the run. A run of every
+check but DRC (``signoff run signoff/evm_analyzer.toml -j 12 --only
+...``, from commit 9ef9e80 on the final database) was started; its
+verdict is PARTIAL by construction. The checks that had finished when
+this record was written are listed in the following table.
+
+=============== ====== ===============================================
+Check           Result Figure
+=============== ====== ===============================================
+electrical      pass   19 of 19; worst capacitance 60.8 fF of 64 (an
+                       SRAM output), no flop output over its limit
+slack           pass   setup func +0.040 / +1.93 / +2.75 ns (slow,
+                       typ, fast), shift slow +0.500 ns; hold +0.085,
+                       +0.067, +0.022 ns
+antenna, power  pass
+equiv, bench    pass
+coverage        pass
+crossings, grid pass
+parasitics      pass
+corners         pass
+size            open   on its pending row
+=============== ====== ===============================================
+
+The limits stage's buffer on live_i[8] thus clears run 41's electrical
+failure. With the 30 shorts, routing, LVS and DRC cannot pass, so run 42
+is not signed off.
 
 The mend, for the next layout: place each limits-stage buffer at the
 loads' side of the driver's net, or route the buffered nets before the
