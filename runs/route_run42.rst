@@ -89,11 +89,23 @@ coverage        pass
 crossings, grid pass
 parasitics      pass
 corners         pass
+constrained,    pass
+clocks, sdc,
+exceptions,
+macros
+ir, gatesim     pass   gatesim 24 of 24; power 190.5 mW (typical)
+lvs             fail   10 of 11; the short below
 size            open   on its pending row
 =============== ====== ===============================================
 
+LVS reads the route fault as one short:
+
+::
+
+    fail shorts: 1 shorts: VSS [_088285_/VSS (1754.88, 1468.53)] with meas_frequency[17] [_137546_/A (557.28, 1177.47)]
+
 The limits stage's buffer on live_i[8] thus clears run 41's electrical
-failure. With the 30 shorts, routing, LVS and DRC cannot pass, so run 42
+failure. Routing, mutants and the remaining checks had not ended when this record was written. With the 30 shorts, routing and DRC cannot pass either, so run 42
 is not signed off.
 
 The mend, for the next layout: place each limits-stage buffer at the
