@@ -71,9 +71,14 @@ This is a weakness of the faults stage, listed in the README.
 
 A whole sign-off did not fit in the session after the run. A run of every
 check but DRC (``signoff run signoff/evm_analyzer.toml -j 12 --only
-...``, from commit 9ef9e80 on the final database) was started; its
-verdict is PARTIAL by construction. The checks that had finished when
-this record was written are listed in the following table.
+...``, from commit 9ef9e80 on the final database, 27 minutes) ended
+with the following line.
+
+::
+
+    SIGNOFF FAIL evm_analyzer (not signed off): 25 passed; failed: routing, lvs; open: size; not applicable: frozen, rebuilt, levels, faults; not run: drc, record
+
+Its checks are listed in the following table.
 
 =============== ====== ===============================================
 Check           Result Figure
@@ -94,7 +99,11 @@ clocks, sdc,
 exceptions,
 macros
 ir, gatesim     pass   gatesim 24 of 24; power 190.5 mW (typical)
+mutants, rtl    pass
 lvs             fail   10 of 11; the short below
+routing         fail   4 of 8; shorts and spacing of meas_frequency[17]
+                       against VSS on TopMetal1 and obstructions on
+                       Metal5 near (570, 1,062) um
 size            open   on its pending row
 =============== ====== ===============================================
 
@@ -105,7 +114,7 @@ LVS reads the route fault as one short:
     fail shorts: 1 shorts: VSS [_088285_/VSS (1754.88, 1468.53)] with meas_frequency[17] [_137546_/A (557.28, 1177.47)]
 
 The limits stage's buffer on live_i[8] thus clears run 41's electrical
-failure. Routing, mutants and the remaining checks had not ended when this record was written. With the 30 shorts, routing and DRC cannot pass either, so run 42
+failure. DRC was not run, and with the same shorts it cannot pass either, so run 42
 is not signed off.
 
 The mend, for the next layout: place each limits-stage buffer at the
