@@ -6,7 +6,10 @@ DESIGN    := evm_analyzer
 BUILD     ?= build
 OUT       := $(BUILD)/$(DESIGN)
 LOGS      := $(OUT)/logs
-THREADS   ?= 4
+# The flow's results repeat exactly at a fixed thread count, and differ
+# between counts. The runs in runs/ are made at 12, so a clean build at
+# the default gives their figures.
+THREADS   ?= 12
 
 SHELL        := /bin/bash
 .SHELLFLAGS  := -e -o pipefail -c
@@ -267,7 +270,7 @@ mode_sdc    = $(subst $(comma), ,$(patsubst $(1)=%,%,$(filter $(1)=%,$(MODES))))
 
 .PHONY: ci ci-flow ci-bench ci-early floorplan-check
 
-ci: ci-bench ci-flow ci-early floorplan-check power-sources-check test-views
+ci: ci-bench ci-flow ci-early floorplan-check power-sources-check test-views test-capacitance-report
 
 ci-bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF)/bench
@@ -294,9 +297,9 @@ floorplan-check: $(OUT)/stitch.odb
 CASES      := tests/cases/flow
 TESTS      := $(BUILD)/tests
 
-.PHONY: test-checks test-flow-checks test-floorplan-check
+.PHONY: test-checks test-flow-checks test-floorplan-check test-capacitance-report
 
-test-checks: test-flow-checks test-floorplan-check
+test-checks: test-flow-checks test-floorplan-check test-capacitance-report
 
 # Each case must make its check fail with its own message.
 define expect_failure
@@ -312,6 +315,13 @@ test-flow-checks: $(OUT)/gplace.odb
 	$(call expect_failure,SDC_FILES="$(call mode_sdc,func) $(CASES)/dropped_core_clock.sdc" IN=$< CHECKS=clock_gates $(CHECKS),dropped_core_clock,outside the clock network)
 	$(call expect_failure,IN=$< DB=$(TESTS)/overlapping_macros.odb $(OPENROAD) $(CASES)/overlapping_macros.tcl && IN=$(TESTS)/overlapping_macros.odb CHECKS=macros $(CHECKS),overlapping_macros,overlaps)
 	$(call expect_failure,IN=$< DB=$(TESTS)/open_supply.odb $(OPENROAD) $(CASES)/open_supply.tcl && IN=$(TESTS)/open_supply.odb CHECKS=supply $(CHECKS),open_supply,has no supply net)
+
+# The limits stage's reader of the timer's capacitance report, on a
+# report the timer writes and on two bad ones.
+test-capacitance-report: $(OUT)/gplace.odb
+	IN=$< WORK=$(TESTS)/capacitance $(OPENROAD) $(CASES)/read_capacitance.tcl 2>&1 | tee $(LOGS)/read_capacitance.log
+	$(call expect_failure,IN=$< REPORT=$(CASES)/capacitance_unknown_pin.rpt $(OPENROAD) $(CASES)/read_capacitance.tcl,capacitance_unknown_pin,instance of u_no_such_unit.no_such_flop/Q not found)
+	$(call expect_failure,IN=$< REPORT=$(CASES)/capacitance_unparsed.rpt $(OPENROAD) $(CASES)/read_capacitance.tcl,capacitance_unparsed,unparsed line)
 
 test-floorplan-check: $(OUT)/stitch.odb
 	$(call expect_failure,IN=$< DB=$(TESTS)/rotated_macro.odb $(OPENROAD) tests/cases/floorplan/rotated_macro.tcl && IN=$(TESTS)/rotated_macro.odb NETLIST=$(OUT)/synth.v $(OPENROAD) scripts/floorplan_check.tcl,rotated_macro,orientation R90)

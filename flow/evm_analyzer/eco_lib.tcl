@@ -71,6 +71,58 @@ proc fanout_violations {} {
     return $count
 }
 
+# The rows of a report_check_types -max_capacitance -violators report,
+# each as {kind name limit load}: kind is "port" for a top-level port,
+# whose driver lies outside the block, or "pin" for a cell pin, with its
+# instance and pin name. Any other line, or a name that is neither a
+# port nor a cell pin of the block, stops the stage.
+proc capacitance_violators {report} {
+    if {![file exists $report]} {
+        utl::error FLW 114 "$report: capacitance report not found"
+    }
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set rows {}
+    set header 0
+    foreach line [split $text \n] {
+        if {[string trim $line] eq ""} continue
+        if {[regexp {^\s*max capacitance\s*$} $line] || [regexp {^\s*Pin\s+Limit\s+Cap\s+Slack\s*$} $line]} {
+            set header 1
+            continue
+        }
+        if {[regexp {^-+$} [string trim $line]]} continue
+        if {![regexp {^\s*(\S+)\s+([0-9.eE+-]+)\s+([0-9.eE+-]+)\s+([0-9.eE+-]+)\s+\(VIOLATED\)\s*$} $line -> name limit load slack]} {
+            utl::error FLW 115 "$report: unparsed line: $line"
+        }
+        set slash [string last / $name]
+        if {$slash < 0} {
+            if {[[block] findBTerm $name] eq "NULL"} {
+                utl::error FLW 111 "$report: $name is no port of the block"
+            }
+            lappend rows [list port $name $limit $load]
+            continue
+        }
+        set inst_name [string range $name 0 [expr {$slash - 1}]]
+        set inst [[block] findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [[block] findInst [string map {[ \\[ ] \\]} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            utl::error FLW 116 "$report: instance of $name not found"
+        }
+        set pin_name [string range $name [expr {$slash + 1}] end]
+        if {[$inst findITerm $pin_name] eq "NULL"} {
+            utl::error FLW 117 "$report: $name: no pin $pin_name on [$inst getName]"
+        }
+        lappend rows [list pin $name $limit $load [$inst getName] $pin_name]
+    }
+    if {!$header} {
+        utl::error FLW 118 "$report: no max capacitance header"
+    }
+    return $rows
+}
+
 # Setup at the slow corner, hold at both, and the electrical counts, in
 # the mode now read.
 set figures {}

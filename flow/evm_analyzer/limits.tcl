@@ -3,12 +3,12 @@
 # ======================================================================
 
 # The SRAMs' A_DOUT pins allow 64 fF, against 300 fF and more on the
-# cells, and the flow's extraction reads those nets lower than
-# sign-off's. Run 40's delay-buffer SRAM 1 A_DOUT[31] read under 64 fF
-# in the trim stage and 64.83 fF at sign-off (slow_1p08V_125C). Every
-# A_DOUT net over 95% of the limit on the extracted wires gets an
-# sg13g2_buf_4 beside the SRAM pin, cell outputs near their own limit
-# get the same, and only the changed nets are routed again.
+# cells, and the flow's extraction reads nets lower than sign-off's
+# (slow_1p08V_125C). Every A_DOUT net over 95% of its limit on the
+# extracted wires gets an sg13g2_buf_4 beside the SRAM pin, every cell
+# output over 95% of its own limit gets the same beside its driver, and
+# only the changed nets are routed again. Input ports over the margin
+# are listed, not buffered.
 
 set ::clock_tree_built 1
 
@@ -67,11 +67,10 @@ puts "SRAM outputs over [expr {$dout_margin * 100}]% of [expr {$dout_limit * 100
 # Cell outputs near their limit
 # ----------------------------------------------------------------------
 
-# Run 41's live_i[8] flop drove 300.3 fF at sign-off against its 300 fF,
-# where the flow's extraction read it under the limit. A design limit at
-# 95% of 300 fF lists every cell output over it, since the timer takes
-# the tighter of the design's and the cell's limit, and each is kept if
-# it lies over 95% of its own cell's limit in the slow Liberty.
+# A design limit at 95% of 300 fF lists every cell output over it, since
+# the timer takes the tighter of the design's and the cell's limit, and
+# each is kept if it lies over 95% of its own cell's limit in the slow
+# Liberty.
 set cell_limits [dict create]
 set file [open [lindex [corner_libs slow] 0]]
 set cell_name ""
@@ -93,29 +92,30 @@ set cap_file $eco_dir/capacitance.txt
 set_max_capacitance [expr {$cell_limit * $dout_margin}] [current_design]
 report_check_types -max_capacitance -violators -digits 5 > $cap_file
 set_max_capacitance 100.0 [current_design]
-set file [open $cap_file]
-set cap_text [read $file]
-close $file
 set cells_near 0
-foreach line [split $cap_text \n] {
-    if {![regexp {^\s*(\S+)\s+([0-9.eE+-]+)\s+([0-9.eE+-]+)\s+([0-9.eE+-]+)\s+\(VIOLATED\)} $line -> name limit load slack]} continue
-    set slash     [string last / $name]
-    set inst_name [string range $name 0 [expr {$slash - 1}]]
-    set inst      [[block] findInst $inst_name]
-    if {$inst eq "NULL"} {
-        set inst [[block] findInst [string map {[ \\[ ] \\]} $inst_name]]
+set ports_near 0
+foreach row [capacitance_violators $cap_file] {
+    lassign $row kind name limit load inst_name pin_name
+    # An input port's driver lies outside the block: the SDC's driving
+    # cell stands for it, and sign-off's electrical check judges the
+    # port's load against that cell's limit. The stage lists such ports
+    # and buffers none, since a buffer on core_clk's port net would add
+    # to every register's clock latency.
+    if {$kind eq "port"} {
+        puts [format "port %s over %.0f fF: %.2f fF, not buffered" $name [expr {$limit * 1000}] [expr {$load * 1000}]]
+        incr ports_near
+        continue
     }
-    if {$inst eq "NULL"} {
-        utl::error FLW 111 "$cap_file: instance of $name not found"
-    }
+    set inst   [[block] findInst $inst_name]
     set master [[$inst getMaster] getName]
     if {$master in $sram_masters || ![dict exists $cell_limits $master]} continue
     if {$load <= [dict get $cell_limits $master] * $dout_margin} continue
-    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![$iterm isOutputSignal]} continue
+    set iterm [$inst findITerm $pin_name]
+    if {[$iterm getNet] eq "NULL" || ![$iterm isOutputSignal]} continue
     lappend near [list $iterm [get_nets [[$iterm getNet] getName]] $load]
     incr cells_near
 }
+puts "ports over [expr {$dout_margin * 100}]% of [expr {$cell_limit * 1000}] fF: $ports_near"
 puts "cell outputs over [expr {$dout_margin * 100}]% of [expr {$cell_limit * 1000}] fF: $cells_near"
 
 set cells_before [cell_states]
@@ -136,8 +136,8 @@ foreach entry $near {
         set x [$box xMin]
         set y [$box yMin]
     }
-    # insert_buffer refuses some flop outputs (RSZ-3009 on u_mask's
-    # running[76] in run 41), and those take the next drive strength.
+    # insert_buffer refuses some flop outputs (RSZ-3009), and those take
+    # the next drive strength.
     set inst [$iterm getInst]
     if {[catch {insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
