@@ -118,7 +118,7 @@ $(OUT)/inputs/fix.sha256:        $(OUT)/rerouted.odb $(SETUP) $(FLOW_LIB) flow/l
 $(OUT)/inputs/trim.sha256:       $(OUT)/fixed.odb $(SETUP) $(FLOW_LIB) flow/lib/extract.tcl $(BLOCK)/trim.tcl $(BLOCK)/eco_lib.tcl $(SDC_FILES)
 $(OUT)/inputs/skew.sha256:       $(OUT)/trimmed.odb $(OUT)/reports/trim_violations.rpt $(SETUP) $(FLOW_LIB) flow/lib/extract.tcl $(BLOCK)/skew.tcl $(BLOCK)/eco_lib.tcl $(BLOCK)/eco_route.tcl $(SDC_FILES)
 $(OUT)/inputs/limits.sha256:     $(OUT)/skewed.odb $(SETUP) $(FLOW_LIB) flow/lib/extract.tcl $(BLOCK)/limits.tcl $(BLOCK)/eco_lib.tcl $(BLOCK)/eco_route.tcl $(SDC_FILES)
-$(OUT)/inputs/faults.sha256:     $(OUT)/limited.odb $(OUT)/reports/limits_violations.rpt $(SETUP) $(FLOW_LIB) $(BLOCK)/faults.tcl
+$(OUT)/inputs/faults.sha256:     $(OUT)/limited.odb $(OUT)/reports/limits_violations.rpt $(SETUP) $(FLOW_LIB) $(BLOCK)/faults.tcl $(BLOCK)/eco_route.tcl
 $(OUT)/inputs/gds.sha256:        $(OUT)/final.odb flow/lib/stream.py flow/lib/def.tcl
 $(OUT)/inputs/views.sha256:      $(OUT)/final.odb $(SETUP) $(FLOW_LIB) flow/lib/views.tcl $(SDC_FILES)
 
@@ -270,7 +270,7 @@ mode_sdc    = $(subst $(comma), ,$(patsubst $(1)=%,%,$(filter $(1)=%,$(MODES))))
 
 .PHONY: ci ci-flow ci-bench ci-early floorplan-check
 
-ci: ci-bench ci-flow ci-early floorplan-check power-sources-check test-views test-capacitance-report
+ci: ci-bench ci-flow ci-early floorplan-check power-sources-check test-views test-capacitance-report test-limit-buffer
 
 ci-bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF)/bench
@@ -297,9 +297,9 @@ floorplan-check: $(OUT)/stitch.odb
 CASES      := tests/cases/flow
 TESTS      := $(BUILD)/tests
 
-.PHONY: test-checks test-flow-checks test-floorplan-check test-capacitance-report
+.PHONY: test-checks test-flow-checks test-floorplan-check test-capacitance-report test-limit-buffer
 
-test-checks: test-flow-checks test-floorplan-check test-capacitance-report
+test-checks: test-flow-checks test-floorplan-check test-capacitance-report test-limit-buffer
 
 # Each case must make its check fail with its own message.
 define expect_failure
@@ -322,6 +322,13 @@ test-capacitance-report: $(OUT)/gplace.odb
 	IN=$< WORK=$(TESTS)/capacitance $(OPENROAD) $(CASES)/read_capacitance.tcl 2>&1 | tee $(LOGS)/read_capacitance.log
 	$(call expect_failure,IN=$< REPORT=$(CASES)/capacitance_unknown_pin.rpt $(OPENROAD) $(CASES)/read_capacitance.tcl,capacitance_unknown_pin,instance of u_no_such_unit.no_such_flop/Q not found)
 	$(call expect_failure,IN=$< REPORT=$(CASES)/capacitance_unparsed.rpt $(OPENROAD) $(CASES)/read_capacitance.tcl,capacitance_unparsed,unparsed line)
+
+# The limits stage's removal of a buffer whose nets a route report names.
+test-limit-buffer: $(OUT)/gplace.odb
+	IN=$< WORK=$(TESTS)/limit_buffer NET=output $(OPENROAD) $(CASES)/remove_limit_buffer.tcl 2>&1 | tee $(LOGS)/limit_buffer_output.log
+	IN=$< WORK=$(TESTS)/limit_buffer NET=input $(OPENROAD) $(CASES)/remove_limit_buffer.tcl 2>&1 | tee $(LOGS)/limit_buffer_input.log
+	IN=$< WORK=$(TESTS)/limit_buffer NET=other $(OPENROAD) $(CASES)/remove_limit_buffer.tcl 2>&1 | tee $(LOGS)/limit_buffer_other.log
+	$(call expect_failure,IN=$< WORK=$(TESTS)/limit_buffer NET=missing $(OPENROAD) $(CASES)/remove_limit_buffer.tcl,limit_buffer_missing_net,net no_such_net not found)
 
 test-floorplan-check: $(OUT)/stitch.odb
 	$(call expect_failure,IN=$< DB=$(TESTS)/rotated_macro.odb $(OPENROAD) tests/cases/floorplan/rotated_macro.tcl && IN=$(TESTS)/rotated_macro.odb NETLIST=$(OUT)/synth.v $(OPENROAD) scripts/floorplan_check.tcl,rotated_macro,orientation R90)

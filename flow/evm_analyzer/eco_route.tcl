@@ -30,6 +30,13 @@ proc route_changed {cells_before route_report} {
     }
     puts "changed cells: $changed_cells, nets routed again: [dict size $touched], wires removed: $rewired"
 
+    route_and_fill $route_report
+}
+
+# The incremental global route that the caller started ends, the
+# detailed router routes what has no wire, antenna faults get diodes,
+# and fill goes back in.
+proc route_and_fill {route_report} {
     global_route -end_incremental -allow_congestion
     stamp global_route
 
@@ -55,4 +62,80 @@ proc route_changed {cells_before route_report} {
     global_connect
     check_placement
     check_antennas
+}
+
+# The signal nets that a detailed-route report names.
+proc fault_nets {report} {
+    set names {}
+    if {![file exists $report]} {
+        utl::error FLW 80 "$report: route report not found"
+    }
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {![regexp {^\s*srcs:} $line]} continue
+        foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+            lappend names $name
+        }
+    }
+    close $file
+    set nets {}
+    foreach name [lsort -unique $names] {
+        set net [[block] findNet $name]
+        if {$net eq "NULL"} {
+            set net [[block] findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+            utl::error FLW 81 "$report: net $name not found"
+        }
+        if {[$net isSpecial]} continue
+        lappend nets $net
+    }
+    return $nets
+}
+
+# The limits stage's buffers whose input or output net a route report
+# names.
+proc faulty_limit_buffers {report buffers} {
+    set faulty {}
+    foreach net [fault_nets $report] {
+        lappend faulty [$net getName]
+    }
+    set found {}
+    foreach name $buffers {
+        set inst [[block] findInst $name]
+        if {$inst eq "NULL"} {
+            utl::error FLW 120 "limit buffer $name not found"
+        }
+        set in_net  [[$inst getFirstInput] getNet]
+        set out_net [[$inst getFirstOutput] getNet]
+        if {[$in_net getName] in $faulty || [$out_net getName] in $faulty} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# A limits-stage buffer taken out again: the driver's net, which the
+# buffer's insertion named anew, gives its pins back to the net of the
+# loads, which keeps its name and loses its wire, so that the driver has
+# its load as before the stage. Returns the number of pins moved.
+proc remove_limit_buffer {inst} {
+    set in_net  [[$inst getFirstInput] getNet]
+    set out_net [[$inst getFirstOutput] getNet]
+    if {[llength [$in_net getBTerms]] || [llength [$out_net getBTerms]]} {
+        utl::error FLW 121 "[$inst getName] is on a port's net"
+    }
+    set moved 0
+    foreach iterm [$in_net getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $out_net
+        incr moved
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $in_net
+    if {[$out_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$out_net getWire]
+    }
+    return $moved
 }

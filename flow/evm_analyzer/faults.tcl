@@ -3,38 +3,12 @@
 # ======================================================================
 
 # The detailed router can leave a fault that its own repair passes keep
-# moving. In run 15 the fix stage ended with four spacing faults on
-# TopMetal1 between a lane sum net and a clock net, which two more routes
-# of the whole design left as they were. Here the named signal nets lose
-# their wires and are routed again along their guides, with every other
-# wire in place.
-proc fault_nets {report} {
-    set names {}
-    if {![file exists $report]} {
-        utl::error FLW 80 "$report: route report not found"
-    }
-    set file [open $report]
-    foreach line [split [read $file] \n] {
-        if {![regexp {^\s*srcs:} $line]} continue
-        foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
-            lappend names $name
-        }
-    }
-    close $file
-    set nets {}
-    foreach name [lsort -unique $names] {
-        set net [[block] findNet $name]
-        if {$net eq "NULL"} {
-            set net [[block] findNet [string map {\\ {}} $name]]
-        }
-        if {$net eq "NULL"} {
-            utl::error FLW 81 "$report: net $name not found"
-        }
-        if {[$net isSpecial]} continue
-        lappend nets $net
-    }
-    return $nets
-}
+# moving, and more routes of the whole design can leave it as it is.
+# Here the named signal nets lose their wires and are routed again along
+# their guides, with every other wire in place, for up to four rounds.
+# Faults left after them stay in the database and in the report, for
+# sign-off's routing check to judge.
+source $block_dir/eco_route.tcl
 
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
@@ -49,10 +23,8 @@ for {set round 0} {$round < 4} {incr round} {
     puts "route fault round $round: [llength $nets] signal nets"
     if {![llength $nets]} break
     # From the second round on, a net that is still at fault gets a new
-    # global route too. In run 18 one net kept a Metal5 short against the
-    # blockage over a chip-buffer SRAM through three rounds along its old
-    # guides. Its driver pin is joined again so that the incremental
-    # global router takes the net as changed.
+    # global route too: its driver pin is joined again, so that the
+    # incremental global router takes the net as changed.
     if {$round > 0} {
         global_route -start_incremental -allow_congestion
     }

@@ -7,8 +7,9 @@
 # (slow_1p08V_125C). Every A_DOUT net over 95% of its limit on the
 # extracted wires gets an sg13g2_buf_4 beside the SRAM pin, every cell
 # output over 95% of its own limit gets the same beside its driver, and
-# only the changed nets are routed again. Input ports over the margin
-# are listed, not buffered.
+# only the changed nets are routed again. A buffer whose nets the router
+# leaves at fault is taken out again. Input ports over the margin are
+# listed, not buffered.
 
 set ::clock_tree_built 1
 
@@ -128,6 +129,7 @@ global_route -start_incremental -allow_congestion
 
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set index 0
+set limit_buffers {}
 foreach entry $near {
     lassign $entry iterm net load
     lassign [$iterm getAvgXY] found x y
@@ -139,9 +141,9 @@ foreach entry $near {
     # insert_buffer refuses some flop outputs (RSZ-3009), and those take
     # the next drive strength.
     set inst [$iterm getInst]
-    if {[catch {insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+    if {[catch {set made [insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name limit_buffer_$index -net_name limit_net_$index} message]} {
+            -buffer_name limit_buffer_$index -net_name limit_net_$index]} message]} {
         set master   [[$inst getMaster] getName]
         set stronger [regsub {_1$} $master _2]
         if {$stronger eq $master || [[ord::get_db] findMaster $stronger] eq "NULL"} {
@@ -151,8 +153,11 @@ foreach entry $near {
         puts [format "%s from %s to %s, %.2f fF" [$inst getName] $master $stronger [expr {$load * 1000}]]
         continue
     }
-    puts [format "limit_buffer_%d on %s/%s, %.2f fF" $index [$inst getName] \
+    # insert_buffer appends a number to the name that it is given.
+    set made [get_full_name $made]
+    puts [format "%s on %s/%s, %.2f fF" $made [$inst getName] \
         [[$iterm getMTerm] getName] [expr {$load * 1000}]]
+    lappend limit_buffers $made
     incr index
 }
 puts "limit buffers inserted: $index"
@@ -180,6 +185,23 @@ stamp legalize
 # ----------------------------------------------------------------------
 
 route_changed $cells_before $::env(OUT)/reports/limits_violations.rpt
+
+# A buffer whose input or output net the router leaves at fault is taken
+# out again (remove_limit_buffer in eco_route.tcl), and the one net of
+# its driver and loads alone is routed again.
+set faulty [faulty_limit_buffers $::env(OUT)/reports/limits_violations.rpt $limit_buffers]
+puts "limit buffers on nets at fault: [llength $faulty]"
+if {[llength $faulty]} {
+    remove_fillers
+    global_route -start_incremental -allow_congestion
+    foreach inst $faulty {
+        set name [$inst getName]
+        set net [[[$inst getFirstOutput] getNet] getName]
+        set moved [remove_limit_buffer $inst]
+        puts "$name taken out: $moved pins back on $net"
+    }
+    route_and_fill $::env(OUT)/reports/limits_violations.rpt
+}
 
 set written $eco_dir/limited.odb
 write_db $written
