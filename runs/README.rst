@@ -506,3 +506,13 @@ its own record.
      - 2 after the first route, 0 after the skew stage, 13 after the limits stage, 30 after the faults stage
      - 55% placed, 60% after the tree
      - route_run42.rst
+   * - 43
+     - main's RTL (last change d6a69be, issue 36), flow of 4d46832; clean build, 12 threads
+     - fix stage when recorded; no GDS, no sign-off yet
+     - -0.87 placed, -2.47 at global route, -0.203 after the ECO repair, -1.276 after the full reroute
+     - -1.57 placed, -516 at global route, -121.5 after the full reroute
+     - -0.042 slow and fast after the full reroute (flow estimate)
+     - 0
+     - 0 after the first route and after the full reroute
+     - 56% placed, 61% after the tree
+     - route_run43.rst

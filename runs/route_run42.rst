@@ -117,7 +117,6 @@ The limits stage's buffer on live_i[8] thus clears run 41's electrical
 failure. DRC was not run, and with the same shorts it cannot pass either, so run 42
 is not signed off.
 
-The mend, for the next layout: place each limits-stage buffer at the
-loads' side of the driver's net, or route the buffered nets before the
-stage ends and undo a buffer whose net does not route clean, and make
-the faults stage fail while violations remain.
+The limits stage of commit 4d46832 takes out again a buffer whose nets
+the router leaves at fault. The faults stage still ends without an error
+when violations remain, and leaves them to sign-off (README, section 2).
