@@ -19,8 +19,8 @@ among the stage inputs up to there, by new procedures that the earlier
 stages do not call, so every stage of the run takes the inputs of commit
 4d46832.
 
-The run was in its fix stage when this record was written (19:00 UTC).
-Its trim, skew, limits and faults stages, the GDS, the views and a whole
+The run had ended its fix stage and was in its trim stage when this
+record was written (19:20 UTC). Its trim, skew, limits and faults stages, the GDS, the views and a whole
 sign-off have not run, and this record gives no layout picture.
 
 2. Figures so far
@@ -47,6 +47,9 @@ ECO repair (estimate)       shift    +0.002   0.0
 full reroute                func     -1.276   -121.5    -0.042,    0
                                                         -0.042
 full reroute                shift    -0.164   -0.6
+fix stage (extracted)       func     -0.229   -8.3      +0.038,    0
+                                                        +0.035
+fix stage (extracted)       shift    +0.121   0.0
 =========================== ======== ======== ========= ========== ==========
 
 Against run 42 (RTL d6468cd, the same flow up to its limits stage) setup
@@ -55,8 +58,10 @@ the ECO repair and -0.796 ns after the full reroute. At global route the
 worst path runs from fetch_sample[9] through 20 cells to delay-buffer
 SRAM 2's A_MEN (-2.47 ns), with the flop's Q driving 0.28 pF at a slew of
 1.76 ns, and the delay buffer's held_word registers follow within 0.2
-ns (a report_checks on a copy of the grt database, 2 threads). Whether
-the fix, trim and skew stages close it is not known yet.
+ns (a report_checks on a copy of the grt database, 2 threads). The fix
+stage leaves 64 func endpoints short of setup at slow_1p08V_125C, the
+worst by 0.229 ns, with one capacitance violation; whether the trim and
+skew stages close them is not known yet.
 
 3. Open
 =======
