@@ -508,9 +508,9 @@ its own record.
      - route_run42.rst
    * - 43
      - main's RTL (last change d6a69be, issue 36), flow of 4d46832; clean build, 12 threads
-     - trim stage when recorded; no GDS, no sign-off yet
-     - -0.87 placed, -2.47 at global route, -0.203 after the ECO repair, -1.276 after the full reroute, -0.229 after the fix stage
-     - -1.57 placed, -516 at global route, -121.5 after the full reroute, -8.3 after the fix stage
+     - limits stage's route (0 violations) when recorded; no GDS, no sign-off yet
+     - -0.87 placed, -2.47 at global route, -0.203 after the ECO repair, -1.276 after the full reroute, -0.229 after the fix stage, -0.058 after the skew stage
+     - -1.57 placed, -516 at global route, -121.5 after the full reroute, -8.3 after the fix stage, -0.1 after the skew stage
      - +0.035 fast after the fix stage (flow estimate)
      - 0
      - 0 after the first route and after the full reroute

@@ -19,8 +19,8 @@ among the stage inputs up to there, by new procedures that the earlier
 stages do not call, so every stage of the run takes the inputs of commit
 4d46832.
 
-The run had ended its fix stage and was in its trim stage when this
-record was written (19:20 UTC). Its trim, skew, limits and faults stages, the GDS, the views and a whole
+The run was in its limits stage, after that stage's route, when this
+record was written (20:45 UTC). Its figures after the limits stage, its faults stage, the GDS, the views and a whole
 sign-off have not run, and this record gives no layout picture.
 
 2. Figures so far
@@ -50,7 +50,19 @@ full reroute                shift    -0.164   -0.6
 fix stage (extracted)       func     -0.229   -8.3      +0.038,    0
                                                         +0.035
 fix stage (extracted)       shift    +0.121   0.0
+trim stage (extracted)      func     -0.152   -0.2      +0.038,    0
+                                                        +0.035
+skew stage (extracted)      func     -0.058   -0.1      +0.038,    0
+                                                        +0.035
+skew stage (extracted)      shift    +0.121   0.0
 =========================== ======== ======== ========= ========== ==========
+
+The limits stage read the timer's capacitance report with the input port
+core_clk among its rows (295.56 fF against the stage's 285 fF), listed
+it without a buffer, buffered 7 SRAM outputs and 4 cell outputs (11
+buffers), and its route of the changed nets ended with no violation, so
+no buffer was taken out again. This is the report row that stopped the
+limits stage of the 4-thread build in FLW-0111.
 
 Against run 42 (RTL d6468cd, the same flow up to its limits stage) setup
 is worse at every stage: -1.51 ns at global route there, -0.134 ns after
@@ -60,8 +72,9 @@ SRAM 2's A_MEN (-2.47 ns), with the flop's Q driving 0.28 pF at a slew of
 1.76 ns, and the delay buffer's held_word registers follow within 0.2
 ns (a report_checks on a copy of the grt database, 2 threads). The fix
 stage leaves 64 func endpoints short of setup at slow_1p08V_125C, the
-worst by 0.229 ns, with one capacitance violation; whether the trim and
-skew stages close them is not known yet.
+worst by 0.229 ns, with one capacitance violation; after the trim and
+skew stages one func endpoint misses setup by 0.058 ns in the flow's
+estimate, which a whole sign-off has not yet judged.
 
 3. Open
 =======
