@@ -20,8 +20,9 @@ stages do not call, so every stage of the run takes the inputs of commit
 4d46832.
 
 The run was in its limits stage, after that stage's route, when this
-record was written (20:45 UTC). Its figures after the limits stage, its faults stage, the GDS, the views and a whole
-sign-off have not run, and this record gives no layout picture.
+record was written (20:45 UTC). Its figures after the limits stage
+were not yet written, and its faults stage, the GDS, the views and a
+whole sign-off have not run, and this record gives no layout picture.
 
 2. Figures so far
 =================
