@@ -477,7 +477,7 @@ its own record.
      - 90,045 cells (Yosys stat)
      - route_run39.rst
    * - 40
-     - a6e1438 (issue 28: loops' fixed pull-in gains, late-detection flag, tree stage with port-register check), skew stage of 0747248, limits stage of 3bb5f61; clean build, 12 threads
+     - a6e1438 (loops' fixed pull-in gains, late-detection flag, tree stage with port-register check), skew stage of 0747248, limits stage of 3bb5f61; clean build, 12 threads
      - GDS, views and whole sign-off: SIGNOFF OPEN (size on its pending row), DRC clean, port skew 0.300 ns
      - -0.02 placed, -1.03 after the tree, -1.59 at global route, -0.144 after the ECO repair, +0.073 after the trim stage, +0.071 after the limits stage
      - -0.03 placed, -7.46 after the tree, -466 at global route, 0 from the trim stage on
@@ -487,7 +487,7 @@ its own record.
      - 55% placed, 60% after the tree
      - route_run40.rst
    * - 41
-     - d6468cd (issue 31: timing loop's six pull-in gears, carrier loop's turn detection and gear 4 floor); clean build, 12 threads
+     - d6468cd (timing loop's six pull-in gears, carrier loop's turn detection and gear 4 floor); clean build, 12 threads
      - GDS, views and whole sign-off: SIGNOFF FAIL, electrical on one flop output (300.3 fF against 300), DRC clean, port skew 0.288 ns
      - -0.01 placed, -1.51 at global route, -0.134 after the ECO repair, -0.796 after the full reroute, +0.041 from the fix stage on
      - -0.01 placed, -679 at global route, 0 from the fix stage on
@@ -507,7 +507,7 @@ its own record.
      - 55% placed, 60% after the tree
      - route_run42.rst
    * - 43
-     - main's RTL (last change d6a69be, issue 36), flow of 4d46832; clean build, 12 threads
+     - main's RTL (last change d6a69be), flow of 4d46832; clean build, 12 threads
      - limits stage's route (0 violations) when recorded; no GDS, no sign-off yet
      - -0.87 placed, -2.47 at global route, -0.203 after the ECO repair, -1.276 after the full reroute, -0.229 after the fix stage, -0.058 after the skew stage
      - -1.57 placed, -516 at global route, -121.5 after the full reroute, -8.3 after the fix stage, -0.1 after the skew stage

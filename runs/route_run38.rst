@@ -95,7 +95,7 @@ and the fix stage's own route with none left for the faults stage. The
 skew stage found no register under its 0.03 ns bound and changed
 nothing. The faults stage found no signal net with a route fault. The
 whole make (``make route gds views THREADS=10``) took 4 hours 10 minutes,
-beside run 39 and the helpers' simulations.
+beside run 39 and other simulations on the same machine.
 ``make views`` wrote the SPEF of every corner with C_UNIT 1.12, 1 and
 0.88 PF (138,273 nets each) and the six timing models, and
 scripts/check_views.py passed on them: each model has 626 arcs on 25

@@ -1,5 +1,5 @@
 .. ======================================================================
-.. route_run40.rst   run 40: issue 28's loops, late detection and tree
+.. route_run40.rst   run 40: fixed pull-in gains, late detection and tree
 .. ======================================================================
 
 ==========================================

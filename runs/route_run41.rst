@@ -1,5 +1,5 @@
 .. ======================================================================
-.. route_run41.rst   run 41: issue 31's loops laid out
+.. route_run41.rst   run 41: six timing pull-in gears laid out
 .. ======================================================================
 
 =====================================

@@ -13,8 +13,8 @@ Run 42 is the whole flow from a clean build folder on the RTL and flow of
 commit 9ef9e80 (``make route gds THREADS=12``, 4 hours 42 minutes). The
 RTL is run 41's (last RTL change 7b6d1fe), and the flow differs from run
 41's only in the limits stage, which now also buffers every cell output
-over 95% of its own Liberty limit (commits 89aadb3 and 96f73c1). Issue
-36's RTL mends came later and are not in this run.
+over 95% of its own Liberty limit (commits 89aadb3 and 96f73c1). The
+detector and timing-loop changes of commits 6609cb4 to d6a69be came later and are not in this run.
 
 2. Figures
 ==========

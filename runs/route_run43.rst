@@ -10,7 +10,7 @@ Run 43: main's RTL, clean build
 ======
 
 Run 43 is the whole flow from an empty build folder on main's RTL (last
-RTL change d6a69be, issue 36), started at commit bbb6eb0 with ``make gds
+RTL change d6a69be), started at commit bbb6eb0 with ``make gds
 THREADS=12`` at 14:21 UTC on 2026-12-30. The flow's later commits
 9604a0f and 4d46832 (the limits stage's report reader and buffer
 removal, the default of 12 threads) were taken into the run's checkout
