@@ -436,6 +436,39 @@ TIMING_KI 12, so at the lower integral gains the remainder is up to four
 times that wander. Noise adds the jitter of
 the loops, which the model's tolerance covers.
 
+A quarter turn of the carrier between two chips of the SYNC field puts the
+mid-chip point of the later chip across the turn. The Gardner error of that
+chip is no timing error, and it lacks the opposite partner of the
+preamble's self-noise pairs, so the window would hold it for 11 chips at
+the gain of the pull-in gear, and after chip 95 gear 2 could not take the
+step back before chip 128. From chip 16
+to chip 127 the loop therefore looks for a turn in the square of each
+on-time point, which removes the DBPSK modulation and follows twice the
+carrier phase. The point is taken at the error's normalization with 6 bits
+and sign, and a running mean of the squares moves by a quarter of the
+difference at each chip. A chip marks a turn when its square lies more
+than a quarter turn from the mean, by the sign of their dot product with
+each part cut to its upper 10 bits, and the sum of the magnitudes of its
+parts exceeds half that of the mean. The mean is then negated before it
+takes the chip's square, so the chips after the turn match it again. In
+gear 0 the marked chip's proportional term is 0. From gear 1 on, the terms
+of the 11 window updates that hold the marked chip's error are 0, and the
+NCO advances by 8 samples a chip, since the integrator is held in the
+pull-in. The chip-clock offset moves the chips by at most 0.003 sample
+over those 11 chips. Header and PSDU chips turn by design, so the detector
+stops after chip 127, and a turn in the first 16 chips falls in gear 0,
+where the newest error moves the chips only once. Chip 16 gives the mean
+time to follow the points of the packet after its start at 0.
+
+After a quarter turn ahead of any of SYNC symbols 1 to 11, the pull-in
+leaves chip 128 within 0.055 sample of the settled sampling point in the
+reference model's loop model, over 88 clean packets, every start of the
+detector's range and every covered LOOPS value. The largest remainders
+come from chip 0 at the ends of that range, and from every start within
+3.25 samples of the chip centre the remainder is at most 0.046 sample.
+Without the detector the remainder reaches 0.402 sample. The expected
+results allow a mean sampling offset of 1/64 chip (0.125 sample).
+
 The proportional term of chip k moves chip k+2, one chip after the integral
 term. The mid-chip point y_mid(k) holds about -0.12 times chip k+1 as
 intersymbol interference (the raised cosine at 1.5 chips), so e(k) depends
@@ -468,7 +501,11 @@ G+10     error shifted into the integral term, the window sum and in
          t(k+1) = t(k) + 8 + I(k-1) + Ki e(k) + Kp e(k-1),
          on-time point out
 G+11     next grant, integrator loaded, and from gear 1 on the
-         proportional term from the window sum
+         proportional term formed from the window sum, squared on-time
+         point registered
+G+12     turn detector's judgement registered
+G+13     proportional term loaded, or 0 after a carrier turn, running
+         mean of the squared points updated
 ======== ==============================================================
 
 The loop processes one chip in each slot of 11 cycles, and a slot runs its

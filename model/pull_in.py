@@ -20,6 +20,7 @@ from model.analysis import Packet, interpolate  # noqa: E402
 from model.channel import SAMPLES_PER_CHIP, Capture, Impairments  # noqa: E402
 from model.detector_grid import first_samples, integer_parts  # noqa: E402
 from model.dsss import Ppdu  # noqa: E402
+from model.expected import STATIC_TIMING  # noqa: E402
 
 # pull-in gears as (last chip, n, window) with the gain 2^-n on the newest
 # error or on the error window (specification, section 6.3)
@@ -33,6 +34,9 @@ FAULTS = {
                  (127, 6, False)), False),
 }
 WINDOW = 11
+# carrier turn detector: chips it watches, window updates dropped after a turn
+TURN_CHIPS = range(16, 128)
+TURN_HOLD = 11
 
 # loop arithmetic of the RTL
 GAIN_SHIFT = 4
@@ -51,6 +55,9 @@ SETTLED_CHIPS = range(200, 600)       # SYNC field of both preambles
 CLEAN_SNR = 60.0
 # samples, about the largest excursion of the settled loop's 11-chip mean
 LIMIT = 0.05
+# samples after a carrier turn: the mean sampling offset that the expected
+# results allow for (model description, section 5)
+TURN_LIMIT = STATIC_TIMING * SAMPLES_PER_CHIP
 
 
 # ----------------------------------------------------------------------
@@ -68,7 +75,13 @@ def limited(value):
             + 1j * np.clip(value.imag, -ERROR_LIMIT - 1, ERROR_LIMIT))
 
 
-def timing_loop(samples, first, level, timing_kp, timing_ki, chips, gears=GEARS, integral=0.0, settled_window=True):
+def turn_parts(point):
+    """On-time point as the turn detector takes it, 6 bits and sign."""
+    return (np.clip(np.floor(point.real / 8), -64, 63), np.clip(np.floor(point.imag / 8), -64, 63))
+
+
+def timing_loop(samples, first, level, timing_kp, timing_ki, chips, gears=GEARS, integral=0.0, settled_window=True,
+                turns=True):
     """Sampling point of each chip, one row per start in first.
 
     The loop of the specification, section 6.3, in floating point: the
@@ -77,7 +90,9 @@ def timing_loop(samples, first, level, timing_kp, timing_ki, chips, gears=GEARS,
     the sum of the last 11, the integrator held in the pull-in gears and
     the settled gear at Kp / 4 and Ki / 4. timing_kp and timing_ki are the
     LOOPS fields, one per row or one for all, and integral is the
-    integrator's start value in samples per chip.
+    integrator's start value in samples per chip. With turns the carrier
+    turn detector drops the proportional terms that hold the error of a
+    chip at a quarter turn, in the RTL's integer arithmetic.
     """
     deficit = max(0, FULL_LEVEL - level)
     scale = POINT_SCALE * 2.0 ** (7 if deficit > 15 else deficit >> 1) / 64
@@ -91,6 +106,9 @@ def timing_loop(samples, first, level, timing_kp, timing_ki, chips, gears=GEARS,
     proportional = np.zeros(len(t))
     integral = np.full(len(t), integral)
     history = np.zeros((WINDOW, len(t)))
+    mean_real = np.zeros(len(t))
+    mean_imag = np.zeros(len(t))
+    hold = np.zeros(len(t), dtype=int)
     for k in range(chips):
         out[:, k] = t
         y = interpolate(samples, t)
@@ -103,12 +121,30 @@ def timing_loop(samples, first, level, timing_kp, timing_ki, chips, gears=GEARS,
         history[k % WINDOW] = error
         window = history.sum(axis=0) * 3 / 32
 
+        # squared on-time point against the running mean of the squares
+        part_i, part_q = turn_parts(y * scale)
+        square_real = part_i * part_i - part_q * part_q
+        square_imag = 2 * part_i * part_q
+        turn = np.zeros(len(t), dtype=bool)
+        if turns and k in TURN_CHIPS:
+            dot = (np.floor(square_real / 32) * np.floor(mean_real / 32)
+                   + np.floor(square_imag / 32) * np.floor(mean_imag / 32))
+            size = np.abs(square_real) + np.abs(square_imag)
+            turn = (dot < 0) & (2 * size > np.abs(mean_real) + np.abs(mean_imag))
+            mean_real = np.where(turn, -mean_real, mean_real)
+            mean_imag = np.where(turn, -mean_imag, mean_imag)
+        mean_real = mean_real + np.floor((square_real - mean_real) / 4)
+        mean_imag = mean_imag + np.floor((square_imag - mean_imag) / 4)
+        hold = np.where(turn, TURN_HOLD, hold)
+
         gear = next((gear for gear in gears if k <= gear[0]), None)
         if gear is None:
             step = (window if settled_window else error) * settled_p
             integral = integral + error * settled_i
         else:
             step = (window if gear[2] else error) * unit * 2.0 ** -gear[1]
+            step = np.where((hold > 0) if gear[2] else turn, 0.0, step)
+        hold = np.maximum(hold - 1, 0)
         t = t + SAMPLES_PER_CHIP + integral + proportional
         proportional = step
     return out
@@ -118,7 +154,7 @@ def timing_loop(samples, first, level, timing_kp, timing_ki, chips, gears=GEARS,
 # Packets
 # ----------------------------------------------------------------------
 
-def draw(rng, snr_db=None):
+def draw(rng, snr_db=None, turn_symbol=None):
     rate = int(rng.choice([10, 20, 55, 110]))
     short = bool(rng.uniform() < 0.5) and rate != 10
     epsilon = float(rng.uniform(-0.05, 0.05))
@@ -133,8 +169,17 @@ def draw(rng, snr_db=None):
     ppdu = Ppdu(rate, short, rng.integers(0, 256, 4))
     capture = Capture(2000 + SAMPLES_PER_CHIP * 1500, imp.noise_power, rng)
     first = 2000 + float(rng.uniform(0, SAMPLES_PER_CHIP))
+    packet = Packet(ppdu, imp, first)
     capture.add_packet(ppdu.chips, first, imp, imp.noise_power)
-    return capture.quantize(), Packet(ppdu, imp, first)
+    samples = capture.quantize()
+    if turn_symbol is None:
+        return samples, packet, samples
+
+    # the same packet with a quarter turn of the carrier ahead of the SYNC symbol
+    capture.clean -= capture.last_wave
+    imp.phase_step = (float(packet.positions(11 * (turn_symbol - 1) - 0.5)), np.pi / 2)
+    capture.add_packet(ppdu.chips, first, imp, imp.noise_power)
+    return capture.quantize(), packet, samples
 
 
 def chip0_offsets(count, seed):
@@ -143,7 +188,7 @@ def chip0_offsets(count, seed):
     rng = np.random.default_rng(seed)
     out = []
     for _ in range(count):
-        samples, packet = draw(rng)
+        samples, packet, _ = draw(rng)
         for first in first_samples(samples, int(packet.first_sample), DETECT_POWER, DETECT_PEAK):
             if first is not None:
                 k = round((first - packet.first_sample) * (1 + packet.imp.delta) / SAMPLES_PER_CHIP)
@@ -151,7 +196,7 @@ def chip0_offsets(count, seed):
     return np.array(out)
 
 
-def remainders(count, seed, starts, gears, settled_window=True, snr_db=CLEAN_SNR):
+def remainders(count, seed, starts, gears, settled_window=True, snr_db=CLEAN_SNR, turned=False, turns=True):
     """Mean offset of chips 128 to 138 from the settled sampling point, in
     samples, for every packet, start and covered LOOPS value, and the
     largest deviation of the settled loop's mean over 11 chips from its
@@ -159,7 +204,10 @@ def remainders(count, seed, starts, gears, settled_window=True, snr_db=CLEAN_SNR
 
     Chip 0 is placed on each of the 12 chips ahead of the first transmitted
     chip in turn, so that it meets every phase of the Barker symbol. A loop
-    that settles on a neighbouring chip counts from that chip.
+    that settles on a neighbouring chip counts from that chip. With turned
+    each packet has a quarter turn of the carrier ahead of SYNC symbol 1 to
+    11 in turn, and its settled point is taken from the packet without the
+    turn. With turns off the loop runs without its turn detector.
     """
     rng = np.random.default_rng(seed)
     loops = [(kp, ki) for kp in TIMING_KP for ki in TIMING_KI]
@@ -167,14 +215,14 @@ def remainders(count, seed, starts, gears, settled_window=True, snr_db=CLEAN_SNR
     out = np.empty((count, len(starts), len(loops)))
     wander = np.empty((count, len(loops)))
     for n in range(count):
-        samples, packet = draw(rng, snr_db)
+        samples, packet, untouched = draw(rng, snr_db, 1 + n % 11 if turned else None)
         chip0 = -12 + n % 12
         centre = packet.positions(np.arange(chip0, chip0 + SETTLED_CHIPS.stop))
         level = power_level(samples, int(centre[0]) + 460)
 
         # settled gear from the chip centre with the integrator at the chip-clock offset
         drift = SAMPLES_PER_CHIP / (1 + packet.imp.delta) - SAMPLES_PER_CHIP
-        settled = timing_loop(samples, np.full(len(loops), centre[0]), level, kp, ki, SETTLED_CHIPS.stop, gears=(),
+        settled = timing_loop(untouched, np.full(len(loops), centre[0]), level, kp, ki, SETTLED_CHIPS.stop, gears=(),
                               integral=drift, settled_window=settled_window)
         settled = settled[:, SETTLED_CHIPS] - centre[SETTLED_CHIPS]
         point = np.mean(settled, axis=1)
@@ -184,7 +232,8 @@ def remainders(count, seed, starts, gears, settled_window=True, snr_db=CLEAN_SNR
 
         # one row per start and LOOPS value, since chips 130 on take the settled gear
         pulled = timing_loop(samples, np.repeat(centre[0] + starts, len(loops)), level, np.tile(kp, len(starts)),
-                             np.tile(ki, len(starts)), REMAINDER_CHIPS.stop, gears, settled_window=settled_window)
+                             np.tile(ki, len(starts)), REMAINDER_CHIPS.stop, gears, settled_window=settled_window,
+                             turns=turns)
         offset = np.mean(pulled[:, REMAINDER_CHIPS] - centre[REMAINDER_CHIPS], axis=1)
         offset = (offset + SAMPLES_PER_CHIP / 2) % SAMPLES_PER_CHIP - SAMPLES_PER_CHIP / 2
         out[n] = offset.reshape(len(starts), len(loops)) - point[None, :]
@@ -200,11 +249,14 @@ def main():
     parser.add_argument("--range-packets", type=int, default=1200)
     parser.add_argument("--packets", type=int, default=96)
     parser.add_argument("--snr", type=float, default=CLEAN_SNR, help="SNR of the packets of the pull-in, dB")
-    parser.add_argument("--inject-fault", choices=sorted(FAULTS),
-                        help="earlier gears (five pull-in gears, or halvings down to 2^-6), which must fail")
+    parser.add_argument("--turn-packets", type=int, default=88)
+    parser.add_argument("--inject-fault", choices=sorted(FAULTS) + ["no-turn"],
+                        help="earlier gears (five pull-in gears, or halvings down to 2^-6), or the loop without its "
+                             "turn detector, which must fail")
     parser.add_argument("--limit", type=float, default=LIMIT)
     args = parser.parse_args()
-    gears, settled_window = FAULTS[args.inject_fault] if args.inject_fault else (GEARS, True)
+    gears, settled_window = FAULTS.get(args.inject_fault, (GEARS, True))
+    turns = args.inject_fault != "no-turn"
 
     offsets = chip0_offsets(args.range_packets, seed=3601)
     lowest, highest = float(offsets.min()), float(offsets.max())
@@ -229,11 +281,27 @@ def main():
     for start, row, packets in zip(starts, worst, np.max(np.abs(found), axis=2).T):
         print("%6.2f  %6.3f             %d" % (start, row.max(), np.sum(packets > args.limit)))
 
-    largest = float(worst.max())
-    verdict = "PASS" if largest <= args.limit else "FAIL"
+    # the same after a quarter turn of the carrier ahead of SYNC symbol 1 to 11
+    turned, _, _ = remainders(args.turn_packets, 3603, starts, gears, settled_window, args.snr, turned=True,
+                              turns=turns)
+    turned_worst = np.max(np.abs(turned), axis=(1, 2))
     print()
-    print("largest remainder from %.2f to %.2f samples %.3f, limit %.3f: %s"
-          % (lowest, highest, largest, args.limit, verdict))
+    print("remainder at chip 128 after a quarter turn, worst of %d packets over every start and LOOPS value"
+          % args.turn_packets)
+    print("SYNC symbol  worst   within 3.25  packets over %.3f" % args.limit)
+    inside = np.abs(starts) <= 3.25
+    for symbol in range(1, 12):
+        chosen = [n for n in range(args.turn_packets) if n % 11 == symbol - 1]
+        print("%-11d  %.3f   %.3f        %d" % (symbol, turned_worst[chosen].max(),
+                                               np.abs(turned[chosen][:, inside]).max(),
+                                               np.sum(turned_worst[chosen] > args.limit)))
+
+    largest = float(worst.max())
+    largest_turned = float(turned_worst.max())
+    verdict = "PASS" if largest <= args.limit and largest_turned <= TURN_LIMIT else "FAIL"
+    print()
+    print("largest remainder from %.2f to %.2f samples %.3f, limit %.3f" % (lowest, highest, largest, args.limit))
+    print("largest after a turn %.3f, limit %.3f: %s" % (largest_turned, TURN_LIMIT, verdict))
     return 0 if verdict == "PASS" else 1
 
 

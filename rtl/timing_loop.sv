@@ -50,6 +50,10 @@ module timing_loop (
     localparam logic [15:0] GEAR2_LAST_CHIP  = 16'd127;
     // Proportional shift of gears 0 and 2 at full level, independent of LOOPS
     localparam logic [4:0]  PULL_IN_SHIFT    = 5'd7;
+    // Chips over which the turn detector watches the squared on-time point
+    localparam logic [15:0] TURN_FIRST_CHIP  = 16'd16;
+    // Window updates whose proportional term is dropped after a turn
+    localparam logic [3:0]  TURN_HOLD_CHIPS  = 4'd11;
 
     // ------------------------------------------------------------------------
     // Slot sequencing
@@ -249,6 +253,109 @@ module timing_loop (
     end
 
     // ------------------------------------------------------------------------
+    // Carrier turn detector
+    // ------------------------------------------------------------------------
+    // A quarter turn of the carrier between two chips puts the mid-chip
+    // point of the later chip across the turn, and its Gardner error is no
+    // timing error. In the SYNC field every chip lies on one axis, so the
+    // squared on-time point follows twice the carrier phase. A strong point
+    // whose square lies more than a quarter turn from the running mean of
+    // the squares marks a turn. Its chip's proportional term is dropped and,
+    // from gear 1 on, so is every term of the 11-error window that holds
+    // the chip's error. The detector runs from chip 16, once the mean has
+    // settled, to chip 127, since header and PSDU chips turn by design.
+    logic [2:0]         turn_stage;
+    logic               turn_armed;
+    logic               turn_windowed;
+    logic               turn_seen;
+    logic [3:0]         turn_hold;
+    logic signed [6:0]  turn_i;
+    logic signed [6:0]  turn_q;
+    logic signed [14:0] square_real;
+    logic signed [14:0] square_imag;
+    logic signed [14:0] mean_real;
+    logic signed [14:0] mean_imag;
+    logic signed [14:0] mean_turned_real;
+    logic signed [14:0] mean_turned_imag;
+    logic signed [20:0] turn_dot;
+    logic [15:0]        square_size;
+    logic [15:0]        mean_size;
+
+    // On-time point at the error's normalization, 6 bits and sign
+    function automatic logic signed [6:0] turn_part(input logic [17:0] value, input logic [2:0] shift);
+        logic [25:0] wide;
+        wide = 26'(signed'(value)) << shift;
+        if (wide[25:15] == '0 || wide[25:15] == '1) begin
+            return signed'(wide[15:9]);
+        end else begin
+            return wide[25] ? -7'sd64 : 7'sd63;
+        end
+    endfunction
+
+    function automatic logic [14:0] magnitude(input logic signed [14:0] value);
+        return value[14] ? 15'(-value) : 15'(value);
+    endfunction
+
+    assign turn_dot    = 21'(square_real >>> 5) * 21'(mean_real >>> 5) + 21'(square_imag >>> 5) * 21'(mean_imag >>> 5);
+    assign square_size = {1'b0, magnitude(square_real)} + {1'b0, magnitude(square_imag)};
+    assign mean_size   = {1'b0, magnitude(mean_real)} + {1'b0, magnitude(mean_imag)};
+
+    assign mean_turned_real = turn_seen ? -mean_real : mean_real;
+    assign mean_turned_imag = turn_seen ? -mean_imag : mean_imag;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            turn_stage    <= '0;
+            turn_armed    <= 1'b0;
+            turn_windowed <= 1'b0;
+            turn_seen     <= 1'b0;
+            turn_hold     <= '0;
+            turn_i        <= '0;
+            turn_q        <= '0;
+            square_real   <= '0;
+            square_imag   <= '0;
+            mean_real     <= '0;
+            mean_imag     <= '0;
+        end else if (meas_start_late) begin
+            turn_stage    <= '0;
+            turn_seen     <= 1'b0;
+            turn_hold     <= '0;
+            mean_real     <= '0;
+            mean_imag     <= '0;
+        end else begin
+            turn_stage <= {turn_stage[1:0], nco_update};
+
+            if (nco_update) begin
+                turn_i        <= turn_part(point_ontime_i, input_shift);
+                turn_q        <= turn_part(point_ontime_q, input_shift);
+                turn_armed    <= (chip_count >= TURN_FIRST_CHIP) & (gear != 2'd3);
+                turn_windowed <= windowed;
+            end
+
+            if (turn_stage[0]) begin
+                square_real <= 15'(turn_i) * 15'(turn_i) - 15'(turn_q) * 15'(turn_q);
+                square_imag <= (15'(turn_i) * 15'(turn_q)) <<< 1;
+            end
+
+            // The mean turns with the points, so the chips after a turn
+            // are not taken for another one
+            if (turn_stage[1]) begin
+                turn_seen <= turn_armed & turn_dot[20] & ({square_size, 1'b0} > {1'b0, mean_size});
+            end
+
+            if (turn_stage[2]) begin
+                mean_real <= mean_turned_real + 15'((16'(square_real) - 16'(mean_turned_real)) >>> 2);
+                mean_imag <= mean_turned_imag + 15'((16'(square_imag) - 16'(mean_turned_imag)) >>> 2);
+                if (turn_seen) begin
+                    turn_hold <= TURN_HOLD_CHIPS - 4'd1;
+                end else if (turn_hold != 4'd0) begin
+                    turn_hold <= turn_hold - 4'd1;
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // PI filter and NCO
     // ------------------------------------------------------------------------
     // Position and integrator carry 24 fraction bits of a sample. With fewer,
@@ -293,13 +400,28 @@ module timing_loop (
     // the integral term. Chip k's Gardner error contains chip k+1 through
     // the mid-chip point's intersymbol interference, so a step at chip k+1
     // would follow that chip's own value and lower the measured amplitude.
+    // The term waits in proportional_pending until the turn detector has
+    // judged its chip, three cycles after the update, and the base is
+    // complete two cycles later, well before the next update.
+    logic signed [31:0] proportional_pending;
+    logic               proportional_dropped;
+
+    assign proportional_dropped = turn_seen | (turn_windowed & (turn_hold != 4'd0));
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            proportional_pending  <= '0;
             proportional_previous <= '0;
         end else if (meas_start_late) begin
+            proportional_pending  <= '0;
             proportional_previous <= '0;
-        end else if ((nco_update && !windowed) || window_update) begin
-            proportional_previous <= proportional_term;
+        end else begin
+            if ((nco_update && !windowed) || window_update) begin
+                proportional_pending <= proportional_term;
+            end
+            if (turn_stage[2]) begin
+                proportional_previous <= proportional_dropped ? 32'sd0 : proportional_pending;
+            end
         end
     end
 
