@@ -442,6 +442,7 @@ def case_list():
     cases.extend(start_cases())
     cases.append(wander_case())
     cases.extend(sweep_cases())
+    cases.extend(late_turn_cases())
     return cases
 
 
@@ -720,6 +721,39 @@ def pull_in_cases():
     cases.append(Case("start_early", EARLY_SEED, 128, 1024, plans,
                       "11 Mb/s window of 1,024 chips from chip 128 after a chip 0 3.3 samples early",
                       mask_blocks=MASK_BLOCKS_END))
+    return cases
+
+
+# A quarter turn of the carrier ahead of SYNC symbol 9, 11 or 10 at the
+# reset LOOPS value. The turn gives the timing loop one Gardner error
+# without its opposite, which its mean of 11 errors holds for 11 chips at
+# the gain of gear 2. Packet 0 of each case is packet 1 without the turn.
+# The offset that the turn leaves at chip 128 changes with each packet's
+# draws, so the seeds were picked from trial seeds.
+LATE_TURN = [
+    # name, seed, rate, short, octets, amplitude LSB, epsilon, phi rad, Hz, ppm, SNR dB, SYNC symbol, WINDOW, MASK
+    ("late_turn_88", 491, 110, True, 40, 841.0, 0.0209, -0.0292, -53523.0, 0.29, 46.8, 9, (128, 858), 9),
+    ("late_turn_110", 385, 55, False, 66, 634.0, 0.0192, -0.0183, 16451.0, -4.27, 40.5, 11, (131, 120), 128),
+    ("late_turn_99", 426, 20, True, 47, 633.0, 0.0117, -0.0287, 1406.0, 11.7, 48.0, 10, (128, 777), 104),
+]
+
+
+def late_turn_cases():
+    cases = []
+    for (name, seed, rate, short, octets, amplitude, epsilon, phi, frequency, clock, snr, symbol, window,
+         mask) in LATE_TURN:
+        # the amplitude is that of the ideal chip's coefficient, abs(k1)
+        scale = amplitude / abs(carrier_impairments(1.0, epsilon, phi).k1)
+
+        def impairments():
+            return carrier_impairments(scale, epsilon, phi, -15.0, frequency, clock, snr)
+
+        plans = [Plan(rate, short, impairments(), psdu_bytes=octets),
+                 Plan(rate, short, impairments(), psdu_bytes=octets, turn_chip=11 * (symbol - 1))]
+        start, length = window
+        cases.append(Case(name, seed, start, length, plans,
+                          "packet 1: quarter turn ahead of SYNC symbol %d at LOOPS 93A4h, window %d + %d"
+                          % (symbol, start, length), mask_blocks=mask))
     return cases
 
 
