@@ -1196,13 +1196,17 @@ module evm_analyzer_tb;
   // A4B5h and 93A4h whose detection plateau lies off the chip centre, so
   // chip 0 lies up to 3.2 samples early at one parity of the sample count.
   // start_early puts chip 0 of an 11 Mb/s window 3.3 samples early at even
-  // counts. It comes last, where its sample 0 meets an even count, so that
-  // the cases before it keep their counts.
-  localparam string LOOP_CASES [17] = '{"loops_reset", "loops_start", "loops_timing", "loops_carrier",
+  // counts. It follows them, where its sample 0 meets an even count, so that
+  // the cases before it keep their counts. The late_turn cases come after
+  // it, for the same reason. Each turns the carrier by a quarter ahead of
+  // SYNC symbol 9, 10 or 11 at the reset LOOPS value, so that the timing
+  // loop takes an error without its pair late in the pull-in.
+  localparam string LOOP_CASES [20] = '{"loops_reset", "loops_start", "loops_timing", "loops_carrier",
                                         "loops_lower", "loops_timing_kp", "loops_timing_ki", "loops_carrier_kp",
                                         "loops_carrier_ki", "start_peak", "start_gear", "start_gear_high",
                                         "sweep_peak_2494_a4b5", "sweep_peak_4083_a4b5", "sweep_peak_2494_93a4",
-                                        "sweep_peak_4083_93a4", "start_early"};
+                                        "sweep_peak_4083_93a4", "start_early", "late_turn_88", "late_turn_110",
+                                        "late_turn_99"};
 
   task automatic run_loop_settling();
     string names [$];
