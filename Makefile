@@ -440,3 +440,14 @@ test-current-density:
 	$(DENSITY) --def tests/cases/power/grid.def tests/cases/power/within.csv
 	$(call expect_failure,$(DENSITY) --def tests/cases/power/grid.def tests/cases/power/excess.csv,excess_current,over 56%)
 	$(call expect_failure,$(DENSITY) --def tests/cases/power/grid.def tests/cases/power/unparsed.csv,unparsed_current,unparsed line)
+
+# ----------------------------------------------------------------------
+# Late carrier turn sweep
+# ----------------------------------------------------------------------
+
+.PHONY: turn-sweep
+
+# Not part of CI or sign-off. It builds the testbench from the working
+# tree and plays 24 random six-packet sequences with a late carrier turn.
+turn-sweep:
+	tests/turn_sweep/run.sh $(BUILD)/turn_sweep
