@@ -467,7 +467,12 @@ detector's range and every covered LOOPS value. The largest remainders
 come from chip 0 at the ends of that range, and from every start within
 3.25 samples of the chip centre the remainder is at most 0.046 sample.
 Without the detector the remainder reaches 0.402 sample. The expected
-results allow a mean sampling offset of 1/64 chip (0.125 sample).
+results allow a mean sampling offset of 1/64 chip (0.125 sample). At a
+chip SNR of 35 dB a turn leaves up to 0.094 sample. At 20 dB two of the
+88 packets, each with chip 0 at the early end of the detector's range
+and a turn ahead of SYNC symbol 4 or 5, still lie near the half-chip
+point while their proportional terms are dropped, and end 1.90 and 2.76
+samples off at chip 128.
 
 The proportional term of chip k moves chip k+2, one chip after the integral
 term. The mid-chip point y_mid(k) holds about -0.12 times chip k+1 as

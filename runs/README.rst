@@ -508,7 +508,7 @@ its own record.
      - route_run42.rst
    * - 43
      - main's RTL (last change d6a69be), flow of 4d46832; clean build, 12 threads
-     - limits stage's route (0 violations) when recorded; no GDS, no sign-off yet
+     - limits stage, stopped during its extraction and not resumed; no GDS, no sign-off
      - -0.87 placed, -2.47 at global route, -0.203 after the ECO repair, -1.276 after the full reroute, -0.229 after the fix stage, -0.058 after the skew stage
      - -1.57 placed, -516 at global route, -121.5 after the full reroute, -8.3 after the fix stage, -0.1 after the skew stage
      - +0.035 fast after the fix stage (flow estimate)
@@ -516,3 +516,13 @@ its own record.
      - 0 after the first route and after the full reroute
      - 56% placed, 61% after the tree
      - route_run43.rst
+   * - 44
+     - main's RTL (last change e12c15f, carrier turn detector), flow of 4d46832; clean build started at e6a949a, 12 threads
+     - placement when recorded; no GDS, no sign-off yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - route_run44.rst

@@ -19,10 +19,12 @@ among the stage inputs up to there, by new procedures that the earlier
 stages do not call, so every stage of the run takes the inputs of commit
 4d46832.
 
-The run was in its limits stage, after that stage's route, when this
-record was written (20:45 UTC). Its figures after the limits stage
-were not yet written, and its faults stage, the GDS, the views and a
-whole sign-off have not run, and this record gives no layout picture.
+The run stopped with its session in the limits stage, during the
+extraction after that stage's route, so the limits stage wrote no
+database. It was not resumed, because main's RTL changed at commit
+e12c15f (the timing loop's carrier turn detector), and run 44 lays out
+that RTL. Its faults stage, the GDS, the views and a whole sign-off have
+not run, and this record gives no layout picture.
 
 2. Figures so far
 =================
@@ -80,7 +82,7 @@ estimate, which a whole sign-off has not yet judged.
 3. Open
 =======
 
-The run's last stages, its GDS and a whole sign-off. Until they have run,
-main has no layout that sign-off has judged, and the limits stage's
-reader and its removal of a buffer at fault have run only in their own
-tests (make test-capacitance-report, make test-limit-buffer).
+Run 43 ends here and gives no layout of any RTL on main. Its limits
+stage read core_clk's report row as above. The stage's removal of a
+buffer at fault found none to take out, so that removal has run only in
+its own test (make test-limit-buffer).
