@@ -152,10 +152,10 @@ $(OUT)/routed.odb: $(OUT)/inputs/drt.sha256
 
 # Repair on the extracted routes, then the whole design routed again,
 # then a few last repairs with only their own nets routed again, sizing
-# alone on the last setup misses, a later capture clock on the registers
-# still missing setup, and the nets of any route fault left
-# routed again alone. The GDS, views and
-# sign-off take the final database.
+# and a buffer at each slow driver on the last setup misses, a later
+# capture clock on the registers still missing setup, and the nets of
+# any route fault left routed again alone. The GDS, views and sign-off
+# take the final database.
 $(OUT)/eco.odb: $(OUT)/inputs/eco.sha256
 	STEP=eco IN=$(OUT)/routed.odb DB=$@ $(OPENROAD) $(STAGE) 2>&1 | tee $(LOGS)/eco.log
 

@@ -103,6 +103,50 @@ repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 stamp setup
 
+# Slow edges on the paths still failing
+# Sizing cannot speed up a gate that the kit has in one size only
+# (sg13g2_a22oi_1, sg13g2_o21ai_1, sg13g2_xnor2_1). Each net on a path
+# still failing whose driver switches slower than 1 ns gets an
+# sg13g2_buf_4 beside its driver, as in the fix stage, and the sizing
+# pass runs again over the new buffers.
+set slow_edge 1.0
+set slow_nets [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 500 \
+                  -endpoint_path_count 1 -slack_max 0.0] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        if {[get_property $pin slew_max] <= $slow_edge} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+            dict set slow_nets [get_full_name $net] $net
+        }
+    }
+}
+set slow_buffers 0
+dict for {name net} $slow_nets {
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "SIGNAL"} continue
+    set driver [$db_net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found x y
+    if {!$found} {
+        set box [[$driver getInst] getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name trim_slow_edge_buffer_$slow_buffers -net_name trim_slow_edge_net_$slow_buffers
+    incr slow_buffers
+}
+puts "slow-edge nets on failing paths: [dict size $slow_nets], buffers inserted: $slow_buffers"
+if {$slow_buffers} {
+    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10 \
+        -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+}
+stamp slow_edges
+
 # Hold is repaired only where it fails.
 use_mode shift
 repair_timing -hold -hold_margin 0.0
