@@ -517,12 +517,12 @@ its own record.
      - 56% placed, 61% after the tree
      - route_run43.rst
    * - 44
-     - main's RTL (last change e12c15f, carrier turn detector), flow of 4d46832; clean build started at e6a949a, 12 threads
-     - placement when recorded; no GDS, no sign-off yet
+     - main's RTL (last change e12c15f, carrier turn detector), flow of 4d46832 with the trim stage of ceeb3cc; clean build started at e6a949a, 12 threads
+     - first detailed route when recorded; no GDS, no sign-off yet
+     - -0.11 placed, -2.82 at global route
+     - -3.3 placed, -739 at global route
+     - +0.05 after the tree and at global route (flow estimate)
+     - 0
      - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
+     - 57% placed, 62% after the tree
      - route_run44.rst

@@ -12,11 +12,15 @@ Run 44: main's RTL, clean build
 Run 44 is the whole flow from an empty build folder on main's RTL (last
 RTL change e12c15f, the timing loop's carrier turn detector), started at
 commit e6a949a with ``make gds THREADS=12`` at 22:12 UTC on 2026-12-30.
-The flow is that of run 43 (commit 4d46832) and the stages differ from
-run 43's only in the RTL.
+The flow is that of run 43 (commit 4d46832) up to the fix stage, so
+those stages differ from run 43's only in the RTL. The trim stage's
+buffers at slow drivers (commit ceeb3cc) were taken into the run's
+checkout during its first detailed route, before the trim stage reads
+trim.tcl, and the commit changes no other stage input.
 
-The run was in its placement stages when this record was written, and
-its figures are given as far as the stages have written them.
+The run was in its first detailed route when this record was written
+(23:45 UTC), and its figures are given as far as the stages have
+written them.
 
 2. Figures so far
 =================
@@ -24,6 +28,23 @@ its figures are given as far as the stages have written them.
 Synthesis gave 112,825 cells (Yosys stat, buffers and ties included),
 3,700 more than run 43's 109,125. The RTL differs from run 43's only in
 the timing loop's turn detector (commit e12c15f).
+
+The tree stages inserted 1,511 and 389 hold buffers. The flow's figures
+are listed in the following table (ns; setup at slow_1p08V_125C, from
+each stage's log), with run 43's for comparison.
+
+=========================== ======== ============ ============ ============
+Stage                       Mode     Setup, TNS   Run 43       Utilization
+=========================== ======== ============ ============ ============
+detailed placement          func     -0.11, -3.3  -0.87, -1.6  57%
+after the tree              func     -0.91, -7.2  -0.99        62%
+global route                func     -2.82, -739  -2.47, -516  62%
+=========================== ======== ============ ============ ============
+
+Global routing ended with no overflow. Its repair started from -1.94 ns
+at the delay buffer's held_index[0] and reached -0.153 ns before the
+hold repair, and the stage's last report, after the hold buffers, gives
+-2.82 ns. Hold after the tree and after global routing is +0.05 ns.
 
 3. Open
 =======
