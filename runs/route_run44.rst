@@ -18,8 +18,8 @@ buffers at slow drivers (commit ceeb3cc) were taken into the run's
 checkout during its first detailed route, before the trim stage reads
 trim.tcl, and the commit changes no other stage input.
 
-The run was in its first detailed route when this record was written
-(23:45 UTC), and its figures are given as far as the stages have
+The run was in its full reroute after the ECO repair when this record
+was written (00:55 UTC), and its figures are given as far as the stages have
 written them.
 
 2. Figures so far
@@ -39,12 +39,22 @@ Stage                       Mode     Setup, TNS   Run 43       Utilization
 detailed placement          func     -0.11, -3.3  -0.87, -1.6  57%
 after the tree              func     -0.91, -7.2  -0.99        62%
 global route                func     -2.82, -739  -2.47, -516  62%
+first detailed route        func     -3.078, -572 -2.685, -247
+first detailed route        shift    -0.558, -33
+ECO repair (estimate)       func     -0.179, -0.4 -0.203, -0.4
+ECO repair (estimate)       shift    +0.004, 0.0  +0.002, 0.0
 =========================== ======== ============ ============ ============
 
 Global routing ended with no overflow. Its repair started from -1.94 ns
 at the delay buffer's held_index[0] and reached -0.153 ns before the
 hold repair, and the stage's last report, after the hold buffers, gives
 -2.82 ns. Hold after the tree and after global routing is +0.05 ns.
+
+The first detailed route ended with 2 violations and no antenna
+violation (8.5 minutes of routing at 12 threads). On its extraction hold
+is +0.084 ns slow and +0.024 ns fast, and the ECO repair leaves 5 func
+endpoints short of setup in its estimate, with hold at +0.165 and
++0.050 ns and no slew, capacitance or fanout violation.
 
 3. Open
 =======
