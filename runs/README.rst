@@ -518,11 +518,11 @@ its own record.
      - route_run43.rst
    * - 44
      - main's RTL (last change e12c15f, carrier turn detector), flow of 4d46832 with the trim stage of ceeb3cc; clean build started at e6a949a, 12 threads
-     - full reroute when recorded; no GDS, no sign-off yet
-     - -0.11 placed, -2.82 at global route, -3.078 after the first route, -0.179 after the ECO repair
+     - fix stage's route when recorded; no GDS, no sign-off yet
+     - -0.11 placed, -2.82 at global route, -3.078 after the first route, -0.179 after the ECO repair, -0.648 after the full reroute
      - -3.3 placed, -739 at global route, -572 after the first route, -0.4 after the ECO repair
      - +0.05 after the tree and at global route (flow estimate)
      - 0
-     - 2 after the first route
+     - 2 after the first route, 0 after the full reroute
      - 57% placed, 62% after the tree
      - route_run44.rst

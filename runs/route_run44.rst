@@ -18,8 +18,8 @@ buffers at slow drivers (commit ceeb3cc) were taken into the run's
 checkout during its first detailed route, before the trim stage reads
 trim.tcl, and the commit changes no other stage input.
 
-The run was in its full reroute after the ECO repair when this record
-was written (00:55 UTC), and its figures are given as far as the stages have
+The run was in its fix stage, routing the nets that the stage changed,
+when this record was written (02:35 UTC), and its figures are given as far as the stages have
 written them.
 
 2. Figures so far
@@ -43,6 +43,8 @@ first detailed route        func     -3.078, -572 -2.685, -247
 first detailed route        shift    -0.558, -33
 ECO repair (estimate)       func     -0.179, -0.4 -0.203, -0.4
 ECO repair (estimate)       shift    +0.004, 0.0  +0.002, 0.0
+full reroute                func     -0.648       -1.276
+full reroute                shift    -0.113       -0.164
 =========================== ======== ============ ============ ============
 
 Global routing ended with no overflow. Its repair started from -1.94 ns
@@ -56,7 +58,18 @@ is +0.084 ns slow and +0.024 ns fast, and the ECO repair leaves 5 func
 endpoints short of setup in its estimate, with hold at +0.165 and
 +0.050 ns and no slew, capacitance or fanout violation.
 
+The full reroute ended with 0 violations. On the fix stage's extraction
+of it 565 func endpoints miss setup (worst -0.648 ns at
+u_cck.slot_im[2][5]), shift misses by -0.113 ns at a reset pin, hold by
+-0.045 ns at a scan input, and the design holds 17 slew, 9 fanout and 35
+capacitance violations. The fix stage's repairs had run and its route of
+the changed nets had started when this record was written; the stage's
+own figures after that route are not yet known.
+
 3. Open
 =======
 
-Every stage after placement, the GDS, the views and a whole sign-off.
+The fix stage's figures, the trim, skew, limits and faults stages, the
+GDS, the views and a whole sign-off. The run goes on after this record
+is written, and only the stage databases it saves can be taken up
+again.
